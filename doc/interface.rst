@@ -1,0 +1,573 @@
+Interface
+=========
+
+This is what the validation core shows at its ports and registers. A
+testbench and a reference model are written from it alone. The core level is
+``calo_core``; the hardened partition ``ecal_part`` is placed four times
+inside it as ``u_part0`` to ``u_part3``.
+
+Numbering
+---------
+
+The region is 16 ECAL cells wide (x) and 16 high (y), with x growing east and
+y growing north. It is built of four rows of two cards. Partition ``p`` (0 at
+the bottom) serves the cards of row ``p``, which cover y = 4p to 4p+3. Card A
+covers x = 0 to 7 and card B covers x = 8 to 15.
+
+Inside a card, cell ``(x, y)`` (x from 0 to 7, y from 0 to 3) has the index
+``c = 8*y + x`` and occupies ``card_data[12*c +: 12]``.
+
+.. list-table:: Cell word
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 9:0
+     - E_T, unsigned
+   * - 10
+     - PS hit
+   * - 11
+     - SPD hit
+
+The HCAL region is 8 cells by 8, each HCAL cell facing 2 x 2 ECAL cells.
+HCAL card 0 covers HCAL rows 0 to 3 and HCAL card 1 rows 4 to 7. Inside an
+HCAL card, cell ``(x, y)`` has index ``8*y + x`` and occupies
+``hcal_data[10*c +: 10]`` (10 bits of E_T, no hit bits). The global HCAL
+cell number is ``8*Y + x``, where ``Y = y + 4*k`` for HCAL card ``k``.
+
+A card id names one ECAL card of a crossing: ``id = 2*p + b``, where ``b`` is
+0 for card A and 1 for card B.
+
+Crossings and phases
+--------------------
+
+A bunch crossing takes two cycles of ``clk``. In the first, ``card_first`` is
+high and every ``card_data_pN`` carries card A of partition N; in the second,
+``card_first`` is low and they carry card B. ``hcal_first`` is high in the
+same first cycle, with HCAL card 0 on ``hcal_data``; HCAL card 1 follows in
+the second cycle. Crossings follow each other without gaps, so ``card_first``
+and ``hcal_first`` toggle every cycle. The core relies on this pattern; a
+stream that breaks it gives unspecified results until the pattern has been
+restored for two crossings, and never hangs the core.
+
+``card_valid`` qualifies the ECAL cards of its cycle and ``hcal_valid`` the
+HCAL card of its cycle. A card whose valid is low is taken as all zeros (E_T,
+PS and SPD), both for its own clusters and for every neighbor that reads it.
+
+Cycle 0 of a crossing is the cycle in which its card B is at the ports.
+
+Clusters
+--------
+
+A cluster is the 2 x 2 square of cells whose top-right cell is its anchor.
+Every cell of a card is an anchor, so a card has 32 clusters, numbered by the
+anchor's index (the position, 0 to 31). The four cells of the cluster at
+anchor ``(x, y)`` are numbered:
+
+.. list-table:: Cells of a cluster
+   :header-rows: 1
+
+   * - number
+     - cell
+   * - 0
+     - ``(x, y)``, the anchor
+   * - 1
+     - ``(x-1, y)``
+   * - 2
+     - ``(x, y-1)``
+   * - 3
+     - ``(x-1, y-1)``
+
+Cells with x = -1 or y = -1 are neighbor cells:
+
+.. list-table:: Neighbor cells of partition p
+   :header-rows: 1
+
+   * - cells
+     - card A
+     - card B
+   * - row below, ``(0..7, -1)``
+     - top row (y = 3) of card A of partition p-1; for p = 0 the board below
+     - top row of card B of partition p-1; for p = 0 the board below
+   * - left column, ``(-1, 0..3)``
+     - zero
+     - right column (x = 7) of card A of partition p
+   * - corner, ``(-1, -1)``
+     - zero
+     - cell (7, 3) of card A of partition p-1; for p = 0 the board below
+
+Each cluster has a sum, the 12-bit sum of its four E_T values (at most 4092),
+and a highest cell, the number of the cell with the largest E_T, the lowest
+number winning a tie.
+
+Per card, the partition finds:
+
+* The highest cluster: the largest sum, the lowest position winning a tie.
+  It is present when its sum is not zero.
+* The pair cluster: among the clusters whose anchor lies outside the 3 x 3
+  block of anchors around the highest one (anchors with
+  ``|dx| > 1 or |dy| > 1``), the largest sum, the lowest position winning a
+  tie. Clusters of other cards are not candidates.
+* The label of the highest cluster. It is an electron when the highest cell
+  has both its PS and its SPD bit set, and a photon otherwise.
+* The local neutral-pion (pi0) candidate: present when the pair's sum is not
+  zero, with the E_T of the highest sum plus the pair sum (13 bits), at the
+  highest cluster's position.
+
+HCAL clusters are formed the same way on each HCAL card with 10-bit cells.
+The row below HCAL card 1 is the top row of HCAL card 0 of the same crossing;
+the row below HCAL card 0 and the left column of both cards read as zero.
+Each HCAL card gives its highest cluster (largest sum, lowest position on a
+tie), present when its sum is not zero. The global HCAL cell of the
+cluster's anchor is ``(x, Y)``; its cells are ``(x, Y)``, ``(x-1, Y)``,
+``(x, Y-1)`` and ``(x-1, Y-1)``.
+
+Tables
+------
+
+Six tables of 256 words of 32 bits, each one SRAM macro, hold the
+coordinates. A table word address is ``{page[1:0], entry[5:0]}``, so each
+table has four pages of 64 entries.
+
+.. list-table:: Tables
+   :header-rows: 1
+
+   * - table
+     - read for
+     - entry
+     - word
+   * - 0 to 3 (ECAL, partition 0 to 3)
+     - the highest cluster of each card of that partition
+     - ``{b, position[4:0]}``
+     - [15:0] global coordinates, [21:16] global HCAL cell facing the
+       cluster, [31:22] not read
+   * - 4, 5 (HCAL, card 0 and 1)
+     - the highest cluster of that HCAL card
+     - ``{1'b0, position[4:0]}``
+     - [15:0] global coordinates, [18:16] card id of the ECAL card facing the
+       cluster, [31:19] not read
+
+The page is chosen once a crossing: ``CTRL.page`` and ``CTRL.run`` are taken
+at the end of the crossing's first cycle, and every lookup of that crossing,
+ECAL and HCAL, uses that page. The tables hold their contents through both
+resets.
+
+Candidates
+----------
+
+Each crossing has these candidates:
+
+* One electron or photon candidate from each of the eight ECAL cards whose
+  highest cluster is present: E_T is the highest sum, coordinates are word
+  [15:0] of its ECAL lookup.
+* One pi0 candidate from each card that has one: E_T is the pi0 sum, at the
+  coordinates of the card's highest cluster.
+* One hadron candidate from each HCAL card whose highest cluster is present.
+  Its HCAL lookup gives its coordinates (word [15:0]) and a card id (word
+  [18:16]). Its E_T is its HCAL sum, plus the highest sum of that ECAL card
+  when that card's highest cluster is present and the HCAL cell from its ECAL
+  lookup (word [21:16]) is one of the four cells of the hadron cluster.
+  Otherwise nothing is added.
+
+For each of the four kinds the two candidates with the largest E_T are
+ranked first and second. E_T is compared at full width (12 bits for
+electrons and photons, 13 for pi0 and hadrons); on a tie the lower card id,
+or for hadrons the lower HCAL card, ranks first.
+
+Results
+-------
+
+Each crossing gives two beats on ``res_data``, in cycles 11 and 12 of the
+crossing. ``res_beat`` is 0 in the first and 1 in the second. Each beat holds
+four candidate words of 26 bits, word ``k`` at ``res_data[26*k +: 26]``, with
+[9:0] the E_T saturated at 1023 and [25:10] the coordinates. An absent
+candidate is all zeros.
+
+.. list-table:: Result beats
+   :header-rows: 1
+
+   * - beat
+     - word 0
+     - word 1
+     - word 2
+     - word 3
+   * - 0
+     - first electron
+     - second electron
+     - first photon
+     - second photon
+   * - 1
+     - first pi0
+     - second pi0
+     - first hadron
+     - second hadron
+
+``res_valid`` is high in both beats of a crossing whose first cycle saw
+``CTRL.run`` set, and low otherwise. While ``res_valid`` is low,
+``res_data`` and ``res_beat`` are 0. The latency, from cycle 0 of a crossing
+to its second beat, is 12 cycles.
+
+Ports of ``calo_core``
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - bits
+     - clock
+     - function
+   * - ``clk``
+     - in
+     - 1
+     -
+     - core clock, 80.16 MHz
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - core domain reset, active low
+   * - ``axi_aclk``
+     - in
+     - 1
+     -
+     - AXI clock, 40.08 MHz, rising edges aligned with every second rising
+       edge of ``clk``
+   * - ``axi_aresetn``
+     - in
+     - 1
+     - async
+     - AXI domain reset, active low
+   * - ``card_data_p0`` to ``card_data_p3``
+     - in
+     - 384 each
+     - ``clk``
+     - ECAL card of partition 0 to 3
+   * - ``card_first``, ``card_valid``
+     - in
+     - 1 each
+     - ``clk``
+     - first cycle of a crossing; ECAL cards valid
+   * - ``hcal_data``
+     - in
+     - 320
+     - ``clk``
+     - HCAL card
+   * - ``hcal_first``, ``hcal_valid``
+     - in
+     - 1 each
+     - ``clk``
+     - HCAL card 0 on ``hcal_data``; HCAL card valid
+   * - ``nbr_north_data``
+     - out
+     - 108
+     - ``clk``
+     - to the board above: [95:0] top row of partition 3's card of the last
+       cycle (cell x at [12*x +: 12]), [107:96] cell (7, 3) of partition 3's
+       card of the cycle before
+   * - ``nbr_south_data``
+     - in
+     - 108
+     - ``clk``
+     - from the board below, in the same form: its top row is the row below
+       partition 0, and [107:96] its corner
+   * - ``res_data``
+     - out
+     - 104
+     - ``clk``
+     - result beat
+   * - ``res_valid``, ``res_beat``
+     - out
+     - 1 each
+     - ``clk``
+     - beat valid; beat number
+   * - ``s_axi_awaddr``, ``s_axi_araddr``
+     - in
+     - 16 each
+     - ``axi_aclk``
+     - byte addresses
+   * - ``s_axi_awvalid``, ``s_axi_wvalid``, ``s_axi_bready``,
+       ``s_axi_arvalid``, ``s_axi_rready``
+     - in
+     - 1 each
+     - ``axi_aclk``
+     - AXI4-Lite handshakes
+   * - ``s_axi_wdata``, ``s_axi_wstrb``
+     - in
+     - 32, 4
+     - ``axi_aclk``
+     - write data and byte strobes
+   * - ``s_axi_awready``, ``s_axi_wready``, ``s_axi_bvalid``,
+       ``s_axi_arready``, ``s_axi_rvalid``
+     - out
+     - 1 each
+     - ``axi_aclk``
+     - AXI4-Lite handshakes
+   * - ``s_axi_bresp``, ``s_axi_rresp``, ``s_axi_rdata``
+     - out
+     - 2, 2, 32
+     - ``axi_aclk``
+     - responses and read data
+   * - ``scan_en``, ``scan_mode``
+     - in
+     - 1 each
+     -
+     - scan shift enable; test mode (clock gates open, reset synchronizers
+       bypassed)
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 40 each
+     - ``clk`` in ``shift``
+     - chains 0 to 7 of the core level, then 8 to a partition, partition 0
+       first
+
+Timing at the ports: the board neighbor data is registered on both sides
+(``nbr_north_data`` comes straight from partition 3's registers, and
+``nbr_south_data`` goes straight into partition 0's). The row below
+partition 0 for the card at the card ports in cycle t is taken from
+``nbr_south_data`` at the end of cycle t+1, and so is its corner, which
+serves only card B. ``nbr_north_data`` carries, in cycle t+1, the top row of
+partition 3's card of cycle t and cell (7, 3) of its card of cycle t-1.
+
+AXI4-Lite
+---------
+
+The slave handles one transfer at a time, on ``axi_aclk``. Every AXI output
+comes from a register.
+
+* A write is taken when ``s_axi_awvalid`` and ``s_axi_wvalid`` are both high
+  and the slave is idle: ``s_axi_awready`` and ``s_axi_wready`` are then high
+  together for one cycle. The address and the data must therefore be
+  presented together; a master that waits for ``awready`` before it raises
+  ``wvalid`` is also served, since the slave only answers both at once.
+* A read is taken when ``s_axi_arvalid`` is high and the slave is idle:
+  ``s_axi_arready`` is high for one cycle.
+* When a write and a read are both waiting in the same idle cycle, the write
+  is taken first.
+* The response (``bvalid`` or ``rvalid``) follows a few cycles later and is
+  held until its ready. The slave is idle again in the cycle after the
+  response is taken.
+* No transfer is taken while either reset is asserted or while the reset of
+  either domain has not yet been released inside the core.
+
+.. list-table:: Responses
+   :header-rows: 1
+
+   * - code
+     - name
+     - when
+   * - 0
+     - OKAY
+     - the access was done
+   * - 2
+     - SLVERR
+     - a table write to a page in use (nothing is written), or a transfer cut
+       by a reset of the core domain (see Resets)
+   * - 3
+     - DECERR
+     - an address that maps to nothing; a write changes nothing and a read
+       returns 0
+
+Read data is 0 with every response but OKAY.
+
+Register map
+------------
+
+Addresses are byte addresses; bits [1:0] are ignored.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - function
+   * - ``0x0000``
+     - CTRL
+     - read, write
+     - [0] ``run``: results enabled; [5:4] ``page``: the page in force for new
+       crossings. Other bits read 0. Reset value 0.
+   * - ``0x0004``
+     - STATUS
+     - read
+     - [0] ``switching``: 1 while a crossing that is still in flight and was
+       taken with ``run`` set carries a page other than ``CTRL.page``. Other
+       bits read 0. A write is ignored and answered OKAY.
+   * - ``0x8000 + 0x400*t + 4*w``
+     - TABLE t, word w
+     - read, write
+     - word ``w`` (0 to 255) of table ``t`` (0 to 5); ``s_axi_wstrb`` masks
+       the bytes of a write
+   * - other
+     -
+     -
+     - DECERR
+
+``s_axi_wstrb[0]`` must be set for a write to CTRL to take effect; the other
+strobes are not used there.
+
+A page is in use while it is ``CTRL.page`` and ``CTRL.run`` is set, and
+while any crossing that was taken with ``run`` set and carries it has not
+finished its last table read. A table write to a word of a page in use is
+refused with SLVERR and writes nothing. The check is made in the cycle that
+drives the memory's write port, so a switch of page is seen by every write
+answered after the switch's own response. Reads of any page are allowed at
+any time. Since a crossing's last read happens within 8 cycles of its first
+cycle, software that has switched the page can write the old page once
+STATUS.switching is 0.
+
+Resets
+------
+
+Both resets are asynchronous at the pins and are synchronized inside the
+core into their own clock, assertion and release alike. Every register that
+a reset clears takes it synchronously, so a reset never lands between the
+inputs of a memory port or of an AXI handshake.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - shortest assertion
+     - clears
+   * - ``rst_n``
+     - 16 cycles of ``clk``
+     - CTRL, the crossings in flight (their results never appear), the page
+       and run tags, the core side of the AXI bridge; ``res_valid``,
+       ``res_data`` and ``res_beat`` are 0 from the fourth ``clk`` cycle of
+       the assertion until results of a new crossing appear
+   * - ``axi_aresetn``
+     - 8 cycles of ``axi_aclk``
+     - the AXI handshake and response registers, and the core side's
+       request and completion flags
+
+The tables keep their contents through both resets.
+
+A reset of the core domain alone: the slave stops taking transfers, a
+transfer already taken and not yet answered is answered with SLVERR, and a
+table write of that transfer has either been done whole or not at all. CTRL returns to 0, so ``res_valid``
+stays low after the reset until software sets ``run`` and a crossing has
+been taken with it.
+
+A reset of the AXI domain alone: the slave drops any transfer in flight and
+gives no response for it; outputs go to 0. The core side forgets the
+request, so no stale response follows the reset. CTRL keeps its value and the
+crossings run on. A table write of the dropped transfer has either been done
+whole or not at all.
+
+After either reset is released, the slave takes a transfer within 8 cycles
+of ``axi_aclk``; a transfer presented in the first cycle after release is
+held off by ``awready`` or ``arready`` until then, and completes normally.
+
+Test
+----
+
+``scan_mode`` high holds every clock gate open and takes both resets straight
+from their pins. ``scan_en`` high selects the shift path of every scan
+flip-flop. In ``func`` mode both are 0. Each of the 40 chains runs from
+``scan_in[i]`` to ``scan_out[i]``. A lockup latch joins segments of
+different clocks inside one chain.
+
+Ports of ``ecal_part``
+----------------------
+
+The partition's timing is given from the card at its card ports in cycle t.
+All its registers are clocked by ``clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - bits
+     - side
+     - function
+   * - ``card_data``
+     - in
+     - 384
+     - east
+     - the card, cell c at [12*c +: 12]
+   * - ``card_first``, ``card_valid``
+     - in
+     - 1 each
+     - east
+     - card A; card valid
+   * - ``top_row_out``
+     - out
+     - 96
+     - north
+     - in cycle t+1: the top row of the card of cycle t, zeros for an
+       invalid card, cell x at [12*x +: 12]
+   * - ``right_col_out``
+     - out
+     - 48
+     - north
+     - in cycle t+2: the right column of the card of cycle t, zeros for an
+       invalid card, cell (7, y) at [12*y +: 12]
+   * - ``left_col_in``
+     - in
+     - 48
+     - north
+     - the left column for the card of cycle t, taken at the end of cycle
+       t+1, cell (-1, y) at [12*y +: 12]; ignored for card A
+   * - ``row_below_in``
+     - in
+     - 96
+     - south
+     - the row below for the card of cycle t, taken at the end of cycle t+1
+   * - ``corner_in``
+     - in
+     - 12
+     - south
+     - the corner for the card of cycle t, taken at the end of cycle t+1;
+       ignored for card A
+   * - ``eg_sum``
+     - out
+     - 12
+     - west
+     - in cycle t+6: the sum of the highest cluster, 0 if none
+   * - ``eg_position``
+     - out
+     - 5
+     - west
+     - in cycle t+6: its position
+   * - ``eg_electron``
+     - out
+     - 1
+     - west
+     - in cycle t+6: its label, 1 for an electron (0 when the sum is 0)
+   * - ``eg_card_b``
+     - out
+     - 1
+     - west
+     - in cycle t+6: 1 for card B
+   * - ``pi0_sum``
+     - out
+     - 13
+     - west
+     - in cycle t+8: the pi0 E_T, 0 if none
+   * - ``clk``, ``rst_n``
+     - in
+     - 1 each
+     - west
+     - clock; reset, active low and synchronous, already synchronized in
+       ``calo_core``
+   * - ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``
+     - in, in, in, out
+     - 1, 1, 8, 8
+     - west
+     - scan
+
+The core level wires ``top_row_out`` of partition p to ``row_below_in`` of
+partition p+1, bits [47:36] of ``right_col_out`` of partition p to
+``corner_in`` of partition p+1, and ``right_col_out`` of each partition to its
+own ``left_col_in``, with repeaters alone between.
+
+ECO: electron rule
+------------------
+
+The late electron rule replaces the label: a cluster is an electron when at
+least one of its four cells has its SPD bit set and at least two of them have
+their PS bit set. It is applied as an ECO to the signed-off partition and
+changes nothing else at the ports.
