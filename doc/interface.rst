@@ -552,7 +552,8 @@ All its registers are clocked by ``clk``.
      - 1 each
      - west
      - clock; reset, active low and synchronous, already synchronized in
-       ``calo_core``
+       ``calo_core``. While it is low the input stage takes every card as
+       invalid, so the outputs settle to zero
    * - ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``
      - in, in, in, out
      - 1, 1, 8, 8
