@@ -1,0 +1,141 @@
+Design review
+=============
+
+Before design work the plan was worked through case by case against the
+specification, to find cases that break it. Rows R1 to R11 come from the
+review of the architecture and rows C1 to C4 from a second reading of the
+plan. Each gives the failing case, its severity, the fix now in the plan or
+the reason for none, and the test or run that covers it. No target of the
+specification was eased by a fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 8 34 20
+
+   * - failing case
+     - severity
+     - fix or reason for none
+     - test or run
+   * - R1. One shower of 400 lies in four overlapping clusters. The highest
+       and the second cluster were both 400 and formed a pi0 of 800 from one
+       photon, which outranked a real pair of 150 and 120.
+     - high
+     - The pair is the highest cluster whose anchor lies outside the 3x3 block
+       of anchors around the highest, found by a second, masked search while
+       the 32 sums are held. The latency was recounted at 12 cycles.
+     - bench run test=directed (isolated shower, two separated photons,
+       adjacent showers across card and partition edges, ties), not yet run
+   * - R2. Port 1 was to face the partition and port 0 the strip, which no
+       orientation gives, because port 0's data is on the macro's bottom edge
+       and port 1's on its top edge. Tables 0 and 3 also put a data edge 20 um
+       from the die edge.
+     - medium
+     - Orientations follow the LEF. Tables 0 and 2 are in R0 and tables 1 and
+       3 in MX, with read-data edges facing across 95 um gaps that hold the
+       read registers, and 80 um bands at the die edges for port 0 of tables
+       0 and 3.
+     - CI floorplan check (orientation, gaps, bands) and placed timing of
+       every ``dout0`` and ``dout1`` path at ss, not yet run
+   * - R3. After a page switch two crossings still read the old page for
+       about 8 cycles. A write to the old page taken just after the switch
+       could land while port 1 still read it, and one crossing could read two
+       pages.
+     - medium
+     - The page travels with each crossing from its first cycle. A write to a
+       page in use is refused with SLVERR, checked in the cycle that drives
+       port 0, and STATUS shows a switch in flight.
+     - bench run test=pages, not yet run
+   * - R4. ``rst_n`` falling 50 ps before the edge that latches a table write
+       cleared address bit 7 ahead of the write enable, and entry 5 of the
+       live page 0 was written in place of page 2. An AXI ready could also
+       fall after the master had seen it high.
+     - medium
+     - The select, write enable and AXI handshake flops take their reset
+       synchronously. C1 extends this to every register that a reset clears.
+     - bench run test=resets, not yet run
+   * - R5. A read taken on the AXI side was lost when ``rst_n`` fell before
+       its response. The bus hung, or a stale completion answered the next
+       write after ``axi_aresetn``.
+     - medium
+     - A transfer taken when the core domain enters reset is answered with
+       SLVERR. A reset of the AXI domain alone clears the core side's request
+       and completion flags.
+     - bench run test=resets (each reset alone in every cycle of a read and a
+       write, and an access in the first cycle after each reset), not yet run
+   * - R6. AXI inputs captured straight into ``clk`` logic had under 1 ns left
+       for buffer, wire, decode and setup after the 11.2 ns input delay.
+     - medium
+     - Every ``s_axi_*`` input is registered, and every output driven, by
+       ``axi_aclk`` registers beside the west pins, and the step into ``clk``
+       logic gets a whole ``clk`` period.
+     - port timing of every ``s_axi_*`` port at ss in ``func``, at the core
+       level and flat, not yet run
+   * - R7. Results were valid from the first crossing after reset, while the
+       tables were still unwritten.
+     - low
+     - The run bit of CTRL, cleared by either reset, gates ``res_valid``.
+     - bench run test=resets, not yet run
+   * - R8. An invalid card of all ones still fed its top row and right column
+       to its neighbors, where it formed a saturated false electron.
+     - low
+     - The input stage clears the E_T, PS and SPD bits of an invalid card
+       before its edge registers are loaded.
+     - bench run test=directed, not yet run
+   * - R9. 386 card pins on the 513 um partition edge and 770 notch pins over
+       the 400 um corridor did not fit the pin placer's default spacing of two
+       tracks (377 and 651 places).
+     - low
+     - The dense edges take pins on adjacent tracks, met3 on the partition's
+       east edge and met2 with met4 on the south notch edge.
+     - pin placement at both levels without error, and the CI floorplan check
+       of pin sides, not yet run
+   * - R10. Spare gates placed for a metal-only ECO would serve no function.
+     - low
+     - No spare cells are placed. The ECO puts its new gates in the
+       partition's free rows.
+     - ECO run, with the instances touched counted against 3%, not yet run
+   * - R11. A synthesis at ``POSITIONS`` = 16 would be a reduced stand-in, and
+       16 misses the throughput target in any case.
+     - low
+     - Only 32 is built, and the plan gives the reason for rejecting 16.
+     - first synthesis record in runs/, not yet run
+   * - C1. A core reset falling between edges during a table write cleared
+       the address and data flops at once, while select and write enable
+       waited for the edge, and the macro could write zero into entry 0 of
+       page 0. Port 1's address also came from asynchronously reset flops.
+     - high
+     - Both resets are synchronized into their clock at assertion as well as
+       at release, and every register that a reset clears takes it
+       synchronously. Every macro input changes only at clock edges.
+     - bench run test=resets, with resets asserted between clock edges during
+       table writes (the word holds its old or its complete new value), not
+       yet run
+   * - C2. The adder added the facing card's best E_T even when that cluster
+       did not lie in front of the hadron cluster. With card A of partition 0
+       best at 300 on ECAL x 0-1, y 0-1 (facing HCAL cell (0,0)) and a hadron
+       cluster of 100 on HCAL x 2-3, y 0-1, it gave 400 instead of 100.
+     - medium
+     - The facing HCAL cell from the ECAL table is compared with the four
+       cells of the hadron cluster, and the E_T is added only on a match.
+       HCAL card 0 waits for card B's lookups.
+     - bench run test=directed, with a case of each outcome, not yet run
+   * - C3. Synchronously reset AXI handshake flops sampled an asynchronous
+       assertion at different edges. ``awready`` could stay high while the
+       state flop beside it was reset, and an accepted write got no response.
+     - medium
+     - The assertion is synchronized into each clock that receives it, and
+       all those flops take the one registered copy. A transfer accepted
+       before the copy arrives is answered with SLVERR. The delay counts in
+       the minimum reset lengths of the interface specification's Resets
+       section.
+     - bench run test=resets, with resets asserted near ``axi_aclk`` edges in
+       every cycle of a transfer, not yet run
+   * - C4. The core-level IR analysis counted only the six macros' 36 mW as
+       macro power and left out the four partitions, whose current also
+       flows in the core level's met5 straps.
+     - medium
+     - Each partition's power from its own workload run is applied at its
+       supply pins in the core-level analysis, which is the sign-off
+       command's default for a hardened block. The check does not pass while
+       any macro has no power.
+     - core-level IR analysis at the first full sign-off, not yet run

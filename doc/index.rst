@@ -1,0 +1,24 @@
+Validation core
+===============
+
+These documents describe the calorimeter trigger's electron, photon and
+neutral-pion validation core, ``calo_core``, and its hardened partition,
+``ecal_part``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - document
+     - contents
+   * - `Interface <interface.html>`_
+     - ports, clusters, tables, results, AXI4-Lite register map and resets,
+       as seen by the testbench and the reference model
+   * - `Plan <plan.html>`_
+     - design and data flow, units, pipeline, memories, clocks and resets,
+       floorplan, port timing and the sizes derived from them
+   * - `Design review <design_review.html>`_
+     - failing cases found in the plan, their fixes and the runs that cover
+       them
+   * - `Integration <integration.html>`_
+     - what the chip must provide around the block, software procedures,
+       hand-off views, budgets and power
