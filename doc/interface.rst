@@ -120,7 +120,8 @@ the row below HCAL card 0 and the left column of both cards read as zero.
 Each HCAL card gives its highest cluster (largest sum, lowest position on a
 tie), present when its sum is not zero. The global HCAL cell of the
 cluster's anchor is ``(x, Y)``; its cells are ``(x, Y)``, ``(x-1, Y)``,
-``(x, Y-1)`` and ``(x-1, Y-1)``.
+``(x, Y-1)`` and ``(x-1, Y-1)``. A cell with x = -1 or Y = -1 lies outside
+the region and matches no ECAL lookup.
 
 Tables
 ------
