@@ -1,0 +1,59 @@
+# synthesis, place and route, equivalence: the only place that names the tools
+
+THREADS ?= 4
+SYNTH := gatesyn
+PNR := laypnr -threads $(THREADS) -no_splash -exit
+EQCHECK := eqcheck
+
+# what the layout tool prints for a constraint that matches nothing
+PNR_UNMATCHED := \[WARNING STA-0(349|351|353|361|363|366|471)\]
+
+SLOW_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+
+# $(call synthesize,TOP,SDC,FOLDER,SOURCES,OPTIONS)
+define synthesize
+	@mkdir -p $(3)
+	/usr/bin/time -f '%e s, %M kB' -o $(3)/synth.time \
+	$(SYNTH) tools/synth.tcl -top $(1) -sdc $(2) -out $(3) -threads $(THREADS) $(5) $(4) \
+	    > $(3)/synth.log 2>&1 || { tail -30 $(3)/synth.log; exit 1; }
+	@grep -E 'FLOW-040|PROOF-001' $(3)/synth.log
+endef
+
+# $(call pnr_stage,SCRIPT,LOG): a stage fails on an error and on any constraint that matches nothing
+define pnr_stage
+	@mkdir -p $(dir $(2))
+	/usr/bin/time -f '%e s, %M kB' -o $(basename $(2)).time \
+	$(PNR) -log $(2) $(1) > /dev/null 2>&1 || { tail -30 $(2); exit 1; }
+	@if grep -E '$(PNR_UNMATCHED)' $(2); then echo "$(2): constraints that match nothing"; exit 1; fi
+endef
+
+# $(call eqcheck_synth,TOP,FOLDER,SOURCES): the synthesized netlist against the RTL.
+# The checker refuses links and inputs in its own folder, so it runs in the real
+# folder with its inputs one level below.
+define eqcheck_synth
+	@rm -rf $(2)/eqcheck && mkdir -p $(2)/eqcheck/in
+	$(SYNTH) ref --top $(1) --lib $(SLOW_LIB) -o $(2)/eqcheck/in/ref.v \
+	    --findings $(2)/eqcheck/in/findings.txt $(3) > $(2)/eqcheck/ref.log 2>&1 \
+	    || { tail -20 $(2)/eqcheck/ref.log; exit 1; }
+	@touch $(2)/eqcheck/in/ref.v.boxes
+	cp $(2)/synth.v $(2)/eqcheck/in/synth.v
+	cp -r $(2)/stages $(2)/eqcheck/in/stages
+	@{ echo "input_paths:"; \
+	   echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	   echo "  - ['in/synth.v', 'in/ref.v.boxes']"; \
+	   echo "verilog_design1_top: '$(1)'"; \
+	   echo "verilog_design2_top: '$(1)'"; \
+	   echo "liberty_files: ['$(SLOW_LIB)']"; \
+	   echo "mode: replace"; \
+	   echo "golden_x: free"; \
+	   echo "coarse_cells: true"; \
+	   echo "clock: ['clk']"; \
+	   echo "hints: ['in/stages']"; \
+	   echo "threads: $(THREADS)"; \
+	   echo "budget_wall_s: 3600"; \
+	   echo "report_json: 'report.json'"; \
+	   echo "log_file: 'eqcheck.log'"; } > $(2)/eqcheck/job.yaml
+	cd $$(realpath $(2)/eqcheck) && /usr/bin/time -f '%e s, %M kB' -o eqcheck.time \
+	    $(EQCHECK) --config job.yaml > run.log 2>&1 || { tail -30 run.log; exit 1; }
+	@tail -3 $(2)/eqcheck/run.log
+endef
