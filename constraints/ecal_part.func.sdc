@@ -1,0 +1,52 @@
+# core clock
+create_clock -name clk -period 12.475 [get_ports clk]
+set_clock_uncertainty -setup 0.375 [get_clocks clk]
+set_clock_uncertainty -hold 0.05 [get_clocks clk]
+
+# shift paths are off in functional mode
+set_case_analysis 0 [get_ports scan_en]
+# clock gates follow their functional enables
+set_case_analysis 0 [get_ports scan_mode]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# boundary
+set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
+set_load 0.010 [all_outputs]
+
+# port budgets, counted from the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# card
+set card [get_ports {card_data[*] card_first card_valid}]
+set_input_delay {*}$outside -max 8.0 $card
+set_input_delay {*}$outside -min 0.0 $card
+
+# neighbor exchange
+set neighbor_in [get_ports {row_below_in[*] corner_in[*] left_col_in[*]}]
+set_input_delay {*}$outside -max 8.0 $neighbor_in
+set_input_delay {*}$outside -min 0.0 $neighbor_in
+set neighbor_out [get_ports {top_row_out[*] right_col_out[*]}]
+set_output_delay {*}$outside -max 8.0 $neighbor_out
+set_output_delay {*}$outside -min 0.0 $neighbor_out
+
+# candidates
+set candidates [get_ports {eg_sum[*] eg_position[*] eg_electron eg_card_b pi0_sum[*]}]
+set_output_delay {*}$outside -max 8.0 $candidates
+set_output_delay {*}$outside -min 0.0 $candidates
+
+# reset, synchronized in the core level
+set_input_delay {*}$outside -max 8.0 [get_ports rst_n]
+set_input_delay {*}$outside -min 0.0 [get_ports rst_n]
+
+# test ports, idle in this mode
+set test_in [get_ports {scan_en scan_mode scan_in[*]}]
+set_input_delay {*}$outside -max 8.0 $test_in
+set_input_delay {*}$outside -min 0.0 $test_in
+set_output_delay {*}$outside -max 8.0 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]

@@ -1,0 +1,37 @@
+# scan shift clock
+create_clock -name clk -period 50.0 [get_ports clk]
+set_clock_uncertainty -setup 0.375 [get_clocks clk]
+set_clock_uncertainty -hold 0.05 [get_clocks clk]
+
+# every scan flop takes its shift input
+set_case_analysis 1 [get_ports scan_en]
+# clock gates are held open for the shift
+set_case_analysis 1 [get_ports scan_mode]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# boundary
+set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
+set_load 0.010 [all_outputs]
+
+# port budgets, counted from the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# scan chains
+set_input_delay {*}$outside -max 20.0 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -min 0.0 [get_ports {scan_in[*]}]
+set_output_delay {*}$outside -max 20.0 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]
+
+# functional ports keep their budgets
+set data_in [get_ports {card_data[*] card_first card_valid row_below_in[*] corner_in[*] left_col_in[*] rst_n scan_en scan_mode}]
+set_input_delay {*}$outside -max 8.0 $data_in
+set_input_delay {*}$outside -min 0.0 $data_in
+set data_out [get_ports {top_row_out[*] right_col_out[*] eg_sum[*] eg_position[*] eg_electron eg_card_b pi0_sum[*]}]
+set_output_delay {*}$outside -max 8.0 $data_out
+set_output_delay {*}$outside -min 0.0 $data_out
