@@ -1,0 +1,93 @@
+include = "signoff/ecal_part.limits.toml"
+design = "designs/ecal_part.json"
+
+[files]
+synth = "build/ecal_part/synth.v"
+def = "build/ecal_part/5_finish.def"
+gds = "build/ecal_part/5_finish.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ecal_part.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ecal_part.shift.sdc"]
+
+# provisional port budgets, counted from the mean clock arrival
+[[timing.port]]
+name = "card_*"
+modes = ["func", "shift"]
+input_ns = [0.0, 8.0]
+
+[[timing.port]]
+name = "row_below_in"
+modes = ["func", "shift"]
+input_ns = [0.0, 8.0]
+
+[[timing.port]]
+name = "corner_in"
+modes = ["func", "shift"]
+input_ns = [0.0, 8.0]
+
+[[timing.port]]
+name = "left_col_in"
+modes = ["func", "shift"]
+input_ns = [0.0, 8.0]
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func", "shift"]
+input_ns = [0.0, 8.0]
+
+[[timing.port]]
+name = "top_row_out"
+modes = ["func", "shift"]
+output_ns = [0.0, 8.0]
+
+[[timing.port]]
+name = "right_col_out"
+modes = ["func", "shift"]
+output_ns = [0.0, 8.0]
+
+[[timing.port]]
+name = "eg_*"
+modes = ["func", "shift"]
+output_ns = [0.0, 8.0]
+
+[[timing.port]]
+name = "pi0_sum"
+modes = ["func", "shift"]
+output_ns = [0.0, 8.0]
+
+[[timing.port]]
+name = "scan_in"
+modes = ["func"]
+input_ns = [0.0, 8.0]
+
+[[timing.port]]
+name = "scan_out"
+modes = ["func"]
+output_ns = [0.0, 8.0]
+
+[[timing.port]]
+name = "scan_in"
+modes = ["shift"]
+input_ns = [0.0, 20.0]
+
+[[timing.port]]
+name = "scan_out"
+modes = ["shift"]
+output_ns = [0.0, 20.0]
+
+[[timing.port]]
+name = "*"
+modes = ["func", "shift"]
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 10.0
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains stitched after global placement"
