@@ -1,0 +1,183 @@
+# core level calo_core: synthesis, floorplan, placement and the checks of CI
+
+ifndef PNR
+include tools/flow.mk
+endif
+
+SIGNOFF ?= signoff
+PYTHON ?= python3
+
+calo_core := build/calo_core
+calo_core_views := $(calo_core)/views
+calo_core_sdc := constraints/calo_core.func.sdc
+calo_core_json := design.json
+
+# the sources of this level, as the design description lists them, without the partition's
+calo_core_rtl := $(filter-out rtl/ecal_part/%,$(if $(wildcard $(calo_core_json)),$(shell $(PYTHON) -c \
+    "import json; print(' '.join(json.load(open('$(calo_core_json)'))['files']))"),$(wildcard rtl/lib/*.sv rtl/calo_core/*.sv)))
+
+# content key of a stage: sums of its input files and settings, rewritten only when they change
+ifndef stage_key
+define stage_key
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo '$(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
+endef
+settings_of = $(foreach name,$(1),$(name)=$($(name)))
+endif
+
+.PHONY: calo_core-force
+calo_core-force:
+
+# SRAM views for the run
+# The macro's Liberty puts a 0.04 ns slew limit on its address and mask pins that no
+# cell meets; the run's copy drops it and the constraints bound those pins instead.
+# Its LEF has no antenna figures, so the run's copy gives each input a gate area
+# that the router's antenna repair can work from.
+calo_core_sram := sky130_sram_1kbyte_1rw1r_32x256_8
+calo_core_sram_kit := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+calo_core_sram_lib := $(calo_core_views)/$(calo_core_sram)_TT_1p8V_25C.lib
+calo_core_sram_lef := $(calo_core_views)/$(calo_core_sram).lef
+
+$(calo_core_sram_lib): $(calo_core_sram_kit)/lib/$(calo_core_sram)_TT_1p8V_25C.lib
+	@mkdir -p $(@D)
+	sed '/max_transition *: *0.04 *;/d' $< > $@
+
+$(calo_core_sram_lef): $(calo_core_sram_kit)/lef/$(calo_core_sram).lef
+	@mkdir -p $(@D)
+	awk '/^ *PIN /{pin = 1} /^ *OBS/{pin = 0} {print} pin && /DIRECTION INPUT/{print "      ANTENNAGATEAREA 0.06 ;"}' $< > $@
+
+# partition views
+# The partition is a black box at this level: its abstract and slow Liberty where
+# they are built, else an empty module of its RTL's ports for an early run.
+calo_core_part_lef := build/ecal_part/views/ecal_part.lef
+calo_core_part_lib := build/ecal_part/views/ecal_part_ss.lib
+ifdef ecal_part_views
+calo_core_part_views := $(calo_core_part_lef) $(calo_core_part_lib)
+else
+calo_core_part_views := $(wildcard $(calo_core_part_lef) $(calo_core_part_lib))
+endif
+ifeq ($(words $(calo_core_part_views)),2)
+calo_core_part_options := -lib $(calo_core_part_lib) -lef $(calo_core_part_lef)
+calo_core_part_rtl :=
+else
+calo_core_part_options := -blackbox ecal_part
+calo_core_part_rtl := rtl/ecal_part/ecal_part.sv
+endif
+
+# kit
+$(calo_core)/%: export PLATFORM_DIR = $(FLOW_HOME)/platforms/sky130hd
+$(calo_core)/%: export TECH_LEF = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef
+$(calo_core)/%: export SC_LEF = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
+$(calo_core)/%: export LIB_SLOW = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+$(calo_core)/%: export DONT_USE_CELLS = sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow_*
+$(calo_core)/%: export DESIGN_NAME = calo_core
+$(calo_core)/%: export RESULTS_DIR = $(calo_core)
+$(calo_core)/%: export REPORTS_DIR = $(calo_core)/reports
+$(calo_core)/%: export NETLIST = $(calo_core)/synth.v
+$(calo_core)/%: export SDC_FILE = $(calo_core_sdc)
+$(calo_core)/%: export SRAM_MASTER = $(calo_core_sram)
+$(calo_core)/%: export SRAM_LEF = $(calo_core_sram_lef)
+$(calo_core)/%: export SRAM_LIB = $(calo_core_sram_lib)
+$(calo_core)/%: export PART_MASTER = ecal_part
+$(calo_core)/%: export PART_LEF = $(calo_core_part_lef)
+$(calo_core)/%: export PART_LIB = $(calo_core_part_lib)
+calo_core_kit_settings := PLATFORM_DIR TECH_LEF SC_LEF LIB_SLOW DONT_USE_CELLS DESIGN_NAME NETLIST SDC_FILE \
+    SRAM_MASTER SRAM_LEF SRAM_LIB PART_MASTER PART_LEF PART_LIB
+
+# floorplan
+# The receiver's corner (1190 um) is fixed by the chip; the die is twice as wide and
+# as tall as the partition column with its edge margins. The partitions' east edges
+# stand 30 um inside the corner for the straight card wires of partitions 2 and 3,
+# and the 40 um channels take the neighbor wires and their repeaters. Each ECAL table
+# stands 40 um west of its partition, where its port 1 address pins face the
+# partition's candidate outputs. The 80 um bands hold port 0 of tables 0 and 3, the
+# 95 um read gaps the read registers of both tables that face them, and the strip
+# around the middle takes what is left. The HCAL tables leave 200 um at the east edge
+# for the HCAL clustering between them and the HCAL pins.
+$(calo_core)/%: export PLACE_SITE = unithd
+$(calo_core)/%: export RECEIVER_X = 1190
+$(calo_core)/%: export PART_NOTCH_MARGIN = 30
+$(calo_core)/%: export PART_CHANNEL = 40
+$(calo_core)/%: export PART_EDGE_MARGIN = 20
+$(calo_core)/%: export SRAM_PART_CHANNEL = 40
+$(calo_core)/%: export SRAM_BAND = 80
+$(calo_core)/%: export SRAM_READ_GAP = 95
+$(calo_core)/%: export HCAL_STRIP = 200
+$(calo_core)/%: export CORE_MARGIN = 5.52
+$(calo_core)/%: export MACRO_HALO = 5
+$(calo_core)/%: export MIN_ROUTING_LAYER = met1
+$(calo_core)/%: export MAX_ROUTING_LAYER = met5
+$(calo_core)/%: export MIN_CLOCK_ROUTING_LAYER = met3
+$(calo_core)/%: export TAP_CELL_NAME = sky130_fd_sc_hd__tapvpwrvgnd_1
+$(calo_core)/%: export TAP_DISTANCE = 14
+$(calo_core)/%: export PIN_LAYER_HORIZONTAL = met3
+$(calo_core)/%: export PIN_LAYER_VERTICAL = met2
+$(calo_core)/%: export PIN_CORNER_KEEPOUT = 6
+$(calo_core)/%: export PIN_LENGTH = 1.0
+$(calo_core)/%: export PDN_RAIL_WIDTH = 0.48
+$(calo_core)/%: export PDN_STRAP_WIDTH = 1.6
+$(calo_core)/%: export PDN_MET4_PITCH = 27.14
+$(calo_core)/%: export PDN_MET4_OFFSET = 13.57
+$(calo_core)/%: export PDN_MET5_PITCH = 27.2
+$(calo_core)/%: export PDN_MET5_OFFSET = 13.6
+$(calo_core)/%: export SCAN_ENABLE_PORT = scan_en
+calo_core_floorplan_settings := PLACE_SITE RECEIVER_X PART_NOTCH_MARGIN PART_CHANNEL PART_EDGE_MARGIN \
+    SRAM_PART_CHANNEL SRAM_BAND SRAM_READ_GAP HCAL_STRIP CORE_MARGIN MACRO_HALO MIN_ROUTING_LAYER \
+    MAX_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER TAP_CELL_NAME TAP_DISTANCE PIN_LAYER_HORIZONTAL \
+    PIN_LAYER_VERTICAL PIN_CORNER_KEEPOUT PIN_LENGTH PDN_RAIL_WIDTH PDN_STRAP_WIDTH PDN_MET4_PITCH \
+    PDN_MET4_OFFSET PDN_MET5_PITCH PDN_MET5_OFFSET SCAN_ENABLE_PORT
+
+# placement
+$(calo_core)/%: export PLACE_DENSITY = 0.55
+$(calo_core)/%: export SCAN_CHAINS = 8
+$(calo_core)/%: export SCAN_IN_PORT = scan_in
+$(calo_core)/%: export SCAN_OUT_PORT = scan_out
+$(calo_core)/%: export SCAN_LANE_HEIGHT = 30
+$(calo_core)/%: export PORT_BUFFER_CELL = sky130_fd_sc_hd__buf_2
+$(calo_core)/%: export CASE_PORTS = scan_en scan_mode
+$(calo_core)/%: export TIE_CELL = sky130_fd_sc_hd__conb_1
+$(calo_core)/%: export TIE_LOW_PORT = sky130_fd_sc_hd__conb_1/LO
+$(calo_core)/%: export TIE_HIGH_PORT = sky130_fd_sc_hd__conb_1/HI
+$(calo_core)/%: export TIE_SEPARATION = 3
+calo_core_place_settings := PLACE_DENSITY SCAN_CHAINS SCAN_IN_PORT SCAN_OUT_PORT SCAN_LANE_HEIGHT \
+    PORT_BUFFER_CELL CASE_PORTS TIE_CELL TIE_LOW_PORT TIE_HIGH_PORT TIE_SEPARATION
+
+calo_core_fp_scripts := flow/calo_core/1_floorplan.tcl flow/calo_core/pins.tcl flow/calo_core/scan.tcl \
+    flow/calo_core/checks.tcl
+calo_core_place_scripts := flow/calo_core/2_place.tcl flow/calo_core/scan.tcl flow/calo_core/checks.tcl \
+    flow/calo_core/reports.tcl
+
+# synthesis
+$(calo_core)/synth.key: $(calo_core_sram_lib) $(calo_core_sram_lef) $(calo_core_part_views) calo_core-force
+	$(call stage_key,$(calo_core_rtl) $(calo_core_part_rtl) $(calo_core_sdc) $(calo_core_sram_lib) \
+	    $(calo_core_sram_lef) $(calo_core_part_views) tools/synth.tcl tools/flow.mk,$(calo_core_part_options))
+
+$(calo_core)/synth.v: $(calo_core)/synth.key
+	$(call synthesize,calo_core,$(calo_core_sdc),$(calo_core),$(calo_core_rtl) $(calo_core_part_rtl), \
+	    $(calo_core_part_options) -lib $(calo_core_sram_lib) -lef $(calo_core_sram_lef))
+
+# floorplan
+$(calo_core)/1_floorplan.key: $(calo_core)/synth.v calo_core-force
+	$(call stage_key,$(calo_core)/synth.v $(calo_core_sdc) $(calo_core_fp_scripts) $(calo_core_sram_lib) \
+	    $(calo_core_sram_lef) $(calo_core_part_views) tools/flow.mk, \
+	    $(call settings_of,$(calo_core_kit_settings) $(calo_core_floorplan_settings)))
+
+$(calo_core)/1_floorplan.odb: $(calo_core)/1_floorplan.key
+	$(call pnr_stage,flow/calo_core/1_floorplan.tcl,$(calo_core)/logs/1_floorplan.log)
+
+# placement
+$(calo_core)/2_place.key: $(calo_core)/1_floorplan.odb calo_core-force
+	$(call stage_key,$(calo_core)/1_floorplan.odb $(calo_core_sdc) $(calo_core_place_scripts) \
+	    $(calo_core_part_views) tools/flow.mk, \
+	    $(call settings_of,$(calo_core_kit_settings) $(calo_core_place_settings)))
+
+$(calo_core)/2_place.odb: $(calo_core)/2_place.key
+	$(call pnr_stage,flow/calo_core/2_place.tcl,$(calo_core)/logs/2_place.log)
+
+$(calo_core)/%.def: $(calo_core)/%.odb ;
+
+.PHONY: calo_core-synth calo_core-floorplan calo_core-place
+calo_core-synth: $(calo_core)/synth.v
+calo_core-floorplan: $(calo_core)/1_floorplan.odb
+calo_core-place: $(calo_core)/2_place.odb
