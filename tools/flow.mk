@@ -5,8 +5,9 @@ SYNTH := gatesyn
 PNR := laypnr -threads $(THREADS) -no_splash -exit
 EQCHECK := eqcheck
 
-# what the layout tool prints for a constraint that matches nothing
+# what the tools print for a constraint that matches nothing or fails
 PNR_UNMATCHED := \[WARNING STA-0(349|351|353|361|363|366|471)\]
+SYNTH_UNMATCHED := \[SDC-002\]
 
 SLOW_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 
@@ -16,6 +17,7 @@ define synthesize
 	/usr/bin/time -f '%e s, %M kB' -o $(3)/synth.time \
 	$(SYNTH) tools/synth.tcl -top $(1) -sdc $(2) -out $(3) -threads $(THREADS) $(5) $(4) \
 	    > $(3)/synth.log 2>&1 || { tail -30 $(3)/synth.log; exit 1; }
+	@if grep -E '$(SYNTH_UNMATCHED)' $(3)/synth.log; then echo "$(3)/synth.log: constraints not applied"; exit 1; fi
 	@grep -E 'FLOW-040|PROOF-001' $(3)/synth.log
 endef
 
