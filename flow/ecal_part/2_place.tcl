@@ -6,8 +6,6 @@ set reports $::env(REPORTS_DIR)
 file mkdir $reports
 
 # design
-read_lef $::env(TECH_LEF)
-read_lef $::env(SC_LEF)
 read_liberty $::env(LIB_SLOW)
 read_db $out/1_floorplan.odb
 read_sdc $::env(SDC_FILE)
@@ -52,6 +50,7 @@ report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -
 report_checks -path_delay min -group_path_count 5 -digits 3 > $reports/2_place_hold.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/2_place_limits.txt
 with_output_to_variable summary {
+    report_worst_slack -max -digits 3
     report_wns -digits 3
     report_tns -digits 3
     report_worst_slack -min -digits 3

@@ -4,8 +4,6 @@ set views $::env(VIEWS_DIR)
 set corner $::env(VIEW_CORNER)
 file mkdir $views
 
-read_lef $::env(TECH_LEF)
-read_lef $::env(SC_LEF)
 read_liberty $::env(LIB_DIR)/sky130_fd_sc_hd__$::env(VIEW_LIB_CORNER).lib
 read_db $::env(VIEW_DB)
 read_sdc $::env(VIEW_SDC)
