@@ -1,0 +1,3 @@
+# the partition's constraints with one exception on a port that does not exist
+source constraints/ecal_part.func.sdc
+set_false_path -to [get_ports eg_photon]
