@@ -29,20 +29,20 @@ define pnr_stage
 	@if grep -E '$(PNR_UNMATCHED)' $(2); then echo "$(2): constraints that match nothing"; exit 1; fi
 endef
 
-# $(call eqcheck_synth,TOP,FOLDER,SOURCES): the synthesized netlist against the RTL.
-# The checker refuses links and inputs in its own folder, so it runs in the real
-# folder with its inputs one level below.
-define eqcheck_synth
-	@rm -rf $(2)/eqcheck && mkdir -p $(2)/eqcheck/in
-	$(SYNTH) ref --top $(1) --lib $(SLOW_LIB) -o $(2)/eqcheck/in/ref.v \
-	    --findings $(2)/eqcheck/in/findings.txt $(3) > $(2)/eqcheck/ref.log 2>&1 \
-	    || { tail -20 $(2)/eqcheck/ref.log; exit 1; }
-	@touch $(2)/eqcheck/in/ref.v.boxes
-	cp $(2)/synth.v $(2)/eqcheck/in/synth.v
-	cp -r $(2)/stages $(2)/eqcheck/in/stages
+# $(call eqcheck_rtl,TOP,FOLDER,SOURCES,NETLIST,HINTS,REMOVED_OUTPUTS,HELD_INPUTS): a netlist
+# against the RTL, with outputs that the netlist lacks taken off the reference and
+# inputs held at 0. The checker refuses links and inputs in its own folder, so it
+# runs in the real folder with its inputs one level below.
+define eqcheck_rtl
+	@rm -rf $(2) && mkdir -p $(2)/in
+	$(SYNTH) ref --top $(1) --lib $(SLOW_LIB) $(foreach port,$(6),--remove-port $(port)) \
+	    -o $(2)/in/ref.v --findings $(2)/in/findings.txt $(3) > $(2)/ref.log 2>&1 \
+	    || { tail -20 $(2)/ref.log; exit 1; }
+	cp $(4) $(2)/in/netlist.v
+	$(if $(5),cp -r $(5) $(2)/in/hints)
 	@{ echo "input_paths:"; \
 	   echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
-	   echo "  - ['in/synth.v', 'in/ref.v.boxes']"; \
+	   echo "  - ['in/netlist.v', 'in/ref.v.boxes']"; \
 	   echo "verilog_design1_top: '$(1)'"; \
 	   echo "verilog_design2_top: '$(1)'"; \
 	   echo "liberty_files: ['$(SLOW_LIB)']"; \
@@ -50,12 +50,16 @@ define eqcheck_synth
 	   echo "golden_x: free"; \
 	   echo "coarse_cells: true"; \
 	   echo "clock: ['clk']"; \
-	   echo "hints: ['in/stages']"; \
+	   $(if $(7),echo "constants: {$(subst =,: ,$(subst $(space),$(comma) ,$(strip $(addsuffix =0,$(7)))))}";) \
+	   $(if $(5),echo "hints: ['in/hints']";) \
 	   echo "threads: $(THREADS)"; \
 	   echo "budget_wall_s: 3600"; \
 	   echo "report_json: 'report.json'"; \
-	   echo "log_file: 'eqcheck.log'"; } > $(2)/eqcheck/job.yaml
-	cd $$(realpath $(2)/eqcheck) && /usr/bin/time -f '%e s, %M kB' -o eqcheck.time \
+	   echo "log_file: 'eqcheck.log'"; } > $(2)/job.yaml
+	cd $$(realpath $(2)) && /usr/bin/time -f '%e s, %M kB' -o eqcheck.time \
 	    $(EQCHECK) --config job.yaml > run.log 2>&1 || { tail -30 run.log; exit 1; }
-	@tail -3 $(2)/eqcheck/run.log
+	@tail -1 $(2)/run.log
 endef
+comma := ,
+empty :=
+space := $(empty) $(empty)
