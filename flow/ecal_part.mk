@@ -153,13 +153,17 @@ $(ecal_part_views)/ecal_part.lef: $(ecal_part_views)/ecal_part_ss.lib ;
 ecal_part-views: $(ecal_part_views)/ecal_part.lef $(ecal_part_views)/ecal_part_ss.lib \
     $(ecal_part_views)/ecal_part_tt.lib $(ecal_part_views)/ecal_part_ff.lib
 
-# equivalence of the synthesized netlist with the RTL
-$(ecal_part)/eqcheck.pass: $(ecal_part)/synth.v
-	$(call eqcheck_synth,ecal_part,$(ecal_part),$(ecal_part_rtl))
+# equivalence with the RTL: the synthesized netlist, and the placed one in functional mode
+$(ecal_part)/eqcheck_synth.pass: $(ecal_part)/synth.v
+	$(call eqcheck_rtl,ecal_part,$(ecal_part)/eqcheck_synth,$(ecal_part_rtl),$<,$(ecal_part)/stages)
+	@touch $@
+
+$(ecal_part)/eqcheck_place.pass: $(ecal_part)/2_place.odb
+	$(call eqcheck_rtl,ecal_part,$(ecal_part)/eqcheck_place,$(ecal_part_rtl),$(ecal_part)/2_place.functional.v,,scan_out,scan_en)
 	@touch $@
 
 .PHONY: ecal_part-eqcheck
-ecal_part-eqcheck: $(ecal_part)/eqcheck.pass
+ecal_part-eqcheck: $(ecal_part)/eqcheck_synth.pass $(ecal_part)/eqcheck_place.pass
 
 # floorplan rules of the placed partition
 ecal_part_floorplan_rules := \
@@ -185,8 +189,10 @@ ci-ecal_part-flow: $(ecal_part)/2_place.odb
 ci-ecal_part-early: $(ecal_part)/2_place.def
 	$(SIGNOFF) run signoff/ecal_part.toml --early $<
 
+# ECAL_PART_CHECK_ARGS adds or overrides rules, or names another DEF, for a trial by hand
+ECAL_PART_CHECK_ARGS ?=
 ci-ecal_part-floorplan: $(ecal_part)/2_place.def
 	$(PYTHON) flow/check_floorplan.py --def $< $(ecal_part_lefs) --netlist $(ecal_part)/synth.v \
-	    $(ecal_part_floorplan_rules)
+	    $(ecal_part_floorplan_rules) $(ECAL_PART_CHECK_ARGS)
 
-ci-ecal_part-eqcheck: $(ecal_part)/eqcheck.pass
+ci-ecal_part-eqcheck: $(ecal_part)/eqcheck_synth.pass $(ecal_part)/eqcheck_place.pass

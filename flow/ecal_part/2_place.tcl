@@ -69,3 +69,9 @@ check_constrained
 write_db $out/2_place.odb
 write_def $out/2_place.def
 write_verilog $out/2_place.v
+
+# netlist for the functional comparison with the RTL: scan outputs off, taps left out
+foreach port [$block getBTerms] {
+    if {[string match "$::env(SCAN_OUT_PORT)*" [$port getName]]} { odb::dbBTerm_destroy $port }
+}
+write_verilog -remove_cells $::env(TAP_CELL_NAME) $out/2_place.functional.v
