@@ -15,19 +15,19 @@ def read_lef(paths):
     cells, layers, sites = {}, [], {}
     for path in paths:
         text = open(path).read()
-        for match in re.finditer(r"^SITE (\S+)(.*?)^END \1", text, re.S | re.M):
+        for match in re.finditer(r"^SITE (\S+)(.*?)^END\s+\1\b", text, re.S | re.M):
             size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", match.group(2))
             if size:
                 sites[match.group(1)] = (float(size.group(1)), float(size.group(2)))
-        for match in re.finditer(r"^LAYER (\S+)(.*?)^END \1", text, re.S | re.M):
+        for match in re.finditer(r"^LAYER (\S+)(.*?)^END\s+\1\b", text, re.S | re.M):
             if re.search(r"TYPE\s+ROUTING", match.group(2)):
                 layers.append(match.group(1))
-        for match in re.finditer(r"^MACRO (\S+)(.*?)^END \1", text, re.S | re.M):
+        for match in re.finditer(r"^MACRO (\S+)(.*?)^END\s+\1\b", text, re.S | re.M):
             body = match.group(2)
             size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body)
             kind = re.search(r"CLASS\s+(\w+(?:\s+\w+)?)\s*;", body)
             pins = {}
-            for pin in re.finditer(r"PIN (\S+)(.*?)END \1", body, re.S):
+            for pin in re.finditer(r"\bPIN (\S+)(.*?)\bEND\s+\1\b", body, re.S):
                 direction = re.search(r"DIRECTION\s+(\w+)", pin.group(2))
                 pins[pin.group(1)] = direction.group(1) if direction else "INPUT"
             cells[match.group(1)] = {
