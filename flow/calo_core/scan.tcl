@@ -148,15 +148,21 @@ proc scan_stitch {block chains in_pattern out_pattern lane_height_um} {
     set chain 0
     set lengths {}
     foreach clock [lsort [dict keys $domains]] {
-        # walk order, with each follower moved behind its leader
+        # walk order, with each follower of the same clock moved behind its leader
+        set members_of_clock {}
+        foreach inst [dict get $domains $clock] { dict set members_of_clock $inst 1 }
         set followers {}
+        set followed {}
         foreach inst [dict get $domains $clock] {
             set follower [scan_follower $inst]
-            if {$follower ne ""} { dict set followers $inst $follower }
+            if {$follower ne "" && [dict exists $members_of_clock $follower]} {
+                dict set followers $inst $follower
+                dict set followed $follower 1
+            }
         }
         set order {}
         foreach inst [dict get $domains $clock] {
-            if {$inst in [dict values $followers]} continue
+            if {[dict exists $followed $inst]} continue
             lassign [scan_center $inst] x y
             set lane [expr {$y / $lane_height}]
             set unit [list $inst]
