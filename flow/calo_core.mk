@@ -13,8 +13,8 @@ calo_core_sdc := constraints/calo_core.func.sdc
 calo_core_json := design.json
 
 # the sources of this level, as the design description lists them, without the partition's
-calo_core_rtl := $(filter-out rtl/ecal_part/%,$(if $(wildcard $(calo_core_json)),$(shell $(PYTHON) -c \
-    "import json; print(' '.join(json.load(open('$(calo_core_json)'))['files']))"),$(wildcard rtl/lib/*.sv rtl/calo_core/*.sv)))
+calo_core_rtl := $(filter-out rtl/ecal_part/%,$(wildcard $(if $(wildcard $(calo_core_json)),$(shell $(PYTHON) -c \
+    "import json; print(' '.join(json.load(open('$(calo_core_json)'))['files']))"),rtl/lib/*.sv rtl/calo_core/*.sv)))
 
 # content key of a stage: sums of its input files and settings, rewritten only when they change
 ifndef stage_key
@@ -181,3 +181,44 @@ $(calo_core)/%.def: $(calo_core)/%.odb ;
 calo_core-synth: $(calo_core)/synth.v
 calo_core-floorplan: $(calo_core)/1_floorplan.odb
 calo_core-place: $(calo_core)/2_place.odb
+
+# floorplan rules of the placed core level: the specification's outline, column,
+# channels, tables and pin edges, and the scan chains of one clock each
+calo_core_floorplan_rules := \
+    --receiver-x 1190 --notch-margin 30 --max-channel 40 --max-edge-margin 25 \
+    --band 80 --read-gap 95 --corridor 400 --halo 5 --pin-corner-keepout 6 \
+    --max-routing-layer met5 --supply-layers met4 met5 --chains 8 --chain-spread 2
+calo_core_lefs := --lef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
+    --lef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
+    --lef $(calo_core_sram_lef) --lef $(calo_core_part_lef)
+
+# checks of CI, each a target of its own
+.PHONY: ci-calo_core ci-calo_core-flow ci-calo_core-early ci-calo_core-floorplan
+ci-calo_core: ci-calo_core-flow ci-calo_core-early ci-calo_core-floorplan
+
+ci-calo_core-flow: $(calo_core)/2_place.odb
+
+ci-calo_core-early: $(calo_core)/synth.v
+	$(SIGNOFF) run signoff/calo_core.toml --early $< --out build/signoff_top_early
+
+ci-calo_core-floorplan: $(calo_core)/2_place.def
+	$(PYTHON) flow/check_floorplan_top.py --def $< $(calo_core_lefs) $(calo_core_floorplan_rules)
+
+# bad inputs for the level's own checks: each must fail, with the message it names
+.PHONY: calo_core-bad-cases
+calo_core-bad-cases: $(calo_core)/2_place.odb
+	@mkdir -p $(calo_core)/cases
+	@for case in tests/cases/calo_core_*.tcl; do \
+	    says=$$(sed -n 's/^# says: //p' $$case); \
+	    if $(PNR) $$case > $(calo_core)/cases/$$(basename $$case .tcl).log 2>&1; then \
+	        echo "$$case: passed, but must fail"; exit 1; fi; \
+	    grep -q "$$says" $(calo_core)/cases/$$(basename $$case .tcl).log \
+	        || { echo "$$case: failed without '$$says'"; exit 1; }; \
+	    echo "$$case: fails as it must ($$says)"; \
+	done
+	@$(PYTHON) tests/cases/calo_core_bad_floorplan.py $(calo_core)/2_place.def $(calo_core)/cases
+	@for def in $(calo_core)/cases/*.def; do \
+	    if $(PYTHON) flow/check_floorplan_top.py --def $$def $(calo_core_lefs) $(calo_core_floorplan_rules) \
+	        > $$def.log 2>&1; then echo "$$def: passed, but must fail"; exit 1; fi; \
+	    echo "$$def: fails as it must ($$(grep -m1 '^FAIL' $$def.log))"; \
+	done
