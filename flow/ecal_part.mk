@@ -40,12 +40,12 @@ $(ecal_part)/%: export SDC_FILE = $(ecal_part_sdc)
 ecal_part_kit_settings := PLATFORM_DIR TECH_LEF SC_LEF LIB_SLOW DONT_USE_CELLS DESIGN_NAME NETLIST SDC_FILE
 
 # floorplan
-# The outline holds the first synthesis at 52% utilization: 89,396 um2 of cells
-# and 2,362 taps of 1.25 um2 need 177,598 um2 of core. At 187 rows (508.64 um, near
-# the planned 513 um) that is 349.1 um of width, so 759 sites, with a margin of one
-# row and six sites, give a die of 354.66 x 514.08 um.
-$(ecal_part)/%: export DIE_AREA = 0 0 354.66 514.08
-$(ecal_part)/%: export CORE_AREA = 2.76 2.72 351.90 511.36
+# The outline holds the first synthesis at 52% utilization: 88,708 um2 of cells
+# and 2,362 taps of 1.25 um2 need 176,275 um2 of core. At 187 rows (508.64 um, near
+# the planned 513 um) that is 346.6 um of width, so 754 sites (346.84 um), with a
+# margin of one row and six sites, give a die of 352.36 x 514.08 um.
+$(ecal_part)/%: export DIE_AREA = 0 0 352.36 514.08
+$(ecal_part)/%: export CORE_AREA = 2.76 2.72 349.60 511.36
 $(ecal_part)/%: export PLACE_SITE = unithd
 $(ecal_part)/%: export UTILIZATION = 52
 $(ecal_part)/%: export MIN_ROUTING_LAYER = met1
