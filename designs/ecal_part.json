@@ -1,0 +1,33 @@
+{
+  "top": "ecal_part",
+  "files": ["rtl/ecal_part/*.sv"],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 12.475, "target_ns": 12.475}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "bench": {
+    "top": "calo_tb",
+    "instance": "dut.u_part0",
+    "files": ["rtl/lib/*.sv", "rtl/calo_core/*.sv", "tb/calo_tb.sv"],
+    "inc": ["tb"],
+    "data": ["tests/cases/*.hex", "tests/cases/*.txt"],
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=directed",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=pages",
+      "+test=axi",
+      "+test=resets",
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/calo_model.py",
+  "macros": [],
+  "platform": "sky130hd",
+  "flow": {"config": "flow/ecal_part.mk", "sdc": ["constraints/ecal_part.func.sdc"]},
+  "goal": {"figure": "bench_cards_per_crossing", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
