@@ -1,0 +1,48 @@
+# Testbench runs in Poppy, from the project's root: make -f tools/sim.mk sim
+
+SIM_DIR ?= build/bench/poppy
+SIM_SEED ?= 1
+SIM_START_SEEDS ?= 1 2 3
+PERIOD_NS ?= 12.475
+
+SIM_RTL := $(wildcard rtl/lib/*.sv) $(wildcard rtl/ecal_part/*.sv) $(wildcard rtl/calo_core/*.sv)
+SIM_TB := tb/calo_tb.sv tb/calo_tb_axi.svh tb/calo_tb_tests.svh
+SIM_CELLS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/primitives.v \
+             $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v
+SIM_SRAM_SOURCE := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_1kbyte_1rw1r_32x256_8.v
+SIM_SRAM := $(SIM_DIR)/sky130_sram_1kbyte_1rw1r_32x256_8.v
+SIM_FILES := $(SIM_DIR)/files.f
+
+SIM_RUNS := directed random.1 random.2 pages axi resets workload
+
+sim_args = +test=$(firstword $(subst ., ,$(1))) $(if $(word 2,$(subst ., ,$(1))),+seed=$(word 2,$(subst ., ,$(1)))) +period_ns=$(PERIOD_NS)
+
+# a run passes on BENCH PASS with no BENCH FAIL, since the bench reports its own errors
+sim_verdict = grep -h '^\(ERROR\|CHECK\|FIGURE\|SUMMARY\|BENCH\)' $(1) | head -60 | sed "s/^/$(2): /"; \
+  grep -q '^BENCH PASS' $(1) && ! grep -q 'BENCH FAIL' $(1)
+
+.PHONY: sim sim-random-start $(addprefix sim-,$(SIM_RUNS))
+
+# the macro's model prints every access; a quiet copy stays in the build folder
+$(SIM_SRAM): $(SIM_SRAM_SOURCE)
+	mkdir -p $(dir $@)
+	sed 's/parameter VERBOSE = 1/parameter VERBOSE = 0/' $< > $@
+
+$(SIM_FILES): $(SIM_SRAM) tools/sim.mk
+	mkdir -p $(dir $@)
+	printf '%s\n' --timescale 1ns/1ps -DFUNCTIONAL -DUNIT_DELAY= +incdir+tb \
+	  $(addprefix -v ,$(SIM_CELLS) $(SIM_SRAM)) $(SIM_RTL) tb/calo_tb.sv > $@
+
+$(addprefix sim-,$(SIM_RUNS)): sim-%: $(SIM_FILES) $(SIM_RTL) $(SIM_TB)
+	poppy sim -f $(SIM_FILES) --top calo_tb --seed $(SIM_SEED) --threads 1 $(call sim_args,$*) > $(SIM_DIR)/$*.log 2>&1; \
+	  $(call sim_verdict,$(SIM_DIR)/$*.log,$*)
+
+# the resets run from a random state of every register of the core
+sim-random-start: $(SIM_FILES) $(SIM_RTL) $(SIM_TB)
+	status=0; for seed in $(SIM_START_SEEDS); do \
+	  poppy sim -f $(SIM_FILES) --top calo_tb --seed $$seed --threads 1 --two-state=random:$$seed --two-state-module calo_core \
+	    $(call sim_args,resets) > $(SIM_DIR)/random_start.$$seed.log 2>&1; \
+	  { $(call sim_verdict,$(SIM_DIR)/random_start.$$seed.log,random start $$seed); } || status=1; \
+	done; exit $$status
+
+sim: $(addprefix sim-,$(SIM_RUNS)) sim-random-start
