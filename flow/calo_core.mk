@@ -94,7 +94,9 @@ calo_core_kit_settings := PLATFORM_DIR TECH_LEF SC_LEF LIB_SLOW DONT_USE_CELLS D
 # partition's candidate outputs. The 80 um bands hold port 0 of tables 0 and 3, the
 # 95 um read gaps the read registers of both tables that face them, and the strip
 # around the middle takes what is left. The HCAL tables leave 200 um at the east edge
-# for the HCAL clustering between them and the HCAL pins.
+# for the HCAL clustering between them and the HCAL pins. The registers that take
+# each read port stand in a 30 um region along the edge with its data pins, about
+# ten rows, which holds a port's 32 registers several times over.
 $(calo_core)/%: export PLACE_SITE = unithd
 $(calo_core)/%: export RECEIVER_X = 1190
 $(calo_core)/%: export PART_NOTCH_MARGIN = 30
@@ -106,6 +108,7 @@ $(calo_core)/%: export SRAM_READ_GAP = 95
 $(calo_core)/%: export HCAL_STRIP = 200
 $(calo_core)/%: export CORE_MARGIN = 5.52
 $(calo_core)/%: export MACRO_HALO = 5
+$(calo_core)/%: export READ_REGISTER_DEPTH = 30
 $(calo_core)/%: export MIN_ROUTING_LAYER = met1
 $(calo_core)/%: export MAX_ROUTING_LAYER = met5
 $(calo_core)/%: export MIN_CLOCK_ROUTING_LAYER = met3
@@ -123,7 +126,7 @@ $(calo_core)/%: export PDN_MET5_PITCH = 27.2
 $(calo_core)/%: export PDN_MET5_OFFSET = 13.6
 $(calo_core)/%: export SCAN_ENABLE_PORT = scan_en
 calo_core_floorplan_settings := PLACE_SITE RECEIVER_X PART_NOTCH_MARGIN PART_CHANNEL PART_EDGE_MARGIN \
-    SRAM_PART_CHANNEL SRAM_BAND SRAM_READ_GAP HCAL_STRIP CORE_MARGIN MACRO_HALO MIN_ROUTING_LAYER \
+    SRAM_PART_CHANNEL SRAM_BAND SRAM_READ_GAP HCAL_STRIP CORE_MARGIN MACRO_HALO READ_REGISTER_DEPTH MIN_ROUTING_LAYER \
     MAX_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER TAP_CELL_NAME TAP_DISTANCE PIN_LAYER_HORIZONTAL \
     PIN_LAYER_VERTICAL PIN_CORNER_KEEPOUT PIN_LENGTH PDN_RAIL_WIDTH PDN_STRAP_WIDTH PDN_MET4_PITCH \
     PDN_MET4_OFFSET PDN_MET5_PITCH PDN_MET5_OFFSET SCAN_ENABLE_PORT

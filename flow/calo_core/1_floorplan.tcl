@@ -48,6 +48,38 @@ proc soft_blockage {block x1 y1 x2 y2} {
     $blockage setSoft
 }
 
+# the registers that take one read port of a table, in a region along the macro
+# edge that carries that port's data
+proc read_register_region {block inst port halo depth} {
+    set box [$inst getBBox]
+    set middle [expr {([$box yMin] + [$box yMax]) / 2}]
+    set registers {}
+    set above 0
+    foreach iterm [$inst getITerms] {
+        if {![string match "${port}\\\[*" [[$iterm getMTerm] getName]]} continue
+        set pin_box [$iterm getBBox]
+        set above [expr {[$pin_box yMin] > $middle}]
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        foreach reader [$net getITerms] {
+            set register [$reader getInst]
+            if {[[$reader getMTerm] getName] eq "D" && [[$register getMaster] isSequential]} { lappend registers $register }
+        }
+    }
+    if {$above} {
+        set y1 [expr {[$box yMax] + $halo}]
+        set y2 [expr {$y1 + $depth}]
+    } else {
+        set y2 [expr {[$box yMin] - $halo}]
+        set y1 [expr {$y2 - $depth}]
+    }
+    set region [odb::dbRegion_create $block "[$inst getName]_$port"]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region [$box xMin] $y1 [$box xMax] $y2
+    foreach register $registers { $region addInst $register }
+    puts "floorplan: [llength $registers] registers of [$inst getName] $port in ([um [$box xMin]], [um $y1]) - ([um [$box xMax]], [um $y2])"
+}
+
 # partitions, ECAL and HCAL tables, found by master and name
 set partitions [macros_by_name $block $::env(PART_MASTER) {u_part([0-9]+)}]
 set ecal_tables [macros_by_name $block $::env(SRAM_MASTER) {ecal_table([0-9]+)}]
@@ -154,6 +186,15 @@ foreach place $sram_places {
 }
 soft_blockage $block [expr {$part_x + $part_width + $halo}] [expr {$receiver_y - $margin_y}] \
     [expr {$receiver_x - $margin_x}] [expr {$die_height - $margin_y}]
+
+# read registers beside the read data
+# Both ports give their read data after the falling edge, so the registers that
+# take it see half a period and must stand within a few rows of the data pins.
+foreach inst [concat $ecal_tables $hcal_tables] {
+    foreach port {dout0 dout1} {
+        read_register_region $block $inst $port $halo [to_dbu $::env(READ_REGISTER_DEPTH)]
+    }
+}
 
 # pins
 source $scripts/pins.tcl

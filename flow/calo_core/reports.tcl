@@ -22,6 +22,16 @@ proc report_place_timing {prefix} {
         report_design_area
     }
 
+    # cell count, taps and macros apart
+    set cells 0
+    set taps 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock]} continue
+        if {[$master getType] eq "CORE_WELLTAP"} { incr taps } else { incr cells }
+    }
+    append summary "cells $cells, taps $taps\n"
+
     # half-cycle reads: the SRAMs give read data after the falling edge
     set sram_cells [get_cells -hierarchical -filter "ref_name == $::env(SRAM_MASTER)"]
     append summary "\nSRAM read paths (worst setup slack through the read data)\n"
