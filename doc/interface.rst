@@ -339,9 +339,9 @@ comes from a register.
 
 * A write is taken when ``s_axi_awvalid`` and ``s_axi_wvalid`` are both high
   and the slave is idle: ``s_axi_awready`` and ``s_axi_wready`` are then high
-  together for one cycle. The address and the data must therefore be
-  presented together; a master that waits for ``awready`` before it raises
-  ``wvalid`` is also served, since the slave only answers both at once.
+  together for one cycle. The slave waits for both valids, as AXI allows
+  it to, so a master must raise ``wvalid`` without waiting for ``awready``,
+  as AXI requires of it.
 * A read is taken when ``s_axi_arvalid`` is high and the slave is idle:
   ``s_axi_arready`` is high for one cycle.
 * When a write and a read are both waiting in the same idle cycle, the write
@@ -392,9 +392,10 @@ Addresses are byte addresses; bits [1:0] are ignored.
    * - ``0x0004``
      - STATUS
      - read
-     - [0] ``switching``: 1 while a crossing that is still in flight and was
-       taken with ``run`` set carries a page other than ``CTRL.page``. Other
-       bits read 0. A write is ignored and answered OKAY.
+     - [0] ``switching``: 1 while a crossing that was taken with ``run``
+       set, and whose second result beat has not yet reached the ports,
+       carries a page other than ``CTRL.page``. Other bits read 0. A write
+       is ignored and answered OKAY.
    * - ``0x8000 + 0x400*t + 4*w``
      - TABLE t, word w
      - read, write
