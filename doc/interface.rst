@@ -349,8 +349,10 @@ comes from a register.
 * The response (``bvalid`` or ``rvalid``) follows a few cycles later and is
   held until its ready. The slave is idle again in the cycle after the
   response is taken.
-* No transfer is taken while either reset is asserted or while the reset of
-  either domain has not yet been released inside the core.
+* No transfer is taken while the reset of either domain is in force inside
+  the core. That begins at the latest on the third rising edge of
+  ``axi_aclk`` after the reset pin falls, since the pin is synchronized, and
+  ends when the release has passed the synchronizer.
 
 .. list-table:: Responses
    :header-rows: 1
@@ -453,7 +455,8 @@ stays low after the reset until software sets ``run`` and a crossing has
 been taken with it.
 
 A reset of the AXI domain alone: the slave drops any transfer in flight and
-gives no response for it; outputs go to 0. The core side forgets the
+gives no response for it; its outputs are 0 from the fourth cycle of
+``axi_aclk`` after the pin falls. The core side forgets the
 request, so no stale response follows the reset. CTRL keeps its value and the
 crossings run on. A table write of the dropped transfer has either been done
 whole or not at all.
