@@ -11,7 +11,8 @@ ecal_part_json := designs/ecal_part.json
 
 # the sources, as the design description lists them
 ecal_part_rtl := $(if $(wildcard $(ecal_part_json)),$(shell $(PYTHON) -c \
-    "import json; print(' '.join(json.load(open('$(ecal_part_json)'))['files']))"),$(wildcard rtl/ecal_part/*.sv))
+    "import glob, json; print(' '.join(f for p in json.load(open('$(ecal_part_json)'))['files'] for f in sorted(glob.glob(p))))"), \
+    $(wildcard rtl/ecal_part/*.sv))
 
 # content key of a stage: sums of its input files and settings, rewritten only when they change
 ifndef stage_key
@@ -154,11 +155,17 @@ ecal_part-views: $(ecal_part_views)/ecal_part.lef $(ecal_part_views)/ecal_part_s
     $(ecal_part_views)/ecal_part_tt.lib $(ecal_part_views)/ecal_part_ff.lib
 
 # equivalence with the RTL: the synthesized netlist, and the placed one in functional mode
-$(ecal_part)/eqcheck_synth.pass: $(ecal_part)/synth.v
-	$(call eqcheck_rtl,ecal_part,$(ecal_part)/eqcheck_synth,$(ecal_part_rtl),$<,$(ecal_part)/stages)
+$(ecal_part)/eqcheck_synth.key: $(ecal_part)/synth.v ecal_part-force
+	$(call stage_key,$(ecal_part)/synth.v $(ecal_part_rtl) tools/flow.mk,)
+
+$(ecal_part)/eqcheck_synth.pass: $(ecal_part)/eqcheck_synth.key
+	$(call eqcheck_rtl,ecal_part,$(ecal_part)/eqcheck_synth,$(ecal_part_rtl),$(ecal_part)/synth.v,$(ecal_part)/stages)
 	@touch $@
 
-$(ecal_part)/eqcheck_place.pass: $(ecal_part)/2_place.odb
+$(ecal_part)/eqcheck_place.key: $(ecal_part)/2_place.odb ecal_part-force
+	$(call stage_key,$(ecal_part)/2_place.functional.v $(ecal_part_rtl) tools/flow.mk,)
+
+$(ecal_part)/eqcheck_place.pass: $(ecal_part)/eqcheck_place.key
 	$(call eqcheck_rtl,ecal_part,$(ecal_part)/eqcheck_place,$(ecal_part_rtl),$(ecal_part)/2_place.functional.v,,scan_out,scan_en)
 	@touch $@
 
