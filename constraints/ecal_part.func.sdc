@@ -5,8 +5,6 @@ set_clock_uncertainty -hold 0.05 [get_clocks clk]
 
 # shift paths are off in functional mode
 set_case_analysis 0 [get_ports scan_en]
-# clock gates follow their functional enables
-set_case_analysis 0 [get_ports scan_mode]
 
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay
@@ -45,7 +43,7 @@ set_input_delay {*}$outside -max 8.0 [get_ports rst_n]
 set_input_delay {*}$outside -min 0.0 [get_ports rst_n]
 
 # test ports, idle in this mode
-set test_in [get_ports {scan_en scan_mode scan_in[*]}]
+set test_in [get_ports {scan_en scan_in[*]}]
 set_input_delay {*}$outside -max 8.0 $test_in
 set_input_delay {*}$outside -min 0.0 $test_in
 set_output_delay {*}$outside -max 8.0 [get_ports {scan_out[*]}]

@@ -5,8 +5,6 @@ set_clock_uncertainty -hold 0.05 [get_clocks clk]
 
 # every scan flop takes its shift input
 set_case_analysis 1 [get_ports scan_en]
-# clock gates are held open for the shift
-set_case_analysis 1 [get_ports scan_mode]
 
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay
@@ -29,7 +27,7 @@ set_output_delay {*}$outside -max 20.0 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]
 
 # functional ports keep their budgets
-set data_in [get_ports {card_data[*] card_first card_valid row_below_in[*] corner_in[*] left_col_in[*] rst_n scan_en scan_mode}]
+set data_in [get_ports {card_data[*] card_first card_valid row_below_in[*] corner_in[*] left_col_in[*] rst_n scan_en}]
 set_input_delay {*}$outside -max 8.0 $data_in
 set_input_delay {*}$outside -min 0.0 $data_in
 set data_out [get_ports {top_row_out[*] right_col_out[*] eg_sum[*] eg_position[*] eg_electron eg_card_b pi0_sum[*]}]

@@ -559,11 +559,12 @@ All its registers are clocked by ``clk``.
      - clock; reset, active low and synchronous, already synchronized in
        ``calo_core``. While it is low the input stage takes every card as
        invalid, so the outputs settle to zero
-   * - ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``
-     - in, in, in, out
-     - 1, 1, 8, 8
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - in, in, out
+     - 1, 8, 8
      - west
-     - scan
+     - scan; the partition has no clock gate and no reset synchronizer, so
+       it needs no ``scan_mode``
 
 The core level wires ``top_row_out`` of partition p to ``row_below_in`` of
 partition p+1, bits [47:36] of ``right_col_out`` of partition p to

@@ -76,7 +76,7 @@ $(ecal_part)/%: export SCAN_IN_PORT = scan_in
 $(ecal_part)/%: export SCAN_OUT_PORT = scan_out
 $(ecal_part)/%: export SCAN_LANE_HEIGHT = 11
 $(ecal_part)/%: export PORT_BUFFER_CELL = sky130_fd_sc_hd__buf_2
-$(ecal_part)/%: export CASE_PORTS = scan_en scan_mode
+$(ecal_part)/%: export CASE_PORTS = scan_en
 $(ecal_part)/%: export TIE_CELL = sky130_fd_sc_hd__conb_1
 $(ecal_part)/%: export TIE_LOW_PORT = sky130_fd_sc_hd__conb_1/LO
 $(ecal_part)/%: export TIE_HIGH_PORT = sky130_fd_sc_hd__conb_1/HI
@@ -179,7 +179,7 @@ ecal_part_floorplan_rules := \
     --side "east:met3:card_data card_first card_valid" \
     --side "north:met2:top_row_out right_col_out left_col_in" \
     --side "south:met2:row_below_in corner_in" \
-    --side "west:met3:eg_* pi0_sum clk rst_n scan_en scan_mode scan_in scan_out" \
+    --side "west:met3:eg_* pi0_sum clk rst_n scan_en scan_in scan_out" \
     --aligned row_below_in=top_row_out --aligned corner_in=right_col_out+36 \
     --max-routing-layer met4 --supply-layer met4 \
     --chains 8 --chain-spread 1 --max-enable-fanout 64

@@ -82,7 +82,7 @@ for {set i 0} {$i < 12} {incr i} {
 place_side $south_places $::env(PIN_LAYER_NORTH_SOUTH) south $die_width $die_height
 
 # west: candidates and controls, with one chain's scan pair in each eighth of the edge
-set controls [concat [bus eg_sum 12] [bus eg_position 5] eg_electron eg_card_b clk rst_n scan_en scan_mode [bus pi0_sum 13]]
+set controls [concat [bus eg_sum 12] [bus eg_position 5] eg_electron eg_card_b clk rst_n scan_en [bus pi0_sum 13]]
 set west {}
 set chains 8
 for {set chain 0} {$chain < $chains} {incr chain} {

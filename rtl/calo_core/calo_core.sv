@@ -167,7 +167,6 @@ module calo_core (
     .eg_card_b     (eg_card_b[0]),
     .pi0_sum       (pi0_sum[0]),
     .scan_en       (scan_en),
-    .scan_mode     (scan_mode),
     .scan_in       (scan_in[15:8]),
     .scan_out      (scan_out[15:8])
   );
@@ -189,7 +188,6 @@ module calo_core (
     .eg_card_b     (eg_card_b[1]),
     .pi0_sum       (pi0_sum[1]),
     .scan_en       (scan_en),
-    .scan_mode     (scan_mode),
     .scan_in       (scan_in[23:16]),
     .scan_out      (scan_out[23:16])
   );
@@ -211,7 +209,6 @@ module calo_core (
     .eg_card_b     (eg_card_b[2]),
     .pi0_sum       (pi0_sum[2]),
     .scan_en       (scan_en),
-    .scan_mode     (scan_mode),
     .scan_in       (scan_in[31:24]),
     .scan_out      (scan_out[31:24])
   );
@@ -233,7 +230,6 @@ module calo_core (
     .eg_card_b     (eg_card_b[3]),
     .pi0_sum       (pi0_sum[3]),
     .scan_en       (scan_en),
-    .scan_mode     (scan_mode),
     .scan_in       (scan_in[39:32]),
     .scan_out      (scan_out[39:32])
   );

@@ -18,7 +18,6 @@ module ecal_part #(
   output logic [12:0]  pi0_sum,
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic         scan_en,
-  input  logic         scan_mode,
   input  logic [7:0]   scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
   output logic [7:0]   scan_out
