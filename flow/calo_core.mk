@@ -52,10 +52,13 @@ $(calo_core_sram_lef): $(calo_core_sram_kit)/lef/$(calo_core_sram).lef
 # they are built, else an empty module of its RTL's ports for an early run.
 calo_core_part_lef := build/ecal_part/views/ecal_part.lef
 calo_core_part_lib := build/ecal_part/views/ecal_part_ss.lib
+calo_core_part_corners := $(foreach corner,tt ff,build/ecal_part/views/ecal_part_$(corner).lib)
 ifdef ecal_part_views
 calo_core_part_views := $(calo_core_part_lef) $(calo_core_part_lib)
+calo_core_part_signoff_views := $(calo_core_part_views) $(calo_core_part_corners)
 else
 calo_core_part_views := $(wildcard $(calo_core_part_lef) $(calo_core_part_lib))
+calo_core_part_signoff_views := $(wildcard $(calo_core_part_lef) $(calo_core_part_lib) $(calo_core_part_corners))
 endif
 ifeq ($(words $(calo_core_part_views)),2)
 calo_core_part_options := -lib $(calo_core_part_lib) -lef $(calo_core_part_lef)
@@ -201,7 +204,8 @@ ci-calo_core: ci-calo_core-flow ci-calo_core-early ci-calo_core-floorplan
 
 ci-calo_core-flow: $(calo_core)/2_place.odb
 
-ci-calo_core-early: $(calo_core)/synth.v
+# sign-off reads the partition's view at every corner
+ci-calo_core-early: $(calo_core)/synth.v $(calo_core_part_signoff_views)
 	$(SIGNOFF) run signoff/calo_core.toml --early $< --out build/signoff_top_early
 
 ci-calo_core-floorplan: $(calo_core)/2_place.def
