@@ -91,3 +91,7 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains stitched after global placement"
+
+# the core level's tables, around the partition in the bench
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_32x256_8"
