@@ -14,6 +14,13 @@ module reset_sync (
     stage2 <= stage1;
   end
 
-  assign rst_n = scan_mode ? rst_n_pin : stage2;
+  // test bypass as one kit cell, so that synthesis cannot fold the raw pin
+  // into the logic of the registers that the reset clears
+  sky130_fd_sc_hd__mux2_1 u_bypass (
+    .A0 (stage2),
+    .A1 (rst_n_pin),
+    .S  (scan_mode),
+    .X  (rst_n)
+  );
 
 endmodule
