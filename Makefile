@@ -1,0 +1,39 @@
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+.DEFAULT_GOAL := help
+PYTHON ?= python3
+SIGNOFF ?= signoff
+
+include tools/flow.mk
+include tools/sim.mk
+include tb/bench.mk
+include flow/ecal_part.mk
+include flow/calo_core.mk
+
+.PHONY: help ci ci-function lock check-docs place views
+
+help:
+	@echo "make bench          testbench runs (Verilator)"
+	@echo "make sim            testbench runs in the simulator of tools/, with random starts"
+	@echo "make place          both levels from RTL through placement"
+	@echo "make views          the partition's abstract (LEF and Liberty)"
+	@echo "make ci             what continuous integration runs"
+
+lock:
+	$(SIGNOFF) lock
+
+# documents parse without warnings
+check-docs:
+	$(PYTHON) -c "import sys, docutils.core; [docutils.core.publish_doctree(open(f).read(), settings_overrides={'halt_level': 2, 'report_level': 2}) for f in sys.argv[1:]]" doc/*.rst README.rst
+
+place: ecal_part-place calo_core-place
+
+views: ecal_part-views
+
+# function checks of the sign-off command on both levels
+ci-function:
+	$(SIGNOFF) run signoff/calo_core.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci_calo_core_function
+	$(SIGNOFF) run signoff/ecal_part.toml --only lock,design --out build/signoff/ci_ecal_part_function
+
+
+ci: lock check-docs ci-function ci-ecal_part ci-calo_core
