@@ -1,0 +1,46 @@
+Runs
+====
+
+One row for each run that decided something; each has a record beside this
+table. WNS, TNS and hold are at ss unless the row says otherwise, in ns.
+Overflow is global routing's, DRC the router checker's count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS
+     - TNS
+     - hold WNS
+     - overflow
+     - DRC
+     - area (um2)
+   * - 001
+     - both
+     - synthesis
+     - -1.17, -1.55 (before buffering)
+     - -214, -133
+     - not timed
+     - not run
+     - not run
+     - 88,645 and 1,671,588
+   * - 002
+     - ``ecal_part``
+     - placement
+     - +0.232
+     - 0
+     - +0.277
+     - not run
+     - not run
+     - 109,198
+   * - 002
+     - ``calo_core``
+     - placement
+     - +0.700
+     - 0
+     - +0.313
+     - not run
+     - not run
+     - 2,078,081 (with macros)
