@@ -10,7 +10,7 @@ include tb/bench.mk
 include flow/ecal_part.mk
 include flow/calo_core.mk
 
-.PHONY: help ci ci-function lock check-docs place views
+.PHONY: help ci ci-function lock check-docs place views picture
 
 help:
 	@echo "make bench          testbench runs (Verilator)"
@@ -37,3 +37,9 @@ ci-function:
 
 
 ci: lock check-docs ci-function ci-ecal_part ci-calo_core
+
+# layout picture of the core level, with the partitions and tables as abstracts
+PICTURE_DEF ?= build/calo_core/2_place.def
+picture: $(PICTURE_DEF)
+	klayout -zz -r flow/picture.py -rd def=$(PICTURE_DEF) -rd png=doc/images/calo_core.png -rd size=600x560 \
+	    -rd extra_lefs="$(calo_core_sram_lef) build/ecal_part/views/ecal_part.lef"
