@@ -5,12 +5,14 @@ Before design work the plan was worked through case by case against the
 specification, to find cases that break it. Rows R1 to R11 come from the
 review of the architecture and rows C1 to C4 from a second reading of the
 plan. Each gives the failing case, its severity, the fix now in the plan or
-the reason for none, and the test or run that covers it. No target of the
-specification was eased by a fix.
+the reason for none, and the bench run, CI check or layout run that covers
+it. No target of the specification was eased by a fix. Layout figures are
+from placement at ss. Those that rest on the macros' typical-only Liberty are
+estimates, and routed figures are still to come.
 
 .. list-table::
    :header-rows: 1
-   :widths: 38 8 34 20
+   :widths: 36 8 32 24
 
    * - failing case
      - severity
@@ -23,28 +25,31 @@ specification was eased by a fix.
      - The pair is the highest cluster whose anchor lies outside the 3x3 block
        of anchors around the highest, found by a second, masked search while
        the 32 sums are held. The latency was recounted at 12 cycles.
-     - bench run test=directed (isolated shower, two separated photons,
-       adjacent showers across card and partition edges, ties), not yet run
+     - Bench run directed (isolated and shared showers, two separated
+       photons, the overlap rule at card and partition edges, ties) passes.
    * - R2. Port 1 was to face the partition and port 0 the strip, which no
        orientation gives, because port 0's data is on the macro's bottom edge
        and port 1's on its top edge. Tables 0 and 3 also put a data edge 20 um
        from the die edge.
      - medium
      - Orientations follow the LEF. Tables 0 and 2 are in R0 and tables 1 and
-       3 in MX, with read-data edges facing across 95 um gaps that hold the
-       read registers, and 80 um bands at the die edges for port 0 of tables
-       0 and 3.
-     - CI floorplan check (orientation, gaps, bands) and placed timing of
-       every ``dout0`` and ``dout1`` path at ss, not yet run
+       3 in MX, with read-data edges facing across read gaps of 94.82 um that
+       hold the read registers, and bands of 78.88 and 81.22 um at the die
+       edges for port 0 of tables 0 and 3.
+     - The CI floorplan check of the core level (orientations, read gaps,
+       bands) passes. In the run record First placement of both levels every
+       ``dout0`` and ``dout1`` path keeps 4.15 to 5.00 ns of slack at ss, an
+       estimate.
    * - R3. After a page switch two crossings still read the old page for
        about 8 cycles. A write to the old page taken just after the switch
        could land while port 1 still read it, and one crossing could read two
        pages.
      - medium
      - The page travels with each crossing from its first cycle. A write to a
-       page in use is refused with SLVERR, checked in the cycle that drives
-       port 0, and STATUS shows a switch in flight.
-     - bench run test=pages, not yet run
+       page in use is refused with SLVERR, checked in the cycle that loads
+       the port-0 registers, and STATUS shows a switch in flight.
+     - Bench run pages (a switch every few crossings with back-to-back writes
+       to the old page) and the SLVERR checks of bench run axi pass.
    * - R4. ``rst_n`` falling 50 ps before the edge that latches a table write
        cleared address bit 7 ahead of the write enable, and entry 5 of the
        live page 0 was written in place of page 2. An AXI ready could also
@@ -52,7 +57,8 @@ specification was eased by a fix.
      - medium
      - The select, write enable and AXI handshake flops take their reset
        synchronously. C1 extends this to every register that a reset clears.
-     - bench run test=resets, not yet run
+     - Bench run resets passes. Every flop of both synthesized netlists is a
+       plain D flop (``sky130_fd_sc_hd__dfxtp``) without asynchronous reset.
    * - R5. A read taken on the AXI side was lost when ``rst_n`` fell before
        its response. The bus hung, or a stale completion answered the next
        write after ``axi_aresetn``.
@@ -60,45 +66,56 @@ specification was eased by a fix.
      - A transfer taken when the core domain enters reset is answered with
        SLVERR. A reset of the AXI domain alone clears the core side's request
        and completion flags.
-     - bench run test=resets (each reset alone in every cycle of a read and a
-       write, and an access in the first cycle after each reset), not yet run
+     - Bench run resets (each reset alone and both, in every cycle of a
+       table write, a table read and a CTRL write, and an access in the first
+       cycle after each release) passes.
    * - R6. AXI inputs captured straight into ``clk`` logic had under 1 ns left
        for buffer, wire, decode and setup after the 11.2 ns input delay.
      - medium
      - Every ``s_axi_*`` input is registered, and every output driven, by
        ``axi_aclk`` registers beside the west pins, and the step into ``clk``
        logic gets a whole ``clk`` period.
-     - port timing of every ``s_axi_*`` port at ss in ``func``, at the core
-       level and flat, not yet run
+     - In the run record First placement of both levels every ``s_axi_*``
+       port path keeps more than 11 ns of slack at ss in ``func``. Flat timing
+       not yet run.
    * - R7. Results were valid from the first crossing after reset, while the
        tables were still unwritten.
      - low
      - The run bit of CTRL, cleared by either reset, gates ``res_valid``.
-     - bench run test=resets, not yet run
+     - Bench run resets passes.
    * - R8. An invalid card of all ones still fed its top row and right column
        to its neighbors, where it formed a saturated false electron.
      - low
      - The input stage clears the E_T, PS and SPD bits of an invalid card
        before its edge registers are loaded.
-     - bench run test=directed, not yet run
+     - Bench run directed (invalid card A, card B and HCAL card) passes.
    * - R9. 386 card pins on the 513 um partition edge and 770 notch pins over
        the 400 um corridor did not fit the pin placer's default spacing of two
        tracks (377 and 651 places).
      - low
-     - The dense edges take pins on adjacent tracks, met3 on the partition's
-       east edge and met2 with met4 on the south notch edge.
-     - pin placement at both levels without error, and the CI floorplan check
-       of pin sides, not yet run
+     - Pins are placed by script and spread evenly over every track of their
+       edge. The partition's 386 east pins take 738 met3 tracks, 33 steps of
+       them a single track. The card pins of partitions 0 and 1 are spread
+       over the whole south notch edge on met2 (768 pins on about 2,560
+       tracks), partition 1's nearest the corner. The intermediate plan that
+       put them over the corridor alone is withdrawn unless global routing
+       shows the need.
+     - Pin placement at both levels runs without error, and the CI floorplan
+       checks of both levels (sides, layers, no shared track, card pins over
+       the whole south notch edge) pass. Global route of the core level, which
+       judges the wiring from the notch edge, not yet run.
    * - R10. Spare gates placed for a metal-only ECO would serve no function.
      - low
      - No spare cells are placed. The ECO puts its new gates in the
        partition's free rows.
-     - ECO run, with the instances touched counted against 3%, not yet run
+     - ECO run, with the instances touched counted against 3%, not yet run.
    * - R11. A synthesis at ``POSITIONS`` = 16 would be a reduced stand-in, and
        16 misses the throughput target in any case.
      - low
      - Only 32 is built, and the plan gives the reason for rejecting 16.
-     - first synthesis record in runs/, not yet run
+     - The run record First synthesis at full size counts 10,549 cells in
+       the partition and 9,757 in the core level at 32. No other value was
+       built.
    * - C1. A core reset falling between edges during a table write cleared
        the address and data flops at once, while select and write enable
        waited for the edge, and the macro could write zero into entry 0 of
@@ -107,9 +124,9 @@ specification was eased by a fix.
      - Both resets are synchronized into their clock at assertion as well as
        at release, and every register that a reset clears takes it
        synchronously. Every macro input changes only at clock edges.
-     - bench run test=resets, with resets asserted between clock edges during
-       table writes (the word holds its old or its complete new value), not
-       yet run
+     - Bench run resets (resets asserted between clock edges during table
+       writes, the word holding its old or its complete new value) passes.
+       Both synthesized netlists hold no flop with an asynchronous reset.
    * - C2. The adder added the facing card's best E_T even when that cluster
        did not lie in front of the hadron cluster. With card A of partition 0
        best at 300 on ECAL x 0-1, y 0-1 (facing HCAL cell (0,0)) and a hadron
@@ -117,19 +134,22 @@ specification was eased by a fix.
      - medium
      - The facing HCAL cell from the ECAL table is compared with the four
        cells of the hadron cluster, and the E_T is added only on a match.
-       HCAL card 0 waits for card B's lookups.
-     - bench run test=directed, with a case of each outcome, not yet run
+       The adder waits until both cards of every partition have been looked
+       up.
+     - Bench run directed (a match on each of the four cells, no match east
+       of the cluster and across x = 0, a facing card without a cluster)
+       passes.
    * - C3. Synchronously reset AXI handshake flops sampled an asynchronous
        assertion at different edges. ``awready`` could stay high while the
        state flop beside it was reset, and an accepted write got no response.
      - medium
-     - The assertion is synchronized into each clock that receives it, and
-       all those flops take the one registered copy. A transfer accepted
-       before the copy arrives is answered with SLVERR. The delay counts in
-       the minimum reset lengths of the interface specification's Resets
-       section.
-     - bench run test=resets, with resets asserted near ``axi_aclk`` edges in
-       every cycle of a transfer, not yet run
+     - Each reset is synchronized into its own clock, and the other clock
+       takes one registered copy of it, which all its flops share. A transfer
+       accepted before the core reset reaches the AXI side is answered with
+       SLVERR. The delay counts in the minimum reset lengths of the interface
+       specification's Resets section.
+     - Bench run resets (resets asserted near ``axi_aclk`` edges in every
+       cycle of a transfer, at their shortest length) passes.
    * - C4. The core-level IR analysis counted only the six macros' 36 mW as
        macro power and left out the four partitions, whose current also
        flows in the core level's met5 straps.
@@ -138,4 +158,4 @@ specification was eased by a fix.
        supply pins in the core-level analysis, which is the sign-off
        command's default for a hardened block. The check does not pass while
        any macro has no power.
-     - core-level IR analysis at the first full sign-off, not yet run
+     - Core-level IR analysis at the first full sign-off, not yet run.

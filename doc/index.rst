@@ -3,7 +3,8 @@ Validation core
 
 These documents describe the calorimeter trigger's electron, photon and
 neutral-pion validation core, ``calo_core``, and its hardened partition,
-``ecal_part``.
+``ecal_part``. The layout runs and their records are kept in the repository's
+``runs`` folder.
 
 .. list-table::
    :header-rows: 1
@@ -14,11 +15,13 @@ neutral-pion validation core, ``calo_core``, and its hardened partition,
      - ports, clusters, tables, results, AXI4-Lite register map and resets,
        as seen by the testbench and the reference model
    * - `Plan <plan.html>`_
-     - design and data flow, units, pipeline, memories, clocks and resets,
-       floorplan, port timing and the sizes derived from them
+     - design and data flow, units, pipeline, memories, clocks, resets and
+       scan, floorplan as built, port timing and the sizes measured at RTL
+       freeze
    * - `Design review <design_review.html>`_
-     - failing cases found in the plan, their fixes and the runs that cover
-       them
+     - failing cases found in the plan, their fixes and the bench runs, CI
+       checks and layout runs that cover them
    * - `Integration <integration.html>`_
      - what the chip must provide around the block, software procedures,
-       hand-off views, budgets and power
+       supplies, the partition's pins and budgets, hand-off views and make
+       targets

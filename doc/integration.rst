@@ -1,13 +1,14 @@
 Integration
 ===========
 
-``calo_core`` is a hard block with an L-shaped outline. It takes the ECAL
-cards from the optical-link receiver block in its notch and the HCAL cards on
-its east edge, exchanges neighbor cells with the chips on the boards above and
-below, and gives its results and its AXI4-Lite slave on the west edge. Its
-ports are described in the interface specification, and its floorplan, pin
-edges and timing budgets in the plan. This page says what the chip must
-provide around it.
+``calo_core`` is a hard block with an L-shaped outline of 2380 x 2214.08 um
+less its northeast quarter. It takes the ECAL cards from the optical-link
+receiver block in its notch and the HCAL cards on its east edge, exchanges
+neighbor cells with the chips on the boards above and below, and gives its
+results and its AXI4-Lite slave on the west edge. Its ports are described in
+the interface specification, and its floorplan, pin edges and timing budgets
+in the plan. This page says what the chip must provide around it, and what
+the block hands over.
 
 Clocks
 ------
@@ -17,9 +18,7 @@ with every rising edge of ``axi_aclk`` on a rising edge of ``clk`` at the
 block's pins. The block is timed with the two edges at the same time at its
 pins. Any offset that the chip adds between them is taken from the margins of
 the transfers between the two domains, which the sign-off timing reports.
-Both clocks must run while either reset is asserted, since each reset is
-synchronized into both clocks. In the ``shift`` mode both clocks run at 20
-MHz.
+In the ``shift`` mode both clocks run at 20 MHz, in phase.
 
 Port delays are counted from the mean arrival of the clock at the block's
 registers. The chip's clock skew between a sending block and this one
@@ -30,27 +29,42 @@ Resets
 ------
 
 ``rst_n`` and ``axi_aresetn`` are active low and may be asserted at any time,
-without regard to the clocks. Each must stay low for at least the length
-given in the interface specification's Resets section, with both clocks
-running. The tables keep their contents through both resets.
+without regard to the clocks. Each is synchronized into its own clock, and
+the other clock takes a registered copy, so both clocks must run while either
+reset is asserted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - shortest assertion
+   * - ``rst_n``
+     - 16 cycles of ``clk``
+   * - ``axi_aresetn``
+     - 8 cycles of ``axi_aclk``
+
+The testbench applies both resets at these lengths. The tables keep their
+contents through both resets. ``scan_mode`` takes both resets straight from
+their pins, and the chip must hold them still while the chains shift.
 
 Receiver block
 --------------
 
-The receiver block takes the northeast quarter of the box, x above 1190 um and
-y above 1106 um, as the plan's Outline section derives. These figures move
-with the partition outline until RTL freeze. The receiver drives
-``card_data_p2`` and ``card_data_p3`` across the west notch edge, level with
-partitions 2 and 3, and ``card_data_p0`` and ``card_data_p1`` across the south
-notch edge over the 400 um next to the corner, partition 1's nearest the
-corner. ``card_first`` and ``card_valid`` stand at the corner. The exact pin
-positions are those of the block's LEF.
+The receiver block takes the northeast quarter, x above 1190 um and y above
+1107.04 um. The block routes every metal layer over its whole outline, so no
+chip wire can cross it, and the receiver must keep its own cells and wires
+inside its quarter.
+
+The receiver drives ``card_data_p2`` and ``card_data_p3`` across the west
+notch edge, each bit level with its partition's own card pin (y = 1132.5 to
+2185.9 um). It drives ``card_data_p0`` and ``card_data_p1`` across the whole
+south notch edge (x = 1196.2 to 2373.8 um), partition 1's bits nearest the
+corner. ``card_first`` and ``card_valid`` stand on the west notch edge within
+15 um of the corner. The exact pin positions are those of the block's LEF.
 
 The receiver's outputs must reach the pins within the 5.0 ns input delay of
 the specification's Targets section, with the drive of a
-``sky130_fd_sc_hd__buf_4`` or stronger. The block routes every metal layer
-over its whole outline, so no chip wire can cross it, and the receiver must
-keep its own cells and wires inside its quarter.
+``sky130_fd_sc_hd__buf_4`` or stronger.
 
 HCAL cards arrive on the east edge below the notch on the same timing as the
 ECAL cards, HCAL card 0 in the cycle with ``card_first`` high.
@@ -59,20 +73,22 @@ Board edges
 -----------
 
 ``nbr_north_data`` of one chip drives ``nbr_south_data`` of the chip on the
-board above, bit for bit. The board trace and the clock offset between the
-two chips must fit the share that the plan's Port timing section derives for
-the board-edge exchange. A chip with no board below must tie
-``nbr_south_data`` to zero, so that the clusters on the region's bottom edge
-see empty cells. A chip with no board above leaves ``nbr_north_data`` open.
+board above, bit for bit. Both stand in line with partition 3's and partition
+0's neighbor pins, above and below the partition column (x = 813.1 to
+1151.2 um). The board trace and the clock offset between the two chips must
+fit the share that the plan's Port timing section derives for the board-edge
+exchange. A chip with no board below must tie ``nbr_south_data`` to zero, so
+that the clusters on the region's bottom edge see empty cells. A chip with no
+board above leaves ``nbr_north_data`` open.
 
 AXI4-Lite master
 ----------------
 
-The slave takes one transfer at a time and accepts a write only when address
-and data are both presented. Any AXI4-Lite master is served, including one
-that raises ``wvalid`` only after ``awready``, as the interface
-specification's AXI4-Lite section states. A master must also observe these
-rules:
+The slave takes one transfer at a time. It takes a write only when the
+address and the data are presented together, and raises ``awready`` and
+``wready`` in the same cycle. A master must therefore raise ``wvalid``
+without waiting for ``awready``, as AXI requires of every master. A master
+must also observe these rules:
 
 * A write to CTRL must set ``s_axi_wstrb[0]``.
 * A transfer presented just after a reset is held off by ``awready`` or
@@ -112,82 +128,16 @@ After ``run`` is cleared, the page in force stays in use for up to 8 cycles of
 show it. A write to that page in this time is refused with SLVERR, and
 software repeats it.
 
-Hand-off views
---------------
-
-``make views`` builds every hand-off view from a clean checkout into
-``build/ecal_part/views/`` and ``build/calo_core/views/``.
-
-.. list-table::
-   :header-rows: 1
-
-   * - view
-     - levels
-     - corners or modes
-   * - GDS
-     - ``ecal_part``, and ``calo_core`` with the partitions merged
-     -
-   * - LEF abstract
-     - ``ecal_part``, ``calo_core``
-     -
-   * - Liberty timing view
-     - ``ecal_part``, ``calo_core``
-     - ss_100C_1v60, tt_025C_1v80, ff_n40C_1v95
-   * - netlist
-     - ``ecal_part``, flat ``calo_core``
-     -
-   * - SPEF
-     - ``ecal_part``, ``calo_core``
-     - minimum, nominal and maximum RC
-   * - SDC
-     - ``ecal_part``, ``calo_core``
-     - ``func``, ``shift``
-   * - ECO database
-     - ``ecal_part`` with the electron-rule ECO
-     -
-
-Views that rest on the macros' typical-only Liberty carry the 10% derate on
-the macro instances, and their macro figures are estimates.
-
-Partition budgets
------------------
-
-The port budgets of ``ecal_part`` are written at RTL freeze, held by flat
-timing in all four placements, and set again after the first flat timing.
-
-.. list-table::
-   :header-rows: 1
-
-   * - ports
-     - direction
-     - outside share of the period (ns)
-   * - ``card_data``, ``card_first``, ``card_valid``
-     - in
-     - set at RTL freeze
-   * - ``row_below_in``, ``corner_in``, ``left_col_in``
-     - in
-     - set at RTL freeze
-   * - ``rst_n``
-     - in
-     - set at RTL freeze
-   * - ``top_row_out``, ``right_col_out``
-     - out
-     - set at RTL freeze
-   * - ``eg_*``, ``pi0_sum``
-     - out
-     - set at RTL freeze
-   * - ``scan_in``, ``scan_out`` in ``shift``
-     - in, out
-     - set at RTL freeze
-
 Power
 -----
 
-The block has one core supply and one ground, fed on met5 at the die edges
-where the chip's core ring meets the block's straps. The macros' ``vccd1`` and
-``vssd1`` are on the same nets. The static drop inside the block is held to
-the 3% of the specification's Targets section, shared as the plan's Power
-grid section gives.
+The block has one core supply, ``VDD``, and one ground, ``VSS``. Its supply
+pins are its horizontal met5 straps (1.6 um wide, each net at a pitch of
+27.2 um), which run across the L to the die edges, where the chip's core ring
+meets them. The macros' ``vccd1`` and ``vssd1`` and the partitions' ``VDD``
+and ``VSS`` are joined to the same nets inside the block. The static drop
+inside the block is held to the 3% of the specification's Targets section,
+shared as the plan's Power grid section gives.
 
 .. list-table::
    :header-rows: 1
@@ -195,10 +145,178 @@ grid section gives.
    * - consumer
      - power
    * - each partition
-     - from sign-off
+     - from sign-off, not yet analysed
    * - core-level cells
-     - from sign-off
+     - from sign-off, not yet analysed
    * - six macros
      - 36 mW, assumed at full read rate
    * - total
-     - from sign-off
+     - from sign-off, not yet analysed
+
+Partition
+---------
+
+``ecal_part`` is handed over as a hard block of 352.36 x 514.08 um, placed
+four times in R0. It routes met1 to met4, and its abstract blocks met1 to met4
+over the whole outline. Its supplies are ``VDD`` and ``VSS`` on vertical met4
+straps 1.6 um wide from y = 2.48 to 511.60 um, 12 of ``VDD`` and 13 of
+``VSS``, alternating every 13.57 um.
+
+Its signal pins are 1 um long and as wide as the layer's minimum, at least
+6 um from every corner, and spread evenly over the tracks of their side in
+the order below.
+
+.. list-table:: Pins of ``ecal_part``
+   :header-rows: 1
+
+   * - side
+     - layer
+     - ports in order
+   * - east
+     - met3
+     - from the south, ``card_data[0]`` to ``card_data[191]``,
+       ``card_first``, ``card_valid``, ``card_data[192]`` to
+       ``card_data[383]``
+   * - north
+     - met2
+     - from the west, ``top_row_out[0]`` to ``top_row_out[95]``, then
+       ``right_col_out[i]`` and ``left_col_in[i]`` side by side for i = 0 to
+       47
+   * - south
+     - met2
+     - ``row_below_in[i]`` under ``top_row_out[i]``, and ``corner_in[i]``
+       under ``right_col_out[36+i]``
+   * - west
+     - met3
+     - from the south, in each eighth of the edge, ``scan_in[k]`` and
+       ``scan_out[k]`` of chain k, followed by the next eighth of the list
+       ``eg_sum``, ``eg_position``, ``eg_electron``, ``eg_card_b``, ``clk``,
+       ``rst_n``, ``scan_en``, ``pi0_sum``
+
+The partition has no ``scan_mode`` port. Its port budgets were written at RTL
+freeze and are held by the core level in all four placements. Each
+functional port leaves 12.475 - 8.0 - 0.375 = 4.1 ns inside the partition. A
+neighbor transfer from one partition to the next therefore has 4.1 ns in
+each partition and 3.9 ns for the channel between them. On the card inputs
+the core level has the 3.0 ns between the chip's input delay of 5.0 ns and
+the partition's 8.0 ns, for the input buffer and a route of up to about
+2.3 mm. The budgets are set again after the first flat timing, which has not
+yet run.
+
+.. list-table:: Partition budgets
+   :header-rows: 1
+
+   * - ports
+     - direction
+     - mode
+     - outside share of the period (ns)
+   * - ``card_data``, ``card_first``, ``card_valid``
+     - in
+     - ``func``, ``shift``
+     - 8.0
+   * - ``row_below_in``, ``corner_in``, ``left_col_in``
+     - in
+     - ``func``, ``shift``
+     - 8.0
+   * - ``rst_n``, ``scan_en``
+     - in
+     - ``func``, ``shift``
+     - 8.0
+   * - ``top_row_out``, ``right_col_out``
+     - out
+     - ``func``, ``shift``
+     - 8.0
+   * - ``eg_*``, ``pi0_sum``
+     - out
+     - ``func``, ``shift``
+     - 8.0
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - ``func``
+     - 8.0
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - ``shift``
+     - 20.0
+
+Hand-off views
+--------------
+
+The flow ends at placement so far, and only the views below exist. Views
+that rest on the macros' typical-only Liberty carry the 10% derate on the
+macro instances, and their macro figures are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - level
+     - file
+     - built by
+   * - LEF abstract
+     - ``ecal_part``
+     - ``build/ecal_part/views/ecal_part.lef``
+     - ``make views``, from the placed database
+   * - Liberty timing views at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95
+     - ``ecal_part``
+     - ``build/ecal_part/views/ecal_part_ss.lib``, ``_tt.lib``, ``_ff.lib``
+     - ``make views``, on placement parasitics
+   * - SDC for the views (``func`` without the input drivers)
+     - ``ecal_part``
+     - ``build/ecal_part/views/ecal_part.sdc``
+     - ``make views``
+   * - SDC by mode
+     - ``ecal_part``, ``calo_core``
+     - ``constraints/LEVEL.func.sdc``, ``constraints/LEVEL.shift.sdc``
+     - kept in the repository
+   * - placed netlist with scan chains
+     - ``ecal_part``, ``calo_core``
+     - ``build/LEVEL/2_place.v``
+     - ``make place``
+
+Not yet built: the GDS of both levels (``calo_core`` with the partitions
+merged), their SPEF at minimum, nominal and maximum RC, the LEF and Liberty
+of ``calo_core``, the flat netlist and the partition's ECO database.
+
+Make targets
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - result
+   * - ``make ci``
+     - what continuous integration runs: ``lock``, ``check-docs``,
+       ``ci-function``, ``ci-ecal_part`` and ``ci-calo_core``
+   * - ``make ci-function``
+     - sign-off checks lock, design, bench, coverage and mutants of the core
+       level, and lock and design of the partition
+   * - ``make ci-ecal_part``
+     - the partition through placement, the early sign-off run on its placed
+       DEF, its floorplan rules, and the equivalence of its synthesized and
+       placed netlists with the RTL
+   * - ``make ci-calo_core``
+     - the core level through placement, the early sign-off run on its
+       synthesized netlist, and its floorplan rules
+   * - ``make bench``
+     - the seven testbench runs in Verilator (``bench-directed``,
+       ``bench-random.1``, ``bench-random.2``, ``bench-pages``,
+       ``bench-axi``, ``bench-resets``, ``bench-workload``)
+   * - ``make sim``
+     - the same runs in the simulator of ``tools/``, and the resets run from
+       three random start states (``sim-random-start``)
+   * - ``make place``
+     - both levels through placement (``ecal_part-place``,
+       ``calo_core-place``), each stage also on its own
+       (``LEVEL-synth``, ``LEVEL-floorplan``)
+   * - ``make views``
+     - the partition's abstract and timing views (``ecal_part-views``)
+   * - ``make calo_core-bad-cases``
+     - bad inputs for the core level's stage checks and floorplan rules,
+       each of which must fail with its own message
+   * - ``make lock``, ``make check-docs``
+     - the check of the locked limits, and the documents parsed with
+       warnings as errors
+
+There is no ``make signoff`` target yet.

@@ -91,8 +91,7 @@ Units
    * - labeller
      - ``ecal_part``
      - partition
-     - electron or photon from the PS/SPD bits of the highest cluster, and the
-       pi0 sum
+     - electron or photon from the PS/SPD bits of the highest cluster
    * - neighbor network
      - ``calo_core``
      - channels, north and south margins
@@ -104,29 +103,30 @@ Units
        gaps between tables
    * - HCAL clustering
      - ``calo_core``
-     - southeast arm
+     - east strip of the southeast arm
      - HCAL 2x2 sums and the highest cluster of each HCAL card
    * - HCAL lookup
      - ``calo_core``
-     - southeast arm
+     - beside the HCAL tables
      - HCAL cluster position to coordinates and facing ECAL card
    * - hadron adder
      - ``calo_core``
-     - strip
+     - control strip
      - HCAL sum plus the facing ECAL card's best E_T on a cell match
    * - sorter and result formatter
      - ``calo_core``
-     - strip
+     - control strip
      - two best of each kind, two beats of 104 bits
    * - AXI4-Lite slave
      - ``calo_core``
-     - strip
+     - control strip
      - port registers on ``axi_aclk`` beside the west pins, CTRL, STATUS,
        table access over port 0 and the page check on ``clk``
    * - reset synchronizers
      - ``calo_core``
-     - strip
-     - one per reset and receiving clock
+     - control strip
+     - one per reset on its own clock, with a registered copy in the other
+       clock
 
 The labeller takes all eight PS and SPD bits of the highest cluster although
 the present electron rule reads only those of the highest cell. The late
@@ -150,8 +150,9 @@ Pipeline and latency
 --------------------
 
 Cycle 0 is the cycle in which card B of a crossing is at the ports, and edge
-``k`` is the rising edge that ends cycle ``k``. Card A runs one edge ahead of
-card B through every partition stage.
+``k`` is the rising edge that ends cycle ``k``. A partition stage at edge
+``t+n`` holds the card that was at the card ports in cycle ``t``. Card A runs
+one edge ahead of card B through every partition stage.
 
 .. list-table:: Pipeline of one crossing
    :header-rows: 1
@@ -159,47 +160,73 @@ card B through every partition stage.
    * - edge
      - partition, card B
      - core level
+   * - -1
+     - card A in the input stage
+     - ``CTRL.page`` and ``CTRL.run`` taken as the crossing's tags, HCAL
+       card 0 registered
    * - 0
      - input stage, top-row register
-     - HCAL card 1 registered (card 0 at edge -1)
+     - HCAL card 1 registered, first compare level of HCAL card 0
    * - 1
      - neighbor registers, right-column register
-     -
+     - HCAL highest search
    * - 2
-     - 2x2 sums and highest-cell index
-     -
-   * - 3, 4
-     - highest search
-     -
+     - 2x2 sums, highest-cell indices and the first two compare levels of
+       the highest search, sums held for the pair search
+     - highest cluster of HCAL card 0
+   * - 3
+     - last three levels of the highest search, mask of the anchors around
+       the highest and the first two levels of the pair search
+     - highest cluster of HCAL card 1
+   * - 4
+     - label and the last three levels of the pair search
+     - card A at the ``eg_*`` outputs, table select and page of card A and
+       HCAL card 0 registered
    * - 5
-     - labels, ``eg_*`` output registers, mask of the anchors around the
-       highest
-     - ECAL table address of card A taken
+     - ``eg_*`` output registers
+     - table addresses of card A and HCAL card 0 taken by the macros
    * - 6
-     - pair search
-     - ECAL table address of card B taken, read data of card A registered
+     - pi0 sum
+     - table addresses of card B and HCAL card 1 taken, read data of card A
+       and HCAL card 0 registered beside the macros
    * - 7
-     - pair search and pi0 sum, ``pi0_sum`` output register
-     - read data of card B registered, HCAL read data registered at the
-       latest
+     - ``pi0_sum`` output register
+     - read data of card B and HCAL card 1 registered
    * - 8
      -
-     - hadron adder
+     - ranking of electrons, photons and pi0 candidates
    * - 9
      -
-     - sorter, both cards and both HCAL cards merged
-   * - 10, 11
+     - hadron adder, words of the ranked candidates and both hadrons loaded
+   * - 10
      -
-     - result beats 0 and 1 registered
+     - result beat 0 registered
+   * - 11
+     -
+     - result beat 1 registered, with the two hadrons ordered
 
 The second beat is at the ports in cycle 12, against the limit of 14 cycles in
 the specification's Known risks section, which leaves two cycles in hand.
 
-The HCAL path has spare cycles between its input at edge 0 and its read data
-at edge 7. They go to registers on both sides of the long hop from the
-southeast arm to the strip. Because HCAL card 0 faces card B of partitions
-0 and 1, its hadron sum waits for card B's lookups, and the adder takes both
-HCAL cards at edge 8.
+The pair search starts in the stage that ends the highest search. It masks
+the held sums with the highest position taken from the last compare level
+before that is registered, so the 32 sums are held for one stage only. Both
+searches are done at edge t+4, and delay registers keep the output cycles of
+the interface specification (``eg_*`` in cycle t+6, ``pi0_sum`` in cycle
+t+8). The pi0 sum adds the pair sum to the highest sum read back from the
+``eg_sum`` register, which holds the same card in that cycle.
+
+The sorter ranks on keys (label, sum and pi0 sum) one cycle ahead of the
+words that carry the coordinates, so the words are picked at edge 9 by the
+ranks registered at edge 8. The keys of card B come from the partition
+outputs, its label and sum through two delay registers, and those of card A
+from the register that collects it at edge 7.
+
+The HCAL path has spare cycles. Its highest clusters are ready at edges 2 and
+3 and wait in delay registers, so that the HCAL tables are read in the same
+cycles as the ECAL tables and with the same tags. Each HCAL card faces both
+cards of two partitions, so the adder takes both HCAL cards at edge 9, when
+every ECAL card of the crossing has been collected.
 
 Memories
 --------
@@ -236,22 +263,25 @@ register that takes it at the next rising edge sees half a period.
 
 The macro's Liberty is typical only, and these figures are estimates. Its
 read-data pins allow 27.6 fF of load, which keeps every read register within
-a few rows of its ``dout0`` or ``dout1`` pin. Any shortening of the clock's low
-phase by the tree comes straight out of this margin. The Liberty also limits
-the transition at the address and mask pins to 0.04 ns, which no cell of the
-library meets, so the flow replaces that limit with the design's own slew
-limit and the sign-off configuration names those pins.
+a few rows of its ``dout0`` or ``dout1`` pin. The read registers load through
+a clock gate that is enabled in the cycle after a read, so a port that is not
+read holds its last word. Any shortening of the clock's low phase by the tree
+comes straight out of this margin. The Liberty also limits the transition at
+the address and mask pins to 0.04 ns, which no cell of the library meets, so
+the flow reads a copy of the Liberty without that limit, the constraints
+bound those pins with the design's slew limit of 0.75 ns, and the sign-off
+configuration names them.
 
 A crossing takes ``CTRL.page`` and ``CTRL.run`` at the end of its first cycle
-(edge -1) and carries them as tags to each of its lookups. Its last read data
-is registered at edge 7, eight cycles later, and four crossings at most are
-in flight with tags. Port 0 compares the page of a table write, in the cycle
-that drives the macro, with ``CTRL.page`` while ``run`` is set and with the
-tags of the crossings in flight that were taken with ``run`` set, and refuses
-the write on a match. The rule seen by software is in the interface
-specification's Register map section. It also keeps port 0 from writing a
-word that port 1 reads in the same cycle, for which the macro gives no
-defined result.
+(edge -1) and carries them as tags to each of its lookups. Its last table
+address is taken at edge 6 and its last read data registered at edge 7, eight
+cycles after the tags. Port 0 compares the page of a table write, in the cycle
+that loads the port-0 registers, with ``CTRL.page`` while ``run`` is set and
+with the tags of the crossings taken with ``run`` set whose last table
+address is still to come (three at most), and refuses the write on a match.
+The rule seen by software is in the interface specification's Register map
+section. It also keeps port 0 from writing a word that port 1 reads in the
+same cycle, for which the macro gives no defined result.
 
 Clocks, resets and modes
 ------------------------
@@ -275,27 +305,40 @@ between the two are timed, not synchronized, and each gets one ``clk`` period
 because every AXI input is registered and every AXI output driven by an
 ``axi_aclk`` register beside the pins.
 
-The ``clk`` tree starts at its west pin in the strip. It feeds the strip, the
-clock pins of the four partitions and six macros, and the southeast arm,
-which it reaches through the channel between partitions 1 and 2. Each
-partition builds its own tree behind its ``clk`` pin. The core level balances
-the four partition pins against one another with the insertion delay of the
-partition's timing view, because neighbor cells pass flop to flop from one
-partition to the next. Each macro's clock pin and its read registers hang on
-one branch, so that skew between them does not come out of the half-cycle
+The ``clk`` tree starts at its west pin in the control strip. It feeds the
+strip, the clock pins of the four partitions and six macros, and the
+southeast arm, which it reaches through the channel between partitions 1 and
+2. Each partition builds its own tree behind its ``clk`` pin. The core level
+balances the four partition pins against one another with the insertion delay
+of the partition's timing view, because neighbor cells pass flop to flop from
+one partition to the next. Each macro's clock pin and its read registers hang
+on one branch, so that skew between them does not come out of the half-cycle
 read. The ``axi_aclk`` tree is local to the strip and is balanced against
-``clk`` at the registers where the two domains meet.
+``clk`` at the registers where the two domains meet. The flow has no clock
+tree stage yet, and timing so far is taken with ideal clocks.
 
 Both resets are asynchronous at the pins. Each passes a two-flop synchronizer
-into every clock that uses it (``rst_n`` into ``clk`` and ``axi_aclk``,
-``axi_aresetn`` into ``axi_aclk`` and ``clk``). Every register that a reset
-clears takes the synchronizer's output synchronously. Every macro input then
-changes only at clock edges, and every AXI handshake flop sees an assertion
-at the same edge. The partitions get the ``clk`` copy of ``rst_n``. Their
-datapath registers have no reset, and while ``rst_n`` is low the input stage
-takes every card as invalid and the partition pipeline fills with zeros. The
-synchronizer's delay is counted in the minimum assertion lengths of the
-interface specification's Resets section.
+on its own clock (``rst_n`` on ``clk``, ``axi_aresetn`` on ``axi_aclk``),
+which asserts it as well as releases it. Because the two clocks are
+synchronous, the other domain takes the synchronized reset through one
+register of its own clock instead of a second synchronizer. The AXI port holds
+a copy of the core reset on ``axi_aclk``, and the control registers hold a
+copy of the AXI reset on ``clk``. Every register that a reset clears takes it
+synchronously, so every macro input and every AXI handshake flop changes only
+at a clock edge. The core side of the AXI bridge and the select of each
+table's port 0 are cleared by either reset. The synchronizer's delay and the
+registered copy are counted in the minimum assertion lengths of the interface
+specification's Resets section.
+
+In ``scan_mode`` the synchronizer's output is bypassed by one kit multiplexer
+(``sky130_fd_sc_hd__mux2_1``) inside the synchronizer wrapper. The raw pin
+therefore reaches only the synchronizer and that multiplexer, and synthesis
+cannot fold it into the logic of the registers that the reset clears.
+
+The partitions get the ``clk`` copy of ``rst_n``. Their datapath registers
+have no reset. While ``rst_n`` is low the input stage takes every card as
+invalid and the partition pipeline fills with zeros. The partition holds no
+clock gate and no reset synchronizer, so it has no ``scan_mode`` port.
 
 .. list-table:: Modes
    :header-rows: 1
@@ -309,16 +352,25 @@ interface specification's Resets section.
      - 0
      - 0
    * - ``shift``
-     - both at 50 ns (20 MHz)
+     - both at 50 ns (20 MHz), in phase
      - 1
      - 1
 
-Scan is full. Each partition has 8 chains and the core level 8 of its own,
-each balanced to about the same length within its level. Clock gates are
-``sky130_fd_sc_hd__sdlclkp`` behind a wrapper, with ``scan_mode`` on their
-test enable, and they are used only where a register bank has a real enable.
-``scan_mode`` also takes both resets straight from their pins. A lockup latch
-joins the ``clk`` and ``axi_aclk`` segments of a core-level chain.
+Scan is full. Every flop is swapped for its scan twin after the floorplan,
+and the chains are stitched by location after the first global placement.
+Each partition has 8 chains of 214 or 215 flops (1,715 in all), walked in
+lanes that start and end at the chain's scan pins on the west edge. The core
+level has 2,521 flops. Its chains are being rebalanced to eight of equal
+length, with a lockup latch where a chain passes from one clock to the other.
+Until then the flow stitches chains of one clock each, one of 93 flops on
+``axi_aclk`` and seven of 346 to 348 on ``clk``.
+
+Clock gates are ``sky130_fd_sc_hd__sdlclkp`` behind a wrapper, with
+``scan_mode`` on their test enable, and they are used only where a register
+bank has a real enable. The core level has 24 of them: three in each table
+wrapper (port-0 request, port-0 read data, port-1 read data), three in the
+AXI port, two in the control registers and one for the sorter's result
+registers. The partition has none.
 
 Floorplan
 ---------
@@ -326,9 +378,10 @@ Floorplan
 Outline
 ~~~~~~~
 
-The outline is an L inside a box of 2380 x 2212 um whose northeast quarter (x
-above 1190 um, y above 1106 um) belongs to the optical-link receiver block.
-The box follows from the partition column.
+The die is an L, given to the layout tool as a polygon. It is a box of 2380 x
+2214.08 um without its northeast quarter (x above 1190 um, y above
+1107.04 um), which belongs to the optical-link receiver block. The receiver's
+quarter holds no rows, straps, pins or cells of this block.
 
 .. list-table:: Outline
    :header-rows: 1
@@ -337,32 +390,59 @@ The box follows from the partition column.
      - made of
      - um
    * - height
-     - margins of 20 at the south and north edges, four partitions of 513,
-       three channels of 40
-     - 2212
+     - margins of 21.76 (8 rows) at the south and north edges, four
+       partitions of 514.08, three channels of 38.08
+     - 2214.08
    * - west half
-     - west band of 40, macro of 479.78, channel of 40, partition of 600, gap
-       of 30 to the notch line
+     - west band of 287.04, ECAL table of 479.78, channel of 40.02, partition
+       of 352.36, east margin of 30.80 to the corner
      - 1190
    * - width
-     - twice the west half, since the receiver block takes a quarter
+     - twice the corner
      - 2380
 
-Every figure of this section moves with the partition outline frozen at RTL
-freeze.
+The height is rounded to an even number of rows (814), so that the corner at
+half the height lies on a row edge. The corner at x = 1190 um is fixed by the
+chip, so the west half has more room than the column and its tables need.
+The west band of 287 um is what remains, and it is open to core-level cells.
+The figures of this section follow from the partition outline, which was
+frozen with the first synthesis (see Sizes at RTL freeze).
 
 Partition column
 ~~~~~~~~~~~~~~~~
 
-The four partitions stand in one column from x = 560 to 1160 um, all in R0,
-with partition p's bottom edge at y = 20 + 553p um (20, 573, 1126 and 1679).
-The channels between them are 40 um, the limit of the specification's
-Floorplan section. One pin assignment serves all four placements because
-they share one column and one orientation. Bit i of ``top_row_out`` lies
-directly above bit i of ``row_below_in``, ``corner_in`` lies below
-``right_col_out[47:36]``, and ``left_col_in`` lies beside ``right_col_out``.
-Every neighbor wire is then a straight run of 40 um across a channel or a
-short jog along a north edge.
+The four partitions stand in one column at x = 806.84 um, all in R0, with
+their east edges 30.80 um west of the corner. The pitch is the partition
+height plus 40 um, rounded down to whole rows (203 rows, 552.16 um), which
+makes the channels 38.08 um wide, inside the limit of 40 um of the
+specification's Floorplan section.
+
+.. list-table:: Partitions
+   :header-rows: 1
+
+   * - instance
+     - lower-left corner (um)
+     - faces
+   * - ``u_part0``
+     - (806.84, 21.76)
+     - corridor, south edge
+   * - ``u_part1``
+     - (806.84, 573.92)
+     - corridor
+   * - ``u_part2``
+     - (806.84, 1126.08)
+     - west notch edge
+   * - ``u_part3``
+     - (806.84, 1678.24)
+     - west notch edge, north edge
+
+Partition 2 starts 19.04 um above the corner line, so the channel between
+partitions 1 and 2 (y = 1088.00 to 1126.08 um) straddles it. One pin
+assignment serves all four placements because they share one column and one
+orientation. Bit i of ``top_row_out`` lies directly above bit i of
+``row_below_in``, ``corner_in`` lies below ``right_col_out[47:36]``, and
+``left_col_in`` lies beside ``right_col_out``. Every neighbor wire is then a
+straight run across a channel or a short jog along a north edge.
 
 Macros
 ~~~~~~
@@ -379,51 +459,61 @@ Macros
    * - ``u_ecal_table0``
      - ECAL, partition 0
      - R0
-     - (40, 80)
+     - (287.04, 78.88)
      - gap 0/1
      - south band
    * - ``u_ecal_table1``
      - ECAL, partition 1
      - MX
-     - (40, 573)
+     - (287.04, 571.20)
      - gap 0/1
-     - strip
+     - control strip
    * - ``u_ecal_table2``
      - ECAL, partition 2
      - R0
-     - (40, 1241)
+     - (287.04, 1243.04)
      - gap 2/3
-     - strip
+     - control strip
    * - ``u_ecal_table3``
      - ECAL, partition 3
      - MX
-     - (40, 1734)
+     - (287.04, 1735.36)
      - gap 2/3
      - north band
    * - ``u_hcal_table0``
      - HCAL card 0
      - R0
-     - (1610, 80)
+     - (1700.16, 78.88)
      - HCAL gap
      - south band
    * - ``u_hcal_table1``
      - HCAL card 1
      - MX
-     - (1610, 573)
+     - (1700.16, 571.20)
      - HCAL gap
      - band below the notch
 
-The ECAL tables leave bands of 80 um at the south and north die edges, gaps of
-95.5 um between tables 0 and 1 and between tables 2 and 3, and a strip of
-270.5 um between tables 1 and 2 (y = 970.5 to 1241 um) around the line
-y = 1106 um. The read registers stand in the gaps. Port 0's registers stand in
-the bands for tables 0 and 3 and in the strip for tables 1 and 2. Port 1's
-address at the east end of each ECAL table faces its partition across the
-40 um channel. The HCAL tables stand at the same heights as ECAL tables 0 and 1,
-just east of the corridor, with the same gap between them for their read
-registers. Their port 1 address faces the HCAL clustering, which fills the
-arm east of them (x = 2090 to 2380 um) beside the HCAL pins. Halos and
-channel widths around the macros follow the router's needs at global route.
+The ECAL tables stand 40.02 um west of their partitions, where port 1's
+address at the east end of each table faces the partition's candidate
+outputs. They leave bands of 78.88 um at the south edge and 81.22 um at the
+north edge, read gaps of 94.82 um between tables 0 and 1 and between tables 2
+and 3, and a control strip of 274.34 um between tables 1 and 2 (y = 968.70 to
+1243.04 um) around the corner line. Port 0's registers stand in the bands for
+tables 0 and 3 and in the strip for tables 1 and 2.
+
+The HCAL tables stand at the heights of ECAL tables 0 and 1, with the same
+read gap between them. They leave a strip of 200 um at the east edge for the
+HCAL clustering beside the HCAL pins, and a corridor of 510 um between the
+corner and the tables that holds no macro. Above HCAL table 1 a band of
+138.34 um separates it from the notch edge.
+
+The registers that take each read port are held in a region 30 um deep (about
+ten rows) along the macro edge that carries that port's data, which holds the
+port's 32 registers several times over. Every macro has a halo of 5 um. Soft
+blockages keep the channels between partitions, the channels between each
+ECAL table and its partition, and the east margin of partitions 2 and 3 for
+repair buffers and repeaters, which global placement would otherwise fill
+with logic of the strip.
 
 Pins
 ~~~~
@@ -437,29 +527,31 @@ Pins
      - tracks
      - pins
    * - east
-     - 513
+     - 514.08
      - met3
-     - 754
-     - 386 (card, first, valid) on adjacent tracks
+     - 738
+     - 386 (card, first, valid)
    * - north
-     - 600
+     - 352.36
      - met2
-     - 1304
+     - 740
      - 192 (top row, right column, left column)
    * - south
-     - 600
+     - 352.36
      - met2
-     - 1304
+     - 740
      - 108 (row below, corner)
    * - west
-     - 513
+     - 514.08
      - met3
-     - 754
-     - 52 (candidates, clock, reset, scan)
+     - 738
+     - 51 (candidates, clock, reset, scan)
 
-At the default spacing of two tracks a pin the east edge offers 377 places for
-386 pins, and its pins therefore take adjacent tracks. A partition at least
-525 um high would take them at the default spacing.
+The tracks are those clear of the corner keep-out of 6 um. The pins of each
+side are spread evenly over its tracks in order. On the east edge 386 pins
+take 738 tracks, so 33 of the 385 steps between pins are a single track and
+the rest two. The partition's ports, their order on each side and its supply
+pins are given in the integration notes.
 
 .. list-table:: Pins of ``calo_core``
    :header-rows: 1
@@ -467,70 +559,69 @@ At the default spacing of two tracks a pin the east edge offers 377 places for
    * - edge
      - extent (um)
      - layer
-     - tracks
      - pins
    * - west notch edge (x = 1190)
-     - y = 1106 to 2212
+     - y = 1113.5 to 2185.9
      - met3
-     - 1626
      - 770 (partitions 2 and 3, ``card_first``, ``card_valid``)
-   * - south notch edge (y = 1106), over the corridor
-     - x = 1190 to 1590
-     - met2, met4
-     - 869 + 434
+   * - south notch edge (y = 1107.04)
+     - x = 1196.2 to 2373.8
+     - met2
      - 768 (partitions 0 and 1)
-   * - east edge below the notch
-     - y = 0 to 1106
+   * - east edge below the notch (x = 2380)
+     - y = 6.5 to 1100.6
      - met3
-     - 1626
      - 322 (HCAL)
    * - north edge above partition 3
-     - x = 560 to 1160
+     - x = 813.1 to 1151.2
      - met2
-     - 1304
      - 108 (``nbr_north_data``)
    * - south edge below partition 0
-     - x = 560 to 1160
+     - x = 813.1 to 1151.2
      - met2
-     - 1304
      - 108 (``nbr_south_data``)
-   * - west edge, strip
-     - y = 970.5 to 1241
+   * - west edge, control strip
+     - y = 974.7 to 1237.0
      - met3
-     - 397
      - 242 (results, AXI, clocks, resets, scan enables, core-level chains)
    * - west edge, bands and gaps
      - beside each ECAL table
      - met3
-     - 117 or more each
      - 16 per partition (its chains)
 
-The card pins of partitions 2 and 3 stand level with their partitions' own
-east pins on adjacent tracks, and each wire crosses the 30 um gap straight.
-``card_first`` and ``card_valid`` stand at the corner of the notch. The strip
-holds its 242 pins only on adjacent tracks (61% of them), since the default
-spacing gives 198 places. The scan pins of partitions 0 to 3 face the south
-band, gap 0/1, gap 2/3 and the north band in turn, and run straight east to
-the partition's west edge.
+The card pins of partitions 2 and 3 stand on the met3 track of their
+partitions' own east pins, and each wire crosses the 30.80 um east margin
+straight. ``card_first`` and ``card_valid`` reach all four partitions and
+enter at the elbow, in the channel between partitions 1 and 2. The board
+neighbor pins stand on the tracks of the partition pins that they meet, 21.76
+um away across the edge margin. The strip's 242 pins take 63% of its 385 met3
+tracks. The scan pins of partitions 0 to 3 face the south band, gap 0/1, gap
+2/3 and the north band in turn, and run east to the partition's west edge.
 
 Corridor and crossings
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Card data for partitions 0 and 1 enters on the south notch edge over the
-corridor, which runs down the west side of the southeast arm from x = 1190 to
-1590 um and holds no macro. Partition 1's pins take the western half, nearest
-the corner, and its bus turns west at partition 1's height. Partition 0's bus
-runs on down the eastern half and turns west below partition 1. The two buses
-never cross. In the corridor the 768 wires take 59% of the vertical tracks
-on met2 and met4, and each bus turns onto met3 over its partition's
-east edge. The longest card route, to the bottom of partition 0, is about 1.5
-mm.
+The card pins of partitions 0 and 1 are spread over the whole south notch
+edge, 768 pins on about 2,560 met2 tracks. Partition 1's bus takes the part
+nearest the corner (x = 1196.2 to 1784.1 um) and partition 0's the rest
+(x = 1786.0 to 2373.8 um). Each bus is ordered from its partition's highest
+pin down, so the wires turn down the corridor and west to the column without
+crossing. The longest card route, from the east end of the edge to the bottom
+of partition 0, is about 2.3 mm.
 
-The partition column is a wall for east-west wiring. The HCAL results (about
-60 bits) and the software port of the HCAL tables (about 80 bits) cross it
-above partition 1 on met5 (150 tracks over 513 um) and in the channels on
-either side of it (58 met3 and 11 met5 tracks each). The 140 signals take
-about half of these 288 tracks before the met5 straps are counted.
+Of these pins, 325 stand over the corridor and 443 over or east of the HCAL
+tables (x from 1700 um). Those wires must first run west through the band of
+138 um between HCAL table 1 and the notch edge (about 200 met3 tracks, with
+the read registers of that table's port 0), or around the tables. Whether
+this holds is judged at global route of the core level, which has not yet
+run. An intermediate plan put these pins over the corridor alone. That plan
+is withdrawn unless the global route shows the need.
+
+The partition column is a wall for east-west wiring. The HCAL results and the
+software port of the HCAL tables cross it on met5 above partitions 0 and 1
+(about 150 tracks over each, less the straps) and in the channels between
+partitions 0 and 1 and below the corner between partitions 1 and 2 (56 met3
+tracks in a channel of 38.08 um).
 
 Layers
 ~~~~~~
@@ -561,25 +652,54 @@ Layers
    * - met4
      - 0.92
      - vertical
-     - signals, supply straps
-     - signals and grid straps outside partitions and macros, notch pins
+     - signals, supply straps and pins
+     - signals, grid straps outside partitions and macros
    * - met5
      - 3.40
      - horizontal
      - not used
-     - grid straps, crossings over partitions and macros
+     - grid straps and supply pins, crossings over partitions and macros
+
+Clock nets use met3 and above at both levels.
 
 Power grid
 ~~~~~~~~~~
 
-The partition has met1 rails and vertical met4 straps. The core level has
-met1 rails in its own rows, vertical met4 straps outside the partitions and
-macros, and horizontal met5 straps over the whole L. The met5 straps join the
-partitions' met4 straps and the macros' ``vccd1`` and ``vssd1`` pins on met4
-by via4. The supplies are fed at the die edges, where the chip's core ring
-meets the met5 straps. The static drop of 3% per rail in the specification's
-Targets section is shared between the levels, since their drops add. The
-drop is analysed at the typical corner, whose supply is 1.80 V.
+.. list-table:: Grid
+   :header-rows: 1
+
+   * - level
+     - layer
+     - width (um)
+     - pitch of one net (um)
+     - use
+   * - both
+     - met1
+     - 0.48
+     - row
+     - rails under the cells
+   * - partition
+     - met4
+     - 1.6
+     - 27.14
+     - vertical straps over the whole height, VDD and VSS 13.57 um apart,
+       which are the partition's supply pins
+   * - core level
+     - met4
+     - 1.6
+     - 27.14
+     - vertical straps outside the partitions and macros
+   * - core level
+     - met5
+     - 1.6
+     - 27.2
+     - horizontal straps over the whole L, to the die edges
+
+The met5 straps join the partitions' met4 straps and the macros' ``vccd1`` and
+``vssd1`` pins on met4 by via4. The supplies are fed at the die edges, where
+the chip's core ring meets the met5 straps. The static drop of 3% per rail in
+the specification's Targets section is shared between the levels, since their
+drops add. The drop is analysed at the typical corner, whose supply is 1.80 V.
 
 .. list-table:: IR drop
    :header-rows: 1
@@ -600,8 +720,8 @@ drop is analysed at the typical corner, whose supply is 1.80 V.
 The macro models carry no power, and each macro counts as 6 mW at full read
 rate. Each partition counts in the core-level analysis with the power of its
 own workload run at its supply pins, and that analysis does not pass while
-any macro has no power. Strap widths and pitches are set in the grid script
-and checked by the first IR analysis.
+any macro has no power. The strap widths and pitches are checked by the first
+IR analysis, which has not yet run.
 
 Port timing
 -----------
@@ -622,13 +742,13 @@ path inside the block, before the 5% derates.
      - 12.475
      - 5.0
      - 7.1
-     - input buffer, route through the top (up to about 1.5 mm in the
-       corridor), partition input path to the input-stage register
+     - input buffer, route through the core level (up to about 2.3 mm),
+       partition input path to the input-stage register
    * - ``nbr_south_data`` in
      - 12.475
      - 6.8
      - 5.3
-     - about 20 um to partition 0's neighbor registers
+     - 21.76 um to partition 0's neighbor registers
    * - ``nbr_north_data`` out
      - 12.475
      - 6.8
@@ -652,7 +772,8 @@ path inside the block, before the 5% derates.
 
 A step between an ``axi_aclk`` register and a ``clk`` register has 12.1 ns in
 either direction. ``card_valid`` carries the heaviest load of the card inputs,
-since it clears every cell of a card in all four partitions.
+since it clears every cell of a card in all four partitions. The partition's
+own port budgets are given in the integration notes.
 
 The board-edge exchange joins two of these chips. The driving chip's output
 check puts the data at its pins 12.475 - 6.8 = 5.675 ns after its clock edge,
@@ -664,30 +785,54 @@ Sizes at RTL freeze
 -------------------
 
 The partition outline is fixed by 52% utilization of its synthesized cell
-area, taps included. The first estimate is 160,000 um2 / 0.52 = 307,700 um2,
-taken as 600 x 513 um. The core level gets the channel limit only.
+area, taps included, from the first synthesis of the committed RTL. The height
+was held near the first estimate of 513 um, so that the column and the table
+heights stay as planned, and the width follows.
+
+.. list-table:: Partition outline
+   :header-rows: 1
+
+   * - item
+     - value
+   * - cell area at synthesis
+     - 88,708 um2
+   * - taps, 2,362 of 1.25 um2
+     - 2,955 um2
+   * - core needed at 52%
+     - 176,275 um2
+   * - core, 187 rows by 754 sites
+     - 508.64 x 346.84 um (51.96% used)
+   * - die, with a margin of one row and six sites
+     - 352.36 x 514.08 um
 
 .. list-table:: Sizes
    :header-rows: 1
 
    * - figure
-     - plan
+     - planned
      - measured
    * - partition cells
      - 16,000
-     - set at RTL freeze
+     - 10,549 at synthesis, 1,715 of them registers
    * - partition cell area with taps
      - 160,000 um2
-     - set at RTL freeze
+     - 91,663 um2
    * - partition outline
      - 600 x 513 um
-     - set at RTL freeze
+     - 352.36 x 514.08 um
    * - core-level cells
      - 14,000
-     - set at RTL freeze
+     - 9,757 at synthesis, 2,521 of them registers
+   * - cells of the whole core
+     - about 78,000 placed (specification)
+     - 51,953 at synthesis (four partitions and the core level)
 
-The L covers 3.948 mm2 (the box of 5.265 mm2 less the receiver's 1.316 mm2).
-The partitions take 1.231 mm2 and the six macros 1.144 mm2, which leaves
-1.573 mm2 for the core level's cells and wiring. At the partition's 10 um2 a
-cell, the core level's cells need about 0.14 mm2 of it. The core level is
-bound by its wiring and not by its area.
+Both levels came out about a third below the plan. Nothing was added to the
+design or removed from it to move toward the planned figures, and the
+documents carry the measured ones.
+
+The L covers 3.952 mm2 (the box of 5.270 mm2 less the receiver's 1.317 mm2).
+The partitions take 0.725 mm2 and the six macros 1.144 mm2, which leaves
+2.083 mm2 for the core level's cells and wiring. The core level's cells take
+about 0.10 mm2 of it at synthesis. The core level is bound by its wiring and
+not by its area.
