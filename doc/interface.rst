@@ -319,7 +319,7 @@ Ports of ``calo_core``
    * - ``scan_in``, ``scan_out``
      - in, out
      - 40 each
-     - ``clk`` in ``shift``
+     - its chain's clocks, in ``shift``
      - chains 0 to 7 of the core level, then 8 to a partition, partition 0
        first
 
@@ -395,7 +395,7 @@ Addresses are byte addresses; bits [1:0] are ignored.
      - STATUS
      - read
      - [0] ``switching``: 1 while a crossing that was taken with ``run``
-       set, and whose second result beat has not yet reached the ports,
+       set, and whose second result beat has not yet left the ports,
        carries a page other than ``CTRL.page``. Other bits read 0. A write
        is ignored and answered OKAY.
    * - ``0x8000 + 0x400*t + 4*w``
