@@ -11,6 +11,9 @@ SYNTH_UNMATCHED := \[SDC-002\]
 
 SLOW_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 
+# the tree builder's own bound on skew; without it the builder spends skew on timing
+export CTS_ARGS = $(if $(CTS_MAX_SKEW),-max_skew $(CTS_MAX_SKEW))
+
 # $(call synthesize,TOP,SDC,FOLDER,SOURCES,OPTIONS)
 define synthesize
 	@mkdir -p $(3)
@@ -29,11 +32,11 @@ define pnr_stage
 	@if grep -E '$(PNR_UNMATCHED)' $(2); then echo "$(2): constraints that match nothing"; exit 1; fi
 endef
 
-# $(call eqcheck_rtl,TOP,FOLDER,SOURCES,NETLIST,HINTS,REMOVED_OUTPUTS,HELD_INPUTS): a netlist
+# $(call equiv_rtl,TOP,FOLDER,SOURCES,NETLIST,HINTS,REMOVED_OUTPUTS,HELD_INPUTS): a netlist
 # against the RTL, with outputs that the netlist lacks taken off the reference and
 # inputs held at 0. The checker refuses links and inputs in its own folder, so it
 # runs in the real folder with its inputs one level below.
-define eqcheck_rtl
+define equiv_rtl
 	@rm -rf $(2) && mkdir -p $(2)/in
 	$(SYNTH) ref --top $(1) --lib $(SLOW_LIB) $(foreach port,$(6),--remove-port $(port)) \
 	    -o $(2)/in/ref.v --findings $(2)/in/findings.txt $(3) > $(2)/ref.log 2>&1 \
