@@ -14,13 +14,8 @@ ecal_part_rtl := $(if $(wildcard $(ecal_part_json)),$(shell $(PYTHON) -c \
     "import glob, json; print(' '.join(f for p in json.load(open('$(ecal_part_json)'))['files'] for f in sorted(glob.glob(p))))"), \
     $(wildcard rtl/ecal_part/*.sv))
 
-# content key of a stage: sums of its input files and settings, rewritten only when they change
 ifndef stage_key
-define stage_key
-	@mkdir -p $(@D)
-	@{ sha256sum $(1); echo '$(2)'; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
-endef
+include flow/common.mk
 endif
 
 .PHONY: ecal_part-force
@@ -32,13 +27,19 @@ $(ecal_part)/%: export TECH_LEF = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_
 $(ecal_part)/%: export SC_LEF = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
 $(ecal_part)/%: export LIB_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 $(ecal_part)/%: export LIB_SLOW = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+$(ecal_part)/%: export LIB_FAST = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
+$(ecal_part)/%: export RCX_RULES_SLOW = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+$(ecal_part)/%: export RCX_RULES_FAST = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
+$(ecal_part)/%: export RCX_RULES_TYPICAL = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.nom.calibre
+$(ecal_part)/%: export CELL_GDS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
 $(ecal_part)/%: export DONT_USE_CELLS = sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow_*
 $(ecal_part)/%: export DESIGN_NAME = ecal_part
 $(ecal_part)/%: export RESULTS_DIR = $(ecal_part)
 $(ecal_part)/%: export REPORTS_DIR = $(ecal_part)/reports
 $(ecal_part)/%: export NETLIST = $(ecal_part)/synth.v
 $(ecal_part)/%: export SDC_FILE = $(ecal_part_sdc)
-ecal_part_kit_settings := PLATFORM_DIR TECH_LEF SC_LEF LIB_SLOW DONT_USE_CELLS DESIGN_NAME NETLIST SDC_FILE
+ecal_part_kit_settings := PLATFORM_DIR TECH_LEF SC_LEF LIB_SLOW LIB_FAST RCX_RULES_SLOW RCX_RULES_FAST RCX_RULES_TYPICAL CELL_GDS \
+    DONT_USE_CELLS DESIGN_NAME NETLIST SDC_FILE
 
 # floorplan
 # The outline holds the first synthesis at 52% utilization: 88,708 um2 of cells
@@ -77,14 +78,37 @@ $(ecal_part)/%: export SCAN_OUT_PORT = scan_out
 $(ecal_part)/%: export SCAN_LANE_HEIGHT = 11
 $(ecal_part)/%: export PORT_BUFFER_CELL = sky130_fd_sc_hd__buf_2
 $(ecal_part)/%: export CASE_PORTS = scan_en
-$(ecal_part)/%: export TIE_CELL = sky130_fd_sc_hd__conb_1
+# The tie cell and the smallest and2 have implant (npc) shapes that stop short of
+# their edges, which breaks npc.2 against a neighbor whose implant reaches its
+# edge, so both keep one site clear on each side in every legalization.
+$(ecal_part)/%: export PADDED_CELLS = sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0
 $(ecal_part)/%: export TIE_LOW_PORT = sky130_fd_sc_hd__conb_1/LO
 $(ecal_part)/%: export TIE_HIGH_PORT = sky130_fd_sc_hd__conb_1/HI
 $(ecal_part)/%: export TIE_SEPARATION = 3
 ecal_part_place_settings := PLACE_DENSITY SCAN_CHAINS SCAN_IN_PORT SCAN_OUT_PORT SCAN_LANE_HEIGHT \
-    PORT_BUFFER_CELL CASE_PORTS TIE_CELL TIE_LOW_PORT TIE_HIGH_PORT TIE_SEPARATION
+    PORT_BUFFER_CELL CASE_PORTS PADDED_CELLS TIE_LOW_PORT TIE_HIGH_PORT TIE_SEPARATION
 
-settings_of ?= $(foreach name,$(1),$(name)=$($(name)))
+# clock tree and repair
+# The skew bound keeps the registers on port paths near the mean arrival that the
+# port budgets count from. The hold margin covers the gap between the flow's
+# estimates and extraction at the fast corner.
+$(ecal_part)/%: export CTS_BUF_LIST = sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
+$(ecal_part)/%: export CTS_ROOT_BUF = sky130_fd_sc_hd__clkbuf_16
+$(ecal_part)/%: export CTS_MAX_SKEW = 0.15
+$(ecal_part)/%: export SETUP_SLACK_MARGIN = 0.05
+$(ecal_part)/%: export HOLD_SLACK_MARGIN = 0.10
+ecal_part_cts_settings := CTS_BUF_LIST CTS_ROOT_BUF CTS_MAX_SKEW SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN
+
+# routing
+$(ecal_part)/%: export ROUTING_LAYER_ADJUSTMENTS = met1 0.6 met2 0.45 met3 0.2 met4 0.15
+$(ecal_part)/%: export DIODE_CELL = sky130_fd_sc_hd__diode_2
+$(ecal_part)/%: export ANTENNA_RATIO_MARGIN = 30
+ecal_part_route_settings := ROUTING_LAYER_ADJUSTMENTS DIODE_CELL ANTENNA_RATIO_MARGIN
+
+# finish
+$(ecal_part)/%: export FILL_CELLS = sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 \
+    sky130_fd_sc_hd__fill_8
+ecal_part_finish_settings := FILL_CELLS
 
 # synthesis
 $(ecal_part)/synth.key: ecal_part-force
@@ -111,39 +135,88 @@ $(ecal_part)/2_place.key: $(ecal_part)/1_floorplan.odb ecal_part-force
 $(ecal_part)/2_place.odb: $(ecal_part)/2_place.key
 	$(call pnr_stage,flow/ecal_part/2_place.tcl,$(ecal_part)/logs/2_place.log)
 
-$(ecal_part)/%.def: $(ecal_part)/%.odb ;
+# clock tree
+$(ecal_part)/3_cts.key: $(ecal_part)/2_place.odb ecal_part-force
+	$(call stage_key,$(ecal_part)/2_place.odb $(ecal_part_sdc) flow/ecal_part/3_cts.tcl \
+	    flow/ecal_part/checks.tcl flow/ecal_part/reports.tcl tools/flow.mk, \
+	    $(call settings_of,$(ecal_part_kit_settings) $(ecal_part_place_settings) $(ecal_part_cts_settings)))
 
-.PHONY: ecal_part-synth ecal_part-floorplan ecal_part-place
+$(ecal_part)/3_cts.odb: $(ecal_part)/3_cts.key
+	$(call pnr_stage,flow/ecal_part/3_cts.tcl,$(ecal_part)/logs/3_cts.log)
+
+# routing
+$(ecal_part)/4_route.key: $(ecal_part)/3_cts.odb ecal_part-force
+	$(call stage_key,$(ecal_part)/3_cts.odb $(ecal_part_sdc) flow/ecal_part/4_route.tcl \
+	    flow/ecal_part/checks.tcl flow/ecal_part/reports.tcl tools/flow.mk, \
+	    $(call settings_of,$(ecal_part_kit_settings) $(ecal_part_place_settings) $(ecal_part_cts_settings) \
+	    $(ecal_part_route_settings)))
+
+$(ecal_part)/4_route.odb: $(ecal_part)/4_route.key
+	$(call pnr_stage,flow/ecal_part/4_route.tcl,$(ecal_part)/logs/4_route.log)
+
+# fill, final checks, netlist and parasitics
+$(ecal_part)/5_finish.key: $(ecal_part)/4_route.odb ecal_part-force
+	$(call stage_key,$(ecal_part)/4_route.odb $(ecal_part_sdc) flow/ecal_part/5_finish.tcl \
+	    flow/ecal_part/checks.tcl flow/ecal_part/reports.tcl tools/flow.mk, \
+	    $(call settings_of,$(ecal_part_kit_settings) $(ecal_part_finish_settings)))
+
+$(ecal_part)/5_finish.odb: $(ecal_part)/5_finish.key
+	$(call pnr_stage,flow/ecal_part/5_finish.tcl,$(ecal_part)/logs/5_finish.log)
+
+$(ecal_part)/%.def: $(ecal_part)/%.odb ;
+$(ecal_part)/5_finish.v: $(ecal_part)/5_finish.odb ;
+
+# layout: the routed DEF merged with the kit's cell layouts, pin shapes also on
+# the pin datatype that the level above connects to
+$(ecal_part)/5_finish.gds: $(ecal_part)/5_finish.def flow/gds.py
+	klayout -zz -r flow/gds.py -rd def=$< -rd gds=$@ -rd top=$(DESIGN_NAME) -rd lefs="$(TECH_LEF) $(SC_LEF)" \
+	    -rd cells=$(CELL_GDS) -rd layers=$(PLATFORM_DIR)/sky130hd.lyt > $(ecal_part)/logs/5_finish_gds.log 2>&1 \
+	    || { tail -20 $(ecal_part)/logs/5_finish_gds.log; exit 1; }
+
+.PHONY: ecal_part-synth ecal_part-floorplan ecal_part-place ecal_part-cts ecal_part-route ecal_part-finish ecal_part-gds
 ecal_part-synth: $(ecal_part)/synth.v
 ecal_part-floorplan: $(ecal_part)/1_floorplan.odb
 ecal_part-place: $(ecal_part)/2_place.odb
+ecal_part-cts: $(ecal_part)/3_cts.odb
+ecal_part-route: $(ecal_part)/4_route.odb
+ecal_part-finish: $(ecal_part)/5_finish.odb
+ecal_part-gds: $(ecal_part)/5_finish.gds
 
-# views for the level above, from the latest stage by default; the floorplan's
-# serve the first planning of the top
-ECAL_PART_VIEW_STAGE ?= 2_place
+# views for the level above, from the routed database by default; a placed
+# stage (ECAL_PART_VIEW_STAGE=2_place) gives early views on estimated wires
+ECAL_PART_VIEW_STAGE ?= 5_finish
 ecal_part_views := $(ecal_part)/views
+ecal_part_view_spef = $(if $(filter 5_finish,$(ECAL_PART_VIEW_STAGE)),$(ecal_part)/5_finish.$(1).spef)
 $(ecal_part)/%: export VIEWS_DIR = $(ecal_part_views)
 $(ecal_part)/%: export VIEW_DB = $(ecal_part)/$(ECAL_PART_VIEW_STAGE).odb
 $(ecal_part)/%: export VIEW_SDC = $(ecal_part_views)/ecal_part.sdc
+
+$(ecal_part)/5_finish.%.spef: $(ecal_part)/5_finish.odb ;
 
 # the views' constraints leave the drivers out, which would count in every arc
 $(ecal_part_views)/ecal_part.sdc: $(ecal_part_sdc)
 	@mkdir -p $(@D)
 	grep -v '^set_driving_cell' $< > $@
 
-$(ecal_part_views)/views.key: $(ecal_part)/$(ECAL_PART_VIEW_STAGE).odb $(ecal_part_views)/ecal_part.sdc ecal_part-force
-	$(call stage_key,$(ecal_part)/$(ECAL_PART_VIEW_STAGE).odb $(ecal_part_views)/ecal_part.sdc \
-	    flow/ecal_part/views.tcl tools/flow.mk,$(call settings_of,$(ecal_part_kit_settings)))
+ecal_part_view_inputs := $(ecal_part)/$(ECAL_PART_VIEW_STAGE).odb $(ecal_part_views)/ecal_part.sdc \
+    $(foreach corner,ss tt ff,$(call ecal_part_view_spef,$(corner)))
+
+$(ecal_part_views)/views.key: $(ecal_part_view_inputs) ecal_part-force
+	$(call stage_key,$(ecal_part_view_inputs) flow/ecal_part/views.tcl tools/flow.mk, \
+	    $(call settings_of,$(ecal_part_kit_settings)))
 
 $(ecal_part_views)/ecal_part_ss.lib: export VIEW_CORNER = ss
 $(ecal_part_views)/ecal_part_ss.lib: export VIEW_LIB_CORNER = ss_100C_1v60
 $(ecal_part_views)/ecal_part_ss.lib: export VIEW_LEF = 1
+$(ecal_part_views)/ecal_part_ss.lib: export VIEW_SPEF = $(call ecal_part_view_spef,ss)
 $(ecal_part_views)/ecal_part_tt.lib: export VIEW_CORNER = tt
 $(ecal_part_views)/ecal_part_tt.lib: export VIEW_LIB_CORNER = tt_025C_1v80
 $(ecal_part_views)/ecal_part_tt.lib: export VIEW_LEF = 0
+$(ecal_part_views)/ecal_part_tt.lib: export VIEW_SPEF = $(call ecal_part_view_spef,tt)
 $(ecal_part_views)/ecal_part_ff.lib: export VIEW_CORNER = ff
 $(ecal_part_views)/ecal_part_ff.lib: export VIEW_LIB_CORNER = ff_n40C_1v95
 $(ecal_part_views)/ecal_part_ff.lib: export VIEW_LEF = 0
+$(ecal_part_views)/ecal_part_ff.lib: export VIEW_SPEF = $(call ecal_part_view_spef,ff)
 
 $(ecal_part_views)/ecal_part_%.lib: $(ecal_part_views)/views.key
 	$(call pnr_stage,flow/ecal_part/views.tcl,$(ecal_part_views)/logs/$*.log)
@@ -154,23 +227,40 @@ $(ecal_part_views)/ecal_part.lef: $(ecal_part_views)/ecal_part_ss.lib ;
 ecal_part-views: $(ecal_part_views)/ecal_part.lef $(ecal_part_views)/ecal_part_ss.lib \
     $(ecal_part_views)/ecal_part_tt.lib $(ecal_part_views)/ecal_part_ff.lib
 
-# equivalence with the RTL: the synthesized netlist, and the placed one in functional mode
-$(ecal_part)/eqcheck_synth.key: $(ecal_part)/synth.v ecal_part-force
+# equivalence with the RTL: the synthesized netlist, the placed one and the final
+# one in functional mode
+$(ecal_part)/equiv_synth.key: $(ecal_part)/synth.v ecal_part-force
 	$(call stage_key,$(ecal_part)/synth.v $(ecal_part_rtl) tools/flow.mk,)
 
-$(ecal_part)/eqcheck_synth.pass: $(ecal_part)/eqcheck_synth.key
-	$(call eqcheck_rtl,ecal_part,$(ecal_part)/eqcheck_synth,$(ecal_part_rtl),$(ecal_part)/synth.v,$(ecal_part)/stages)
+$(ecal_part)/equiv_synth.pass: $(ecal_part)/equiv_synth.key
+	$(call equiv_rtl,ecal_part,$(ecal_part)/equiv_synth,$(ecal_part_rtl),$(ecal_part)/synth.v,$(ecal_part)/stages)
 	@touch $@
 
-$(ecal_part)/eqcheck_place.key: $(ecal_part)/2_place.odb ecal_part-force
+$(ecal_part)/equiv_place.key: $(ecal_part)/2_place.odb ecal_part-force
 	$(call stage_key,$(ecal_part)/2_place.functional.v $(ecal_part_rtl) tools/flow.mk,)
 
-$(ecal_part)/eqcheck_place.pass: $(ecal_part)/eqcheck_place.key
-	$(call eqcheck_rtl,ecal_part,$(ecal_part)/eqcheck_place,$(ecal_part_rtl),$(ecal_part)/2_place.functional.v,,scan_out,scan_en)
+$(ecal_part)/equiv_place.pass: $(ecal_part)/equiv_place.key
+	$(call equiv_rtl,ecal_part,$(ecal_part)/equiv_place,$(ecal_part_rtl),$(ecal_part)/2_place.functional.v,,scan_out,scan_en)
 	@touch $@
 
-.PHONY: ecal_part-eqcheck
-ecal_part-eqcheck: $(ecal_part)/eqcheck_synth.pass $(ecal_part)/eqcheck_place.pass
+$(ecal_part)/equiv_finish.key: $(ecal_part)/5_finish.odb ecal_part-force
+	$(call stage_key,$(ecal_part)/5_finish.functional.v $(ecal_part_rtl) tools/flow.mk,)
+
+$(ecal_part)/equiv_finish.pass: $(ecal_part)/equiv_finish.key
+	$(call equiv_rtl,ecal_part,$(ecal_part)/equiv_finish,$(ecal_part_rtl),$(ecal_part)/5_finish.functional.v,,scan_out,scan_en)
+	@touch $@
+
+.PHONY: ecal_part-equiv
+ecal_part-equiv: $(ecal_part)/equiv_synth.pass $(ecal_part)/equiv_place.pass $(ecal_part)/equiv_finish.pass
+
+# the partition for hand-off: layout, views, final netlist with its parasitics,
+# and its equivalence with the RTL
+.PHONY: ecal_part-all ecal_part-signoff
+ecal_part-all: $(ecal_part)/5_finish.gds ecal_part-views ecal_part-equiv
+
+# whole sign-off run of the partition, which the core level's run needs first
+ecal_part-signoff: ecal_part-all
+	$(SIGNOFF) run signoff/ecal_part.toml
 
 # floorplan rules of the placed partition
 ecal_part_floorplan_rules := \
@@ -188,8 +278,8 @@ ecal_part_lefs := --lef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef
     --lef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
 
 # checks of CI, each a target of its own
-.PHONY: ci-ecal_part ci-ecal_part-flow ci-ecal_part-early ci-ecal_part-floorplan ci-ecal_part-eqcheck
-ci-ecal_part: ci-ecal_part-flow ci-ecal_part-early ci-ecal_part-floorplan ci-ecal_part-eqcheck
+.PHONY: ci-ecal_part ci-ecal_part-flow ci-ecal_part-early ci-ecal_part-floorplan ci-ecal_part-equiv
+ci-ecal_part: ci-ecal_part-flow ci-ecal_part-early ci-ecal_part-floorplan ci-ecal_part-equiv
 
 ci-ecal_part-flow: $(ecal_part)/2_place.odb
 
@@ -202,4 +292,31 @@ ci-ecal_part-floorplan: $(ecal_part)/2_place.def
 	$(PYTHON) flow/check_floorplan.py --def $< $(ecal_part_lefs) --netlist $(ecal_part)/synth.v \
 	    $(ecal_part_floorplan_rules) $(ECAL_PART_CHECK_ARGS)
 
-ci-ecal_part-eqcheck: $(ecal_part)/eqcheck_synth.pass $(ecal_part)/eqcheck_place.pass
+ci-ecal_part-equiv: $(ecal_part)/equiv_synth.pass $(ecal_part)/equiv_place.pass
+
+# bad inputs for the stage checks: each must stop its check with the message it names
+$(ecal_part)/cases/%/2_place.odb: export RESULTS_DIR = $(@D)
+$(ecal_part)/cases/%/2_place.odb: export REPORTS_DIR = $(@D)
+$(ecal_part)/cases/%/2_place.odb: export SDC_FILE = tests/cases/$*.sdc
+$(ecal_part)/cases/%/2_place.odb: tests/cases/%.sdc $(ecal_part)/1_floorplan.odb
+	@mkdir -p $(@D) && cp $(ecal_part)/1_floorplan.odb $(@D)/
+	$(call pnr_stage,flow/ecal_part/2_place.tcl,$(@D)/2_place.log)
+
+.PHONY: ecal_part-bad-cases
+ecal_part-bad-cases: $(ecal_part)/2_place.odb
+	@mkdir -p $(ecal_part)/cases
+	@for case in tests/cases/ecal_part_*.tcl; do \
+	    says=$$(sed -n 's/^# says: //p' $$case); \
+	    log=$(ecal_part)/cases/$$(basename $$case .tcl).log; \
+	    if $(PNR) $$case > $$log 2>&1; then echo "$$case: passed, but must fail"; exit 1; fi; \
+	    grep -qE "$$says" $$log || { echo "$$case: failed without '$$says'"; exit 1; }; \
+	    echo "$$case: fails as it must ($$says)"; \
+	done
+	@for case in tests/cases/ecal_part_*.sdc; do \
+	    says=$$(sed -n 's/^# says: //p' $$case); \
+	    log=$(ecal_part)/cases/$$(basename $$case .sdc).log; \
+	    if $(MAKE) --no-print-directory $(ecal_part)/cases/$$(basename $$case .sdc)/2_place.odb > $$log 2>&1; then \
+	        echo "$$case: passed, but must fail"; exit 1; fi; \
+	    grep -qE "$$says" $$log || { echo "$$case: failed without '$$says'"; exit 1; }; \
+	    echo "$$case: fails as it must ($$says)"; \
+	done
