@@ -1,0 +1,15 @@
+name,figure,value
+ecal_part,bench_cards_per_crossing,8
+ecal_part,bench_latency_cycles,12
+ecal_part,cell_area_um2,111312
+ecal_part,core_area_um2,176417
+ecal_part,die_area_um2,181141
+ecal_part,excepted_endpoints,0
+ecal_part,exceptions,2
+ecal_part,hold_slack_ns,0.091839
+ecal_part,period_ns,12.475
+ecal_part,power_mw,13.0825
+ecal_part,setup_slack_ns,0.409103
+ecal_part,synth_cells,10544
+ecal_part,timed_endpoints,7228
+ecal_part,wire_length_um,483529
