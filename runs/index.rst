@@ -44,3 +44,21 @@ Overflow is global routing's, DRC the router checker's count.
      - not run
      - not run
      - 2,078,081 (with macros)
+   * - 100
+     - ``ecal_part``
+     - GDS, whole sign-off FAIL (drc npc.2, record)
+     - +0.358
+     - 0
+     - +0.090 (ff)
+     - 0 real
+     - router 0, deck 2
+     - 111,588
+   * - 101
+     - ``ecal_part``
+     - GDS, whole sign-off PASS
+     - +0.409
+     - 0
+     - +0.092 (ff)
+     - 0 real
+     - 0, deck 0
+     - 111,312
