@@ -1,0 +1,152 @@
+# own checks across the hierarchy: flat timing of both levels, the partition's port
+# budgets in each placement, clock latency and skew across the levels, and the
+# partition outline and channel targets
+
+ifndef OWN_TIMER
+include tools/checks.mk
+endif
+
+PYTHON ?= python3
+
+# Flat timing reads the last whole sign-off run of each level (signoff), or, while
+# that run is missing, a flow stage of the level (2_place, 3_cts and so on) with wire
+# estimates. OWN_PART_SOURCES and OWN_CORE_SOURCES set one level apart. Clocks are
+# ideal where either level is from before the clock tree stage.
+OWN_SOURCES ?= signoff
+OWN_PART_SOURCES ?= $(OWN_SOURCES)
+OWN_CORE_SOURCES ?= $(OWN_SOURCES)
+OWN_OUT ?= build/own_checks
+OWN_CORE_SDC ?= constraints/calo_core.MODE.sdc
+OWN_BUDGET_SDC ?= constraints/ecal_part.MODE.sdc
+
+# The registers at the two ends of a path across a partition's edge may differ in
+# clock arrival by at most the specification's setup uncertainty, the allowance for
+# the clock that the plan's port budgets hold back from every period.
+OWN_SKEW_LIMIT ?= 0.375
+
+# The partition outline holds synthesis and taps at the specification's 52%, within
+# half a point, about one row of the outline (0.53% of its core). Channels between
+# partitions are at most 40 um by the specification.
+OWN_UTILIZATION ?= 52
+OWN_UTILIZATION_TOLERANCE ?= 0.5
+OWN_MAX_CHANNEL ?= 40
+OWN_PARTITION_DEF ?= build/ecal_part/2_place.def
+OWN_CORE_DEF ?= build/calo_core/2_place.def
+
+own_flat := $(OWN_OUT)/flat
+own_sessions := func_ss func_ff shift_ss shift_ff
+own_kit := $(PDK_ROOT)/sky130A/libs.ref
+own_corner_ss := ss_100C_1v60
+own_corner_ff := ff_n40C_1v95
+own_sram := sky130_sram_1kbyte_1rw1r_32x256_8
+own_sram_lib := $(own_kit)/sky130_sram_macros/lib/$(own_sram)_TT_1p8V_25C.lib
+own_platform := $(FLOW_HOME)/platforms/sky130hd
+
+# sources of each level: $(call own_netlist,LEVEL), $(call own_spef,LEVEL,CORNER)
+own_source_ecal_part := $(OWN_PART_SOURCES)
+own_source_calo_core := $(OWN_CORE_SOURCES)
+own_stages := build/own_checks/stages
+own_whole = $(filter signoff,$(own_source_$(1)))
+own_netlist = $(if $(own_whole),build/signoff/$(1)/layout/final.v,$(own_stages)/$(own_source_$(1))/$(1).v)
+own_spef = $(if $(own_whole),build/signoff/$(1)/parasitics/$(own_corner_$(2)).spef,$(own_stages)/$(own_source_$(1))/$(1).spef)
+own_described = $(if $(own_whole),last whole sign-off run with extracted parasitics,stage $(own_source_$(1)) with wire \
+    estimates from the placement for both corners (not sign-off))
+own_propagated := $(if $(filter 1_floorplan 2_place,$(OWN_PART_SOURCES) $(OWN_CORE_SOURCES)),0,1)
+own_inputs := $(sort $(foreach level,ecal_part calo_core,$(call own_netlist,$(level)) \
+    $(call own_spef,$(level),ss) $(call own_spef,$(level),ff)))
+own_stage_inputs := $(filter $(own_stages)/%.v,$(own_inputs))
+
+.PHONY: own-checks own-flat-timing own-budgets own-clock-skew own-floorplan own-checks-cases own-force
+own-force:
+
+# a stage's netlist and wire estimates, in a folder named by the stage
+$(own_stages)/%/ecal_part.v: own_macro_lefs :=
+$(own_stages)/%/calo_core.v: own_macro_lefs := build/calo_core/views/$(own_sram).lef build/ecal_part/views/ecal_part.lef
+$(own_stages)/%.v: own-force
+	@for file in build/$(@F:.v=)/$(*D).def $(own_macro_lefs); do \
+	    test -s $$file || { echo "$@: missing input $$file"; exit 1; }; done
+	@mkdir -p $(@D)
+	@echo "wire estimates: build/$(@F:.v=)/$(*D).def"
+	@TECH_LEF=$(own_platform)/lef/sky130_fd_sc_hd.tlef SC_LEF=$(own_platform)/lef/sky130_fd_sc_hd_merged.lef \
+	    MACRO_LEFS="$(own_macro_lefs)" CELL_LIB=$(own_kit)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$(own_corner_ss).lib \
+	    PLATFORM_DIR=$(own_platform) PLACED_DEF=build/$(@F:.v=)/$(*D).def SOURCE_SPEF=$(@:.v=.spef) SOURCE_NETLIST=$@ \
+	    $(OWN_TIMER) signoff/checks/placed_sources.tcl > $(@:.v=.log) 2>&1 || { tail -20 $(@:.v=.log); exit 1; }
+
+$(own_stages)/%.spef: $(own_stages)/%.v ;
+
+# flat timing, one session a mode and corner: $(call own_flat_session,FOLDER,SDC,MODE,CORNER)
+define own_flat_session
+	@echo "flat timing: $(3) at $(4)"
+	@FLAT_OUT=$(1)/$(3)_$(4) CELL_LIB=$(own_kit)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$(own_corner_$(4)).lib \
+	    SRAM_LIB=$(own_sram_lib) CORE_NETLIST=$(call own_netlist,calo_core) PART_NETLIST=$(call own_netlist,ecal_part) \
+	    CORE_SPEF=$(call own_spef,calo_core,$(4)) PART_SPEF=$(call own_spef,ecal_part,$(4)) \
+	    PROPAGATED=$(own_propagated) SDC=$(subst MODE,$(3),$(2)) \
+	    $(OWN_TIMER) signoff/checks/flat_timing.tcl > $(1)/$(3)_$(4).log 2>&1 || { tail -20 $(1)/$(3)_$(4).log; exit 1; }
+	@if grep -E '$(OWN_TIMER_FAULTS)' $(1)/$(3)_$(4).log; then \
+	    echo "$(1)/$(3)_$(4).log: constraints or parasitics that match nothing"; exit 1; fi
+
+endef
+
+# every session, and what they read: $(call own_flat_run,FOLDER,SDC)
+define own_flat_run
+	@for file in $(own_inputs); do test -s $$file || { echo "flat timing: missing input $$file"; exit 1; }; done
+	@rm -rf $(1) && mkdir -p $(1)
+	$(foreach session,$(own_sessions),$(call own_flat_session,$(1),$(2),$(word 1,$(subst _, ,$(session))),$(word 2,$(subst _, ,$(session)))))
+	@{ echo "described partition: $(call own_described,ecal_part); core level: $(call own_described,calo_core)"; \
+	   echo "clocks $(if $(filter 1,$(own_propagated)),propagated,ideal: the sources have no clock tree)"; \
+	   echo "propagated $(own_propagated)"; \
+	   $(foreach level,ecal_part calo_core,echo "$(level)_netlist $(call own_netlist,$(level))"; \
+	       echo "$(level)_spef_ss $(call own_spef,$(level),ss)"; echo "$(level)_spef_ff $(call own_spef,$(level),ff)";) \
+	   echo "sessions $(own_sessions)"; } > $(1)/sources.txt
+endef
+
+# partition utilization and channels: $(call own_floorplan,PARTITION_DEF,CORE_DEF,OUT)
+own_floorplan = $(PYTHON) signoff/checks/floorplan_targets.py --partition-def $(1) --netlist build/ecal_part/synth.v \
+    --core-def $(2) $(calo_core_lefs) --utilization $(OWN_UTILIZATION) \
+    --utilization-tolerance $(OWN_UTILIZATION_TOLERANCE) --max-channel $(OWN_MAX_CHANNEL) --out $(3)
+
+$(own_flat)/sources.txt: own-force $(own_stage_inputs)
+	$(call own_flat_run,$(own_flat),$(OWN_CORE_SDC))
+
+own-checks: own-flat-timing own-budgets own-clock-skew own-floorplan
+
+own-flat-timing: $(own_flat)/sources.txt
+	$(PYTHON) signoff/checks/flat_report.py $(own_flat) --out $(OWN_OUT)/flat_timing.txt
+
+own-budgets: $(own_flat)/sources.txt
+	$(PYTHON) signoff/checks/port_budgets.py $(own_flat) --sdc $(OWN_BUDGET_SDC) --out $(OWN_OUT)/budgets.txt
+
+own-clock-skew: $(own_flat)/sources.txt
+	$(PYTHON) signoff/checks/clock_skew.py $(own_flat) --limit $(OWN_SKEW_LIMIT) --out $(OWN_OUT)/clock_skew.txt
+
+own-floorplan:
+	@for file in $(OWN_PARTITION_DEF) $(OWN_CORE_DEF) build/ecal_part/synth.v; do \
+	    test -s $$file || { echo "$@: missing input $$file"; exit 1; }; done
+	@mkdir -p $(OWN_OUT)
+	$(call own_floorplan,$(OWN_PARTITION_DEF),$(OWN_CORE_DEF),$(OWN_OUT)/floorplan.txt)
+
+# bad inputs: each check must fail on its own, with the message given
+own_cases := $(OWN_OUT)/cases
+define own_must_fail
+	@if $(1) > $(own_cases)/$(2).log 2>&1; then echo "$(2): passed, but must fail"; exit 1; fi
+	@grep -q '$(3)' $(own_cases)/$(2).log || { tail -5 $(own_cases)/$(2).log; echo "$(2): failed without '$(3)'"; exit 1; }
+	@echo "$(2): fails as it must ($(3))"
+endef
+
+own_flat_case = $(PYTHON) signoff/checks/flat_report.py $(own_cases)/flat --out $(own_cases)/flat_timing.txt
+own_budget_case = $(PYTHON) signoff/checks/port_budgets.py $(own_flat) --sdc tests/cases/own_budgets_tight.MODE.sdc \
+    --out $(own_cases)/budgets.txt
+own_skew_case = $(PYTHON) signoff/checks/clock_skew.py tests/cases/own_skew_late_partition --limit $(OWN_SKEW_LIMIT) \
+    --out $(own_cases)/clock_skew.txt
+own_channel_case = $(call own_floorplan,$(OWN_PARTITION_DEF),$(own_cases)/wide_channel.def,$(own_cases)/channel.txt)
+own_outline_case = $(call own_floorplan,$(own_cases)/wide_outline.def,$(OWN_CORE_DEF),$(own_cases)/outline.txt)
+
+own-checks-cases: $(own_flat)/sources.txt
+	@rm -rf $(own_cases) && mkdir -p $(own_cases)
+	$(call own_flat_run,$(own_cases)/flat,tests/cases/own_flat_uncertainty.MODE.sdc)
+	$(call own_must_fail,$(own_flat_case),flat_uncertainty,FAIL setup slack)
+	$(call own_must_fail,$(own_budget_case),budgets_tight,budget of 4.000)
+	$(call own_must_fail,$(own_skew_case),skew_late_partition,boundary paths over)
+	$(PYTHON) tests/cases/own_bad_floorplan.py $(OWN_PARTITION_DEF) $(OWN_CORE_DEF) $(own_cases)
+	$(call own_must_fail,$(own_channel_case),wide_channel,FAIL partition column)
+	$(call own_must_fail,$(own_outline_case),wide_outline,FAIL utilization)
