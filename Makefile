@@ -9,6 +9,7 @@ include tools/sim.mk
 include tb/bench.mk
 include flow/ecal_part.mk
 include flow/calo_core.mk
+include flow/own_checks.mk
 
 .PHONY: help ci ci-function lock check-docs place views picture
 
