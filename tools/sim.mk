@@ -13,7 +13,7 @@ SIM_SRAM_SOURCE := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog/sky13
 SIM_SRAM := $(SIM_DIR)/sky130_sram_1kbyte_1rw1r_32x256_8.v
 SIM_FILES := $(SIM_DIR)/files.f
 
-SIM_RUNS := directed random.1 random.2 pages axi resets workload
+SIM_RUNS := directed highest random.1 random.2 pages axi resets workload
 
 sim_args = +test=$(firstword $(subst ., ,$(1))) $(if $(word 2,$(subst ., ,$(1))),+seed=$(word 2,$(subst ., ,$(1)))) +period_ns=$(PERIOD_NS)
 
@@ -46,3 +46,35 @@ sim-random-start: $(SIM_FILES) $(SIM_RTL) $(SIM_TB)
 	done; exit $$status
 
 sim: $(addprefix sim-,$(SIM_RUNS)) sim-random-start
+
+# four states from X: after reset no control output of the core level is unknown, on the
+# RTL and on the synthesized netlist with the partitions as RTL. FOUR_STATE_SED edits a
+# copy of the RTL for a trial by hand.
+FOUR_STATE_DIR ?= build/four_state
+FOUR_STATE_NETLIST ?= build/calo_core/synth.v
+FOUR_STATE_SED ?=
+FOUR_STATE_RTL := $(if $(FOUR_STATE_SED),$(addprefix $(FOUR_STATE_DIR)/edited/,$(SIM_RTL)),$(SIM_RTL))
+
+four_state_verdict = grep -h '^\(FOUR-STATE\|ERROR\|Error\|error\)' $(1) | head -20 | sed "s/^/$(2): /"; \
+  test $$status -eq 0 && grep -q '^FOUR-STATE PASS' $(1)
+
+.PHONY: four-state four-state-rtl four-state-netlist
+
+$(FOUR_STATE_DIR)/edited/%.sv: %.sv $(FOUR_STATE_SED)
+	mkdir -p $(dir $@)
+	sed -f $(FOUR_STATE_SED) $< > $@
+
+four-state-rtl: $(SIM_SRAM) $(FOUR_STATE_RTL) tb/reset_x_tb.sv
+	mkdir -p $(FOUR_STATE_DIR)
+	poppy sim --timescale 1ns/1ps -DFUNCTIONAL -DUNIT_DELAY= $(addprefix -v ,$(SIM_CELLS) $(SIM_SRAM)) \
+	  $(FOUR_STATE_RTL) tb/reset_x_tb.sv --top reset_x_tb --seed 1 --threads 1 > $(FOUR_STATE_DIR)/rtl.log 2>&1; status=$$?; \
+	  $(call four_state_verdict,$(FOUR_STATE_DIR)/rtl.log,four-state rtl)
+
+four-state-netlist: $(SIM_SRAM) $(FOUR_STATE_NETLIST) tb/reset_x_tb.sv
+	mkdir -p $(FOUR_STATE_DIR)
+	poppy sim --timescale 1ns/1ps -DFUNCTIONAL -DUNIT_DELAY= -nospecify $(addprefix -v ,$(SIM_CELLS) $(SIM_SRAM)) \
+	  $(FOUR_STATE_NETLIST) $(wildcard rtl/ecal_part/*.sv) tb/reset_x_tb.sv --top reset_x_tb --seed 1 --threads 1 \
+	  > $(FOUR_STATE_DIR)/netlist.log 2>&1; status=$$?; \
+	  $(call four_state_verdict,$(FOUR_STATE_DIR)/netlist.log,four-state netlist)
+
+four-state: four-state-rtl four-state-netlist
