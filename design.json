@@ -18,6 +18,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=directed",
+      "+test=highest",
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=pages",

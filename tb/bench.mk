@@ -11,7 +11,7 @@ CELL_MODELS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/primitives.v
 SRAM_SOURCE := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_1kbyte_1rw1r_32x256_8.v
 SRAM_MODEL := $(BENCH_DIR)/sky130_sram_1kbyte_1rw1r_32x256_8.v
 
-BENCH_RUNS := directed random.1 random.2 pages axi resets workload
+BENCH_RUNS := directed highest random.1 random.2 pages axi resets workload
 PERIOD_NS := 12.475
 
 run_args = +test=$(firstword $(subst ., ,$(1))) $(if $(word 2,$(subst ., ,$(1))),+seed=$(word 2,$(subst ., ,$(1)))) +period_ns=$(PERIOD_NS)
@@ -37,3 +37,5 @@ $(addprefix bench-,$(BENCH_RUNS)): bench-%: $(BENCH_DIR)/obj/Vcalo_tb
 	  test $$status -eq 0 && grep -q '^BENCH PASS' $(BENCH_DIR)/$*.log && ! grep -q 'BENCH FAIL' $(BENCH_DIR)/$*.log
 
 bench: $(addprefix bench-,$(BENCH_RUNS))
+
+include tb/checks.mk
