@@ -48,10 +48,20 @@ set_output_delay {*}$outside -min 0.0 [get_ports nbr_north_data*]
 set_output_delay {*}$outside -max 5.6 [get_ports res_*]
 set_output_delay {*}$outside -min 0.0 [get_ports res_*]
 set outside_axi [at_mean_arrival axi_aclk]
-set axi_inputs [get_ports {s_axi_awaddr* s_axi_awvalid s_axi_wdata* s_axi_wstrb* s_axi_wvalid s_axi_bready s_axi_araddr* s_axi_arvalid s_axi_rready}]
+set axi_address {}
+foreach bus {s_axi_awaddr s_axi_araddr} {
+    for {set bit 2} {$bit < 16} {incr bit} { lappend axi_address "$bus\[$bit\]" }
+}
+set axi_inputs [get_ports [concat $axi_address {s_axi_awvalid s_axi_wdata* s_axi_wstrb* s_axi_wvalid s_axi_bready s_axi_arvalid s_axi_rready}]]
 set axi_outputs [get_ports {s_axi_awready s_axi_wready s_axi_bresp* s_axi_bvalid s_axi_arready s_axi_rdata* s_axi_rresp* s_axi_rvalid}]
 set_input_delay {*}$outside_axi -max 11.2 $axi_inputs
 set_input_delay {*}$outside_axi -min 0.0 $axi_inputs
+# Address bits 1:0 are read by nothing, since the register map ignores them. A
+# delay against a register's clock pin makes such a port an endpoint of its own,
+# so theirs counts from the clock itself.
+set axi_unread [get_ports {s_axi_awaddr[0] s_axi_awaddr[1] s_axi_araddr[0] s_axi_araddr[1]}]
+set_input_delay -clock axi_aclk -max 11.2 $axi_unread
+set_input_delay -clock axi_aclk -min 0.0 $axi_unread
 set_output_delay {*}$outside_axi -max 11.2 $axi_outputs
 set_output_delay {*}$outside_axi -min 0.0 $axi_outputs
 

@@ -49,7 +49,11 @@ $(calo_core_sram_lef): $(calo_core_sram_kit)/lef/$(calo_core_sram).lef
 
 # partition views
 # The partition is a black box at this level: its abstract and slow Liberty where
-# they are built, else an empty module of its RTL's ports for an early run.
+# they are built, else an empty module of its RTL's ports for an early run. The
+# partition's flow rewrites its views and layout in place, so those that are there
+# are taken as they are and only missing ones are made; the stage keys follow their
+# content.
+calo_core_missing = $(filter-out $(wildcard $(1)),$(1))
 calo_core_part_lef := build/ecal_part/views/ecal_part.lef
 calo_core_part_lib := build/ecal_part/views/ecal_part_ss.lib
 calo_core_part_corners := $(foreach corner,tt ff,build/ecal_part/views/ecal_part_$(corner).lib)
@@ -73,6 +77,7 @@ $(calo_core)/%: export PLATFORM_DIR = $(FLOW_HOME)/platforms/sky130hd
 $(calo_core)/%: export TECH_LEF = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef
 $(calo_core)/%: export SC_LEF = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
 $(calo_core)/%: export LIB_SLOW = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+$(calo_core)/%: export LIB_FAST = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
 $(calo_core)/%: export DONT_USE_CELLS = sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow_*
 $(calo_core)/%: export DESIGN_NAME = calo_core
 $(calo_core)/%: export RESULTS_DIR = $(calo_core)
@@ -85,32 +90,40 @@ $(calo_core)/%: export SRAM_LIB = $(calo_core_sram_lib)
 $(calo_core)/%: export PART_MASTER = ecal_part
 $(calo_core)/%: export PART_LEF = $(calo_core_part_lef)
 $(calo_core)/%: export PART_LIB = $(calo_core_part_lib)
-calo_core_kit_settings := PLATFORM_DIR TECH_LEF SC_LEF LIB_SLOW DONT_USE_CELLS DESIGN_NAME NETLIST SDC_FILE \
-    SRAM_MASTER SRAM_LEF SRAM_LIB PART_MASTER PART_LEF PART_LIB
+$(calo_core)/%: export PART_LIB_FAST = build/ecal_part/views/ecal_part_ff.lib
+calo_core_kit_settings := PLATFORM_DIR TECH_LEF SC_LEF LIB_SLOW LIB_FAST DONT_USE_CELLS DESIGN_NAME NETLIST SDC_FILE \
+    SRAM_MASTER SRAM_LEF SRAM_LIB PART_MASTER PART_LEF PART_LIB PART_LIB_FAST
 
 # floorplan
 # The receiver's corner (1190 um) is fixed by the chip; the die is twice as wide and
 # as tall as the partition column with its edge margins. The partitions' east edges
 # stand 30 um inside the corner for the straight card wires of partitions 2 and 3,
-# and the 40 um channels take the neighbor wires and their repeaters. Each ECAL table
-# stands 40 um west of its partition, where its port 1 address pins face the
-# partition's candidate outputs. The 80 um bands hold port 0 of tables 0 and 3, the
+# and the 40 um channels take the neighbor wires and their repeaters. The 30 um
+# margins at the north and south edges leave rows with taps for the board
+# neighbors' port buffers below the partitions' halos; at 20 um no row was left
+# there. Each ECAL table stands 80 um west of its partition, where its port 1
+# address pins face the partition's candidate outputs; the channel carries the
+# partitions' outputs and the lookups to the control strip, and at 40 um it
+# overflowed at global route. The 80 um bands hold port 0 of tables 0 and 3, the
 # 95 um read gaps the read registers of both tables that face them, and the strip
 # around the middle takes what is left. The HCAL tables leave 200 um at the east edge
 # for the HCAL clustering between them and the HCAL pins. The registers that take
 # each read port stand in a 30 um region along the edge with its data pins, about
-# ten rows, which holds a port's 32 registers several times over.
+# ten rows, which holds a port's 32 registers several times over. The card pins of
+# partitions 0 and 1 stay in the corridor west of the HCAL tables: spread over the
+# whole south notch edge, their wires overflowed the band above the HCAL tables.
 $(calo_core)/%: export PLACE_SITE = unithd
 $(calo_core)/%: export RECEIVER_X = 1190
 $(calo_core)/%: export PART_NOTCH_MARGIN = 30
 $(calo_core)/%: export PART_CHANNEL = 40
-$(calo_core)/%: export PART_EDGE_MARGIN = 20
-$(calo_core)/%: export SRAM_PART_CHANNEL = 40
+$(calo_core)/%: export PART_EDGE_MARGIN = 30
+$(calo_core)/%: export SRAM_PART_CHANNEL = 80
 $(calo_core)/%: export SRAM_BAND = 80
 $(calo_core)/%: export SRAM_READ_GAP = 95
 $(calo_core)/%: export HCAL_STRIP = 200
 $(calo_core)/%: export CORE_MARGIN = 5.52
 $(calo_core)/%: export MACRO_HALO = 5
+$(calo_core)/%: export CHANNEL_MOUTH = 40
 $(calo_core)/%: export READ_REGISTER_DEPTH = 30
 $(calo_core)/%: export MIN_ROUTING_LAYER = met1
 $(calo_core)/%: export MAX_ROUTING_LAYER = met5
@@ -119,6 +132,10 @@ $(calo_core)/%: export TAP_CELL_NAME = sky130_fd_sc_hd__tapvpwrvgnd_1
 $(calo_core)/%: export TAP_DISTANCE = 14
 $(calo_core)/%: export PIN_LAYER_HORIZONTAL = met3
 $(calo_core)/%: export PIN_LAYER_VERTICAL = met2
+$(calo_core)/%: export PIN_LAYER_VERTICAL_UPPER = met4
+$(calo_core)/%: export CARD_PIN_SPREAD = corridor
+$(calo_core)/%: export CARD_CORRIDOR_START = 30
+$(calo_core)/%: export PDN_STRAP_CLEARANCE = 1.0
 $(calo_core)/%: export PIN_CORNER_KEEPOUT = 6
 $(calo_core)/%: export PIN_LENGTH = 1.0
 $(calo_core)/%: export PDN_RAIL_WIDTH = 0.48
@@ -129,9 +146,9 @@ $(calo_core)/%: export PDN_MET5_PITCH = 27.2
 $(calo_core)/%: export PDN_MET5_OFFSET = 13.6
 $(calo_core)/%: export SCAN_ENABLE_PORT = scan_en
 calo_core_floorplan_settings := PLACE_SITE RECEIVER_X PART_NOTCH_MARGIN PART_CHANNEL PART_EDGE_MARGIN \
-    SRAM_PART_CHANNEL SRAM_BAND SRAM_READ_GAP HCAL_STRIP CORE_MARGIN MACRO_HALO READ_REGISTER_DEPTH MIN_ROUTING_LAYER \
+    SRAM_PART_CHANNEL SRAM_BAND SRAM_READ_GAP HCAL_STRIP CORE_MARGIN MACRO_HALO CHANNEL_MOUTH READ_REGISTER_DEPTH MIN_ROUTING_LAYER \
     MAX_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER TAP_CELL_NAME TAP_DISTANCE PIN_LAYER_HORIZONTAL \
-    PIN_LAYER_VERTICAL PIN_CORNER_KEEPOUT PIN_LENGTH PDN_RAIL_WIDTH PDN_STRAP_WIDTH PDN_MET4_PITCH \
+    PIN_LAYER_VERTICAL PIN_LAYER_VERTICAL_UPPER CARD_PIN_SPREAD CARD_CORRIDOR_START PDN_STRAP_CLEARANCE PIN_CORNER_KEEPOUT PIN_LENGTH PDN_RAIL_WIDTH PDN_STRAP_WIDTH PDN_MET4_PITCH \
     PDN_MET4_OFFSET PDN_MET5_PITCH PDN_MET5_OFFSET SCAN_ENABLE_PORT
 
 # placement
@@ -140,22 +157,68 @@ $(calo_core)/%: export SCAN_CHAINS = 8
 $(calo_core)/%: export SCAN_IN_PORT = scan_in
 $(calo_core)/%: export SCAN_OUT_PORT = scan_out
 $(calo_core)/%: export SCAN_LANE_HEIGHT = 30
+$(calo_core)/%: export SCAN_LOCKUP_CELL = sky130_fd_sc_hd__dlxtn_1
 $(calo_core)/%: export PORT_BUFFER_CELL = sky130_fd_sc_hd__buf_2
 $(calo_core)/%: export CASE_PORTS = scan_en scan_mode
 $(calo_core)/%: export TIE_CELL = sky130_fd_sc_hd__conb_1
 $(calo_core)/%: export TIE_LOW_PORT = sky130_fd_sc_hd__conb_1/LO
 $(calo_core)/%: export TIE_HIGH_PORT = sky130_fd_sc_hd__conb_1/HI
 $(calo_core)/%: export TIE_SEPARATION = 3
-calo_core_place_settings := PLACE_DENSITY SCAN_CHAINS SCAN_IN_PORT SCAN_OUT_PORT SCAN_LANE_HEIGHT \
+calo_core_place_settings := PLACE_DENSITY SCAN_CHAINS SCAN_IN_PORT SCAN_OUT_PORT SCAN_LANE_HEIGHT SCAN_LOCKUP_CELL \
     PORT_BUFFER_CELL CASE_PORTS TIE_CELL TIE_LOW_PORT TIE_HIGH_PORT TIE_SEPARATION
+
+# clock tree and repair
+# Both trees and the macros' clock pins are balanced to the mean latency of the
+# core clock's registers within the tolerance, by delay stages of the given cells,
+# fastest first. The skew bound keeps the registers on port paths near that mean,
+# which the port budgets count from. The hold margin covers the gap between the
+# estimates of placement and extraction at the fast corner.
+$(calo_core)/%: export CTS_BUF_LIST = sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
+$(calo_core)/%: export CTS_ROOT_BUF = sky130_fd_sc_hd__clkbuf_16
+$(calo_core)/%: export CTS_MAX_SKEW = 0.15
+$(calo_core)/%: export CLOCK_BALANCE_TOLERANCE = 0.05
+$(calo_core)/%: export CLOCK_DELAY_CELLS = sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkdlybuf4s15_2 \
+    sky130_fd_sc_hd__clkdlybuf4s25_2 sky130_fd_sc_hd__clkdlybuf4s50_2
+$(calo_core)/%: export SETUP_SLACK_MARGIN = 0.05
+$(calo_core)/%: export HOLD_SLACK_MARGIN = 0.10
+# routing
+# Global routing cuts a share of the lower layers' tracks for pin access and
+# leaves the upper ones whole; the stage stops on any overflow that is left.
+$(calo_core)/%: export ROUTING_LAYER_ADJUSTMENTS = met1 0.3 met2 0.2 met3 0 met4 0 met5 0
+$(calo_core)/%: export MAX_GLOBAL_OVERFLOW = 0
+$(calo_core)/%: export DIODE_CELL = sky130_fd_sc_hd__diode_2
+$(calo_core)/%: export ANTENNA_RATIO_MARGIN = 30
+$(calo_core)/%: export ROUTE_THREADS = 8
+$(calo_core)/%: export STAGE_THREADS = $(THREADS)
+$(calo_core)/%: export RCX_RULES_SLOW = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+$(calo_core)/%: export RCX_RULES_FAST = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
+$(calo_core)/%: export RCX_RULES_TYPICAL = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.nom.calibre
+$(calo_core)/%: export LAYOUT_SETTINGS = tools/layout_settings.tcl
+calo_core_route_settings := ROUTING_LAYER_ADJUSTMENTS MAX_GLOBAL_OVERFLOW DIODE_CELL ANTENNA_RATIO_MARGIN \
+    RCX_RULES_SLOW RCX_RULES_FAST RCX_RULES_TYPICAL LAYOUT_SETTINGS
+
+# finish
+$(calo_core)/%: export FILL_CELLS = sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 \
+    sky130_fd_sc_hd__fill_8
+calo_core_finish_settings := FILL_CELLS
+calo_core_cell_gds := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
+calo_core_sram_gds := $(calo_core_sram_kit)/gds/$(calo_core_sram).gds
+calo_core_part_gds := build/ecal_part/5_finish.gds
+
+calo_core_cts_settings := CTS_BUF_LIST CTS_ROOT_BUF CTS_MAX_SKEW CLOCK_BALANCE_TOLERANCE CLOCK_DELAY_CELLS \
+    SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN LAYOUT_SETTINGS
 
 calo_core_fp_scripts := flow/calo_core/1_floorplan.tcl flow/calo_core/pins.tcl flow/calo_core/scan.tcl \
     flow/calo_core/checks.tcl
 calo_core_place_scripts := flow/calo_core/2_place.tcl flow/calo_core/scan.tcl flow/calo_core/checks.tcl \
     flow/calo_core/reports.tcl
+calo_core_cts_scripts := flow/calo_core/3_cts.tcl flow/calo_core/clocks.tcl flow/calo_core/checks.tcl \
+    flow/calo_core/reports.tcl tools/layout_settings.tcl
+calo_core_route_scripts := flow/calo_core/4_route.tcl $(calo_core_cts_scripts)
 
 # synthesis
-$(calo_core)/synth.key: $(calo_core_sram_lib) $(calo_core_sram_lef) $(calo_core_part_views) calo_core-force
+$(calo_core)/synth.key: $(calo_core_sram_lib) $(calo_core_sram_lef) $(call calo_core_missing,$(calo_core_part_views)) \
+    calo_core-force
 	$(call stage_key,$(calo_core_rtl) $(calo_core_part_rtl) $(calo_core_sdc) $(calo_core_sram_lib) \
 	    $(calo_core_sram_lef) $(calo_core_part_views) tools/synth.tcl tools/flow.mk,$(calo_core_part_options))
 
@@ -181,18 +244,67 @@ $(calo_core)/2_place.key: $(calo_core)/1_floorplan.odb calo_core-force
 $(calo_core)/2_place.odb: $(calo_core)/2_place.key
 	$(call pnr_stage,flow/calo_core/2_place.tcl,$(calo_core)/logs/2_place.log)
 
+# clock tree
+$(calo_core)/3_cts.key: $(calo_core)/2_place.odb $(call calo_core_missing,$(calo_core_part_signoff_views)) calo_core-force
+	$(call stage_key,$(calo_core)/2_place.odb $(calo_core_sdc) $(calo_core_cts_scripts) \
+	    $(calo_core_part_signoff_views) tools/flow.mk, \
+	    $(call settings_of,$(calo_core_kit_settings) $(calo_core_place_settings) $(calo_core_cts_settings)) $(CTS_ARGS))
+
+$(calo_core)/3_cts.odb: $(calo_core)/3_cts.key
+	$(call pnr_stage,flow/calo_core/3_cts.tcl,$(calo_core)/logs/3_cts.log)
+
+# routing
+$(calo_core)/4_route.key: $(calo_core)/3_cts.odb calo_core-force
+	$(call stage_key,$(calo_core)/3_cts.odb $(calo_core_sdc) $(calo_core_route_scripts) \
+	    $(calo_core_part_signoff_views) tools/flow.mk, \
+	    $(call settings_of,$(calo_core_kit_settings) $(calo_core_place_settings) $(calo_core_cts_settings) \
+	    $(calo_core_route_settings)))
+
+$(calo_core)/4_route.odb: $(calo_core)/4_route.key
+	$(call pnr_stage,flow/calo_core/4_route.tcl,$(calo_core)/logs/4_route.log)
+
+# fill, final checks, netlist and parasitics
+$(calo_core)/5_finish.key: $(calo_core)/4_route.odb calo_core-force
+	$(call stage_key,$(calo_core)/4_route.odb $(calo_core_sdc) flow/calo_core/5_finish.tcl $(calo_core_cts_scripts) \
+	    $(calo_core_part_signoff_views) tools/flow.mk, \
+	    $(call settings_of,$(calo_core_kit_settings) $(calo_core_route_settings) $(calo_core_finish_settings)))
+
+$(calo_core)/5_finish.odb: $(calo_core)/5_finish.key
+	$(call pnr_stage,flow/calo_core/5_finish.tcl,$(calo_core)/logs/5_finish.log)
+
+$(calo_core)/5_finish.v: $(calo_core)/5_finish.odb ;
+
+# layout: the routed DEF with the kit's cells, the tables and the partition's own
+# layout, pin shapes also on the datatype that wires connect to
+$(calo_core)/5_finish.gds.key: $(calo_core)/5_finish.odb $(call calo_core_missing,$(calo_core_part_gds)) calo_core-force
+	$(call stage_key,$(calo_core)/5_finish.def flow/calo_core/gds.py $(calo_core_sram_lef) $(calo_core_part_lef) \
+	    $(calo_core_cell_gds) $(calo_core_sram_gds) $(calo_core_part_gds),)
+
+$(calo_core)/5_finish.gds: $(calo_core)/5_finish.gds.key
+	klayout -zz -r flow/calo_core/gds.py -rd def=$(calo_core)/5_finish.def -rd gds=$@ -rd top=calo_core \
+	    -rd lefs="$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(calo_core_sram_lef) $(calo_core_part_lef)" \
+	    -rd cells=$(calo_core_cell_gds) -rd macros=$(calo_core_sram_gds) -rd blocks=ecal_part=$(calo_core_part_gds) \
+	    -rd layers=$(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt > $(calo_core)/logs/5_finish_gds.log 2>&1 \
+	    || { tail -20 $(calo_core)/logs/5_finish_gds.log; exit 1; }
+
 $(calo_core)/%.def: $(calo_core)/%.odb ;
 
-.PHONY: calo_core-synth calo_core-floorplan calo_core-place
+.PHONY: calo_core-synth calo_core-floorplan calo_core-place calo_core-cts calo_core-route calo_core-finish \
+    calo_core-gds
+calo_core-route: $(calo_core)/4_route.odb
+calo_core-finish: $(calo_core)/5_finish.odb
+calo_core-gds: $(calo_core)/5_finish.gds
 calo_core-synth: $(calo_core)/synth.v
 calo_core-floorplan: $(calo_core)/1_floorplan.odb
 calo_core-place: $(calo_core)/2_place.odb
+calo_core-cts: $(calo_core)/3_cts.odb
 
 # floorplan rules of the placed core level: the specification's outline, column,
-# channels, tables and pin edges, and the scan chains of one clock each
+# channels, tables and pin edges, and the scan chains, of equal length with a lockup
+# latch wherever a chain changes clock
 calo_core_floorplan_rules := \
-    --receiver-x 1190 --notch-margin 30 --max-channel 40 --max-edge-margin 25 \
-    --band 80 --read-gap 95 --corridor 400 --halo 5 --pin-corner-keepout 6 \
+    --receiver-x 1190 --notch-margin 30 --max-channel 40 --max-edge-margin 35 --min-notch-use 0.35 \
+    --band 80 --read-gap 95 --corridor 400 --halo 5 --pin-corner-keepout 6 --vertical-layers met2 met4 \
     --max-routing-layer met5 --supply-layers met4 met5 --chains 8 --chain-spread 2
 calo_core_lefs := --lef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
     --lef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
@@ -205,7 +317,7 @@ ci-calo_core: ci-calo_core-flow ci-calo_core-early ci-calo_core-floorplan
 ci-calo_core-flow: $(calo_core)/2_place.odb
 
 # sign-off reads the partition's view at every corner
-ci-calo_core-early: $(calo_core)/synth.v $(calo_core_part_signoff_views)
+ci-calo_core-early: $(calo_core)/synth.v $(call calo_core_missing,$(calo_core_part_signoff_views))
 	$(SIGNOFF) run signoff/calo_core.toml --early $< --out build/signoff_top_early
 
 ci-calo_core-floorplan: $(calo_core)/2_place.def

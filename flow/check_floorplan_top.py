@@ -330,7 +330,8 @@ def check_supplies(design, args, report):
 
 
 def check_chain_clocks(design, cells, args, report):
-    """Each chain runs on one clock, and the chains of one clock are of equal length."""
+    """Each chain changes clock only at a lockup latch on the clock before it, ends no segment
+    on a synchronizer's first stage, and all chains are of equal length."""
     components, nets = design["components"], design["nets"]
     outputs, readers = {}, {}
     for net_name, net in nets.items():
@@ -347,8 +348,8 @@ def check_chain_clocks(design, cells, args, report):
     port_nets = {pin["net"]: name for name, pin in design["pins"].items() if pin["direction"] == "INPUT"}
     repeater = re.compile(r"__(buf|inv|clkbuf|clkinv|dlygate\w*|dlymetal\w*)_\d+$")
 
-    def clock_of(inst):
-        net = net_of.get((inst, "CLK"))
+    def port_behind(net, through):
+        """The input port that drives a net through repeaters (and clock cells, with through = CLK)."""
         for _ in range(64):
             if net is None:
                 return None
@@ -357,8 +358,16 @@ def check_chain_clocks(design, cells, args, report):
             source = driver.get(net)
             if source is None:
                 return None
-            net = net_of.get((source[0], "CLK")) or net_of.get((source[0], "A"))
+            net = net_of.get((source[0], through)) if through else None
+            if net is None and repeater.search(components[source[0]]["master"]):
+                net = net_of.get((source[0], "A"))
         return None
+
+    def clock_of(inst, pin="CLK"):
+        return port_behind(net_of.get((inst, pin)), "CLK")
+
+    def first_stage(inst):
+        return port_behind(net_of.get((inst, "D")), None) is not None
 
     def next_cell(net):
         todo, seen = [net], set()
@@ -368,33 +377,72 @@ def check_chain_clocks(design, cells, args, report):
                 continue
             seen.add(name)
             for inst, pin in readers.get(name, []):
+                master = components[inst]["master"]
                 if pin == "SCD":
                     return inst
-                if pin == "A" and repeater.search(components[inst]["master"]):
+                if pin == "D" and master == args.lockup_cell:
+                    return inst
+                if pin == "A" and repeater.search(master):
                     following = outputs.get((inst, "X")) or outputs.get((inst, "Y"))
                     if following:
                         todo.append(following)
         return None
 
-    faults, by_clock = [], {}
+    faults, lengths, notes = [], [], []
     for chain in range(args.chains):
         start = "%s[%d]" % (args.scan_in, chain)
         if start not in design["pins"]:
             continue
-        clocks, length, inst = set(), 0, next_cell(design["pins"][start]["net"])
+        segments, length, latch, previous = [], 0, None, None
+        inst = next_cell(design["pins"][start]["net"])
         while inst is not None and length <= len(components):
-            clocks.add(clock_of(inst))
+            if components[inst]["master"] == args.lockup_cell:
+                if previous is None or latch is not None:
+                    faults.append("chain %d has a lockup latch %s out of place" % (chain, inst))
+                    break
+                latch = inst
+                inst = next_cell(outputs.get((inst, "Q")))
+                continue
+            clock = clock_of(inst)
+            if not segments or segments[-1][0] != clock:
+                if segments and latch is None:
+                    faults.append("chain %d turns from %s to %s at %s without a lockup latch" % (chain, segments[-1][0], clock, inst))
+                if segments and first_stage(previous):
+                    faults.append("chain %d leaves %s on the synchronizer stage %s" % (chain, segments[-1][0], previous))
+                if latch is not None and clock_of(latch, "GATE_N") != segments[-1][0]:
+                    faults.append("chain %d: lockup latch %s not on %s" % (chain, latch, segments[-1][0]))
+                segments.append([clock, 0])
+            elif latch is not None:
+                faults.append("chain %d has a lockup latch %s inside one clock" % (chain, latch))
+            latch = None
+            segments[-1][1] += 1
             length += 1
+            previous = inst
             output = outputs.get((inst, "Q")) or outputs.get((inst, "Q_N"))
             inst = next_cell(output) if output else None
-        if len(clocks) != 1:
-            faults.append("chain %d runs on %s" % (chain, sorted(map(str, clocks))))
-            continue
-        by_clock.setdefault(clocks.pop(), []).append(length)
-    for clock, lengths in by_clock.items():
-        if max(lengths) - min(lengths) > args.chain_spread:
-            faults.append("the chains of %s, %s, differ by more than %d" % (clock, lengths, args.chain_spread))
-    report.check("chain clocks", faults, ", ".join("%s: %s" % (c, "/".join(map(str, l))) for c, l in sorted(by_clock.items())))
+        if previous is not None and first_stage(previous):
+            faults.append("chain %d ends on the synchronizer stage %s" % (chain, previous))
+        lengths.append(length)
+        notes.append("+".join("%s %d" % (clock, count) for clock, count in segments))
+    if lengths and max(lengths) - min(lengths) > args.chain_spread:
+        faults.append("chain lengths %s differ by more than %d" % (lengths, args.chain_spread))
+    report.check("chain clocks", faults, "; ".join(notes))
+
+
+def as_repeaters(design, cells, lockup_cell):
+    """A copy of the design in which each lockup latch reads as a buffer, for the shared chain check."""
+    name = "lockup__buf_1"
+    cells = dict(cells)
+    cells[name] = {"area": cells.get(lockup_cell, {}).get("area", 0.0), "class": "CORE",
+                   "pins": {"A": "INPUT", "X": "OUTPUT", "GATE_N": "INPUT"}}
+    latches = {inst for inst, comp in design["components"].items() if comp["master"] == lockup_cell}
+    components = {inst: (dict(comp, master=name) if inst in latches else comp)
+                  for inst, comp in design["components"].items()}
+    renamed = {"D": "A", "Q": "X"}
+    nets = {net_name: dict(net, pins=[(inst, renamed.get(pin, pin) if inst in latches else pin)
+                                       for inst, pin in net["pins"]])
+            for net_name, net in design["nets"].items()}
+    return dict(design, components=components, nets=nets), cells
 
 
 def main():
@@ -427,6 +475,7 @@ def main():
     parser.add_argument("--chains", type=int, required=True)
     parser.add_argument("--chain-spread", type=int, required=True)
     parser.add_argument("--max-enable-fanout", type=int, default=64)
+    parser.add_argument("--lockup-cell", default="sky130_fd_sc_hd__dlxtn_1")
     args = parser.parse_args()
 
     cells, args.layer_order, args.sites = shared.read_lef(args.lef)
@@ -453,10 +502,7 @@ def main():
     check_supplies(design, args, report)
     args.scan_in, args.scan_out, args.scan_enable = "scan_in", "scan_out", "scan_en"
     check_chain_clocks(design, cells, args, report)
-    spread = args.chain_spread
-    args.chain_spread = len(design["components"])
-    shared.check_chains(design, cells, args, report)
-    args.chain_spread = spread
+    shared.check_chains(*as_repeaters(design, cells, args.lockup_cell), args, report)
     print("%d passed, %d failed" % (report.passed, report.failed))
     return 1 if report.failed else 0
 

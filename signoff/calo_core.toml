@@ -84,8 +84,13 @@ modes = ["shift"]
 reason = "scan_mode takes both resets straight from their pins, which stay still while the chains shift"
 
 # scan
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches of the scan chains, each where a chain passes from axi_aclk registers to clk registers"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and the core level's chains stitched after global placement"
+reason = "scan flops are swapped in after the floorplan, and the core level's chains stitched after global placement with their lockup latches"

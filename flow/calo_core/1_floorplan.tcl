@@ -173,16 +173,21 @@ foreach inst $hcal_tables place [lrange $sram_places 0 1] {
 # channels kept for wires and repeaters
 # Global placement would fill the channels between partitions and beside the
 # tables with logic of the control strip, and the neighbor and card wires then
-# crowd at their mouths; soft blockages leave them to repair buffers.
+# crowd at their mouths; soft blockages leave them to repair buffers. The
+# blockages reach past the channels' mouths, where the strip's logic would crowd
+# against the partitions' west pins.
 set halo [to_dbu $::env(MACRO_HALO)]
+set mouth [to_dbu $::env(CHANNEL_MOUTH)]
 for {set index 0} {$index < 3} {incr index} {
     set y [expr {$part_y0 + $index * $part_pitch + $part_height}]
-    soft_blockage $block $part_x $y [expr {$part_x + $part_width}] [expr {$y + $part_pitch - $part_height}]
+    soft_blockage $block [expr {$part_x - $mouth}] $y [expr {$part_x + $part_width}] [expr {$y + $part_pitch - $part_height}]
 }
 set sram_east [expr {$sram_x + $sram_width + $halo}]
+set core_box [$block getCoreArea]
 foreach place $sram_places {
     set y [lindex $place 0]
-    soft_blockage $block $sram_east $y [expr {$part_x - $halo}] [expr {$y + $sram_height}]
+    soft_blockage $block $sram_east [expr {max($y - $mouth, [$core_box yMin])}] [expr {$part_x - $halo}] \
+        [expr {min($y + $sram_height + $mouth, [$core_box yMax])}]
 }
 soft_blockage $block [expr {$part_x + $part_width + $halo}] [expr {$receiver_y - $margin_y}] \
     [expr {$receiver_x - $margin_x}] [expr {$die_height - $margin_y}]

@@ -27,17 +27,41 @@ global_placement -timing_driven -density $::env(PLACE_DENSITY)
 
 # scan chains by location
 scan_stitch $block $::env(SCAN_CHAINS) "$::env(SCAN_IN_PORT)\[%d\]" "$::env(SCAN_OUT_PORT)\[%d\]" \
-    $::env(SCAN_LANE_HEIGHT)
+    $::env(SCAN_LANE_HEIGHT) $::env(SCAN_LOCKUP_CELL)
 
-# port buffers; the ports under case analysis take theirs by hand
+# port buffers and the scan enable tree: the test ports are constants in every
+# mode, so buffering and repair see their loads only with the case analysis lifted
+unset_case_analysis [get_ports $::env(CASE_PORTS)]
 buffer_ports -inputs -outputs -buffer_cell $::env(PORT_BUFFER_CELL)
-foreach port $::env(CASE_PORTS) {
-    set pin [$block findBTerm $port]
-    set box [$pin getBBox]
-    insert_buffer -buffer_cell $::env(PORT_BUFFER_CELL) -net [[$pin getNet] getName] \
-        -location [list [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMin] + [$box yMax]) / 2 / $dbu}]] \
-        -buffer_name ${port}_buffer -net_name ${port}_buffered
+
+# port buffers in line with their pins, on the nearest rows inside the L, so that
+# the dense edges keep straight wires. Timing repair would take them out or move
+# them along late paths, so they are kept as they are and locked once legal.
+set core [$block getCoreArea]
+set notch_x [expr {round($::env(RECEIVER_X) * $dbu) - ([$core xMin] - [[$block getDieArea] xMin])}]
+set notch_y [expr {[[$block getDieArea] yMax] / 2 - ([$core yMin] - [[$block getDieArea] yMin])}]
+set port_buffers {}
+foreach port [$block getBTerms] {
+    set net [$port getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] != 1} continue
+    set inst [[lindex [$net getITerms] 0] getInst]
+    if {[[$inst getMaster] getName] ne $::env(PORT_BUFFER_CELL)} continue
+    set box [$port getBBox]
+    set width [[$inst getMaster] getWidth]
+    set height [[$inst getMaster] getHeight]
+    set x [expr {min(max(([$box xMin] + [$box xMax] - $width) / 2, [$core xMin]), [$core xMax] - $width)}]
+    set y [expr {min(max(([$box yMin] + [$box yMax] - $height) / 2, [$core yMin]), [$core yMax] - $height)}]
+    set over_x [expr {$x + $width - $notch_x}]
+    set over_y [expr {$y + $height - $notch_y}]
+    if {$over_x > 0 && $over_y > 0} {
+        if {$over_x < $over_y} { incr x [expr {-$over_x}] } else { incr y [expr {-$over_y}] }
+    }
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    $inst setDoNotTouch 1
+    lappend port_buffers $inst
 }
+puts "place: [llength $port_buffers] port buffers in line with their pins"
 
 # placement repair
 estimate_parasitics -placement
@@ -45,11 +69,15 @@ repair_design
 repair_tie_fanout -separation $::env(TIE_SEPARATION) $::env(TIE_LOW_PORT)
 repair_tie_fanout -separation $::env(TIE_SEPARATION) $::env(TIE_HIGH_PORT)
 
+# the constraints again, for their case analysis
+read_sdc $::env(SDC_FILE)
+
 # legal placement
 set_placement_padding -masters $::env(TIE_CELL) -left 1 -right 1
 detailed_placement
 improve_placement
 check_placement -verbose
+foreach inst $port_buffers { $inst setPlacementStatus LOCKED }
 global_connect
 
 # timing at the slow corner on placement parasitics

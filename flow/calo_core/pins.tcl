@@ -13,22 +13,29 @@ proc track_near {layer_name axis value} {
     expr {$origin + round(double($value - $origin) / $step) * $step}
 }
 
-# names spread evenly over the tracks between two coordinates, in order
-proc spread {names layer_name axis from to} {
+# names spread evenly over the tracks between two coordinates, in order, leaving
+# out the tracks that lie in the given spans
+proc spread {names layer_name axis from to {skip {}}} {
     set grid [$::block findTrackGrid [[ord::get_db_tech] findLayer $layer_name]]
     if {$axis eq "x"} {
         lassign [$grid getGridPatternX 0] origin count step
     } else {
         lassign [$grid getGridPatternY 0] origin count step
     }
-    set first [expr {int(ceil(double($from - $origin) / $step))}]
-    set last [expr {int(floor(double($to - $origin) / $step))}]
+    set tracks {}
+    for {set track [expr {int(ceil(double($from - $origin) / $step))}]} {$origin + $track * $step <= $to} {incr track} {
+        set at [expr {$origin + $track * $step}]
+        set free 1
+        foreach {low high} $skip { if {$at >= $low && $at <= $high} { set free 0 } }
+        if {$free} { lappend tracks $at }
+    }
     set count [llength $names]
-    if {$count > $last - $first + 1} { error "pins: [expr {$last - $first + 1}] tracks of $layer_name for $count pins" }
+    set last [expr {[llength $tracks] - 1}]
+    if {$count > $last + 1} { error "pins: [llength $tracks] tracks of $layer_name for $count pins" }
     set places {}
     for {set i 0} {$i < $count} {incr i} {
-        set track [expr {$count == 1 ? ($first + $last) / 2 : $first + int(round(double($i) * ($last - $first) / ($count - 1)))}]
-        lappend places [lindex $names $i] [expr {$origin + $track * $step}]
+        set index [expr {$count == 1 ? $last / 2 : int(round(double($i) * $last / ($count - 1)))}]
+        lappend places [lindex $names $i] [lindex $tracks $index]
     }
     return $places
 }
@@ -83,9 +90,11 @@ foreach {name at} [spread {card_first card_valid} $horizontal y [expr {$receiver
     edge_pin $name $horizontal west $receiver_x $at
 }
 
-# south notch edge: the cards of partitions 1 and 0 over the whole edge, partition 1
-# nearest the corner; each bus is ordered from its partition's highest pin down, so
-# the wires turn down the corridor and west to the column without crossing
+# south notch edge: the cards of partitions 1 and 0, partition 1 nearest the corner;
+# each bus is ordered from its partition's highest pin down, so the wires turn down
+# the corridor and west to the column without crossing. Spread over the whole edge
+# they take one layer; kept to the corridor they alternate between the vertical
+# layers, and the pins on the strap layer keep clear of the straps.
 set south_notch {}
 foreach part {1 0} {
     set inst [lindex $partitions $part]
@@ -97,8 +106,36 @@ foreach part {1 0} {
         lappend south_notch "card_data_p$part\[[lindex $entry 0]\]"
     }
 }
-foreach {name at} [spread $south_notch $vertical x [expr {$receiver_x + $keepout}] [expr {$die_width - $keepout}]] {
-    edge_pin $name $vertical south $receiver_y $at
+if {$::env(CARD_PIN_SPREAD) eq "notch"} {
+    set notch_start [expr {$receiver_x + $keepout}]
+    foreach {name at} [spread $south_notch $vertical x $notch_start [expr {$die_width - $keepout}]] {
+        edge_pin $name $vertical south $receiver_y $at
+    }
+} else {
+    # the corridor's first pins keep off the elbow, where partition 1's east
+    # margin and the middle channel's mouth meet
+    set notch_start [expr {$receiver_x + [to_dbu $::env(CARD_CORRIDOR_START)]}]
+    set corridor_end [expr {$hcal_x - $halo}]
+    set straps {}
+    set strap_pitch [to_dbu $::env(PDN_MET4_PITCH)]
+    set strap_width [to_dbu $::env(PDN_STRAP_WIDTH)]
+    set clearance [to_dbu $::env(PDN_STRAP_CLEARANCE)]
+    set core_x [[$block getCoreArea] xMin]
+    for {set strap [expr {$core_x + [to_dbu $::env(PDN_MET4_OFFSET)]}]} {$strap < $corridor_end} {incr strap $strap_pitch} {
+        lappend straps [expr {$strap - $strap_width / 2 - $clearance}] [expr {$strap + $strap_width + $clearance}]
+    }
+    set lower {}
+    set upper {}
+    foreach {first second} $south_notch {
+        lappend lower $first
+        if {$second ne ""} { lappend upper $second }
+    }
+    foreach {name at} [spread $lower $vertical x $notch_start $corridor_end] {
+        edge_pin $name $vertical south $receiver_y $at
+    }
+    foreach {name at} [spread $upper $::env(PIN_LAYER_VERTICAL_UPPER) x $notch_start $corridor_end $straps] {
+        edge_pin $name $::env(PIN_LAYER_VERTICAL_UPPER) south $receiver_y $at
+    }
 }
 
 # east edge below the receiver: the HCAL cards, valid and first in the middle

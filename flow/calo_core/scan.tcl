@@ -119,12 +119,48 @@ proc scan_follower {inst} {
     return ""
 }
 
-# chains of one clock each, so no lockup latch is needed: the chains are shared out
-# between the clocks by their register counts, and each clock's registers are walked
-# in lanes of the given height, west to east and back, and cut into equal chains
-proc scan_stitch {block chains in_pattern out_pattern lane_height_um} {
+# walk order of one clock's registers: lanes of the given height, west to east and
+# back, each follower of the same clock kept right behind its leader as one unit
+proc scan_walk {cells lane_height} {
+    set members {}
+    foreach inst $cells { dict set members $inst 1 }
+    set followers {}
+    set followed {}
+    foreach inst $cells {
+        set follower [scan_follower $inst]
+        if {$follower ne "" && [dict exists $members $follower]} {
+            dict set followers $inst $follower
+            dict set followed $follower 1
+        }
+    }
+    set order {}
+    foreach inst $cells {
+        if {[dict exists $followed $inst]} continue
+        lassign [scan_center $inst] x y
+        set lane [expr {$y / $lane_height}]
+        set unit [list $inst]
+        if {[dict exists $followers $inst]} { lappend unit [dict get $followers $inst] }
+        lappend order [list $unit [expr {$lane % 2 == 0 ? $x : -$x}] $lane]
+    }
+    set order [lsort -integer -index 1 $order]
+    lmap entry [lsort -integer -index 2 $order] { lindex $entry 0 }
+}
+
+proc scan_distance {first second} {
+    lassign [scan_center $first] x1 y1
+    lassign [scan_center $second] x2 y2
+    expr {abs($x1 - $x2) + abs($y1 - $y2)}
+}
+
+# chains of equal length over all clocks: the largest clock's registers in walk
+# order are cut into the chains, and each smaller clock's registers go as one
+# segment at the head of the chain whose own part starts nearest to them, joined
+# to that part by a lockup latch on the smaller clock
+proc scan_stitch {block chains in_pattern out_pattern lane_height_um lockup_master} {
     set dbu [$block getDbUnitsPerMicron]
     set lane_height [expr {round($lane_height_um * $dbu)}]
+    set lockup [[ord::get_db] findMaster $lockup_master]
+    if {$lockup eq "NULL"} { error "scan_stitch: no cell $lockup_master" }
     set domains {}
     foreach inst [scan_cells $block] {
         set clock [scan_clock_port $inst]
@@ -132,73 +168,90 @@ proc scan_stitch {block chains in_pattern out_pattern lane_height_um} {
         dict lappend domains $clock $inst
     }
     set total [llength [scan_cells $block]]
+    set by_size [lsort -integer -decreasing -index 1 [lmap {clock cells} $domains { list $clock [llength $cells] }]]
+    set largest [lindex $by_size 0 0]
+    set walk [scan_walk [dict get $domains $largest] $lane_height]
+    set walk_cells [concat {*}$walk]
 
-    # chains per clock, at least one each, the largest clock taking the rest
-    set shares {}
-    set given 0
-    foreach clock [lsort [dict keys $domains]] {
-        set count [llength [dict get $domains $clock]]
-        set share [expr {max(1, int(round(double($chains) * $count / $total)))}]
-        dict set shares $clock $share
-        incr given $share
+    # heads: each smaller clock at the chain whose share of the walk starts nearest
+    set heads {}
+    foreach entry [lrange $by_size 1 end] {
+        lassign $entry clock count
+        if {$count > $total / $chains} { error "scan_stitch: $clock has $count registers, more than a chain" }
+        set units [scan_walk [dict get $domains $clock] $lane_height]
+        set last [lindex $units end end]
+        set best -1
+        for {set chain 0} {$chain < $chains} {incr chain} {
+            if {[dict exists $heads $chain]} continue
+            set first [lindex $walk_cells [expr {min($chain * $total / $chains, [llength $walk_cells] - 1)}]]
+            set distance [scan_distance $last $first]
+            if {$best < 0 || $distance < $best_distance} {
+                set best $chain
+                set best_distance $distance
+            }
+        }
+        if {$best < 0} { error "scan_stitch: more clocks than chains" }
+        dict set heads $best $units
     }
-    set largest [lindex [lsort -index 1 -integer -decreasing [lmap {clock cells} $domains { list $clock [llength $cells] }]] 0 0]
-    dict set shares $largest [expr {[dict get $shares $largest] + $chains - $given}]
 
+    # the walk's units go to the chains in turn, each chain filled up to its share
+    set parts {}
+    set ends {}
+    set need 0
+    set taken 0
     set chain 0
-    set lengths {}
-    foreach clock [lsort [dict keys $domains]] {
-        # walk order, with each follower of the same clock moved behind its leader
-        set members_of_clock {}
-        foreach inst [dict get $domains $clock] { dict set members_of_clock $inst 1 }
-        set followers {}
-        set followed {}
-        foreach inst [dict get $domains $clock] {
-            set follower [scan_follower $inst]
-            if {$follower ne "" && [dict exists $members_of_clock $follower]} {
-                dict set followers $inst $follower
-                dict set followed $follower 1
-            }
-        }
-        set order {}
-        foreach inst [dict get $domains $clock] {
-            if {[dict exists $followed $inst]} continue
-            lassign [scan_center $inst] x y
-            set lane [expr {$y / $lane_height}]
-            set unit [list $inst]
-            if {[dict exists $followers $inst]} { lappend unit [dict get $followers $inst] }
-            lappend order [list $unit [expr {$lane % 2 == 0 ? $x : -$x}] $lane]
-        }
-        set order [lsort -integer -index 1 $order]
-        set order [lsort -integer -index 2 $order]
-
-        set share [dict get $shares $clock]
-        set size [llength $order]
-        for {set part 0} {$part < $share} {incr part} {
-            set members [lrange $order [expr {$part * $size / $share}] [expr {($part + 1) * $size / $share - 1}]]
-            set in [$block findBTerm [format $in_pattern $chain]]
-            set out [$block findBTerm [format $out_pattern $chain]]
-            if {$in eq "NULL" || $out eq "NULL"} { error "scan_stitch: ports of chain $chain are missing" }
-            set previous [$in getNet]
-            if {$previous eq "NULL"} {
-                set previous [odb::dbNet_create $block [$in getName]]
-                $in connect $previous
-            }
-            set position 0
-            foreach entry $members {
-                foreach inst [lindex $entry 0] {
-                    set scan_in [$inst findITerm SCD]
-                    if {[$scan_in getNet] ne "NULL"} { $scan_in disconnect }
-                    $scan_in connect $previous
-                    set previous [scan_output_net $block $inst "scan_chain${chain}_$position"]
-                    incr position
-                }
-            }
-            scan_free_output $block $out
-            $out connect $previous
-            lappend lengths "$chain ($clock): $position"
-            incr chain
-        }
+    for {set index 0} {$index < $chains} {incr index} { dict set parts $index {} }
+    foreach index [lsort -integer [dict keys $parts]] {
+        set share [expr {($index + 1) * $total / $chains - $index * $total / $chains}]
+        if {[dict exists $heads $index]} { incr share [expr {-[llength [concat {*}[dict get $heads $index]]]}] }
+        lappend ends [incr need $share]
     }
-    puts "scan_stitch: $total scan cells in $chains chains, [join $lengths {, }]"
+    foreach unit $walk {
+        while {$chain < $chains - 1 && $taken >= [lindex $ends $chain]} { incr chain }
+        dict lappend parts $chain $unit
+        incr taken [llength $unit]
+    }
+
+    # stitching: scan input, head, lockup latch, own part, scan output
+    set lengths {}
+    for {set chain 0} {$chain < $chains} {incr chain} {
+        set in [$block findBTerm [format $in_pattern $chain]]
+        set out [$block findBTerm [format $out_pattern $chain]]
+        if {$in eq "NULL" || $out eq "NULL"} { error "scan_stitch: ports of chain $chain are missing" }
+        set previous [$in getNet]
+        if {$previous eq "NULL"} {
+            set previous [odb::dbNet_create $block [$in getName]]
+            $in connect $previous
+        }
+        set segments {}
+        if {[dict exists $heads $chain]} { lappend segments [concat {*}[dict get $heads $chain]] }
+        lappend segments [concat {*}[dict get $parts $chain]]
+        set position 0
+        set clocks {}
+        foreach segment $segments {
+            if {$position > 0} {
+                set last [lindex $segments 0 end]
+                set latch [odb::dbInst_create $block $lockup "scan_lockup_$chain"]
+                set box [$last getBBox]
+                $latch setLocation [$box xMin] [$box yMin]
+                $latch setPlacementStatus PLACED
+                [$latch findITerm GATE_N] connect [[$last findITerm CLK] getNet]
+                [$latch findITerm D] connect $previous
+                set previous [odb::dbNet_create $block "scan_chain${chain}_lockup"]
+                [$latch findITerm Q] connect $previous
+            }
+            foreach inst $segment {
+                set scan_in [$inst findITerm SCD]
+                if {[$scan_in getNet] ne "NULL"} { $scan_in disconnect }
+                $scan_in connect $previous
+                set previous [scan_output_net $block $inst "scan_chain${chain}_$position"]
+                incr position
+            }
+            lappend clocks "[scan_clock_port [lindex $segment 0]] [llength $segment]"
+        }
+        scan_free_output $block $out
+        $out connect $previous
+        lappend lengths "$chain: $position ([join $clocks {, }])"
+    }
+    puts "scan_stitch: $total scan cells in $chains chains, [join $lengths {; }]"
 }

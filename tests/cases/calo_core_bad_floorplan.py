@@ -28,3 +28,8 @@ write("card_pin_west", re.sub(r"(- card_data_p2\[5\] .*?\+ (?:FIXED|PLACED)) \( 
 
 # a buffer placed in the receiver's quarter
 write("cell_in_receiver", re.sub(r"(- input\d+ sky130_fd_sc_hd__buf_2 .*?\+ PLACED) \( -?\d+ -?\d+ \)", r"\1 ( %d %d )" % (1500 * units, 1600 * units), text, count=1, flags=re.S))
+
+# the lockup latch of the mixed chain on the core clock, which the segment after it runs on
+latch_pin = "( %s GATE_N )" % re.search(r"^\s*- (\S+) sky130_fd_sc_hd__dlxtn_1\b", text, re.M).group(1)
+moved = text.replace(" " + latch_pin, "", 1)
+write("lockup_on_next_clock", re.sub(r"^(\s*- clk \( PIN clk \))", r"\1 " + latch_pin, moved, count=1, flags=re.M))

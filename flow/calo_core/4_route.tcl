@@ -1,0 +1,117 @@
+set scripts [file dirname [info script]]
+source $scripts/checks.tcl
+source $scripts/reports.tcl
+source $scripts/clocks.tcl
+source /opt/signoff/sdc.tcl
+set out $::env(RESULTS_DIR)
+set reports $::env(REPORTS_DIR)
+file mkdir $reports
+
+# design at the slow and fast corners, with its clock trees
+define_corners ss ff
+read_liberty -corner ss $::env(LIB_SLOW)
+read_liberty -corner ff $::env(LIB_FAST)
+read_liberty -corner ss $::env(SRAM_LIB)
+read_liberty -corner ff $::env(SRAM_LIB)
+read_liberty -corner ss $::env(PART_LIB)
+read_liberty -corner ff $::env(PART_LIB_FAST)
+read_db $out/3_cts.odb
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(LAYOUT_SETTINGS)
+set_dont_use $::env(DONT_USE_CELLS)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_placement_padding -masters $::env(TIE_CELL) -left 1 -right 1
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# global route
+# The lower layers keep room for the detailed router's pin access; the upper
+# layers carry the card buses, the neighbor exchange and the crossings over the
+# partitions at full capacity.
+foreach {layer share} $::env(ROUTING_LAYER_ADJUSTMENTS) {
+    set_global_routing_layer_adjustment $layer $share
+}
+file delete -force $reports/4_route_congestion.rpt
+global_route -congestion_report_file $reports/4_route_congestion.rpt -allow_congestion
+estimate_parasitics -global_routing
+report_stage_timing $reports/4_route_global_first
+
+# repair on global routes, with the scan enable free as in the tree stage
+unset_case_analysis [get_ports $::env(SCAN_ENABLE_PORT)]
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+detailed_placement
+global_route -end_incremental
+check_placement -verbose
+global_connect
+
+# antennas, with the tables' inputs given a gate area in the run's copy of their abstract
+repair_antennas $::env(DIODE_CELL) -ratio_margin $::env(ANTENNA_RATIO_MARGIN)
+check_placement -verbose
+global_connect
+check_antennas -report_file $reports/4_route_antennas_global.txt
+
+# overflow that is left stops the stage before detailed routing; the report is
+# written only where gcells overflow, by every later global route too
+set overflow 0
+if {[file exists $reports/4_route_congestion.rpt]} {
+    set file [open $reports/4_route_congestion.rpt]
+    set overflow [regexp -all {violation type} [read $file]]
+    close $file
+}
+puts "route: $overflow congested gcell edges after global routing"
+if {$overflow > $::env(MAX_GLOBAL_OVERFLOW)} { error "route: $overflow gcell edges overflow, over $::env(MAX_GLOBAL_OVERFLOW)" }
+
+# timing on global routes
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+report_stage_timing $reports/4_route_global
+
+# detailed route
+set_thread_count $::env(ROUTE_THREADS)
+detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+    -output_drc $reports/4_route_drc.rpt -verbose 1
+set_thread_count $::env(STAGE_THREADS)
+check_antennas -report_file $reports/4_route_antennas.txt
+
+# The router takes the receiver's quarter for an obstruction and marks every pin on
+# the notch edges against it; the sign-off checker does not, so they are counted apart.
+set file [open $reports/4_route_drc.rpt]
+set markers [split [string map [list "violation type:" \x01] [read $file]] \x01]
+close $file
+set notch 0
+set other 0
+foreach marker [lrange $markers 1 end] {
+    if {[regexp {obstruction:\s*\n} $marker] && [regexp {bbox = \(([0-9.]+), ([0-9.]+)\) - \(([0-9.]+), ([0-9.]+)\)} $marker -> x1 y1 x2 y2]
+            && (abs($x2 - $::env(RECEIVER_X)) < 0.01 || abs($y2 - [[$block getDieArea] yMax] / 2.0 / $dbu) < 0.01)} {
+        incr notch
+    } else {
+        incr other
+    }
+}
+puts "route: $other router violations, and $notch between notch pins and the receiver's quarter"
+
+# checks
+check_supplies
+check_macros $block [expr {round($::env(RECEIVER_X) * $dbu)}] [expr {[[$block getDieArea] yMax] / 2}]
+check_constrained
+
+# the database first, since extraction drops the router's patches
+write_db $out/4_route.odb
+write_def $out/4_route.def
+
+# timing on extracted wires, maximum RC at the slow corner and minimum at the fast
+extract_parasitics -ext_model_file $::env(RCX_RULES_SLOW)
+write_spef $out/4_route.ss.spef
+extract_parasitics -ext_model_file $::env(RCX_RULES_FAST)
+write_spef $out/4_route.ff.spef
+read_spef -corner ss $out/4_route.ss.spef
+read_spef -corner ff $out/4_route.ff.spef
+report_stage_timing $reports/4_route
