@@ -9,6 +9,7 @@ include tools/sim.mk
 include tb/bench.mk
 include flow/ecal_part.mk
 include flow/calo_core.mk
+include flow/eco.mk
 include flow/own_checks.mk
 
 .PHONY: help ci ci-function lock check-docs place views picture
@@ -18,6 +19,7 @@ help:
 	@echo "make sim            testbench runs in the simulator of tools/, with random starts"
 	@echo "make place          both levels from RTL through placement"
 	@echo "make views          the partition's abstract (LEF and Liberty)"
+	@echo "make eco            the electron-rule ECO on the partition's routed database, with its views"
 	@echo "make ci             what continuous integration runs"
 
 lock:

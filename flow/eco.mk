@@ -1,0 +1,182 @@
+ifndef PNR
+include tools/flow.mk
+endif
+
+SIGNOFF ?= signoff
+PYTHON ?= python3
+
+ifndef stage_key
+include flow/common.mk
+endif
+
+eco := build/eco
+eco_src := $(eco)/src
+eco_part := $(eco)/ecal_part
+eco_patch := eco/electron_rule.patch
+eco_sdc := constraints/ecal_part.func.sdc
+eco_start := build/ecal_part/5_finish.odb
+eco_rtl := $(eco_src)/rtl/ecal_part/*.sv
+
+# registers whose next state the patch changes, by their RTL names
+ECO_REGISTERS := u_eg.electron_q
+
+.PHONY: eco-force
+eco-force:
+
+# kit
+$(eco_part)/%: export PLATFORM_DIR = $(FLOW_HOME)/platforms/sky130hd
+$(eco_part)/%: export TECH_LEF = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef
+$(eco_part)/%: export SC_LEF = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
+$(eco_part)/%: export LIB_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+$(eco_part)/%: export LIB_SLOW = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+$(eco_part)/%: export LIB_FAST = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
+$(eco_part)/%: export RCX_RULES_SLOW = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+$(eco_part)/%: export RCX_RULES_FAST = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
+$(eco_part)/%: export RCX_RULES_TYPICAL = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.nom.calibre
+$(eco_part)/%: export CELL_GDS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
+$(eco_part)/%: export DONT_USE_CELLS = sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow_*
+$(eco_part)/%: export DESIGN_NAME = ecal_part
+$(eco_part)/%: export RESULTS_DIR = $(eco_part)
+$(eco_part)/%: export REPORTS_DIR = $(eco_part)/reports
+$(eco_part)/%: export SDC_FILE = $(eco_sdc)
+eco_kit_settings := PLATFORM_DIR TECH_LEF SC_LEF LIB_SLOW LIB_FAST RCX_RULES_SLOW RCX_RULES_FAST RCX_RULES_TYPICAL \
+    CELL_GDS DONT_USE_CELLS DESIGN_NAME SDC_FILE
+
+# the frozen layout's own settings, which the change keeps
+$(eco_part)/%: export MIN_ROUTING_LAYER = met1
+$(eco_part)/%: export MAX_ROUTING_LAYER = met4
+$(eco_part)/%: export MIN_CLOCK_ROUTING_LAYER = met3
+$(eco_part)/%: export TAP_CELL_NAME = sky130_fd_sc_hd__tapvpwrvgnd_1
+$(eco_part)/%: export PADDED_CELLS = sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0
+$(eco_part)/%: export DIODE_CELL = sky130_fd_sc_hd__diode_2
+$(eco_part)/%: export ANTENNA_RATIO_MARGIN = 30
+$(eco_part)/%: export FILL_CELLS = sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 \
+    sky130_fd_sc_hd__fill_8
+$(eco_part)/%: export SCAN_OUT_PORT = scan_out
+eco_layout_settings := MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER TAP_CELL_NAME PADDED_CELLS \
+    DIODE_CELL ANTENNA_RATIO_MARGIN FILL_CELLS SCAN_OUT_PORT
+
+# the change
+$(eco_part)/%: export ECO_START = $(eco_start)
+$(eco_part)/%: export ECO_NETLIST = $(eco_part)/synth.v
+$(eco_part)/%: export ECO_RECORD = $(eco_part)/synth_registers.tsv
+$(eco_part)/%: export ECO_REGISTERS := $(ECO_REGISTERS)
+$(eco_part)/%: export ECO_CONE = $(eco_part)/cone.tcl
+
+# The copy is of the committed project, so that work in progress in the
+# checkout never reaches the changed design.
+$(eco)/src.key: eco-force
+	$(call stage_key,$(eco_patch),$(shell git rev-parse HEAD^{tree}))
+
+# the patched copy, whose expected results must be those of its own model
+$(eco_src)/.patched: $(eco)/src.key
+	rm -rf $(eco_src) && mkdir -p $(eco_src)
+	git archive HEAD | tar -x -C $(eco_src)
+	patch -p1 -d $(eco_src) -s --no-backup-if-mismatch < $(eco_patch)
+	cd $(eco_src) && sha256sum tests/cases/*.hex tests/cases/*.txt > ../cases.sha256 \
+	    && $(PYTHON) tests/gen_cases.py > /dev/null && sha256sum -c --quiet ../cases.sha256 \
+	    || { echo "$(eco_patch): its expected results are not those of its model"; exit 1; }
+	cd $(eco_src) && $(PYTHON) -m unittest -q tests/test_model.py
+	@touch $@
+
+# The patch anew on the committed project: its hand-written part as it is, and
+# the expected results that its model gives. Run it when the cases move.
+.PHONY: eco-patch
+eco-patch:
+	rm -rf $(eco)/patch && mkdir -p $(eco)/patch/a $(eco)/patch/b
+	git archive HEAD | tar -x -C $(eco)/patch/a
+	git archive HEAD | tar -x -C $(eco)/patch/b
+	awk '/^--- a\//{ keep = ($$2 !~ /^a\/tests\/cases\//) } NR == 1 { keep = 1 } keep' $(eco_patch) \
+	    > $(eco)/patch/written.patch
+	patch -p1 -d $(eco)/patch/b -s --no-backup-if-mismatch < $(eco)/patch/written.patch
+	cd $(eco)/patch/b && $(PYTHON) tests/gen_cases.py > /dev/null
+	cd $(eco)/patch && { sed -n '1,/^--- a\//p' written.patch | sed '$$d'; \
+	    for file in $$(sed -n 's|^+++ b/||p' written.patch) $$(cd b && ls tests/cases/*.hex tests/cases/*.txt); do \
+	        cmp -s a/$$file b/$$file || diff -u --label a/$$file --label b/$$file a/$$file b/$$file; \
+	    done; true; } > electron_rule.patch
+	mv $(eco)/patch/electron_rule.patch $(eco_patch)
+
+# synthesis of the patched RTL
+$(eco_part)/synth.key: $(eco_src)/.patched eco-force
+	$(call stage_key,$(eco_rtl) $(eco_sdc) tools/synth.tcl tools/flow.mk,)
+
+$(eco_part)/synth.v: $(eco_part)/synth.key
+	$(call synthesize,ecal_part,$(eco_sdc),$(eco_part),$(eco_rtl),-reset rst_n)
+
+# fan-in cones of the changed registers in the new netlist
+$(eco_part)/cone.key: $(eco_part)/synth.v eco-force
+	$(call stage_key,$(eco_part)/synth.v $(eco_part)/synth_registers.tsv flow/eco/extract.tcl flow/eco/cone.tcl \
+	    tools/flow.mk,$(call settings_of,TECH_LEF SC_LEF LIB_SLOW DESIGN_NAME ECO_REGISTERS))
+
+$(eco_part)/cone.tcl: $(eco_part)/cone.key
+	$(call pnr_stage,flow/eco/extract.tcl,$(eco_part)/logs/extract.log)
+
+# the cones replaced in the frozen routed database
+$(eco_part)/6_eco.key: $(eco_start) $(eco_part)/cone.tcl eco-force
+	$(call stage_key,$(eco_start) $(eco_part)/cone.tcl $(eco_sdc) flow/eco/6_eco.tcl flow/eco/cone.tcl \
+	    flow/ecal_part/checks.tcl flow/ecal_part/reports.tcl tools/flow.mk, \
+	    $(call settings_of,$(eco_kit_settings) $(eco_layout_settings)))
+
+$(eco_part)/6_eco.odb: $(eco_part)/6_eco.key
+	$(call pnr_stage,flow/eco/6_eco.tcl,$(eco_part)/logs/6_eco.log)
+
+$(eco_part)/6_eco.def $(eco_part)/6_eco.v $(eco_part)/6_eco.functional.v: $(eco_part)/6_eco.odb ;
+$(eco_part)/6_eco.%.spef: $(eco_part)/6_eco.odb ;
+
+$(eco_part)/6_eco.gds: $(eco_part)/6_eco.def flow/gds.py
+	klayout -zz -r flow/gds.py -rd def=$< -rd gds=$@ -rd top=$(DESIGN_NAME) -rd lefs="$(TECH_LEF) $(SC_LEF)" \
+	    -rd cells=$(CELL_GDS) -rd layers=$(PLATFORM_DIR)/sky130hd.lyt > $(eco_part)/logs/6_eco_gds.log 2>&1 \
+	    || { tail -20 $(eco_part)/logs/6_eco_gds.log; exit 1; }
+
+# views of the changed partition for the level above, one corner a session
+eco_views := $(eco_part)/views
+$(eco_part)/%: export VIEWS_DIR = $(eco_views)
+$(eco_part)/%: export VIEW_DB = $(eco_part)/6_eco.odb
+$(eco_part)/%: export VIEW_SDC = $(eco_views)/ecal_part.sdc
+
+$(eco_views)/ecal_part.sdc: $(eco_sdc)
+	@mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+
+eco_view_inputs := $(eco_part)/6_eco.odb $(eco_views)/ecal_part.sdc $(foreach corner,ss tt ff,$(eco_part)/6_eco.$(corner).spef)
+
+$(eco_views)/views.key: $(eco_view_inputs) eco-force
+	$(call stage_key,$(eco_view_inputs) flow/ecal_part/views.tcl tools/flow.mk,$(call settings_of,$(eco_kit_settings)))
+
+$(eco_views)/ecal_part_ss.lib: export VIEW_CORNER = ss
+$(eco_views)/ecal_part_ss.lib: export VIEW_LIB_CORNER = ss_100C_1v60
+$(eco_views)/ecal_part_ss.lib: export VIEW_LEF = 1
+$(eco_views)/ecal_part_ss.lib: export VIEW_SPEF = $(eco_part)/6_eco.ss.spef
+$(eco_views)/ecal_part_tt.lib: export VIEW_CORNER = tt
+$(eco_views)/ecal_part_tt.lib: export VIEW_LIB_CORNER = tt_025C_1v80
+$(eco_views)/ecal_part_tt.lib: export VIEW_LEF = 0
+$(eco_views)/ecal_part_tt.lib: export VIEW_SPEF = $(eco_part)/6_eco.tt.spef
+$(eco_views)/ecal_part_ff.lib: export VIEW_CORNER = ff
+$(eco_views)/ecal_part_ff.lib: export VIEW_LIB_CORNER = ff_n40C_1v95
+$(eco_views)/ecal_part_ff.lib: export VIEW_LEF = 0
+$(eco_views)/ecal_part_ff.lib: export VIEW_SPEF = $(eco_part)/6_eco.ff.spef
+
+$(eco_views)/ecal_part_%.lib: $(eco_views)/views.key
+	$(call pnr_stage,flow/ecal_part/views.tcl,$(eco_views)/logs/$*.log)
+
+$(eco_views)/ecal_part.lef: $(eco_views)/ecal_part_ss.lib ;
+
+# equivalence of the final netlist with the patched RTL in functional mode
+$(eco_part)/equiv_finish.key: $(eco_part)/6_eco.odb eco-force
+	$(call stage_key,$(eco_part)/6_eco.functional.v $(eco_rtl) tools/flow.mk,)
+
+$(eco_part)/equiv_finish.pass: $(eco_part)/equiv_finish.key
+	$(call equiv_rtl,ecal_part,$(eco_part)/equiv_finish,$(eco_rtl),$(eco_part)/6_eco.functional.v,,scan_out,scan_en)
+	@touch $@
+
+.PHONY: eco eco-views eco-equiv eco-signoff
+eco: $(eco_part)/6_eco.gds eco-views
+
+eco-views: $(eco_views)/ecal_part.lef $(eco_views)/ecal_part_ss.lib $(eco_views)/ecal_part_tt.lib \
+    $(eco_views)/ecal_part_ff.lib
+
+eco-equiv: $(eco_part)/equiv_finish.pass
+
+# whole sign-off run of the changed partition
+eco-signoff: eco eco-equiv
+	$(SIGNOFF) run signoff/ecal_part_eco.toml
