@@ -1,0 +1,114 @@
+include = "signoff/ecal_part.limits.toml"
+design = "designs/ecal_part_eco.json"
+
+# the electron-rule ECO on the signed-off routed partition
+[files]
+synth = "build/eco/ecal_part/synth.v"
+def = "build/eco/ecal_part/6_eco.def"
+gds = "build/eco/ecal_part/6_eco.gds"
+
+[frozen]
+start = "build/ecal_part/5_finish.def"
+keep = ["pins", "outline", "placement"]
+except = [
+    "_09643_", "_09644_", "_10451_", "_10452_", "_17823_", "_17824_", "_17825_", "_17826_",
+    "_17827_", "_17828_", "_17829_", "_17830_", "_17831_", "_17832_", "_17833_", "rebuffer345",
+    "rebuffer346"
+]
+reason = "the old label cone of u_eg.electron_q, with two of its repair buffers, is replaced by the new one"
+
+# cells added, removed and resized within 3% of the partition's cells
+[[goal]]
+figure = "eco_changed_cells_pct"
+value = "100 * (cells_added + cells_removed + cells_resized) / placed_cells"
+max = 3.0
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ecal_part.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ecal_part.shift.sdc"]
+
+# provisional port budgets, counted from the mean clock arrival
+[[timing.port]]
+name = "card_*"
+modes = ["func", "shift"]
+input_ns = [0.0, 8.0]
+
+[[timing.port]]
+name = "row_below_in"
+modes = ["func", "shift"]
+input_ns = [0.0, 8.0]
+
+[[timing.port]]
+name = "corner_in"
+modes = ["func", "shift"]
+input_ns = [0.0, 8.0]
+
+[[timing.port]]
+name = "left_col_in"
+modes = ["func", "shift"]
+input_ns = [0.0, 8.0]
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func", "shift"]
+input_ns = [0.0, 8.0]
+
+[[timing.port]]
+name = "top_row_out"
+modes = ["func", "shift"]
+output_ns = [0.0, 8.0]
+
+[[timing.port]]
+name = "right_col_out"
+modes = ["func", "shift"]
+output_ns = [0.0, 8.0]
+
+[[timing.port]]
+name = "eg_*"
+modes = ["func", "shift"]
+output_ns = [0.0, 8.0]
+
+[[timing.port]]
+name = "pi0_sum"
+modes = ["func", "shift"]
+output_ns = [0.0, 8.0]
+
+[[timing.port]]
+name = "scan_in"
+modes = ["func"]
+input_ns = [0.0, 8.0]
+
+[[timing.port]]
+name = "scan_out"
+modes = ["func"]
+output_ns = [0.0, 8.0]
+
+[[timing.port]]
+name = "scan_in"
+modes = ["shift"]
+input_ns = [0.0, 20.0]
+
+[[timing.port]]
+name = "scan_out"
+modes = ["shift"]
+output_ns = [0.0, 20.0]
+
+[[timing.port]]
+name = "*"
+modes = ["func", "shift"]
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 10.0
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains stitched after global placement"
+
+# the core level's tables, around the partition in the bench
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_32x256_8"
