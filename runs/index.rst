@@ -62,3 +62,39 @@ Overflow is global routing's, DRC the router checker's count.
      - 0 real
      - 0, deck 0
      - 111,312
+   * - 300
+     - both, flat
+     - placement, ideal clocks
+     - +0.219
+     - 0
+     - +0.306 (ss), +0.055 (ff)
+     - n/a
+     - n/a
+     - n/a
+   * - 300
+     - both, flat
+     - partition signed off, core level at clock tree
+     - +0.208
+     - 0
+     - -0.075 (ss), -0.141 (ff)
+     - n/a
+     - n/a
+     - n/a
+   * - 301 to 303
+     - both
+     - testbench, netlist simulation, own function checks
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - 400
+     - ``ecal_part``, ECO
+     - GDS, whole sign-off PASS
+     - +0.409
+     - 0
+     - +0.092 (ff)
+     - 0
+     - 0, deck 0
+     - 111,283
