@@ -54,15 +54,28 @@ $(calo_core_sram_lef): $(calo_core_sram_kit)/lef/$(calo_core_sram).lef
 # are taken as they are and only missing ones are made; the stage keys follow their
 # content.
 calo_core_missing = $(filter-out $(wildcard $(1)),$(1))
-calo_core_part_lef := build/ecal_part/views/ecal_part.lef
+calo_core_part_view_lef := build/ecal_part/views/ecal_part.lef
+calo_core_part_lef := $(calo_core_views)/ecal_part.lef
 calo_core_part_lib := build/ecal_part/views/ecal_part_ss.lib
 calo_core_part_corners := $(foreach corner,tt ff,build/ecal_part/views/ecal_part_$(corner).lib)
+# The abstract gives each input's gate area on the layer where the partition
+# reaches the gate, and the layout tool's antenna check then takes the top's wires
+# on lower layers as free of gates, where the sign-off check does not. The run's
+# copy gives the area on every layer as well, so that repair covers those wires.
+$(calo_core_part_lef): $(call calo_core_missing,$(calo_core_part_view_lef)) calo_core-force
+	@mkdir -p $(@D)
+	@awk '{print} /^ *ANTENNAGATEAREA .* LAYER / {sub(/ LAYER [^ ]+ ;/, " ;"); print}' $(calo_core_part_view_lef) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: the partition's abstract changed"; fi
+
 ifdef ecal_part_views
 calo_core_part_views := $(calo_core_part_lef) $(calo_core_part_lib)
 calo_core_part_signoff_views := $(calo_core_part_views) $(calo_core_part_corners)
+else ifeq ($(words $(wildcard $(calo_core_part_view_lef) $(calo_core_part_lib))),2)
+calo_core_part_views := $(calo_core_part_lef) $(calo_core_part_lib)
+calo_core_part_signoff_views := $(calo_core_part_views) $(wildcard $(calo_core_part_corners))
 else
-calo_core_part_views := $(wildcard $(calo_core_part_lef) $(calo_core_part_lib))
-calo_core_part_signoff_views := $(wildcard $(calo_core_part_lef) $(calo_core_part_lib) $(calo_core_part_corners))
+calo_core_part_views :=
+calo_core_part_signoff_views :=
 endif
 ifeq ($(words $(calo_core_part_views)),2)
 calo_core_part_options := -lib $(calo_core_part_lib) -lef $(calo_core_part_lef)
@@ -164,8 +177,12 @@ $(calo_core)/%: export TIE_CELL = sky130_fd_sc_hd__conb_1
 $(calo_core)/%: export TIE_LOW_PORT = sky130_fd_sc_hd__conb_1/LO
 $(calo_core)/%: export TIE_HIGH_PORT = sky130_fd_sc_hd__conb_1/HI
 $(calo_core)/%: export TIE_SEPARATION = 3
+# The kit's and2_0 stops its implant short of the cell edge, which breaks npc.2
+# beside most neighbors, and conb_1 breaks it beside some; both keep a site clear
+# on each side in every legalization.
+$(calo_core)/%: export PADDED_CELLS = sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0
 calo_core_place_settings := PLACE_DENSITY SCAN_CHAINS SCAN_IN_PORT SCAN_OUT_PORT SCAN_LANE_HEIGHT SCAN_LOCKUP_CELL \
-    PORT_BUFFER_CELL CASE_PORTS TIE_CELL TIE_LOW_PORT TIE_HIGH_PORT TIE_SEPARATION
+    PORT_BUFFER_CELL CASE_PORTS TIE_CELL TIE_LOW_PORT TIE_HIGH_PORT TIE_SEPARATION PADDED_CELLS
 
 # clock tree and repair
 # Both trees and the macros' clock pins are balanced to the mean latency of the
@@ -205,7 +222,7 @@ calo_core_cell_gds := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd
 calo_core_sram_gds := $(calo_core_sram_kit)/gds/$(calo_core_sram).gds
 calo_core_part_gds := build/ecal_part/5_finish.gds
 
-calo_core_cts_settings := CTS_BUF_LIST CTS_ROOT_BUF CTS_MAX_SKEW CLOCK_BALANCE_TOLERANCE CLOCK_DELAY_CELLS \
+calo_core_cts_settings := CASE_PORTS CTS_BUF_LIST CTS_ROOT_BUF CTS_MAX_SKEW CLOCK_BALANCE_TOLERANCE CLOCK_DELAY_CELLS \
     SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN LAYOUT_SETTINGS
 
 calo_core_fp_scripts := flow/calo_core/1_floorplan.tcl flow/calo_core/pins.tcl flow/calo_core/scan.tcl \
@@ -217,8 +234,8 @@ calo_core_cts_scripts := flow/calo_core/3_cts.tcl flow/calo_core/clocks.tcl flow
 calo_core_route_scripts := flow/calo_core/4_route.tcl $(calo_core_cts_scripts)
 
 # synthesis
-$(calo_core)/synth.key: $(calo_core_sram_lib) $(calo_core_sram_lef) $(call calo_core_missing,$(calo_core_part_views)) \
-    calo_core-force
+$(calo_core)/synth.key: $(calo_core_sram_lib) $(calo_core_sram_lef) $(calo_core_part_lef) \
+    $(call calo_core_missing,$(calo_core_part_lib)) calo_core-force
 	$(call stage_key,$(calo_core_rtl) $(calo_core_part_rtl) $(calo_core_sdc) $(calo_core_sram_lib) \
 	    $(calo_core_sram_lef) $(calo_core_part_views) tools/synth.tcl tools/flow.mk,$(calo_core_part_options))
 
@@ -286,6 +303,14 @@ $(calo_core)/5_finish.gds: $(calo_core)/5_finish.gds.key
 	    -rd cells=$(calo_core_cell_gds) -rd macros=$(calo_core_sram_gds) -rd blocks=ecal_part=$(calo_core_part_gds) \
 	    -rd layers=$(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt > $(calo_core)/logs/5_finish_gds.log 2>&1 \
 	    || { tail -20 $(calo_core)/logs/5_finish_gds.log; exit 1; }
+
+# congestion of the global route over the placed layout, kept when routing stops on overflow too
+.PHONY: calo_core-congestion
+calo_core-congestion:
+	-$(MAKE) $(calo_core)/4_route.odb
+	klayout -zz -r flow/calo_core/congestion.py -rd def=$(calo_core)/3_cts.def \
+	    -rd report=$(calo_core)/reports/4_route_congestion.rpt -rd png=$(calo_core)/reports/4_route_congestion.png \
+	    -rd lefs="$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(calo_core_sram_lef) $(calo_core_part_lef)"
 
 $(calo_core)/%.def: $(calo_core)/%.odb ;
 

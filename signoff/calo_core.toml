@@ -83,6 +83,12 @@ from = ["rst_n", "axi_aresetn"]
 modes = ["shift"]
 reason = "scan_mode takes both resets straight from their pins, which stay still while the chains shift"
 
+# AXI addresses
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "registers are word-wide and the register map ignores address bits 1:0 (interface specification, Register map)"
+
 # scan
 [[allow]]
 what = "latch"

@@ -73,7 +73,7 @@ repair_tie_fanout -separation $::env(TIE_SEPARATION) $::env(TIE_HIGH_PORT)
 read_sdc $::env(SDC_FILE)
 
 # legal placement
-set_placement_padding -masters $::env(TIE_CELL) -left 1 -right 1
+set_placement_padding -masters $::env(PADDED_CELLS) -left 1 -right 1
 detailed_placement
 improve_placement
 check_placement -verbose

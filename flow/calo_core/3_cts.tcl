@@ -23,7 +23,7 @@ source $::env(LAYOUT_SETTINGS)
 set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-set_placement_padding -masters $::env(TIE_CELL) -left 1 -right 1
+set_placement_padding -masters $::env(PADDED_CELLS) -left 1 -right 1
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -70,9 +70,12 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_stage_timing $reports/3_cts_tree
 
-# repair at both corners; the scan enable is freed so that the shift paths get their hold cells
-unset_case_analysis [get_ports $::env(SCAN_ENABLE_PORT)]
+# repair at both corners: the test ports are freed for the limits of their trees,
+# and the scan enable for timing too, so that the shift paths get their hold cells
+unset_case_analysis [get_ports $::env(CASE_PORTS)]
 repair_design
+read_sdc $::env(SDC_FILE)
+unset_case_analysis [get_ports $::env(SCAN_ENABLE_PORT)]
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 

@@ -24,7 +24,7 @@ source $::env(LAYOUT_SETTINGS)
 set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-set_placement_padding -masters $::env(TIE_CELL) -left 1 -right 1
+set_placement_padding -masters $::env(PADDED_CELLS) -left 1 -right 1
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -40,10 +40,13 @@ global_route -congestion_report_file $reports/4_route_congestion.rpt -allow_cong
 estimate_parasitics -global_routing
 report_stage_timing $reports/4_route_global_first
 
-# repair on global routes, with the scan enable free as in the tree stage
-unset_case_analysis [get_ports $::env(SCAN_ENABLE_PORT)]
+# repair on global routes, with the test ports free as in the tree stage
 global_route -start_incremental
+unset_case_analysis [get_ports $::env(CASE_PORTS)]
 repair_design
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+unset_case_analysis [get_ports $::env(SCAN_ENABLE_PORT)]
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 detailed_placement
@@ -51,21 +54,30 @@ global_route -end_incremental
 check_placement -verbose
 global_connect
 
-# antennas, with the tables' inputs given a gate area in the run's copy of their abstract
+# antennas, with the tables' inputs given a gate area in the run's copy of their
+# abstract; the diodes load their nets, so the limits are repaired once more
 repair_antennas $::env(DIODE_CELL) -ratio_margin $::env(ANTENNA_RATIO_MARGIN)
+global_route -start_incremental
+unset_case_analysis [get_ports $::env(CASE_PORTS)]
+repair_design
+detailed_placement
+global_route -end_incremental
 check_placement -verbose
 global_connect
 check_antennas -report_file $reports/4_route_antennas_global.txt
 
-# overflow that is left stops the stage before detailed routing; the report is
-# written only where gcells overflow, by every later global route too
+# overflow that is left stops the stage before detailed routing; every later
+# global route rewrites the report, which also lists edges that are just full
+set full 0
 set overflow 0
 if {[file exists $reports/4_route_congestion.rpt]} {
     set file [open $reports/4_route_congestion.rpt]
-    set overflow [regexp -all {violation type} [read $file]]
+    foreach {-> capacity usage} [regexp -all -inline {capacity:(\d+) usage:(\d+)} [read $file]] {
+        if {$usage > $capacity} { incr overflow } else { incr full }
+    }
     close $file
 }
-puts "route: $overflow congested gcell edges after global routing"
+puts "route: $overflow gcell edges over their capacity after global routing, $full full"
 if {$overflow > $::env(MAX_GLOBAL_OVERFLOW)} { error "route: $overflow gcell edges overflow, over $::env(MAX_GLOBAL_OVERFLOW)" }
 
 # timing on global routes
