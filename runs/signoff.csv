@@ -1,4 +1,19 @@
 name,figure,value
+calo_core,bench_cards_per_crossing,8
+calo_core,bench_latency_cycles,12
+calo_core,cell_area_um2,186496
+calo_core,core_area_um2,5.26991e+06
+calo_core,die_area_um2,5.3213e+06
+calo_core,excepted_endpoints,514
+calo_core,exceptions,9
+calo_core,hold_slack_ns,0.091187
+calo_core,max_delays_ns,87.425
+calo_core,period_ns,12.475
+calo_core,power_mw,127.944
+calo_core,setup_slack_ns,1.08486
+calo_core,synth_cells,9708
+calo_core,timed_endpoints,15791
+calo_core,wire_length_um,2.24484e+06
 ecal_part,bench_cards_per_crossing,8
 ecal_part,bench_latency_cycles,12
 ecal_part,cell_area_um2,111312
