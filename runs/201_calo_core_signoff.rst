@@ -103,8 +103,12 @@ runs through the HCAL clustering adders (``u_hcal_cluster.energy[8][0]`` to
 placement changed with the padding and the new abstract, and the path was not
 studied further, since it keeps 1.085 ns.
 
-Not judged or left open: the IR drop (0.045%) was taken with every met5 pin
-of the grid as an ideal source, not at the die edge where the chip's ring
-feeds it, so it understates the drop. Power counts each SRAM at 6 mW and each
+The IR drop of the kept run (0.045%) was taken with every met5 pin of the
+grid as an ideal source. The configuration now feeds the grid only where the
+chip's ring meets the met5 straps, at the west, east and notch edges (162
+points for VDD, 164 for VSS); a run of the ir check alone then gave 0.27%
+(4.84 mV) against the 2% of the core level's share.
+
+Not judged: power counts each SRAM at 6 mW and each
 partition at its own run's 13.08 mW. Flat timing across both levels is the
 project's own check and was not part of these runs.

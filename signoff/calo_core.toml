@@ -54,6 +54,96 @@ modes = ["shift"]
 input_ns = [0.0, 11.2]
 output_ns = [0.0, 11.2]
 
+# supplies fed where the chip's core ring meets the met5 straps, at the west edge
+# and at the east and notch edges
+[power]
+sources.VDD = [
+    ["met5", 1.0, 32.64], ["met5", 1.0, 59.84], ["met5", 1.0, 87.04], ["met5", 1.0, 114.24],
+    ["met5", 1.0, 141.44], ["met5", 1.0, 168.64], ["met5", 1.0, 195.84], ["met5", 1.0, 223.04],
+    ["met5", 1.0, 250.24], ["met5", 1.0, 277.44], ["met5", 1.0, 304.64], ["met5", 1.0, 331.84],
+    ["met5", 1.0, 359.04], ["met5", 1.0, 386.24], ["met5", 1.0, 413.44], ["met5", 1.0, 440.64],
+    ["met5", 1.0, 467.84], ["met5", 1.0, 495.04], ["met5", 1.0, 522.24], ["met5", 1.0, 549.44],
+    ["met5", 1.0, 576.64], ["met5", 1.0, 603.84], ["met5", 1.0, 631.04], ["met5", 1.0, 658.24],
+    ["met5", 1.0, 685.44], ["met5", 1.0, 712.64], ["met5", 1.0, 739.84], ["met5", 1.0, 767.04],
+    ["met5", 1.0, 794.24], ["met5", 1.0, 821.44], ["met5", 1.0, 848.64], ["met5", 1.0, 875.84],
+    ["met5", 1.0, 903.04], ["met5", 1.0, 930.24], ["met5", 1.0, 957.44], ["met5", 1.0, 984.64],
+    ["met5", 1.0, 1011.84], ["met5", 1.0, 1039.04], ["met5", 1.0, 1066.24], ["met5", 1.0, 1093.44],
+    ["met5", 1.0, 1120.64], ["met5", 1.0, 1147.84], ["met5", 1.0, 1175.04], ["met5", 1.0, 1202.24],
+    ["met5", 1.0, 1229.44], ["met5", 1.0, 1256.64], ["met5", 1.0, 1283.84], ["met5", 1.0, 1311.04],
+    ["met5", 1.0, 1338.24], ["met5", 1.0, 1365.44], ["met5", 1.0, 1392.64], ["met5", 1.0, 1419.84],
+    ["met5", 1.0, 1447.04], ["met5", 1.0, 1474.24], ["met5", 1.0, 1501.44], ["met5", 1.0, 1528.64],
+    ["met5", 1.0, 1555.84], ["met5", 1.0, 1583.04], ["met5", 1.0, 1610.24], ["met5", 1.0, 1637.44],
+    ["met5", 1.0, 1664.64], ["met5", 1.0, 1691.84], ["met5", 1.0, 1719.04], ["met5", 1.0, 1746.24],
+    ["met5", 1.0, 1773.44], ["met5", 1.0, 1800.64], ["met5", 1.0, 1827.84], ["met5", 1.0, 1855.04],
+    ["met5", 1.0, 1882.24], ["met5", 1.0, 1909.44], ["met5", 1.0, 1936.64], ["met5", 1.0, 1963.84],
+    ["met5", 1.0, 1991.04], ["met5", 1.0, 2018.24], ["met5", 1.0, 2045.44], ["met5", 1.0, 2072.64],
+    ["met5", 1.0, 2099.84], ["met5", 1.0, 2127.04], ["met5", 1.0, 2154.24], ["met5", 1.0, 2181.44],
+    ["met5", 1.0, 2208.64], ["met5", 1187.4, 1120.64], ["met5", 1187.4, 1147.84], ["met5", 1187.4, 1175.04],
+    ["met5", 1187.4, 1202.24], ["met5", 1187.4, 1229.44], ["met5", 1187.4, 1256.64], ["met5", 1187.4, 1283.84],
+    ["met5", 1187.4, 1311.04], ["met5", 1187.4, 1338.24], ["met5", 1187.4, 1365.44], ["met5", 1187.4, 1392.64],
+    ["met5", 1187.4, 1419.84], ["met5", 1187.4, 1447.04], ["met5", 1187.4, 1474.24], ["met5", 1187.4, 1501.44],
+    ["met5", 1187.4, 1528.64], ["met5", 1187.4, 1555.84], ["met5", 1187.4, 1583.04], ["met5", 1187.4, 1610.24],
+    ["met5", 1187.4, 1637.44], ["met5", 1187.4, 1664.64], ["met5", 1187.4, 1691.84], ["met5", 1187.4, 1719.04],
+    ["met5", 1187.4, 1746.24], ["met5", 1187.4, 1773.44], ["met5", 1187.4, 1800.64], ["met5", 1187.4, 1827.84],
+    ["met5", 1187.4, 1855.04], ["met5", 1187.4, 1882.24], ["met5", 1187.4, 1909.44], ["met5", 1187.4, 1936.64],
+    ["met5", 1187.4, 1963.84], ["met5", 1187.4, 1991.04], ["met5", 1187.4, 2018.24], ["met5", 1187.4, 2045.44],
+    ["met5", 1187.4, 2072.64], ["met5", 1187.4, 2099.84], ["met5", 1187.4, 2127.04], ["met5", 1187.4, 2154.24],
+    ["met5", 1187.4, 2181.44], ["met5", 1187.4, 2208.64], ["met5", 2379.0, 32.64], ["met5", 2379.0, 59.84],
+    ["met5", 2379.0, 87.04], ["met5", 2379.0, 114.24], ["met5", 2379.0, 141.44], ["met5", 2379.0, 168.64],
+    ["met5", 2379.0, 195.84], ["met5", 2379.0, 223.04], ["met5", 2379.0, 250.24], ["met5", 2379.0, 277.44],
+    ["met5", 2379.0, 304.64], ["met5", 2379.0, 331.84], ["met5", 2379.0, 359.04], ["met5", 2379.0, 386.24],
+    ["met5", 2379.0, 413.44], ["met5", 2379.0, 440.64], ["met5", 2379.0, 467.84], ["met5", 2379.0, 495.04],
+    ["met5", 2379.0, 522.24], ["met5", 2379.0, 549.44], ["met5", 2379.0, 576.64], ["met5", 2379.0, 603.84],
+    ["met5", 2379.0, 631.04], ["met5", 2379.0, 658.24], ["met5", 2379.0, 685.44], ["met5", 2379.0, 712.64],
+    ["met5", 2379.0, 739.84], ["met5", 2379.0, 767.04], ["met5", 2379.0, 794.24], ["met5", 2379.0, 821.44],
+    ["met5", 2379.0, 848.64], ["met5", 2379.0, 875.84], ["met5", 2379.0, 903.04], ["met5", 2379.0, 930.24],
+    ["met5", 2379.0, 957.44], ["met5", 2379.0, 984.64], ["met5", 2379.0, 1011.84], ["met5", 2379.0, 1039.04],
+    ["met5", 2379.0, 1066.24], ["met5", 2379.0, 1093.44],
+]
+sources.VSS = [
+    ["met5", 1.0, 19.04], ["met5", 1.0, 46.24], ["met5", 1.0, 73.44], ["met5", 1.0, 100.64],
+    ["met5", 1.0, 127.84], ["met5", 1.0, 155.04], ["met5", 1.0, 182.24], ["met5", 1.0, 209.44],
+    ["met5", 1.0, 236.64], ["met5", 1.0, 263.84], ["met5", 1.0, 291.04], ["met5", 1.0, 318.24],
+    ["met5", 1.0, 345.44], ["met5", 1.0, 372.64], ["met5", 1.0, 399.84], ["met5", 1.0, 427.04],
+    ["met5", 1.0, 454.24], ["met5", 1.0, 481.44], ["met5", 1.0, 508.64], ["met5", 1.0, 535.84],
+    ["met5", 1.0, 563.04], ["met5", 1.0, 590.24], ["met5", 1.0, 617.44], ["met5", 1.0, 644.64],
+    ["met5", 1.0, 671.84], ["met5", 1.0, 699.04], ["met5", 1.0, 726.24], ["met5", 1.0, 753.44],
+    ["met5", 1.0, 780.64], ["met5", 1.0, 807.84], ["met5", 1.0, 835.04], ["met5", 1.0, 862.24],
+    ["met5", 1.0, 889.44], ["met5", 1.0, 916.64], ["met5", 1.0, 943.84], ["met5", 1.0, 971.04],
+    ["met5", 1.0, 998.24], ["met5", 1.0, 1025.44], ["met5", 1.0, 1052.64], ["met5", 1.0, 1079.84],
+    ["met5", 1.0, 1107.04], ["met5", 1.0, 1134.24], ["met5", 1.0, 1161.44], ["met5", 1.0, 1188.64],
+    ["met5", 1.0, 1215.84], ["met5", 1.0, 1243.04], ["met5", 1.0, 1270.24], ["met5", 1.0, 1297.44],
+    ["met5", 1.0, 1324.64], ["met5", 1.0, 1351.84], ["met5", 1.0, 1379.04], ["met5", 1.0, 1406.24],
+    ["met5", 1.0, 1433.44], ["met5", 1.0, 1460.64], ["met5", 1.0, 1487.84], ["met5", 1.0, 1515.04],
+    ["met5", 1.0, 1542.24], ["met5", 1.0, 1569.44], ["met5", 1.0, 1596.64], ["met5", 1.0, 1623.84],
+    ["met5", 1.0, 1651.04], ["met5", 1.0, 1678.24], ["met5", 1.0, 1705.44], ["met5", 1.0, 1732.64],
+    ["met5", 1.0, 1759.84], ["met5", 1.0, 1787.04], ["met5", 1.0, 1814.24], ["met5", 1.0, 1841.44],
+    ["met5", 1.0, 1868.64], ["met5", 1.0, 1895.84], ["met5", 1.0, 1923.04], ["met5", 1.0, 1950.24],
+    ["met5", 1.0, 1977.44], ["met5", 1.0, 2004.64], ["met5", 1.0, 2031.84], ["met5", 1.0, 2059.04],
+    ["met5", 1.0, 2086.24], ["met5", 1.0, 2113.44], ["met5", 1.0, 2140.64], ["met5", 1.0, 2167.84],
+    ["met5", 1.0, 2195.04], ["met5", 1.0, 2222.24], ["met5", 1187.4, 1134.24], ["met5", 1187.4, 1161.44],
+    ["met5", 1187.4, 1188.64], ["met5", 1187.4, 1215.84], ["met5", 1187.4, 1243.04], ["met5", 1187.4, 1270.24],
+    ["met5", 1187.4, 1297.44], ["met5", 1187.4, 1324.64], ["met5", 1187.4, 1351.84], ["met5", 1187.4, 1379.04],
+    ["met5", 1187.4, 1406.24], ["met5", 1187.4, 1433.44], ["met5", 1187.4, 1460.64], ["met5", 1187.4, 1487.84],
+    ["met5", 1187.4, 1515.04], ["met5", 1187.4, 1542.24], ["met5", 1187.4, 1569.44], ["met5", 1187.4, 1596.64],
+    ["met5", 1187.4, 1623.84], ["met5", 1187.4, 1651.04], ["met5", 1187.4, 1678.24], ["met5", 1187.4, 1705.44],
+    ["met5", 1187.4, 1732.64], ["met5", 1187.4, 1759.84], ["met5", 1187.4, 1787.04], ["met5", 1187.4, 1814.24],
+    ["met5", 1187.4, 1841.44], ["met5", 1187.4, 1868.64], ["met5", 1187.4, 1895.84], ["met5", 1187.4, 1923.04],
+    ["met5", 1187.4, 1950.24], ["met5", 1187.4, 1977.44], ["met5", 1187.4, 2004.64], ["met5", 1187.4, 2031.84],
+    ["met5", 1187.4, 2059.04], ["met5", 1187.4, 2086.24], ["met5", 1187.4, 2113.44], ["met5", 1187.4, 2140.64],
+    ["met5", 1187.4, 2167.84], ["met5", 1187.4, 2195.04], ["met5", 1187.4, 2222.24], ["met5", 2379.0, 19.04],
+    ["met5", 2379.0, 46.24], ["met5", 2379.0, 73.44], ["met5", 2379.0, 100.64], ["met5", 2379.0, 127.84],
+    ["met5", 2379.0, 155.04], ["met5", 2379.0, 182.24], ["met5", 2379.0, 209.44], ["met5", 2379.0, 236.64],
+    ["met5", 2379.0, 263.84], ["met5", 2379.0, 291.04], ["met5", 2379.0, 318.24], ["met5", 2379.0, 345.44],
+    ["met5", 2379.0, 372.64], ["met5", 2379.0, 399.84], ["met5", 2379.0, 427.04], ["met5", 2379.0, 454.24],
+    ["met5", 2379.0, 481.44], ["met5", 2379.0, 508.64], ["met5", 2379.0, 535.84], ["met5", 2379.0, 563.04],
+    ["met5", 2379.0, 590.24], ["met5", 2379.0, 617.44], ["met5", 2379.0, 644.64], ["met5", 2379.0, 671.84],
+    ["met5", 2379.0, 699.04], ["met5", 2379.0, 726.24], ["met5", 2379.0, 753.44], ["met5", 2379.0, 780.64],
+    ["met5", 2379.0, 807.84], ["met5", 2379.0, 835.04], ["met5", 2379.0, 862.24], ["met5", 2379.0, 889.44],
+    ["met5", 2379.0, 916.64], ["met5", 2379.0, 943.84], ["met5", 2379.0, 971.04], ["met5", 2379.0, 998.24],
+    ["met5", 2379.0, 1025.44], ["met5", 2379.0, 1052.64], ["met5", 2379.0, 1079.84], ["met5", 2379.0, 1107.04],
+]
+
 # the hardened partition, placed four times
 [[macro]]
 name = "ecal_part"
