@@ -75,7 +75,14 @@ set_false_path -hold -from [get_ports {rst_n axi_aresetn}]
 
 # scan ports
 # idle in this mode, they keep the budgets of the card inputs and the results
-set_input_delay {*}$outside -max 5.0 [get_ports scan_in*]
-set_input_delay {*}$outside -min 0.0 [get_ports scan_in*]
+# Chain 6 begins with the AXI registers, so its input counts from axi_aclk.
+set scan_inputs {}
+for {set chain 0} {$chain < 40} {incr chain} {
+    if {$chain != 6} { lappend scan_inputs "scan_in\[$chain\]" }
+}
+set_input_delay {*}$outside -max 5.0 [get_ports $scan_inputs]
+set_input_delay {*}$outside -min 0.0 [get_ports $scan_inputs]
+set_input_delay {*}[at_mean_arrival axi_aclk] -max 5.0 [get_ports {scan_in[6]}]
+set_input_delay {*}[at_mean_arrival axi_aclk] -min 0.0 [get_ports {scan_in[6]}]
 set_output_delay {*}$outside -max 5.6 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0.0 [get_ports scan_out*]

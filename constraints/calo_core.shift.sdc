@@ -31,8 +31,15 @@ set_timing_derate -late 1.10 -cell_delay $sram_cells
 
 # scan chains
 set outside [at_mean_arrival clk]
-set_input_delay {*}$outside -max 20.0 [get_ports scan_in*]
-set_input_delay {*}$outside -min 0.0 [get_ports scan_in*]
+# Chain 6 begins with the AXI registers, so its input counts from axi_aclk.
+set scan_inputs {}
+for {set chain 0} {$chain < 40} {incr chain} {
+    if {$chain != 6} { lappend scan_inputs "scan_in\[$chain\]" }
+}
+set_input_delay {*}$outside -max 20.0 [get_ports $scan_inputs]
+set_input_delay {*}$outside -min 0.0 [get_ports $scan_inputs]
+set_input_delay {*}[at_mean_arrival axi_aclk] -max 20.0 [get_ports {scan_in[6]}]
+set_input_delay {*}[at_mean_arrival axi_aclk] -min 0.0 [get_ports {scan_in[6]}]
 set_output_delay {*}$outside -max 20.0 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0.0 [get_ports scan_out*]
 

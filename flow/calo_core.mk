@@ -171,6 +171,8 @@ $(calo_core)/%: export SCAN_IN_PORT = scan_in
 $(calo_core)/%: export SCAN_OUT_PORT = scan_out
 $(calo_core)/%: export SCAN_LANE_HEIGHT = 30
 $(calo_core)/%: export SCAN_LOCKUP_CELL = sky130_fd_sc_hd__dlxtn_1
+# the chain that the AXI registers head, as the constraints give its input's clock
+$(calo_core)/%: export SCAN_HEAD_CHAINS = 6
 $(calo_core)/%: export PORT_BUFFER_CELL = sky130_fd_sc_hd__buf_2
 $(calo_core)/%: export CASE_PORTS = scan_en scan_mode
 $(calo_core)/%: export TIE_CELL = sky130_fd_sc_hd__conb_1
@@ -181,7 +183,7 @@ $(calo_core)/%: export TIE_SEPARATION = 3
 # beside most neighbors, and conb_1 breaks it beside some; both keep a site clear
 # on each side in every legalization.
 $(calo_core)/%: export PADDED_CELLS = sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0
-calo_core_place_settings := PLACE_DENSITY SCAN_CHAINS SCAN_IN_PORT SCAN_OUT_PORT SCAN_LANE_HEIGHT SCAN_LOCKUP_CELL \
+calo_core_place_settings := PLACE_DENSITY SCAN_CHAINS SCAN_IN_PORT SCAN_OUT_PORT SCAN_LANE_HEIGHT SCAN_LOCKUP_CELL SCAN_HEAD_CHAINS \
     PORT_BUFFER_CELL CASE_PORTS TIE_CELL TIE_LOW_PORT TIE_HIGH_PORT TIE_SEPARATION PADDED_CELLS
 
 # clock tree and repair

@@ -27,7 +27,7 @@ global_placement -timing_driven -density $::env(PLACE_DENSITY)
 
 # scan chains by location
 scan_stitch $block $::env(SCAN_CHAINS) "$::env(SCAN_IN_PORT)\[%d\]" "$::env(SCAN_OUT_PORT)\[%d\]" \
-    $::env(SCAN_LANE_HEIGHT) $::env(SCAN_LOCKUP_CELL)
+    $::env(SCAN_LANE_HEIGHT) $::env(SCAN_LOCKUP_CELL) $::env(SCAN_HEAD_CHAINS)
 
 # port buffers and the scan enable tree: the test ports are constants in every
 # mode, so buffering and repair see their loads only with the case analysis lifted

@@ -154,9 +154,11 @@ proc scan_distance {first second} {
 
 # chains of equal length over all clocks: the largest clock's registers in walk
 # order are cut into the chains, and each smaller clock's registers go as one
-# segment at the head of the chain whose own part starts nearest to them, joined
-# to that part by a lockup latch on the smaller clock
-proc scan_stitch {block chains in_pattern out_pattern lane_height_um lockup_master} {
+# segment at the head of a chain, joined to that chain's own part by a lockup
+# latch on the smaller clock. The head chains are given in the order of the
+# smaller clocks by size, since the constraints name their inputs; a chain that
+# is given must be the one whose own part starts nearest to the segment.
+proc scan_stitch {block chains in_pattern out_pattern lane_height_um lockup_master head_chains} {
     set dbu [$block getDbUnitsPerMicron]
     set lane_height [expr {round($lane_height_um * $dbu)}]
     set lockup [[ord::get_db] findMaster $lockup_master]
@@ -191,6 +193,10 @@ proc scan_stitch {block chains in_pattern out_pattern lane_height_um lockup_mast
             }
         }
         if {$best < 0} { error "scan_stitch: more clocks than chains" }
+        set given [lindex $head_chains [dict size $heads]]
+        if {$given ne "" && $given != $best} {
+            error "scan_stitch: $clock would head chain $best by location, not chain $given as the constraints have it"
+        }
         dict set heads $best $units
     }
 
