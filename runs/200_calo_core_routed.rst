@@ -18,38 +18,38 @@ minute on four threads.
      - worst hold slack, ff (ns)
      - cells (taps and fill apart)
    * - synth
-     - 2.4
+     - 2.1
      - not timed
      - not timed
-     - 9,708
+     - 9,718
    * - 2_place
-     - 6.4
-     - +0.528 (ideal clocks)
-     - +0.290 (ss)
+     - 6.9
+     - +0.517 (ideal clocks)
+     - +0.289 (ss)
      - 18,456
    * - 3_cts
-     - 10.7
-     - +1.810
+     - 16.5
+     - +0.940
      - +0.100
-     - 20,078
+     - 19,031
    * - 4_route, global routes
-     - 12.1 for the stage
-     - +1.443
-     - +0.103
-     - 20,694
+     - 18.3 for the stage
+     - +0.862
+     - +0.111
+     - 19,600
    * - 4_route, extracted
      -
-     - +1.021
-     - +0.047
-     - 20,770
+     - +0.734
+     - +0.097
+     - 19,689
    * - 5_finish
-     - 5.3
-     - +1.021
-     - +0.047
-     - 20,770
+     - 7.0
+     - +0.734
+     - +0.072
+     - 19,689
 
 Setup and hold are met at both corners in every stage (WNS and TNS 0). Cell
-area is 190,560 um2 at the finish, 2,093,205 um2 with the macros, 40% of the
+area is 183,955 um2 at the finish, 2,086,598 um2 with the macros, 40% of the
 core.
 
 Scan
@@ -60,7 +60,9 @@ The chains were one clock each, 93 registers of ``axi_aclk`` against 346 to
 and the AXI registers stand at the head of the chain whose own part starts
 nearest to them, joined by a ``dlxtn`` lockup latch on ``axi_aclk``. The
 chains hold 315 registers each and 316 in the last; chain 6 holds 93 of
-``axi_aclk`` and 222 of ``clk``. A synchronizer's first stage is still kept
+``axi_aclk`` and 222 of ``clk``. The chain that the AXI registers head is
+fixed in the flow's settings, since the constraints time ``scan_in[6]`` from
+``axi_aclk``, and the stitching stops if location would choose another. A synchronizer's first stage is still kept
 in front of its second. ``scan_en`` and ``scan_mode`` get buffer trees with
 their case analysis lifted, in every stage that repairs (enable fanout at
 most 25).
@@ -69,9 +71,9 @@ Clock trees
 -----------
 
 Both trees were built with a skew bound of 0.15 ns. The core clock reaches
-its registers after 3.59 ns at ss (the tree spans the 2.4 mm die in up to 11
-levels), the AXI clock after 1.2 ns. Three delay stages at the root of
-the AXI tree brought it to 3.49 ns, within one stage of the core clock. The
+its registers after 3.64 ns at ss (the tree spans the 2.4 mm die in up to 12
+levels), the AXI clock after 1.57 ns. Four delay stages at the root of the
+AXI tree brought it to 3.68 ns, 0.04 ns after the core clock. The
 tree builder already counted the partitions' own tree (1.49 to 1.52 ns at
 ss, 0.55 ns at ff, read from their views at the pin's slew), so no macro pin
 needed a delay stage. After routing, the macro pins stand within these
@@ -84,16 +86,20 @@ figures of the mean register latency:
      - ss (ns)
      - ff (ns)
    * - ECAL tables, clk0 and clk1
-     - -0.081 to +0.049
-     - -0.027 to +0.012
+     - -0.132 to +0.029
+     - -0.055 to +0.007
    * - HCAL tables
-     - -0.214 to +0.088
-     - -0.066 to +0.027
+     - -0.237 to -0.037
+     - -0.075 to -0.015
    * - partitions, with their own tree
-     - -0.136 to -0.026
-     - -0.053 to +0.005
+     - -0.120 to +0.012
+     - -0.039 to +0.005
+   * - AXI registers (mean)
+     - +0.072
+     - +0.016
 
-The stock tree had clocked the SRAMs 1.5 ns early and the partitions' flops
+The balance is made on placement estimates; routing moved the SRAM pins by up
+to 0.2 ns at ss, which the flow does not correct. The stock tree had clocked the SRAMs 1.5 ns early and the partitions' flops
 0.8 ns late; an earlier tree of this flow, built on the placed views that gave
 the partitions' clock pin 2.9 pF and no tree of their own, reached 4.9 ns
 with 4.3 ns slew at those pins.
@@ -158,8 +164,8 @@ exactly full at the northwest corner of HCAL table 1.
 Routing and finish
 ------------------
 
-Antenna repair on global routes added 747 jumpers, 80 repeaters and diodes,
-and the detailed router cured the rest; the finished level holds 71 diodes.
+Antenna repair on global routes added 776 jumpers, 83 repeaters and diodes,
+and the detailed router cured the rest; the finished level holds 82 diodes.
 The detailed router reached no violation of its own. It marks each of the 1,538 pins on the two
 notch edges against the receiver's quarter, which it takes for an
 obstruction; the sign-off checker does not, and the stage counts them apart.

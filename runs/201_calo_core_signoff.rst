@@ -40,16 +40,19 @@ An earlier run of the timing checks alone had also shown 27 pins of the
   under its case analysis, while setup repair removed buffers on it. Both
   test ports are now freed for ``repair_design`` in the tree and routing
   stages, and the limits are repaired once more after antenna repair.
-* Ten partition pins, bits 11, 23 and 35 of ``top_row_out`` in every
-  placement, leave the partition at 0.75 to 0.83 ns with a 9 um wire and a
+* Ten partition pins, bits 23 and 35 of ``top_row_out`` in every placement
+  and bit 11 in partitions 0 and 1, leave the partition at 0.75 to 0.83 ns with a 9 um wire and a
   single buffer behind them. The partition's view gives 0.77 ns for bit 23 at
   its smallest tabulated load, so no change at this level can bring them under
   0.75 ns. They stand in ``signoff/pending`` until the partition's drivers of
   these outputs are made stronger.
 
 The run after these fixes gave SIGNOFF OPEN, with electrical open on the
-pending rows and every other check passing. It was recorded in
-``runs/signoff.csv``.
+pending rows and every other check passing. The input of chain 6, which the
+AXI registers head, was then timed from ``axi_aclk`` as the interface
+specification has it, and the level rebuilt; the whole run on that layout is
+the one kept and recorded in ``runs/signoff.csv``. It again passed every
+check but electrical, which is open on the pending rows.
 
 .. list-table::
    :header-rows: 1
@@ -59,16 +62,16 @@ pending rows and every other check passing. It was recorded in
      - kept run
    * - setup slack, func at ss (ns)
      - +1.773
-     - +1.085
+     - +0.843
    * - hold slack, ff (ns)
      - +0.089
-     - +0.091
+     - +0.053
    * - clock skew, port skew (ns)
      - passed
-     - 0.307, 0.133
+     - 0.334, 0.169
    * - clock slew at typical (ps)
      - passed
-     - 104
+     - 127
    * - antenna nets
      - 1
      - 0
@@ -83,31 +86,35 @@ pending rows and every other check passing. It was recorded in
      - 20
    * - cell area (um2)
      - 190,560
-     - 186,496
+     - 183,955
    * - utilization (cells, taps and macros)
      - not read
      - 39.6%
    * - wire length (um)
      - 2,248,100
-     - 2,244,840
+     - 2,233,721
    * - power (mW)
      - 128.16
-     - 127.94
+     - 127.59
+   * - IR drop
+     - 0.045%, fed over every met5 pin
+     - 0.27% (4.83 mV), fed at the die edges
    * - run time (min)
      - 10.7
      - 13
 
-Setup slack fell by 0.69 ns between the runs. The worst path of the kept run
-runs through the HCAL clustering adders (``u_hcal_cluster.energy[8][0]`` to
-``pair_sum[8][10]``), the second worst path of an earlier timing run. The
-placement changed with the padding and the new abstract, and the path was not
-studied further, since it keeps 1.085 ns.
+Setup slack fell by 0.93 ns between the runs. The worst path of the kept run
+runs through the HCAL clustering adders (``u_hcal_cluster.energy[1][0]`` to
+``pair_sum[1][5]``), as at synthesis; the placement changed with the padding,
+the new abstract and the constraints, and the path was not studied further,
+since it keeps 0.843 ns. The worst hold path at ff runs from a card input of
+partition 3 straight into it, with 53 ps to spare.
 
-The IR drop of the kept run (0.045%) was taken with every met5 pin of the
-grid as an ideal source. The configuration now feeds the grid only where the
-chip's ring meets the met5 straps, at the west, east and notch edges (162
-points for VDD, 164 for VSS); a run of the ir check alone then gave 0.27%
-(4.84 mV) against the 2% of the core level's share.
+The first run took the IR drop with every met5 pin of the grid as an ideal
+source. The configuration now feeds the grid only where the chip's ring meets
+the met5 straps, at the west, east and notch edges (162 points for VDD, 164
+for VSS), and the kept run gives 0.27% (4.83 mV) against the 2% of the core
+level's share.
 
 Not judged: power counts each SRAM at 6 mW and each
 partition at its own run's 13.08 mW. Flat timing across both levels is the

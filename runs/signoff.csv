@@ -1,45 +1,45 @@
 name,figure,value
 calo_core,bench_cards_per_crossing,8
 calo_core,bench_latency_cycles,12
-calo_core,cell_area_um2,186496
+calo_core,cell_area_um2,183955
 calo_core,core_area_um2,5.26991e+06
 calo_core,die_area_um2,5.3213e+06
 calo_core,excepted_endpoints,514
 calo_core,exceptions,9
-calo_core,hold_slack_ns,0.091187
+calo_core,hold_slack_ns,0.05267
 calo_core,max_delays_ns,87.425
 calo_core,period_ns,12.475
-calo_core,power_mw,127.944
-calo_core,setup_slack_ns,1.08486
+calo_core,power_mw,127.587
+calo_core,setup_slack_ns,0.843005
 calo_core,synth_cells,9708
 calo_core,timed_endpoints,15791
-calo_core,wire_length_um,2.24484e+06
+calo_core,wire_length_um,2.23372e+06
 ecal_part,bench_cards_per_crossing,8
 ecal_part,bench_latency_cycles,12
-ecal_part,cell_area_um2,111312
+ecal_part,cell_area_um2,113031
 ecal_part,core_area_um2,176417
 ecal_part,die_area_um2,181141
 ecal_part,excepted_endpoints,0
 ecal_part,exceptions,2
-ecal_part,hold_slack_ns,0.091839
+ecal_part,hold_slack_ns,0.085954
 ecal_part,period_ns,12.475
-ecal_part,power_mw,13.0825
-ecal_part,setup_slack_ns,0.409103
-ecal_part,synth_cells,10544
+ecal_part,power_mw,13.1072
+ecal_part,setup_slack_ns,0.462343
+ecal_part,synth_cells,10669
 ecal_part,timed_endpoints,7228
-ecal_part,wire_length_um,483529
+ecal_part,wire_length_um,477820
 ecal_part_eco,bench_cards_per_crossing,8
 ecal_part_eco,bench_latency_cycles,12
-ecal_part_eco,cell_area_um2,111283
+ecal_part_eco,cell_area_um2,113011
 ecal_part_eco,core_area_um2,176417
 ecal_part_eco,die_area_um2,181141
-ecal_part_eco,eco_changed_cells_pct,0.202478
+ecal_part_eco,eco_changed_cells_pct,0.226226
 ecal_part_eco,excepted_endpoints,0
 ecal_part_eco,exceptions,2
-ecal_part_eco,hold_slack_ns,0.091736
+ecal_part_eco,hold_slack_ns,0.085938
 ecal_part_eco,period_ns,12.475
-ecal_part_eco,power_mw,13.0772
-ecal_part_eco,setup_slack_ns,0.409079
-ecal_part_eco,synth_cells,8044
+ecal_part_eco,power_mw,13.1021
+ecal_part_eco,setup_slack_ns,0.462341
+ecal_part_eco,synth_cells,8067
 ecal_part_eco,timed_endpoints,7228
-ecal_part_eco,wire_length_um,483643
+ecal_part_eco,wire_length_um,477921
