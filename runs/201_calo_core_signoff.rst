@@ -40,12 +40,12 @@ An earlier run of the timing checks alone had also shown 27 pins of the
   under its case analysis, while setup repair removed buffers on it. Both
   test ports are now freed for ``repair_design`` in the tree and routing
   stages, and the limits are repaired once more after antenna repair.
-* Ten partition pins, bits 23 and 35 of ``top_row_out`` in every placement
-  and bit 11 in partitions 0 and 1, leave the partition at 0.75 to 0.83 ns with a 9 um wire and a
-  single buffer behind them. The partition's view gives 0.77 ns for bit 23 at
-  its smallest tabulated load, so no change at this level can bring them under
-  0.75 ns. They stand in ``signoff/pending`` until the partition's drivers of
-  these outputs are made stronger.
+* Ten partition pins, bits 23 and 35 of ``top_row_out`` in every placement and
+  bit 11 in partitions 0 and 1, leave the partition at 0.75 to 0.83 ns with a
+  9 um wire and a single buffer behind them. The partition's view gives 0.77
+  ns for bit 23 at its smallest tabulated load, so no change at this level can
+  bring them under 0.75 ns. They stand in ``signoff/pending`` until the
+  partition's drivers of these outputs are made stronger.
 
 The run after these fixes gave SIGNOFF OPEN, with electrical open on the
 pending rows and every other check passing. The input of chain 6, which the
