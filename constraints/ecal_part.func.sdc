@@ -15,32 +15,41 @@ set_timing_derate -late 1.05 -net_delay
 # boundary
 set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
+# the core level holds these pins to 0.75 ns under up to 40 fF of its own load
+set_max_transition 0.25 [all_outputs]
 
 # port budgets, counted from the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # card
+# early: the core level's card data reaches the pins up to 0.03 ns before the mean clock arrival
 set card [get_ports {card_data[*] card_first card_valid}]
 set_input_delay {*}$outside -max 8.0 $card
-set_input_delay {*}$outside -min 0.0 $card
+set_input_delay {*}$outside -min -0.1 $card
 
 # neighbor exchange
+# early: the row below and the corner of u_part0 arrive up to 0.03 ns before the mean clock arrival
 set neighbor_in [get_ports {row_below_in[*] corner_in[*] left_col_in[*]}]
 set_input_delay {*}$outside -max 8.0 $neighbor_in
-set_input_delay {*}$outside -min 0.0 $neighbor_in
+set_input_delay {*}$outside -min -0.1 $neighbor_in
+# late: u_part3 drives nbr_north_data through the core level with 8.40 ns outside
 set neighbor_out [get_ports {top_row_out[*] right_col_out[*]}]
-set_output_delay {*}$outside -max 8.0 $neighbor_out
+set_output_delay {*}$outside -max 9.0 $neighbor_out
 set_output_delay {*}$outside -min 0.0 $neighbor_out
 
 # candidates
-set candidates [get_ports {eg_sum[*] eg_position[*] eg_electron eg_card_b pi0_sum[*]}]
-set_output_delay {*}$outside -max 8.0 $candidates
-set_output_delay {*}$outside -min 0.0 $candidates
+set eg_candidate [get_ports {eg_sum[*] eg_position[*] eg_electron eg_card_b}]
+set_output_delay {*}$outside -max 8.0 $eg_candidate
+set_output_delay {*}$outside -min 0.0 $eg_candidate
+# late: the core level's sorter takes up to 9.12 ns outside from these pins
+set_output_delay {*}$outside -max 10.0 [get_ports {pi0_sum[*]}]
+set_output_delay {*}$outside -min 0.0 [get_ports {pi0_sum[*]}]
 
 # reset, synchronized in the core level
+# early: the minimum of every data input
 set_input_delay {*}$outside -max 8.0 [get_ports rst_n]
-set_input_delay {*}$outside -min 0.0 [get_ports rst_n]
+set_input_delay {*}$outside -min -0.1 [get_ports rst_n]
 
 # test ports, idle in this mode
 set test_in [get_ports {scan_en scan_in[*]}]

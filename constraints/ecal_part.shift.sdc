@@ -15,21 +15,34 @@ set_timing_derate -late 1.05 -net_delay
 # boundary
 set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
+# the core level holds these pins to 0.75 ns under up to 40 fF of its own load
+set_max_transition 0.25 [all_outputs]
 
 # port budgets, counted from the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # scan chains
-set_input_delay {*}$outside -max 20.0 [get_ports {scan_in[*]}]
+# late: the core level's own 20 ns at its scan ports and its wires take up to 21.9 ns outside
+set_input_delay {*}$outside -max 25.0 [get_ports {scan_in[*]}]
 set_input_delay {*}$outside -min 0.0 [get_ports {scan_in[*]}]
-set_output_delay {*}$outside -max 20.0 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -max 25.0 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]
 
 # functional ports keep their budgets
-set data_in [get_ports {card_data[*] card_first card_valid row_below_in[*] corner_in[*] left_col_in[*] rst_n scan_en}]
+# early: data reaches some inputs up to 0.03 ns before the mean clock arrival
+set data_in [get_ports {card_data[*] card_first card_valid row_below_in[*] corner_in[*] left_col_in[*] rst_n}]
 set_input_delay {*}$outside -max 8.0 $data_in
-set_input_delay {*}$outside -min 0.0 $data_in
-set data_out [get_ports {top_row_out[*] right_col_out[*] eg_sum[*] eg_position[*] eg_electron eg_card_b pi0_sum[*]}]
-set_output_delay {*}$outside -max 8.0 $data_out
-set_output_delay {*}$outside -min 0.0 $data_out
+set_input_delay {*}$outside -min -0.1 $data_in
+set_input_delay {*}$outside -max 8.0 [get_ports scan_en]
+set_input_delay {*}$outside -min 0.0 [get_ports scan_en]
+# late: u_part3 drives nbr_north_data through the core level with 8.40 ns outside
+set neighbor_out [get_ports {top_row_out[*] right_col_out[*]}]
+set_output_delay {*}$outside -max 9.0 $neighbor_out
+set_output_delay {*}$outside -min 0.0 $neighbor_out
+set eg_candidate [get_ports {eg_sum[*] eg_position[*] eg_electron eg_card_b}]
+set_output_delay {*}$outside -max 8.0 $eg_candidate
+set_output_delay {*}$outside -min 0.0 $eg_candidate
+# late: the core level's sorter takes up to 9.12 ns outside from these pins
+set_output_delay {*}$outside -max 10.0 [get_ports {pi0_sum[*]}]
+set_output_delay {*}$outside -min 0.0 [get_ports {pi0_sum[*]}]

@@ -194,50 +194,163 @@ the order below.
        ``rst_n``, ``scan_en``, ``pi0_sum``
 
 The partition has no ``scan_mode`` port. Its port budgets were written at RTL
-freeze and are held by the core level in all four placements. Each
-functional port leaves 12.475 - 8.0 - 0.375 = 4.1 ns inside the partition. A
-neighbor transfer from one partition to the next therefore has 4.1 ns in
-each partition and 3.9 ns for the channel between them. On the card inputs
-the core level has the 3.0 ns between the chip's input delay of 5.0 ns and
-the partition's 8.0 ns, for the input buffer and a route of up to about
-2.3 mm. The budgets are set again after the first flat timing, which has not
-yet run.
+freeze and set again from the first flat timing, which measured the outside
+share that each port uses in all four placements at both corners. The table
+gives each budget beside the worst share of the four placements and the margin
+left. A late share must stay within its budget and an early share at or above
+it. Early budgets below zero let data arrive before the mean clock arrival at
+the partition's registers.
 
-.. list-table:: Partition budgets
+Each functional input leaves 12.475 - 8.0 - 0.375 = 4.1 ns inside the
+partition, and each neighbor output 12.475 - 9.0 - 0.375 = 3.1 ns. A neighbor
+transfer from one partition to the next therefore has 3.1 ns in the sender,
+4.1 ns in the receiver and 4.9 ns for the channel between them. The pi0 sum
+leaves 2.1 ns inside for its register and driver, since the core level's
+sorter needs 9.1 ns of the cycle. On the card inputs the core level has the
+3.0 ns between the chip's input delay of 5.0 ns and the partition's 8.0 ns, for
+the input buffer and a route of up to about 2.3 mm. In the ``shift`` mode the
+scan ports keep 50 - 25.0 - 0.375 = 24.6 ns inside.
+
+Every output is limited to a slew of 0.25 ns at the 10 fF load of the
+constraints, so that it stays under the core level's limit of 0.75 ns with the
+up to 40 fF that the core level puts on a partition output.
+
+.. list-table:: Partition budgets, with the shares of the first flat timing (ns)
    :header-rows: 1
 
    * - ports
      - direction
      - mode
-     - outside share of the period (ns)
+     - late budget
+     - late share
+     - late margin
+     - early budget
+     - early share
+     - early margin
    * - ``card_data``, ``card_first``, ``card_valid``
      - in
      - ``func``, ``shift``
      - 8.0
-   * - ``row_below_in``, ``corner_in``, ``left_col_in``
+     - 7.289
+     - 0.711
+     - -0.1
+     - -0.031
+     - 0.069
+   * - ``row_below_in``, ``corner_in``
      - in
      - ``func``, ``shift``
      - 8.0
-   * - ``rst_n``, ``scan_en``
+     - 7.325
+     - 0.675
+     - -0.1
+     - -0.032
+     - 0.068
+   * - ``left_col_in``
      - in
      - ``func``, ``shift``
      - 8.0
-   * - ``top_row_out``, ``right_col_out``
+     - 2.855
+     - 5.145
+     - -0.1
+     - 0.282
+     - 0.382
+   * - ``rst_n``
+     - in
+     - ``func``, ``shift``
+     - 8.0
+     - 3.462
+     - 4.538
+     - -0.1
+     - 0.587
+     - 0.687
+   * - ``scan_en``
+     - in
+     - ``func``, ``shift``
+     - 8.0
+     -
+     -
+     - 0.0
+     -
+     -
+   * - ``top_row_out``
+     - out
+     - ``func``, ``shift``
+     - 9.0
+     - 8.396
+     - 0.604
+     - 0.0
+     - 0.124
+     - 0.124
+   * - ``right_col_out``
+     - out
+     - ``func``, ``shift``
+     - 9.0
+     - 7.661
+     - 1.339
+     - 0.0
+     - 0.173
+     - 0.173
+   * - ``eg_*``
      - out
      - ``func``, ``shift``
      - 8.0
-   * - ``eg_*``, ``pi0_sum``
+     - 1.621
+     - 6.379
+     - 0.0
+     - 0.083
+     - 0.083
+   * - ``pi0_sum``
      - out
      - ``func``, ``shift``
-     - 8.0
-   * - ``scan_in``, ``scan_out``
-     - in, out
+     - 10.0
+     - 9.119
+     - 0.881
+     - 0.0
+     - 0.121
+     - 0.121
+   * - ``scan_in``
+     - in
      - ``func``
      - 8.0
-   * - ``scan_in``, ``scan_out``
-     - in, out
+     - 6.414
+     - 1.586
+     - 0.0
+     - 0.064
+     - 0.064
+   * - ``scan_out``
+     - out
+     - ``func``
+     - 8.0
+     - 7.482
+     - 0.518
+     - 0.0
+     - 0.242
+     - 0.242
+   * - ``scan_in``
+     - in
      - ``shift``
-     - 20.0
+     - 25.0
+     - 21.414
+     - 3.586
+     - 0.0
+     - 0.064
+     - 0.064
+   * - ``scan_out``
+     - out
+     - ``shift``
+     - 25.0
+     - 21.882
+     - 3.118
+     - 0.0
+     - 0.242
+     - 0.242
+
+The shares were measured on the partition layout before these budgets, with
+its extracted parasitics and those of the core level. ``scan_en`` is held by
+case analysis in both modes, so flat timing gives it no share. The worst late
+shares are those of ``u_part0`` (``pi0_sum``, ``card_data``, ``row_below_in``),
+``u_part3`` (``top_row_out``, which drives ``nbr_north_data``) and ``u_part1``
+(the scan ports).
 
 Hand-off views
 --------------

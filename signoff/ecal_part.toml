@@ -14,41 +14,42 @@ sdc = ["constraints/ecal_part.func.sdc"]
 name = "shift"
 sdc = ["constraints/ecal_part.shift.sdc"]
 
-# provisional port budgets, counted from the mean clock arrival
+# port budgets of the RTL freeze, set again from the first flat timing and
+# counted from the mean clock arrival
 [[timing.port]]
 name = "card_*"
 modes = ["func", "shift"]
-input_ns = [0.0, 8.0]
+input_ns = [-0.1, 8.0]
 
 [[timing.port]]
 name = "row_below_in"
 modes = ["func", "shift"]
-input_ns = [0.0, 8.0]
+input_ns = [-0.1, 8.0]
 
 [[timing.port]]
 name = "corner_in"
 modes = ["func", "shift"]
-input_ns = [0.0, 8.0]
+input_ns = [-0.1, 8.0]
 
 [[timing.port]]
 name = "left_col_in"
 modes = ["func", "shift"]
-input_ns = [0.0, 8.0]
+input_ns = [-0.1, 8.0]
 
 [[timing.port]]
 name = "rst_n"
 modes = ["func", "shift"]
-input_ns = [0.0, 8.0]
+input_ns = [-0.1, 8.0]
 
 [[timing.port]]
 name = "top_row_out"
 modes = ["func", "shift"]
-output_ns = [0.0, 8.0]
+output_ns = [0.0, 9.0]
 
 [[timing.port]]
 name = "right_col_out"
 modes = ["func", "shift"]
-output_ns = [0.0, 8.0]
+output_ns = [0.0, 9.0]
 
 [[timing.port]]
 name = "eg_*"
@@ -58,7 +59,7 @@ output_ns = [0.0, 8.0]
 [[timing.port]]
 name = "pi0_sum"
 modes = ["func", "shift"]
-output_ns = [0.0, 8.0]
+output_ns = [0.0, 10.0]
 
 [[timing.port]]
 name = "scan_in"
@@ -73,12 +74,12 @@ output_ns = [0.0, 8.0]
 [[timing.port]]
 name = "scan_in"
 modes = ["shift"]
-input_ns = [0.0, 20.0]
+input_ns = [0.0, 25.0]
 
 [[timing.port]]
 name = "scan_out"
 modes = ["shift"]
-output_ns = [0.0, 20.0]
+output_ns = [0.0, 25.0]
 
 [[timing.port]]
 name = "*"
