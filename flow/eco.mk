@@ -54,7 +54,13 @@ $(eco_part)/%: export FILL_CELLS = sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill
     sky130_fd_sc_hd__fill_8
 $(eco_part)/%: export SCAN_OUT_PORT = scan_out
 eco_layout_settings := MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER TAP_CELL_NAME PADDED_CELLS \
-    DIODE_CELL ANTENNA_RATIO_MARGIN FILL_CELLS SCAN_OUT_PORT
+    DIODE_CELL ANTENNA_RATIO_MARGIN FILL_CELLS SCAN_OUT_PORT REPAIR_SLEW_MARGIN REPAIR_CAP_MARGIN
+
+# The new cells are repaired on placement estimates, and their routed wires
+# were extracted at up to 1.44 times those, so the repair keeps 40% of each
+# slew and capacitance limit in hand.
+$(eco_part)/%: export REPAIR_SLEW_MARGIN = 40
+$(eco_part)/%: export REPAIR_CAP_MARGIN = 40
 
 # the change
 $(eco_part)/%: export ECO_START = $(eco_start)

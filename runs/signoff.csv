@@ -30,16 +30,16 @@ ecal_part,timed_endpoints,7228
 ecal_part,wire_length_um,477820
 ecal_part_eco,bench_cards_per_crossing,8
 ecal_part_eco,bench_latency_cycles,12
-ecal_part_eco,cell_area_um2,113011
+ecal_part_eco,cell_area_um2,113018
 ecal_part_eco,core_area_um2,176417
 ecal_part_eco,die_area_um2,181141
-ecal_part_eco,eco_changed_cells_pct,0.226226
+ecal_part_eco,eco_changed_cells_pct,0.234287
 ecal_part_eco,excepted_endpoints,0
 ecal_part_eco,exceptions,2
-ecal_part_eco,hold_slack_ns,0.085938
+ecal_part_eco,hold_slack_ns,0.085871
 ecal_part_eco,period_ns,12.475
-ecal_part_eco,power_mw,13.1021
-ecal_part_eco,setup_slack_ns,0.462341
+ecal_part_eco,power_mw,13.1027
+ecal_part_eco,setup_slack_ns,0.462359
 ecal_part_eco,synth_cells,8067
 ecal_part_eco,timed_endpoints,7228
-ecal_part_eco,wire_length_um,477921
+ecal_part_eco,wire_length_um,477923

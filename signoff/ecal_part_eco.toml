@@ -11,9 +11,9 @@ gds = "build/eco/ecal_part/6_eco.gds"
 start = "build/ecal_part/5_finish.def"
 keep = ["pins", "outline", "placement"]
 except = [
-    "_09643_", "_09644_", "_10451_", "_10452_", "_17823_", "_17824_", "_17825_", "_17826_",
-    "_17827_", "_17828_", "_17829_", "_17830_", "_17831_", "_17832_", "_17833_", "rebuffer345",
-    "rebuffer346"
+    "_09590_", "_09591_", "_09592_", "_09593_", "_18039_", "_18040_", "_18041_", "_18042_",
+    "_18043_", "_18044_", "_18045_", "_18046_", "_18047_", "_18048_", "_18049_", "rebuffer654",
+    "rebuffer655"
 ]
 reason = "the old label cone of u_eg.electron_q, with two of its repair buffers, is replaced by the new one"
 
@@ -31,41 +31,42 @@ sdc = ["constraints/ecal_part.func.sdc"]
 name = "shift"
 sdc = ["constraints/ecal_part.shift.sdc"]
 
-# provisional port budgets, counted from the mean clock arrival
+# port budgets of the RTL freeze, set again from the first flat timing and
+# counted from the mean clock arrival
 [[timing.port]]
 name = "card_*"
 modes = ["func", "shift"]
-input_ns = [0.0, 8.0]
+input_ns = [-0.1, 8.0]
 
 [[timing.port]]
 name = "row_below_in"
 modes = ["func", "shift"]
-input_ns = [0.0, 8.0]
+input_ns = [-0.1, 8.0]
 
 [[timing.port]]
 name = "corner_in"
 modes = ["func", "shift"]
-input_ns = [0.0, 8.0]
+input_ns = [-0.1, 8.0]
 
 [[timing.port]]
 name = "left_col_in"
 modes = ["func", "shift"]
-input_ns = [0.0, 8.0]
+input_ns = [-0.1, 8.0]
 
 [[timing.port]]
 name = "rst_n"
 modes = ["func", "shift"]
-input_ns = [0.0, 8.0]
+input_ns = [-0.1, 8.0]
 
 [[timing.port]]
 name = "top_row_out"
 modes = ["func", "shift"]
-output_ns = [0.0, 8.0]
+output_ns = [0.0, 9.0]
 
 [[timing.port]]
 name = "right_col_out"
 modes = ["func", "shift"]
-output_ns = [0.0, 8.0]
+output_ns = [0.0, 9.0]
 
 [[timing.port]]
 name = "eg_*"
@@ -75,7 +76,7 @@ output_ns = [0.0, 8.0]
 [[timing.port]]
 name = "pi0_sum"
 modes = ["func", "shift"]
-output_ns = [0.0, 8.0]
+output_ns = [0.0, 10.0]
 
 [[timing.port]]
 name = "scan_in"
@@ -90,12 +91,12 @@ output_ns = [0.0, 8.0]
 [[timing.port]]
 name = "scan_in"
 modes = ["shift"]
-input_ns = [0.0, 20.0]
+input_ns = [0.0, 25.0]
 
 [[timing.port]]
 name = "scan_out"
 modes = ["shift"]
-output_ns = [0.0, 20.0]
+output_ns = [0.0, 25.0]
 
 [[timing.port]]
 name = "*"

@@ -165,7 +165,7 @@ foreach net [$block getNets] {
 }
 foreach object $held { $object setDoNotTouch 1 }
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_CAP_MARGIN)
 foreach object $held { $object setDoNotTouch 0 }
 legalize_new_cells $block $frozen
 foreach inst [$block getInsts] {
