@@ -36,7 +36,7 @@ def read_budgets(path):
     found["setup"] = float(re.search(r"^set_clock_uncertainty -setup ([\d.]+)", text, re.M).group(1))
     found["hold"] = float(re.search(r"^set_clock_uncertainty -hold ([\d.]+)", text, re.M).group(1))
     for kind, side, value, variable, braced, bare in re.findall(
-            r"^set_(input|output)_delay .*?-(max|min) ([\d.]+) (?:\$(\w+)|" + PORTS + ")", text, re.M):
+            r"^set_(input|output)_delay .*?-(max|min) (-?[\d.]+) (?:\$(\w+)|" + PORTS + ")", text, re.M):
         for name in groups[variable] if variable else (braced or bare).split():
             found["delays"].insert(0, (pattern(name), kind, side, float(value)))
     return found
