@@ -98,3 +98,30 @@ Overflow is global routing's, DRC the router checker's count.
      - 0
      - 0, deck 0
      - 111,283
+   * - 102
+     - ``ecal_part``
+     - GDS, whole sign-off PASS, budgets rewritten, output slew 0.25 ns
+     - +0.462
+     - 0
+     - +0.086 (ff)
+     - 0 real
+     - 0, deck 0
+     - 113,031
+   * - 200, 201
+     - ``calo_core``
+     - GDS, whole sign-off OPEN (electrical: ten partition output pins)
+     - +0.843
+     - 0
+     - +0.053 (ff)
+     - 0
+     - 0, deck 0
+     - 183,955 (cells)
+   * - 401
+     - ``ecal_part``, ECO
+     - GDS, whole sign-off PASS on the run 102 partition
+     - +0.462
+     - 0
+     - +0.086 (ff)
+     - incremental
+     - 0, deck 0
+     - 113,018
