@@ -6,9 +6,10 @@ specification, to find cases that break it. Rows R1 to R11 come from the
 review of the architecture and rows C1 to C4 from a second reading of the
 plan. Each gives the failing case, its severity, the fix now in the plan or
 the reason for none, and the bench run, CI check or layout run that covers
-it. No target of the specification was eased by a fix. Layout figures are
-from placement at ss. Those that rest on the macros' typical-only Liberty are
-estimates, and routed figures are still to come.
+it. No target of the specification was eased by a fix. Layout figures are at
+ss from the routed layouts and their whole sign-off runs unless the row says
+otherwise. Those that rest on the macros' typical-only Liberty are
+estimates.
 
 .. list-table::
    :header-rows: 1
@@ -37,9 +38,11 @@ estimates, and routed figures are still to come.
        hold the read registers, and bands of 78.88 and 81.22 um at the die
        edges for port 0 of tables 0 and 3.
      - The CI floorplan check of the core level (orientations, read gaps,
-       bands) passes. In the run record First placement of both levels every
-       ``dout0`` and ``dout1`` path keeps 4.15 to 5.00 ns of slack at ss, an
-       estimate.
+       bands) passes. At placement every ``dout0`` and ``dout1`` path kept
+       4.15 to 5.00 ns (run 002). Routed, the macro clock pins stand within
+       -0.237 to +0.029 ns of the mean register latency (run 200), and the
+       core level's whole sign-off run meets setup on every path by at least
+       +0.843 ns, the read paths included (run 201). These are estimates.
    * - R3. After a page switch two crossings still read the old page for
        about 8 cycles. A write to the old page taken just after the switch
        could land while port 1 still read it, and one crossing could read two
@@ -75,9 +78,12 @@ estimates, and routed figures are still to come.
      - Every ``s_axi_*`` input is registered, and every output driven, by
        ``axi_aclk`` registers beside the west pins, and the step into ``clk``
        logic gets a whole ``clk`` period.
-     - In the run record First placement of both levels every ``s_axi_*``
-       port path keeps more than 11 ns of slack at ss in ``func``. Flat timing
-       not yet run.
+     - At placement every ``s_axi_*`` port path kept more than 11 ns
+       (run 002). The core level's whole sign-off run times these ports in
+       both modes and meets setup by at least +0.843 ns and hold by +0.053 ns
+       at ff on every path (run 201). Flat timing of both levels meets setup
+       at +0.208 ns, its worst path from ``pi0_sum`` into the sorter (run
+       300).
    * - R7. Results were valid from the first crossing after reset, while the
        tables were still unwritten.
      - low
@@ -95,20 +101,19 @@ estimates, and routed figures are still to come.
      - low
      - Pins are placed by script and spread evenly over every track of their
        edge. The partition's 386 east pins take 738 met3 tracks, 33 steps of
-       them a single track. The card pins of partitions 0 and 1 are spread
-       over the whole south notch edge on met2 (768 pins on about 2,560
-       tracks), partition 1's nearest the corner. The intermediate plan that
-       put them over the corridor alone is withdrawn unless global routing
-       shows the need.
+       them a single track. The card pins of partitions 0 and 1 stand over
+       the corridor alone on adjacent tracks, alternating between met2 and
+       met4, partition 1's nearest the corner.
      - Pin placement at both levels runs without error, and the CI floorplan
-       checks of both levels (sides, layers, no shared track, card pins over
-       the whole south notch edge) pass. Global route of the core level, which
-       judges the wiring from the notch edge, not yet run.
+       checks of both levels pass. At global route the corridor spread leaves
+       no edge over capacity, where the whole-edge spread left 84 (run 200).
    * - R10. Spare gates placed for a metal-only ECO would serve no function.
      - low
      - No spare cells are placed. The ECO puts its new gates in the
        partition's free rows.
-     - ECO run, with the instances touched counted against 3%, not yet run.
+     - The ECO on the rebudgeted partition adds 12 cells and removes 17,
+       which is 0.23% of the placed cells against 3%, and its whole sign-off
+       run passes (run 401, after run 400 on the earlier layout).
    * - R11. A synthesis at ``POSITIONS`` = 16 would be a reduced stand-in, and
        16 misses the throughput target in any case.
      - low
@@ -158,4 +163,6 @@ estimates, and routed figures are still to come.
        supply pins in the core-level analysis, which is the sign-off
        command's default for a hardened block. The check does not pass while
        any macro has no power.
-     - Core-level IR analysis at the first full sign-off, not yet run.
+     - The core level's whole sign-off run counts each partition at its own
+       run's power and each macro at 6 mW. Fed at the die edges, the drop is
+       0.27% against 2% (run 201).

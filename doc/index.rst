@@ -16,12 +16,12 @@ neutral-pion validation core, ``calo_core``, and its hardened partition,
        as seen by the testbench and the reference model
    * - `Plan <plan.html>`_
      - design and data flow, units, pipeline, memories, clocks, resets and
-       scan, floorplan as built, port timing and the sizes measured at RTL
-       freeze
+       scan, floorplan as built, port timing, the RTL freeze and the sizes
+       measured at it
    * - `Design review <design_review.html>`_
      - failing cases found in the plan, their fixes and the bench runs, CI
        checks and layout runs that cover them
    * - `Integration <integration.html>`_
      - what the chip must provide around the block, software procedures,
-       supplies, the partition's pins and budgets, hand-off views and make
-       targets
+       supplies and power, the partition's pins and budgets, hand-off views,
+       the ECO and make targets

@@ -1,7 +1,7 @@
 Integration
 ===========
 
-``calo_core`` is a hard block with an L-shaped outline of 2380 x 2214.08 um
+``calo_core`` is a hard block with an L-shaped outline of 2380 x 2235.84 um
 less its northeast quarter. It takes the ECAL cards from the optical-link
 receiver block in its notch and the HCAL cards on its east edge, exchanges
 neighbor cells with the chips on the boards above and below, and gives its
@@ -51,15 +51,17 @@ Receiver block
 --------------
 
 The receiver block takes the northeast quarter, x above 1190 um and y above
-1107.04 um. The block routes every metal layer over its whole outline, so no
+1117.92 um. The block routes every metal layer over its whole outline, so no
 chip wire can cross it, and the receiver must keep its own cells and wires
 inside its quarter.
 
 The receiver drives ``card_data_p2`` and ``card_data_p3`` across the west
-notch edge, each bit level with its partition's own card pin (y = 1132.5 to
-2185.9 um). It drives ``card_data_p0`` and ``card_data_p1`` across the whole
-south notch edge (x = 1196.2 to 2373.8 um), partition 1's bits nearest the
-corner. ``card_first`` and ``card_valid`` stand on the west notch edge within
+notch edge, each bit level with its partition's own card pin (y = 1143.4 to
+2196.7 um). It drives ``card_data_p0`` and ``card_data_p1`` across the south
+notch edge over the corridor (x = 1220.2 to 1695.1 um), on adjacent tracks
+alternating between met2 and met4, partition 1's bits nearest the corner.
+Run 200 chose this against a spread over the whole edge, which overflowed at
+global route in the band above the HCAL tables. ``card_first`` and ``card_valid`` stand on the west notch edge within
 15 um of the corner. The exact pin positions are those of the block's LEF.
 
 The receiver's outputs must reach the pins within the 5.0 ns input delay of
@@ -145,13 +147,16 @@ shared as the plan's Power grid section gives.
    * - consumer
      - power
    * - each partition
-     - from sign-off, not yet analysed
-   * - core-level cells
-     - from sign-off, not yet analysed
-   * - six macros
-     - 36 mW, assumed at full read rate
-   * - total
-     - from sign-off, not yet analysed
+     - 13.1 mW
+   * - core level, with the four partitions and the six macros
+     - 127.6 mW
+
+The partition's figure is that of its whole sign-off runs (13.08 mW in run
+101, 13.11 mW in run 102), and the core level's that of its kept whole run
+(run 201). The core-level figure counts each partition at the power of its
+own run and each macro at 6 mW at full read rate, since the macro models
+carry no power. Fed at the die edges, the core level's static
+drop is 0.27% (4.83 mV) against its share of 2%.
 
 Partition
 ---------
@@ -193,9 +198,10 @@ the order below.
        ``eg_sum``, ``eg_position``, ``eg_electron``, ``eg_card_b``, ``clk``,
        ``rst_n``, ``scan_en``, ``pi0_sum``
 
-The partition has no ``scan_mode`` port. Its port budgets were written at RTL
-freeze and set again from the first flat timing, which measured the outside
-share that each port uses in all four placements at both corners. The table
+The partition has no ``scan_mode`` port. Its port budgets were written from
+the first flat timing (run 102), which measured the outside share that each
+port uses in all four placements at both corners, and are fixed with the RTL
+freeze. The table
 gives each budget beside the worst share of the four placements and the margin
 left. A late share must stay within its budget and an early share at or above
 it. Early budgets below zero let data arrive before the mean clock arrival at
@@ -208,7 +214,7 @@ transfer from one partition to the next therefore has 3.1 ns in the sender,
 leaves 2.1 ns inside for its register and driver, since the core level's
 sorter needs 9.1 ns of the cycle. On the card inputs the core level has the
 3.0 ns between the chip's input delay of 5.0 ns and the partition's 8.0 ns, for
-the input buffer and a route of up to about 2.3 mm. In the ``shift`` mode the
+the input buffer and a route of up to about 1.6 mm. In the ``shift`` mode the
 scan ports keep 50 - 25.0 - 0.375 = 24.6 ns inside.
 
 Every output is limited to a slew of 0.25 ns at the 10 fF load of the
@@ -355,9 +361,11 @@ shares are those of ``u_part0`` (``pi0_sum``, ``card_data``, ``row_below_in``),
 Hand-off views
 --------------
 
-The flow ends at placement so far, and only the views below exist. Views
-that rest on the macros' typical-only Liberty carry the 10% derate on the
-macro instances, and their macro figures are estimates.
+Every view below is built by the flow from a clean checkout. Views that rest
+on the macros' typical-only Liberty carry the 10% derate on the macro
+instances, and their macro figures are estimates. ``LEVEL`` stands for
+``ecal_part`` or ``calo_core``, and ``NAME`` for the sign-off configuration
+(``ecal_part``, ``ecal_part_eco`` or ``calo_core``).
 
 .. list-table::
    :header-rows: 1
@@ -365,31 +373,58 @@ macro instances, and their macro figures are estimates.
    * - view
      - level
      - file
-     - built by
-   * - LEF abstract
+   * - GDS
      - ``ecal_part``
-     - ``build/ecal_part/views/ecal_part.lef``
-     - ``make views``, from the placed database
-   * - Liberty timing views at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95
+     - ``build/ecal_part/5_finish.gds``
+   * - GDS with the ECO
      - ``ecal_part``
-     - ``build/ecal_part/views/ecal_part_ss.lib``, ``_tt.lib``, ``_ff.lib``
-     - ``make views``, on placement parasitics
-   * - SDC for the views (``func`` without the input drivers)
+     - ``build/eco/ecal_part/6_eco.gds``
+   * - GDS, partitions and macros merged
+     - ``calo_core``
+     - ``build/calo_core/5_finish.gds``, and
+       ``build/eco/calo_core/5_finish.gds`` with the ECO partition
+   * - LEF abstract, Liberty at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95,
+       SDC of the views (``func`` without the input drivers)
      - ``ecal_part``
-     - ``build/ecal_part/views/ecal_part.sdc``
-     - ``make views``
+     - ``build/ecal_part/views/`` (``ecal_part.lef``, ``ecal_part_ss.lib``,
+       ``_tt.lib``, ``_ff.lib``, ``ecal_part.sdc``), and
+       ``build/eco/ecal_part/views/`` for the ECO, both on extracted
+       parasitics of the routed layout
+   * - final netlist, and its copy for the equivalence check (no scan
+       outputs, fill or taps)
+     - ``ecal_part``
+     - ``build/ecal_part/5_finish.v``, ``5_finish.functional.v``, and
+       ``build/eco/ecal_part/6_eco.v``, ``6_eco.functional.v`` for the ECO
+   * - final netlist
+     - ``calo_core``
+     - ``build/calo_core/5_finish.v``
+   * - netlist of the sign-off run, with and without supply pins
+     - both
+     - ``build/signoff/NAME/layout/final.pg.v``, ``final.v``
+   * - SPEF at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95
+     - both
+     - ``build/signoff/NAME/parasitics/CORNER.spef``
    * - SDC by mode
-     - ``ecal_part``, ``calo_core``
+     - both
      - ``constraints/LEVEL.func.sdc``, ``constraints/LEVEL.shift.sdc``
-     - kept in the repository
-   * - placed netlist with scan chains
-     - ``ecal_part``, ``calo_core``
-     - ``build/LEVEL/2_place.v``
-     - ``make place``
 
-Not yet built: the GDS of both levels (``calo_core`` with the partitions
-merged), their SPEF at minimum, nominal and maximum RC, the LEF and Liberty
-of ``calo_core``, the flat netlist and the partition's ECO database.
+The core level has no abstract or timing view of its own, since the chip
+places it as a GDS and times it flat.
+
+ECO
+---
+
+The late electron rule of the specification is taken as an ECO on the
+partition's routed database, while the committed RTL stays at the freeze.
+``make eco`` applies the change to a copy of the project under
+``build/eco/src``, synthesizes the labeller's new cone and replaces the old
+cone in the routed layout. On the layout of run 102 it adds 12 cells and
+removes 17, 0.23% of the placed cells against the limit of 3%, and leaves the
+outline, pins and every other cell in place (run 401). The partition's whole
+sign-off run on the ECO passes with the figures of the frozen layout (setup
++0.462 ns at ss, hold +0.086 ns at ff, 13.10 mW). The core level takes the ECO
+partition without any change to its own layout, since the outline and pins
+are the same. Only its merged GDS and the partition's views change.
 
 Make targets
 ------------
@@ -399,6 +434,25 @@ Make targets
 
    * - target
      - result
+   * - ``make signoff``
+     - every level from a clean checkout to GDS, the ECO included, each with
+       its whole sign-off run, then the project's own checks; every step
+       runs, and the target fails if any step failed
+   * - ``make ecal_part-all``
+     - the partition's GDS, views and equivalence with the RTL
+       (``make ecal_part-signoff`` adds its whole sign-off run)
+   * - ``make calo_core-gds``
+     - the core level to its merged GDS (``make calo_core-signoff`` adds its
+       whole sign-off run)
+   * - ``make eco``
+     - the ECO partition's GDS and views (``make eco-signoff`` adds its
+       equivalence with the changed RTL and its whole sign-off run)
+   * - ``make calo_core-eco``
+     - the core level's GDS with the ECO partition, and its sign-off
+       configuration (``make calo_core-eco-signoff`` runs it)
+   * - ``make own-checks``
+     - flat timing of both levels, partition budgets in each placement,
+       clock skew, outline and channels
    * - ``make ci``
      - what continuous integration runs: ``lock``, ``check-docs``,
        ``ci-function``, ``ci-ecal_part`` and ``ci-calo_core``
@@ -413,23 +467,13 @@ Make targets
      - the core level through placement, the early sign-off run on its
        synthesized netlist, and its floorplan rules
    * - ``make bench``
-     - the seven testbench runs in Verilator (``bench-directed``,
-       ``bench-random.1``, ``bench-random.2``, ``bench-pages``,
-       ``bench-axi``, ``bench-resets``, ``bench-workload``)
+     - the eight testbench runs in Verilator
    * - ``make sim``
      - the same runs in the simulator of ``tools/``, and the resets run from
        three random start states (``sim-random-start``)
    * - ``make place``
      - both levels through placement (``ecal_part-place``,
        ``calo_core-place``), each stage also on its own
-       (``LEVEL-synth``, ``LEVEL-floorplan``)
-   * - ``make views``
-     - the partition's abstract and timing views (``ecal_part-views``)
-   * - ``make calo_core-bad-cases``
-     - bad inputs for the core level's stage checks and floorplan rules,
-       each of which must fail with its own message
    * - ``make lock``, ``make check-docs``
      - the check of the locked limits, and the documents parsed with
        warnings as errors
-
-There is no ``make signoff`` target yet.

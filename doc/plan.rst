@@ -314,8 +314,9 @@ of the partition's timing view, because neighbor cells pass flop to flop from
 one partition to the next. Each macro's clock pin and its read registers hang
 on one branch, so that skew between them does not come out of the half-cycle
 read. The ``axi_aclk`` tree is local to the strip and is balanced against
-``clk`` at the registers where the two domains meet. The flow has no clock
-tree stage yet, and timing so far is taken with ideal clocks.
+``clk`` at the registers where the two domains meet. As routed (run 200), the
+core clock reaches its registers after 3.64 ns at ss, and delay stages at the
+root of the ``axi_aclk`` tree bring it to 0.04 ns after the core clock.
 
 Both resets are asynchronous at the pins. Each passes a two-flop synchronizer
 on its own clock (``rst_n`` on ``clk``, ``axi_aresetn`` on ``axi_aclk``),
@@ -360,10 +361,10 @@ Scan is full. Every flop is swapped for its scan twin after the floorplan,
 and the chains are stitched by location after the first global placement.
 Each partition has 8 chains of 214 or 215 flops (1,715 in all), walked in
 lanes that start and end at the chain's scan pins on the west edge. The core
-level has 2,521 flops. Its chains are being rebalanced to eight of equal
-length, with a lockup latch where a chain passes from one clock to the other.
-Until then the flow stitches chains of one clock each, one of 93 flops on
-``axi_aclk`` and seven of 346 to 348 on ``clk``.
+level has 2,521 flops in eight chains, seven of 315 flops and one of 316. The 93
+``axi_aclk`` registers head chain 6, joined to its ``clk`` part by a
+``sky130_fd_sc_hd__dlxtn_1`` lockup latch, because the constraints time
+``scan_in[6]`` from ``axi_aclk``.
 
 Clock gates are ``sky130_fd_sc_hd__sdlclkp`` behind a wrapper, with
 ``scan_mode`` on their test enable, and they are used only where a register
@@ -379,8 +380,8 @@ Outline
 ~~~~~~~
 
 The die is an L, given to the layout tool as a polygon. It is a box of 2380 x
-2214.08 um without its northeast quarter (x above 1190 um, y above
-1107.04 um), which belongs to the optical-link receiver block. The receiver's
+2235.84 um without its northeast quarter (x above 1190 um, y above
+1117.92 um), which belongs to the optical-link receiver block. The receiver's
 quarter holds no rows, straps, pins or cells of this block.
 
 .. list-table:: Outline
@@ -390,21 +391,23 @@ quarter holds no rows, straps, pins or cells of this block.
      - made of
      - um
    * - height
-     - margins of 21.76 (8 rows) at the south and north edges, four
+     - margins of 32.64 (12 rows) at the south and north edges, four
        partitions of 514.08, three channels of 38.08
-     - 2214.08
+     - 2235.84
    * - west half
-     - west band of 287.04, ECAL table of 479.78, channel of 40.02, partition
+     - west band of 247.02, ECAL table of 479.78, channel of 80.04, partition
        of 352.36, east margin of 30.80 to the corner
      - 1190
    * - width
      - twice the corner
      - 2380
 
-The height is rounded to an even number of rows (814), so that the corner at
-half the height lies on a row edge. The corner at x = 1190 um is fixed by the
-chip, so the west half has more room than the column and its tables need.
-The west band of 287 um is what remains, and it is open to core-level cells.
+The height is rounded to an even number of rows (822), so that the corner at
+half the height lies on a row edge. The edge margins hold the board neighbor
+ports' buffers, which found no rows beside the partitions' halos at 20 um
+(run 200). The corner at x = 1190 um is fixed by the chip, so the west half
+has more room than the column and its tables need. The west band of 247 um
+is what remains, and it is open to core-level cells.
 The figures of this section follow from the partition outline, which was
 frozen with the first synthesis (see Sizes at RTL freeze).
 
@@ -424,20 +427,20 @@ specification's Floorplan section.
      - lower-left corner (um)
      - faces
    * - ``u_part0``
-     - (806.84, 21.76)
+     - (806.84, 32.64)
      - corridor, south edge
    * - ``u_part1``
-     - (806.84, 573.92)
+     - (806.84, 584.80)
      - corridor
    * - ``u_part2``
-     - (806.84, 1126.08)
+     - (806.84, 1136.96)
      - west notch edge
    * - ``u_part3``
-     - (806.84, 1678.24)
+     - (806.84, 1689.12)
      - west notch edge, north edge
 
 Partition 2 starts 19.04 um above the corner line, so the channel between
-partitions 1 and 2 (y = 1088.00 to 1126.08 um) straddles it. One pin
+partitions 1 and 2 (y = 1098.88 to 1136.96 um) straddles it. One pin
 assignment serves all four placements because they share one column and one
 orientation. Bit i of ``top_row_out`` lies directly above bit i of
 ``row_below_in``, ``corner_in`` lies below ``right_col_out[47:36]``, and
@@ -459,25 +462,25 @@ Macros
    * - ``u_ecal_table0``
      - ECAL, partition 0
      - R0
-     - (287.04, 78.88)
+     - (247.02, 78.88)
      - gap 0/1
      - south band
    * - ``u_ecal_table1``
      - ECAL, partition 1
      - MX
-     - (287.04, 571.20)
+     - (247.02, 571.20)
      - gap 0/1
      - control strip
    * - ``u_ecal_table2``
      - ECAL, partition 2
      - R0
-     - (287.04, 1243.04)
+     - (247.02, 1264.80)
      - gap 2/3
      - control strip
    * - ``u_ecal_table3``
      - ECAL, partition 3
      - MX
-     - (287.04, 1735.36)
+     - (247.02, 1757.12)
      - gap 2/3
      - north band
    * - ``u_hcal_table0``
@@ -493,19 +496,21 @@ Macros
      - HCAL gap
      - band below the notch
 
-The ECAL tables stand 40.02 um west of their partitions, where port 1's
+The ECAL tables stand 80.04 um west of their partitions, where port 1's
 address at the east end of each table faces the partition's candidate
-outputs. They leave bands of 78.88 um at the south edge and 81.22 um at the
+outputs. The channel carries the partition's outputs and the lookups to the
+control strip, and at 40 um its global route overflowed by 832 tracks
+(run 200). The tables leave bands of 78.88 um at the south edge and 81.22 um at the
 north edge, read gaps of 94.82 um between tables 0 and 1 and between tables 2
-and 3, and a control strip of 274.34 um between tables 1 and 2 (y = 968.70 to
-1243.04 um) around the corner line. Port 0's registers stand in the bands for
+and 3, and a control strip of 296.10 um between tables 1 and 2 (y = 968.70 to
+1264.80 um) around the corner line. Port 0's registers stand in the bands for
 tables 0 and 3 and in the strip for tables 1 and 2.
 
 The HCAL tables stand at the heights of ECAL tables 0 and 1, with the same
 read gap between them. They leave a strip of 200 um at the east edge for the
 HCAL clustering beside the HCAL pins, and a corridor of 510 um between the
 corner and the tables that holds no macro. Above HCAL table 1 a band of
-138.34 um separates it from the notch edge.
+149.22 um separates it from the notch edge.
 
 The registers that take each read port are held in a region 30 um deep (about
 ten rows) along the macro edge that carries that port's data, which holds the
@@ -561,15 +566,15 @@ pins are given in the integration notes.
      - layer
      - pins
    * - west notch edge (x = 1190)
-     - y = 1113.5 to 2185.9
+     - y = 1124.4 to 2196.7
      - met3
      - 770 (partitions 2 and 3, ``card_first``, ``card_valid``)
-   * - south notch edge (y = 1107.04)
-     - x = 1196.2 to 2373.8
-     - met2
+   * - south notch edge (y = 1117.92), over the corridor
+     - x = 1220.2 to 1695.1
+     - met2 and met4
      - 768 (partitions 0 and 1)
    * - east edge below the notch (x = 2380)
-     - y = 6.5 to 1100.6
+     - y = 6.5 to 1111.5
      - met3
      - 322 (HCAL)
    * - north edge above partition 3
@@ -581,7 +586,7 @@ pins are given in the integration notes.
      - met2
      - 108 (``nbr_south_data``)
    * - west edge, control strip
-     - y = 974.7 to 1237.0
+     - y = 974.8 to 1258.3
      - met3
      - 242 (results, AXI, clocks, resets, scan enables, core-level chains)
    * - west edge, bands and gaps
@@ -593,29 +598,44 @@ The card pins of partitions 2 and 3 stand on the met3 track of their
 partitions' own east pins, and each wire crosses the 30.80 um east margin
 straight. ``card_first`` and ``card_valid`` reach all four partitions and
 enter at the elbow, in the channel between partitions 1 and 2. The board
-neighbor pins stand on the tracks of the partition pins that they meet, 21.76
-um away across the edge margin. The strip's 242 pins take 63% of its 385 met3
-tracks. The scan pins of partitions 0 to 3 face the south band, gap 0/1, gap
-2/3 and the north band in turn, and run east to the partition's west edge.
+neighbor pins stand on the tracks of the partition pins that they meet, 32.64
+um away across the edge margin. The strip's 242 pins take 56% of the 435 met3
+tracks on its edge. The scan pins of partitions 0 to 3 face the south band,
+gap 0/1, gap 2/3 and the north band in turn, and run east to the partition's west edge.
 
 Corridor and crossings
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The card pins of partitions 0 and 1 are spread over the whole south notch
-edge, 768 pins on about 2,560 met2 tracks. Partition 1's bus takes the part
-nearest the corner (x = 1196.2 to 1784.1 um) and partition 0's the rest
-(x = 1786.0 to 2373.8 um). Each bus is ordered from its partition's highest
-pin down, so the wires turn down the corridor and west to the column without
-crossing. The longest card route, from the east end of the edge to the bottom
-of partition 0, is about 2.3 mm.
+The card pins of partitions 0 and 1 stand over the corridor alone, from
+30 um east of the elbow to the halo of the HCAL tables (x = 1220.2 to
+1695.1 um). Adjacent pins alternate between met2 and met4, 384 on each, and
+the met4 pins keep clear of the straps. Partition 1's bus takes the part
+nearest the corner and partition 0's the rest. Each bus is ordered from its
+partition's highest pin down, so the wires drop down the corridor and west
+to the column without crossing. The longest card route, from the east end
+of the pins to the bottom of partition 0, is about 1.6 mm.
 
-Of these pins, 325 stand over the corridor and 443 over or east of the HCAL
-tables (x from 1700 um). Those wires must first run west through the band of
-138 um between HCAL table 1 and the notch edge (about 200 met3 tracks, with
-the read registers of that table's port 0), or around the tables. Whether
-this holds is judged at global route of the core level, which has not yet
-run. An intermediate plan put these pins over the corridor alone. That plan
-is withdrawn unless the global route shows the need.
+The pins were first spread over the whole south notch edge on met2. The
+wires from the pins over and east of the HCAL tables then had to run west
+through the band between HCAL table 1 and the notch edge, and they filled
+it. Run 200 compared both spreads from placement to global routing on the
+same floorplan:
+
+.. list-table:: Card pins of partitions 0 and 1 at global route
+   :header-rows: 1
+
+   * - spread
+     - edges over capacity
+     - worst setup slack (ns)
+   * - whole south notch edge, met2
+     - 84
+     - +0.613
+   * - corridor only, met2 and met4
+     - 0
+     - +1.443
+
+The first pins keep 30 um off the elbow, where partition 1's east margin and
+the mouth of the middle channel meet.
 
 The partition column is a wall for east-west wiring. The HCAL results and the
 software port of the HCAL tables cross it on met5 above partitions 0 and 1
@@ -653,7 +673,8 @@ Layers
      - 0.92
      - vertical
      - signals, supply straps and pins
-     - signals, grid straps outside partitions and macros
+     - signals, grid straps outside partitions and macros, card pins of
+       partitions 0 and 1
    * - met5
      - 3.40
      - horizontal
@@ -720,8 +741,9 @@ drops add. The drop is analysed at the typical corner, whose supply is 1.80 V.
 The macro models carry no power, and each macro counts as 6 mW at full read
 rate. Each partition counts in the core-level analysis with the power of its
 own workload run at its supply pins, and that analysis does not pass while
-any macro has no power. The strap widths and pitches are checked by the first
-IR analysis, which has not yet run.
+any macro has no power. The core level's whole sign-off run (run 201) gives a
+drop of 0.27% (4.83 mV) with the supplies fed at the die edges, against its
+share of 2%.
 
 Port timing
 -----------
@@ -742,13 +764,13 @@ path inside the block, before the 5% derates.
      - 12.475
      - 5.0
      - 7.1
-     - input buffer, route through the core level (up to about 2.3 mm),
+     - input buffer, route through the core level (up to about 1.6 mm),
        partition input path to the input-stage register
    * - ``nbr_south_data`` in
      - 12.475
      - 6.8
      - 5.3
-     - 21.76 um to partition 0's neighbor registers
+     - 32.64 um to partition 0's neighbor registers
    * - ``nbr_north_data`` out
      - 12.475
      - 6.8
@@ -780,6 +802,19 @@ check puts the data at its pins 12.475 - 6.8 = 5.675 ns after its clock edge,
 and the receiving chip's input check takes it as arriving 6.8 ns after its own
 edge. The board trace and the clock offset between the two chips therefore
 share 1.125 ns, and each chip's 375 ps uncertainty stays inside its own half.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 3a85d95 of 2026-12-25, the last change to
+``rtl/``. After the freeze the RTL changes only for a reason taken from a run
+record, a design review row or a failing test, and the change names that
+reason. The partition outline of 352.36 x 514.08 um (52% of the first
+synthesis, taps included) and the partition's port budgets are fixed with
+it. The budgets were written again from the first flat timing (run 102), and
+the integration notes hold their table. The late electron rule enters
+through the ECO alone (runs 400 and 401), and the committed RTL keeps the
+rule of the freeze.
 
 Sizes at RTL freeze
 -------------------
@@ -831,8 +866,8 @@ Both levels came out about a third below the plan. Nothing was added to the
 design or removed from it to move toward the planned figures, and the
 documents carry the measured ones.
 
-The L covers 3.952 mm2 (the box of 5.270 mm2 less the receiver's 1.317 mm2).
+The L covers 3.991 mm2 (the box of 5.321 mm2 less the receiver's 1.330 mm2).
 The partitions take 0.725 mm2 and the six macros 1.144 mm2, which leaves
-2.083 mm2 for the core level's cells and wiring. The core level's cells take
-about 0.10 mm2 of it at synthesis. The core level is bound by its wiring and
+2.122 mm2 for the core level's cells and wiring. The core level's cells take
+about 0.10 mm2 of it at synthesis and 0.18 mm2 when routed (run 200). The core level is bound by its wiring and
 not by its area.
