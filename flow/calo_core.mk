@@ -190,11 +190,13 @@ calo_core_place_settings := PLACE_DENSITY SCAN_CHAINS SCAN_IN_PORT SCAN_OUT_PORT
 # Both trees and the macros' clock pins are balanced to the mean latency of the
 # core clock's registers within the tolerance, by delay stages of the given cells,
 # fastest first. The skew bound keeps the registers on port paths near that mean,
-# which the port budgets count from. The hold margin covers the gap between the
+# which the port budgets count from; at 0.15 ns the tree builder padded the core
+# clock's tree across the 2.4 mm die to 18 levels and 5.9 ns, at 0.3 ns it takes
+# 9 levels and 3.3 ns. The hold margin covers the gap between the
 # estimates of placement and extraction at the fast corner.
 $(calo_core)/%: export CTS_BUF_LIST = sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
 $(calo_core)/%: export CTS_ROOT_BUF = sky130_fd_sc_hd__clkbuf_16
-$(calo_core)/%: export CTS_MAX_SKEW = 0.15
+$(calo_core)/%: export CTS_MAX_SKEW = 0.3
 $(calo_core)/%: export CLOCK_BALANCE_TOLERANCE = 0.05
 $(calo_core)/%: export CLOCK_DELAY_CELLS = sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkdlybuf4s15_2 \
     sky130_fd_sc_hd__clkdlybuf4s25_2 sky130_fd_sc_hd__clkdlybuf4s50_2

@@ -1,19 +1,19 @@
 name,figure,value
 calo_core,bench_cards_per_crossing,8
 calo_core,bench_latency_cycles,12
-calo_core,cell_area_um2,183955
+calo_core,cell_area_um2,181962
 calo_core,core_area_um2,5.26991e+06
 calo_core,die_area_um2,5.3213e+06
-calo_core,excepted_endpoints,514
+calo_core,excepted_endpoints,524
 calo_core,exceptions,9
-calo_core,hold_slack_ns,0.05267
+calo_core,hold_slack_ns,0.094381
 calo_core,max_delays_ns,87.425
 calo_core,period_ns,12.475
-calo_core,power_mw,127.587
-calo_core,setup_slack_ns,0.843005
-calo_core,synth_cells,9708
-calo_core,timed_endpoints,15791
-calo_core,wire_length_um,2.23372e+06
+calo_core,power_mw,127.103
+calo_core,setup_slack_ns,0.862879
+calo_core,synth_cells,9686
+calo_core,timed_endpoints,15796
+calo_core,wire_length_um,2.27235e+06
 ecal_part,bench_cards_per_crossing,8
 ecal_part,bench_latency_cycles,12
 ecal_part,cell_area_um2,113031
