@@ -10,6 +10,7 @@ include tb/bench.mk
 include flow/ecal_part.mk
 include flow/calo_core.mk
 include flow/eco.mk
+include flow/calo_core_eco.mk
 include flow/own_checks.mk
 
 .PHONY: help ci ci-function lock check-docs place views picture
@@ -20,6 +21,7 @@ help:
 	@echo "make place          both levels from RTL through placement"
 	@echo "make views          the partition's abstract (LEF and Liberty)"
 	@echo "make eco            the electron-rule ECO on the partition's routed database, with its views"
+	@echo "make signoff        every level to GDS, the ECO included, sign-off and the own checks"
 	@echo "make ci             what continuous integration runs"
 
 lock:
@@ -46,3 +48,20 @@ PICTURE_DEF ?= build/calo_core/2_place.def
 picture: $(PICTURE_DEF)
 	klayout -zz -r flow/picture.py -rd def=$(PICTURE_DEF) -rd png=doc/images/calo_core.png -rd size=600x560 \
 	    -rd extra_lefs="$(calo_core_sram_lef) build/ecal_part/views/ecal_part.lef"
+
+# every level from a clean checkout to GDS, the ECO included, each judged by the
+# sign-off command, then the project's own checks; every step runs, and the
+# target fails at the end if any of them failed
+SIGNOFF_STEPS := ecal_part-signoff calo_core-signoff eco-signoff calo_core-eco-signoff \
+    own-checks scan-flush four-state bench-figures netlist-resets
+
+.PHONY: signoff calo_core-signoff
+calo_core-signoff: calo_core-gds ecal_part-all
+	$(SIGNOFF) run signoff/calo_core.toml
+
+signoff:
+	@failed=""; for step in $(SIGNOFF_STEPS); do \
+	    $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "sign-off steps that failed:$$failed"; exit 1; fi; \
+	echo "every sign-off step passed"
