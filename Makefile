@@ -44,7 +44,7 @@ ci-function:
 ci: lock check-docs ci-function ci-ecal_part ci-calo_core
 
 # layout picture of the core level, with the partitions and tables as abstracts
-PICTURE_DEF ?= build/calo_core/2_place.def
+PICTURE_DEF ?= build/calo_core/5_finish.def
 picture: $(PICTURE_DEF)
 	klayout -zz -r flow/picture.py -rd def=$(PICTURE_DEF) -rd png=doc/images/calo_core.png -rd size=600x560 \
 	    -rd extra_lefs="$(calo_core_sram_lef) build/ecal_part/views/ecal_part.lef"

@@ -12,6 +12,8 @@ options = pya.LoadLayoutOptions()
 options.lefdef_config.lef_files = lefs
 options.lefdef_config.read_lef_with_def = False
 options.lefdef_config.produce_cell_outlines = True
+options.lefdef_config.produce_labels = False
+options.lefdef_config.produce_lef_labels = False
 
 view = pya.LayoutView()
 view.load_layout(globals()["def"], options, True)
