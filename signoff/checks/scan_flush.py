@@ -107,7 +107,7 @@ class Netlist:
 def kind_of(master):
     if re.search(r"__(inv|clkinv|clkinvlp|bufinv|clkbufinv)_", master):
         return "inverter"
-    if master == "assign" or re.search(r"__(buf|clkbuf|dlygate|dlymetal|probec)", master):
+    if master == "assign" or re.search(r"__(buf|clkbuf|clkdlybuf|dlygate|dlymetal|probec)", master):
         return "buffer"
     if re.search(r"__dlx[tb]", master):
         return "latch"
