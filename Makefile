@@ -52,7 +52,7 @@ picture: $(PICTURE_DEF)
 # every level from a clean checkout to GDS, the ECO included, each judged by the
 # sign-off command, then the project's own checks; every step runs, and the
 # target fails at the end if any of them failed
-SIGNOFF_STEPS := ecal_part-signoff calo_core-signoff eco-signoff calo_core-eco-signoff \
+SIGNOFF_STEPS := ecal_part-signoff calo_core-signoff eco-signoff calo_core-eco-signoff own-checks-eco \
     own-checks scan-flush four-state bench-figures netlist-resets
 
 .PHONY: signoff calo_core-signoff
@@ -65,3 +65,9 @@ signoff:
 	done; \
 	if [ -n "$$failed" ]; then echo "sign-off steps that failed:$$failed"; exit 1; fi; \
 	echo "every sign-off step passed"
+
+# flat timing and clock skew again with the ECO partition
+.PHONY: own-checks-eco
+own-checks-eco:
+	$(MAKE) --no-print-directory own-flat-timing own-clock-skew OWN_PART_RUN=ecal_part_eco OWN_CORE_RUN=calo_core_eco \
+	    OWN_OUT=build/own_checks_eco

@@ -45,10 +45,15 @@ own_platform := $(FLOW_HOME)/platforms/sky130hd
 # sources of each level: $(call own_netlist,LEVEL), $(call own_spef,LEVEL,CORNER)
 own_source_ecal_part := $(OWN_PART_SOURCES)
 own_source_calo_core := $(OWN_CORE_SOURCES)
+# sign-off runs read; the ECO pass reads ecal_part_eco and calo_core_eco
+OWN_PART_RUN ?= ecal_part
+OWN_CORE_RUN ?= calo_core
+own_run_ecal_part := $(OWN_PART_RUN)
+own_run_calo_core := $(OWN_CORE_RUN)
 own_stages := build/own_checks/stages
 own_whole = $(filter signoff,$(own_source_$(1)))
-own_netlist = $(if $(own_whole),build/signoff/$(1)/layout/final.v,$(own_stages)/$(own_source_$(1))/$(1).v)
-own_spef = $(if $(own_whole),build/signoff/$(1)/parasitics/$(own_corner_$(2)).spef,$(own_stages)/$(own_source_$(1))/$(1).spef)
+own_netlist = $(if $(own_whole),build/signoff/$(own_run_$(1))/layout/final.v,$(own_stages)/$(own_source_$(1))/$(1).v)
+own_spef = $(if $(own_whole),build/signoff/$(own_run_$(1))/parasitics/$(own_corner_$(2)).spef,$(own_stages)/$(own_source_$(1))/$(1).spef)
 own_described = $(if $(own_whole),last whole sign-off run with extracted parasitics,stage $(own_source_$(1)) with wire \
     estimates from the placement for both corners (not sign-off))
 own_propagated := $(if $(filter 1_floorplan 2_place,$(OWN_PART_SOURCES) $(OWN_CORE_SOURCES)),0,1)

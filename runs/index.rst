@@ -125,3 +125,21 @@ Overflow is global routing's, DRC the router checker's count.
      - incremental
      - 0, deck 0
      - 113,018
+   * - 202
+     - ``calo_core``
+     - GDS, whole sign-off PASS on the run 102 partition
+     - +0.863
+     - 0
+     - +0.094 (ff)
+     - 0
+     - 0, deck 0
+     - 181,962 (cells)
+   * - 203
+     - ``calo_core`` on the ECO partition
+     - GDS, whole sign-off PASS; flat timing of both passes without negative slack
+     - +0.863 (flat +0.462)
+     - 0
+     - +0.094 (ff)
+     - 0
+     - 0, deck 0
+     - 181,962 (cells)

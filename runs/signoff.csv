@@ -14,6 +14,21 @@ calo_core,setup_slack_ns,0.862879
 calo_core,synth_cells,9686
 calo_core,timed_endpoints,15796
 calo_core,wire_length_um,2.27235e+06
+calo_core_eco,bench_cards_per_crossing,8
+calo_core_eco,bench_latency_cycles,12
+calo_core_eco,cell_area_um2,181962
+calo_core_eco,core_area_um2,5.26991e+06
+calo_core_eco,die_area_um2,5.3213e+06
+calo_core_eco,excepted_endpoints,524
+calo_core_eco,exceptions,9
+calo_core_eco,hold_slack_ns,0.094381
+calo_core_eco,max_delays_ns,87.425
+calo_core_eco,period_ns,12.475
+calo_core_eco,power_mw,127.009
+calo_core_eco,setup_slack_ns,0.862879
+calo_core_eco,synth_cells,9686
+calo_core_eco,timed_endpoints,15796
+calo_core_eco,wire_length_um,2.27235e+06
 ecal_part,bench_cards_per_crossing,8
 ecal_part,bench_latency_cycles,12
 ecal_part,cell_area_um2,113031
