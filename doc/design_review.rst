@@ -87,7 +87,9 @@ estimates.
    * - R7. Results were valid from the first crossing after reset, while the
        tables were still unwritten.
      - low
-     - The run bit of CTRL, cleared by either reset, gates ``res_valid``.
+     - The run bit of CTRL gates ``res_valid``. CTRL is cleared by the core
+       reset (``rst_n``) alone, and a reset of the AXI domain alone leaves it
+       and the crossings running.
      - Bench run resets passes.
    * - R8. An invalid card of all ones still fed its top row and right column
        to its neighbors, where it formed a saturated false electron.
