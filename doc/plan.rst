@@ -639,9 +639,10 @@ the mouth of the middle channel meet.
 
 The partition column is a wall for east-west wiring. The HCAL results and the
 software port of the HCAL tables cross it on met5 above partitions 0 and 1
-(about 150 tracks over each, less the straps) and in the channels between
-partitions 0 and 1 and below the corner between partitions 1 and 2 (56 met3
-tracks in a channel of 38.08 um).
+(about 150 tracks over each, less the straps), in the channel between
+partitions 0 and 1 (56 met3 tracks in its 38.08 um), and in the part of the
+channel between partitions 1 and 2 that lies below the corner (y = 1098.88 to
+1117.92 um, 19.04 um or 28 met3 tracks).
 
 Layers
 ~~~~~~
