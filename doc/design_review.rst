@@ -101,9 +101,11 @@ estimates.
        the 400 um corridor did not fit the pin placer's default spacing of two
        tracks (377 and 651 places).
      - low
-     - Pins are placed by script and spread evenly over every track of their
-       edge. The partition's 386 east pins take 738 met3 tracks, 33 steps of
-       them a single track. The card pins of partitions 0 and 1 stand over
+     - Pins are placed by script. The partition's east, north and west pins
+       are spread evenly over the tracks of their side, and each south pin
+       stands in line with the north pin that drives it from the placement
+       below. The 386 east pins take 738 met3 tracks, 33 steps of them a
+       single track. The card pins of partitions 0 and 1 stand over
        the corridor alone on adjacent tracks, alternating between met2 and
        met4, partition 1's nearest the corner.
      - Pin placement at both levels runs without error, and the CI floorplan

@@ -167,9 +167,11 @@ over the whole outline. Its supplies are ``VDD`` and ``VSS`` on vertical met4
 straps 1.6 um wide from y = 2.48 to 511.60 um, 12 of ``VDD`` and 13 of
 ``VSS``, alternating every 13.57 um.
 
-Its signal pins are 1 um long and as wide as the layer's minimum, at least
-6 um from every corner, and spread evenly over the tracks of their side in
-the order below.
+Its signal pins are 1 um long, as wide as the layer's minimum and at least
+6 um from every corner. The east, north and west pins are spread evenly over
+the tracks of their side in the order below. Each south pin stands on the
+track of the north pin named beside it, so that the north pins of one
+placement face the south pins of the next across the channel.
 
 .. list-table:: Pins of ``ecal_part``
    :header-rows: 1

@@ -552,8 +552,12 @@ Pins
      - 738
      - 51 (candidates, clock, reset, scan)
 
-The tracks are those clear of the corner keep-out of 6 um. The pins of each
-side are spread evenly over its tracks in order. On the east edge 386 pins
+The tracks are those clear of the corner keep-out of 6 um. The east, north
+and west pins are spread evenly over the tracks of their side in order. Each
+south pin stands in line with the north pin that drives it from the placement
+below (see Partition column), so the south pins form two groups,
+``row_below_in`` at x = 6.21 to 175.49 um and ``corner_in`` at x = 305.21 to
+344.31 um, with the spacing of the north pins. On the east edge 386 pins
 take 738 tracks, so 33 of the 385 steps between pins are a single track and
 the rest two. The partition's ports, their order on each side and its supply
 pins are given in the integration notes.
@@ -599,7 +603,10 @@ partitions' own east pins, and each wire crosses the 30.80 um east margin
 straight. ``card_first`` and ``card_valid`` reach all four partitions and
 enter at the elbow, in the channel between partitions 1 and 2. The board
 neighbor pins stand on the tracks of the partition pins that they meet, 32.64
-um away across the edge margin. The strip's 242 pins take 56% of the 435 met3
+um away across the edge margin, so bit i of ``nbr_south_data`` stands directly
+under bit i of ``nbr_north_data``. Bits 0 to 95 of each bus lie at x = 813.05
+to 982.33 um and bits 96 to 107 at x = 1112.05 to 1151.15 um, and neither bus
+is spread over its extent. The strip's 242 pins take 56% of the 435 met3
 tracks on its edge. The scan pins of partitions 0 to 3 face the south band,
 gap 0/1, gap 2/3 and the north band in turn, and run east to the partition's west edge.
 
