@@ -557,8 +557,7 @@ All its registers are clocked by ``clk``.
      - 1 each
      - west
      - clock; reset, active low and synchronous, already synchronized in
-       ``calo_core``. While it is low the input stage takes every card as
-       invalid, so the outputs settle to zero
+       ``calo_core`` (see below)
    * - ``scan_en``, ``scan_in``, ``scan_out``
      - in, in, out
      - 1, 8, 8
@@ -570,6 +569,21 @@ The core level wires ``top_row_out`` of partition p to ``row_below_in`` of
 partition p+1, bits [47:36] of ``right_col_out`` of partition p to
 ``corner_in`` of partition p+1, and ``right_col_out`` of each partition to its
 own ``left_col_in``, with repeaters alone between.
+
+The partition's datapath registers have no reset. Let cycle r be the first
+cycle with ``rst_n`` low. While it stays low, the input stage takes every
+card as invalid, so ``top_row_out`` is zero from cycle r+1 and
+``right_col_out`` from cycle r+2. The neighbor registers keep taking ``row_below_in``,
+``corner_in`` and ``left_col_in`` as they arrive. Where the row below and the
+corner are zero, ``eg_sum``, ``eg_position`` and ``eg_electron`` are zero from
+cycle r+7 at the latest and ``pi0_sum`` from cycle r+9. That is the case in
+partitions 1 to 3, whose row below and corner come from the partition below,
+itself in reset. Partition 0 takes them from ``nbr_south_data``, so while the
+board below drives cells that are not zero, its ``eg_*`` and ``pi0_sum``
+outputs carry the clusters that those cells form, electron labels included.
+``eg_card_b`` follows ``card_first`` in every partition. The core level drops
+every crossing that is in flight or taken during its reset, so none of these
+outputs reaches the results.
 
 ECO: electron rule
 ------------------

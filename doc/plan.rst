@@ -338,7 +338,15 @@ cannot fold it into the logic of the registers that the reset clears.
 
 The partitions get the ``clk`` copy of ``rst_n``. Their datapath registers
 have no reset. While ``rst_n`` is low the input stage takes every card as
-invalid and the partition pipeline fills with zeros. The partition holds no
+invalid, so the partition's own cells and its ``top_row_out`` and
+``right_col_out`` become zero. The neighbor registers take their inputs as
+they come. Partitions 1 to 3 get zeros from the partition below, and their
+outputs settle to zero apart from ``eg_card_b``, which follows
+``card_first``. Partition 0 takes its row below and corner from
+``nbr_south_data``, which no reset clears, so its ``eg_*`` and ``pi0_sum``
+outputs show clusters of the cells that the board below drives. No result
+shows them, because the core reset drops every crossing in flight and clears
+``CTRL.run``. The partition holds no
 clock gate and no reset synchronizer, so it has no ``scan_mode`` port.
 
 .. list-table:: Modes
