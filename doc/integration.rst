@@ -10,6 +10,102 @@ the interface specification, and its floorplan, pin edges and timing budgets
 in the plan. This page says what the chip must provide around it, and what
 the block hands over.
 
+Pins
+----
+
+The signal pins are 1 um long and stand on the routing tracks of their layer.
+The positions below are pin centres in the routed layout of run 202, with the
+die's lower-left corner at (0, 0). The block's DEF and GDS hold the exact
+shapes.
+
+.. list-table:: Signal pins of ``calo_core``
+   :header-rows: 1
+
+   * - ports
+     - edge
+     - position (um)
+     - layer
+     - order
+   * - ``card_data_p3``
+     - west notch edge (x = 1190)
+     - y = 1695.58 to 2196.74
+     - met3
+     - bit 0 lowest, each bit level with partition 3's own pin
+   * - ``card_data_p2``
+     - west notch edge
+     - y = 1143.42 to 1644.58
+     - met3
+     - bit 0 lowest, each bit level with partition 2's own pin
+   * - ``card_first``, ``card_valid``
+     - west notch edge
+     - y = 1124.38, 1131.86
+     - met3
+     -
+   * - ``card_data_p1``
+     - south notch edge (y = 1117.92)
+     - x = 1220.15 to 1457.05
+     - met2 (odd bits), met4 (even bits)
+     - on each layer from the highest bit in the west to the lowest in the
+       east
+   * - ``card_data_p0``
+     - south notch edge
+     - x = 1457.97 to 1695.10
+     - met2 (odd bits), met4 (even bits)
+     - on each layer from the highest bit in the west to the lowest in the
+       east
+   * - ``hcal_data``, ``hcal_first``, ``hcal_valid``
+     - east edge (x = 2380)
+     - y = 6.46 to 1111.46
+     - met3
+     - bit 0 lowest, ``hcal_first`` and ``hcal_valid`` between bits 159 and
+       160
+   * - ``nbr_north_data``
+     - north edge (y = 2235.84)
+     - x = 813.05 to 982.33 (bits 0 to 95), 1112.05 to 1151.15 (bits 96 to
+       107)
+     - met2
+     - bit 0 at the west end, each bit over the partition 3 pin that drives
+       it
+   * - ``nbr_south_data``
+     - south edge (y = 0)
+     - as ``nbr_north_data``
+     - met2
+     - bit i directly under bit i of ``nbr_north_data``
+   * - ``res_data``, ``res_valid``, ``res_beat``
+     - west edge (x = 0)
+     - y = 974.78 to 1098.54
+     - met3
+     - ``res_data`` from bit 0, then ``res_valid`` and ``res_beat``
+   * - ``clk``, ``rst_n``, ``scan_en``, ``scan_mode``, ``axi_aclk``,
+       ``axi_aresetn``
+     - west edge
+     - y = 1108.74 to 1114.86
+     - met3
+     - in this order from the south
+   * - ``s_axi_*``
+     - west edge
+     - y = 1125.06 to 1258.34
+     - met3
+     - write address, write data, write response, read address and read
+       data channels from the south
+   * - ``scan_in``, ``scan_out``, chains 0 to 7
+     - west edge
+     - y = 1099.22 to 1124.38
+     - met3
+     - chains 0 to 3 below the clock pins and 4 to 7 above them, each
+       chain's input below its output
+   * - ``scan_in``, ``scan_out``, chains 8 to 39
+     - west edge
+     - y = 6.46 to 72.42, 482.46 to 564.74, 1668.38 to 1750.66 and 2160.70
+       to 2229.38
+     - met3
+     - the eight chains of each partition, partition 0 lowest, in the band
+       or read gap beside its ECAL table
+
+Every input is timed with the drive of a ``sky130_fd_sc_hd__buf_4`` and every
+output into a load of 10 fF. A chip route that loads an output more, or a
+weaker driver, must be timed flat with the block.
+
 Clocks
 ------
 
@@ -23,7 +119,27 @@ In the ``shift`` mode both clocks run at 20 MHz, in phase.
 Port delays are counted from the mean arrival of the clock at the block's
 registers. The chip's clock skew between a sending block and this one
 therefore comes out of the outside share of each port budget in the plan's
-Port timing section.
+Port timing section. The chip's own tree must be balanced against the mean
+arrivals below, which run from the clock pin to the block's registers.
+
+.. list-table:: Mean clock arrival at the registers, whole sign-off run of run 202 (ns)
+   :header-rows: 1
+
+   * - clock
+     - ss, 100 C, 1.60 V
+     - tt, 25 C, 1.80 V
+     - ff, -40 C, 1.95 V
+   * - ``clk``
+     - 3.342
+     - 1.859
+     - 1.233
+   * - ``axi_aclk``
+     - 3.100
+     - 1.693
+     - 1.127
+
+The ECO keeps the core level's layout, so the figures hold for both passes
+(run 203).
 
 Resets
 ------
