@@ -163,6 +163,12 @@ The testbench applies both resets at these lengths. The tables keep their
 contents through both resets. ``scan_mode`` takes both resets straight from
 their pins, and the chip must hold them still while the chains shift.
 
+Within two cycles of the core reset taking hold inside the block,
+``nbr_north_data`` goes to zero, so the chip on the board above sees empty
+cells below its region until the reset is released. Whatever arrives on
+``nbr_south_data`` during the core reset reaches no result, because the reset
+drops every crossing in flight and clears ``CTRL.run``.
+
 Receiver block
 --------------
 
@@ -178,11 +184,11 @@ notch edge over the corridor (x = 1220.2 to 1695.1 um), on adjacent tracks
 alternating between met2 and met4, partition 1's bits nearest the corner.
 Run 200 chose this against a spread over the whole edge, which overflowed at
 global route in the band above the HCAL tables. ``card_first`` and ``card_valid`` stand on the west notch edge within
-15 um of the corner. The exact pin positions are those of the block's LEF.
+15 um of the corner. The Pins section gives the position of every bus.
 
 The receiver's outputs must reach the pins within the 5.0 ns input delay of
-the specification's Targets section, with the drive of a
-``sky130_fd_sc_hd__buf_4`` or stronger.
+the specification's Targets section, with at least the drive for which the
+inputs are timed.
 
 HCAL cards arrive on the east edge below the notch on the same timing as the
 ECAL cards, HCAL card 0 in the cycle with ``card_first`` high.
@@ -257,6 +263,30 @@ and ``VSS`` are joined to the same nets inside the block. The static drop
 inside the block is held to the 3% of the specification's Targets section,
 shared as the plan's Power grid section gives.
 
+.. list-table:: Supply feed points at the ends of the met5 straps
+   :header-rows: 1
+
+   * - edge
+     - ``VDD`` straps
+     - ``VSS`` straps
+   * - west edge (x = 0), whole height
+     - 81, y = 32.64 to 2208.64 um
+     - 82, y = 19.04 to 2222.24 um
+   * - west notch edge, above the corner
+     - 41, y = 1120.64 to 2208.64 um
+     - 41, y = 1134.24 to 2222.24 um
+   * - east edge (x = 2380), below the corner
+     - 40, y = 32.64 to 1093.44 um
+     - 41, y = 19.04 to 1107.04 um
+
+The straps below the corner run the whole width of the block. Those above it
+start at the west edge and end at x = 1188.4 um, 1.6 um inside the west notch
+edge, where the receiver's quarter begins. The chip must join them there,
+through the receiver block's grid or a connection of its own along that edge.
+The IR analysis of runs 201 and 202 feeds every strap at both ends (162
+points for ``VDD`` and 164 for ``VSS``), and no analysis was run with the
+notch edge left unfed.
+
 .. list-table::
    :header-rows: 1
 
@@ -265,14 +295,15 @@ shared as the plan's Power grid section gives.
    * - each partition
      - 13.1 mW
    * - core level, with the four partitions and the six macros
-     - 127.6 mW
+     - 127.1 mW
 
-The partition's figure is that of its whole sign-off runs (13.08 mW in run
-101, 13.11 mW in run 102), and the core level's that of its kept whole run
-(run 201). The core-level figure counts each partition at the power of its
-own run and each macro at 6 mW at full read rate, since the macro models
-carry no power. Fed at the die edges, the core level's static
-drop is 0.27% (4.83 mV) against its share of 2%.
+The partition's figure is that of its whole sign-off runs (13.11 mW in run
+102, 13.10 mW with the ECO in run 401), and the core level's that of its
+whole run in run 202 (127.0 mW on the ECO partition in run 203). The
+core-level figure counts each partition at the power of its own run and each
+macro at 6 mW at full read rate, since the macro models carry no power. Fed
+at the points above, the core level's static drop is 0.27% (4.82 mV) against
+its share of 2%.
 
 Partition
 ---------
@@ -537,12 +568,22 @@ partition's routed database, while the committed RTL stays at the freeze.
 ``make eco`` applies the change to a copy of the project under
 ``build/eco/src``, synthesizes the labeller's new cone and replaces the old
 cone in the routed layout. On the layout of run 102 it adds 12 cells and
-removes 17, 0.23% of the placed cells against the limit of 3%, and leaves the
-outline, pins and every other cell in place (run 401). The partition's whole
+removes 17 of the 12,383 placed cells (0.23%, against the limit of 3%), and
+leaves the outline, pins and every other cell in place (run 401). The partition's whole
 sign-off run on the ECO passes with the figures of the frozen layout (setup
 +0.462 ns at ss, hold +0.086 ns at ff, 13.10 mW). The core level takes the ECO
 partition without any change to its own layout, since the outline and pins
 are the same. Only its merged GDS and the partition's views change.
+
+The old highest-cell index logic stays in the ECO layout, although the new
+rule no longer reads it and it feeds no output. It is 1,950 cells, 15.7% of
+the partition (run 401): the row comparisons and larger-cell multiplexers of
+the cluster sums, the index through the five levels of the highest search,
+and its 18 registers, which also sit in the scan chains. Removing it would
+touch over five times the 3% that the specification allows an ECO, so it is
+kept and costs only area and power. The next full build of the partition from
+the changed RTL leaves it out, since synthesis of that RTL gives 8,044 cells
+against 10,544 (run 400).
 
 Make targets
 ------------
