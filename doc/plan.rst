@@ -314,9 +314,10 @@ of the partition's timing view, because neighbor cells pass flop to flop from
 one partition to the next. Each macro's clock pin and its read registers hang
 on one branch, so that skew between them does not come out of the half-cycle
 read. The ``axi_aclk`` tree is local to the strip and is balanced against
-``clk`` at the registers where the two domains meet. As routed (run 200), the
-core clock reaches its registers after 3.64 ns at ss, and delay stages at the
-root of the ``axi_aclk`` tree bring it to 0.04 ns after the core clock.
+``clk`` at the registers where the two domains meet. As routed (run 202),
+delay stages at the root of the ``axi_aclk`` tree hold its registers within
+0.25 ns before those of the core clock at ss. The integration notes give the
+mean clock arrival of both at every corner.
 
 Both resets are asynchronous at the pins. Each passes a two-flop synchronizer
 on its own clock (``rst_n`` on ``clk``, ``axi_aresetn`` on ``axi_aclk``),
