@@ -315,9 +315,9 @@ one partition to the next. Each macro's clock pin and its read registers hang
 on one branch, so that skew between them does not come out of the half-cycle
 read. The ``axi_aclk`` tree is local to the strip and is balanced against
 ``clk`` at the registers where the two domains meet. As routed (run 202),
-delay stages at the root of the ``axi_aclk`` tree hold its registers within
-0.25 ns before those of the core clock at ss. The integration notes give the
-mean clock arrival of both at every corner.
+the ``axi_aclk`` registers, behind delay stages at the root of their tree,
+see their clock at most 0.25 ns before the core registers at ss. The
+integration notes give the mean clock arrival of both at every corner.
 
 Both resets are asynchronous at the pins. Each passes a two-flop synchronizer
 on its own clock (``rst_n`` on ``clk``, ``axi_aresetn`` on ``axi_aclk``),
