@@ -178,13 +178,14 @@ chip wire can cross it, and the receiver must keep its own cells and wires
 inside its quarter.
 
 The receiver drives ``card_data_p2`` and ``card_data_p3`` across the west
-notch edge, each bit level with its partition's own card pin (y = 1143.4 to
-2196.7 um). It drives ``card_data_p0`` and ``card_data_p1`` across the south
-notch edge over the corridor (x = 1220.2 to 1695.1 um), on adjacent tracks
+notch edge, each bit level with its partition's own card pin. It drives
+``card_data_p0`` and ``card_data_p1`` across the south notch edge over the
+corridor between the corner and the HCAL tables, on adjacent tracks
 alternating between met2 and met4, partition 1's bits nearest the corner.
 Run 200 chose this against a spread over the whole edge, which overflowed at
-global route in the band above the HCAL tables. ``card_first`` and ``card_valid`` stand on the west notch edge within
-15 um of the corner. The Pins section gives the position of every bus.
+global route in the band above the HCAL tables. ``card_first`` and
+``card_valid`` stand on the west notch edge within 15 um of the corner. The
+Pins section gives the position of every bus.
 
 The receiver's outputs must reach the pins within the 5.0 ns input delay of
 the specification's Targets section, with at least the drive for which the
