@@ -22,6 +22,7 @@ neutral-pion validation core, ``calo_core``, and its hardened partition,
      - failing cases found in the plan, their fixes and the bench runs, CI
        checks and layout runs that cover them
    * - `Integration <integration.html>`_
-     - what the chip must provide around the block, software procedures,
-       supplies and power, the partition's pins and budgets, hand-off views,
-       the ECO and make targets
+     - the block's pins, what the chip must provide around it (clocks,
+       resets, receiver, board edges, supplies and their feed points),
+       software procedures, power, the partition's pins and budgets, hand-off
+       views, the ECO and make targets
