@@ -66,8 +66,8 @@ signoff:
 	if [ -n "$$failed" ]; then echo "sign-off steps that failed:$$failed"; exit 1; fi; \
 	echo "every sign-off step passed"
 
-# flat timing and clock skew again with the ECO partition
+# flat timing, budgets, clock skew and loads again with the ECO partition
 .PHONY: own-checks-eco
 own-checks-eco:
-	$(MAKE) --no-print-directory own-flat-timing own-clock-skew OWN_PART_RUN=ecal_part_eco OWN_CORE_RUN=calo_core_eco \
-	    OWN_OUT=build/own_checks_eco
+	$(MAKE) --no-print-directory own-flat-timing own-budgets own-clock-skew own-loads OWN_PART_RUN=ecal_part_eco \
+	    OWN_CORE_RUN=calo_core_eco OWN_PART_LIB=build/eco/ecal_part/views/ecal_part_ss.lib OWN_OUT=build/own_checks_eco

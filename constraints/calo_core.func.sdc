@@ -38,7 +38,10 @@ set_input_delay {*}$outside -min 0.0 $card_inputs
 set_input_delay {*}$outside -max 6.8 [get_ports nbr_south_data*]
 set_input_delay {*}$outside -min 0.0 [get_ports nbr_south_data*]
 set_output_delay {*}$outside -max 6.8 [get_ports nbr_north_data*]
-set_output_delay {*}$outside -min 0.0 [get_ports nbr_north_data*]
+# early: the next chip's clock may lag this one's by up to 0.5 ns, so the data is
+# held 0.5 ns past the mean clock arrival and reaches the next chip no earlier
+# than its own edge, which its input minimum of 0.0 ns allows for
+set_output_delay {*}$outside -min -0.5 [get_ports nbr_north_data*]
 
 # results
 set_output_delay {*}$outside -max 5.6 [get_ports res_*]

@@ -14,8 +14,17 @@ set_timing_derate -late 1.05 -net_delay
 
 # boundary
 set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
-set_load 0.010 [all_outputs]
-# the core level holds these pins to 0.75 ns under up to 40 fF of its own load
+# Each output is loaded with the worst extracted load of the core level's net in
+# the four placements (wire and sink pins at ss), plus 20%, so that its slew limit
+# and its delay hold where the partition is placed.
+set_load 0.050 [get_ports {top_row_out[*]}]
+set_load 0.055 [get_ports {right_col_out[*]}]
+set_load 0.065 [get_ports eg_card_b]
+set_load 0.070 [get_ports eg_electron]
+set_load 0.085 [get_ports {eg_position[*]}]
+set_load 0.090 [get_ports {eg_sum[*]}]
+set_load 0.075 [get_ports {pi0_sum[*]}]
+set_load 0.135 [get_ports {scan_out[*]}]
 set_max_transition 0.25 [all_outputs]
 
 # port budgets, counted from the mean clock arrival at the registers
@@ -41,7 +50,9 @@ set_output_delay {*}$outside -min 0.0 $neighbor_out
 # candidates
 set eg_candidate [get_ports {eg_sum[*] eg_position[*] eg_electron eg_card_b}]
 set_output_delay {*}$outside -max 8.0 $eg_candidate
-set_output_delay {*}$outside -min 0.0 $eg_candidate
+# early: the core level reads eg_sum and eg_position into a table address up to
+# 0.14 ns before the mean clock arrival (u_part2 at ss), with 0.1 ns kept in hand
+set_output_delay {*}$outside -min -0.25 $eg_candidate
 # late: the core level's sorter takes up to 9.12 ns outside from these pins
 set_output_delay {*}$outside -max 10.0 [get_ports {pi0_sum[*]}]
 set_output_delay {*}$outside -min 0.0 [get_ports {pi0_sum[*]}]

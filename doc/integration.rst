@@ -200,10 +200,15 @@ Board edges
 ``nbr_north_data`` of one chip drives ``nbr_south_data`` of the chip on the
 board above, bit for bit. Both stand in line with partition 3's and partition
 0's neighbor pins, above and below the partition column (x = 813.1 to
-1151.2 um). The board trace and the clock offset between the two chips must
-fit the share that the plan's Port timing section derives for the board-edge
-exchange. A chip with no board below must tie ``nbr_south_data`` to zero, so
-that the clusters on the region's bottom edge see empty cells. A chip with no
+1151.2 um). The board must hold the clocks of two neighboring chips within
+0.5 ns of each other, either way, at the mean clock arrival of their
+registers, and the board trace to at most 0.625 ns. Each chip holds
+``nbr_north_data`` for 0.5 ns after its clock and takes ``nbr_south_data``
+as changing no earlier than its own edge, so hold is met across the window
+with a trace of any length down to zero. The plan's Port timing section
+derives these figures. A chip with no board below must tie
+``nbr_south_data`` to zero, so that the clusters on the region's bottom edge
+see empty cells. A chip with no
 board above leaves ``nbr_north_data`` open.
 
 AXI4-Lite master

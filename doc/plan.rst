@@ -820,6 +820,14 @@ and the receiving chip's input check takes it as arriving 6.8 ns after its own
 edge. The board trace and the clock offset between the two chips therefore
 share 1.125 ns, and each chip's 375 ps uncertainty stays inside its own half.
 
+The clocks of two neighboring chips, taken at the mean clock arrival of each
+chip's registers, may differ by at most 0.5 ns either way, which leaves the
+board trace at most 0.625 ns. For hold, the driving chip keeps
+``nbr_north_data`` unchanged until 0.5 ns after its clock (output minimum of
+-0.5 ns), so even with the receiving chip's clock 0.5 ns late and a trace of
+no delay, the data changes no earlier than the receiving chip's own edge.
+That is the receiving chip's input minimum of 0.0 ns on ``nbr_south_data``.
+
 RTL freeze
 ----------
 

@@ -61,7 +61,7 @@ own_inputs := $(sort $(foreach level,ecal_part calo_core,$(call own_netlist,$(le
     $(call own_spef,$(level),ss) $(call own_spef,$(level),ff)))
 own_stage_inputs := $(filter $(own_stages)/%.v,$(own_inputs))
 
-.PHONY: own-checks own-flat-timing own-budgets own-clock-skew own-floorplan own-checks-cases own-force
+.PHONY: own-checks own-flat-timing own-budgets own-clock-skew own-floorplan own-loads own-checks-cases own-force
 own-force:
 
 # a stage's netlist and wire estimates, in a folder named by the stage
@@ -113,7 +113,7 @@ own_floorplan = $(PYTHON) signoff/checks/floorplan_targets.py --partition-def $(
 $(own_flat)/sources.txt: own-force $(own_stage_inputs)
 	$(call own_flat_run,$(own_flat),$(OWN_CORE_SDC))
 
-own-checks: own-flat-timing own-budgets own-clock-skew own-floorplan
+own-checks: own-flat-timing own-budgets own-clock-skew own-floorplan own-loads
 
 own-flat-timing: $(own_flat)/sources.txt
 	$(PYTHON) signoff/checks/flat_report.py $(own_flat) --out $(OWN_OUT)/flat_timing.txt
@@ -123,6 +123,27 @@ own-budgets: $(own_flat)/sources.txt
 
 own-clock-skew: $(own_flat)/sources.txt
 	$(PYTHON) signoff/checks/clock_skew.py $(own_flat) --limit $(OWN_SKEW_LIMIT) --out $(OWN_OUT)/clock_skew.txt
+
+# the core level's extracted load on every partition output, against the
+# partition's own constraints
+OWN_PART_LIB ?= build/ecal_part/views/ecal_part_ss.lib
+OWN_LOAD_SDC ?= constraints/ecal_part.func.sdc
+own_loads_table := $(OWN_OUT)/loads.tsv
+own_loads_case = $(PYTHON) signoff/checks/partition_loads.py $(own_loads_table) --sdc tests/cases/own_loads_light.sdc \
+    --out $(own_cases)/loads.txt
+
+$(own_loads_table): own-force
+	@for file in $(call own_netlist,calo_core) $(call own_spef,calo_core,ss) $(OWN_PART_LIB); do \
+	    test -s $$file || { echo "$@: missing input $$file"; exit 1; }; done
+	@mkdir -p $(@D)
+	@CELL_LIB=$(own_kit)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$(own_corner_ss).lib SRAM_LIB=$(own_sram_lib) \
+	    PART_LIB=$(OWN_PART_LIB) CORE_NETLIST=$(call own_netlist,calo_core) CORE_SPEF=$(call own_spef,calo_core,ss) \
+	    LOADS_OUT=$@ $(OWN_TIMER) signoff/checks/partition_loads.tcl > $(OWN_OUT)/loads.log 2>&1 \
+	    || { tail -20 $(OWN_OUT)/loads.log; rm -f $@; exit 1; }
+	@if grep -E '$(OWN_TIMER_FAULTS)' $(OWN_OUT)/loads.log; then echo "$@: parasitics that match nothing"; rm -f $@; exit 1; fi
+
+own-loads: $(own_loads_table)
+	$(PYTHON) signoff/checks/partition_loads.py $< --sdc $(OWN_LOAD_SDC) --out $(OWN_OUT)/loads.txt
 
 own-floorplan:
 	@for file in $(OWN_PARTITION_DEF) $(OWN_CORE_DEF) build/ecal_part/synth.v; do \
@@ -146,12 +167,13 @@ own_skew_case = $(PYTHON) signoff/checks/clock_skew.py tests/cases/own_skew_late
 own_channel_case = $(call own_floorplan,$(OWN_PARTITION_DEF),$(own_cases)/wide_channel.def,$(own_cases)/channel.txt)
 own_outline_case = $(call own_floorplan,$(own_cases)/wide_outline.def,$(OWN_CORE_DEF),$(own_cases)/outline.txt)
 
-own-checks-cases: $(own_flat)/sources.txt
+own-checks-cases: $(own_flat)/sources.txt $(own_loads_table)
 	@rm -rf $(own_cases) && mkdir -p $(own_cases)
 	$(call own_flat_run,$(own_cases)/flat,tests/cases/own_flat_uncertainty.MODE.sdc)
 	$(call own_must_fail,$(own_flat_case),flat_uncertainty,FAIL setup slack)
 	$(call own_must_fail,$(own_budget_case),budgets_tight,budget of 4.000)
 	$(call own_must_fail,$(own_skew_case),skew_late_partition,boundary paths over)
+	$(call own_must_fail,$(own_loads_case),loads_light,against its load of 10.0 fF)
 	$(PYTHON) tests/cases/own_bad_floorplan.py $(OWN_PARTITION_DEF) $(OWN_CORE_DEF) $(own_cases)
 	$(call own_must_fail,$(own_channel_case),wide_channel,FAIL partition column)
 	$(call own_must_fail,$(own_outline_case),wide_outline,FAIL utilization)

@@ -43,6 +43,12 @@ modes = ["shift"]
 input_ns = [0.0, 6.8]
 output_ns = [0.0, 6.8]
 
+# the board-edge window of the next chip's clock, 0.5 ns either way
+[[timing.port]]
+name = "nbr_north_data"
+modes = ["func", "shift"]
+output_ns = [-0.5, 6.8]
+
 [[timing.port]]
 name = "res_*"
 modes = ["shift"]

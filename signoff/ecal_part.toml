@@ -54,7 +54,7 @@ output_ns = [0.0, 9.0]
 [[timing.port]]
 name = "eg_*"
 modes = ["func", "shift"]
-output_ns = [0.0, 8.0]
+output_ns = [-0.25, 8.0]
 
 [[timing.port]]
 name = "pi0_sum"
@@ -86,6 +86,47 @@ name = "*"
 modes = ["func", "shift"]
 driver = "sky130_fd_sc_hd__buf_4"
 load_ff = 10.0
+
+# outputs at the worst load of the core level in the four placements, plus 20%
+[[timing.port]]
+name = "top_row_out"
+modes = ["func", "shift"]
+load_ff = 50.0
+
+[[timing.port]]
+name = "right_col_out"
+modes = ["func", "shift"]
+load_ff = 55.0
+
+[[timing.port]]
+name = "eg_card_b"
+modes = ["func", "shift"]
+load_ff = 65.0
+
+[[timing.port]]
+name = "eg_electron"
+modes = ["func", "shift"]
+load_ff = 70.0
+
+[[timing.port]]
+name = "eg_position"
+modes = ["func", "shift"]
+load_ff = 85.0
+
+[[timing.port]]
+name = "eg_sum"
+modes = ["func", "shift"]
+load_ff = 90.0
+
+[[timing.port]]
+name = "pi0_sum"
+modes = ["func", "shift"]
+load_ff = 75.0
+
+[[timing.port]]
+name = "scan_out"
+modes = ["func", "shift"]
+load_ff = 135.0
 
 [[inserted]]
 hold = { scan_en = 0 }
