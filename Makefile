@@ -12,6 +12,7 @@ include flow/calo_core.mk
 include flow/eco.mk
 include flow/calo_core_eco.mk
 include flow/own_checks.mk
+include flow/handoff.mk
 
 .PHONY: help ci ci-function lock check-docs place views picture
 
@@ -22,6 +23,7 @@ help:
 	@echo "make views          the partition's abstract (LEF and Liberty)"
 	@echo "make eco            the electron-rule ECO on the partition's routed database, with its views"
 	@echo "make signoff        every level to GDS, the ECO included, sign-off and the own checks"
+	@echo "make handoff        the hand-off views of both levels with the ECO, in build/handoff"
 	@echo "make ci             what continuous integration runs"
 
 lock:

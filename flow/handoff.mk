@@ -1,0 +1,192 @@
+# hand-off views of both levels, with the electron-rule ECO in the partition
+
+ifndef equiv_level
+include tools/equiv.mk
+endif
+
+PYTHON ?= python3
+handoff := build/handoff
+handoff_work := build/handoff_work
+
+.PHONY: handoff handoff-force handoff-bad-cases
+handoff-force:
+
+# sources of the ECO's copy of the RTL, as the design description lists them
+handoff_rtl := $(addprefix $(eco_src)/,$(shell $(PYTHON) -c \
+    "import json; print(' '.join(json.load(open('$(calo_core_json)'))['files']))"))
+
+# every hand-off file, the files it rests on and what it is
+define handoff_list
+gds/ecal_part.gds | $(eco_part)/6_eco.gds $(eco_part)/6_eco.def | partition with the ECO, routed layout merged with the kit's cells
+gds/calo_core.gds | $(eco_core)/5_finish.gds $(calo_core)/5_finish.def $(eco_part)/6_eco.gds | core level with the ECO partition and the SRAM macros merged
+netlist/calo_core.v | $(calo_core)/5_finish.v $(eco_part)/6_eco.v | flat netlist, the core level with the ECO partition as module ecal_part, without supply pins
+netlist/calo_core.pg.v | $(calo_core)/5_finish.odb $(eco_part)/6_eco.odb | the same netlist with supply pins, written from the routed databases
+netlist/calo_core.equivalence.log | $(calo_core)/5_finish.odb $(eco_part)/6_eco.v $(handoff_rtl) $(calo_core_sram_lib) | the flat netlist proved equal to the ECO's RTL, scan_en held at 0, scan outputs off, SRAM macros compared at their pins
+lef/ecal_part.lef | $(eco_views)/ecal_part.lef $(eco_part)/6_eco.odb | abstract of the partition with the ECO
+lib/ecal_part_ss.lib | $(eco_views)/ecal_part_ss.lib $(eco_part)/6_eco.odb $(eco_part)/6_eco.ss.spef $(eco_views)/ecal_part.sdc | timing view at ss_100C_1v60 on extracted parasitics
+lib/ecal_part_tt.lib | $(eco_views)/ecal_part_tt.lib $(eco_part)/6_eco.odb $(eco_part)/6_eco.tt.spef $(eco_views)/ecal_part.sdc | timing view at tt_025C_1v80 on extracted parasitics
+lib/ecal_part_ff.lib | $(eco_views)/ecal_part_ff.lib $(eco_part)/6_eco.odb $(eco_part)/6_eco.ff.spef $(eco_views)/ecal_part.sdc | timing view at ff_n40C_1v95 on extracted parasitics
+spef/ecal_part_ss.spef | $(eco_part)/6_eco.ss.spef $(eco_part)/6_eco.odb | partition with the ECO, maximum RC rules
+spef/ecal_part_tt.spef | $(eco_part)/6_eco.tt.spef $(eco_part)/6_eco.odb | partition with the ECO, nominal RC rules
+spef/ecal_part_ff.spef | $(eco_part)/6_eco.ff.spef $(eco_part)/6_eco.odb | partition with the ECO, minimum RC rules
+spef/calo_core_ss.spef | $(calo_core)/5_finish.ss.spef $(calo_core)/5_finish.odb | core level with the partitions and macros as abstracts, maximum RC rules
+spef/calo_core_tt.spef | $(calo_core)/5_finish.tt.spef $(calo_core)/5_finish.odb | core level with the partitions and macros as abstracts, nominal RC rules
+spef/calo_core_ff.spef | $(calo_core)/5_finish.ff.spef $(calo_core)/5_finish.odb | core level with the partitions and macros as abstracts, minimum RC rules
+sdc/ecal_part.func.sdc | constraints/ecal_part.func.sdc | partition, functional mode
+sdc/ecal_part.shift.sdc | constraints/ecal_part.shift.sdc | partition, scan shift mode
+sdc/calo_core.func.sdc | constraints/calo_core.func.sdc | core level, functional mode, with a 10% derate on the typical-only SRAM views
+sdc/calo_core.shift.sdc | constraints/calo_core.shift.sdc | core level, scan shift mode, with a 10% derate on the typical-only SRAM views
+sdc/ecal_part.view.sdc | $(eco_views)/ecal_part.sdc constraints/ecal_part.func.sdc | partition budgets as the timing views take them, functional mode without the input drivers
+sdc/ecal_part.budgets.txt | constraints/ecal_part.func.sdc constraints/ecal_part.shift.sdc flow/handoff/budgets.py | partition port budgets of both modes as a table
+eco/6_eco.def | $(eco_part)/6_eco.def $(eco_start) | partition database after the ECO stage, as DEF
+eco/6_eco.odb | $(eco_part)/6_eco.odb $(eco_start) | partition database after the ECO stage, as the layout tool writes it
+eco/6_eco_changes.txt | $(eco_part)/reports/6_eco_changes.txt | cells that the ECO added, removed and joined anew
+eco/electron_rule.patch | $(eco_patch) | the RTL and test change, applied to a copy of the committed project
+eco/6_eco.tcl | flow/eco/6_eco.tcl | the ECO stage on the frozen routed database
+eco/cone.tcl | flow/eco/cone.tcl | procedures of the ECO stage that trace logic cones
+eco/extract.tcl | flow/eco/extract.tcl | extraction of the new cone from the netlist of the patched RTL
+eco/6_eco.cone.tcl | $(eco_part)/cone.tcl $(eco_part)/synth.v | the new cone as extracted, which the ECO stage placed
+endef
+
+define newline
+
+
+endef
+handoff_names := $(foreach line,$(subst $(newline),$(space),$(subst $(space),~,$(handoff_list))), \
+    $(firstword $(subst ~,$(space),$(line))))
+
+# copies of the levels' own files
+$(handoff)/gds/ecal_part.gds: $(eco_part)/6_eco.gds
+$(handoff)/gds/calo_core.gds: $(eco_core)/5_finish.gds
+$(handoff)/lef/ecal_part.lef: $(eco_views)/ecal_part.lef
+$(handoff)/lib/ecal_part_ss.lib: $(eco_views)/ecal_part_ss.lib
+$(handoff)/lib/ecal_part_tt.lib: $(eco_views)/ecal_part_tt.lib
+$(handoff)/lib/ecal_part_ff.lib: $(eco_views)/ecal_part_ff.lib
+$(handoff)/spef/ecal_part_ss.spef: $(eco_part)/6_eco.ss.spef
+$(handoff)/spef/ecal_part_tt.spef: $(eco_part)/6_eco.tt.spef
+$(handoff)/spef/ecal_part_ff.spef: $(eco_part)/6_eco.ff.spef
+$(handoff)/spef/calo_core_ss.spef: $(calo_core)/5_finish.ss.spef
+$(handoff)/spef/calo_core_tt.spef: $(calo_core)/5_finish.tt.spef
+$(handoff)/spef/calo_core_ff.spef: $(calo_core)/5_finish.ff.spef
+$(handoff)/sdc/ecal_part.func.sdc: constraints/ecal_part.func.sdc
+$(handoff)/sdc/ecal_part.shift.sdc: constraints/ecal_part.shift.sdc
+$(handoff)/sdc/calo_core.func.sdc: constraints/calo_core.func.sdc
+$(handoff)/sdc/calo_core.shift.sdc: constraints/calo_core.shift.sdc
+$(handoff)/sdc/ecal_part.view.sdc: $(eco_views)/ecal_part.sdc
+$(handoff)/eco/6_eco.def: $(eco_part)/6_eco.def
+$(handoff)/eco/6_eco.odb: $(eco_part)/6_eco.odb
+$(handoff)/eco/6_eco_changes.txt: $(eco_part)/reports/6_eco_changes.txt
+$(handoff)/eco/electron_rule.patch: $(eco_patch)
+$(handoff)/eco/6_eco.tcl: flow/eco/6_eco.tcl
+$(handoff)/eco/cone.tcl: flow/eco/cone.tcl
+$(handoff)/eco/extract.tcl: flow/eco/extract.tcl
+$(handoff)/eco/6_eco.cone.tcl: $(eco_part)/cone.tcl
+handoff_copies := $(filter-out $(handoff)/netlist/% $(handoff)/sdc/ecal_part.budgets.txt, \
+    $(addprefix $(handoff)/,$(handoff_names)))
+$(handoff_copies):
+	@mkdir -p $(@D)
+	cp $< $@
+
+# files that the stages write beside their database
+$(calo_core)/5_finish.%.spef: $(calo_core)/5_finish.odb ;
+$(eco_part)/reports/6_eco_changes.txt: $(eco_part)/6_eco.odb ;
+
+# the core level's merge with the ECO partition reads the partition's new abstract
+$(eco_core)/5_finish.gds: $(eco_views)/ecal_part.lef
+
+# netlists with supply pins, and the core level's copy without scan outputs for the
+# equivalence check, each from the database of the final netlist, which they must match
+$(handoff_work)/%: export TAP_CELL_NAME = sky130_fd_sc_hd__tapvpwrvgnd_1
+$(handoff_work)/%: export FILL_CELLS = sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 \
+    sky130_fd_sc_hd__fill_8
+$(handoff_work)/%: export SCAN_OUT_PORT = scan_out
+$(handoff_work)/%: export NETLIST_OUT = $(@D)/final
+$(handoff_work)/calo_core/%: export NETLIST_DB = $(calo_core)/5_finish.odb
+$(handoff_work)/calo_core/%: export NETLIST_FUNCTIONAL = 1
+$(handoff_work)/ecal_part/%: export NETLIST_DB = $(eco_part)/6_eco.odb
+$(handoff_work)/ecal_part/%: export NETLIST_FUNCTIONAL = 0
+
+define handoff_netlist
+	$(call pnr_stage,flow/handoff/netlist.tcl,$(@D)/netlist.log)
+	@cmp -s <(grep -v '^// generated-by' $(@D)/final.v) <(grep -v '^// generated-by' $(1)) \
+	    || { echo "$(@D)/final.v: the database and $(1) differ"; exit 1; }
+endef
+
+$(handoff_work)/calo_core/final.pg.v $(handoff_work)/calo_core/final.functional.v &: $(calo_core)/5_finish.odb \
+    flow/handoff/netlist.tcl
+	$(call handoff_netlist,$(calo_core)/5_finish.v)
+
+$(handoff_work)/ecal_part/final.pg.v &: $(eco_part)/6_eco.odb flow/handoff/netlist.tcl
+	$(call handoff_netlist,$(eco_part)/6_eco.v)
+
+# flat netlist: the core level with the partition's module, which it instantiates as a block
+handoff_flat = @mkdir -p $(dir $(or $(3),$@)); \
+    test "$$(grep -c '^module ' $(1))" = 1 && grep -q '^module calo_core ' $(1) \
+    && test "$$(grep -c '^module ' $(2))" = 1 && grep -q '^module ecal_part ' $(2) \
+    || { echo "$(1) and $(2) must hold calo_core and ecal_part alone"; exit 1; }; \
+    cat $(1) $(2) > $(or $(3),$@)
+
+$(handoff)/netlist/calo_core.v: $(calo_core)/5_finish.v $(eco_part)/6_eco.v
+	$(call handoff_flat,$(calo_core)/5_finish.v,$(eco_part)/6_eco.v)
+
+$(handoff)/netlist/calo_core.pg.v: $(handoff_work)/calo_core/final.pg.v $(handoff_work)/ecal_part/final.pg.v
+	$(call handoff_flat,$(handoff_work)/calo_core/final.pg.v,$(handoff_work)/ecal_part/final.pg.v)
+
+$(handoff_work)/calo_core.functional.v: $(handoff_work)/calo_core/final.functional.v $(eco_part)/6_eco.v
+	$(call handoff_flat,$(handoff_work)/calo_core/final.functional.v,$(eco_part)/6_eco.v)
+
+# the flat netlist against the ECO's RTL, with the scan chains held off
+$(handoff_work)/equiv.key: $(handoff_work)/calo_core.functional.v $(eco_src)/.patched $(calo_core_sram_lib) \
+    handoff-force
+	$(call stage_key,$(handoff_work)/calo_core.functional.v $(handoff_rtl) $(calo_core_sram_lib) tools/equiv.mk \
+	    tools/flow.mk,)
+
+$(handoff_work)/equiv.pass: $(handoff_work)/equiv.key
+	$(call equiv_level,calo_core,$(handoff_work)/equiv,$(handoff_rtl),$(handoff_work)/calo_core.functional.v, \
+	    scan_out,scan_en,clk axi_aclk,$(calo_core_sram_lib))
+	@touch $@
+
+$(handoff)/netlist/calo_core.equivalence.log: $(handoff_work)/equiv.pass
+	cp $(handoff_work)/equiv/run.log $@
+
+# partition budgets from the delay lines of both modes
+$(handoff)/sdc/ecal_part.budgets.txt: constraints/ecal_part.func.sdc constraints/ecal_part.shift.sdc \
+    flow/handoff/budgets.py
+	@mkdir -p $(@D)
+	$(PYTHON) flow/handoff/budgets.py func=constraints/ecal_part.func.sdc shift=constraints/ecal_part.shift.sdc \
+	    --out $@
+
+# the list, every file checked to be there and not empty, and nothing else in the folder
+$(handoff)/MANIFEST: export HANDOFF_LIST = $(handoff_list)
+$(handoff)/MANIFEST: $(addprefix $(handoff)/,$(handoff_names)) flow/handoff/manifest.py handoff-force
+	@mkdir -p $(handoff_work) && printf '%s\n' "$$HANDOFF_LIST" > $(handoff_work)/list.txt
+	$(PYTHON) flow/handoff/manifest.py $(handoff) --list $(handoff_work)/list.txt --out $@
+
+handoff: $(handoff)/MANIFEST
+	@echo "$(handoff): $(words $(handoff_names)) files and the MANIFEST"
+
+# bad inputs for the hand-off checks: each must fail
+handoff_cases := $(handoff_work)/cases
+handoff-bad-cases: $(handoff)/MANIFEST
+	@rm -rf $(handoff_cases) && mkdir -p $(handoff_cases)
+	for case in empty missing unlisted; do cp -rs $(abspath $(handoff)) $(handoff_cases)/$$case \
+	    && rm $(handoff_cases)/$$case/MANIFEST; done
+	rm $(handoff_cases)/empty/lib/ecal_part_tt.lib && touch $(handoff_cases)/empty/lib/ecal_part_tt.lib
+	rm $(handoff_cases)/missing/spef/calo_core_ff.spef
+	touch $(handoff_cases)/unlisted/gds/old.gds
+	@for case in empty missing unlisted; do \
+	    if $(PYTHON) flow/handoff/manifest.py $(handoff_cases)/$$case --list $(handoff_work)/list.txt \
+	        --out $(handoff_cases)/$$case/MANIFEST; then echo "$$case: passed, but must fail"; exit 1; fi; \
+	    echo "$$case: fails as it must"; \
+	done
+	$(call handoff_flat,$(handoff_work)/calo_core/final.functional.v,$(ecal_part)/5_finish.v,$(handoff_cases)/frozen.v)
+	@if $(MAKE) --no-print-directory handoff-frozen-equiv > $(handoff_cases)/frozen.log 2>&1; then \
+	    echo "frozen partition against the ECO's RTL: passed, but must fail"; exit 1; fi
+	@grep -q 'NOT-EQUIVALENT (exit 1)' $(handoff_cases)/frozen/run.log \
+	    || { echo "frozen partition against the ECO's RTL: failed without a difference"; exit 1; }
+	@echo "frozen partition against the ECO's RTL: fails as it must"
+
+.PHONY: handoff-frozen-equiv
+handoff-frozen-equiv:
+	$(call equiv_level,calo_core,$(handoff_cases)/frozen,$(handoff_rtl),$(handoff_cases)/frozen.v, \
+	    scan_out,scan_en,clk axi_aclk,$(calo_core_sram_lib))
