@@ -516,55 +516,113 @@ shares are those of ``u_part0`` (``pi0_sum``, ``card_data``, ``row_below_in``),
 Hand-off views
 --------------
 
-Every view below is built by the flow from a clean checkout. Views that rest
-on the macros' typical-only Liberty carry the 10% derate on the macro
-instances, and their macro figures are estimates. ``LEVEL`` stands for
-``ecal_part`` or ``calo_core``, and ``NAME`` for the sign-off configuration
-(``ecal_part``, ``ecal_part_eco`` or ``calo_core``).
+``make handoff`` collects the views that chip integration takes into
+``build/handoff/``, for the partition with the electron-rule ECO and for the
+core level built on it. It builds whatever is missing through the flow's own
+targets, proves the flat netlist equal to the changed RTL, and writes
+``MANIFEST``, which gives the sha256 and size of every file, the build files
+that it rests on and the commit of the checkout. The target fails when the
+proof does not pass, when a listed file is missing or empty, and when the
+folder holds a file that the list does not name. ``make handoff-bad-cases``
+shows each of these checks failing on a bad input.
 
-.. list-table::
+The flat netlist is the core level's final netlist with the ECO partition's
+final netlist as module ``ecal_part``, which all four placements instantiate.
+It is proved equal to the RTL of the ECO's copy (``build/eco/src``) with
+``scan_en`` held at 0 and the scan outputs taken off both sides, so the scan
+chains are covered by the scan flush simulation and not by the proof. The
+SRAM macros are compared at their pins. Both clocks are named in the check,
+which then does not look for pulses on clocks and resets.
+
+The SRAM macros have typical-only Liberty. The core level's constraints give
+their instances a 10% derate at every corner, and every timing figure that
+rests on them is an estimate. The constraints of both levels source the
+sign-off command's SDC helpers, which count each port delay from the mean
+clock arrival at the level's registers, so a timer that reads them needs that
+file. The core level has no abstract or timing view of its own, since the chip
+places it as a GDS and times it flat.
+
+.. list-table:: Files in ``build/handoff/``
    :header-rows: 1
 
-   * - view
-     - level
-     - file
-   * - GDS
-     - ``ecal_part``
-     - ``build/ecal_part/5_finish.gds``
-   * - GDS with the ECO
-     - ``ecal_part``
-     - ``build/eco/ecal_part/6_eco.gds``
-   * - GDS, partitions and macros merged
-     - ``calo_core``
-     - ``build/calo_core/5_finish.gds``, and
-       ``build/eco/calo_core/5_finish.gds`` with the ECO partition
-   * - LEF abstract, Liberty at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95,
-       SDC of the views (``func`` without the input drivers)
-     - ``ecal_part``
-     - ``build/ecal_part/views/`` (``ecal_part.lef``, ``ecal_part_ss.lib``,
-       ``_tt.lib``, ``_ff.lib``, ``ecal_part.sdc``), and
-       ``build/eco/ecal_part/views/`` for the ECO, both on extracted
-       parasitics of the routed layout
-   * - final netlist, and its copy for the equivalence check (no scan
-       outputs, fill or taps)
-     - ``ecal_part``
-     - ``build/ecal_part/5_finish.v``, ``5_finish.functional.v``, and
-       ``build/eco/ecal_part/6_eco.v``, ``6_eco.functional.v`` for the ECO
-   * - final netlist
-     - ``calo_core``
-     - ``build/calo_core/5_finish.v``
-   * - netlist of the sign-off run, with and without supply pins
-     - both
-     - ``build/signoff/NAME/layout/final.pg.v``, ``final.v``
-   * - SPEF at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95
-     - both
-     - ``build/signoff/NAME/parasitics/CORNER.spef``
-   * - SDC by mode
-     - both
-     - ``constraints/LEVEL.func.sdc``, ``constraints/LEVEL.shift.sdc``
-
-The core level has no abstract or timing view of its own, since the chip
-places it as a GDS and times it flat.
+   * - file
+     - contents
+     - rests on
+   * - ``gds/ecal_part.gds``
+     - layout of the partition with the ECO, merged with the kit's cells
+     - ``build/eco/ecal_part/6_eco.gds``, from the ECO stage's DEF
+   * - ``gds/calo_core.gds``
+     - layout of the core level with the four ECO partitions and the six SRAM
+       macros merged
+     - ``build/eco/calo_core/5_finish.gds``, from the core level's routed DEF
+       and ``gds/ecal_part.gds``
+   * - ``netlist/calo_core.v``
+     - flat netlist without supply pins
+     - ``build/calo_core/5_finish.v`` and ``build/eco/ecal_part/6_eco.v``
+   * - ``netlist/calo_core.pg.v``
+     - flat netlist with ``VDD`` and ``VSS`` on every cell, macro and
+       partition
+     - the routed databases of both levels, each checked to give the final
+       netlist above
+   * - ``netlist/calo_core.equivalence.log``
+     - the proof of the flat netlist against the ECO's RTL
+     - ``build/eco/src``, the kit's slow Liberty and the SRAM macros' Liberty
+   * - ``lef/ecal_part.lef``
+     - abstract of the partition, met1 to met4 blocked over its outline
+     - the ECO stage's database
+   * - ``lib/ecal_part_ss.lib``, ``lib/ecal_part_tt.lib``,
+       ``lib/ecal_part_ff.lib``
+     - timing views at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, each
+       written in a session of its own
+     - the ECO stage's database, its parasitics at the same corner and
+       ``sdc/ecal_part.view.sdc``
+   * - ``spef/ecal_part_ss.spef``, ``spef/ecal_part_tt.spef``,
+       ``spef/ecal_part_ff.spef``
+     - parasitics of the partition with the ECO, from the maximum, nominal and
+       minimum RC rules
+     - the ECO stage's database
+   * - ``spef/calo_core_ss.spef``, ``spef/calo_core_tt.spef``,
+       ``spef/calo_core_ff.spef``
+     - parasitics of the core level from the same rules, with the partitions
+       and macros as abstracts
+     - the core level's routed database
+   * - ``sdc/ecal_part.func.sdc``, ``sdc/ecal_part.shift.sdc``
+     - constraints of the partition in the ``func`` and ``shift`` modes
+     - ``constraints/``
+   * - ``sdc/calo_core.func.sdc``, ``sdc/calo_core.shift.sdc``
+     - constraints of the core level in the ``func`` and ``shift`` modes
+     - ``constraints/``, with the SRAM timing from typical-only Liberty
+       (estimates)
+   * - ``sdc/ecal_part.view.sdc``
+     - the partition budgets as the timing views take them, the ``func`` mode
+       without the input drivers
+     - ``constraints/ecal_part.func.sdc``
+   * - ``sdc/ecal_part.budgets.txt``
+     - the partition budgets as a table, with the late and early delay of each
+       group of ports in each mode
+     - the delay lines of both partition constraints
+   * - ``eco/6_eco.def``, ``eco/6_eco.odb``
+     - the partition's database after the ECO stage, as DEF and in the layout
+       tool's own format
+     - the frozen routed partition (``build/ecal_part/5_finish.odb``) and the
+       new cone
+   * - ``eco/6_eco_changes.txt``
+     - the cells that the ECO added, removed and joined anew
+     - the ECO stage
+   * - ``eco/electron_rule.patch``
+     - the change to the RTL, the reference model and the tests
+     - the committed project
+   * - ``eco/6_eco.tcl``, ``eco/cone.tcl``, ``eco/extract.tcl``
+     - the ECO stage, its procedures for logic cones, and the extraction of
+       the new cone
+     - ``flow/eco/``
+   * - ``eco/6_eco.cone.tcl``
+     - the new cone that the ECO stage placed, as extracted from the netlist
+       of the patched RTL
+     - synthesis of the patched RTL
+   * - ``MANIFEST``
+     - sha256, size and sources of every file above
+     - generated by ``flow/handoff/manifest.py``
 
 ECO
 ---

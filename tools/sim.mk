@@ -78,3 +78,13 @@ four-state-netlist: $(SIM_SRAM) $(FOUR_STATE_NETLIST) tb/reset_x_tb.sv
 	  $(call four_state_verdict,$(FOUR_STATE_DIR)/netlist.log,four-state netlist)
 
 four-state: four-state-rtl four-state-netlist
+
+# scan flush: the check adds the netlist, the bench, the stand-ins and the cycle count.
+# $(call scan_flush_simulator,LEVEL,SDF) runs the kit's timing models with the SDF file
+# annotated on the netlist, or its zero-delay models where no SDF file is given.
+scan_flush_simulator = poppy sim --timescale 1ns/1ps --top scan_flush_tb --seed 1 --threads 4 \
+  $(if $(filter calo_core,$(1)),-DCORE_LEVEL) $(addprefix -v ,$(SIM_CELLS)) \
+  $(if $(2),-sdf max:scan_flush_tb.dut=$(2) -sdf_port_wires,-DFUNCTIONAL -DUNIT_DELAY=)
+
+# what the simulator prints when part of an SDF file found nothing to annotate
+SCAN_SDF_FAULTS := [1-9][0-9]* not found|[1-9][0-9]* CELLTYPE mismatch|[1-9][0-9]* unresolved|parse errors [1-9]|, [1-9][0-9]* not,
