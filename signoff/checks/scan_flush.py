@@ -11,6 +11,7 @@ by a shift register of 8p + i + 1 stages.
 import argparse
 import pathlib
 import re
+import shlex
 import subprocess
 import sys
 
@@ -182,29 +183,19 @@ def trace(netlist, chain, level_chains, own_chains):
 
 
 def flush(args, chains, cycles, netlist_path, out):
-    sources = [netlist_path, str(args.testbench)]
-    defines = []
-    if args.level == "calo_core":
-        sources += args.stub
-        defines = ["-DCORE_LEVEL"]
-    command = ["iverilog", "-g2012", "-DFUNCTIONAL", "-DUNIT_DELAY=", *defines, "-s", "scan_flush_tb",
-               "-o", str(out / "flush.vvp")]
-    for model in args.model:
-        command += ["-y" if pathlib.Path(model).is_dir() else "-l", model]
-    command += sources
-    build = subprocess.run(command, capture_output=True, text=True)
-    (out / "build.log").write_text(build.stdout + build.stderr)
-    if build.returncode != 0:
-        raise SystemExit(f"scan flush: the netlist does not build, see {out / 'build.log'}")
-    run = subprocess.run(["vvp", "-n", str(out / "flush.vvp"), f"+cycles={cycles}"], capture_output=True, text=True,
-                         timeout=args.timeout)
+    command = [*shlex.split(args.simulator), netlist_path, str(args.testbench), *args.stub, f"+cycles={cycles}"]
+    (out / "command.txt").write_text(shlex.join(command) + "\n")
+    try:
+        run = subprocess.run(command, capture_output=True, text=True, timeout=args.timeout)
+    except subprocess.TimeoutExpired:
+        raise SystemExit(f"scan flush: the simulation ran past {args.timeout} s")
     (out / "flush.log").write_text(run.stdout + run.stderr)
     sent, seen = {}, {}
     for line in run.stdout.splitlines():
         words = line.split()
         if len(words) == 3 and words[0] in ("SENT", "SEEN"):
             (sent if words[0] == "SENT" else seen)[int(words[1])] = words[2]
-    if "FLUSH DONE" not in run.stdout or len(sent) != chains or len(seen) != chains:
+    if run.returncode != 0 or "FLUSH DONE" not in run.stdout or len(sent) != chains or len(seen) != chains:
         raise SystemExit(f"scan flush: the simulation did not finish, see {out / 'flush.log'}")
     return sent, seen
 
@@ -223,7 +214,8 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--level", required=True, choices=sorted(LEVELS))
     parser.add_argument("--out", required=True)
-    parser.add_argument("--model", action="append", default=[], help="cell or macro models for the simulator")
+    parser.add_argument("--simulator", required=True,
+                        help="command that compiles and runs the bench, with the cell models and any delays")
     parser.add_argument("--testbench", default="tb/scan_flush_tb.sv")
     parser.add_argument("--stub", action="append", default=[], help="stand-ins for the core level's blocks")
     parser.add_argument("--sed", help="edit a copy of the netlist with this sed script first")
