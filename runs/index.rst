@@ -143,3 +143,12 @@ Overflow is global routing's, DRC the router checker's count.
      - 0
      - 0, deck 0
      - 181,962 (cells)
+   * - 304
+     - both
+     - routed netlists, scan flush with the layout's delays at ss and ff
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
