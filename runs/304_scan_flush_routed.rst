@@ -77,8 +77,9 @@ kit's timing models with that file annotated on the netlist. At the core level
 the partition stand-ins and the SRAM stand-ins are timed at their pins from
 their Liberty views, so a partition's ``scan_out`` changes 0.84 to 0.94 ns
 after its clock pin at ff, as the partition's view gives. Every cell and net
-was annotated, apart from the conditional second row of each partition output
-arc (``tools/README.rst``), and no timing check fired. The same edge with the ff
+inside the netlist was annotated, and no timing check fired. The rows left out
+are the conditional second row of each partition output arc and some wires
+into the netlist's output ports (``tools/README.rst``). The same edge with the ff
 delays::
 
     16345.000 clk (port)               1
