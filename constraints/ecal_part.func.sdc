@@ -45,7 +45,9 @@ set_input_delay {*}$outside -min -0.1 $neighbor_in
 # late: u_part3 drives nbr_north_data through the core level with 8.40 ns outside
 set neighbor_out [get_ports {top_row_out[*] right_col_out[*]}]
 set_output_delay {*}$outside -max 9.0 $neighbor_out
-set_output_delay {*}$outside -min 0.0 $neighbor_out
+# early: u_part3 drives nbr_north_data, which the core level holds 0.5 ns past its
+# clock for the next chip, and uses up to 0.44 ns of that here; 0.1 ns kept in hand
+set_output_delay {*}$outside -min -0.55 $neighbor_out
 
 # candidates
 set eg_candidate [get_ports {eg_sum[*] eg_position[*] eg_electron eg_card_b}]

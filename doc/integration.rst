@@ -372,9 +372,42 @@ sorter needs 9.1 ns of the cycle. On the card inputs the core level has the
 the input buffer and a route of up to about 1.6 mm. In the ``shift`` mode the
 scan ports keep 50 - 25.0 - 0.375 = 24.6 ns inside.
 
-Every output is limited to a slew of 0.25 ns at the 10 fF load of the
-constraints, so that it stays under the core level's limit of 0.75 ns with the
-up to 40 fF that the core level puts on a partition output.
+Each output is loaded in the partition's constraints with the worst load
+that the core level puts on it in the four placements, extracted at ss (wire
+and sink pins), plus 20%, and limited there to a slew of 0.25 ns. The core
+level's limit is 0.75 ns. ``make own-loads`` measures the loads again on every
+core-level layout and fails where a net exceeds its constraint.
+
+.. list-table:: Partition output loads (fF)
+   :header-rows: 1
+
+   * - ports
+     - load in the constraints
+     - worst extracted load (run 202)
+   * - ``top_row_out``
+     - 50
+     - 41.4
+   * - ``right_col_out``
+     - 55
+     - 43.9
+   * - ``eg_card_b``
+     - 65
+     - 52.8
+   * - ``eg_electron``
+     - 70
+     - 57.5
+   * - ``eg_position``
+     - 85
+     - 70.5
+   * - ``eg_sum``
+     - 90
+     - 73.5
+   * - ``pi0_sum``
+     - 75
+     - 61.0
+   * - ``scan_out``
+     - 135
+     - 110.5
 
 .. list-table:: Partition budgets, with the shares of the first flat timing (ns)
    :header-rows: 1

@@ -61,12 +61,12 @@ input_ns = [-0.1, 8.0]
 [[timing.port]]
 name = "top_row_out"
 modes = ["func", "shift"]
-output_ns = [0.0, 9.0]
+output_ns = [-0.55, 9.0]
 
 [[timing.port]]
 name = "right_col_out"
 modes = ["func", "shift"]
-output_ns = [0.0, 9.0]
+output_ns = [-0.55, 9.0]
 
 [[timing.port]]
 name = "eg_*"
