@@ -74,32 +74,37 @@ $(eco_part)/%: export ECO_CONE = $(eco_part)/cone.tcl
 $(eco)/src.key: eco-force
 	$(call stage_key,$(eco_patch),$(shell git rev-parse HEAD^{tree}))
 
-# the patched copy, whose expected results must be those of its own model
+# The patched copy. The patch holds the source change only, and the copy's
+# expected results are generated from its own model, as the committed ones are.
 $(eco_src)/.patched: $(eco)/src.key
+	@! grep -q '^+++ b/tests/cases/' $(eco_patch) \
+	    || { echo "$(eco_patch): expected results are generated in the copy, not patched"; exit 1; }
 	rm -rf $(eco_src) && mkdir -p $(eco_src)
 	git archive HEAD | tar -x -C $(eco_src)
 	patch -p1 -d $(eco_src) -s --no-backup-if-mismatch < $(eco_patch)
-	cd $(eco_src) && sha256sum tests/cases/*.hex tests/cases/*.txt > ../cases.sha256 \
-	    && $(PYTHON) tests/gen_cases.py > /dev/null && sha256sum -c --quiet ../cases.sha256 \
-	    || { echo "$(eco_patch): its expected results are not those of its model"; exit 1; }
 	cd $(eco_src) && $(PYTHON) -m unittest -q tests/test_model.py
+	rm -f $(eco_src)/tests/cases/*.hex $(eco_src)/tests/cases/*.txt
+	cd $(eco_src) && $(PYTHON) tests/gen_cases.py > ../gen_cases.log
 	@touch $@
 
-# The patch anew on the committed project: its hand-written part as it is, and
-# the expected results that its model gives. Run it when the cases move.
+# The patch anew, from the committed project to a patched tree: ECO_TREE, or by
+# default the committed project with the present patch applied. It covers the
+# files that the present patch names, or ECO_FILES, and never tests/cases.
+ECO_TREE ?=
+ECO_FILES ?= $(shell sed -n 's|^+++ b/||p' $(eco_patch))
+eco_tree = $(or $(ECO_TREE),$(eco)/patch/b)
+
 .PHONY: eco-patch
 eco-patch:
 	rm -rf $(eco)/patch && mkdir -p $(eco)/patch/a $(eco)/patch/b
 	git archive HEAD | tar -x -C $(eco)/patch/a
 	git archive HEAD | tar -x -C $(eco)/patch/b
-	awk '/^--- a\//{ keep = ($$2 !~ /^a\/tests\/cases\//) } NR == 1 { keep = 1 } keep' $(eco_patch) \
-	    > $(eco)/patch/written.patch
-	patch -p1 -d $(eco)/patch/b -s --no-backup-if-mismatch < $(eco)/patch/written.patch
-	cd $(eco)/patch/b && $(PYTHON) tests/gen_cases.py > /dev/null
-	cd $(eco)/patch && { sed -n '1,/^--- a\//p' written.patch | sed '$$d'; \
-	    for file in $$(sed -n 's|^+++ b/||p' written.patch) $$(cd b && ls tests/cases/*.hex tests/cases/*.txt); do \
-	        cmp -s a/$$file b/$$file || diff -u --label a/$$file --label b/$$file a/$$file b/$$file; \
-	    done; true; } > electron_rule.patch
+	patch -p1 -d $(eco)/patch/b -s --no-backup-if-mismatch < $(eco_patch)
+	{ sed -n '1,/^--- a\//p' $(eco_patch) | sed '$$d'; \
+	    for file in $(filter-out tests/cases/%,$(ECO_FILES)); do \
+	        diff -uN --label a/$$file --label b/$$file $(eco)/patch/a/$$file $(eco_tree)/$$file; \
+	        test $$? -le 1 || exit 1; \
+	    done; } > $(eco)/patch/electron_rule.patch
 	mv $(eco)/patch/electron_rule.patch $(eco_patch)
 
 # synthesis of the patched RTL

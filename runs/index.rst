@@ -152,3 +152,12 @@ Overflow is global routing's, DRC the router checker's count.
      - n/a
      - n/a
      - n/a
+   * - 402
+     - ``ecal_part``, ECO
+     - patch as source only, bench of both levels and equivalence on the rebuilt partition
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
