@@ -45,11 +45,13 @@ ci-function:
 
 ci: lock check-docs ci-function ci-ecal_part ci-calo_core
 
-# layout picture of the core level, with the partitions and tables as abstracts
+# layout picture of the core level with the ECO partition, the partitions and
+# tables drawn from their abstracts
 PICTURE_DEF ?= build/calo_core/5_finish.def
+PICTURE_PART_LEF ?= $(eco_views)/ecal_part.lef
 picture: $(PICTURE_DEF)
 	klayout -zz -r flow/picture.py -rd def=$(PICTURE_DEF) -rd png=doc/images/calo_core.png -rd size=600x560 \
-	    -rd extra_lefs="$(calo_core_sram_lef) build/ecal_part/views/ecal_part.lef"
+	    -rd extra_lefs="$(calo_core_sram_lef) $(PICTURE_PART_LEF)"
 
 # every level from a clean checkout to GDS, the ECO included, each judged by the
 # sign-off command, then the project's own checks; every step runs, and the
