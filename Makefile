@@ -14,7 +14,7 @@ include flow/calo_core_eco.mk
 include flow/own_checks.mk
 include flow/handoff.mk
 
-.PHONY: help ci ci-function lock check-docs place views picture
+.PHONY: help ci ci-function lock check-docs check-cases place views picture
 
 help:
 	@echo "make bench          testbench runs (Verilator)"
@@ -33,6 +33,18 @@ lock:
 check-docs:
 	$(PYTHON) -c "import sys, docutils.core; [docutils.core.publish_doctree(open(f).read(), settings_overrides={'halt_level': 2, 'report_level': 2}) for f in sys.argv[1:]]" doc/*.rst README.rst
 
+# the committed stimulus and expected results are those that the generator gives
+# from the reference model now
+CASES_OUT ?= build/check_cases
+check-cases:
+	rm -rf $(CASES_OUT) && mkdir -p $(CASES_OUT)/tests/cases
+	cp -r model $(CASES_OUT)/ && cp tests/*.py $(CASES_OUT)/tests/
+	cd $(CASES_OUT) && $(PYTHON) tests/gen_cases.py > gen_cases.log
+	@status=0; for file in $$(cd $(CASES_OUT) && ls tests/cases/*.hex tests/cases/*.txt) \
+	    $$(ls tests/cases/*.hex tests/cases/*.txt); do \
+	    cmp -s $$file $(CASES_OUT)/$$file || { echo "$$file: differs from what tests/gen_cases.py writes"; status=1; }; \
+	done; exit $$status
+
 place: ecal_part-place calo_core-place
 
 views: ecal_part-views
@@ -43,7 +55,7 @@ ci-function:
 	$(SIGNOFF) run signoff/ecal_part.toml --only lock,design --out build/signoff/ci_ecal_part_function
 
 
-ci: lock check-docs ci-function ci-ecal_part ci-calo_core
+ci: lock check-docs check-cases ci-function ci-ecal_part ci-calo_core
 
 # layout picture of the core level with the ECO partition, the partitions and
 # tables drawn from their abstracts
@@ -57,7 +69,7 @@ picture: $(PICTURE_DEF)
 # sign-off command, then the project's own checks; every step runs, and the
 # target fails at the end if any of them failed
 SIGNOFF_STEPS := ecal_part-signoff calo_core-signoff eco-signoff calo_core-eco-signoff own-checks-eco \
-    own-checks scan-flush four-state bench-figures netlist-resets
+    own-checks scan-flush scan-flush-eco four-state bench-figures netlist-resets
 
 .PHONY: signoff calo_core-signoff
 calo_core-signoff: calo_core-gds ecal_part-all
@@ -75,3 +87,9 @@ signoff:
 own-checks-eco:
 	$(MAKE) --no-print-directory own-flat-timing own-budgets own-clock-skew own-loads OWN_PART_RUN=ecal_part_eco \
 	    OWN_CORE_RUN=calo_core_eco OWN_PART_LIB=build/eco/ecal_part/views/ecal_part_ss.lib OWN_OUT=build/own_checks_eco
+
+# scan flush again with the ECO partition
+.PHONY: scan-flush-eco
+scan-flush-eco:
+	$(MAKE) --no-print-directory scan-flush SCAN_PART_RUN=build/signoff/ecal_part_eco SCAN_CORE_RUN=build/signoff/calo_core_eco \
+	    SCAN_PART_VIEWS=build/eco/ecal_part/views SCAN_DIR=build/scan_flush_eco
