@@ -57,8 +57,11 @@ module axi_port (
 
   assign idle          = ~(write_ready | read_ready | request | write_valid | read_valid);
   assign write_waiting = s_axi_awvalid & s_axi_wvalid;
-  assign take_write    = idle & core_rst_seen_n & ~done & write_waiting;
-  assign take_read     = idle & core_rst_seen_n & ~done & s_axi_arvalid & ~write_waiting;
+  // The take reads the core reset on clk itself, a timed path of one clk period: the
+  // registered copy lags it by an axi_aclk edge and would let a transfer in after the
+  // core side has been cleared.
+  assign take_write    = idle & core_rst_n & ~done & write_waiting;
+  assign take_read     = idle & core_rst_n & ~done & s_axi_arvalid & ~write_waiting;
 
   // a valid, once raised, stays until its ready, so the handshake ends the ready cycle
   assign handshake = write_ready | read_ready;

@@ -68,6 +68,7 @@ module calo_core (
   logic                switching;
   logic                sort_load;
   logic                result_start;
+  logic                result_finish;
 
   logic [3:0]          ecal_select_n;
   logic [3:0][7:0]     ecal_address;
@@ -236,17 +237,18 @@ module calo_core (
 
   // page and run of each crossing
   crossing_tags u_tags (
-    .clk          (clk),
-    .rst_n        (core_rst_n),
-    .card_first   (card_first),
-    .run          (run),
-    .page         (page),
-    .lookup_run   (lookup_run),
-    .lookup_page  (lookup_page),
-    .page_in_use  (page_in_use),
-    .switching    (switching),
-    .sort_load    (sort_load),
-    .result_start (result_start)
+    .clk           (clk),
+    .rst_n         (core_rst_n),
+    .card_first    (card_first),
+    .run           (run),
+    .page          (page),
+    .lookup_run    (lookup_run),
+    .lookup_page   (lookup_page),
+    .page_in_use   (page_in_use),
+    .switching     (switching),
+    .sort_load     (sort_load),
+    .result_start  (result_start),
+    .result_finish (result_finish)
   );
 
   // ECAL lookup
@@ -547,6 +549,7 @@ module calo_core (
     .clk       (clk),
     .rst_n     (core_rst_n),
     .start     (result_start),
+    .finish    (result_finish),
     .electron  (rank_electron),
     .photon    (rank_photon),
     .pi0       (rank_pi0),

@@ -9,7 +9,8 @@ module crossing_tags (
   output logic [3:0] page_in_use,
   output logic       switching,
   output logic       sort_load,
-  output logic       result_start
+  output logic       result_start,
+  output logic       result_finish
 );
 
   localparam int READ_STAGES = 6;
@@ -75,7 +76,8 @@ module crossing_tags (
     end
   end
 
-  assign sort_load    = first[9];
-  assign result_start = first[10] & taken_run[10];
+  assign sort_load     = first[9];
+  assign result_start  = first[10] & taken_run[10];
+  assign result_finish = first[11] & taken_run[11];
 
 endmodule

@@ -2,6 +2,7 @@ module result_formatter (
   input  logic             clk,
   input  logic             rst_n,
   input  logic             start,
+  input  logic             finish,
   input  logic [1:0][27:0] electron,
   input  logic [1:0][27:0] photon,
   input  logic [1:0][28:0] pi0,
@@ -51,16 +52,14 @@ module result_formatter (
     end
   end
 
+  // A reset starts no pair but lets one that has started finish. The tags clear at
+  // the edge that sends beat 1, so the outputs are 0 from the next edge on.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      res_valid <= 1'b0;
-      res_beat  <= 1'b0;
-      res_data  <= '0;
-    end else if (start) begin
+    if (start & rst_n) begin
       res_valid <= 1'b1;
       res_beat  <= 1'b0;
       res_data  <= beat0;
-    end else if (res_valid & ~res_beat) begin
+    end else if (finish) begin
       res_valid <= 1'b1;
       res_beat  <= 1'b1;
       res_data  <= beat1;
