@@ -153,6 +153,35 @@ at the end of the crossing's first cycle, and every lookup of that crossing,
 ECAL and HCAL, uses that page. The tables hold their contents through both
 resets.
 
+Each table has a read port (port 1) for the lookups and a read and write port
+(port 0) for the AXI4-Lite slave. Port 1 is read only for crossings that were
+taken with ``CTRL.run`` set. With edge k the rising edge of ``clk`` that ends
+cycle k of such a crossing, the read port takes its address at these edges:
+
+.. list-table:: Lookups of a crossing taken with run set
+   :header-rows: 1
+
+   * - table
+     - edge 5
+     - edge 6
+   * - ECAL table p
+     - card A of partition p
+     - card B of partition p
+   * - HCAL table 0
+     - HCAL card 0
+     -
+   * - HCAL table 1
+     -
+     - HCAL card 1
+
+A crossing taken with ``run`` clear leaves every read port unselected. While
+``run`` stays set, an ECAL table is therefore read in every cycle and an HCAL
+table in every second cycle, and while it stays clear no table is read on
+port 1. The refusal of a table write to a page in use (Register map) rests on
+this rule: a word that port 1 reads belongs to a page in use in that cycle,
+so port 0 never writes a word in the cycle in which port 1 reads it. The
+macro gives no defined result for that case.
+
 Candidates
 ----------
 
@@ -207,6 +236,11 @@ candidate is all zeros.
 ``CTRL.run`` set, and low otherwise. While ``res_valid`` is low,
 ``res_data`` and ``res_beat`` are 0. The latency, from cycle 0 of a crossing
 to its second beat, is 12 cycles.
+
+Beats come in pairs. Every beat 0 at the ports is followed by the beat 1 of
+the same crossing in the next cycle, even when a core reset is asserted
+between them, and a beat 1 never appears without its beat 0. The Resets
+section gives the last crossing that leaves when a core reset is asserted.
 
 Ports of ``calo_core``
 ----------------------
@@ -349,10 +383,10 @@ comes from a register.
 * The response (``bvalid`` or ``rvalid``) follows a few cycles later and is
   held until its ready. The slave is idle again in the cycle after the
   response is taken.
-* No transfer is taken while the reset of either domain is in force inside
-  the core. That begins at the latest on the third rising edge of
-  ``axi_aclk`` after the reset pin falls, since the pin is synchronized, and
-  ends when the release has passed the synchronizer.
+* A transfer is taken at the edge of ``axi_aclk`` that raises its ready, and
+  its handshake completes at the next edge. No ready rises once the reset of
+  either domain has been asserted inside the core, until it is released. The
+  Resets section gives the exact edges.
 
 .. list-table:: Responses
    :header-rows: 1
@@ -437,10 +471,8 @@ inputs of a memory port or of an AXI handshake.
      - clears
    * - ``rst_n``
      - 16 cycles of ``clk``
-     - CTRL, the crossings in flight (their results never appear), the page
-       and run tags, the core side of the AXI bridge; ``res_valid``,
-       ``res_data`` and ``res_beat`` are 0 from the fourth ``clk`` cycle of
-       the assertion until results of a new crossing appear
+     - CTRL, the page and run tags, every crossing whose beat 0 has not left,
+       the core side of the AXI bridge
    * - ``axi_aresetn``
      - 8 cycles of ``axi_aclk``
      - the AXI handshake and response registers, and the core side's
@@ -448,21 +480,72 @@ inputs of a memory port or of an AXI handshake.
 
 The tables keep their contents through both resets.
 
-A reset of the core domain alone: the slave stops taking transfers, a
-transfer already taken and not yet answered is answered with SLVERR, and a
-table write of that transfer has either been done whole or not at all. CTRL returns to 0, so ``res_valid``
-stays low after the reset until software sets ``run`` and a crossing has
-been taken with it.
+The edges below are counted from F, the rising edge of ``clk`` at which the
+synchronizer first samples ``rst_n`` low, and from G, the rising edge of
+``axi_aclk`` at which its synchronizer first samples ``axi_aresetn`` low.
+F is the first rising edge of ``clk`` after the pin falls, and G the first
+rising edge of ``axi_aclk``, unless the fall lies inside the setup and hold
+window of that edge, when it may be the next one. F+n is the nth rising edge
+of ``clk`` after F, and G+n the nth rising edge of ``axi_aclk`` after G. A
+release is counted in the same way from F' and G', the edges at which the
+synchronizer first samples the pin high. A testbench with ideal clocks that
+moves a pin between edges sees F and G at the first edge after it. A value
+given for an edge is the one that the edge registers, which the ports show
+in the cycle that the edge begins.
 
-A reset of the AXI domain alone: the slave drops any transfer in flight and
-gives no response for it; its outputs are 0 from the fourth cycle of
-``axi_aclk`` after the pin falls. The core side forgets the
-request, so no stale response follows the reset. CTRL keeps its value and the
-crossings run on. A table write of the dropped transfer has either been done
-whole or not at all.
+.. list-table:: Core reset (``rst_n``)
+   :header-rows: 1
+
+   * - edge
+     - seen at the ports
+   * - ``clk`` edge F+1
+     - the last edge that can register a beat 0 (its beat 1 follows at F+2)
+   * - ``clk`` edge F+3 and later, until results of a new crossing
+     - ``res_valid``, ``res_data`` and ``res_beat`` are 0
+   * - first ``axi_aclk`` edge after F+1 and later, until the release
+     - no ready rises, which with ideal clocks is from the second rising
+       edge of ``axi_aclk`` after the pin falls
+   * - second ``axi_aclk`` edge after F+1
+     - every transfer taken and not yet answered is answered with SLVERR,
+       which with ideal clocks is at the third rising edge of ``axi_aclk``
+       after the pin falls
+   * - first ``axi_aclk`` edge after F'+1 and later
+     - a ready can rise again, which with ideal clocks is from the second
+       rising edge of ``axi_aclk`` after the pin rises
+
+A crossing whose beat 0 is registered at F+1 or earlier therefore leaves
+whole, and a crossing whose beat 0 would come later gives no beat at all. A
+ready that rose at the last ``axi_aclk`` edge at or before F+1 still
+completes its handshake at the next edge, and that transfer is answered with
+SLVERR. For example, with ``rst_n`` falling during cycle 9 of a crossing, F
+is edge 9, the crossing's beats leave in cycles 11 and 12, the next crossing
+gives none, and the outputs are 0 from cycle 13. With both clocks rising at
+edge A0 of ``axi_aclk`` and ``rst_n`` falling 1 ns later, F+1 is the next
+``axi_aclk`` edge A1. A ready can still rise at A1, none rises from A2 on,
+and a transfer taken at A1 is answered with SLVERR at A3. A table write of a transfer answered with SLVERR has been done whole
+or not at all. CTRL returns to 0, so ``res_valid`` stays low after the
+release until software sets ``run`` and a crossing has been taken with it.
+
+.. list-table:: AXI reset (``axi_aresetn``)
+   :header-rows: 1
+
+   * - edge
+     - seen at the ports
+   * - ``axi_aclk`` edge G+1
+     - the last edge at which a ready can rise. The transfer is dropped at
+       G+2 and gets no response.
+   * - ``axi_aclk`` edge G+2 and later, until the release
+     - every AXI output is 0 and no ready rises
+   * - ``axi_aclk`` edge G'+2 and later
+     - a ready can rise again
+
+A reset of the AXI domain alone drops any transfer in flight and gives no
+response for it. The core side forgets the request, so no stale response
+follows the reset. A table write of the dropped transfer has either been done
+whole or not at all. CTRL keeps its value and the crossings run on.
 
 After either reset is released, the slave takes a transfer within 8 cycles
-of ``axi_aclk``; a transfer presented in the first cycle after release is
+of ``axi_aclk``. A transfer presented in the first cycle after the release is
 held off by ``awready`` or ``arready`` until then, and completes normally.
 
 Test

@@ -232,10 +232,12 @@ Memories
 --------
 
 The six tables are ``sky130_sram_1kbyte_1rw1r_32x256_8`` macros (479.78 x
-397.5 um) behind one wrapper. Port 1 is read only and serves the lookups. An
-ECAL table is read on it every cycle (card A, then card B) and an HCAL table
-once a crossing. Port 0 reads and writes for software. Both ports are clocked
-by ``clk``. Words and addresses are given in the interface specification's
+397.5 um) behind one wrapper. Port 1 is read only and serves the lookups of
+the crossings taken with ``CTRL.run`` set. Each such crossing reads an ECAL
+table twice (card A, then card B) and an HCAL table once, so with ``run`` set
+an ECAL table is read in every cycle, and with ``run`` clear no table is read
+on port 1. Port 0 reads and writes for software. Both ports are clocked by
+``clk``. Words and addresses are given in the interface specification's
 Tables section.
 
 In the macro's own orientation, port 0's data, mask and clock pins are on the
@@ -324,13 +326,18 @@ on its own clock (``rst_n`` on ``clk``, ``axi_aresetn`` on ``axi_aclk``),
 which asserts it as well as releases it. Because the two clocks are
 synchronous, the other domain takes the synchronized reset through one
 register of its own clock instead of a second synchronizer. The AXI port holds
-a copy of the core reset on ``axi_aclk``, and the control registers hold a
-copy of the AXI reset on ``clk``. Every register that a reset clears takes it
-synchronously, so every macro input and every AXI handshake flop changes only
-at a clock edge. The core side of the AXI bridge and the select of each
-table's port 0 are cleared by either reset. The synchronizer's delay and the
-registered copy are counted in the minimum assertion lengths of the interface
-specification's Resets section.
+a copy of the core reset on ``axi_aclk``, which answers a transfer cut by the
+reset, and the control registers hold a copy of the AXI reset on ``clk``. The
+AXI port decides to take a transfer from the core reset on ``clk`` itself, a
+timed step of one ``clk`` period like every other step between the clocks,
+because the copy lags it by up to one ``axi_aclk`` period. The result
+formatter sends the second beat of a crossing whose first beat has left, also
+when the core reset is asserted between them. Every register that a reset
+clears takes it synchronously, so every macro input and every AXI handshake
+flop changes only at a clock edge. The core side of the AXI bridge and the
+select of each table's port 0 are cleared by either reset. The synchronizer's
+delay and the registered copy are counted in the minimum assertion lengths of
+the interface specification's Resets section.
 
 In ``scan_mode`` the synchronizer's output is bypassed by one kit multiplexer
 (``sky130_fd_sc_hd__mux2_1``) inside the synchronizer wrapper. The raw pin
@@ -831,15 +838,31 @@ That is the receiving chip's input minimum of 0.0 ns on ``nbr_south_data``.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 3a85d95 of 2026-12-25, the last change to
-``rtl/``. After the freeze the RTL changes only for a reason taken from a run
-record, a design review row or a failing test, and the change names that
-reason. The partition outline of 352.36 x 514.08 um (52% of the first
-synthesis, taps included) and the partition's port budgets are fixed with
-it. The budgets were written again from the first flat timing (run 102), and
-the integration notes hold their table. The late electron rule enters
-through the ECO alone (runs 400 and 401), and the committed RTL keeps the
-rule of the freeze.
+The RTL was frozen at commit 3a85d95 of 2026-12-25. After the freeze the RTL
+changes only for a reason taken from a run record, a design review row or a
+failing test, and the change names that reason. The partition outline of
+352.36 x 514.08 um (52% of the first synthesis, taps included) and the
+partition's port budgets are fixed with it. The budgets were written again
+from the first flat timing (run 102), and the integration notes hold their
+table. The late electron rule enters through the ECO alone (runs 400 and
+401), and the committed RTL keeps the rule of the freeze.
+
+The core level's RTL has changed twice since the freeze, both times for a
+reset case worked through the design as built:
+
+* The result formatter finishes a pair that it has started. With ``rst_n``
+  falling in cycle 9 of a crossing, the reset took hold at edge 10, beat 0
+  left in cycle 11 and beat 1 was cleared, against the interface
+  specification's rule that a crossing cut by a reset shows no result. Beat 1
+  is now sent from the crossing's tags, which the reset clears at the same
+  edge, and the latency stays at 12 cycles.
+* The AXI port takes no transfer once the core reset on ``clk`` is asserted.
+  It read only its ``axi_aclk`` copy of that reset, which lagged by one
+  ``axi_aclk`` edge, so a write presented with the reset pin falling 1 ns
+  after an edge of both clocks was taken two ``axi_aclk`` edges later, after
+  the core side had been cleared. The new path from the synchronizer to the
+  ready flops is timed against ``axi_aclk`` with one ``clk`` period, and it
+  keeps +9.32 ns of setup slack at placement.
 
 Sizes at RTL freeze
 -------------------
