@@ -11,11 +11,11 @@ gds = "build/eco/ecal_part/6_eco.gds"
 start = "build/ecal_part/5_finish.def"
 keep = ["pins", "outline", "placement"]
 except = [
-    "_09590_", "_09591_", "_09592_", "_09593_", "_18039_", "_18040_", "_18041_", "_18042_",
-    "_18043_", "_18044_", "_18045_", "_18046_", "_18047_", "_18048_", "_18049_", "rebuffer654",
-    "rebuffer655"
+    "_10454_", "_11820_", "_11821_", "_11822_", "_18196_", "_18197_", "_18198_", "_18199_",
+    "_18200_", "_18201_", "_18202_", "_18203_", "_18204_", "_18205_", "_18206_", "rebuffer1335",
+    "rebuffer744", "rebuffer745"
 ]
-reason = "the old label cone of u_eg.electron_q, with two of its repair buffers, is replaced by the new one"
+reason = "the old label cone of u_eg.electron_q, with three of its repair buffers, is replaced by the new one (reports/6_eco_changes.txt of the ECO stage)"
 
 # cells added, removed and resized within 3% of the partition's cells
 [[goal]]
