@@ -485,13 +485,15 @@ synchronizer first samples ``rst_n`` low, and from G, the rising edge of
 ``axi_aclk`` at which its synchronizer first samples ``axi_aresetn`` low.
 F is the first rising edge of ``clk`` after the pin falls, and G the first
 rising edge of ``axi_aclk``, unless the fall lies inside the setup and hold
-window of that edge, when it may be the next one. F+n is the nth rising edge
-of ``clk`` after F, and G+n the nth rising edge of ``axi_aclk`` after G. A
-release is counted in the same way from F' and G', the edges at which the
-synchronizer first samples the pin high. A testbench with ideal clocks that
-moves a pin between edges sees F and G at the first edge after it. A value
-given for an edge is the one that the edge registers, which the ports show
-in the cycle that the edge begins.
+window of that edge, when it may be the next one. A pin that moves exactly
+at an edge lies inside the window. F+n is the nth rising edge of ``clk``
+after F, and G+n the nth rising edge of ``axi_aclk`` after G. Every rising
+edge of ``axi_aclk`` is also a rising edge of ``clk``, so F+1 can itself be
+an ``axi_aclk`` edge. A release is counted in the same way from F' and G',
+the edges at which the synchronizer first samples the pin high. A testbench
+with ideal clocks that moves a pin between edges sees F and G at the first
+edge after it. A value given for an edge is the one that the edge registers,
+which the ports show in the cycle that the edge begins.
 
 .. list-table:: Core reset (``rst_n``)
    :header-rows: 1
@@ -502,14 +504,15 @@ in the cycle that the edge begins.
      - the last edge that can register a beat 0 (its beat 1 follows at F+2)
    * - ``clk`` edge F+3 and later, until results of a new crossing
      - ``res_valid``, ``res_data`` and ``res_beat`` are 0
-   * - first ``axi_aclk`` edge after F+1 and later, until the release
+   * - first ``axi_aclk`` edge later than F+1, and every later edge until
+       the release
      - no ready rises, which with ideal clocks is from the second rising
        edge of ``axi_aclk`` after the pin falls
-   * - second ``axi_aclk`` edge after F+1
+   * - second ``axi_aclk`` edge later than F+1
      - every transfer taken and not yet answered is answered with SLVERR,
        which with ideal clocks is at the third rising edge of ``axi_aclk``
        after the pin falls
-   * - first ``axi_aclk`` edge after F'+1 and later
+   * - first ``axi_aclk`` edge later than F'+1, and every later edge
      - a ready can rise again, which with ideal clocks is from the second
        rising edge of ``axi_aclk`` after the pin rises
 
