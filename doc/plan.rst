@@ -860,9 +860,9 @@ reset case worked through the design as built:
   It read only its ``axi_aclk`` copy of that reset, which lagged by one
   ``axi_aclk`` edge, so a write presented with the reset pin falling 1 ns
   after an edge of both clocks was taken two ``axi_aclk`` edges later, after
-  the core side had been cleared. The new path from the synchronizer to the
-  ready flops is timed against ``axi_aclk`` with one ``clk`` period, and it
-  keeps +9.32 ns of setup slack at placement.
+  the core side had been cleared. The new paths from the synchronizer into
+  the AXI port's registers are timed against ``axi_aclk`` with one ``clk``
+  period, and they keep at least +8.96 ns of setup slack at placement.
 
 Sizes at RTL freeze
 -------------------
