@@ -45,17 +45,21 @@ set_input_delay {*}$outside -max 8.0 $data_in
 set_input_delay {*}$outside -min -0.1 $data_in
 set_input_delay {*}$outside -max 8.0 [get_ports scan_en]
 set_input_delay {*}$outside -min 0.0 [get_ports scan_en]
-# late: u_part3 drives nbr_north_data through the core level with 8.40 ns outside
+# late: u_part3 drives nbr_north_data through the core level with up to 8.36 ns
+# outside; 8.6 ns leaves the partition room for the hold delay that the early
+# budget below needs at ff, which takes three times as long at ss
 set neighbor_out [get_ports {top_row_out[*] right_col_out[*]}]
-set_output_delay {*}$outside -max 9.0 $neighbor_out
+set_output_delay {*}$outside -max 8.6 $neighbor_out
 # early: u_part3 drives nbr_north_data, which the core level holds 0.5 ns past its
 # clock for the next chip, and uses up to 0.44 ns of that here; 0.1 ns kept in hand
 set_output_delay {*}$outside -min -0.55 $neighbor_out
 set eg_candidate [get_ports {eg_sum[*] eg_position[*] eg_electron eg_card_b}]
 set_output_delay {*}$outside -max 8.0 $eg_candidate
 # early: the core level reads eg_sum and eg_position into a table address up to
-# 0.14 ns before the mean clock arrival (u_part2 at ss), with 0.1 ns kept in hand
-set_output_delay {*}$outside -min -0.25 $eg_candidate
+# 0.24 ns before the mean clock arrival at ss; that share moved by 0.27 ns between
+# two builds of the core level, so 0.16 ns is kept in hand
+set_output_delay {*}$outside -min -0.4 $eg_candidate
 # late: the core level's sorter takes up to 9.12 ns outside from these pins
 set_output_delay {*}$outside -max 10.0 [get_ports {pi0_sum[*]}]
-set_output_delay {*}$outside -min 0.0 [get_ports {pi0_sum[*]}]
+# early: the sorter's registers take pi0_sum up to 0.07 ns before the mean clock arrival
+set_output_delay {*}$outside -min -0.2 [get_ports {pi0_sum[*]}]

@@ -44,22 +44,22 @@ input_ns = [-0.1, 8.0]
 [[timing.port]]
 name = "top_row_out"
 modes = ["func", "shift"]
-output_ns = [-0.55, 9.0]
+output_ns = [-0.55, 8.6]
 
 [[timing.port]]
 name = "right_col_out"
 modes = ["func", "shift"]
-output_ns = [-0.55, 9.0]
+output_ns = [-0.55, 8.6]
 
 [[timing.port]]
 name = "eg_*"
 modes = ["func", "shift"]
-output_ns = [-0.25, 8.0]
+output_ns = [-0.4, 8.0]
 
 [[timing.port]]
 name = "pi0_sum"
 modes = ["func", "shift"]
-output_ns = [0.0, 10.0]
+output_ns = [-0.2, 10.0]
 
 [[timing.port]]
 name = "scan_in"

@@ -11,11 +11,11 @@ gds = "build/eco/ecal_part/6_eco.gds"
 start = "build/ecal_part/5_finish.def"
 keep = ["pins", "outline", "placement"]
 except = [
-    "_10454_", "_11820_", "_11821_", "_11822_", "_18196_", "_18197_", "_18198_", "_18199_",
-    "_18200_", "_18201_", "_18202_", "_18203_", "_18204_", "_18205_", "_18206_", "rebuffer1335",
-    "rebuffer744", "rebuffer745"
+    "_11101_", "_11102_", "_11103_", "_11104_", "_18092_", "_18093_", "_18094_", "_18095_",
+    "_18096_", "_18097_", "_18098_", "_18099_", "_18100_", "_18101_", "_18102_", "rebuffer693",
+    "rebuffer694"
 ]
-reason = "the old label cone of u_eg.electron_q, with three of its repair buffers, is replaced by the new one (reports/6_eco_changes.txt of the ECO stage)"
+reason = "the old label cone of u_eg.electron_q, with two of its repair buffers, is replaced by the new one (reports/6_eco_changes.txt of the ECO stage)"
 
 # cells added, removed and resized within 3% of the partition's cells
 [[goal]]
@@ -61,22 +61,22 @@ input_ns = [-0.1, 8.0]
 [[timing.port]]
 name = "top_row_out"
 modes = ["func", "shift"]
-output_ns = [-0.55, 9.0]
+output_ns = [-0.55, 8.6]
 
 [[timing.port]]
 name = "right_col_out"
 modes = ["func", "shift"]
-output_ns = [-0.55, 9.0]
+output_ns = [-0.55, 8.6]
 
 [[timing.port]]
 name = "eg_*"
 modes = ["func", "shift"]
-output_ns = [-0.25, 8.0]
+output_ns = [-0.4, 8.0]
 
 [[timing.port]]
 name = "pi0_sum"
 modes = ["func", "shift"]
-output_ns = [0.0, 10.0]
+output_ns = [-0.2, 10.0]
 
 [[timing.port]]
 name = "scan_in"
