@@ -183,8 +183,12 @@ $(calo_core)/%: export TIE_SEPARATION = 3
 # beside most neighbors, and conb_1 breaks it beside some; both keep a site clear
 # on each side in every legalization.
 $(calo_core)/%: export PADDED_CELLS = sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0
+# Extraction read up to 1.44 times the estimated load of a net, so repair holds
+# each partition output to 70% of its load in the partition's constraints.
+$(calo_core)/%: export PART_LOAD_SDC = constraints/ecal_part.func.sdc
+$(calo_core)/%: export PART_LOAD_SHARE = 0.7
 calo_core_place_settings := PLACE_DENSITY SCAN_CHAINS SCAN_IN_PORT SCAN_OUT_PORT SCAN_LANE_HEIGHT SCAN_LOCKUP_CELL SCAN_HEAD_CHAINS \
-    PORT_BUFFER_CELL CASE_PORTS TIE_CELL TIE_LOW_PORT TIE_HIGH_PORT TIE_SEPARATION PADDED_CELLS
+    PORT_BUFFER_CELL CASE_PORTS TIE_CELL TIE_LOW_PORT TIE_HIGH_PORT TIE_SEPARATION PADDED_CELLS PART_LOAD_SHARE
 
 # clock tree and repair
 # Both trees and the macros' clock pins are balanced to the mean latency of the
@@ -226,15 +230,15 @@ calo_core_cell_gds := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd
 calo_core_sram_gds := $(calo_core_sram_kit)/gds/$(calo_core_sram).gds
 calo_core_part_gds := build/ecal_part/5_finish.gds
 
-calo_core_cts_settings := CASE_PORTS CTS_BUF_LIST CTS_ROOT_BUF CTS_MAX_SKEW CLOCK_BALANCE_TOLERANCE CLOCK_DELAY_CELLS \
+calo_core_cts_settings := PART_LOAD_SHARE CASE_PORTS CTS_BUF_LIST CTS_ROOT_BUF CTS_MAX_SKEW CLOCK_BALANCE_TOLERANCE CLOCK_DELAY_CELLS \
     SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN LAYOUT_SETTINGS
 
 calo_core_fp_scripts := flow/calo_core/1_floorplan.tcl flow/calo_core/pins.tcl flow/calo_core/scan.tcl \
     flow/calo_core/checks.tcl
 calo_core_place_scripts := flow/calo_core/2_place.tcl flow/calo_core/scan.tcl flow/calo_core/checks.tcl \
-    flow/calo_core/reports.tcl
+    flow/calo_core/reports.tcl flow/calo_core/loads.tcl constraints/ecal_part.func.sdc
 calo_core_cts_scripts := flow/calo_core/3_cts.tcl flow/calo_core/clocks.tcl flow/calo_core/checks.tcl \
-    flow/calo_core/reports.tcl tools/layout_settings.tcl
+    flow/calo_core/reports.tcl flow/calo_core/loads.tcl constraints/ecal_part.func.sdc tools/layout_settings.tcl
 calo_core_route_scripts := flow/calo_core/4_route.tcl $(calo_core_cts_scripts)
 
 # synthesis

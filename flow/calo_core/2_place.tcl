@@ -1,5 +1,6 @@
 set scripts [file dirname [info script]]
 source $scripts/checks.tcl
+source $scripts/loads.tcl
 source $scripts/scan.tcl
 set out $::env(RESULTS_DIR)
 set reports $::env(REPORTS_DIR)
@@ -65,6 +66,7 @@ puts "place: [llength $port_buffers] port buffers in line with their pins"
 
 # placement repair
 estimate_parasitics -placement
+limit_partition_loads
 repair_design
 repair_tie_fanout -separation $::env(TIE_SEPARATION) $::env(TIE_LOW_PORT)
 repair_tie_fanout -separation $::env(TIE_SEPARATION) $::env(TIE_HIGH_PORT)

@@ -1,5 +1,6 @@
 set scripts [file dirname [info script]]
 source $scripts/checks.tcl
+source $scripts/loads.tcl
 source $scripts/reports.tcl
 source $scripts/clocks.tcl
 source /opt/signoff/sdc.tcl
@@ -73,6 +74,7 @@ report_stage_timing $reports/3_cts_tree
 # repair at both corners: the test ports are freed for the limits of their trees,
 # and the scan enable for timing too, so that the shift paths get their hold cells
 unset_case_analysis [get_ports $::env(CASE_PORTS)]
+limit_partition_loads
 repair_design
 read_sdc $::env(SDC_FILE)
 unset_case_analysis [get_ports $::env(SCAN_ENABLE_PORT)]

@@ -1,5 +1,6 @@
 set scripts [file dirname [info script]]
 source $scripts/checks.tcl
+source $scripts/loads.tcl
 source $scripts/reports.tcl
 source $scripts/clocks.tcl
 source /opt/signoff/sdc.tcl
@@ -43,6 +44,7 @@ report_stage_timing $reports/4_route_global_first
 # repair on global routes, with the test ports free as in the tree stage
 global_route -start_incremental
 unset_case_analysis [get_ports $::env(CASE_PORTS)]
+limit_partition_loads
 repair_design
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
@@ -59,6 +61,7 @@ global_connect
 repair_antennas $::env(DIODE_CELL) -ratio_margin $::env(ANTENNA_RATIO_MARGIN)
 global_route -start_incremental
 unset_case_analysis [get_ports $::env(CASE_PORTS)]
+limit_partition_loads
 repair_design
 detailed_placement
 global_route -end_incremental
