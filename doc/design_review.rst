@@ -4,7 +4,10 @@ Design review
 Before design work the plan was worked through case by case against the
 specification, to find cases that break it. Rows R1 to R11 come from the
 review of the architecture and rows C1 to C4 from a second reading of the
-plan. Each gives the failing case, its severity, the fix now in the plan or
+plan. Rows A1 to A6 come from a reading of the plan and the integration notes
+as built, after layout had changed the partition outline, the die height, the
+table channels, the corridor card pins and the budgets; each of their cases
+was then run as a test on the design as it stood. Each gives the failing case, its severity, the fix now in the plan or
 the reason for none, and the bench run, CI check or layout run that covers
 it. No target of the specification was eased by a fix. Layout figures are at
 ss from the routed layouts and their whole sign-off runs unless the row says
@@ -170,3 +173,88 @@ estimates.
      - The core level's whole sign-off run counts each partition at its own
        run's power and each macro at 6 mW. Fed at the die edges, the drop is
        0.27% against 2% (run 201).
+   * - A1. The ``eg_*`` minimum budget was missed in ``u_part2``, while the
+       integration notes' budget table said it held: flat timing read -0.137
+       ns at ss on ``eg_sum`` and ``eg_position`` into the port-1 address of
+       ECAL table 2 against a budget of 0 ns. A partition rebuilt to its own
+       budget would hold these outputs only 0.05 ns past its clock and fail
+       hold into that address.
+     - medium
+     - Every early budget was set again from the worst share of ss and ff in
+       the four placements, with at least 0.1 ns in hand: ``eg_*`` -0.4 ns
+       (the share moved by 0.27 ns between two builds of the core level),
+       ``pi0_sum`` -0.2 ns, and the neighbor outputs -0.55 ns for the
+       board-edge hold of A3, with their late budget at 8.6 ns so that the
+       hold delay fits. The budget table gives the shares of run 600.
+     - ``make own-budgets`` (ss and ff, every placement, both modes) failed
+       on runs 102 and 202 and passes on run 600.
+   * - A2. Partition outputs were budgeted at 10 fF, about a quarter of what
+       they drive. At ss a ``buf_1`` output takes 0.31 ns at 10 fF and 0.70
+       ns at 40 fF, so a partition that met a late budget at 10 fF could miss
+       it by up to 0.4 ns in a placement, and its slew limit said nothing
+       about the core level's.
+     - medium
+     - Each output is constrained at the worst load of run 202's core level
+       plus 20% (50 to 135 fF) and keeps its 0.25 ns slew limit there. The
+       partition's timing view then allowed about 1 pF a pin, and the
+       rebuilt core level left nets of up to 184 fF on the outputs, so its
+       repair now holds every partition output pin to 70% of that load.
+     - ``make own-loads`` (extracted load of every partition output in the
+       four placements against its constraint) failed with 60 pins over on
+       the first rebuilt core level and passes on run 600. The partition's
+       sign-off run checks the slew at these loads, the core level's its own
+       limit on every net.
+   * - A3. The board-edge exchange had no hold rule. With a 0.2 ns trace and
+       the receiving chip's clock 0.5 ns behind the sender's, data that
+       changed 0.05 ns after the sender's edge reached the receiver 0.25 ns
+       before its own edge.
+     - medium
+     - The plan and the integration notes now hold neighboring chips' clocks
+       within 0.5 ns either way and the trace to at most 0.625 ns.
+       ``nbr_north_data`` has an output minimum of -0.5 ns, so the data is
+       held 0.5 ns past the clock, and ``nbr_south_data`` keeps its input
+       minimum of 0.0 ns, which covers the window with a trace of no delay.
+     - The core level's sign-off run times output hold on
+       ``nbr_north_data`` at ss and ff with the new minimum (+0.30 ns at ff
+       before the change, -0.20 ns with it before repair), and flat hold at
+       ff passes on run 600.
+   * - A4. A core reset could leave a crossing's beat 0 without its beat 1.
+       With ``rst_n`` falling in cycle 9 of a crossing whose beats were due
+       in cycles 11 and 12, beat 0 left and the result registers cleared
+       before beat 1.
+     - medium
+     - The formatter sends beat 1 whenever beat 0 has left, and starts no
+       beat 0 while the reset is asserted, so the beats come in pairs. The
+       interface specification's Resets section gives the exact edges.
+     - Bench run resets, with ``rst_n`` falling at four points in each of
+       cycles 8 to 12 of a crossing with run set, checks every beat 0 for its
+       beat 1. On the RTL before the fix it failed with 284 errors; it
+       passes now.
+   * - A5. The AXI port could take a transfer after the core side had
+       entered reset, since its registered copy of the core reset lagged the
+       core side by one ``axi_aclk`` edge.
+     - medium
+     - The take reads the synchronized core reset on ``clk`` directly, a
+       timed path of one ``clk`` period. A ready raised at the last edge
+       before the reset still completes its handshake one edge later, and
+       that transfer is answered SLVERR, as the specification's Resets
+       section states.
+     - Bench run resets, with ``rst_n`` falling near both clocks' edges in
+       each of the nine ``clk`` cycles before a table write, a table read
+       and a CTRL write, asserts that no ready rises once the core reset is
+       asserted. It found 18 such readies on the RTL before the fix and
+       passes now.
+   * - A6. Text did not match the design as built: partition 0's outputs do
+       not settle to zero during reset, the south pins stand under the north
+       pins, the channel between partitions 1 and 2 below the corner is 19.04
+       um (28 met3 tracks), R7 had either reset clearing ``run``, and the
+       Memories section had a table read every cycle.
+     - low
+     - The documents were corrected to the design. Partition 0's candidate
+       outputs follow ``nbr_south_data`` during reset because the neighbor
+       stage has no reset. Port 1 reads only for crossings taken with run
+       set.
+     - Checked against the RTL, the pin scripts and the routed DEF. A
+       simulation of the partition in reset showed ``eg_sum`` at 2046 with a
+       row below of all ones.
+
