@@ -12,6 +12,7 @@ include flow/calo_core.mk
 include flow/eco.mk
 include flow/calo_core_eco.mk
 include flow/own_checks.mk
+include formal/formal.mk
 include flow/handoff.mk
 
 .PHONY: help ci ci-function lock check-docs check-cases place views picture
@@ -25,6 +26,7 @@ help:
 	@echo "make signoff        every level to GDS, the ECO included, sign-off and the own checks"
 	@echo "make handoff        the hand-off views of both levels with the ECO, in build/handoff"
 	@echo "make ci             what continuous integration runs"
+	@echo "make proof          property proofs of the page check (outside CI)"
 
 lock:
 	$(SIGNOFF) lock
