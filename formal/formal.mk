@@ -1,7 +1,7 @@
 # property proofs of the core level, outside continuous integration
 
 FORMAL_DIR := build/formal
-FORMAL_TASKS := prove margin held_valids held_valids_short_reset
+FORMAL_TASKS := prove margin held_valids held_valids_two_samples held_valids_short_reset
 FORMAL_WITNESS := $(FORMAL_DIR)/bin/yosys-witness
 FORMAL_JOBS ?= 4
 
