@@ -13,6 +13,7 @@ include flow/eco.mk
 include flow/calo_core_eco.mk
 include flow/own_checks.mk
 include formal/formal.mk
+include formal/lookup_mutants.mk
 include flow/handoff.mk
 
 .PHONY: help ci ci-function lock check-docs check-cases place views picture
@@ -27,6 +28,7 @@ help:
 	@echo "make handoff        the hand-off views of both levels with the ECO, in build/handoff"
 	@echo "make ci             what continuous integration runs"
 	@echo "make proof          property proofs of the page check (outside CI)"
+	@echo "make proof-lookup-mutants  proof that the two lookup survivors change no port (outside CI)"
 
 lock:
 	$(SIGNOFF) lock
