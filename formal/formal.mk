@@ -23,7 +23,7 @@ proof: $(FORMAL_WITNESS)
 	cd formal && sby -f -j $(FORMAL_JOBS) --witness $(CURDIR)/$(FORMAL_WITNESS) \
 	    --prefix $(CURDIR)/$(FORMAL_DIR)/page_drain page_drain.sby $(FORMAL_TASKS)
 
-# the closest write to a drained page, as a counterexample trace (about 15 minutes)
+# the closest write to a drained page, as a counterexample trace (up to 15 minutes)
 proof-closest: $(FORMAL_WITNESS)
 	cd formal && sby -f --witness $(CURDIR)/$(FORMAL_WITNESS) \
 	    --prefix $(CURDIR)/$(FORMAL_DIR)/page_drain page_drain.sby closest
