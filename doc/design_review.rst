@@ -257,4 +257,17 @@ estimates.
      - Checked against the RTL, the pin scripts and the routed DEF. A
        simulation of the partition in reset showed ``eg_sum`` at 2046 with a
        row below of all ones.
+   * - A7. The refusal of a table write to a page that a switch has just
+       left, while only crossings in flight still carry it, was never reached
+       by the bench, so nothing showed whether it could happen.
+     - low
+     - None needed: the CTRL write's round trip outlasts the drain by at
+       least one cycle, so the refusal cannot be reached from the ports. The
+       interface specification's Register map says so, and the check stays
+       as a guard.
+     - Proved by a property check on the RTL for any AXI4-Lite master and
+       resets of any length (``make proof``; a master that breaks the reset
+       rule gives the expected counterexample). Bench run pages presents the
+       earliest write to the old page after each of 8 switches, and each is
+       done and answered OKAY.
 

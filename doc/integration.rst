@@ -250,13 +250,14 @@ To switch pages while the core runs:
 
 #. Write the new page ``Q`` of every table, while page ``P`` stays in force.
 #. Write CTRL with ``page`` = ``Q`` and ``run`` set.
-#. Read STATUS until ``switching`` is 0. Page ``P`` is then free and may be
-   rewritten.
+#. Once the CTRL write has been answered, page ``P`` is free and may be
+   rewritten. STATUS ``switching`` shows the last crossings of ``P`` still
+   in flight, but no write can reach the page check before they have made
+   their last lookup.
 
-After ``run`` is cleared, the page in force stays in use for up to 8 cycles of
-``clk`` while the last crossings finish their lookups, and STATUS does not
-show it. A write to that page in this time is refused with SLVERR, and
-software repeats it.
+The same holds after ``run`` is cleared: the round trip of the CTRL write
+outlasts the last lookups, so a write to the page that was in force is not
+refused.
 
 Power
 -----

@@ -446,14 +446,24 @@ Addresses are byte addresses; bits [1:0] are ignored.
 strobes are not used there.
 
 A page is in use while it is ``CTRL.page`` and ``CTRL.run`` is set, and
-while any crossing that was taken with ``run`` set and carries it has not
-finished its last table read. A table write to a word of a page in use is
-refused with SLVERR and writes nothing. The check is made in the cycle that
-drives the memory's write port, so a switch of page is seen by every write
-answered after the switch's own response. Reads of any page are allowed at
-any time. Since a crossing's last read happens within 8 cycles of its first
-cycle, software that has switched the page can write the old page once
-STATUS.switching is 0.
+while any crossing that was taken with ``run`` set and carries it has not yet
+presented its last table address. A table write to a word of a page in use
+is refused with SLVERR and writes nothing. The check is made in the cycle
+that drives the memory's write port, so a switch of page is seen by every
+write answered after the switch's own response. Reads of any page are
+allowed at any time.
+
+A table write is never refused for a crossing in flight alone. The first
+transfer after the CTRL write that moves the page off or clears ``run``
+reaches the check at least 8 cycles of ``clk`` after that CTRL write takes
+effect, while a crossing that carries the old page keeps it in use for at
+most 6 cycles after that. Software may therefore write the old page as soon
+as the CTRL write has been answered. This holds for resets of any length
+when the master keeps its valids low while ``axi_aresetn`` is low, as AXI
+requires, and for any master when ``axi_aresetn`` is held for its shortest
+assertion. A property check on the RTL proves it (``make proof``), so the
+refusal for a crossing in flight cannot be reached from the ports and stays
+in the design as a guard.
 
 Resets
 ------
