@@ -86,5 +86,8 @@ scan_flush_simulator = poppy sim --timescale 1ns/1ps --top scan_flush_tb --seed 
   $(if $(filter calo_core,$(1)),-DCORE_LEVEL) $(addprefix -v ,$(SIM_CELLS)) \
   $(if $(2),-sdf max:scan_flush_tb.dut=$(2) -sdf_port_wires,-DFUNCTIONAL -DUNIT_DELAY=)
 
+# the simulator's summary of an annotated SDF file, which every flush must print
+SCAN_SDF_SUMMARY := ^\[sdf\] .*: cells [0-9]+/[0-9]+ matched
+
 # what the simulator prints when part of an SDF file found nothing to annotate
 SCAN_SDF_FAULTS := [1-9][0-9]* not found|[1-9][0-9]* CELLTYPE mismatch|[1-9][0-9]* unresolved|parse errors [1-9]|, [1-9][0-9]* not,
