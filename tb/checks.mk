@@ -63,6 +63,8 @@ $(addprefix scan-flush-,$(scan_runs)): scan-flush-%: tb/scan_flush_tb.sv signoff
 	    --simulator "$(call scan_flush_simulator,$(scan_level),$(scan_out)/delays.sdf)" $(call scan_options,$(scan_level))
 	@if grep -E '$(SCAN_SDF_FAULTS)' $(scan_out)/flush.log; then \
 	    echo "$(scan_out)/flush.log: delays that found nothing to annotate"; exit 1; fi
+	@grep -q -E '$(SCAN_SDF_SUMMARY)' $(scan_out)/flush.log || { \
+	    echo "$(scan_out)/flush.log: no annotation summary of the delay file, so its use is unknown"; exit 1; }
 
 # zero-delay flush of a stage before the clock tree, such as the placed netlist
 SCAN_STAGE ?= 2_place
