@@ -26,3 +26,6 @@ neutral-pion validation core, ``calo_core``, and its hardened partition,
        resets, receiver, board edges, supplies and their feed points),
        software procedures, power, the partition's pins and budgets, hand-off
        views, the ECO and make targets
+   * - `Release <release.html>`_
+     - release 1.0: the signed-off commit, each level's verdict, the hand-off
+       set, what is open and how to rebuild

@@ -354,21 +354,25 @@ placement face the south pins of the next across the channel.
        ``eg_sum``, ``eg_position``, ``eg_electron``, ``eg_card_b``, ``clk``,
        ``rst_n``, ``scan_en``, ``pi0_sum``
 
-The partition has no ``scan_mode`` port. Its port budgets were written from
-the first flat timing (run 102), which measured the outside share that each
-port uses in all four placements at both corners, and are fixed with the RTL
-freeze. The table
-gives each budget beside the worst share of the four placements and the margin
+The partition has no ``scan_mode`` port. Its port budgets were written at
+the RTL freeze, set again from the first flat timing (run 102), and set again
+in run 500 from the flat timing of the core level rebuilt with the reset
+changes, so that each early budget set then keeps at least 0.1 ns over the
+worst share of ss and ff in the four placements. The table gives each budget beside
+the worst share of the four placements at ss and ff in run 600 and the margin
 left. A late share must stay within its budget and an early share at or above
 it. Early budgets below zero let data arrive before the mean clock arrival at
 the partition's registers.
 
 Each functional input leaves 12.475 - 8.0 - 0.375 = 4.1 ns inside the
-partition, and each neighbor output 12.475 - 9.0 - 0.375 = 3.1 ns. A neighbor
-transfer from one partition to the next therefore has 3.1 ns in the sender,
-4.1 ns in the receiver and 4.9 ns for the channel between them. The pi0 sum
+partition, and each neighbor output 12.475 - 8.6 - 0.375 = 3.5 ns. A neighbor
+transfer from one partition to the next therefore has 3.5 ns in the sender,
+4.1 ns in the receiver and 4.5 ns for the channel between them. The neighbor
+outputs are held 0.55 ns past the clock, since ``u_part3`` drives
+``nbr_north_data``, which the board-edge window holds 0.5 ns past the chip's
+clock, and the core level adds little delay on that path. The pi0 sum
 leaves 2.1 ns inside for its register and driver, since the core level's
-sorter needs 9.1 ns of the cycle. On the card inputs the core level has the
+sorter takes up to 8.3 ns of the cycle (run 600). On the card inputs the core level has the
 3.0 ns between the chip's input delay of 5.0 ns and the partition's 8.0 ns, for
 the input buffer and a route of up to about 1.6 mm. In the ``shift`` mode the
 scan ports keep 50 - 25.0 - 0.375 = 24.6 ns inside.
@@ -377,7 +381,9 @@ Each output is loaded in the partition's constraints with the worst load
 that the core level puts on it in the four placements, extracted at ss (wire
 and sink pins), plus 20%, and limited there to a slew of 0.25 ns. The core
 level's limit is 0.75 ns. ``make own-loads`` measures the loads again on every
-core-level layout and fails where a net exceeds its constraint.
+core-level layout and fails where a net exceeds its constraint. The core
+level's repair holds each partition output pin to 70% of its constrained
+load, which leaves room for the step from estimated to extracted wires.
 
 .. list-table:: Partition output loads (fF)
    :header-rows: 1
@@ -410,7 +416,7 @@ core-level layout and fails where a net exceeds its constraint.
      - 135
      - 110.5
 
-.. list-table:: Partition budgets, with the shares of the first flat timing (ns)
+.. list-table:: Partition budgets, with the worst shares of run 600 (ns)
    :header-rows: 1
 
    * - ports
@@ -426,38 +432,110 @@ core-level layout and fails where a net exceeds its constraint.
      - in
      - ``func``, ``shift``
      - 8.0
-     - 7.289
-     - 0.711
+     - 7.077
+     - 0.923
      - -0.1
-     - -0.031
-     - 0.069
+     - -0.013
+     - 0.087
    * - ``row_below_in``, ``corner_in``
      - in
      - ``func``, ``shift``
      - 8.0
-     - 7.325
-     - 0.675
+     - 7.342
+     - 0.658
      - -0.1
-     - -0.032
-     - 0.068
+     - 0.016
+     - 0.116
    * - ``left_col_in``
      - in
      - ``func``, ``shift``
      - 8.0
-     - 2.855
-     - 5.145
+     - 3.261
+     - 4.739
      - -0.1
-     - 0.282
-     - 0.382
+     - 0.650
+     - 0.750
    * - ``rst_n``
      - in
      - ``func``, ``shift``
      - 8.0
-     - 3.462
-     - 4.538
+     - 4.230
+     - 3.770
      - -0.1
-     - 0.587
-     - 0.687
+     - 1.053
+     - 1.153
+   * - ``top_row_out``
+     - out
+     - ``func``, ``shift``
+     - 8.6
+     - 7.967
+     - 0.633
+     - -0.55
+     - -0.307
+     - 0.243
+   * - ``right_col_out``
+     - out
+     - ``func``, ``shift``
+     - 8.6
+     - 7.940
+     - 0.660
+     - -0.55
+     - -0.306
+     - 0.244
+   * - ``eg_*``
+     - out
+     - ``func``, ``shift``
+     - 8.0
+     - 1.310
+     - 6.690
+     - -0.4
+     - -0.111
+     - 0.289
+   * - ``pi0_sum``
+     - out
+     - ``func``, ``shift``
+     - 10.0
+     - 8.303
+     - 1.697
+     - -0.2
+     - 0.086
+     - 0.286
+   * - ``scan_in``
+     - in
+     - ``func``
+     - 8.0
+     - 6.950
+     - 1.050
+     - 0.0
+     - 0.098
+     - 0.098
+   * - ``scan_out``
+     - out
+     - ``func``
+     - 8.0
+     - 7.475
+     - 0.525
+     - 0.0
+     - 0.200
+     - 0.200
+   * - ``scan_in``
+     - in
+     - ``shift``
+     - 25.0
+     - 21.950
+     - 3.050
+     - 0.0
+     - 0.098
+     - 0.098
+   * - ``scan_out``
+     - out
+     - ``shift``
+     - 25.0
+     - 21.875
+     - 3.125
+     - 0.0
+     - 0.200
+     - 0.200
    * - ``scan_en``
      - in
      - ``func``, ``shift``
@@ -467,85 +545,16 @@ core-level layout and fails where a net exceeds its constraint.
      - 0.0
      -
      -
-   * - ``top_row_out``
-     - out
-     - ``func``, ``shift``
-     - 9.0
-     - 8.396
-     - 0.604
-     - 0.0
-     - 0.124
-     - 0.124
-   * - ``right_col_out``
-     - out
-     - ``func``, ``shift``
-     - 9.0
-     - 7.661
-     - 1.339
-     - 0.0
-     - 0.173
-     - 0.173
-   * - ``eg_*``
-     - out
-     - ``func``, ``shift``
-     - 8.0
-     - 1.621
-     - 6.379
-     - 0.0
-     - 0.083
-     - 0.083
-   * - ``pi0_sum``
-     - out
-     - ``func``, ``shift``
-     - 10.0
-     - 9.119
-     - 0.881
-     - 0.0
-     - 0.121
-     - 0.121
-   * - ``scan_in``
-     - in
-     - ``func``
-     - 8.0
-     - 6.414
-     - 1.586
-     - 0.0
-     - 0.064
-     - 0.064
-   * - ``scan_out``
-     - out
-     - ``func``
-     - 8.0
-     - 7.482
-     - 0.518
-     - 0.0
-     - 0.242
-     - 0.242
-   * - ``scan_in``
-     - in
-     - ``shift``
-     - 25.0
-     - 21.414
-     - 3.586
-     - 0.0
-     - 0.064
-     - 0.064
-   * - ``scan_out``
-     - out
-     - ``shift``
-     - 25.0
-     - 21.882
-     - 3.118
-     - 0.0
-     - 0.242
-     - 0.242
 
-The shares were measured on the partition layout before these budgets, with
-its extracted parasitics and those of the core level. ``scan_en`` is held by
+The shares are those of the routed partition and core level of run 600,
+with their extracted parasitics, the worst of ss and ff, of the four
+placements and of the passes with and without the ECO. ``scan_en`` is held by
 case analysis in both modes, so flat timing gives it no share. The worst late
-shares are those of ``u_part0`` (``pi0_sum``, ``card_data``, ``row_below_in``),
-``u_part3`` (``top_row_out``, which drives ``nbr_north_data``) and ``u_part1``
-(the scan ports).
+shares are those of ``u_part0`` (``card_data``, ``row_below_in``) and
+``u_part3`` (``top_row_out`` and ``right_col_out``, which drive
+``nbr_north_data``). The early budgets set in run 500 keep at least 0.24 ns
+over their worst share; the card and scan inputs, whose budgets date from run
+102, keep 0.087 and 0.098 ns.
 
 Hand-off views
 --------------
@@ -667,17 +676,19 @@ The late electron rule of the specification is taken as an ECO on the
 partition's routed database, while the committed RTL stays at the freeze.
 ``make eco`` applies the change to a copy of the project under
 ``build/eco/src``, synthesizes the labeller's new cone and replaces the old
-cone in the routed layout. On the layout of run 102 it adds 12 cells and
-removes 17 of the 12,383 placed cells (0.23%, against the limit of 3%), and
-leaves the outline, pins and every other cell in place (run 401). The partition's whole
-sign-off run on the ECO passes with the figures of the frozen layout (setup
-+0.462 ns at ss, hold +0.086 ns at ff, 13.10 mW). The core level takes the ECO
+cone in the routed layout. On the layout of run 500 it adds 12 cells and
+removes 17 of the 12,810 placed cells (0.23%, against the limit of 3%), and
+leaves the outline, pins and every other cell in place (runs 501 and 600).
+The partition's whole sign-off run on the ECO passes with the figures of the
+frozen layout (setup +0.291 ns at ss, hold +0.091 ns at ff, 13.77 mW). The
+patch in ``eco/`` holds the source change alone, and make writes the expected
+results of the changed model into the copy. The core level takes the ECO
 partition without any change to its own layout, since the outline and pins
 are the same. Only its merged GDS and the partition's views change.
 
 The old highest-cell index logic stays in the ECO layout, although the new
-rule no longer reads it and it feeds no output. It is 1,950 cells, 15.7% of
-the partition (run 401): the row comparisons and larger-cell multiplexers of
+rule no longer reads it and it feeds no output. It is 1,964 cells, 15.3% of
+the partition (run 501): the row comparisons and larger-cell multiplexers of
 the cluster sums, the index through the five levels of the highest search,
 and its 18 registers, which also sit in the scan chains. Removing it would
 touch over five times the 3% that the specification allows an ECO, so it is
@@ -711,10 +722,22 @@ Make targets
        configuration (``make calo_core-eco-signoff`` runs it)
    * - ``make own-checks``
      - flat timing of both levels, partition budgets in each placement,
-       clock skew, outline and channels
+       clock skew, partition output loads, outline and channels
+       (``make own-checks-eco`` repeats the first four with the ECO
+       partition)
+   * - ``make scan-flush``
+     - the scan flush of both levels' routed netlists with their delays at ss
+       and ff (``make scan-flush-eco`` with the ECO partition)
+   * - ``make handoff``
+     - every hand-off view in ``build/handoff/``, with the flat netlist
+       proved equal to the ECO's RTL
+   * - ``make proof``
+     - the property check that a table write is never refused for a
+       crossing in flight alone (outside CI, about 3 minutes)
    * - ``make ci``
      - what continuous integration runs: ``lock``, ``check-docs``,
-       ``ci-function``, ``ci-ecal_part`` and ``ci-calo_core``
+       ``check-cases``, ``ci-function``, ``ci-ecal_part`` and
+       ``ci-calo_core``
    * - ``make ci-function``
      - sign-off checks lock, design, bench, coverage and mutants of the core
        level, and lock and design of the partition

@@ -161,3 +161,52 @@ Overflow is global routing's, DRC the router checker's count.
      - n/a
      - n/a
      - n/a
+   * - 500
+     - ``ecal_part``
+     - GDS; output loads and budgets from flat timing, three builds
+     - +0.290
+     - 0
+     - +0.091 (ff)
+     - 0
+     - 0, deck 0
+     - 120,023
+
+   * - 501
+     - ``ecal_part``, ECO
+     - GDS on the run 500 partition, except list renewed
+     - +0.291
+     - 0
+     - +0.091 (ff)
+     - incremental
+     - 0, deck 0
+     - 119,999
+
+   * - 502
+     - ``calo_core``
+     - GDS with the reset changes, board-edge hold and held partition loads
+     - +1.550
+     - 0
+     - +0.099 (ff)
+     - 0
+     - 0, deck 0
+     - 187,323 (cells)
+
+   * - 600
+     - both, with the ECO
+     - clean ``make signoff`` of dc7b164: four SIGNOFF PASS, every own check passed
+     - +0.290, +1.550 (flat +0.384)
+     - 0
+     - +0.091, +0.099 (ff)
+     - 0
+     - 0, deck 0
+     - as runs 500 to 502
+
+   * - 601
+     - both, with the ECO
+     - ``make handoff`` on run 600's build, flat netlist proved
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
