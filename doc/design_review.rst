@@ -7,7 +7,9 @@ review of the architecture and rows C1 to C4 from a second reading of the
 plan. Rows A1 to A6 come from a reading of the plan and the integration notes
 as built, after layout had changed the partition outline, the die height, the
 table channels, the corridor card pins and the budgets; each of their cases
-was then run as a test on the design as it stood. Each gives the failing case, its severity, the fix now in the plan or
+was then run as a test on the design as it stood. Rows A8 to A15 come from a
+second such reading after those fixes, of the documents alone, with the
+budgets recomputed by hand. Each gives the failing case, its severity, the fix now in the plan or
 the reason for none, and the bench run, CI check or layout run that covers
 it. No target of the specification was eased by a fix. Layout figures are at
 ss from the routed layouts and their whole sign-off runs unless the row says
@@ -270,4 +272,74 @@ estimates.
        rule gives the expected counterexample). Bench run pages presents the
        earliest write to the old page after each of 8 switches, and each is
        done and answered OKAY.
+   * - A8. The board-edge window was stated at the mean clock arrival of each
+       chip's registers, which a board cannot see. With the same edge at both
+       clock pins, a sender at ff and a receiver at ss clock their registers
+       2.1 ns apart, and hold fails by 1.6 ns.
+     - medium
+     - The integration notes now say that the window is at the registers,
+       give the insertion delay from the clock pin (1.32 ns at ff to 3.56 ns
+       at ss, run 600), and require the board or the chip's clock
+       distribution to absorb the difference between two chips, which on one
+       board is that of process alone.
+     - A document correction; no run.
+   * - A9. The 1.125 ns left between the two blocks' port delays was given
+       to the clock offset and the board trace alone, with nothing for the
+       chips' pads and routes.
+     - medium
+     - The plan and the integration notes now give the 0.625 ns left after
+       the clock window to everything between the two blocks' pins: both
+       chips' routes and pads and the board trace.
+     - A document correction; no run.
+   * - A10. Integration figures (mean clock arrival, power, IR drop, the
+       ``axi_aclk`` offset) were those of run 202, not of the hand-off
+       layout.
+     - medium
+     - Restated from run 600 on the ECO partition: ``clk`` arrives at 3.560,
+       1.987 and 1.321 ns at ss, tt and ff, 130.2 mW, 0.28%, and the
+       ``axi_aclk`` registers 0.16 ns before the core registers at ss.
+     - Run 600 and the sign-off command's mean clock arrival on its layout.
+   * - A11. The partition's input early budgets keep 0.087 ns (card
+       inputs), 0.098 ns (``scan_in``) and 0.116 ns (row below and corner)
+       over their worst share, under the 0.1 ns that the rebudget aimed at,
+       and the text said otherwise.
+     - low
+     - The text now gives each margin. The budgets were left as they are,
+       since every check passes and a change would rebuild both levels;
+       a core level whose clock moves by more than that against the
+       partitions would break them, and the budget check would show it.
+     - ``make own-budgets`` in run 600.
+   * - A12. Nothing required neighboring chips to take the same crossing in
+       the same cycle. A board below one cycle late would give card B of
+       the upper chip card A's top row as its row below.
+     - low
+     - The integration notes now require card A of a crossing in the same
+       ``clk`` cycle in every chip, with ``card_first`` in the same phase.
+     - A document correction; no run.
+   * - A13. "After either reset is released, the slave takes a transfer
+       within 8 cycles" failed while the other reset was still held: with
+       ``rst_n`` released 8 ``axi_aclk`` cycles after ``axi_aresetn``, the
+       first ready rose 10 cycles after the AXI release.
+     - low
+     - The interface specification now counts the 8 cycles from the later
+       of the two releases.
+     - Bench run resets (an access in the first cycle after each release,
+       each reset alone and both together) passes; it has no trial with one
+       reset held long after the other is released.
+   * - A14. A reset of the AXI domain alone was said to keep CTRL, while a
+       dropped CTRL write may already have been done.
+     - low
+     - The interface specification now says that a dropped CTRL write has
+       been done whole or not at all, as for a table write.
+     - Bench run resets (the AXI reset in each cycle of a CTRL write).
+   * - A15. Partition inputs are timed inside the partition with a
+       ``buf_4`` drive, while the core level delivers them with slews of up
+       to 0.46 ns at ss (``card_data`` and ``scan_in``, run 600), so a
+       partition that just met an input budget could miss it in place.
+     - low
+     - None in the partition's constraints: the locked limits fix the drive
+       of every port at ``buf_4``. Flat timing, which uses the real slews,
+       keeps +0.384 ns of setup, and the smallest input late margin is
+       0.658 ns.
+     - Flat timing and ``make own-budgets`` in run 600.
 

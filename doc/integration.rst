@@ -122,7 +122,7 @@ therefore comes out of the outside share of each port budget in the plan's
 Port timing section. The chip's own tree must be balanced against the mean
 arrivals below, which run from the clock pin to the block's registers.
 
-.. list-table:: Mean clock arrival at the registers, whole sign-off run of run 202 (ns)
+.. list-table:: Mean clock arrival at the registers, run 600 on the ECO partition (ns)
    :header-rows: 1
 
    * - clock
@@ -130,16 +130,17 @@ arrivals below, which run from the clock pin to the block's registers.
      - tt, 25 C, 1.80 V
      - ff, -40 C, 1.95 V
    * - ``clk``
-     - 3.342
-     - 1.859
-     - 1.233
+     - 3.560
+     - 1.987
+     - 1.321
    * - ``axi_aclk``
-     - 3.100
-     - 1.693
-     - 1.127
+     - 3.397
+     - 1.862
+     - 1.239
 
-The ECO keeps the core level's layout, so the figures hold for both passes
-(run 203).
+The figures are the sign-off command's mean clock arrival on the routed core
+level and its extracted wires. The ECO keeps the core level's layout, so they
+hold for both passes.
 
 Resets
 ------
@@ -200,13 +201,27 @@ Board edges
 ``nbr_north_data`` of one chip drives ``nbr_south_data`` of the chip on the
 board above, bit for bit. Both stand in line with partition 3's and partition
 0's neighbor pins, above and below the partition column (x = 813.1 to
-1151.2 um). The board must hold the clocks of two neighboring chips within
-0.5 ns of each other, either way, at the mean clock arrival of their
-registers, and the board trace to at most 0.625 ns. Each chip holds
-``nbr_north_data`` for 0.5 ns after its clock and takes ``nbr_south_data``
-as changing no earlier than its own edge, so hold is met across the window
-with a trace of any length down to zero. The plan's Port timing section
-derives these figures. A chip with no board below must tie
+1151.2 um). The clocks of two neighboring chips must stand within 0.5 ns of
+each other, either way, at the mean clock arrival of the block's registers
+in each chip. Each chip holds ``nbr_north_data`` for 0.5 ns after that
+arrival and takes ``nbr_south_data`` as changing no earlier than its own, so
+hold is met across the window with no delay at all between the two blocks'
+pins. Between the blocks' pins everything else must fit in 0.625 ns: the
+route and pad on the driving chip, the board trace, and the pad and route on
+the receiving chip. The plan's Port timing section derives these figures.
+
+The window is at the registers, not at the chips' clock pins. The block's
+insertion delay from its clock pin runs from 1.32 ns at ff to 3.56 ns at ss
+(run 600). Two chips on one board share its supply and temperature, so their
+insertion delays differ by process alone, but a board that aligns the clock
+pins must still leave room for that difference, or the chips' clock
+distribution must align a point inside each tree, for example by a deskew
+loop fed back from it.
+
+Neighboring chips must also run in step: each must take card A of a crossing
+in the same ``clk`` cycle, with ``card_first`` in the same phase, since the
+row below of one chip's crossing is the top row of the same crossing in the
+chip below. A chip with no board below must tie
 ``nbr_south_data`` to zero, so that the clusters on the region's bottom edge
 see empty cells. A chip with no
 board above leaves ``nbr_north_data`` open.
@@ -290,7 +305,7 @@ The straps below the corner run the whole width of the block. Those above it
 start at the west edge and end at x = 1188.4 um, 1.6 um inside the west notch
 edge, where the receiver's quarter begins. The chip must join them there,
 through the receiver block's grid or a connection of its own along that edge.
-The IR analysis of runs 201 and 202 feeds every strap at both ends (162
+The IR analysis of run 600 feeds every strap at both ends (162
 points for ``VDD`` and 164 for ``VSS``), and no analysis was run with the
 notch edge left unfed.
 
@@ -300,17 +315,17 @@ notch edge left unfed.
    * - consumer
      - power
    * - each partition
-     - 13.1 mW
+     - 13.8 mW
    * - core level, with the four partitions and the six macros
-     - 127.1 mW
+     - 130.2 mW
 
-The partition's figure is that of its whole sign-off runs (13.11 mW in run
-102, 13.10 mW with the ECO in run 401), and the core level's that of its
-whole run in run 202 (127.0 mW on the ECO partition in run 203). The
+The partition's figure is that of its whole sign-off runs in run 600 (13.78
+mW, 13.77 mW with the ECO), and the core level's that of its whole run in
+run 600 (130.1 mW on the ECO partition). The
 core-level figure counts each partition at the power of its own run and each
 macro at 6 mW at full read rate, since the macro models carry no power. Fed
-at the points above, the core level's static drop is 0.27% (4.82 mV) against
-its share of 2%.
+at the points above, the core level's static drop is 0.28% (4.97 mV) against
+its share of 2% (run 600).
 
 Partition
 ---------
@@ -358,7 +373,8 @@ The partition has no ``scan_mode`` port. Its port budgets were written at
 the RTL freeze, set again from the first flat timing (run 102), and set again
 in run 500 from the flat timing of the core level rebuilt with the reset
 changes, so that each early budget set then keeps at least 0.1 ns over the
-worst share of ss and ff in the four placements. The table gives each budget beside
+worst share of ss and ff in the four placements, which the input budgets do
+not. The table gives each budget beside
 the worst share of the four placements at ss and ff in run 600 and the margin
 left. A late share must stay within its budget and an early share at or above
 it. Early budgets below zero let data arrive before the mean clock arrival at
@@ -378,8 +394,8 @@ the input buffer and a route of up to about 1.6 mm. In the ``shift`` mode the
 scan ports keep 50 - 25.0 - 0.375 = 24.6 ns inside.
 
 Each output is loaded in the partition's constraints with the worst load
-that the core level puts on it in the four placements, extracted at ss (wire
-and sink pins), plus 20%, and limited there to a slew of 0.25 ns. The core
+that the core level of run 202 put on it in the four placements, extracted at
+ss (wire and sink pins), plus 20%, and limited there to a slew of 0.25 ns. The core
 level's limit is 0.75 ns. ``make own-loads`` measures the loads again on every
 core-level layout and fails where a net exceeds its constraint. The core
 level's repair holds each partition output pin to 70% of its constrained
@@ -390,31 +406,40 @@ load, which leaves room for the step from estimated to extracted wires.
 
    * - ports
      - load in the constraints
-     - worst extracted load (run 202)
+     - worst extracted load, run 202
+     - worst extracted load, run 600
    * - ``top_row_out``
      - 50
      - 41.4
+     - 23.2
    * - ``right_col_out``
      - 55
      - 43.9
+     - 21.7
    * - ``eg_card_b``
      - 65
      - 52.8
+     - 14.4
    * - ``eg_electron``
      - 70
      - 57.5
+     - 13.7
    * - ``eg_position``
      - 85
      - 70.5
+     - 42.1
    * - ``eg_sum``
      - 90
      - 73.5
+     - 37.2
    * - ``pi0_sum``
      - 75
      - 61.0
+     - 34.1
    * - ``scan_out``
      - 135
      - 110.5
+     - 57.2
 
 .. list-table:: Partition budgets, with the worst shares of run 600 (ns)
    :header-rows: 1
@@ -552,9 +577,12 @@ placements and of the passes with and without the ECO. ``scan_en`` is held by
 case analysis in both modes, so flat timing gives it no share. The worst late
 shares are those of ``u_part0`` (``card_data``, ``row_below_in``) and
 ``u_part3`` (``top_row_out`` and ``right_col_out``, which drive
-``nbr_north_data``). The early budgets set in run 500 keep at least 0.24 ns
-over their worst share; the card and scan inputs, whose budgets date from run
-102, keep 0.087 and 0.098 ns.
+``nbr_north_data``). The output budgets set in run 500 keep at least 0.24
+ns over their worst early share. The input budgets date from run 102 and keep
+less: 0.087 ns on the card inputs, 0.098 ns on ``scan_in`` and 0.116 ns on
+the row below and corner inputs. A core level rebuilt with its clock moved
+by more than that against the partitions would break them, as the shift of
+0.27 ns between two builds in run 500 shows for the outputs.
 
 Hand-off views
 --------------

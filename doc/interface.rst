@@ -555,10 +555,12 @@ release until software sets ``run`` and a crossing has been taken with it.
 A reset of the AXI domain alone drops any transfer in flight and gives no
 response for it. The core side forgets the request, so no stale response
 follows the reset. A table write of the dropped transfer has either been done
-whole or not at all. CTRL keeps its value and the crossings run on.
+whole or not at all, and so has a dropped CTRL write: CTRL holds either its
+old value or the value of that write, and otherwise keeps its value. The
+crossings run on.
 
-After either reset is released, the slave takes a transfer within 8 cycles
-of ``axi_aclk``. A transfer presented in the first cycle after the release is
+Once both resets are released, the slave takes a transfer within 8 cycles of
+``axi_aclk`` of the later release. A transfer presented in the first cycle after the release is
 held off by ``awready`` or ``arready`` until then, and completes normally.
 
 Test

@@ -316,9 +316,9 @@ of the partition's timing view, because neighbor cells pass flop to flop from
 one partition to the next. Each macro's clock pin and its read registers hang
 on one branch, so that skew between them does not come out of the half-cycle
 read. The ``axi_aclk`` tree is local to the strip and is balanced against
-``clk`` at the registers where the two domains meet. As routed (run 202),
+``clk`` at the registers where the two domains meet. As routed (run 600),
 the ``axi_aclk`` registers, behind delay stages at the root of their tree,
-see their clock at most 0.25 ns before the core registers at ss. The
+see their clock on average 0.16 ns before the core registers at ss. The
 integration notes give the mean clock arrival of both at every corner.
 
 Both resets are asynchronous at the pins. Each passes a two-flop synchronizer
@@ -828,8 +828,9 @@ edge. The board trace and the clock offset between the two chips therefore
 share 1.125 ns, and each chip's 375 ps uncertainty stays inside its own half.
 
 The clocks of two neighboring chips, taken at the mean clock arrival of each
-chip's registers, may differ by at most 0.5 ns either way, which leaves the
-board trace at most 0.625 ns. For hold, the driving chip keeps
+chip's registers, may differ by at most 0.5 ns either way. That leaves 0.625
+ns for everything between the two blocks' pins: the routes and pads of both
+chips and the board trace. For hold, the driving chip keeps
 ``nbr_north_data`` unchanged until 0.5 ns after its clock (output minimum of
 -0.5 ns), so even with the receiving chip's clock 0.5 ns late and a trace of
 no delay, the data changes no earlier than the receiving chip's own edge.
