@@ -72,7 +72,7 @@ picture: $(PICTURE_DEF)
 # every level from a clean checkout to GDS, the ECO included, each judged by the
 # sign-off command, then the project's own checks; every step runs, and the
 # target fails at the end if any of them failed
-SIGNOFF_STEPS := ecal_part-signoff calo_core-signoff eco-signoff calo_core-eco-signoff own-checks-eco \
+SIGNOFF_STEPS := ecal_part-signoff calo_core-signoff eco-signoff calo_core-eco-signoff own-checks-eco own-clock-slew-eco \
     own-checks scan-flush scan-flush-eco four-state bench-figures netlist-resets
 
 .PHONY: signoff calo_core-signoff

@@ -61,7 +61,8 @@ own_inputs := $(sort $(foreach level,ecal_part calo_core,$(call own_netlist,$(le
     $(call own_spef,$(level),ss) $(call own_spef,$(level),ff)))
 own_stage_inputs := $(filter $(own_stages)/%.v,$(own_inputs))
 
-.PHONY: own-checks own-flat-timing own-budgets own-clock-skew own-floorplan own-loads own-checks-cases own-force
+.PHONY: own-checks own-flat-timing own-budgets own-clock-skew own-floorplan own-loads own-checks-cases own-force \
+    own-clock-slew own-clock-slew-eco
 own-force:
 
 # a stage's netlist and wire estimates, in a folder named by the stage
@@ -113,7 +114,7 @@ own_floorplan = $(PYTHON) signoff/checks/floorplan_targets.py --partition-def $(
 $(own_flat)/sources.txt: own-force $(own_stage_inputs)
 	$(call own_flat_run,$(own_flat),$(OWN_CORE_SDC))
 
-own-checks: own-flat-timing own-budgets own-clock-skew own-floorplan own-loads
+own-checks: own-flat-timing own-budgets own-clock-skew own-floorplan own-loads own-clock-slew
 
 own-flat-timing: $(own_flat)/sources.txt
 	$(PYTHON) signoff/checks/flat_report.py $(own_flat) --out $(OWN_OUT)/flat_timing.txt
@@ -150,6 +151,52 @@ own-floorplan:
 	    test -s $$file || { echo "$@: missing input $$file"; exit 1; }; done
 	@mkdir -p $(OWN_OUT)
 	$(call own_floorplan,$(OWN_PARTITION_DEF),$(OWN_CORE_DEF),$(OWN_OUT)/floorplan.txt)
+
+# slew at every pin of the clock networks of both final layouts, each mode and
+# corner, against the limit that the constraints and the libraries give the pin
+own_corner_tt := tt_025C_1v80
+own_slew := $(OWN_OUT)/clock_slew
+own_slew_levels := ecal_part calo_core
+own_slew_modes := func shift
+own_slew_corners := ss tt ff
+own_slew_netlist = build/signoff/$(own_run_$(1))/layout/final.v
+own_slew_spef = build/signoff/$(own_run_$(1))/parasitics/$(own_corner_$(2)).spef
+own_slew_libraries_ecal_part = $(own_kit)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$(own_corner_$(1)).lib
+own_slew_libraries_calo_core = $(own_slew_libraries_ecal_part) $(own_sram_lib) $(patsubst %_ss.lib,%_$(1).lib,$(OWN_PART_LIB))
+own_slew_inputs := $(sort $(foreach level,$(own_slew_levels),$(call own_slew_netlist,$(level)) \
+    $(foreach corner,$(own_slew_corners),$(call own_slew_spef,$(level),$(corner)) \
+    $(call own_slew_libraries_$(level),$(corner)))))
+own_slew_report = $(PYTHON) signoff/checks/clock_slew.py $(1) --levels $(2) --modes $(3) \
+    --corners $(foreach corner,$(4),$(own_corner_$(corner))) --out $(5)
+
+# one level, mode and corner: $(call own_slew_session,FOLDER,LEVEL,MODE,CORNER,SDC[,SPEF])
+define own_slew_session
+	@echo "clock slew: $(2) $(3) at $(own_corner_$(4))"
+	@mkdir -p $(1)
+	@SLEW_OUT=$(1)/$(2)_$(3)_$(own_corner_$(4)) LEVEL=$(2) MODE=$(3) CORNER=$(own_corner_$(4)) \
+	    LIBRARIES="$(call own_slew_libraries_$(2),$(4))" NETLIST=$(call own_slew_netlist,$(2)) \
+	    SPEF=$(or $(6),$(call own_slew_spef,$(2),$(4))) SDC=$(subst LEVEL,$(2),$(subst MODE,$(3),$(5))) \
+	    $(OWN_TIMER) signoff/checks/clock_slew.tcl > $(1)/$(2)_$(3)_$(own_corner_$(4)).log 2>&1 \
+	    || { tail -20 $(1)/$(2)_$(3)_$(own_corner_$(4)).log; exit 1; }
+	@if grep -E '$(OWN_TIMER_FAULTS)' $(1)/$(2)_$(3)_$(own_corner_$(4)).log; then \
+	    echo "$(1)/$(2)_$(3)_$(own_corner_$(4)).log: constraints or parasitics that match nothing"; exit 1; fi
+
+endef
+
+$(own_slew)/sources.txt: own-force
+	@for file in $(own_slew_inputs); do test -s $$file || { echo "clock slew: missing input $$file"; exit 1; }; done
+	@rm -rf $(own_slew) && mkdir -p $(own_slew)
+	$(foreach level,$(own_slew_levels),$(foreach mode,$(own_slew_modes),$(foreach corner,$(own_slew_corners),\
+	    $(call own_slew_session,$(own_slew),$(level),$(mode),$(corner),constraints/LEVEL.MODE.sdc))))
+	@for file in $(own_slew_inputs); do echo "$$file"; done > $@
+
+own-clock-slew: $(own_slew)/sources.txt
+	$(call own_slew_report,$(own_slew),$(own_slew_levels),$(own_slew_modes),$(own_slew_corners),$(OWN_OUT)/clock_slew.txt)
+
+# the same with the ECO partition and the core level built on it
+own-clock-slew-eco:
+	$(MAKE) --no-print-directory own-clock-slew OWN_PART_RUN=ecal_part_eco OWN_CORE_RUN=calo_core_eco \
+	    OWN_PART_LIB=build/eco/ecal_part/views/ecal_part_ss.lib OWN_OUT=build/own_checks_eco
 
 # bad inputs: each check must fail on its own, with the message given
 own_cases := $(OWN_OUT)/cases
