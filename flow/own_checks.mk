@@ -62,7 +62,7 @@ own_inputs := $(sort $(foreach level,ecal_part calo_core,$(call own_netlist,$(le
 own_stage_inputs := $(filter $(own_stages)/%.v,$(own_inputs))
 
 .PHONY: own-checks own-flat-timing own-budgets own-clock-skew own-floorplan own-loads own-checks-cases own-force \
-    own-clock-slew own-clock-slew-eco
+    own-clock-slew own-clock-slew-eco own-clock-slew-cases
 own-force:
 
 # a stage's netlist and wire estimates, in a folder named by the stage
@@ -224,3 +224,23 @@ own-checks-cases: $(own_flat)/sources.txt $(own_loads_table)
 	$(PYTHON) tests/cases/own_bad_floorplan.py $(OWN_PARTITION_DEF) $(OWN_CORE_DEF) $(own_cases)
 	$(call own_must_fail,$(own_channel_case),wide_channel,FAIL partition column)
 	$(call own_must_fail,$(own_outline_case),wide_outline,FAIL utilization)
+	$(MAKE) --no-print-directory own-clock-slew-cases
+
+# clock slew of the core level in the func mode at ss: a clock-path limit that the
+# tree misses, a clock that reaches nothing, registers on no clock, and the root
+# net's parasitics left out
+own_slew_cases := $(own_cases)/clock_slew
+own_slew_case = $(call own_slew_report,$(own_slew_cases)/$(1),calo_core,func,ss,$(own_slew_cases)/$(1).txt)
+own_slew_bare_spef := $(own_slew_cases)/bare_net.spef
+
+own-clock-slew-cases:
+	@rm -rf $(own_slew_cases) && mkdir -p $(own_slew_cases)
+	$(call own_slew_session,$(own_slew_cases)/tight,calo_core,func,ss,tests/cases/clock_slew_tight.sdc)
+	$(call own_must_fail,$(call own_slew_case,tight),clock_slew_tight,pins over their slew limit)
+	$(call own_slew_session,$(own_slew_cases)/idle_clock,calo_core,func,ss,tests/cases/clock_slew_idle_clock.sdc)
+	$(call own_must_fail,$(call own_slew_case,idle_clock),clock_slew_idle_clock,clocks whose network has no pins)
+	$(call own_slew_session,$(own_slew_cases)/no_axi_clock,calo_core,func,ss,tests/cases/clock_slew_no_axi_clock.sdc)
+	$(call own_must_fail,$(call own_slew_case,no_axi_clock),clock_slew_no_axi_clock,register clock pins on no clock network)
+	$(PYTHON) tests/cases/clock_slew_bare_net.py $(call own_slew_spef,calo_core,ss) clknet_0_clk $(own_slew_bare_spef)
+	$(call own_slew_session,$(own_slew_cases)/bare_net,calo_core,func,ss,constraints/calo_core.func.sdc,$(own_slew_bare_spef))
+	$(call own_must_fail,$(call own_slew_case,bare_net),clock_slew_bare_net,clock net drivers without parasitics)
