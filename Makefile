@@ -15,6 +15,7 @@ include flow/own_checks.mk
 include formal/formal.mk
 include formal/lookup_mutants.mk
 include flow/handoff.mk
+include flow/decap.mk
 
 .PHONY: help ci ci-function lock check-docs check-cases place views picture
 
