@@ -769,6 +769,466 @@ any macro has no power. The core level's whole sign-off run (run 201) gives a
 drop of 0.27% (4.83 mV) with the supplies fed at the die edges, against its
 share of 2%.
 
+Decoupling
+----------
+
+Neither level holds decoupling cells in run 600. Empty rows are to take the
+kit's ``sky130_fd_sc_hd__decap_3`` to ``decap_12`` ahead of the plain fill
+cells. This section derives the capacitance between ``VDD`` and ``VSS`` that
+each level needs within one clock edge, and what its free rows can hold. The
+figures come from the sign-off runs of run 600 (commit dc7b164), except those
+marked as the kit's. ``make decap-cells`` writes the cell tables
+``flow/decap/cell_caps.csv`` and ``well_caps.csv``. ``make decap-need`` writes
+``flow/decap/need.csv`` and ``levels.csv`` from the sign-off runs that
+``DECAP_PART_RUN`` and ``DECAP_CORE_RUN`` name, and fails on a missing or
+unreadable input (``make decap-cases``).
+
+Cells
+~~~~~
+
+Each cell is one n-transistor and one p-transistor, each with its gate on the
+other rail. Its capacitance is measured in ngspice by an AC analysis at
+100 MHz on the kit's device models, with the devices and sizes of the kit's
+cell netlist and the corner's supply as bias, as ``C = Im(I) / (2 pi f V)``.
+The channels are 0.55 um (n) and 0.87 um (p) wide in every cell and only
+their length grows, which is why the longer cells hold more per area.
+
+.. list-table:: Decoupling cells (kit's models)
+   :header-rows: 1
+
+   * - cell
+     - sites
+     - area (um2)
+     - tt, 1.80 V, 25 C (fF)
+     - ss, 1.60 V, 100 C (fF)
+     - ff, 1.95 V, -40 C (fF)
+     - ss (fF/um2)
+     - oxide estimate (fF)
+   * - ``decap_3``
+     - 3
+     - 3.75
+     - 6.77
+     - 6.65
+     - 6.86
+     - 1.77
+     - 6.89
+   * - ``decap_4``
+     - 4
+     - 5.00
+     - 11.78
+     - 11.58
+     - 11.91
+     - 2.31
+     - 12.26
+   * - ``decap_6``
+     - 6
+     - 7.51
+     - 21.75
+     - 21.35
+     - 21.99
+     - 2.84
+     - 23.01
+   * - ``decap_8``
+     - 8
+     - 10.01
+     - 31.74
+     - 31.17
+     - 32.09
+     - 3.11
+     - 33.76
+   * - ``decap_12``
+     - 12
+     - 15.01
+     - 51.70
+     - 50.77
+     - 52.28
+     - 3.38
+     - 55.25
+
+The oxide estimate is W x L x eps_ox / t_ox with the oxide thickness of the
+same models (4.148 nm for ``nfet_01v8``, 4.23 nm for ``pfet_01v8_hvt``). It
+lies 2 to 7% above each measurement, because the inversion layer and the
+depletion of the gate leave a little less than the oxide's capacitance, which
+the gate's overlap of source and drain partly restores in the shorter cells.
+The need below counts the cells at ss, where they hold the least.
+
+Charge per cycle
+~~~~~~~~~~~~~~~~
+
+A level that draws the power P from 1.80 V at 80.16 MHz takes the charge
+``Q = P / (V f)`` in every cycle.
+
+.. list-table:: Charge per cycle (run 600, tt, workload activity)
+   :header-rows: 1
+
+   * - level
+     - power (mW)
+     - clock tree (mW)
+     - charge per cycle (pC)
+     - clock tree's share (pC)
+   * - partition
+     - 13.78
+     - 2.63
+     - 95.5
+     - 18.2
+   * - core level with four partitions and six tables
+     - 130.2
+     - 5.31
+     - 902.5
+     - 36.8
+
+The core level counts each partition at the 13.78 mW of its own run and each
+table at 9.09 mW, the 3.09 mW of its Liberty view plus the 6 mW that the
+specification's Targets section assumes. Its clock tree figure is that of its
+own tree.
+
+Charge within an edge
+~~~~~~~~~~~~~~~~~~~~~
+
+The current over one cycle is built from the design itself. Each instance's
+energy per cycle (its power at tt with the workload's activity) is placed at
+its switching window and summed in 250 bins of 49.9 ps. The windows come from
+a timing run on the routed netlist with the extracted wires at tt and the
+functional constraints, with propagated clocks and without the derates
+(``flow/decap/windows.tcl``).
+
+* A clock tree cell takes half of its energy between the earliest and the
+  latest arrival of the rising clock at its output, and half at the falling
+  clock.
+* A register takes all of its energy from the clock at its pin to its latest
+  output. This also moves the falling clock's share into the rising edge, so
+  the burst is overstated.
+* Other logic spreads its energy evenly between its earliest and latest
+  output arrival, and leakage is spread over the whole cycle.
+* A table spreads its energy from its clock pin to its read data after the
+  falling edge, since its models give no current shape.
+* A partition at the core level brings its own profile, shifted by the clock
+  arrival at its ``clk`` pin (1.10 to 1.14 ns at tt).
+
+The package and board are taken to deliver the average current of the cycle,
+as in the static IR analysis, and nothing faster. The decoupling delivers the
+rest. With S(t) the integral over the cycle of the current less its average,
+the edge charge is max S - min S, the charge that the decoupling gives up
+between its fullest and its emptiest moment. The burst is the interval between
+those two moments.
+
+.. list-table:: Current profiles (run 600, tt)
+   :header-rows: 1
+
+   * - profile
+     - charge per cycle (pC)
+     - edge charge (pC)
+     - burst (ns)
+     - average (mA)
+     - peak in one bin (mA)
+   * - partition
+     - 95.5
+     - 59.8
+     - 0.85 to 2.89
+     - 7.66
+     - 143.7
+   * - clock tree of the partition
+     - 18.2
+     - 8.3
+     - 0.65 to 7.14
+     - 1.46
+     - 114.6
+   * - core level's own cells and tables
+     - 520.5
+     - 228.5
+     - 1.85 to 8.48
+     - 41.7
+     - 226.1
+   * - core level with the partitions
+     - 902.5
+     - 402.8
+     - 1.80 to 8.28
+     - 72.3
+     - 772.8
+
+The partition's burst holds 63% of its charge per cycle. At the core level the
+tables weigh most. Each draws 5.05 mA on average and is taken to draw it over
+the 6.6 ns between its clock and its read data, and the decoupling carries the
+difference for half the cycle. That share rests on the assumed shape of the
+table's current.
+
+Droop allowed within an edge
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The slow corner signs off the cells at 1.60 V against the nominal 1.80 V. The
+200 mV between the two is shared as follows.
+
+.. list-table:: Droop allowance
+   :header-rows: 1
+
+   * - share
+     - mV
+   * - supply tolerance at the chip's pins, 5% of 1.80 V (assumed)
+     - 90.0
+   * - static drop of the core level, ``VDD`` and ``VSS`` (run 600)
+     - 9.81
+   * - static drop of the partition, ``VDD`` and ``VSS`` (run 600)
+     - 0.27
+   * - droop allowed within an edge
+     - 99.9
+
+The tolerance is taken to cover the chip's pads and core ring up to the ends
+of the block's met5 straps, where the block's own analysis feeds the grid
+without loss. The static drops are the measured ones, not the 3% per rail of
+the specification's Targets section, so a later layout that uses more of its
+static share takes it from the droop. The grid joins the levels within a
+small part of the burst (see below), so the one allowance holds for both.
+
+A droop beyond the allowance makes the cells of the burst run below 1.60 V,
+where the sign-off timing has no view. The kit's views at 100 C are 25 to 42%
+slower at 1.40 V than at 1.60 V (``inv_2``, ``nand2_1``, ``clkbuf_8`` and
+``dfxtp_1`` at 0.1 ns slew into 10 fF), roughly 1.3 to 2.1% of delay per 10 mV.
+The burst is the clock tree and the launching registers, so the clock arrives
+late and the launch is slow on the paths that start in that edge, which costs
+setup slack (+0.290 ns in the partition and +1.550 ns at the core level in
+run 600). Trees that droop by different amounts also skew against each other,
+which reaches the neighbor paths between partitions and the half-cycle read of
+the tables.
+
+Intrinsic share
+~~~~~~~~~~~~~~~
+
+Capacitance that holds still during an edge already stores charge between the
+rails.
+
+.. list-table:: Intrinsic share (run 600, tt)
+   :header-rows: 1
+
+   * - item
+     - partition (pF)
+     - core level (pF)
+   * - wire and pin capacitance of every net
+     - 185.3
+     - 515.4
+   * - the same, weighted by the chance of holding still
+     - 151.5
+     - 446.3
+   * - half of that across the rails
+     - 75.8
+     - 223.1
+   * - n-well junction
+     - 30.8
+     - 345.8
+   * - tables
+     -
+     - 0
+   * - intrinsic share
+     - 106.5
+     - 568.9
+
+A net's chance of holding still in a cycle is one less the toggles per cycle of
+its driver in the workload's activity, and a clock net never holds still. A
+net held high is tied to ``VDD`` through its driver, so only its capacitance to
+nodes held low couples the rails: ``VSS``, the substrate, neighbors held low
+and the channels of the n-transistors that it keeps on. A net held low is the
+mirror case. Since neighbors are high or low about equally often, half of a
+still net's capacitance is counted across the rails. The driver's resistance
+lies in series, but a few kilohms on a few femtofarads charges in picoseconds,
+well inside the burst.
+
+Every row's n-well runs from 1.305 to 2.910 um above the row's lower edge, and
+the two rows on either side of a ``VDD`` rail join their wells, which makes
+1.415 um of well and about 1 um of well edge per um of row. The kit's n-well
+diode model gives 0.046 fF/um2 of area and 0.407 fF/um of edge at 1.80 V and
+tt, so the edge holds most of the figure (91,842 um2 and 65,206 um in the
+partition, 1.031 mm2 and 733,202 um at the core level). The well's resistance
+to its taps is not counted. The tables' own capacitance is unknown and taken
+as zero.
+
+Need and room
+~~~~~~~~~~~~~
+
+The need is the edge charge over the allowed droop, less the intrinsic share.
+The room is the fill of run 600's routed layout, joined into runs of abutting
+fill cells. Each run is packed with the mix of cells that holds the most at
+ss, and runs of one or two sites hold nothing.
+
+.. list-table:: Free rows (run 600)
+   :header-rows: 1
+
+   * - level
+     - fill (sites)
+     - fill (um2)
+     - in runs of 3 or more (sites)
+     - could hold (pF)
+   * - partition
+     - 42,710
+     - 53,439
+     - 40,195
+     - 145.0
+   * - core level
+     - 1,405,058
+     - 1,758,010
+     - 1,399,760
+     - 5,662.8
+
+The core level's own cells are split into groups by function. The clock tree
+is every cell whose output carries a clock. The read registers, the neighbor
+network and the card corridor are the cells reached forward from the tables'
+read data, from the partitions' neighbor outputs and ``nbr_south_data``, and
+from ``card_data_p0`` and ``card_data_p1``, up to the first register or block
+(``flow/decap/groups.tcl``). The last column gives the core rows within 50 um
+of a group's cells, which overlap between groups.
+
+.. list-table:: Need by group (run 600)
+   :header-rows: 1
+
+   * - group
+     - edge charge (pC)
+     - required (pF)
+     - intrinsic (pF)
+     - need (pF)
+     - own rows hold (pF)
+     - core rows within 50 um hold (pF)
+   * - partition
+     - 59.8
+     - 598.8
+     - 106.5
+     - 492.3
+     - 145.0
+     -
+   * - core clock tree
+     - 14.6
+     - 146.2
+     - 2.0
+     - 144.2
+     -
+     - 2,198
+   * - read registers
+     - 0.6
+     - 6.1
+     - 4.9
+     - 1.1
+     -
+     - 796
+   * - neighbor network
+     - 0.4
+     - 3.7
+     - 1.2
+     - 2.5
+     -
+     - 150
+   * - card corridor
+     - 6.6
+     - 66.4
+     - 48.0
+     - 18.5
+     -
+     - 1,564
+   * - other core logic
+     - 70.8
+     - 708.2
+     - 153.9
+     - 554.3
+     -
+     - 4,992
+   * - each table
+     - 29.2 to 30.0
+     - 293 to 300
+     - 0
+     - 293 to 300
+     -
+     - 254 to 303
+   * - core level's own cells and tables
+     - 228.5
+     - 2,287
+     - 568.9
+     - 1,718
+     - 5,663
+     -
+   * - core level with the partitions
+     - 402.8
+     - 4,032
+     - 995.0
+     - 3,037
+     - 6,243
+     -
+
+The groups' needs do not add up to the level's, since their bursts fall at
+different times. The core level holds its own need three times over, and the
+rows near each group hold several times its need, apart from the tables. A
+table needs about 295 pF and the rows within 50 um of it hold 254 to 303 pF,
+and the ECAL tables share the channel to their partitions with them.
+
+The partition cannot hold its own need. Its free rows hold 145 pF against
+492 pF, and it would need about 145,600 um2 of free rows at the density of
+``decap_12``, 83% of its core. Each placement therefore leaves 347 pF to the
+core level, 1,389 pF for all four. With each run of core rows given to the
+nearest partition, the rows beside them hold the following.
+
+.. list-table:: Core rows beside each partition (run 600)
+   :header-rows: 1
+
+   * - partition
+     - need (pF)
+     - own rows (pF)
+     - within 50 um (pF)
+     - within 100 um (pF)
+     - within 150 um (pF)
+     - left beyond 150 um (pF)
+   * - ``u_part0``
+     - 492.1
+     - 145.0
+     - 201.9
+     - 326.7
+     - 443.2
+     - 0
+   * - ``u_part1``
+     - 489.5
+     - 145.0
+     - 178.8
+     - 293.6
+     - 396.2
+     - 0
+   * - ``u_part2``
+     - 489.8
+     - 145.0
+     - 132.7
+     - 172.3
+     - 187.3
+     - 157.5
+   * - ``u_part3``
+     - 489.8
+     - 145.0
+     - 143.6
+     - 194.6
+     - 213.4
+     - 131.4
+
+Partitions 2 and 3 have the receiver's quarter to the east and their ECAL
+tables 80 um to the west, so about 130 to 160 pF of each must come from rows
+farther away. In all, the core level must hold 1,718 pF for itself and 1,389
+pF for the partitions, 3,107 pF or 55% of what its free rows hold.
+
+Decoupling outside a partition still serves it within the edge, because the
+grid between them is fast against the burst. The static analysis gives the
+grid's resistance scale as the drop on both rails over the average current:
+0.035 ohm inside the partition (0.27 mV at 7.66 mA) and 0.136 ohm from the
+core level's feed points to ``u_part0`` (9.81 mV at 72.3 mA). At 0.136 ohm the
+1,389 pF that the core level holds for the partitions has a time constant of
+0.19 ns, against a burst of 2.05 ns. Distance adds resistance. About 19 met5
+straps of each net cross a partition's height, 1.6 um wide at the kit's
+0.0285 ohm per square, which adds 0.94 mohm per um on each rail. The burst's
+mean current above the average is 29 mA (59.8 pC in 2.05 ns), and decoupling
+100 um away costs 5.5 mV of further drop and 150 um away 8.2 mV, which comes
+out of the allowance. The rows within 150 um of each partition are the ones
+to give to it first. The rest of the need of partitions 2 and 3 lies farther
+out, where every further 50 um costs about 2.7 mV.
+
+The derivation overstates the burst where it had to choose. Registers put
+their falling-clock share into the rising edge, the charge is taken at 1.80 V
+where the currents are higher than at the slow corner, and the tables' current
+is given a shape that their models lack. It leaves out glitches, since the
+activity comes from a simulation without delays, the n-well's resistance, and
+the package, which is taken to deliver the average current alone. No dynamic
+IR analysis has been run, so the placed decoupling is still to be checked
+against the droop allowance.
+
 Port timing
 -----------
 
