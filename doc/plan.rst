@@ -956,7 +956,7 @@ Droop allowed within an edge
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The slow corner signs off the cells at 1.60 V against the nominal 1.80 V. The
-200 mV between the two is shared as follows.
+200 mV between the two is divided as follows.
 
 .. list-table:: Droop allowance
    :header-rows: 1

@@ -14,7 +14,7 @@ import tomllib
 SITE_UM = 0.46
 ROW_UM = 2.72
 # n-well of a cell row, from the cells' layout: 1.305 to 2.910 um above the row's
-# lower edge in R0, 0.19 um over the edge shared with the flipped row beside it
+# lower edge in R0, reaching 0.19 um past the edge it has in common with the flipped row
 WELL_BOTTOM_UM = 1.305
 WELL_TOP_UM = 2.910
 FILL = re.compile(r"sky130_fd_sc_hd__fill_(\d+)$")
