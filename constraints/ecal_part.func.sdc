@@ -25,6 +25,9 @@ set_load 0.085 [get_ports {eg_position[*]}]
 set_load 0.090 [get_ports {eg_sum[*]}]
 set_load 0.075 [get_ports {pi0_sum[*]}]
 set_load 0.135 [get_ports {scan_out[*]}]
+# the core level's slew limit inside, and a tighter one at the outputs for the
+# wires that the core level adds
+set_max_transition 0.75 [current_design]
 set_max_transition 0.25 [all_outputs]
 
 # port budgets, counted from the mean clock arrival at the registers

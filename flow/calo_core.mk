@@ -219,13 +219,25 @@ $(calo_core)/%: export RCX_RULES_SLOW = $(PDK_ROOT)/sky130A/libs.tech/openlane/r
 $(calo_core)/%: export RCX_RULES_FAST = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
 $(calo_core)/%: export RCX_RULES_TYPICAL = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.nom.calibre
 $(calo_core)/%: export LAYOUT_SETTINGS = tools/layout_settings.tcl
+# Decoupling fills the empty rows before detailed routing. Every 50 um tile keeps
+# 10% of its free sites as plain fill, and the channels half of theirs, for
+# repeaters and buffers of later changes.
+$(calo_core)/%: export DECAP_CELLS = sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 \
+    sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3
+$(calo_core)/%: export DECAP_RADIUS = 30
+$(calo_core)/%: export DECAP_TILE = 50
+$(calo_core)/%: export DECAP_RESERVE = 0.10
+$(calo_core)/%: export DECAP_CHANNEL_RESERVE = 0.5
+$(calo_core)/%: export DECAP_RESERVE_MIN_SITES = 10
+$(calo_core)/%: export HCAL_MACRO = u_hcal_table0.u_macro
 calo_core_route_settings := ROUTING_LAYER_ADJUSTMENTS MAX_GLOBAL_OVERFLOW DIODE_CELL ANTENNA_RATIO_MARGIN \
+    DECAP_CELLS DECAP_RADIUS DECAP_TILE DECAP_RESERVE DECAP_CHANNEL_RESERVE DECAP_RESERVE_MIN_SITES HCAL_MACRO \
     RCX_RULES_SLOW RCX_RULES_FAST RCX_RULES_TYPICAL LAYOUT_SETTINGS
 
 # finish
 $(calo_core)/%: export FILL_CELLS = sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 \
     sky130_fd_sc_hd__fill_8
-calo_core_finish_settings := FILL_CELLS
+calo_core_finish_settings := FILL_CELLS DECAP_CELLS
 calo_core_cell_gds := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
 calo_core_sram_gds := $(calo_core_sram_kit)/gds/$(calo_core_sram).gds
 calo_core_part_gds := build/ecal_part/5_finish.gds
@@ -239,7 +251,7 @@ calo_core_place_scripts := flow/calo_core/2_place.tcl flow/calo_core/scan.tcl fl
     flow/calo_core/reports.tcl flow/calo_core/loads.tcl constraints/ecal_part.func.sdc
 calo_core_cts_scripts := flow/calo_core/3_cts.tcl flow/calo_core/clocks.tcl flow/calo_core/checks.tcl \
     flow/calo_core/reports.tcl flow/calo_core/loads.tcl constraints/ecal_part.func.sdc tools/layout_settings.tcl
-calo_core_route_scripts := flow/calo_core/4_route.tcl $(calo_core_cts_scripts)
+calo_core_route_scripts := flow/calo_core/4_route.tcl flow/decap/place.tcl $(calo_core_cts_scripts)
 
 # synthesis
 $(calo_core)/synth.key: $(calo_core_sram_lib) $(calo_core_sram_lef) $(calo_core_part_lef) \

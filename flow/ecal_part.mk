@@ -103,12 +103,23 @@ ecal_part_cts_settings := CTS_BUF_LIST CTS_ROOT_BUF CTS_MAX_SKEW SETUP_SLACK_MAR
 $(ecal_part)/%: export ROUTING_LAYER_ADJUSTMENTS = met1 0.6 met2 0.45 met3 0.2 met4 0.15
 $(ecal_part)/%: export DIODE_CELL = sky130_fd_sc_hd__diode_2
 $(ecal_part)/%: export ANTENNA_RATIO_MARGIN = 30
-ecal_part_route_settings := ROUTING_LAYER_ADJUSTMENTS DIODE_CELL ANTENNA_RATIO_MARGIN
+# Decoupling fills the empty rows before detailed routing. Every 50 um tile keeps
+# 10% of its free sites as plain fill, in gaps of ten sites or more, so that an
+# ECO within the specification's 3% of the cells finds room near its logic.
+$(ecal_part)/%: export DECAP_CELLS = sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 \
+    sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3
+$(ecal_part)/%: export DECAP_RADIUS = 30
+$(ecal_part)/%: export DECAP_TILE = 50
+$(ecal_part)/%: export DECAP_RESERVE = 0.10
+$(ecal_part)/%: export DECAP_CHANNEL_RESERVE = 0.5
+$(ecal_part)/%: export DECAP_RESERVE_MIN_SITES = 10
+ecal_part_route_settings := ROUTING_LAYER_ADJUSTMENTS DIODE_CELL ANTENNA_RATIO_MARGIN DECAP_CELLS DECAP_RADIUS \
+    DECAP_TILE DECAP_RESERVE DECAP_CHANNEL_RESERVE DECAP_RESERVE_MIN_SITES
 
 # finish
 $(ecal_part)/%: export FILL_CELLS = sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 \
     sky130_fd_sc_hd__fill_8
-ecal_part_finish_settings := FILL_CELLS
+ecal_part_finish_settings := FILL_CELLS DECAP_CELLS
 
 # synthesis
 $(ecal_part)/synth.key: ecal_part-force
@@ -147,7 +158,7 @@ $(ecal_part)/3_cts.odb: $(ecal_part)/3_cts.key
 # routing
 $(ecal_part)/4_route.key: $(ecal_part)/3_cts.odb ecal_part-force
 	$(call stage_key,$(ecal_part)/3_cts.odb $(ecal_part_sdc) flow/ecal_part/4_route.tcl \
-	    flow/ecal_part/checks.tcl flow/ecal_part/reports.tcl tools/flow.mk, \
+	    flow/decap/place.tcl flow/ecal_part/checks.tcl flow/ecal_part/reports.tcl tools/flow.mk, \
 	    $(call settings_of,$(ecal_part_kit_settings) $(ecal_part_place_settings) $(ecal_part_cts_settings) \
 	    $(ecal_part_route_settings)))
 

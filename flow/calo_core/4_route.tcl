@@ -69,6 +69,24 @@ check_placement -verbose
 global_connect
 check_antennas -report_file $reports/4_route_antennas_global.txt
 
+# decoupling ahead of detailed routing, near the clock tree's leaves, the read
+# registers of the tables, the neighbor exchange and in the card corridor first
+source $scripts/../decap/place.tcl
+set hcal_x [[[$block findInst $::env(HCAL_MACRO)] getBBox] xMin]
+set corridor [list [expr {round(($::env(RECEIVER_X) + $::env(CARD_CORRIDOR_START)) * $dbu)}] \
+    [[$block getCoreArea] yMin] [expr {$hcal_x - round($::env(MACRO_HALO) * $dbu)}] \
+    [expr {[[$block getDieArea] yMax] / 2}]]
+set read_registers [concat [registers_matching $block u_*_table*.read_data*] \
+    [registers_matching $block u_*_table*.lookup_data*]]
+set decap_report [place_decaps $block [list clock [clock_leaves $block] sram_read $read_registers \
+    neighbor [port_cells $block nbr_*]] [list corridor $corridor] DECAP_]
+set file [open $reports/4_route_decap.txt w]
+puts $file [join $decap_report "\n"]
+close $file
+puts [join $decap_report "\n"]
+global_connect
+check_placement -verbose
+
 # overflow that is left stops the stage before detailed routing; every later
 # global route rewrites the report, which also lists edges that are just full
 set full 0

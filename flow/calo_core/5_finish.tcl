@@ -40,7 +40,7 @@ check_constrained
 # the database and netlist first, since extraction drops the router's patches
 write_db $out/5_finish.odb
 write_def $out/5_finish.def
-write_verilog -remove_cells [concat $::env(TAP_CELL_NAME) $::env(FILL_CELLS)] $out/5_finish.v
+write_verilog -remove_cells [concat $::env(TAP_CELL_NAME) $::env(FILL_CELLS) $::env(DECAP_CELLS)] $out/5_finish.v
 
 # parasitics at each corner: maximum RC slow, minimum fast, nominal typical
 foreach {corner rules} [list ss $::env(RCX_RULES_SLOW) ff $::env(RCX_RULES_FAST) tt $::env(RCX_RULES_TYPICAL)] {

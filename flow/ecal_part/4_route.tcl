@@ -40,6 +40,19 @@ global_connect
 repair_antennas $::env(DIODE_CELL) -ratio_margin $::env(ANTENNA_RATIO_MARGIN)
 check_antennas -report_file $reports/4_route_antennas_global.txt
 
+# decoupling ahead of detailed routing, near the clock tree's leaves and the
+# neighbor stage first
+source $scripts/../decap/place.tcl
+set block [ord::get_db_block]
+set decap_report [place_decaps $block [list clock [clock_leaves $block] \
+    neighbor [registers_matching $block u_neighbor*]] {} DECAP_]
+set file [open $reports/4_route_decap.txt w]
+puts $file [join $decap_report "\n"]
+close $file
+puts [join $decap_report "\n"]
+global_connect
+check_placement -verbose
+
 # timing on global routes
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
@@ -70,15 +83,23 @@ proc extract_corners {out} {
 }
 extract_corners $out
 
-# routed repair, only where extraction shows a miss at either corner
-set missed 0
-foreach scene [sta::scenes] {
-    if {[sta::worst_slack_scene $scene max] < 0 || [sta::worst_slack_scene $scene min] < 0} { set missed 1 }
-}
-if {$missed} {
+# routed repair, only of what extraction shows missed at either corner (setup,
+# hold, or a slew or capacitance over its limit), for up to three rounds, since
+# a buffer for slew can cost setup on its path
+for {set round 1} {$round <= 3} {incr round} {
+    set missed {}
+    foreach scene [sta::scenes] {
+        if {[sta::worst_slack_scene $scene max] < 0} { dict set missed setup 1 }
+        if {[sta::worst_slack_scene $scene min] < 0} { dict set missed hold 1 }
+    }
+    with_output_to_variable limits { report_check_types -max_slew -max_capacitance -violators }
+    if {[string trim $limits] ne ""} { dict set missed limits 1 }
+    if {![dict size $missed]} break
+    puts "route: routed repair round $round of [join [dict keys $missed] {, }]"
     unset_case_analysis [get_ports $::env(CASE_PORTS)]
-    repair_timing -setup
-    repair_timing -hold
+    if {[dict exists $missed limits]} { repair_design }
+    if {[dict exists $missed setup]} { repair_timing -setup }
+    if {[dict exists $missed hold]} { repair_timing -hold }
     global_route -start_incremental
     detailed_placement
     global_route -end_incremental

@@ -30,7 +30,7 @@ check_constrained
 # the database and netlist first, since extraction drops the router's patches
 write_db $out/5_finish.odb
 write_def $out/5_finish.def
-write_verilog -remove_cells [concat $::env(TAP_CELL_NAME) $::env(FILL_CELLS)] $out/5_finish.v
+write_verilog -remove_cells [concat $::env(TAP_CELL_NAME) $::env(FILL_CELLS) $::env(DECAP_CELLS)] $out/5_finish.v
 
 # parasitics at each corner: maximum RC slow, minimum fast, nominal typical
 foreach {corner rules} [list ss $::env(RCX_RULES_SLOW) ff $::env(RCX_RULES_FAST) tt $::env(RCX_RULES_TYPICAL)] {
@@ -40,10 +40,15 @@ foreach {corner rules} [list ss $::env(RCX_RULES_SLOW) ff $::env(RCX_RULES_FAST)
 read_spef -corner ss $out/5_finish.ss.spef
 read_spef -corner ff $out/5_finish.ff.spef
 stage_reports 5_finish
+with_output_to_variable limits { report_check_types -max_slew -max_capacitance -violators }
+if {[string trim $limits] ne ""} {
+    puts $limits
+    error "5_finish: slew or capacitance over its limit"
+}
 
 # netlist for the functional comparison with the RTL: scan outputs off
 set block [ord::get_db_block]
 foreach port [$block getBTerms] {
     if {[string match "$::env(SCAN_OUT_PORT)*" [$port getName]]} { odb::dbBTerm_destroy $port }
 }
-write_verilog -remove_cells [concat $::env(TAP_CELL_NAME) $::env(FILL_CELLS)] $out/5_finish.functional.v
+write_verilog -remove_cells [concat $::env(TAP_CELL_NAME) $::env(FILL_CELLS) $::env(DECAP_CELLS)] $out/5_finish.functional.v
