@@ -53,8 +53,16 @@ $(eco_part)/%: export ANTENNA_RATIO_MARGIN = 30
 $(eco_part)/%: export FILL_CELLS = sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 \
     sky130_fd_sc_hd__fill_8
 $(eco_part)/%: export SCAN_OUT_PORT = scan_out
+$(eco_part)/%: export DECAP_CELLS = sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 \
+    sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3
+$(eco_part)/%: export DECAP_RADIUS = 30
+$(eco_part)/%: export DECAP_TILE = 50
+$(eco_part)/%: export DECAP_RESERVE = 0.10
+$(eco_part)/%: export DECAP_CHANNEL_RESERVE = 0.5
+$(eco_part)/%: export DECAP_RESERVE_MIN_SITES = 10
 eco_layout_settings := MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER TAP_CELL_NAME PADDED_CELLS \
-    DIODE_CELL ANTENNA_RATIO_MARGIN FILL_CELLS SCAN_OUT_PORT REPAIR_SLEW_MARGIN REPAIR_CAP_MARGIN
+    DIODE_CELL ANTENNA_RATIO_MARGIN FILL_CELLS SCAN_OUT_PORT REPAIR_SLEW_MARGIN REPAIR_CAP_MARGIN DECAP_CELLS \
+    DECAP_RADIUS DECAP_TILE DECAP_RESERVE DECAP_CHANNEL_RESERVE DECAP_RESERVE_MIN_SITES
 
 # The new cells are repaired on placement estimates, and their routed wires
 # were extracted at up to 1.44 times those, so the repair keeps 40% of each
@@ -124,7 +132,7 @@ $(eco_part)/cone.tcl: $(eco_part)/cone.key
 
 # the cones replaced in the frozen routed database
 $(eco_part)/6_eco.key: $(eco_start) $(eco_part)/cone.tcl eco-force
-	$(call stage_key,$(eco_start) $(eco_part)/cone.tcl $(eco_sdc) flow/eco/6_eco.tcl flow/eco/cone.tcl \
+	$(call stage_key,$(eco_start) $(eco_part)/cone.tcl $(eco_sdc) flow/eco/6_eco.tcl flow/eco/cone.tcl flow/decap/place.tcl \
 	    flow/ecal_part/checks.tcl flow/ecal_part/reports.tcl tools/flow.mk, \
 	    $(call settings_of,$(eco_kit_settings) $(eco_layout_settings)))
 

@@ -22,7 +22,7 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 
 # cells of the frozen layout, taps and fill aside
-set physical [concat $::env(TAP_CELL_NAME) $::env(FILL_CELLS)]
+set physical [concat $::env(TAP_CELL_NAME) $::env(FILL_CELLS) $::env(DECAP_CELLS)]
 proc layout_cells {block physical} {
     set masters {}
     foreach inst [$block getInsts] {
@@ -64,6 +64,10 @@ foreach iterm $ends {
     $iterm disconnect
 }
 set removed_names [lsort [lmap inst $removed { $inst getName }]]
+set removed_boxes [lmap inst $removed {
+    set box [$inst getBBox]
+    list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}]
 foreach inst $removed { odb::dbInst_destroy $inst }
 foreach name [dict keys $touched] {
     set net [$block findNet $name]
@@ -175,6 +179,16 @@ foreach inst [$block getInsts] {
         if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { dict set touched [$net getName] 1 }
     }
 }
+check_placement -verbose
+
+# decoupling where the old cone stood, ahead of routing
+source $scripts/../decap/place.tcl
+set decap_report [place_decaps $block {} {} ECO_DECAP_ $removed_boxes]
+set file [open $reports/6_eco_decap.txt w]
+puts $file [join $decap_report "\n"]
+close $file
+puts [join $decap_report "\n"]
+global_connect
 check_placement -verbose
 
 # touched nets routed again
