@@ -15,12 +15,20 @@ handoff-force:
 handoff_rtl := $(addprefix $(eco_src)/,$(shell $(PYTHON) -c \
     "import json; print(' '.join(json.load(open('$(calo_core_json)'))['files']))"))
 
+# LEF of every cell, macro and partition, and the final layouts of both levels
+handoff_lefs := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(calo_core_sram_lef) \
+    $(eco_views)/ecal_part.lef
+handoff_layouts := ecal_part=$(eco_part)/6_eco.def calo_core=$(calo_core)/5_finish.def
+handoff_proof_inputs := $(handoff)/netlist/calo_core.pg.v $(handoff)/netlist/calo_core.v $(handoff_lefs) \
+    $(eco_part)/6_eco.def $(calo_core)/5_finish.def flow/handoff/pg_proof.py flow/handoff/cells.py
+
 # every hand-off file, the files it rests on and what it is
 define handoff_list
 gds/ecal_part.gds | $(eco_part)/6_eco.gds $(eco_part)/6_eco.def | partition with the ECO, routed layout merged with the kit's cells
 gds/calo_core.gds | $(eco_core)/5_finish.gds $(calo_core)/5_finish.def $(eco_part)/6_eco.gds | core level with the ECO partition and the SRAM macros merged
 netlist/calo_core.v | $(calo_core)/5_finish.v $(eco_part)/6_eco.v | flat netlist, the core level with the ECO partition as module ecal_part, without supply pins
 netlist/calo_core.pg.v | $(calo_core)/5_finish.odb $(eco_part)/6_eco.odb | the same netlist with supply pins, written from the routed databases
+netlist/calo_core.pg.proof.log | $(handoff_proof_inputs) | the netlist with supply pins proved against the proved netlist without them and against the final layouts
 netlist/calo_core.equivalence.log | $(calo_core)/5_finish.odb $(eco_part)/6_eco.v $(handoff_rtl) $(calo_core_sram_lib) | the flat netlist proved equal to the ECO's RTL, scan_en held at 0, scan outputs off, SRAM macros compared at their pins
 lef/ecal_part.lef | $(eco_views)/ecal_part.lef $(eco_part)/6_eco.odb | abstract of the partition with the ECO
 lib/ecal_part_ss.lib | $(eco_views)/ecal_part_ss.lib $(eco_part)/6_eco.odb $(eco_part)/6_eco.ss.spef $(eco_views)/ecal_part.sdc | timing view at ss_100C_1v60 on extracted parasitics
@@ -156,6 +164,11 @@ $(handoff)/sdc/ecal_part.budgets.txt: constraints/ecal_part.func.sdc constraints
 	$(PYTHON) flow/handoff/budgets.py func=constraints/ecal_part.func.sdc shift=constraints/ecal_part.shift.sdc \
 	    --out $@
 
+# the netlist with supply pins against the proved netlist and the final layouts
+$(handoff)/netlist/calo_core.pg.proof.log: $(handoff_proof_inputs)
+	$(PYTHON) flow/handoff/pg_proof.py --netlist $(handoff)/netlist/calo_core.v --pg $(handoff)/netlist/calo_core.pg.v \
+	    --lef $(handoff_lefs) --def $(handoff_layouts) --power VDD --ground VSS --out $@
+
 # the list, every file checked to be there and not empty, and nothing else in the folder
 $(handoff)/MANIFEST: export HANDOFF_LIST = $(handoff_list)
 $(handoff)/MANIFEST: $(addprefix $(handoff)/,$(handoff_names)) flow/handoff/manifest.py handoff-force
@@ -165,10 +178,23 @@ $(handoff)/MANIFEST: $(addprefix $(handoff)/,$(handoff_names)) flow/handoff/mani
 handoff: $(handoff)/MANIFEST
 	@echo "$(handoff): $(words $(handoff_names)) files and the MANIFEST"
 
-# bad inputs for the hand-off checks: each must fail
+# bad inputs for the hand-off checks: each must fail, with the message given
 handoff_cases := $(handoff_work)/cases
+define handoff_must_fail
+	@if { $(1); } > $(handoff_cases)/$(2).log 2>&1; then echo "$(2): passed, but must fail"; exit 1; fi
+	@grep -q '$(3)' $(handoff_cases)/$(2).log || { tail -5 $(handoff_cases)/$(2).log; echo "$(2): failed without '$(3)'"; exit 1; }
+	@echo "$(2): fails as it must ($(3))"
+endef
+
+# the supply-pin proof of an edited netlist
+handoff_pg_case = sed -f tests/cases/handoff_$(1).sed $(handoff)/netlist/calo_core.pg.v > $(handoff_cases)/$(1).pg.v \
+    && $(PYTHON) flow/handoff/pg_proof.py --netlist $(handoff)/netlist/calo_core.v --pg $(handoff_cases)/$(1).pg.v \
+    --lef $(handoff_lefs) --def $(handoff_layouts) --power VDD --ground VSS --out $(handoff_cases)/$(1).proof.log
+
 handoff-bad-cases: $(handoff)/MANIFEST
 	@rm -rf $(handoff_cases) && mkdir -p $(handoff_cases)
+
+# the folder and its list
 	for case in empty missing unlisted; do cp -rs $(abspath $(handoff)) $(handoff_cases)/$$case \
 	    && rm $(handoff_cases)/$$case/MANIFEST; done
 	rm $(handoff_cases)/empty/lib/ecal_part_tt.lib && touch $(handoff_cases)/empty/lib/ecal_part_tt.lib
@@ -179,6 +205,12 @@ handoff-bad-cases: $(handoff)/MANIFEST
 	        --out $(handoff_cases)/$$case/MANIFEST; then echo "$$case: passed, but must fail"; exit 1; fi; \
 	    echo "$$case: fails as it must"; \
 	done
+
+# netlist with supply pins
+	$(call handoff_must_fail,$(call handoff_pg_case,pg_wrong_rail),pg_wrong_rail,not on VDD)
+	$(call handoff_must_fail,$(call handoff_pg_case,pg_swapped_pins),pg_swapped_pins,connects A0 A1 differently)
+
+# the flat netlist with the frozen partition against the ECO's RTL
 	$(call handoff_flat,$(handoff_work)/calo_core/final.functional.v,$(ecal_part)/5_finish.v,$(handoff_cases)/frozen.v)
 	@if $(MAKE) --no-print-directory handoff-frozen-equiv > $(handoff_cases)/frozen.log 2>&1; then \
 	    echo "frozen partition against the ECO's RTL: passed, but must fail"; exit 1; fi

@@ -1,0 +1,275 @@
+#!/usr/bin/env python3
+"""Proves the flat netlist with supply pins against the flat netlist without
+them, which the equivalence checker proves equal to the RTL, and against the
+final layouts: the same modules, ports and instances, each instance of the same
+cell with the same signal connections, every supply pin on its rail, every
+further instance a physical cell on its rails alone, and every placed instance
+in the netlist but the taps and fill cells, which hold no devices."""
+
+import argparse
+import collections
+import re
+import sys
+
+import cells
+
+TOKEN = re.compile(r"\s*(?:(//[^\n]*)|(/\*.*?\*/)|(\\\S+)|([A-Za-z_][A-Za-z0-9_$]*)|(\d+'[bBoOdDhH][0-9a-fA-FxXzZ_]+|\d+)|(\S))",
+                   re.S)
+
+
+def tokens(text):
+    for match in TOKEN.finditer(text):
+        comment, block, escaped, name, number, mark = match.groups()
+        if comment or block:
+            continue
+        if escaped:
+            yield escaped
+        else:
+            yield name or number or mark
+
+
+class Module:
+    def __init__(self, name):
+        self.name = name
+        self.header = []
+        self.ports = {}
+        self.wires = {}
+        self.assigns = []
+        self.instances = {}
+
+
+def plain(name):
+    return name[1:] if name.startswith("\\") else name
+
+
+def read_netlist(path):
+    """{module: Module} of a structural netlist as the layout tool writes it."""
+    stream = tokens(open(path).read())
+    modules = {}
+    module = None
+
+    def take(expected=None):
+        word = next(stream)
+        if expected is not None and word != expected:
+            raise ValueError("%s: '%s' where '%s' was expected" % (path, word, expected))
+        return word
+
+    def until(end):
+        words = []
+        while True:
+            word = take()
+            if word == end:
+                return words
+            words.append(word)
+
+    def expression():
+        """Text of a connection up to its closing parenthesis."""
+        words = []
+        depth = 0
+        while True:
+            word = take()
+            if word == "(":
+                depth += 1
+            elif word == ")":
+                if depth == 0:
+                    return " ".join(words)
+                depth -= 1
+            words.append(word)
+
+    for word in stream:
+        if module is None:
+            if word != "module":
+                raise ValueError("%s: '%s' outside a module" % (path, word))
+            module = Module(plain(take()))
+            take("(")
+            module.header = [plain(item) for item in until(")") if item != ","]
+            take(";")
+            modules[module.name] = module
+        elif word == "endmodule":
+            module = None
+        elif word in ("input", "output", "inout", "wire"):
+            words = until(";")
+            width = ""
+            if words and words[0] == "[":
+                close = words.index("]")
+                width = "".join(words[:close + 1])
+                words = words[close + 1:]
+            for name in (plain(item) for item in words if item != ","):
+                if word == "wire":
+                    module.wires[name] = width
+                else:
+                    module.ports[name] = (word, width)
+        elif word == "assign":
+            module.assigns.append(" ".join(until(";")))
+        else:
+            cell = plain(word)
+            instance = plain(take())
+            take("(")
+            pins = {}
+            while True:
+                mark = take()
+                if mark == ")":
+                    break
+                if mark == ",":
+                    continue
+                if mark != ".":
+                    raise ValueError("%s: instance %s: '%s' where a pin was expected" % (path, instance, mark))
+                pin = plain(take())
+                take("(")
+                pins[pin] = expression()
+            take(";")
+            if instance in module.instances:
+                raise ValueError("%s: instance %s twice in %s" % (path, instance, module.name))
+            module.instances[instance] = (cell, pins)
+    if module is not None:
+        raise ValueError("%s: module %s has no end" % (path, module.name))
+    return modules
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--netlist", required=True, help="flat netlist without supply pins")
+    parser.add_argument("--pg", required=True, help="the same netlist with supply pins")
+    parser.add_argument("--lef", nargs="+", required=True, help="LEF of every cell, macro and partition")
+    parser.add_argument("--def", dest="defs", nargs="+", required=True, help="MODULE=DEF of each level's final layout")
+    parser.add_argument("--power", required=True)
+    parser.add_argument("--ground", required=True)
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+
+    masters = cells.read_lef(args.lef)
+    rails = {"POWER": args.power, "GROUND": args.ground}
+    faults = []
+    report = ["# generated by make handoff (flow/handoff/pg_proof.py)",
+              "# %s against %s, supply pins from %s" % (args.pg, args.netlist, " ".join(args.lef)), ""]
+
+    def fault(text):
+        if len(faults) < 50:
+            report.append("FAIL " + text)
+        faults.append(text)
+
+    try:
+        logical = read_netlist(args.netlist)
+        physical = read_netlist(args.pg)
+        layouts = dict(item.split("=", 1) for item in args.defs)
+    except (OSError, ValueError, StopIteration) as error:
+        print("pg_proof: %s" % (error or "a netlist ends inside a statement"))
+        return 1
+
+    if set(logical) != set(physical):
+        fault("modules differ: %s against %s" % (sorted(physical), sorted(logical)))
+    if set(layouts) != set(logical):
+        fault("layouts given for %s, modules %s" % (sorted(layouts), sorted(logical)))
+
+    for name in sorted(set(logical) & set(physical)):
+        bare, full = logical[name], physical[name]
+        counts = collections.Counter()
+        supply_checked = 0
+
+        # ports and nets: the supply ports are the only addition
+        added = [port for port in full.header if port not in bare.header]
+        if [port for port in full.header if port in bare.header] != bare.header:
+            fault("%s: the signal ports differ" % name)
+        if sorted(added) != sorted(rails.values()):
+            fault("%s: ports added with supply pins: %s, not %s" % (name, added, sorted(rails.values())))
+        for port in added:
+            if full.ports.get(port, ("",))[0] != "inout":
+                fault("%s: supply port %s is not inout" % (name, port))
+        for port in bare.header:
+            if bare.ports.get(port) != full.ports.get(port):
+                fault("%s: port %s declared %s, with supply pins %s" % (name, port, bare.ports.get(port),
+                                                                           full.ports.get(port)))
+        if {wire: width for wire, width in full.wires.items() if wire not in rails.values()} != bare.wires:
+            fault("%s: the wires differ" % name)
+        if sorted(bare.assigns) != sorted(full.assigns):
+            fault("%s: the assignments differ" % name)
+
+        # instances of both netlists
+        for instance, (cell, pins) in full.instances.items():
+            if cell not in masters:
+                fault("%s: %s is of %s, which no LEF holds" % (name, instance, cell))
+                continue
+            supplies = cells.supply_pins(masters[cell][1])
+            for pin, use in supplies.items():
+                if pin not in pins:
+                    fault("%s: %s (%s) has %s open" % (name, instance, cell, pin))
+                elif pins[pin] != rails[use]:
+                    fault("%s: %s (%s) has %s on %s, not on %s" % (name, instance, cell, pin, pins[pin], rails[use]))
+                else:
+                    supply_checked += 1
+            signals = {pin: net for pin, net in pins.items() if pin not in supplies}
+            for pin, net in signals.items():
+                if net in rails.values():
+                    fault("%s: %s (%s) has signal pin %s on %s" % (name, instance, cell, pin, net))
+            try:
+                kind = cells.kind_of(cell, masters)
+            except ValueError as error:
+                fault("%s: %s: %s" % (name, instance, error))
+                continue
+            if instance not in bare.instances:
+                if kind not in ("tap", "decap", "fill") or signals:
+                    fault("%s: %s (%s) is only in the netlist with supply pins" % (name, instance, cell))
+                else:
+                    counts["supply only " + kind] += 1
+                continue
+            bare_cell, bare_pins = bare.instances[instance]
+            if bare_cell != cell:
+                fault("%s: %s is %s, without supply pins %s" % (name, instance, cell, bare_cell))
+            elif bare_pins != signals:
+                changed = sorted(pin for pin in set(bare_pins) | set(signals) if bare_pins.get(pin) != signals.get(pin))
+                fault("%s: %s (%s) connects %s differently" % (name, instance, cell, " ".join(changed)))
+            else:
+                counts[kind] += 1
+        for instance in bare.instances:
+            if instance not in full.instances:
+                fault("%s: %s is missing from the netlist with supply pins" % (name, instance))
+
+        # the netlist against the final layout
+        layout = layouts.get(name)
+        placed = collections.Counter()
+        if layout:
+            try:
+                components = cells.read_def(layout)
+            except (OSError, ValueError) as error:
+                fault("%s: %s" % (name, error))
+                components = []
+            listed = {}
+            for instance, master in components:
+                try:
+                    kind = cells.kind_of(master, masters)
+                except (KeyError, ValueError) as error:
+                    fault("%s: %s in %s: %s" % (name, instance, layout, error))
+                    continue
+                placed[kind] += 1
+                if kind not in ("tap", "fill"):
+                    listed[instance] = master
+            written = {instance: cell for instance, (cell, _) in full.instances.items()}
+            for instance in sorted(set(listed) ^ set(written))[:20]:
+                where = "the layout" if instance in listed else "the netlist"
+                fault("%s: %s is only in %s" % (name, instance, where))
+            for instance in set(listed) & set(written):
+                if listed[instance] != written[instance]:
+                    fault("%s: %s is %s in the layout and %s in the netlist" % (name, instance, listed[instance],
+                                                                               written[instance]))
+
+        report.append("module %s" % name)
+        for kind in cells.KINDS:
+            report.append("  %-14s %7d in both netlists, %7d only with supply pins, %7d placed" % (
+                kind, counts[kind], counts["supply only " + kind], placed[kind]))
+        report.append("  supply pins on their rails: %d" % supply_checked)
+        report.append("  signal ports %d, supply ports %s" % (len(bare.header), " ".join(added)))
+
+    report.append("")
+    if faults:
+        report.append("FAIL: %d faults%s" % (len(faults), ", the first 50 above" if len(faults) > 50 else ""))
+    else:
+        report.append("PASS: the netlist with supply pins is the proved netlist with every supply pin on its rail, "
+                      "and holds every placed instance but the taps and fill cells")
+    with open(args.out, "w") as out:
+        out.write("\n".join(report) + "\n")
+    print("\n".join(line for line in report if line.startswith(("FAIL", "PASS"))))
+    return 1 if faults else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
