@@ -169,11 +169,15 @@ $(handoff)/netlist/calo_core.pg.proof.log: $(handoff_proof_inputs)
 	$(PYTHON) flow/handoff/pg_proof.py --netlist $(handoff)/netlist/calo_core.v --pg $(handoff)/netlist/calo_core.pg.v \
 	    --lef $(handoff_lefs) --def $(handoff_layouts) --power VDD --ground VSS --out $@
 
-# the list, every file checked to be there and not empty, and nothing else in the folder
+# the list, every file checked to be there and not empty, nothing else in the
+# folder, and the cells of each final layout by kind
+handoff_manifest = $(PYTHON) flow/handoff/manifest.py $(1) --list $(handoff_work)/list.txt --cells $(or $(3),$(handoff_layouts)) \
+    --lef $(handoff_lefs) --out $(2)
 $(handoff)/MANIFEST: export HANDOFF_LIST = $(handoff_list)
-$(handoff)/MANIFEST: $(addprefix $(handoff)/,$(handoff_names)) flow/handoff/manifest.py handoff-force
+$(handoff)/MANIFEST: $(addprefix $(handoff)/,$(handoff_names)) $(eco_part)/6_eco.def $(calo_core)/5_finish.def \
+    flow/handoff/manifest.py flow/handoff/cells.py handoff-force
 	@mkdir -p $(handoff_work) && printf '%s\n' "$$HANDOFF_LIST" > $(handoff_work)/list.txt
-	$(PYTHON) flow/handoff/manifest.py $(handoff) --list $(handoff_work)/list.txt --out $@
+	$(call handoff_manifest,$(handoff),$@)
 
 handoff: $(handoff)/MANIFEST
 	@echo "$(handoff): $(words $(handoff_names)) files and the MANIFEST"
@@ -191,20 +195,22 @@ handoff_pg_case = sed -f tests/cases/handoff_$(1).sed $(handoff)/netlist/calo_co
     && $(PYTHON) flow/handoff/pg_proof.py --netlist $(handoff)/netlist/calo_core.v --pg $(handoff_cases)/$(1).pg.v \
     --lef $(handoff_lefs) --def $(handoff_layouts) --power VDD --ground VSS --out $(handoff_cases)/$(1).proof.log
 
+handoff_manifest_case = $(call handoff_manifest,$(handoff_cases)/$(1),$(handoff_cases)/$(1)/MANIFEST,$(2))
+handoff_cells_case := ecal_part=tests/cases/handoff_cells_unknown.def
+
 handoff-bad-cases: $(handoff)/MANIFEST
 	@rm -rf $(handoff_cases) && mkdir -p $(handoff_cases)
 
 # the folder and its list
-	for case in empty missing unlisted; do cp -rs $(abspath $(handoff)) $(handoff_cases)/$$case \
+	for case in empty missing unlisted cells_unknown; do cp -rs $(abspath $(handoff)) $(handoff_cases)/$$case \
 	    && rm $(handoff_cases)/$$case/MANIFEST; done
 	rm $(handoff_cases)/empty/lib/ecal_part_tt.lib && touch $(handoff_cases)/empty/lib/ecal_part_tt.lib
 	rm $(handoff_cases)/missing/spef/calo_core_ff.spef
 	touch $(handoff_cases)/unlisted/gds/old.gds
-	@for case in empty missing unlisted; do \
-	    if $(PYTHON) flow/handoff/manifest.py $(handoff_cases)/$$case --list $(handoff_work)/list.txt \
-	        --out $(handoff_cases)/$$case/MANIFEST; then echo "$$case: passed, but must fail"; exit 1; fi; \
-	    echo "$$case: fails as it must"; \
-	done
+	$(call handoff_must_fail,$(call handoff_manifest_case,empty),empty,empty: $(handoff_cases)/empty/lib/ecal_part_tt.lib)
+	$(call handoff_must_fail,$(call handoff_manifest_case,missing),missing,missing: $(handoff_cases)/missing/spef)
+	$(call handoff_must_fail,$(call handoff_manifest_case,unlisted),unlisted,not in the list: $(handoff_cases)/unlisted/gds)
+	$(call handoff_must_fail,$(call handoff_manifest_case,cells_unknown,$(handoff_cells_case)),cells_unknown,which no LEF holds)
 
 # netlist with supply pins
 	$(call handoff_must_fail,$(call handoff_pg_case,pg_wrong_rail),pg_wrong_rail,not on VDD)

@@ -1,13 +1,17 @@
 #!/usr/bin/env python3
 """Writes the hand-off folder's MANIFEST: every file with its sha256 and what it
-rests on. Fails on a listed file that is missing or empty and on a file that the
-list does not name."""
+rests on, and the cells of each level's final layout by kind. Fails on a listed
+file that is missing or empty, on a file that the list does not name and on a
+placed cell that no LEF describes."""
 
 import argparse
+import collections
 import hashlib
 import os
 import subprocess
 import sys
+
+import cells
 
 
 def sha256(path):
@@ -27,6 +31,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("folder")
     parser.add_argument("--list", required=True, help="lines of FILE | SOURCES | WHAT IT IS")
+    parser.add_argument("--cells", nargs="+", required=True, help="LEVEL=DEF of each level's final layout")
+    parser.add_argument("--lef", nargs="+", required=True, help="LEF of every cell, macro and partition")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -50,8 +56,29 @@ def main():
             name = os.path.relpath(os.path.join(root, file), args.folder)
             if name not in listed:
                 faults.append("not in the list: %s" % os.path.join(args.folder, name))
+
+    # placed cells of each level by kind, zero counts included
+    masters = cells.read_lef(args.lef)
+    levels = dict(item.split("=", 1) for item in args.cells)
+    counts = {}
+    inner_levels = {}
+    for level, layout in levels.items():
+        counts[level] = collections.Counter({kind: 0 for kind in cells.KINDS})
+        try:
+            components = cells.read_def(layout)
+        except (OSError, ValueError) as error:
+            faults.append("cells of %s: %s" % (level, error))
+            continue
+        inner_levels[level] = collections.Counter(master for _, master in components if master in levels)
+        for instance, master in components:
+            try:
+                counts[level][cells.kind_of(master, masters)] += 1
+            except KeyError:
+                faults.append("cells of %s: %s is of %s, which no LEF holds" % (level, instance, master))
+            except ValueError as error:
+                faults.append("cells of %s: %s: %s" % (level, instance, error))
     if faults:
-        print("\n".join(faults))
+        print("\n".join(faults[:50]))
         return 1
 
     sources = sorted({source for _, names, _ in entries for source in names})
@@ -65,6 +92,22 @@ def main():
         lines.append("%s  %s  %d" % (name, sha256(path), os.path.getsize(path)))
         lines.append("    %s" % what)
         lines.append("    rests on: %s" % " ".join(names))
+
+    # a level that places others counts their cells once for each placement
+    lines += ["", "# placed cells of each level's final layout by kind, from %s" % " ".join(levels.values()),
+              "%-28s %s" % ("level", " ".join("%13s" % kind for kind in cells.KINDS))]
+    for level, found in counts.items():
+        lines.append("%-28s %s" % (level, " ".join("%13d" % found[kind] for kind in cells.KINDS)))
+    for level, placed in inner_levels.items():
+        if not placed:
+            continue
+        flat = collections.Counter(counts[level])
+        for inner, number in placed.items():
+            flat["block"] -= number
+            for kind in cells.KINDS:
+                flat[kind] += number * counts[inner][kind]
+        label = "%s with %s" % (level, ", ".join("%d %s" % (number, inner) for inner, number in placed.items()))
+        lines.append("%-28s %s" % (label, " ".join("%13d" % flat[kind] for kind in cells.KINDS)))
     with open(args.out, "w") as out:
         out.write("\n".join(lines) + "\n")
     print("%s: %d files" % (args.out, len(entries)))
