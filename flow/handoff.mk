@@ -15,6 +15,44 @@ handoff-force:
 handoff_rtl := $(addprefix $(eco_src)/,$(shell $(PYTHON) -c \
     "import json; print(' '.join(json.load(open('$(calo_core_json)'))['files']))"))
 
+# stand-alone constraints: one file a level, mode and corner, the view mode being
+# the partition's functional constraints as its timing views take them
+handoff_sdc_work := $(handoff_work)/sdc
+handoff_corner_ss := ss_100C_1v60
+handoff_corner_tt := tt_025C_1v80
+handoff_corner_ff := ff_n40C_1v95
+handoff_cell_lib = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$(handoff_corner_$(1)).lib
+handoff_modes_ecal_part := func shift view
+handoff_modes_calo_core := func shift
+handoff_db_ecal_part := $(eco_part)/6_eco.odb
+handoff_db_calo_core := $(calo_core)/5_finish.odb
+handoff_spef_ecal_part = $(eco_part)/6_eco.$(1).spef
+handoff_spef_calo_core = $(calo_core)/5_finish.$(1).spef
+handoff_libs_ecal_part = $(call handoff_cell_lib,$(1))
+handoff_libs_calo_core = $(call handoff_cell_lib,$(1)) $(calo_core_sram_lib) $(eco_views)/ecal_part_$(1).lib
+handoff_project_sdc_ecal_part = $(if $(filter view,$(1)),$(eco_views)/ecal_part.sdc,constraints/ecal_part.$(1).sdc)
+handoff_project_sdc_calo_core = constraints/calo_core.$(1).sdc
+handoff_what_func := functional mode
+handoff_what_shift := scan shift mode
+handoff_what_view := functional mode without the input drivers, as the timing views take it
+handoff_sdc_sessions := $(foreach level,ecal_part calo_core,$(foreach corner,ss tt ff, \
+    $(foreach mode,$(handoff_modes_$(level)),$(level)_$(corner).$(mode))))
+
+# level, corner and mode of a session name such as ecal_part_ss.func
+handoff_level = $(patsubst %_$(call handoff_corner,$(1)),%,$(basename $(1)))
+handoff_corner = $(lastword $(subst _, ,$(basename $(1))))
+handoff_mode = $(patsubst .%,%,$(suffix $(1)))
+handoff_sdc_line = sdc/$(1).sdc | $(handoff_db_$(call handoff_level,$(1))) \
+    $(call handoff_spef_$(call handoff_level,$(1)),$(call handoff_corner,$(1))) \
+    $(call handoff_project_sdc_$(call handoff_level,$(1)),$(call handoff_mode,$(1))) \
+    $(call handoff_libs_$(call handoff_level,$(1)),$(call handoff_corner,$(1))) | $(call handoff_level,$(1)), \
+    $(handoff_what_$(call handoff_mode,$(1))) at $(handoff_corner_$(call handoff_corner,$(1))), clock arrivals as numbers
+
+# The two timings differ only by rounding: the numbers are written to 1 fs and
+# the slacks read to 1 fs. 1 ps is the resolution of every slack that the project
+# reports, so a larger difference is a fault of the file.
+HANDOFF_SLACK_TOLERANCE ?= 0.001
+
 # LEF of every cell, macro and partition, and the final layouts of both levels
 handoff_lefs := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(calo_core_sram_lef) \
     $(eco_views)/ecal_part.lef
@@ -40,11 +78,7 @@ spef/ecal_part_ff.spef | $(eco_part)/6_eco.ff.spef $(eco_part)/6_eco.odb | parti
 spef/calo_core_ss.spef | $(calo_core)/5_finish.ss.spef $(calo_core)/5_finish.odb | core level with the partitions and macros as abstracts, maximum RC rules
 spef/calo_core_tt.spef | $(calo_core)/5_finish.tt.spef $(calo_core)/5_finish.odb | core level with the partitions and macros as abstracts, nominal RC rules
 spef/calo_core_ff.spef | $(calo_core)/5_finish.ff.spef $(calo_core)/5_finish.odb | core level with the partitions and macros as abstracts, minimum RC rules
-sdc/ecal_part.func.sdc | constraints/ecal_part.func.sdc | partition, functional mode
-sdc/ecal_part.shift.sdc | constraints/ecal_part.shift.sdc | partition, scan shift mode
-sdc/calo_core.func.sdc | constraints/calo_core.func.sdc | core level, functional mode, with a 10% derate on the typical-only SRAM views
-sdc/calo_core.shift.sdc | constraints/calo_core.shift.sdc | core level, scan shift mode, with a 10% derate on the typical-only SRAM views
-sdc/ecal_part.view.sdc | $(eco_views)/ecal_part.sdc constraints/ecal_part.func.sdc | partition budgets as the timing views take them, functional mode without the input drivers
+$(foreach session,$(handoff_sdc_sessions),$(call handoff_sdc_line,$(session))$(newline))sdc/slack_check.txt | $(foreach session,$(handoff_sdc_sessions),$(handoff_sdc_work)/$(session).numbers.tsv $(handoff_sdc_work)/$(session).check.tsv) flow/handoff/sdc_check.py | every port's worst setup and hold slack with the stand-alone constraints against the project's constraints
 sdc/ecal_part.budgets.txt | constraints/ecal_part.func.sdc constraints/ecal_part.shift.sdc flow/handoff/budgets.py | partition port budgets of both modes as a table
 eco/6_eco.def | $(eco_part)/6_eco.def $(eco_start) | partition database after the ECO stage, as DEF
 eco/6_eco.odb | $(eco_part)/6_eco.odb $(eco_start) | partition database after the ECO stage, as the layout tool writes it
@@ -76,11 +110,6 @@ $(handoff)/spef/ecal_part_ff.spef: $(eco_part)/6_eco.ff.spef
 $(handoff)/spef/calo_core_ss.spef: $(calo_core)/5_finish.ss.spef
 $(handoff)/spef/calo_core_tt.spef: $(calo_core)/5_finish.tt.spef
 $(handoff)/spef/calo_core_ff.spef: $(calo_core)/5_finish.ff.spef
-$(handoff)/sdc/ecal_part.func.sdc: constraints/ecal_part.func.sdc
-$(handoff)/sdc/ecal_part.shift.sdc: constraints/ecal_part.shift.sdc
-$(handoff)/sdc/calo_core.func.sdc: constraints/calo_core.func.sdc
-$(handoff)/sdc/calo_core.shift.sdc: constraints/calo_core.shift.sdc
-$(handoff)/sdc/ecal_part.view.sdc: $(eco_views)/ecal_part.sdc
 $(handoff)/eco/6_eco.def: $(eco_part)/6_eco.def
 $(handoff)/eco/6_eco.odb: $(eco_part)/6_eco.odb
 $(handoff)/eco/6_eco_changes.txt: $(eco_part)/reports/6_eco_changes.txt
@@ -89,7 +118,7 @@ $(handoff)/eco/6_eco.tcl: flow/eco/6_eco.tcl
 $(handoff)/eco/cone.tcl: flow/eco/cone.tcl
 $(handoff)/eco/extract.tcl: flow/eco/extract.tcl
 $(handoff)/eco/6_eco.cone.tcl: $(eco_part)/cone.tcl
-handoff_copies := $(filter-out $(handoff)/netlist/% $(handoff)/sdc/ecal_part.budgets.txt, \
+handoff_copies := $(filter-out $(handoff)/netlist/% $(handoff)/sdc/ecal_part.budgets.txt $(handoff)/sdc/slack_check.txt, \
     $(addprefix $(handoff)/,$(handoff_names)))
 $(handoff_copies):
 	@mkdir -p $(@D)
@@ -164,6 +193,38 @@ $(handoff)/sdc/ecal_part.budgets.txt: constraints/ecal_part.func.sdc constraints
 	$(PYTHON) flow/handoff/budgets.py func=constraints/ecal_part.func.sdc shift=constraints/ecal_part.shift.sdc \
 	    --out $@
 
+# stand-alone constraints of one session: the timer reads the routed layout, its
+# parasitics and the project's constraints, and writes them with the clock
+# arrivals as numbers; a second session times the file that the hand-off holds
+define handoff_sdc_rules
+$(handoff_sdc_work)/$(1).%: export SDC_LIBS = $(call handoff_libs_$(2),$(3))
+$(handoff_sdc_work)/$(1).%: export SDC_DB = $(handoff_db_$(2))
+$(handoff_sdc_work)/$(1).%: export SDC_SPEF = $(call handoff_spef_$(2),$(3))
+$(handoff_sdc_work)/$(1).%: export SDC_OUT = $(handoff_sdc_work)/$(1)
+$(handoff_sdc_work)/$(1).sdc: export SDC_STEP = numbers
+$(handoff_sdc_work)/$(1).sdc: export SDC_IN = $(call handoff_project_sdc_$(2),$(4))
+$(handoff_sdc_work)/$(1).sdc: export SDC_NOTE = generated by make handoff from $(call handoff_project_sdc_$(2),$(4)) \
+    on the routed layout $(handoff_db_$(2)) with $(call handoff_spef_$(2),$(3)) at $(handoff_corner_$(3))
+$(handoff_sdc_work)/$(1).sdc: $(handoff_db_$(2)) $(call handoff_spef_$(2),$(3)) $(call handoff_libs_$(2),$(3)) \
+    $(call handoff_project_sdc_$(2),$(4)) flow/handoff/sdc_numbers.tcl
+	$$(call pnr_stage,flow/handoff/sdc_numbers.tcl,$(handoff_sdc_work)/$(1).numbers.log)
+$(handoff_sdc_work)/$(1).numbers.tsv $(handoff_sdc_work)/$(1).arrivals.tsv: $(handoff_sdc_work)/$(1).sdc ;
+$(handoff)/sdc/$(1).sdc: $(handoff_sdc_work)/$(1).sdc
+$(handoff_sdc_work)/$(1).check.tsv: export SDC_STEP = check
+$(handoff_sdc_work)/$(1).check.tsv: export SDC_IN = $(handoff)/sdc/$(1).sdc
+$(handoff_sdc_work)/$(1).check.tsv: $(handoff)/sdc/$(1).sdc $(handoff_db_$(2)) $(call handoff_spef_$(2),$(3)) \
+    $(call handoff_libs_$(2),$(3)) flow/handoff/sdc_numbers.tcl
+	$$(call pnr_stage,flow/handoff/sdc_numbers.tcl,$(handoff_sdc_work)/$(1).check.log)
+endef
+handoff_sdc_session = $(call handoff_sdc_rules,$(1),$(call handoff_level,$(1)),$(call handoff_corner,$(1)),$(call handoff_mode,$(1)))
+$(foreach session,$(handoff_sdc_sessions),$(eval $(call handoff_sdc_session,$(session))))
+
+# every port's slack with the stand-alone constraints against the project's
+$(handoff)/sdc/slack_check.txt: $(foreach session,$(handoff_sdc_sessions),$(handoff_sdc_work)/$(session).check.tsv \
+    $(handoff_sdc_work)/$(session).numbers.tsv $(handoff_sdc_work)/$(session).arrivals.tsv) flow/handoff/sdc_check.py
+	$(PYTHON) flow/handoff/sdc_check.py $(handoff_sdc_sessions) --work $(handoff_sdc_work) --sdc $(handoff)/sdc \
+	    --tolerance $(HANDOFF_SLACK_TOLERANCE) --out $@
+
 # the netlist with supply pins against the proved netlist and the final layouts
 $(handoff)/netlist/calo_core.pg.proof.log: $(handoff_proof_inputs)
 	$(PYTHON) flow/handoff/pg_proof.py --netlist $(handoff)/netlist/calo_core.v --pg $(handoff)/netlist/calo_core.pg.v \
@@ -190,6 +251,18 @@ define handoff_must_fail
 	@echo "$(2): fails as it must ($(3))"
 endef
 
+# a stand-alone SDC case is the partition's functional file at ss with its tables,
+# one of them edited
+handoff_sdc_case := ecal_part_ss.func
+handoff_sdc_copy = mkdir -p $(handoff_cases)/$(1) && cp $(handoff)/sdc/$(handoff_sdc_case).sdc \
+    $(addprefix $(handoff_sdc_work)/$(handoff_sdc_case).,numbers.tsv arrivals.tsv check.tsv) $(handoff_cases)/$(1)/
+handoff_sdc_edit = $(call handoff_sdc_copy,$(1)) \
+    && sed -i -f tests/cases/handoff_$(1).sed $(handoff_cases)/$(1)/$(handoff_sdc_case).$(or $(2),sdc)
+handoff_sdc_compare = $(PYTHON) flow/handoff/sdc_check.py $(or $(2),$(handoff_sdc_case)) --work $(handoff_cases)/$(1) \
+    --sdc $(handoff_cases)/$(1) --tolerance $(HANDOFF_SLACK_TOLERANCE) --out $(handoff_cases)/$(1)/slack_check.txt
+handoff_sdc_retime = $(MAKE) --no-print-directory handoff-sdc-case HANDOFF_CASE=$(handoff_cases)/$(1) \
+    && $(call handoff_sdc_compare,$(1))
+
 # the supply-pin proof of an edited netlist
 handoff_pg_case = sed -f tests/cases/handoff_$(1).sed $(handoff)/netlist/calo_core.pg.v > $(handoff_cases)/$(1).pg.v \
     && $(PYTHON) flow/handoff/pg_proof.py --netlist $(handoff)/netlist/calo_core.v --pg $(handoff_cases)/$(1).pg.v \
@@ -197,6 +270,7 @@ handoff_pg_case = sed -f tests/cases/handoff_$(1).sed $(handoff)/netlist/calo_co
 
 handoff_manifest_case = $(call handoff_manifest,$(handoff_cases)/$(1),$(handoff_cases)/$(1)/MANIFEST,$(2))
 handoff_cells_case := ecal_part=tests/cases/handoff_cells_unknown.def
+handoff_sdc_corners := $(handoff_sdc_case) ecal_part_tt.func
 
 handoff-bad-cases: $(handoff)/MANIFEST
 	@rm -rf $(handoff_cases) && mkdir -p $(handoff_cases)
@@ -212,6 +286,20 @@ handoff-bad-cases: $(handoff)/MANIFEST
 	$(call handoff_must_fail,$(call handoff_manifest_case,unlisted),unlisted,not in the list: $(handoff_cases)/unlisted/gds)
 	$(call handoff_must_fail,$(call handoff_manifest_case,cells_unknown,$(handoff_cells_case)),cells_unknown,which no LEF holds)
 
+# stand-alone constraints
+	$(call handoff_sdc_edit,sdc_no_arrival)
+	$(call handoff_must_fail,$(call handoff_sdc_retime,sdc_no_arrival),sdc_no_arrival,differs from)
+	$(call handoff_sdc_edit,sdc_line_dropped)
+	$(call handoff_must_fail,$(call handoff_sdc_retime,sdc_line_dropped),sdc_line_dropped,differs from)
+	$(call handoff_sdc_edit,sdc_tcl_line)
+	$(call handoff_must_fail,$(call handoff_sdc_retime,sdc_tcl_line),sdc_tcl_line,unparsed line)
+	$(call handoff_sdc_edit,sdc_procedures)
+	$(call handoff_must_fail,$(call handoff_sdc_retime,sdc_procedures),sdc_procedures,loads the sign-off command)
+	$(call handoff_sdc_edit,sdc_missing_port,check.tsv)
+	$(call handoff_must_fail,$(call handoff_sdc_compare,sdc_missing_port),sdc_missing_port,missing port card_valid)
+	$(call handoff_sdc_copy,sdc_missing_corner)
+	$(call handoff_must_fail,$(call handoff_sdc_compare,sdc_missing_corner,$(handoff_sdc_corners)),sdc_missing_corner,ecal_part_tt.func: missing)
+
 # netlist with supply pins
 	$(call handoff_must_fail,$(call handoff_pg_case,pg_wrong_rail),pg_wrong_rail,not on VDD)
 	$(call handoff_must_fail,$(call handoff_pg_case,pg_swapped_pins),pg_swapped_pins,connects A0 A1 differently)
@@ -223,6 +311,17 @@ handoff-bad-cases: $(handoff)/MANIFEST
 	@grep -q 'NOT-EQUIVALENT (exit 1)' $(handoff_cases)/frozen/run.log \
 	    || { echo "frozen partition against the ECO's RTL: failed without a difference"; exit 1; }
 	@echo "frozen partition against the ECO's RTL: fails as it must"
+
+# the timer on an edited stand-alone SDC of the partition
+.PHONY: handoff-sdc-case
+handoff-sdc-case: export SDC_STEP = check
+handoff-sdc-case: export SDC_LIBS = $(call handoff_libs_ecal_part,ss)
+handoff-sdc-case: export SDC_DB = $(handoff_db_ecal_part)
+handoff-sdc-case: export SDC_SPEF = $(call handoff_spef_ecal_part,ss)
+handoff-sdc-case: export SDC_IN = $(HANDOFF_CASE)/$(handoff_sdc_case).sdc
+handoff-sdc-case: export SDC_OUT = $(HANDOFF_CASE)/$(handoff_sdc_case)
+handoff-sdc-case:
+	$(call pnr_stage,flow/handoff/sdc_numbers.tcl,$(HANDOFF_CASE)/check.log)
 
 .PHONY: handoff-frozen-equiv
 handoff-frozen-equiv:
