@@ -590,14 +590,18 @@ Hand-off views
 ``make handoff`` collects the views that chip integration takes into
 ``build/handoff/``, for the partition with the electron-rule ECO and for the
 core level built on it. It builds whatever is missing through the flow's own
-targets, proves the flat netlist equal to the changed RTL, and writes
-``MANIFEST``, which gives the sha256 and size of every file, the build files
-that it rests on and the commit of the checkout. The target fails when the
-proof does not pass, when a listed file is missing or empty, and when the
-folder holds a file that the list does not name. ``make handoff-bad-cases``
-shows each of these checks failing on a bad input. With both levels built, the
-target took 65 s, most of it for the ECO's copy of the RTL and the core
-level's merged GDS, and the proof 4.5 s.
+targets, proves the flat netlist equal to the changed RTL and the netlist with
+supply pins equal to it in structure, writes the constraints of each level,
+mode and corner with the clock arrivals as numbers and checks them, and writes
+``MANIFEST``. The manifest gives the sha256 and size of every file, the build
+files that it rests on, the commit of the checkout and the placed cells of each
+level by kind. The target fails when a proof or check does not pass, when a
+listed file is missing or empty, when the folder holds a file that the list
+does not name, and when a placed cell has no LEF. ``make handoff-bad-cases``
+shows each of these checks failing on a bad input. With both levels of run 600
+built and their merged GDS up to date, the target took 46 s, of which 28 s went
+to the 30 timer sessions of the constraints and their check and 6 s to the
+proof of the netlist with supply pins.
 
 The flat netlist is the core level's final netlist with the ECO partition's
 final netlist as module ``ecal_part``, which all four placements instantiate.
@@ -607,13 +611,80 @@ chains are covered by the scan flush simulation and not by the proof. The
 SRAM macros are compared at their pins. Both clocks are named in the check,
 which then does not look for pulses on clocks and resets.
 
+The netlist with supply pins is written from the routed databases of both
+levels, without their taps and fill cells, which hold no devices. It is not
+simulated or compared with the layout by LVS. Instead
+``flow/handoff/pg_proof.py`` holds it against the proved netlist and the final
+DEF of each level, and fails unless every rule below holds:
+
+* Both netlists hold the same modules with the same signal ports, wires and
+  assignments, and the netlist with supply pins adds only the ports ``VDD``
+  and ``VSS``, both inout.
+* Every instance of the proved netlist is in the other one, of the same cell,
+  with exactly the same signal connections.
+* Every pin that the cell's LEF marks as power (``VPWR``, ``VPB``, ``vccd1``,
+  ``VDD``) is on ``VDD``, and every ground pin (``VGND``, ``VNB``, ``vssd1``,
+  ``VSS``) is on ``VSS``. No signal pin is on either.
+* An instance found only in the netlist with supply pins is a tap, decap or
+  fill cell, a cell whose LEF gives it supply pins alone.
+* Every component of the level's final DEF is in the netlist, with the same
+  cell, except the taps and fill cells.
+
+Antenna diodes have a signal pin and are in both netlists. On the layouts of
+run 600 the proof covered 33,154 instances and 132,596 supply pins. Decap
+cells will appear in both netlists and in the DEF once the flow places them,
+and the manifest counts them apart from the fill cells, as 0 until then.
+
+The project's constraints count each port delay from a register clock pin
+that the sign-off command's SDC procedures choose on the built tree. It is
+the register whose clock arrival, midway between its early and late arrival,
+lies nearest the mean of those of all the level's registers, with macros and
+clock gates left out. A timer takes the late arrival at that pin for a late
+input delay and the early arrival for an early one, and the other way round
+for output delays. A timer that reads these constraints therefore needs the
+sign-off command installed, so the hand-off holds them in a form that stands
+alone: one SDC for each level, mode and corner, in which every such delay is
+the budget with the arrival added, or subtracted for an output. The layout
+tool in timer use reads the routed layout, the hand-off's parasitics of that
+corner and the project's constraints, and writes the constraints back with
+these numbers. Each file begins with a comment line that names the make
+target, the constraints, layout, parasitics and corner it comes from, and one
+line for each clock that gives its reference pin, the pin's early and late
+arrival and the mean. The files hold plain SDC commands with numbers, names and
+object queries, without variables, procedures or sourced files. A file is
+valid only for its corner and for the hand-off's parasitics, and must be made
+again after any change to the layout. The view files are the partition's
+functional constraints without the input drivers, from which its timing views
+are written.
+
+``make handoff`` times every file again in a session without the sign-off
+command's procedures, on the same layout, parasitics and corner, and compares
+the worst setup and hold slack of every port with those of the project's
+constraints. With the removal of common clock path pessimism turned off, each
+slack must agree within 1 ps. The numbers are written to 1 fs, and the largest
+difference on the layouts of run 600 was 8 fs (core level, tt, ``shift``).
+With the removal turned on, the stand-alone file must never give a port more
+slack. It does give outputs less, because a timer credits the clock path that
+the launching register has in common with the reference pin, which a number
+cannot carry. On the layouts of run 600 that credit reached 0.264 ns at the
+core level at ss (``res_data`` and ``scan_out``) and 0.120 ns in the
+partition, so the stand-alone files are pessimistic on outputs by up to these
+amounts. The check also fails on a missing file, port or corner, on a line
+that is not plain SDC, and on a constraint that matches nothing.
+``sdc/slack_check.txt`` gives its figures for each file.
+
+The sign-off command extracts parasitics of its own, and on them the clock
+reaches the registers later than on the hand-off's parasitics. The mean
+arrival of ``clk`` at the core level is 3.560, 1.987 and 1.321 ns at ss, tt and
+ff on the sign-off command's parasitics (the Clocks section) and 3.469, 1.899
+and 1.260 ns on the hand-off's. For ``axi_aclk`` and in the partition the two
+differ by 16 ps at most. The stand-alone files and the hand-off's parasitics
+agree with each other, not with the sign-off figures.
+
 The SRAM macros have typical-only Liberty. The core level's constraints give
 their instances a 10% derate at every corner, and every timing figure that
-rests on them is an estimate. The constraints of both levels source the
-sign-off command's SDC helpers, which count each port delay from the mean
-clock arrival at the level's registers, so a timer that reads them needs that
-file. The core level has no abstract or timing view of its own, since the chip
-places it as a GDS and times it flat.
+rests on them is an estimate. The core level has no abstract or timing view of
+its own, since the chip places it as a GDS and times it flat.
 
 .. list-table:: Files in ``build/handoff/``
    :header-rows: 1
@@ -634,9 +705,14 @@ places it as a GDS and times it flat.
      - ``build/calo_core/5_finish.v`` and ``build/eco/ecal_part/6_eco.v``
    * - ``netlist/calo_core.pg.v``
      - flat netlist with ``VDD`` and ``VSS`` on every cell, macro and
-       partition
+       partition, without the taps and fill cells
      - the routed databases of both levels, each checked to give the final
        netlist above
+   * - ``netlist/calo_core.pg.proof.log``
+     - the proof of the netlist with supply pins, with the instances, supply
+       pins and placed cells of each module by kind
+     - both netlists above, the LEF of the kit's cells, the SRAM macros and
+       the partition, and the final DEF of both levels
    * - ``netlist/calo_core.equivalence.log``
      - the proof of the flat netlist against the ECO's RTL
      - ``build/eco/src``, the kit's slow Liberty and the SRAM macros' Liberty
@@ -659,17 +735,27 @@ places it as a GDS and times it flat.
      - parasitics of the core level from the same rules, with the partitions
        and macros as abstracts
      - the core level's routed database
-   * - ``sdc/ecal_part.func.sdc``, ``sdc/ecal_part.shift.sdc``
-     - constraints of the partition in the ``func`` and ``shift`` modes
-     - ``constraints/``
-   * - ``sdc/calo_core.func.sdc``, ``sdc/calo_core.shift.sdc``
-     - constraints of the core level in the ``func`` and ``shift`` modes
-     - ``constraints/``, with the SRAM timing from typical-only Liberty
+   * - ``sdc/ecal_part_C.func.sdc``, ``sdc/ecal_part_C.shift.sdc`` for C =
+       ``ss``, ``tt``, ``ff``
+     - constraints of the partition in the ``func`` and ``shift`` modes at one
+       corner, with the clock arrivals as numbers
+     - ``constraints/``, the ECO stage's database and its parasitics at the
+       same corner
+   * - ``sdc/ecal_part_C.view.sdc``
+     - the partition budgets as the timing views of the same corner take them,
+       the ``func`` mode without the input drivers
+     - ``constraints/ecal_part.func.sdc``, the ECO stage's database and its
+       parasitics at the same corner
+   * - ``sdc/calo_core_C.func.sdc``, ``sdc/calo_core_C.shift.sdc``
+     - constraints of the core level in the ``func`` and ``shift`` modes at
+       one corner, with the clock arrivals as numbers
+     - ``constraints/``, the core level's routed database and its parasitics
+       at the same corner, with the SRAM timing from typical-only Liberty
        (estimates)
-   * - ``sdc/ecal_part.view.sdc``
-     - the partition budgets as the timing views take them, the ``func`` mode
-       without the input drivers
-     - ``constraints/ecal_part.func.sdc``
+   * - ``sdc/slack_check.txt``
+     - the check of the files above: for each, the largest slack difference,
+       the largest credit for a common clock path and the reference pins
+     - the timer's slack of every port with both sets of constraints
    * - ``sdc/ecal_part.budgets.txt``
      - the partition budgets as a table, with the late and early delay of each
        group of ports in each mode
@@ -694,8 +780,11 @@ places it as a GDS and times it flat.
        of the patched RTL
      - synthesis of the patched RTL
    * - ``MANIFEST``
-     - sha256, size and sources of every file above
-     - generated by ``flow/handoff/manifest.py``
+     - sha256, size and sources of every file above, and the logic cells,
+       antenna diodes, taps, decap cells, fill cells and blocks of each level
+       and of the core level with its four partitions
+     - generated by ``flow/handoff/manifest.py`` from the list in
+       ``flow/handoff.mk`` and the final DEF of both levels
 
 ECO
 ---
