@@ -599,9 +599,9 @@ level by kind. The target fails when a proof or check does not pass, when a
 listed file is missing or empty, when the folder holds a file that the list
 does not name, and when a placed cell has no LEF. ``make handoff-bad-cases``
 shows each of these checks failing on a bad input. With both levels of run 600
-built and their merged GDS up to date, the target took 46 s, of which 28 s went
-to the 30 timer sessions of the constraints and their check and 6 s to the
-proof of the netlist with supply pins.
+built and their merged GDS up to date, the target took 46 to 70 s on a loaded
+machine, of which 24 to 28 s went to the 30 timer sessions of the constraints
+and their check and 6 s to the proof of the netlist with supply pins.
 
 The flat netlist is the core level's final netlist with the ECO partition's
 final netlist as module ``ecal_part``, which all four placements instantiate.
