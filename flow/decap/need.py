@@ -317,6 +317,53 @@ def fill_runs(components):
     return runs
 
 
+def run_centre(run):
+    return run[0] + run[2] * SITE_UM / 2, run[1] + ROW_UM / 2
+
+
+def distance(point, box):
+    left, bottom, right, top = box
+    return math.hypot(max(left - point[0], 0.0, point[0] - right), max(bottom - point[1], 0.0, point[1] - top))
+
+
+# a group's region is every tile of 10 um within reach of its cells' tiles
+TILE_UM = 10.0
+
+
+def tile_of(point):
+    return tuple(int(c // TILE_UM) for c in point)
+
+
+def tiles_near(boxes, reach):
+    steps = int(math.ceil(reach / TILE_UM))
+    marked = set()
+    for left, bottom, right, top in boxes:
+        for i in range(int(left // TILE_UM) - steps, int(right // TILE_UM) + steps + 1):
+            for j in range(int(bottom // TILE_UM) - steps, int(top // TILE_UM) + steps + 1):
+                marked.add((i, j))
+    return marked
+
+
+def nearest_within(point, boxes, reach):
+    """Name of the box nearest to point if it lies within reach, else None."""
+    gap, nearest = min((distance(point, box), name) for name, box in boxes.items())
+    return nearest if gap <= reach else None
+
+
+def block_box(components, name, part_die, sram_size, where):
+    """Outline of a partition or table, and the origin of any other cell."""
+    if name not in components:
+        raise InputError("%s: %s is not placed" % (where, name))
+    cell, x, y, orient = components[name]
+    if cell == PARTITION:
+        return (x, y, x + part_die[0], y + part_die[1])
+    if cell == SRAM:
+        if orient not in ("N", "FS", "S", "FN"):
+            raise InputError("%s: table %s turned %s" % (where, name, orient))
+        return (x, y, x + sram_size[0], y + sram_size[1])
+    return (x, y, x, y)
+
+
 def packing(cells):
     """Largest capacitance (fF) that a run of n sites holds, for every n."""
     best = [0.0]
@@ -483,37 +530,13 @@ def run(args):
     core_runs = fill_runs(core.components)
     part_free, core_free = capacity(fill_runs(part.components)), capacity(core_runs)
 
-    def run_centre(run):
-        return run[0] + run[2] * SITE_UM / 2, run[1] + ROW_UM / 2
-
-    def distance(point, box):
-        left, bottom, right, top = box
-        return math.hypot(max(left - point[0], 0.0, point[0] - right), max(bottom - point[1], 0.0, point[1] - top))
-
-    # core rows within reach of a group's cells, on tiles of 10 um
-    tile = 10.0
-
-    def rows_near(boxes, reach):
-        steps = int(math.ceil(reach / tile))
-        marked = set()
-        for left, bottom, right, top in boxes:
-            for i in range(int(left // tile) - steps, int(right // tile) + steps + 1):
-                for j in range(int(bottom // tile) - steps, int(top // tile) + steps + 1):
-                    marked.add((i, j))
-        chosen = [run for run in core_runs if tuple(int(c // tile) for c in run_centre(run)) in marked]
-        return capacity(chosen)["capacity_pf"]
-
     def box(name):
-        if name not in core.components:
-            raise InputError("%s: %s is not placed" % (core.run, name))
-        cell, x, y, orient = core.components[name]
-        if cell == PARTITION:
-            return (x, y, x + part.die[0], y + part.die[1])
-        if cell == SRAM:
-            if orient not in ("N", "FS", "S", "FN"):
-                raise InputError("%s: table %s turned %s" % (core.run, name, orient))
-            return (x, y, x + sram_size[0], y + sram_size[1])
-        return (x, y, x, y)
+        return block_box(core.components, name, part.die, sram_size, core.run)
+
+    # core rows within reach of a group's cells
+    def rows_near(boxes, reach):
+        marked = tiles_near(boxes, reach)
+        return capacity([run for run in core_runs if tile_of(run_centre(run)) in marked])["capacity_pf"]
 
     # core rows beside each partition, each run given to the nearest partition
     def rows_beside_partitions(reach):
@@ -522,8 +545,8 @@ def run(args):
         for run in core_runs:
             if run[2] < smallest:
                 continue
-            gap, nearest = min((distance(run_centre(run), boxes[name]), name) for name in partitions)
-            if gap <= reach:
+            nearest = nearest_within(run_centre(run), boxes, reach)
+            if nearest:
                 held[nearest] += holds(run[2]) * 1e-3
         return held
 
