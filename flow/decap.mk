@@ -1,5 +1,6 @@
-# decoupling: the capacitance of the kit's decoupling cells, and what each level
-# needs from the power, activity, timing and layout of its sign-off run
+# decoupling: the capacitance of the kit's decoupling cells, what each level needs
+# from the power, activity, timing and layout of its sign-off run, and what its
+# final layout holds
 
 ifndef OWN_TIMER
 include tools/checks.mk
@@ -15,6 +16,9 @@ DECAP_PART_LIB ?= build/ecal_part/views/ecal_part_tt.lib
 DECAP_OUT ?= build/decap
 DECAP_TABLES ?= flow/decap
 
+# reach of a core-level group's region, for the need and for what is placed
+DECAP_GROUP_REACH ?= 50
+
 decap_kit := $(PDK_ROOT)/sky130A/libs.ref
 decap_cell_lib := $(decap_kit)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
 decap_sram := sky130_sram_1kbyte_1rw1r_32x256_8
@@ -22,7 +26,7 @@ decap_sram_lib := $(decap_kit)/sky130_sram_macros/lib/$(decap_sram)_TT_1p8V_25C.
 decap_sram_lef := build/calo_core/views/$(decap_sram).lef
 decap_runs := $(DECAP_OUT)/runs
 
-.PHONY: decap-cells decap-need decap-cases decap-force
+.PHONY: decap-cells decap-need decap-placed decap-cases decap-placed-cases decap-force
 decap-force:
 
 decap-cells:
@@ -51,7 +55,7 @@ endef
 decap_need = $(PYTHON) flow/decap/need.py --part-run $(1) --core-run $(2) \
     --part-timing $(decap_runs)/$(DECAP_PART_RUN) --core-timing $(decap_runs)/$(DECAP_CORE_RUN) \
     --cells $(DECAP_TABLES)/cell_caps.csv --well $(DECAP_TABLES)/well_caps.csv --limits signoff/calo_core.limits.toml \
-    --sram-lef $(decap_sram_lef) --groups-out $(3)/need.csv --levels-out $(3)/levels.csv --profile-out $(DECAP_OUT)/profile.csv
+    --sram-lef $(decap_sram_lef) --reach $(DECAP_GROUP_REACH) --groups-out $(3)/need.csv --levels-out $(3)/levels.csv --profile-out $(DECAP_OUT)/profile.csv
 
 $(decap_runs)/$(DECAP_PART_RUN)/windows.tsv: decap-force
 	$(call decap_windows,$(DECAP_PART_RUN),ecal_part,$(decap_cell_lib))
@@ -64,15 +68,45 @@ decap-need: $(decap_runs)/$(DECAP_PART_RUN)/windows.tsv $(decap_runs)/$(DECAP_CO
 	    || { cat $(DECAP_OUT)/need.log; exit 1; }
 	@echo "decap: $(DECAP_TABLES)/need.csv and $(DECAP_TABLES)/levels.csv from build/signoff/$(DECAP_PART_RUN) and build/signoff/$(DECAP_CORE_RUN)"
 
+# final layouts of a full build
+DECAP_PART_DEF ?= build/ecal_part/5_finish.def
+DECAP_ECO_DEF ?= build/eco/ecal_part/6_eco.def
+DECAP_CORE_DEF ?= build/calo_core/5_finish.def
+
+# core rows within 150 um of a partition serve its shortfall. The burst current
+# crosses one rail of 19 met5 straps of 1.6 um at 0.0285 ohm per square on the
+# way, which costs 8.2 mV of the droop allowance at that reach.
+DECAP_PART_REACH ?= 150
+DECAP_RAIL_OHM_PER_UM ?= 0.00094
+
+# share of free sites that the placement keeps as plain fill
+DECAP_RESERVE ?= 0.10
+DECAP_CHANNEL_RESERVE ?= 0.50
+DECAP_RESERVE_MIN_SITES ?= 10
+
+# $(call decap_placed,PART_DEF,ECO_DEF,CORE_DEF,REPORT)
+decap_placed = $(PYTHON) flow/decap/placed.py --part-def $(1) --eco-def $(2) --core-def $(3) \
+    --lef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef --sram-lef $(decap_sram_lef) \
+    --cells $(DECAP_TABLES)/cell_caps.csv --need $(DECAP_TABLES)/need.csv --levels $(DECAP_TABLES)/levels.csv \
+    --reach $(DECAP_GROUP_REACH) --part-reach $(DECAP_PART_REACH) --rail-ohm-per-um $(DECAP_RAIL_OHM_PER_UM) \
+    --reserve $(DECAP_RESERVE) --channel-reserve $(DECAP_CHANNEL_RESERVE) --reserve-min-sites $(DECAP_RESERVE_MIN_SITES) \
+    --report $(4)
+
+decap-placed:
+	@mkdir -p $(DECAP_OUT)
+	$(call decap_placed,$(DECAP_PART_DEF),$(DECAP_ECO_DEF),$(DECAP_CORE_DEF),$(DECAP_OUT)/placed.txt)
+
 # bad inputs: the partition run with an unparsed power line, and with its activity missing
 decap_cases := $(DECAP_OUT)/cases
+
+# $(call decap_must_fail,COMMAND,CASE,MESSAGE[,LOG_FOLDER])
 define decap_must_fail
-	@if $(1) > $(decap_cases)/$(2).log 2>&1; then echo "$(2): passed, but must fail"; exit 1; fi
-	@grep -q '$(3)' $(decap_cases)/$(2).log || { tail -5 $(decap_cases)/$(2).log; echo "$(2): failed without '$(3)'"; exit 1; }
+	@if $(1) > $(or $(4),$(decap_cases))/$(2).log 2>&1; then echo "$(2): passed, but must fail"; exit 1; fi
+	@grep -q '$(3)' $(or $(4),$(decap_cases))/$(2).log || { tail -5 $(or $(4),$(decap_cases))/$(2).log; echo "$(2): failed without '$(3)'"; exit 1; }
 	@echo "$(2): fails as it must ($(3))"
 endef
 
-decap-cases: $(decap_runs)/$(DECAP_PART_RUN)/windows.tsv $(decap_runs)/$(DECAP_CORE_RUN)/windows.tsv
+decap-cases: $(decap_runs)/$(DECAP_PART_RUN)/windows.tsv $(decap_runs)/$(DECAP_CORE_RUN)/windows.tsv decap-placed-cases
 	@rm -rf $(decap_cases) && mkdir -p $(decap_cases)/tables
 	cp -rs $(CURDIR)/build/signoff/$(DECAP_PART_RUN) $(decap_cases)/unparsed
 	rm $(decap_cases)/unparsed/power/instances.tsv && cp tests/cases/decap_unparsed_instances.tsv $(decap_cases)/unparsed/power/instances.tsv
@@ -80,3 +114,18 @@ decap-cases: $(decap_runs)/$(DECAP_PART_RUN)/windows.tsv $(decap_runs)/$(DECAP_C
 	cp -rs $(CURDIR)/build/signoff/$(DECAP_PART_RUN) $(decap_cases)/missing
 	rm $(decap_cases)/missing/activity/activity.tcl
 	$(call decap_must_fail,$(call decap_need,$(decap_cases)/missing,build/signoff/$(DECAP_CORE_RUN),$(decap_cases)/tables),missing_activity,missing input .*activity.tcl)
+
+# bad layouts: the partition's and the core level's decap removed, a component
+# count that does not match and the ECO layout missing
+decap_placed_cases := $(DECAP_OUT)/placed_cases
+decap-placed-cases:
+	@rm -rf $(decap_placed_cases) && mkdir -p $(decap_placed_cases)
+	$(PYTHON) tests/cases/decap_remove.py $(DECAP_PART_DEF) $(decap_placed_cases)/part_bare.def DECAP_
+	$(call decap_must_fail,$(call decap_placed,$(decap_placed_cases)/part_bare.def,$(DECAP_ECO_DEF),$(DECAP_CORE_DEF),$(decap_placed_cases)/part_bare.txt),part_bare,u_part0 (partition) holds 0.0 pF in its own rows,$(decap_placed_cases))
+	$(PYTHON) tests/cases/decap_remove.py $(DECAP_CORE_DEF) $(decap_placed_cases)/core_bare.def DECAP_
+	$(call decap_must_fail,$(call decap_placed,$(DECAP_PART_DEF),$(DECAP_ECO_DEF),$(decap_placed_cases)/core_bare.def,$(decap_placed_cases)/core_bare.txt),core_bare,the whole core level with the partitions holds,$(decap_placed_cases))
+	@grep -q 'the core cells and tables keep' $(decap_placed_cases)/core_bare.log \
+	    || { echo "core_bare: failed without 'the core cells and tables keep'"; exit 1; }
+	$(PYTHON) tests/cases/decap_remove.py $(DECAP_PART_DEF) $(decap_placed_cases)/part_miscounted.def DECAP_ --keep-count
+	$(call decap_must_fail,$(call decap_placed,$(decap_placed_cases)/part_miscounted.def,$(DECAP_ECO_DEF),$(DECAP_CORE_DEF),$(decap_placed_cases)/part_miscounted.txt),part_miscounted,COMPONENTS holds .* statements. its header,$(decap_placed_cases))
+	$(call decap_must_fail,$(call decap_placed,$(DECAP_PART_DEF),$(decap_placed_cases)/6_eco.def,$(DECAP_CORE_DEF),$(decap_placed_cases)/eco_missing.txt),eco_missing,missing input .*6_eco.def,$(decap_placed_cases))
