@@ -772,26 +772,33 @@ share of 2%.
 Decoupling
 ----------
 
-Neither level holds decoupling cells in run 600. Empty rows are to take the
-kit's ``sky130_fd_sc_hd__decap_3`` to ``decap_12`` ahead of the plain fill
-cells. This section derives the capacitance between ``VDD`` and ``VSS`` that
-each level needs within one clock edge, and what its free rows can hold. The
-figures come from the sign-off runs of run 600 (commit dc7b164), except those
-marked as the kit's. ``make decap-cells`` writes the cell tables
-``flow/decap/cell_caps.csv`` and ``well_caps.csv``. ``make decap-need`` writes
-``flow/decap/need.csv`` and ``levels.csv`` from the sign-off runs that
-``DECAP_PART_RUN`` and ``DECAP_CORE_RUN`` name, and fails on a missing or
-unreadable input (``make decap-cases``).
+The flow places the kit's ``sky130_fd_sc_hd__decap_3`` to ``decap_12`` in the
+empty rows of both levels before detailed routing (instances ``DECAP_<n>``,
+and ``ECO_DECAP_<n>`` where the ECO refills its rows). Gaps within 30 um of an
+anchor take decap whole. The anchors are the clock tree's leaf drivers at both
+levels, the partition's ``u_neighbor`` registers, and at the core level the
+tables' ``read_data`` and ``lookup_data`` registers, the cells on the
+``nbr_*`` port nets and the card corridor (x from 1220 um to 5 um short of the
+HCAL tables, y below 1117.92 um). Elsewhere every 50 um tile keeps 10% of its
+free sites as plain fill, 50% in the channels' soft blockages, in gaps of at
+least 10 sites, for repair buffers and ECO cells.
+
+The need comes from the sign-off runs of run 600 (commit dc7b164), which held
+no decap, and the placed decap from the release 1.1 build. ``make
+decap-cells``, ``decap-need`` and ``decap-placed`` write the cell tables, the
+need tables (``flow/decap/need.csv`` and ``levels.csv``) and
+``build/decap/placed.txt``, and each fails on a missing or unparsed input
+(``make decap-cases``).
 
 Cells
 ~~~~~
 
 Each cell is one n-transistor and one p-transistor, each with its gate on the
-other rail. Its capacitance is measured in ngspice by an AC analysis at
-100 MHz on the kit's device models, with the devices and sizes of the kit's
-cell netlist and the corner's supply as bias, as ``C = Im(I) / (2 pi f V)``.
-The channels are 0.55 um (n) and 0.87 um (p) wide in every cell and only
-their length grows, which is why the longer cells hold more per area.
+other rail. The capacitance comes from an AC analysis in ngspice at 100 MHz
+on the kit's device models, with the devices of the kit's cell netlist and the
+corner's supply as bias, as ``C = Im(I) / (2 pi f V)``. The channels are
+0.55 um (n) and 0.87 um (p) wide in every cell and only their length grows,
+so the longer cells hold more per area.
 
 .. list-table:: Decoupling cells (kit's models)
    :header-rows: 1
@@ -845,118 +852,77 @@ their length grows, which is why the longer cells hold more per area.
      - 3.38
      - 55.25
 
-The oxide estimate is W x L x eps_ox / t_ox with the oxide thickness of the
-same models (4.148 nm for ``nfet_01v8``, 4.23 nm for ``pfet_01v8_hvt``). It
-lies 2 to 7% above each measurement, because the inversion layer and the
-depletion of the gate leave a little less than the oxide's capacitance, which
-the gate's overlap of source and drain partly restores in the shorter cells.
-The need below counts the cells at ss, where they hold the least.
-
-Charge per cycle
-~~~~~~~~~~~~~~~~
-
-A level that draws the power P from 1.80 V at 80.16 MHz takes the charge
-``Q = P / (V f)`` in every cycle.
-
-.. list-table:: Charge per cycle (run 600, tt, workload activity)
-   :header-rows: 1
-
-   * - level
-     - power (mW)
-     - clock tree (mW)
-     - charge per cycle (pC)
-     - clock tree's share (pC)
-   * - partition
-     - 13.78
-     - 2.63
-     - 95.5
-     - 18.2
-   * - core level with four partitions and six tables
-     - 130.2
-     - 5.31
-     - 902.5
-     - 36.8
-
-The core level counts each partition at the 13.78 mW of its own run and each
-table at 9.09 mW, the 3.09 mW of its Liberty view plus the 6 mW that the
-specification's Targets section assumes. Its clock tree figure is that of its
-own tree.
+The oxide estimate, W x L x eps_ox / t_ox with 4.148 nm for ``nfet_01v8`` and
+4.23 nm for ``pfet_01v8_hvt``, lies 2 to 7% above each measurement. Need and
+placed decap are counted at ss, where the cells hold the least.
 
 Charge within an edge
 ~~~~~~~~~~~~~~~~~~~~~
 
-The current over one cycle is built from the design itself. Each instance's
-energy per cycle (its power at tt with the workload's activity) is placed at
-its switching window and summed in 250 bins of 49.9 ps. The windows come from
-a timing run on the routed netlist with the extracted wires at tt and the
-functional constraints, with propagated clocks and without the derates
-(``flow/decap/windows.tcl``).
+Each instance's energy per cycle, from its power at tt with the workload's
+activity, is placed at its switching window and summed in 250 bins of
+49.9 ps. The windows come from a timing run at tt on the routed netlist and
+its extracted wires, with the functional constraints, propagated clocks and
+no derates (``flow/decap/windows.tcl``).
 
 * A clock tree cell takes half of its energy between the earliest and the
-  latest arrival of the rising clock at its output, and half at the falling
-  clock.
+  latest rising clock at its output, and half at the falling clock.
 * A register takes all of its energy from the clock at its pin to its latest
-  output. This also moves the falling clock's share into the rising edge, so
-  the burst is overstated.
+  output, which also moves the falling clock's share into the rising edge.
 * Other logic spreads its energy evenly between its earliest and latest
   output arrival, and leakage is spread over the whole cycle.
-* A table spreads its energy from its clock pin to its read data after the
-  falling edge, since its models give no current shape.
+* A table spreads its 9.09 mW (3.09 mW from its Liberty view and the 6 mW of
+  the specification's Targets section) over the 6.6 ns from its clock pin to
+  its read data, since its models give no current shape. The tables weigh
+  most at the core level, so its edge charge rests on that shape.
 * A partition at the core level brings its own profile, shifted by the clock
   arrival at its ``clk`` pin (1.10 to 1.14 ns at tt).
 
-The package and board are taken to deliver the average current of the cycle,
-as in the static IR analysis, and nothing faster. The decoupling delivers the
-rest. With S(t) the integral over the cycle of the current less its average,
-the edge charge is max S - min S, the charge that the decoupling gives up
-between its fullest and its emptiest moment. The burst is the interval between
-those two moments.
+The package and board are taken to deliver the cycle's average current, as in
+the static IR analysis, and nothing faster. With S(t) the integral over the
+cycle of the current less its average, the edge charge is max S - min S, the
+charge that the decoupling gives up between its fullest and its emptiest
+moment, and the burst is the interval between the two.
 
-.. list-table:: Current profiles (run 600, tt)
+.. list-table:: Current profiles (run 600, tt, workload activity)
    :header-rows: 1
 
    * - profile
+     - power (mW)
      - charge per cycle (pC)
      - edge charge (pC)
      - burst (ns)
-     - average (mA)
      - peak in one bin (mA)
    * - partition
+     - 13.78
      - 95.5
      - 59.8
      - 0.85 to 2.89
-     - 7.66
      - 143.7
    * - clock tree of the partition
+     - 2.63
      - 18.2
      - 8.3
      - 0.65 to 7.14
-     - 1.46
      - 114.6
    * - core level's own cells and tables
+     - 75.1
      - 520.5
      - 228.5
      - 1.85 to 8.48
-     - 41.7
      - 226.1
    * - core level with the partitions
+     - 130.2
      - 902.5
      - 402.8
      - 1.80 to 8.28
-     - 72.3
      - 772.8
-
-The partition's burst holds 63% of its charge per cycle. At the core level the
-tables weigh most. Each draws 5.05 mA on average and is taken to draw it over
-the 6.6 ns between its clock and its read data, and the decoupling carries the
-difference for half the cycle. That share rests on the assumed shape of the
-table's current.
 
 Droop allowed within an edge
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The slow corner signs off the cells at 1.60 V against the nominal 1.80 V. The
-200 mV between the two is divided as follows.
+The slow corner signs off the cells at 1.60 V against the nominal 1.80 V, and
+the 200 mV between the two is divided as follows.
 
 .. list-table:: Droop allowance
    :header-rows: 1
@@ -972,23 +938,17 @@ The slow corner signs off the cells at 1.60 V against the nominal 1.80 V. The
    * - droop allowed within an edge
      - 99.9
 
-The tolerance is taken to cover the chip's pads and core ring up to the ends
-of the block's met5 straps, where the block's own analysis feeds the grid
-without loss. The static drops are the measured ones, not the 3% per rail of
-the specification's Targets section, so a later layout that uses more of its
-static share takes it from the droop. The grid joins the levels within a
-small part of the burst (see below), so the one allowance holds for both.
+The tolerance is taken to cover the pads and core ring up to the ends of the
+block's met5 straps. The static drops are the measured ones, not the 3% per
+rail of the specification's Targets section, so a later layout that uses more
+of its static share takes it from the droop. The grid joins the levels within
+a small part of the burst (see below), so one allowance holds for both.
 
-A droop beyond the allowance makes the cells of the burst run below 1.60 V,
-where the sign-off timing has no view. The kit's views at 100 C are 25 to 42%
-slower at 1.40 V than at 1.60 V (``inv_2``, ``nand2_1``, ``clkbuf_8`` and
-``dfxtp_1`` at 0.1 ns slew into 10 fF), roughly 1.3 to 2.1% of delay per 10 mV.
-The burst is the clock tree and the launching registers, so the clock arrives
-late and the launch is slow on the paths that start in that edge, which costs
-setup slack (+0.290 ns in the partition and +1.550 ns at the core level in
-run 600). Trees that droop by different amounts also skew against each other,
-which reaches the neighbor paths between partitions and the half-cycle read of
-the tables.
+A droop beyond the allowance runs the burst's cells below 1.60 V, where the
+sign-off timing has no view (the kit's ``inv_2``, ``nand2_1``, ``clkbuf_8``
+and ``dfxtp_1`` are 25 to 42% slower at 1.40 V and 100 C). The burst holds the
+clock tree and the launching registers, so both are late in that edge, and
+trees that droop apart skew against each other.
 
 Intrinsic share
 ~~~~~~~~~~~~~~~
@@ -1014,68 +974,79 @@ rails.
    * - n-well junction
      - 30.8
      - 345.8
-   * - tables
-     -
-     - 0
    * - intrinsic share
      - 106.5
      - 568.9
 
-A net's chance of holding still in a cycle is one less the toggles per cycle of
-its driver in the workload's activity, and a clock net never holds still. A
-net held high is tied to ``VDD`` through its driver, so only its capacitance to
-nodes held low couples the rails: ``VSS``, the substrate, neighbors held low
-and the channels of the n-transistors that it keeps on. A net held low is the
-mirror case. Since neighbors are high or low about equally often, half of a
-still net's capacitance is counted across the rails. The driver's resistance
-lies in series, but a few kilohms on a few femtofarads charges in picoseconds,
-well inside the burst.
+A net's chance of holding still is one less the toggles per cycle of its
+driver, and a clock net never holds still. A net held high couples the rails
+only through its capacitance to nodes held low, and the reverse, so half of a
+still net's capacitance is counted. Every row's n-well runs
+from 1.305 to 2.910 um above the row's lower edge, and the rows on either side
+of a ``VDD`` rail join their wells (91,842 um2 and 65,206 um of edge in the
+partition, 1.031 mm2 and 733,202 um at the core level). The kit's n-well diode
+gives 0.046 fF/um2 and 0.407 fF/um at 1.80 V and tt. The well's resistance is
+not counted, and the tables' own capacitance is taken as zero.
 
-Every row's n-well runs from 1.305 to 2.910 um above the row's lower edge, and
-the two rows on either side of a ``VDD`` rail join their wells, which makes
-1.415 um of well and about 1 um of well edge per um of row. The kit's n-well
-diode model gives 0.046 fF/um2 of area and 0.407 fF/um of edge at 1.80 V and
-tt, so the edge holds most of the figure (91,842 um2 and 65,206 um in the
-partition, 1.031 mm2 and 733,202 um at the core level). The well's resistance
-to its taps is not counted. The tables' own capacitance is unknown and taken
-as zero.
-
-Need and room
-~~~~~~~~~~~~~
+Need and placed decap
+~~~~~~~~~~~~~~~~~~~~~
 
 The need is the edge charge over the allowed droop, less the intrinsic share.
-The room is the fill of run 600's routed layout, joined into runs of abutting
-fill cells. Each run is packed with the mix of cells that holds the most at
-ss, and runs of one or two sites hold nothing.
+The core level's own cells are split into groups. The clock tree is every cell
+whose output carries a clock. The read registers, the neighbor network and the
+card corridor are the cells reached forward from the tables' read data, from
+the partitions' neighbor outputs and ``nbr_south_data``, and from
+``card_data_p0`` and ``card_data_p1``, up to the first register or block
+(``flow/decap/groups.tcl``). A group's region is made of 10 um tiles and
+reaches five tiles (50 um) past every tile that holds one of its cells, tables
+by their outline, and a decap cell counts where its centre lies.
+``flow/decap/placed.py`` forms the groups again from the final layout's nets
+by the same rules, and on run 600's layout it gives exactly the timer's
+groups.
 
-.. list-table:: Free rows (run 600)
+.. list-table:: Decap in the release 1.1 build (capacitance at ss)
    :header-rows: 1
 
-   * - level
-     - fill (sites)
-     - fill (um2)
-     - in runs of 3 or more (sites)
-     - could hold (pF)
+   * - layout
+     - decap cells
+     - decap sites
+     - decap (pF)
+     - fill sites
+     - kept as reserve (sites)
+     - reserve share of free sites
    * - partition
-     - 42,710
-     - 53,439
-     - 40,195
-     - 145.0
-   * - core level
-     - 1,405,058
-     - 1,758,010
-     - 1,399,760
-     - 5,662.8
+     - 4,459
+     - 27,386
+     - 98.4
+     - 9,801
+     - 4,407
+     - 11.9%
+   * - partition after the ECO
+     - 4,469
+     - 27,429
+     - 98.5
+     - 9,786
+     - 4,359
+     - 11.7%
+   * - core level, rows
+     - 114,200
+     - 1,101,052
+     - 4,477.8
+     - 162,744
+     - 148,941
+     - 11.8%
+   * - core level, channels
+     - 7,251
+     - 69,953
+     - 284.5
+     - 70,303
+     - 68,570
+     - 48.9%
 
-The core level's own cells are split into groups by function. The clock tree
-is every cell whose output carries a clock. The read registers, the neighbor
-network and the card corridor are the cells reached forward from the tables'
-read data, from the partitions' neighbor outputs and ``nbr_south_data``, and
-from ``card_data_p0`` and ``card_data_p1``, up to the first register or block
-(``flow/decap/groups.tcl``). The last column gives the core rows within 50 um
-of a group's cells, which overlap between groups.
+The reserve is the fill in runs of 10 sites or more, and the rest of the fill
+lies in gaps of one or two sites. The ECO adds 10 ``ECO_DECAP`` cells.
 
-.. list-table:: Need by group (run 600)
+.. list-table:: Need and placed decap (need from run 600, placed in the release 1.1 build)
    :header-rows: 1
 
    * - group
@@ -1083,151 +1054,181 @@ of a group's cells, which overlap between groups.
      - required (pF)
      - intrinsic (pF)
      - need (pF)
-     - own rows hold (pF)
-     - core rows within 50 um hold (pF)
+     - placed (pF)
+     - counted
    * - partition
      - 59.8
      - 598.8
      - 106.5
      - 492.3
-     - 145.0
-     -
+     - 98.4
+     - own rows
+   * - clock tree of the partition
+     - 8.3
+     - 82.9
+     - 0
+     - 82.9
+     - 98.4
+     - within 50 um
    * - core clock tree
      - 14.6
      - 146.2
      - 2.0
      - 144.2
-     -
-     - 2,198
+     - 2,023
+     - within 50 um
    * - read registers
      - 0.6
      - 6.1
      - 4.9
      - 1.1
-     -
-     - 796
+     - 724
+     - within 50 um
    * - neighbor network
      - 0.4
      - 3.7
      - 1.2
      - 2.5
-     -
-     - 150
+     - 119
+     - within 50 um
    * - card corridor
      - 6.6
      - 66.4
      - 48.0
      - 18.5
-     -
-     - 1,564
+     - 1,469
+     - within 50 um
    * - other core logic
      - 70.8
      - 708.2
      - 153.9
      - 554.3
-     -
-     - 4,992
+     - 3,965
+     - within 50 um
    * - each table
      - 29.2 to 30.0
      - 293 to 300
      - 0
      - 293 to 300
-     -
-     - 254 to 303
+     - 203 to 256
+     - within 50 um
    * - core level's own cells and tables
      - 228.5
      - 2,287
      - 568.9
      - 1,718
-     - 5,663
-     -
+     - 4,762
+     - own rows
    * - core level with the partitions
      - 402.8
      - 4,032
      - 995.0
      - 3,037
-     - 6,243
-     -
+     - 5,156
+     - all rows
 
 The groups' needs do not add up to the level's, since their bursts fall at
-different times. The core level holds its own need three times over, and the
-rows near each group hold several times its need, apart from the tables. A
-table needs about 295 pF and the rows within 50 um of it hold 254 to 303 pF,
-and the ECAL tables share the channel to their partitions with them.
+different times. The core level holds its whole need with the partitions 1.7
+times over, and every core group but the tables holds its own within its
+region. Each table is short by 40 to 90 pF within 50 um. The reserve keeps
+31 to 76 pF worth of those rows as fill, most of it in the channel beside each
+ECAL table, and in run 600 the same rows could have held only 254 to 303 pF.
 
-The partition cannot hold its own need. Its free rows hold 145 pF against
-492 pF, and it would need about 145,600 um2 of free rows at the density of
-``decap_12``, 83% of its core. Each placement therefore leaves 347 pF to the
-core level, 1,389 pF for all four. With each run of core rows given to the
-nearest partition, the rows beside them hold the following.
+Partitions
+~~~~~~~~~~
 
-.. list-table:: Core rows beside each partition (run 600)
+The partition cannot hold its own need. At the density of ``decap_12`` its
+492 pF would take 145,600 um2, 83% of its core, and its free rows in run 600
+could have held 145 pF. With 15,047 logic cells in the release 1.1 build
+against 12,810 in run 600, it places 98.4 pF, so each placement leaves about
+394 pF to the core level.
+
+Decap outside a partition serves it within the edge, because the grid between
+them is fast against the burst. The static analysis gives 0.136 ohm from the
+core level's feed points to ``u_part0`` (9.81 mV at 72.3 mA), which charges
+the 1,576 pF that the four partitions leave to the core level in 0.21 ns,
+against a burst of 2.05 ns. Distance adds resistance. About 19 met5 straps of
+each rail cross a partition's height, 1.6 um wide at the kit's 0.0285 ohm per
+square, which gives 0.94 mohm per um on each rail. The burst's whole current
+above the average (edge charge over burst, 26.5 to 29.2 mA) is taken to cross
+the full distance, which costs 2.5 to 2.7 mV of the allowance per 50 um. The
+need at a reach is then the edge charge over the allowance less that cost,
+less the intrinsic share.
+
+The core decap within 150 um of a partition's outline serves its shortfall,
+each cell counted for the nearest partition alone. The reach is set there
+because the extra drop of 7.5 to 8.2 mV takes less than a tenth of the
+allowance and the farthest decap answers within 0.1 ns, a twentieth of the
+burst. The next 50 um would raise the need by 18 to 20 pF, while the rows
+beside partitions 2 and 3 add only 15 and 19 pF, so a longer reach cannot
+close their gap.
+
+``make decap-placed`` fails where a partition's own decap and the core decap
+within 150 um hold less than its need at that reach, in the plain or the ECO
+layout, where the whole core level with its partitions holds less than its
+need, and where the core decap left after the partitions' share holds less
+than the core level's own need.
+
+.. list-table:: Partitions and the core decap beside them (need from run 600, placed in the release 1.1 build)
    :header-rows: 1
 
    * - partition
      - need (pF)
-     - own rows (pF)
-     - within 50 um (pF)
-     - within 100 um (pF)
-     - within 150 um (pF)
-     - left beyond 150 um (pF)
+     - need at 150 um (pF)
+     - own (pF)
+     - core decap within 50, 100, 150 um (pF)
+     - held at 150 um (pF)
+     - margin (pF)
+     - reach that meets it
    * - ``u_part0``
      - 492.1
-     - 145.0
-     - 201.9
-     - 326.7
-     - 443.2
-     - 0
+     - 546.0
+     - 98.4
+     - 137.5, 250.6, 349.7
+     - 448.0
+     - -97.9
+     - 220 um
    * - ``u_part1``
      - 489.5
-     - 145.0
-     - 178.8
-     - 293.6
-     - 396.2
-     - 0
+     - 541.5
+     - 98.4
+     - 117.0, 218.3, 302.7
+     - 401.0
+     - -140.5
+     - 260 um
    * - ``u_part2``
      - 489.8
-     - 145.0
-     - 132.7
-     - 172.3
-     - 187.3
-     - 157.5
+     - 541.8
+     - 98.4
+     - 63.1, 89.2, 101.1
+     - 199.5
+     - -342.3
+     - none up to 1 mm
    * - ``u_part3``
      - 489.8
-     - 145.0
-     - 143.6
-     - 194.6
-     - 213.4
-     - 131.4
+     - 538.1
+     - 98.4
+     - 76.1, 109.6, 128.3
+     - 226.6
+     - -311.4
+     - none up to 1 mm
 
-Partitions 2 and 3 have the receiver's quarter to the east and their ECAL
-tables 80 um to the west, so about 130 to 160 pF of each must come from rows
-farther away. In all, the core level must hold 1,718 pF for itself and 1,389
-pF for the partitions, 3,107 pF or 55% of what its free rows hold.
-
-Decoupling outside a partition still serves it within the edge, because the
-grid between them is fast against the burst. The static analysis gives the
-grid's resistance scale as the drop on both rails over the average current:
-0.035 ohm inside the partition (0.27 mV at 7.66 mA) and 0.136 ohm from the
-core level's feed points to ``u_part0`` (9.81 mV at 72.3 mA). At 0.136 ohm the
-1,389 pF that the core level holds for the partitions has a time constant of
-0.19 ns, against a burst of 2.05 ns. Distance adds resistance. About 19 met5
-straps of each net cross a partition's height, 1.6 um wide at the kit's
-0.0285 ohm per square, which adds 0.94 mohm per um on each rail. The burst's
-mean current above the average is 29 mA (59.8 pC in 2.05 ns), and decoupling
-100 um away costs 5.5 mV of further drop and 150 um away 8.2 mV, which comes
-out of the allowance. The rows within 150 um of each partition are the ones
-to give to it first. The rest of the need of partitions 2 and 3 lies farther
-out, where every further 50 um costs about 2.7 mV.
+No partition meets its need in the release 1.1 build, so ``make
+decap-placed`` fails there. Partitions 2 and 3 lie between the receiver's
+quarter, the channels and their ECAL tables, where the core rows have little
+room, and no longer reach helps them. The core level keeps 3,881 pF after the
+882 pF that it gives the partitions, against its own 1,718 pF.
 
 The derivation overstates the burst where it had to choose. Registers put
 their falling-clock share into the rising edge, the charge is taken at 1.80 V
-where the currents are higher than at the slow corner, and the tables' current
-is given a shape that their models lack. It leaves out glitches, since the
-activity comes from a simulation without delays, the n-well's resistance, and
-the package, which is taken to deliver the average current alone. No dynamic
-IR analysis has been run, so the placed decoupling is still to be checked
-against the droop allowance.
+where the currents are higher than at the slow corner, the tables' current is
+given a shape that their models lack, and the whole burst current is taken
+across the reach. It leaves out glitches, since the activity comes from a
+simulation without delays, the n-well's resistance, and the package, which is
+taken to deliver the average current alone. The need has not been derived
+again for the larger partition of the release 1.1 build. No dynamic IR
+analysis has been run, so the placed decap is still to be checked against the
+droop allowance.
 
 Port timing
 -----------
