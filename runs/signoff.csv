@@ -1,60 +1,60 @@
 name,figure,value
 calo_core,bench_cards_per_crossing,8
 calo_core,bench_latency_cycles,12
-calo_core,cell_area_um2,187323
+calo_core,cell_area_um2,188582
 calo_core,core_area_um2,5.26991e+06
 calo_core,die_area_um2,5.3213e+06
-calo_core,excepted_endpoints,514
+calo_core,excepted_endpoints,512
 calo_core,exceptions,9
-calo_core,hold_slack_ns,0.099073
+calo_core,hold_slack_ns,0.096515
 calo_core,max_delays_ns,87.425
 calo_core,period_ns,12.475
-calo_core,power_mw,130.224
-calo_core,setup_slack_ns,1.55011
-calo_core,synth_cells,10372
-calo_core,timed_endpoints,15791
-calo_core,wire_length_um,2.23447e+06
+calo_core,power_mw,130.853
+calo_core,setup_slack_ns,1.17081
+calo_core,synth_cells,9983
+calo_core,timed_endpoints,15790
+calo_core,wire_length_um,2.23206e+06
 calo_core_eco,bench_cards_per_crossing,8
 calo_core_eco,bench_latency_cycles,12
-calo_core_eco,cell_area_um2,187323
+calo_core_eco,cell_area_um2,188582
 calo_core_eco,core_area_um2,5.26991e+06
 calo_core_eco,die_area_um2,5.3213e+06
-calo_core_eco,excepted_endpoints,514
+calo_core_eco,excepted_endpoints,512
 calo_core_eco,exceptions,9
-calo_core_eco,hold_slack_ns,0.099073
+calo_core_eco,hold_slack_ns,0.096515
 calo_core_eco,max_delays_ns,87.425
 calo_core_eco,period_ns,12.475
-calo_core_eco,power_mw,130.124
-calo_core_eco,setup_slack_ns,1.55011
-calo_core_eco,synth_cells,10372
-calo_core_eco,timed_endpoints,15791
-calo_core_eco,wire_length_um,2.23447e+06
+calo_core_eco,power_mw,130.749
+calo_core_eco,setup_slack_ns,1.17081
+calo_core_eco,synth_cells,9983
+calo_core_eco,timed_endpoints,15790
+calo_core_eco,wire_length_um,2.23206e+06
 ecal_part,bench_cards_per_crossing,8
 ecal_part,bench_latency_cycles,12
-ecal_part,cell_area_um2,120023
+ecal_part,cell_area_um2,126933
 ecal_part,core_area_um2,176417
 ecal_part,die_area_um2,181141
 ecal_part,excepted_endpoints,0
 ecal_part,exceptions,2
-ecal_part,hold_slack_ns,0.091242
+ecal_part,hold_slack_ns,0.067043
 ecal_part,period_ns,12.475
-ecal_part,power_mw,13.7803
-ecal_part,setup_slack_ns,0.290352
-ecal_part,synth_cells,10696
+ecal_part,power_mw,13.836
+ecal_part,setup_slack_ns,0.290405
+ecal_part,synth_cells,10824
 ecal_part,timed_endpoints,7228
-ecal_part,wire_length_um,483452
+ecal_part,wire_length_um,489878
 ecal_part_eco,bench_cards_per_crossing,8
 ecal_part_eco,bench_latency_cycles,12
-ecal_part_eco,cell_area_um2,119999
+ecal_part_eco,cell_area_um2,126898
 ecal_part_eco,core_area_um2,176417
 ecal_part_eco,die_area_um2,181141
-ecal_part_eco,eco_changed_cells_pct,0.226474
+ecal_part_eco,eco_changed_cells_pct,0.206144
 ecal_part_eco,excepted_endpoints,0
 ecal_part_eco,exceptions,2
-ecal_part_eco,hold_slack_ns,0.091141
+ecal_part_eco,hold_slack_ns,0.06708
 ecal_part_eco,period_ns,12.475
-ecal_part_eco,power_mw,13.7743
-ecal_part_eco,setup_slack_ns,0.290512
-ecal_part_eco,synth_cells,8151
+ecal_part_eco,power_mw,13.8287
+ecal_part_eco,setup_slack_ns,0.290306
+ecal_part_eco,synth_cells,8260
 ecal_part_eco,timed_endpoints,7228
-ecal_part_eco,wire_length_um,483640
+ecal_part_eco,wire_length_um,490068
