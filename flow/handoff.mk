@@ -26,8 +26,9 @@ handoff_modes_ecal_part := func shift view
 handoff_modes_calo_core := func shift
 handoff_db_ecal_part := $(eco_part)/6_eco.odb
 handoff_db_calo_core := $(calo_core)/5_finish.odb
-handoff_spef_ecal_part = $(eco_part)/6_eco.$(1).spef
-handoff_spef_calo_core = $(calo_core)/5_finish.$(1).spef
+# the parasitics that the sign-off runs extracted and timed
+handoff_spef_ecal_part = build/signoff/ecal_part_eco/parasitics/$(handoff_corner_$(1)).spef
+handoff_spef_calo_core = build/signoff/calo_core_eco/parasitics/$(handoff_corner_$(1)).spef
 handoff_libs_ecal_part = $(call handoff_cell_lib,$(1))
 handoff_libs_calo_core = $(call handoff_cell_lib,$(1)) $(calo_core_sram_lib) $(eco_views)/ecal_part_$(1).lib
 handoff_project_sdc_ecal_part = $(if $(filter view,$(1)),$(eco_views)/ecal_part.sdc,constraints/ecal_part.$(1).sdc)
@@ -72,12 +73,12 @@ lef/ecal_part.lef | $(eco_views)/ecal_part.lef $(eco_part)/6_eco.odb | abstract 
 lib/ecal_part_ss.lib | $(eco_views)/ecal_part_ss.lib $(eco_part)/6_eco.odb $(eco_part)/6_eco.ss.spef $(eco_views)/ecal_part.sdc | timing view at ss_100C_1v60 on extracted parasitics
 lib/ecal_part_tt.lib | $(eco_views)/ecal_part_tt.lib $(eco_part)/6_eco.odb $(eco_part)/6_eco.tt.spef $(eco_views)/ecal_part.sdc | timing view at tt_025C_1v80 on extracted parasitics
 lib/ecal_part_ff.lib | $(eco_views)/ecal_part_ff.lib $(eco_part)/6_eco.odb $(eco_part)/6_eco.ff.spef $(eco_views)/ecal_part.sdc | timing view at ff_n40C_1v95 on extracted parasitics
-spef/ecal_part_ss.spef | $(eco_part)/6_eco.ss.spef $(eco_part)/6_eco.odb | partition with the ECO, maximum RC rules
-spef/ecal_part_tt.spef | $(eco_part)/6_eco.tt.spef $(eco_part)/6_eco.odb | partition with the ECO, nominal RC rules
-spef/ecal_part_ff.spef | $(eco_part)/6_eco.ff.spef $(eco_part)/6_eco.odb | partition with the ECO, minimum RC rules
-spef/calo_core_ss.spef | $(calo_core)/5_finish.ss.spef $(calo_core)/5_finish.odb | core level with the partitions and macros as abstracts, maximum RC rules
-spef/calo_core_tt.spef | $(calo_core)/5_finish.tt.spef $(calo_core)/5_finish.odb | core level with the partitions and macros as abstracts, nominal RC rules
-spef/calo_core_ff.spef | $(calo_core)/5_finish.ff.spef $(calo_core)/5_finish.odb | core level with the partitions and macros as abstracts, minimum RC rules
+spef/ecal_part_ss.spef | $(call handoff_spef_ecal_part,ss) $(eco_part)/6_eco.odb | partition with the ECO, maximum RC rules, as the sign-off run extracted it
+spef/ecal_part_tt.spef | $(call handoff_spef_ecal_part,tt) $(eco_part)/6_eco.odb | partition with the ECO, nominal RC rules, as the sign-off run extracted it
+spef/ecal_part_ff.spef | $(call handoff_spef_ecal_part,ff) $(eco_part)/6_eco.odb | partition with the ECO, minimum RC rules, as the sign-off run extracted it
+spef/calo_core_ss.spef | $(call handoff_spef_calo_core,ss) $(calo_core)/5_finish.odb | core level with the partitions and macros as abstracts, maximum RC rules, as the sign-off run extracted it
+spef/calo_core_tt.spef | $(call handoff_spef_calo_core,tt) $(calo_core)/5_finish.odb | core level with the partitions and macros as abstracts, nominal RC rules, as the sign-off run extracted it
+spef/calo_core_ff.spef | $(call handoff_spef_calo_core,ff) $(calo_core)/5_finish.odb | core level with the partitions and macros as abstracts, minimum RC rules, as the sign-off run extracted it
 $(foreach session,$(handoff_sdc_sessions),$(call handoff_sdc_line,$(session))$(newline))sdc/slack_check.txt | $(foreach session,$(handoff_sdc_sessions),$(handoff_sdc_work)/$(session).numbers.tsv $(handoff_sdc_work)/$(session).check.tsv) flow/handoff/sdc_check.py | every port's worst setup and hold slack with the stand-alone constraints against the project's constraints
 sdc/ecal_part.budgets.txt | constraints/ecal_part.func.sdc constraints/ecal_part.shift.sdc flow/handoff/budgets.py | partition port budgets of both modes as a table
 eco/6_eco.def | $(eco_part)/6_eco.def $(eco_start) | partition database after the ECO stage, as DEF
@@ -104,12 +105,12 @@ $(handoff)/lef/ecal_part.lef: $(eco_views)/ecal_part.lef
 $(handoff)/lib/ecal_part_ss.lib: $(eco_views)/ecal_part_ss.lib
 $(handoff)/lib/ecal_part_tt.lib: $(eco_views)/ecal_part_tt.lib
 $(handoff)/lib/ecal_part_ff.lib: $(eco_views)/ecal_part_ff.lib
-$(handoff)/spef/ecal_part_ss.spef: $(eco_part)/6_eco.ss.spef
-$(handoff)/spef/ecal_part_tt.spef: $(eco_part)/6_eco.tt.spef
-$(handoff)/spef/ecal_part_ff.spef: $(eco_part)/6_eco.ff.spef
-$(handoff)/spef/calo_core_ss.spef: $(calo_core)/5_finish.ss.spef
-$(handoff)/spef/calo_core_tt.spef: $(calo_core)/5_finish.tt.spef
-$(handoff)/spef/calo_core_ff.spef: $(calo_core)/5_finish.ff.spef
+$(handoff)/spef/ecal_part_ss.spef: $(call handoff_spef_ecal_part,ss)
+$(handoff)/spef/ecal_part_tt.spef: $(call handoff_spef_ecal_part,tt)
+$(handoff)/spef/ecal_part_ff.spef: $(call handoff_spef_ecal_part,ff)
+$(handoff)/spef/calo_core_ss.spef: $(call handoff_spef_calo_core,ss)
+$(handoff)/spef/calo_core_tt.spef: $(call handoff_spef_calo_core,tt)
+$(handoff)/spef/calo_core_ff.spef: $(call handoff_spef_calo_core,ff)
 $(handoff)/eco/6_eco.def: $(eco_part)/6_eco.def
 $(handoff)/eco/6_eco.odb: $(eco_part)/6_eco.odb
 $(handoff)/eco/6_eco_changes.txt: $(eco_part)/reports/6_eco_changes.txt
@@ -136,6 +137,8 @@ $(eco_core)/5_finish.gds: $(eco_views)/ecal_part.lef
 $(handoff_work)/%: export TAP_CELL_NAME = sky130_fd_sc_hd__tapvpwrvgnd_1
 $(handoff_work)/%: export FILL_CELLS = sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 \
     sky130_fd_sc_hd__fill_8
+$(handoff_work)/%: export DECAP_CELLS = sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 \
+    sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3
 $(handoff_work)/%: export SCAN_OUT_PORT = scan_out
 $(handoff_work)/%: export NETLIST_OUT = $(@D)/final
 $(handoff_work)/calo_core/%: export NETLIST_DB = $(calo_core)/5_finish.odb
