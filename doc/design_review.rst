@@ -9,7 +9,8 @@ as built, after layout had changed the partition outline, the die height, the
 table channels, the corridor card pins and the budgets; each of their cases
 was then run as a test on the design as it stood. Rows A8 to A15 come from a
 second such reading after those fixes, of the documents alone, with the
-budgets recomputed by hand. Each gives the failing case, its severity, the fix now in the plan or
+budgets recomputed by hand. Rows D1 to D3 come from a reading of release 1.0
+as a block that goes to masks. Each gives the failing case, its severity, the fix now in the plan or
 the reason for none, and the bench run, CI check or layout run that covers
 it. No target of the specification was eased by a fix. Layout figures are at
 ss from the routed layouts and their whole sign-off runs unless the row says
@@ -342,4 +343,44 @@ estimates.
        keeps +0.384 ns of setup, and the smallest input late margin is
        0.658 ns.
      - Flat timing and ``make own-budgets`` in run 600.
-
+   * - D1. Neither level had a decoupling cell. The partition's empty rows
+       held 11,440 plain fill cells and the core level's about 227,000, so
+       nothing but the cells themselves stored the charge drawn at each
+       clock edge.
+     - medium
+     - Decap cells fill the empty rows of both levels before detailed
+       routing, near the clock tree's leaves, the read registers, the
+       neighbor stage and the card corridor first, with a reserve of plain
+       fill for repeaters and ECO cells. The plan's Decoupling section
+       derives the need from the charge per edge of run 600 and a droop of
+       99.9 mV. The core level holds its need 1.7 times over with the
+       partitions, but no partition holds its own need with the core decap
+       within 150 um (``u_part2`` 199.5 of 541.8 pF), and each table is short
+       within 50 um. Both stay open in ``signoff/pending``.
+     - ``make decap-placed``; the four sign-off runs and the ECO pass with the
+       decap in place (release run, ``runs/``).
+   * - D2. The partition had no data slew limit of its own, so Liberty's
+       1.5 ns bound. The worst setup path of run 600 started at an
+       ``sdfxtp_1`` that drove 68 fF with a 1.0 ns slew and 1.40 ns from
+       clock to output.
+     - low
+     - The partition's constraints hold every net to the core level's
+       0.75 ns, and the repair of every stage takes it. A routed repair round
+       now also runs where extraction shows a slew over its limit. The worst
+       setup path now starts at an ``sdfxtp_1`` that drives 20 fF with a
+       0.30 ns slew and 0.88 ns from clock to output, at +0.290 ns. The
+       partition grew from 12,810 to 15,047 placed cells, most of them
+       buffers and logic rebuilt by timing repair.
+     - Partition sign-off (electrical and slack), flat timing, and the worst
+       paths before and after in ``runs/``.
+   * - D3. The hand-off constraints sourced the sign-off command's SDC
+       procedures for the clock arrival, so a chip team without that command
+       could not read them, and the flat netlist with supply pins was not
+       proved.
+     - low
+     - The hand-off holds one SDC for each level, mode and corner with the
+       arrivals as numbers, timed again without the procedures against the
+       project's constraints. The netlist with supply pins is proved in
+       structure against the proved netlist and the final layouts. The
+       hand-off parasitics are those that the sign-off runs extracted.
+     - ``make handoff`` and ``make handoff-bad-cases``.

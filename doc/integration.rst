@@ -327,6 +327,24 @@ macro at 6 mW at full read rate, since the macro models carry no power. Fed
 at the points above, the core level's static drop is 0.28% (4.97 mV) against
 its share of 2% (run 600).
 
+Both levels carry the kit's decap cells (``decap_3`` to ``decap_12``) in
+their empty rows, placed before detailed routing, and the plan's Decoupling
+section derives the need that they answer. The core level holds 4,762 pF of
+decap at ss against the 1,718 pF that its own cells and tables need, and
+5,156 pF with the partitions against 3,037 pF for the whole level. Each
+partition holds 98.4 pF, well short of its own 492.3 pF, and leaves the rest
+to the core decap beside it, which covers none of the four placements within
+150 um (``signoff/pending``). The chip's decoupling around the block, the
+package and the board must therefore take part of each partition's edge
+charge. The need assumes that the chip's pins stay within 5% of 1.80 V and
+that the package delivers no more than the average current within an edge.
+
+Every 50 um tile of both levels keeps about 10% of its free sites as plain
+fill in gaps of ten sites or more, and the channels about half, for buffers
+and repeaters of a later ECO. The design keeps no spare cells, so a later
+change of the logic needs new cells placed in that reserve, and so new base
+layers as well as metal, as the electron-rule ECO did.
+
 Partition
 ---------
 
@@ -395,8 +413,10 @@ scan ports keep 50 - 25.0 - 0.375 = 24.6 ns inside.
 
 Each output is loaded in the partition's constraints with the worst load
 that the core level of run 202 put on it in the four placements, extracted at
-ss (wire and sink pins), plus 20%, and limited there to a slew of 0.25 ns. The core
-level's limit is 0.75 ns. ``make own-loads`` measures the loads again on every
+ss (wire and sink pins), plus 20%, and limited there to a slew of 0.25 ns.
+Inside, the partition holds every net to the core level's limit of 0.75 ns,
+through the repair of each layout stage, so that the registers and drivers of
+these outputs are sized for their loads. ``make own-loads`` measures the loads again on every
 core-level layout and fails where a net exceeds its constraint. The core
 level's repair holds each partition output pin to 70% of its constrained
 load, which leaves room for the step from estimated to extracted wires.

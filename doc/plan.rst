@@ -784,7 +784,7 @@ free sites as plain fill, 50% in the channels' soft blockages, in gaps of at
 least 10 sites, for repair buffers and ECO cells.
 
 The need comes from the sign-off runs of run 600 (commit dc7b164), which held
-no decap, and the placed decap from the release 1.1 build. ``make
+no decap, and the placed decap from run 700. ``make
 decap-cells``, ``decap-need`` and ``decap-placed`` write the cell tables, the
 need tables (``flow/decap/need.csv`` and ``levels.csv``) and
 ``build/decap/placed.txt``, and each fails on a missing or unparsed input
@@ -1004,7 +1004,7 @@ by their outline, and a decap cell counts where its centre lies.
 by the same rules, and on run 600's layout it gives exactly the timer's
 groups.
 
-.. list-table:: Decap in the release 1.1 build (capacitance at ss)
+.. list-table:: Decap in run 700 (capacitance at ss)
    :header-rows: 1
 
    * - layout
@@ -1046,7 +1046,7 @@ groups.
 The reserve is the fill in runs of 10 sites or more, and the rest of the fill
 lies in gaps of one or two sites. The ECO adds 10 ``ECO_DECAP`` cells.
 
-.. list-table:: Need and placed decap (need from run 600, placed in the release 1.1 build)
+.. list-table:: Need and placed decap (need from run 600, placed in run 700)
    :header-rows: 1
 
    * - group
@@ -1139,7 +1139,7 @@ Partitions
 
 The partition cannot hold its own need. At the density of ``decap_12`` its
 492 pF would take 145,600 um2, 83% of its core, and its free rows in run 600
-could have held 145 pF. With 15,047 logic cells in the release 1.1 build
+could have held 145 pF. With 15,047 logic cells in run 700
 against 12,810 in run 600, it places 98.4 pF, so each placement leaves about
 394 pF to the core level.
 
@@ -1169,7 +1169,7 @@ layout, where the whole core level with its partitions holds less than its
 need, and where the core decap left after the partitions' share holds less
 than the core level's own need.
 
-.. list-table:: Partitions and the core decap beside them (need from run 600, placed in the release 1.1 build)
+.. list-table:: Partitions and the core decap beside them (need from run 600, placed in run 700)
    :header-rows: 1
 
    * - partition
@@ -1213,7 +1213,7 @@ than the core level's own need.
      - -311.4
      - none up to 1 mm
 
-No partition meets its need in the release 1.1 build, so ``make
+No partition meets its need in run 700, so ``make
 decap-placed`` fails there. Partitions 2 and 3 lie between the receiver's
 quarter, the channels and their ECAL tables, where the core rows have little
 room, and no longer reach helps them. The core level keeps 3,881 pF after the
@@ -1226,7 +1226,7 @@ given a shape that their models lack, and the whole burst current is taken
 across the reach. It leaves out glitches, since the activity comes from a
 simulation without delays, the n-well's resistance, and the package, which is
 taken to deliver the average current alone. The need has not been derived
-again for the larger partition of the release 1.1 build. No dynamic IR
+again for the larger partition of run 700. No dynamic IR
 analysis has been run, so the placed decap is still to be checked against the
 droop allowance.
 
