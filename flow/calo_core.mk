@@ -195,12 +195,14 @@ calo_core_place_settings := PLACE_DENSITY SCAN_CHAINS SCAN_IN_PORT SCAN_OUT_PORT
 # core clock's registers within the tolerance, by delay stages of the given cells,
 # fastest first. The skew bound keeps the registers on port paths near that mean,
 # which the port budgets count from; at 0.15 ns the tree builder padded the core
-# clock's tree across the 2.4 mm die to 18 levels and 5.9 ns, at 0.3 ns it takes
-# 9 levels and 3.3 ns. The hold margin covers the gap between the
+# clock's tree across the 2.4 mm die to 18 levels and 5.9 ns. At 0.3 ns it took
+# 9 levels and 3.3 ns, until the placement of run 700 gave 13 levels, 4.4 ns and
+# boundary paths whose registers lay 0.40 ns apart; at 0.2 ns it takes 12 levels
+# and 3.8 ns, and those registers lie 0.26 ns apart at most. The hold margin covers the gap between the
 # estimates of placement and extraction at the fast corner.
 $(calo_core)/%: export CTS_BUF_LIST = sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
 $(calo_core)/%: export CTS_ROOT_BUF = sky130_fd_sc_hd__clkbuf_16
-$(calo_core)/%: export CTS_MAX_SKEW = 0.3
+$(calo_core)/%: export CTS_MAX_SKEW = 0.2
 $(calo_core)/%: export CLOCK_BALANCE_TOLERANCE = 0.05
 $(calo_core)/%: export CLOCK_DELAY_CELLS = sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkdlybuf4s15_2 \
     sky130_fd_sc_hd__clkdlybuf4s25_2 sky130_fd_sc_hd__clkdlybuf4s50_2
