@@ -329,9 +329,9 @@ its share of 2% (run 600).
 
 Both levels carry the kit's decap cells (``decap_3`` to ``decap_12``) in
 their empty rows, placed before detailed routing, and the plan's Decoupling
-section derives the need that they answer. The core level holds 4,762 pF of
+section derives the need that they answer. The core level holds 4,766 pF of
 decap at ss against the 1,718 pF that its own cells and tables need, and
-5,156 pF with the partitions against 3,037 pF for the whole level. Each
+5,160 pF with the partitions against 3,037 pF for the whole level. Each
 partition holds 98.4 pF, well short of its own 492.3 pF, and leaves the rest
 to the core decap beside it, which covers none of the four placements within
 150 um (``signoff/pending``). The chip's decoupling around the block, the

@@ -1029,19 +1029,19 @@ groups.
      - 4,359
      - 11.7%
    * - core level, rows
-     - 114,200
-     - 1,101,052
-     - 4,477.8
-     - 162,744
-     - 148,941
+     - 114,367
+     - 1,102,341
+     - 4,482.8
+     - 163,353
+     - 149,251
      - 11.8%
    * - core level, channels
-     - 7,251
-     - 69,953
-     - 284.5
-     - 70,303
-     - 68,570
-     - 48.9%
+     - 7,199
+     - 69,661
+     - 283.5
+     - 70,501
+     - 68,809
+     - 49.1%
 
 The reserve is the fill in runs of 10 sites or more, and the rest of the fill
 lies in gaps of one or two sites. The ECO adds 10 ``ECO_DECAP`` cells.
@@ -1075,64 +1075,64 @@ lies in gaps of one or two sites. The ECO adds 10 ``ECO_DECAP`` cells.
      - 146.2
      - 2.0
      - 144.2
-     - 2,023
+     - 1,821
      - within 50 um
    * - read registers
      - 0.6
      - 6.1
      - 4.9
      - 1.1
-     - 724
+     - 728
      - within 50 um
    * - neighbor network
      - 0.4
      - 3.7
      - 1.2
      - 2.5
-     - 119
+     - 116
      - within 50 um
    * - card corridor
      - 6.6
      - 66.4
      - 48.0
      - 18.5
-     - 1,469
+     - 1,537
      - within 50 um
    * - other core logic
      - 70.8
      - 708.2
      - 153.9
      - 554.3
-     - 3,965
+     - 4,028
      - within 50 um
    * - each table
      - 29.2 to 30.0
      - 293 to 300
      - 0
      - 293 to 300
-     - 203 to 256
+     - 205 to 257
      - within 50 um
    * - core level's own cells and tables
      - 228.5
      - 2,287
      - 568.9
      - 1,718
-     - 4,762
+     - 4,766
      - own rows
    * - core level with the partitions
      - 402.8
      - 4,032
      - 995.0
      - 3,037
-     - 5,156
+     - 5,160
      - all rows
 
 The groups' needs do not add up to the level's, since their bursts fall at
 different times. The core level holds its whole need with the partitions 1.7
 times over, and every core group but the tables holds its own within its
-region. Each table is short by 40 to 90 pF within 50 um. The reserve keeps
-31 to 76 pF worth of those rows as fill, most of it in the channel beside each
-ECAL table, and in run 600 the same rows could have held only 254 to 303 pF.
+region. Each table is short by 41 to 88 pF within 50 um. The reserve keeps
+part of those rows as fill, most of it in the channel beside each ECAL table,
+and in run 600 the same rows could have held only 254 to 303 pF.
 
 Partitions
 ~~~~~~~~~~
@@ -1184,39 +1184,39 @@ than the core level's own need.
      - 492.1
      - 546.0
      - 98.4
-     - 137.5, 250.6, 349.7
-     - 448.0
-     - -97.9
+     - 137.1, 249.4, 347.8
+     - 446.1
+     - -99.8
      - 220 um
    * - ``u_part1``
      - 489.5
      - 541.5
      - 98.4
-     - 117.0, 218.3, 302.7
-     - 401.0
-     - -140.5
+     - 116.3, 218.4, 302.5
+     - 400.8
+     - -140.7
      - 260 um
    * - ``u_part2``
      - 489.8
      - 541.8
      - 98.4
-     - 63.1, 89.2, 101.1
-     - 199.5
-     - -342.3
+     - 63.7, 88.0, 99.9
+     - 198.3
+     - -343.5
      - none up to 1 mm
    * - ``u_part3``
      - 489.8
      - 538.1
      - 98.4
-     - 76.1, 109.6, 128.3
-     - 226.6
-     - -311.4
+     - 79.5, 112.7, 131.6
+     - 230.0
+     - -308.1
      - none up to 1 mm
 
 No partition meets its need in run 700, so ``make
 decap-placed`` fails there. Partitions 2 and 3 lie between the receiver's
 quarter, the channels and their ECAL tables, where the core rows have little
-room, and no longer reach helps them. The core level keeps 3,881 pF after the
+room, and no longer reach helps them. The core level keeps 3,885 pF after the
 882 pF that it gives the partitions, against its own 1,718 pF.
 
 The derivation overstates the burst where it had to choose. Registers put
