@@ -60,9 +60,14 @@ foreach clock [all_clocks] {
 # every pin and port of a clock net is on the network
 set nets {}
 foreach name [dict keys $network] {
-    set object [get_pins -quiet $name]
-    if {$object eq ""} { set object [get_ports $name] }
-    set net [get_nets -quiet -of_objects $object]
+    set pin [get_pins -quiet $name]
+    if {$pin ne ""} {
+        # an output that drives nothing, such as a load cell's on a clock net
+        if {[$pin net] eq "NULL"} continue
+        set net [$pin net]
+    } else {
+        set net [get_nets -quiet -of_objects [get_ports $name]]
+    }
     if {$net ne ""} { dict set nets [get_full_name $net] $net }
 }
 dict for {net_name net} $nets {
@@ -80,6 +85,7 @@ foreach line [split $annotation \n] {
     set object [get_pins -quiet $name]
     if {$object eq ""} { set object [get_ports -quiet $name] }
     if {$object eq ""} { error "clock_slew: unparsed line of the annotation report: $line" }
+    if {[get_pins -quiet $name] ne "" && [$object net] eq "NULL"} continue
     if {[dict exists $network [get_full_name $object]]} { fault bare_clock_net [get_full_name $object] }
 }
 
