@@ -206,6 +206,8 @@ $(calo_core)/%: export CTS_MAX_SKEW = 0.2
 $(calo_core)/%: export CLOCK_BALANCE_TOLERANCE = 0.05
 $(calo_core)/%: export CLOCK_DELAY_CELLS = sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkdlybuf4s15_2 \
     sky130_fd_sc_hd__clkdlybuf4s25_2 sky130_fd_sc_hd__clkdlybuf4s50_2
+$(calo_core)/%: export CLOCK_ROUTE_DELAY_CELLS = sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 \
+    sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkdlybuf4s15_2
 $(calo_core)/%: export SETUP_SLACK_MARGIN = 0.05
 $(calo_core)/%: export HOLD_SLACK_MARGIN = 0.10
 # routing
@@ -234,6 +236,7 @@ $(calo_core)/%: export DECAP_RESERVE_MIN_SITES = 10
 $(calo_core)/%: export HCAL_MACRO = u_hcal_table0.u_macro
 calo_core_route_settings := ROUTING_LAYER_ADJUSTMENTS MAX_GLOBAL_OVERFLOW DIODE_CELL ANTENNA_RATIO_MARGIN \
     DECAP_CELLS DECAP_RADIUS DECAP_TILE DECAP_RESERVE DECAP_CHANNEL_RESERVE DECAP_RESERVE_MIN_SITES HCAL_MACRO \
+    CLOCK_ROUTE_DELAY_CELLS \
     RCX_RULES_SLOW RCX_RULES_FAST RCX_RULES_TYPICAL LAYOUT_SETTINGS
 
 # finish

@@ -101,3 +101,51 @@ proc delay_to_target {name pins measure target tolerance cells location} {
     }
     puts [format "clocks: %s %d delay stages, %.3f ns against %.3f at the slow corner" $name $stages [{*}$measure] $target]
 }
+
+# The routed tree reaches the core registers later than the placement estimate
+# that the tree stage balances on, and the partitions' pins hardly so, which
+# left them up to 0.28 ns early on global routes. A pin that is early by more
+# than the tolerance on global routes gets the delay stage whose own delay, on
+# placement estimates, comes nearest to what it lacks without passing it by more
+# than the tolerance. A partition set late eats into the early budget of its
+# inputs, which keeps about 0.1 ns.
+proc balance_partitions_on_routes {block dbu target tolerance cells liberty} {
+    set short {}
+    foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == $::env(PART_MASTER)"] -filter "name == clk"] {
+        set lack [expr {$target - [clock_pin_latency $pin clk ss $liberty]}]
+        puts [format "clocks: %s %.3f ns early on global routes" [get_full_name $pin] $lack]
+        if {$lack > $tolerance} { dict set short [get_full_name $pin] $lack }
+    }
+    if {![dict size $short]} return
+    estimate_parasitics -placement
+    dict for {pin_name lack} $short {
+        set pin [get_pins $pin_name]
+        set name [string map {. _ / _} $pin_name]
+        set box [[$block findITerm $pin_name] getBBox]
+        set at [list [expr {double([$box xMin]) / $dbu - 10}] [expr {double([$box yMin]) / $dbu}]]
+        set base [clock_pin_latency $pin clk ss $liberty]
+        set best ""
+        set best_gap $lack
+        foreach cell $cells {
+            set placed [insert_buffer -buffer_cell $cell -load_pins [list $pin] -location $at \
+                -buffer_name ${name}_route_delay -net_name ${name}_route_delayed]
+            estimate_parasitics -placement
+            set added [expr {[clock_pin_latency $pin clk ss $liberty] - $base}]
+            remove_buffers [list $placed]
+            estimate_parasitics -placement
+            if {$added <= $lack + $tolerance && abs($lack - $added) < $best_gap} {
+                set best $cell
+                set best_gap [expr {abs($lack - $added)}]
+                set best_added $added
+            }
+        }
+        if {$best eq ""} {
+            puts [format "clocks: %s keeps its place, no stage comes nearer than %.3f ns" $pin_name $lack]
+            continue
+        }
+        insert_buffer -buffer_cell $best -load_pins [list $pin] -location $at \
+            -buffer_name ${name}_route_delay -net_name ${name}_route_delayed
+        puts [format "clocks: %s gets %s, %.3f ns for %.3f ns" $pin_name $best $best_added $lack]
+    }
+    estimate_parasitics -placement
+}
