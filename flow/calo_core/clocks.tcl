@@ -147,5 +147,5 @@ proc balance_partitions_on_routes {block dbu target tolerance cells liberty} {
             -buffer_name ${name}_route_delay -net_name ${name}_route_delayed
         puts [format "clocks: %s gets %s, %.3f ns for %.3f ns" $pin_name $best $best_added $lack]
     }
-    estimate_parasitics -placement
+    estimate_parasitics -global_routing
 }
