@@ -355,7 +355,7 @@ estimates.
        derives the need from the charge per edge of run 600 and a droop of
        99.9 mV. The core level holds its need 1.7 times over with the
        partitions, but no partition holds its own need with the core decap
-       within 150 um (``u_part2`` 198.3 of 541.8 pF), and each table is short
+       within 150 um (``u_part2`` 198.7 of 541.8 pF), and each table is short
        within 50 um. Both stay open in ``signoff/pending``.
      - ``make decap-placed``; the four sign-off runs and the ECO pass with the
        decap in place (release run, ``runs/``).

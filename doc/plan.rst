@@ -313,7 +313,13 @@ southeast arm, which it reaches through the channel between partitions 1 and
 2. Each partition builds its own tree behind its ``clk`` pin. The core level
 balances the four partition pins against one another with the insertion delay
 of the partition's timing view, because neighbor cells pass flop to flop from
-one partition to the next. Each macro's clock pin and its read registers hang
+one partition to the next. The tree is built to 0.2 ns of skew and balanced on
+placement estimates. The routed tree reaches the core registers about 0.2 ns
+later than those estimates and the partition pins hardly later, so each
+partition pin is measured again on global routes and, where it is early by more
+than 0.05 ns, gets one buffer or delay cell whose delay comes nearest to what
+it lacks (run 700: three of the four, each then within 0.06 ns of the core
+registers' mean). Each macro's clock pin and its read registers hang
 on one branch, so that skew between them does not come out of the half-cycle
 read. The ``axi_aclk`` tree is local to the strip and is balanced against
 ``clk`` at the registers where the two domains meet. As routed (run 600),
@@ -1029,18 +1035,18 @@ groups.
      - 4,359
      - 11.7%
    * - core level, rows
-     - 114,367
-     - 1,102,341
+     - 114,368
+     - 1,102,359
      - 4,482.8
-     - 163,353
-     - 149,251
+     - 163,437
+     - 149,438
      - 11.8%
    * - core level, channels
-     - 7,199
-     - 69,661
-     - 283.5
-     - 70,501
-     - 68,809
+     - 7,200
+     - 69,643
+     - 283.4
+     - 70,505
+     - 68,804
      - 49.1%
 
 The reserve is the fill in runs of 10 sites or more, and the rest of the fill
@@ -1075,14 +1081,14 @@ lies in gaps of one or two sites. The ECO adds 10 ``ECO_DECAP`` cells.
      - 146.2
      - 2.0
      - 144.2
-     - 1,821
+     - 1,820
      - within 50 um
    * - read registers
      - 0.6
      - 6.1
      - 4.9
      - 1.1
-     - 728
+     - 727
      - within 50 um
    * - neighbor network
      - 0.4
@@ -1096,7 +1102,7 @@ lies in gaps of one or two sites. The ECO adds 10 ``ECO_DECAP`` cells.
      - 66.4
      - 48.0
      - 18.5
-     - 1,537
+     - 1,535
      - within 50 um
    * - other core logic
      - 70.8
@@ -1186,37 +1192,37 @@ than the core level's own need.
      - 98.4
      - 137.1, 249.4, 347.8
      - 446.1
-     - -99.8
+     - -99.9
      - 220 um
    * - ``u_part1``
      - 489.5
      - 541.5
      - 98.4
-     - 116.3, 218.4, 302.5
-     - 400.8
-     - -140.7
+     - 116.4, 218.6, 302.7
+     - 401.0
+     - -140.4
      - 260 um
    * - ``u_part2``
      - 489.8
      - 541.8
      - 98.4
-     - 63.7, 88.0, 99.9
-     - 198.3
-     - -343.5
+     - 64.1, 88.4, 100.3
+     - 198.7
+     - -343.1
      - none up to 1 mm
    * - ``u_part3``
      - 489.8
      - 538.1
      - 98.4
-     - 79.5, 112.7, 131.6
-     - 230.0
+     - 79.4, 112.6, 131.6
+     - 229.9
      - -308.1
      - none up to 1 mm
 
 No partition meets its need in run 700, so ``make
 decap-placed`` fails there. Partitions 2 and 3 lie between the receiver's
 quarter, the channels and their ECAL tables, where the core rows have little
-room, and no longer reach helps them. The core level keeps 3,885 pF after the
+room, and no longer reach helps them. The core level keeps 3,884 pF after the
 882 pF that it gives the partitions, against its own 1,718 pF.
 
 The derivation overstates the burst where it had to choose. Registers put

@@ -1,34 +1,34 @@
 name,figure,value
 calo_core,bench_cards_per_crossing,8
 calo_core,bench_latency_cycles,12
-calo_core,cell_area_um2,186325
+calo_core,cell_area_um2,186215
 calo_core,core_area_um2,5.26991e+06
 calo_core,die_area_um2,5.3213e+06
 calo_core,excepted_endpoints,514
 calo_core,exceptions,9
-calo_core,hold_slack_ns,0.086439
+calo_core,hold_slack_ns,0.085423
 calo_core,max_delays_ns,87.425
 calo_core,period_ns,12.475
-calo_core,power_mw,131.246
-calo_core,setup_slack_ns,0.627123
+calo_core,power_mw,131.243
+calo_core,setup_slack_ns,0.628178
 calo_core,synth_cells,9983
 calo_core,timed_endpoints,15791
-calo_core,wire_length_um,2.23303e+06
+calo_core,wire_length_um,2.23222e+06
 calo_core_eco,bench_cards_per_crossing,8
 calo_core_eco,bench_latency_cycles,12
-calo_core_eco,cell_area_um2,186325
+calo_core_eco,cell_area_um2,186215
 calo_core_eco,core_area_um2,5.26991e+06
 calo_core_eco,die_area_um2,5.3213e+06
 calo_core_eco,excepted_endpoints,514
 calo_core_eco,exceptions,9
-calo_core_eco,hold_slack_ns,0.086439
+calo_core_eco,hold_slack_ns,0.085423
 calo_core_eco,max_delays_ns,87.425
 calo_core_eco,period_ns,12.475
-calo_core_eco,power_mw,131.143
-calo_core_eco,setup_slack_ns,0.627123
+calo_core_eco,power_mw,131.139
+calo_core_eco,setup_slack_ns,0.628178
 calo_core_eco,synth_cells,9983
 calo_core_eco,timed_endpoints,15791
-calo_core_eco,wire_length_um,2.23303e+06
+calo_core_eco,wire_length_um,2.23222e+06
 ecal_part,bench_cards_per_crossing,8
 ecal_part,bench_latency_cycles,12
 ecal_part,cell_area_um2,126933
