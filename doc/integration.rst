@@ -122,7 +122,7 @@ therefore comes out of the outside share of each port budget in the plan's
 Port timing section. The chip's own tree must be balanced against the mean
 arrivals below, which run from the clock pin to the block's registers.
 
-.. list-table:: Mean clock arrival at the registers, run 600 on the ECO partition (ns)
+.. list-table:: Mean clock arrival at the registers, run 701 on the ECO partition (ns)
    :header-rows: 1
 
    * - clock
@@ -130,13 +130,13 @@ arrivals below, which run from the clock pin to the block's registers.
      - tt, 25 C, 1.80 V
      - ff, -40 C, 1.95 V
    * - ``clk``
-     - 3.560
-     - 1.987
-     - 1.321
+     - 4.064
+     - 2.269
+     - 1.515
    * - ``axi_aclk``
-     - 3.397
-     - 1.862
-     - 1.239
+     - 3.789
+     - 2.072
+     - 1.375
 
 The figures are the sign-off command's mean clock arrival on the routed core
 level and its extracted wires. The ECO keeps the core level's layout, so they
@@ -211,8 +211,8 @@ route and pad on the driving chip, the board trace, and the pad and route on
 the receiving chip. The plan's Port timing section derives these figures.
 
 The window is at the registers, not at the chips' clock pins. The block's
-insertion delay from its clock pin runs from 1.32 ns at ff to 3.56 ns at ss
-(run 600). Two chips on one board share its supply and temperature, so their
+insertion delay from its clock pin runs from 1.51 ns at ff to 4.06 ns at ss
+(run 701). Two chips on one board share its supply and temperature, so their
 insertion delays differ by process alone, but a board that aligns the clock
 pins must still leave room for that difference, or the chips' clock
 distribution must align a point inside each tree, for example by a deskew
@@ -305,7 +305,7 @@ The straps below the corner run the whole width of the block. Those above it
 start at the west edge and end at x = 1188.4 um, 1.6 um inside the west notch
 edge, where the receiver's quarter begins. The chip must join them there,
 through the receiver block's grid or a connection of its own along that edge.
-The IR analysis of run 600 feeds every strap at both ends (162
+The IR analysis of run 701 feeds every strap at both ends (162
 points for ``VDD`` and 164 for ``VSS``), and no analysis was run with the
 notch edge left unfed.
 
@@ -317,15 +317,15 @@ notch edge left unfed.
    * - each partition
      - 13.8 mW
    * - core level, with the four partitions and the six macros
-     - 130.2 mW
+     - 131.2 mW
 
-The partition's figure is that of its whole sign-off runs in run 600 (13.78
-mW, 13.77 mW with the ECO), and the core level's that of its whole run in
-run 600 (130.1 mW on the ECO partition). The
+The partition's figure is that of its whole sign-off runs in run 701 (13.84
+mW, 13.83 mW with the ECO), and the core level's that of its whole run in
+run 701 (131.1 mW on the ECO partition). The
 core-level figure counts each partition at the power of its own run and each
 macro at 6 mW at full read rate, since the macro models carry no power. Fed
-at the points above, the core level's static drop is 0.28% (4.97 mV) against
-its share of 2% (run 600).
+at the points above, the core level's static drop is 0.28% (5.01 mV) against
+its share of 2% (run 701).
 
 Both levels carry the kit's decap cells (``decap_3`` to ``decap_12``) in
 their empty rows, placed before detailed routing, and the plan's Decoupling
@@ -393,7 +393,7 @@ in run 500 from the flat timing of the core level rebuilt with the reset
 changes, so that each early budget set then keeps at least 0.1 ns over the
 worst share of ss and ff in the four placements, which the input budgets do
 not. The table gives each budget beside
-the worst share of the four placements at ss and ff in run 600 and the margin
+the worst share of the four placements at ss and ff in run 701 and the margin
 left. A late share must stay within its budget and an early share at or above
 it. Early budgets below zero let data arrive before the mean clock arrival at
 the partition's registers.
@@ -406,7 +406,7 @@ outputs are held 0.55 ns past the clock, since ``u_part3`` drives
 ``nbr_north_data``, which the board-edge window holds 0.5 ns past the chip's
 clock, and the core level adds little delay on that path. The pi0 sum
 leaves 2.1 ns inside for its register and driver, since the core level's
-sorter takes up to 8.3 ns of the cycle (run 600). On the card inputs the core level has the
+sorter takes up to 8.9 ns of the cycle (run 701). On the card inputs the core level has the
 3.0 ns between the chip's input delay of 5.0 ns and the partition's 8.0 ns, for
 the input buffer and a route of up to about 1.6 mm. In the ``shift`` mode the
 scan ports keep 50 - 25.0 - 0.375 = 24.6 ns inside.
@@ -427,41 +427,41 @@ load, which leaves room for the step from estimated to extracted wires.
    * - ports
      - load in the constraints
      - worst extracted load, run 202
-     - worst extracted load, run 600
+     - worst extracted load, run 701
    * - ``top_row_out``
      - 50
      - 41.4
-     - 23.2
+     - 19.4
    * - ``right_col_out``
      - 55
      - 43.9
-     - 21.7
+     - 27.0
    * - ``eg_card_b``
      - 65
      - 52.8
-     - 14.4
+     - 10.9
    * - ``eg_electron``
      - 70
      - 57.5
-     - 13.7
+     - 22.3
    * - ``eg_position``
      - 85
      - 70.5
-     - 42.1
+     - 35.8
    * - ``eg_sum``
      - 90
      - 73.5
-     - 37.2
+     - 41.2
    * - ``pi0_sum``
      - 75
      - 61.0
-     - 34.1
+     - 32.9
    * - ``scan_out``
      - 135
      - 110.5
-     - 57.2
+     - 60.2
 
-.. list-table:: Partition budgets, with the worst shares of run 600 (ns)
+.. list-table:: Partition budgets, with the worst shares of run 701 (ns)
    :header-rows: 1
 
    * - ports
@@ -477,110 +477,110 @@ load, which leaves room for the step from estimated to extracted wires.
      - in
      - ``func``, ``shift``
      - 8.0
-     - 7.077
-     - 0.923
+     - 7.510
+     - 0.490
      - -0.1
-     - -0.013
-     - 0.087
+     - -0.079
+     - 0.021
    * - ``row_below_in``, ``corner_in``
      - in
      - ``func``, ``shift``
      - 8.0
-     - 7.342
-     - 0.658
+     - 7.356
+     - 0.644
      - -0.1
-     - 0.016
-     - 0.116
+     - -0.036
+     - 0.064
    * - ``left_col_in``
      - in
      - ``func``, ``shift``
      - 8.0
-     - 3.261
-     - 4.739
+     - 3.554
+     - 4.446
      - -0.1
-     - 0.650
-     - 0.750
+     - 0.664
+     - 0.764
    * - ``rst_n``
      - in
      - ``func``, ``shift``
      - 8.0
-     - 4.230
-     - 3.770
+     - 3.987
+     - 4.013
      - -0.1
-     - 1.053
-     - 1.153
+     - 0.878
+     - 0.978
    * - ``top_row_out``
      - out
      - ``func``, ``shift``
      - 8.6
-     - 7.967
-     - 0.633
+     - 8.384
+     - 0.216
      - -0.55
-     - -0.307
-     - 0.243
+     - -0.364
+     - 0.186
    * - ``right_col_out``
      - out
      - ``func``, ``shift``
      - 8.6
-     - 7.940
-     - 0.660
+     - 8.384
+     - 0.216
      - -0.55
-     - -0.306
-     - 0.244
+     - -0.349
+     - 0.201
    * - ``eg_*``
      - out
      - ``func``, ``shift``
      - 8.0
-     - 1.310
-     - 6.690
+     - 1.311
+     - 6.689
      - -0.4
-     - -0.111
-     - 0.289
+     - -0.008
+     - 0.392
    * - ``pi0_sum``
      - out
      - ``func``, ``shift``
      - 10.0
-     - 8.303
-     - 1.697
+     - 8.876
+     - 1.124
      - -0.2
-     - 0.086
-     - 0.286
+     - 0.031
+     - 0.231
    * - ``scan_in``
      - in
      - ``func``
      - 8.0
-     - 6.950
-     - 1.050
+     - 6.701
+     - 1.299
      - 0.0
-     - 0.098
-     - 0.098
+     - 0.088
+     - 0.088
    * - ``scan_out``
      - out
      - ``func``
      - 8.0
-     - 7.475
-     - 0.525
+     - 7.909
+     - 0.091
      - 0.0
-     - 0.200
-     - 0.200
+     - 0.175
+     - 0.175
    * - ``scan_in``
      - in
      - ``shift``
      - 25.0
-     - 21.950
-     - 3.050
+     - 21.701
+     - 3.299
      - 0.0
-     - 0.098
-     - 0.098
+     - 0.088
+     - 0.088
    * - ``scan_out``
      - out
      - ``shift``
      - 25.0
-     - 21.875
-     - 3.125
+     - 22.309
+     - 2.691
      - 0.0
-     - 0.200
-     - 0.200
+     - 0.175
+     - 0.175
    * - ``scan_en``
      - in
      - ``func``, ``shift``
@@ -591,18 +591,19 @@ load, which leaves room for the step from estimated to extracted wires.
      -
      -
 
-The shares are those of the routed partition and core level of run 600,
+The shares are those of the routed partition and core level of run 701,
 with their extracted parasitics, the worst of ss and ff, of the four
 placements and of the passes with and without the ECO. ``scan_en`` is held by
 case analysis in both modes, so flat timing gives it no share. The worst late
 shares are those of ``u_part0`` (``card_data``, ``row_below_in``) and
 ``u_part3`` (``top_row_out`` and ``right_col_out``, which drive
-``nbr_north_data``). The output budgets set in run 500 keep at least 0.24
-ns over their worst early share. The input budgets date from run 102 and keep
-less: 0.087 ns on the card inputs, 0.098 ns on ``scan_in`` and 0.116 ns on
-the row below and corner inputs. A core level rebuilt with its clock moved
-by more than that against the partitions would break them, as the shift of
-0.27 ns between two builds in run 500 shows for the outputs.
+``nbr_north_data``). The output budgets keep at least 0.175 ns over their
+worst early share. The input budgets date from run 102 and keep less: 0.021 ns
+on the card inputs (``u_part2``, whose clock the core level sets 0.06 ns after
+its registers' mean), 0.064 ns on the row below and corner inputs and 0.088 ns
+on ``scan_in``. A core level rebuilt with its clock moved by more than that
+against the partitions would break them, as the shift of 0.27 ns between two
+builds in run 500 shows for the outputs.
 
 Hand-off views
 --------------
@@ -618,10 +619,8 @@ files that it rests on, the commit of the checkout and the placed cells of each
 level by kind. The target fails when a proof or check does not pass, when a
 listed file is missing or empty, when the folder holds a file that the list
 does not name, and when a placed cell has no LEF. ``make handoff-bad-cases``
-shows each of these checks failing on a bad input. With both levels of run 600
-built and their merged GDS up to date, the target took 46 to 70 s on a loaded
-machine, of which 24 to 28 s went to the 30 timer sessions of the constraints
-and their check and 6 s to the proof of the netlist with supply pins.
+shows each of these checks failing on a bad input. With both levels of run 701
+built and their merged GDS up to date, the target took 40 s of wall time (run 702).
 
 The flat netlist is the core level's final netlist with the ECO partition's
 final netlist as module ``ecal_part``, which all four placements instantiate.
@@ -632,7 +631,8 @@ SRAM macros are compared at their pins. Both clocks are named in the check,
 which then does not look for pulses on clocks and resets.
 
 The netlist with supply pins is written from the routed databases of both
-levels, without their taps and fill cells, which hold no devices. It is not
+levels, without their taps and fill cells, which hold no devices. It keeps the
+decap cells, which the netlist without supply pins leaves out. It is not
 simulated or compared with the layout by LVS. Instead
 ``flow/handoff/pg_proof.py`` holds it against the proved netlist and the final
 DEF of each level, and fails unless every rule below holds:
@@ -651,9 +651,9 @@ DEF of each level, and fails unless every rule below holds:
   cell, except the taps and fill cells.
 
 Antenna diodes have a signal pin and are in both netlists. On the layouts of
-run 600 the proof covered 33,154 instances and 132,596 supply pins. Decap
-cells will appear in both netlists and in the DEF once the flow places them,
-and the manifest counts them apart from the fill cells, as 0 until then.
+run 701 the proof covered 161,216 instances, 126,037 of them decap cells, and
+644,844 supply pins. The manifest counts the decap cells apart from the fill
+cells.
 
 The project's constraints count each port delay from a register clock pin
 that the sign-off command's SDC procedures choose on the built tree. It is
@@ -682,24 +682,21 @@ command's procedures, on the same layout, parasitics and corner, and compares
 the worst setup and hold slack of every port with those of the project's
 constraints. With the removal of common clock path pessimism turned off, each
 slack must agree within 1 ps. The numbers are written to 1 fs, and the largest
-difference on the layouts of run 600 was 8 fs (core level, tt, ``shift``).
+difference on the layouts of run 701 was 4 fs (core level, tt, ``shift``).
 With the removal turned on, the stand-alone file must never give a port more
 slack. It does give outputs less, because a timer credits the clock path that
 the launching register has in common with the reference pin, which a number
-cannot carry. On the layouts of run 600 that credit reached 0.264 ns at the
-core level at ss (``res_data`` and ``scan_out``) and 0.120 ns in the
-partition, so the stand-alone files are pessimistic on outputs by up to these
+cannot carry. On the layouts of run 701 that credit reached 0.276 ns at the
+core level at ss (``s_axi_bresp``) and 0.124 ns in the partition, so the stand-alone files are pessimistic on outputs by up to these
 amounts. The check also fails on a missing file, port or corner, on a line
 that is not plain SDC, and on a constraint that matches nothing.
 ``sdc/slack_check.txt`` gives its figures for each file.
 
-The sign-off command extracts parasitics of its own, and on them the clock
-reaches the registers later than on the hand-off's parasitics. The mean
-arrival of ``clk`` at the core level is 3.560, 1.987 and 1.321 ns at ss, tt and
-ff on the sign-off command's parasitics (the Clocks section) and 3.469, 1.899
-and 1.260 ns on the hand-off's. For ``axi_aclk`` and in the partition the two
-differ by 16 ps at most. The stand-alone files and the hand-off's parasitics
-agree with each other, not with the sign-off figures.
+The hand-off's parasitics are those that the sign-off runs extracted and
+timed, so the stand-alone files give the mean clock arrivals of the Clocks
+section. The flow's own extraction, from which the partition's timing views
+are written, puts the clock at the core registers up to about 0.09 ns earlier
+(run 600).
 
 The SRAM macros have typical-only Liberty. The core level's constraints give
 their instances a 10% derate at every corner, and every timing figure that
@@ -813,19 +810,21 @@ The late electron rule of the specification is taken as an ECO on the
 partition's routed database, while the committed RTL stays at the freeze.
 ``make eco`` applies the change to a copy of the project under
 ``build/eco/src``, synthesizes the labeller's new cone and replaces the old
-cone in the routed layout. On the layout of run 500 it adds 12 cells and
-removes 17 of the 12,810 placed cells (0.23%, against the limit of 3%), and
-leaves the outline, pins and every other cell in place (runs 501 and 600).
-The partition's whole sign-off run on the ECO passes with the figures of the
-frozen layout (setup +0.291 ns at ss, hold +0.091 ns at ff, 13.77 mW). The
+cone in the routed layout. On the layout of run 701 it adds 11 cells,
+removes 20 of the 15,047 placed cells and joins one register anew (0.21%,
+against the limit of 3%), fills the rows of the removed cells with 10 decap
+cells before its routing, and leaves the outline, pins and every other cell,
+decap included, in place. The partition's whole sign-off run on the ECO
+passes with the figures of the frozen layout (setup +0.290 ns at ss, hold
++0.067 ns at ff, 13.83 mW). The
 patch in ``eco/`` holds the source change alone, and make writes the expected
 results of the changed model into the copy. The core level takes the ECO
 partition without any change to its own layout, since the outline and pins
 are the same. Only its merged GDS and the partition's views change.
 
 The old highest-cell index logic stays in the ECO layout, although the new
-rule no longer reads it and it feeds no output. It is 1,964 cells, 15.3% of
-the partition (run 501): the row comparisons and larger-cell multiplexers of
+rule no longer reads it and it feeds no output. It is 2,285 cells, 15.2% of
+the partition (run 701): the row comparisons and larger-cell multiplexers of
 the cluster sums, the index through the five levels of the highest search,
 and its 18 registers, which also sit in the scan chains. Removing it would
 touch over five times the 3% that the specification allows an ECO, so it is
@@ -859,15 +858,22 @@ Make targets
        configuration (``make calo_core-eco-signoff`` runs it)
    * - ``make own-checks``
      - flat timing of both levels, partition budgets in each placement,
-       clock skew, partition output loads, outline and channels
-       (``make own-checks-eco`` repeats the first four with the ECO
-       partition)
+       clock skew, partition output loads, clock slew at every clock pin,
+       outline and channels (``make own-checks-eco`` repeats the first four
+       with the ECO partition, and ``make own-clock-slew-eco`` the clock
+       slew)
+   * - ``make decap-placed``
+     - the decoupling placed at both levels against the need, by group and
+       partition (``make decap-need`` derives the need from a build's
+       sign-off runs, ``make decap-cells`` measures the cells)
    * - ``make scan-flush``
      - the scan flush of both levels' routed netlists with their delays at ss
        and ff (``make scan-flush-eco`` with the ECO partition)
    * - ``make handoff``
      - every hand-off view in ``build/handoff/``, with the flat netlist
-       proved equal to the ECO's RTL
+       proved equal to the ECO's RTL, the one with supply pins proved against
+       it and the stand-alone constraints checked against the project's
+       (``make handoff-bad-cases`` shows each check failing)
    * - ``make proof``
      - the property check that a table write is never refused for a
        crossing in flight alone (outside CI, about 3 minutes)

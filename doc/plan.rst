@@ -322,9 +322,10 @@ it lacks (run 700: three of the four, each then within 0.06 ns of the core
 registers' mean). Each macro's clock pin and its read registers hang
 on one branch, so that skew between them does not come out of the half-cycle
 read. The ``axi_aclk`` tree is local to the strip and is balanced against
-``clk`` at the registers where the two domains meet. As routed (run 600),
+``clk`` at the registers where the two domains meet. As routed (run 701),
 the ``axi_aclk`` registers, behind delay stages at the root of their tree,
-see their clock on average 0.16 ns before the core registers at ss. The
+see their clock on average 0.27 ns before the core registers at ss, since
+routing adds more to the deep ``clk`` tree than the tree stage foresaw. The
 integration notes give the mean clock arrival of both at every corner.
 
 Both resets are asynchronous at the pins. Each passes a two-flop synchronizer

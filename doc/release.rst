@@ -1,5 +1,68 @@
+Releases
+========
+
+Release 1.1
+-----------
+
+Release 1.1 of ``calo_core`` is the tree of commit 18363cb. It keeps the
+RTL, the function, the partition's outline, pins and budgets and the ECO of
+release 1.0, and changes the layouts and the hand-off:
+
+* Decap cells fill the empty rows of both levels before detailed routing,
+  near the clock tree's leaves, the read registers, the neighbor stage and
+  the card corridor first, with a reserve of plain fill for repeaters and ECO
+  cells. The plan's Decoupling section derives the need and compares it with
+  what is placed (``make decap-placed``).
+* The partition holds every net to the core level's 0.75 ns slew limit,
+  through the repair of every stage, and repairs on its extracted layout
+  whatever extraction shows missed.
+* The core level's clock tree is bound to 0.2 ns of skew, and the
+  partitions' clock pins are balanced again on global routes.
+* Every clock pin of both levels is measured against its slew limit at each
+  corner and mode (``make own-clock-slew``).
+* The hand-off constraints stand alone, one file a level, mode and corner
+  with the clock arrivals as numbers, checked against the project's; the
+  netlist with supply pins is proved against the proved netlist; the
+  parasitics are those of the sign-off runs; the manifest counts decap and
+  fill cells apart from logic.
+
+One ``make signoff`` from a clean checkout of commit 18363cb, with an
+empty build folder and four threads a tool, rebuilt both levels and the ECO
+from the RTL to GDS and ran the sign-off command and the project's own checks
+(run 701, 43 min 0 s of wall time). ``make handoff`` then built the hand-off set from the
+same build folder (run 702).
+
+.. list-table:: Verdicts of run 701
+   :header-rows: 1
+
+   * - level
+     - configuration
+     - verdict
+   * - ``ecal_part``
+     - ``signoff/ecal_part.toml``
+     - SIGNOFF PASS
+   * - ``ecal_part`` with the ECO
+     - ``signoff/ecal_part_eco.toml``
+     - SIGNOFF PASS
+   * - ``calo_core``
+     - ``signoff/calo_core.toml``
+     - SIGNOFF PASS
+   * - ``calo_core`` on the ECO partition
+     - generated from ``signoff/calo_core.toml`` by ``make calo_core-eco``
+     - SIGNOFF PASS
+
+Every own check passed but ``decap-placed``: no partition holds its
+decoupling need with its own decap and the core decap within 150 um, which
+``signoff/pending`` lists with each placement's figure. Release 1.1 is
+therefore signed off by the sign-off command at every level with that item
+open, and ``make signoff`` ends with it as the one failed step. The other
+items open at this release are those of the README's Open items section.
+
+The lock now holds the testbench at its release 1.0 content, and
+``signoff lock`` passes on both releases.
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 of ``calo_core`` is the tree of commit dc7b164. One ``make
 signoff`` from a clean checkout of that commit, with an empty build folder
@@ -47,6 +110,9 @@ unread index logic that the ECO leaves in the partition, the two mutants of
 the table read select that no port shows, and the figures that rest on the
 SRAMs' typical-only views.
 
-To rebuild, check out the commit, make ``build`` a link to an empty folder
-outside the checkout, and run ``make signoff`` and then ``make handoff``.
-The tools and the kit that this needs are named in the README.
+To rebuild either release, check out its commit, make ``build`` a link to an
+empty folder outside the checkout, and run ``make signoff`` and then ``make
+handoff``. The tools and the kit that this needs are named in the README.
+Release 1.0's locked limits and testbench are those that the lock holds now,
+and a checkout of dc7b164 passes ``signoff lock``; its whole build was not run
+again for release 1.1.

@@ -210,3 +210,33 @@ Overflow is global routing's, DRC the router checker's count.
      - n/a
      - n/a
      - n/a
+   * - 700
+     - both, with the ECO
+     - partition slew limit, decap at both levels, core tree at 0.2 ns and
+       partitions balanced on routes; four SIGNOFF PASS recorded
+     - +0.290, +0.628 (flat +0.385)
+     - 0
+     - +0.067, +0.085 (ff)
+     - 0
+     - 0, deck 0
+     - 126,933 and 186,215 (cells)
+   * - 701
+     - both, with the ECO
+     - clean ``make signoff`` of 18363cb: four SIGNOFF PASS, every own check
+       passed but ``decap-placed``
+     - +0.290, +0.628 (flat +0.385)
+     - 0
+     - +0.067, +0.085 (ff)
+     - 0
+     - 0, deck 0
+     - as run 700
+   * - 702
+     - both, with the ECO
+     - ``make handoff`` on run 701's build, flat netlist proved, supply-pin
+       netlist proved, stand-alone constraints checked
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
