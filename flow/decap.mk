@@ -8,23 +8,30 @@ endif
 
 PYTHON ?= python3
 
-# sign-off runs under build/signoff, and the partition's typical timing view that
-# the core level's run was timed with
+# sign-off runs under build/signoff, plain and with the ECO partition, and the
+# partition's timing views that the core level's runs were timed with
 DECAP_PART_RUN ?= ecal_part
 DECAP_CORE_RUN ?= calo_core
-DECAP_PART_LIB ?= build/ecal_part/views/ecal_part_tt.lib
+DECAP_ECO_PART_RUN ?= ecal_part_eco
+DECAP_ECO_CORE_RUN ?= calo_core_eco
 DECAP_OUT ?= build/decap
 DECAP_TABLES ?= flow/decap
+
+DECAP_CORNER ?= tt_025C_1v80
+decap_view := $(firstword $(subst _, ,$(DECAP_CORNER)))
+DECAP_PART_LIB ?= build/ecal_part/views/ecal_part_$(decap_view).lib
+DECAP_ECO_PART_LIB ?= build/eco/ecal_part/views/ecal_part_$(decap_view).lib
 
 # reach of a core-level group's region, for the need and for what is placed
 DECAP_GROUP_REACH ?= 50
 
 decap_kit := $(PDK_ROOT)/sky130A/libs.ref
-decap_cell_lib := $(decap_kit)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
+decap_cell_lib := $(decap_kit)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$(DECAP_CORNER).lib
 decap_sram := sky130_sram_1kbyte_1rw1r_32x256_8
 decap_sram_lib := $(decap_kit)/sky130_sram_macros/lib/$(decap_sram)_TT_1p8V_25C.lib
 decap_sram_lef := build/calo_core/views/$(decap_sram).lef
 decap_runs := $(DECAP_OUT)/runs
+decap_need_out := $(DECAP_OUT)/need
 
 .PHONY: decap-cells decap-need decap-placed decap-cases decap-placed-cases decap-force
 decap-force:
@@ -34,15 +41,17 @@ decap-cells:
 	$(PYTHON) flow/decap/cell_caps.py --work $(DECAP_OUT)/cells --cells $(DECAP_TABLES)/cell_caps.csv \
 	    --well $(DECAP_TABLES)/well_caps.csv
 
-# switching windows and net capacitance of one run at the typical corner:
-# $(call decap_windows,RUN,TOP,LIBS,GROUPS)
+# switching windows, power and net capacitance of one run at the need's corner,
+# with the run's activity: $(call decap_windows,RUN,TOP,LIBS,GROUPS)
 define decap_windows
-	@for file in build/signoff/$(1)/layout/final.v build/signoff/$(1)/parasitics/tt_025C_1v80.spef $(3); do \
+	@for file in build/signoff/$(1)/layout/final.v build/signoff/$(1)/parasitics/$(DECAP_CORNER).spef \
+	    build/signoff/$(1)/activity/activity.tcl $(3); do \
 	    test -s $$file || { echo "decap: missing input $$file"; exit 1; }; done
 	@rm -rf $(decap_runs)/$(1) && mkdir -p $(decap_runs)/$(1)
 	@echo "decap windows: $(1)"
 	@DECAP_LIBS="$(3)" DECAP_NETLIST=build/signoff/$(1)/layout/final.v DECAP_TOP=$(2) \
-	    DECAP_SPEF=build/signoff/$(1)/parasitics/tt_025C_1v80.spef DECAP_SDC=constraints/$(2).func.sdc \
+	    DECAP_SPEF=build/signoff/$(1)/parasitics/$(DECAP_CORNER).spef DECAP_SDC=constraints/$(2).func.sdc \
+	    DECAP_ACTIVITY=build/signoff/$(1)/activity/activity.tcl DECAP_POWER=$(decap_runs)/$(1)/power.tsv \
 	    DECAP_WINDOWS=$(decap_runs)/$(1)/windows.tsv DECAP_NETS=$(decap_runs)/$(1)/nets.tsv \
 	    $(if $(4),DECAP_GROUPS=$(4) DECAP_GROUPS_OUT=$(decap_runs)/$(1)/groups.tsv) \
 	    $(OWN_TIMER) flow/decap/windows.tcl > $(decap_runs)/$(1)/windows.log 2>&1 \
@@ -51,22 +60,34 @@ define decap_windows
 	    echo "$(decap_runs)/$(1)/windows.log: constraints or parasitics that match nothing"; rm -rf $(decap_runs)/$(1); exit 1; fi
 endef
 
-# $(call decap_need,PART_RUN_FOLDER,CORE_RUN_FOLDER,OUT_FOLDER)
-decap_need = $(PYTHON) flow/decap/need.py --part-run $(1) --core-run $(2) \
-    --part-timing $(decap_runs)/$(DECAP_PART_RUN) --core-timing $(decap_runs)/$(DECAP_CORE_RUN) \
-    --cells $(DECAP_TABLES)/cell_caps.csv --well $(DECAP_TABLES)/well_caps.csv --limits signoff/calo_core.limits.toml \
-    --sram-lef $(decap_sram_lef) --reach $(DECAP_GROUP_REACH) --groups-out $(3)/need.csv --levels-out $(3)/levels.csv --profile-out $(DECAP_OUT)/profile.csv
+# $(call decap_need,PART_RUN,CORE_RUN,OUT_FOLDER[,PART_RUN_FOLDER])
+decap_need = $(PYTHON) flow/decap/need.py --part-run $(or $(4),build/signoff/$(1)) --core-run build/signoff/$(2) \
+    --part-timing $(decap_runs)/$(1) --core-timing $(decap_runs)/$(2) \
+    --corner-name $(DECAP_CORNER) --cells $(DECAP_TABLES)/cell_caps.csv --well $(DECAP_TABLES)/well_caps.csv \
+    --limits signoff/calo_core.limits.toml --sram-lef $(decap_sram_lef) --reach $(DECAP_GROUP_REACH) --out $(3)
 
 $(decap_runs)/$(DECAP_PART_RUN)/windows.tsv: decap-force
 	$(call decap_windows,$(DECAP_PART_RUN),ecal_part,$(decap_cell_lib))
 
+$(decap_runs)/$(DECAP_ECO_PART_RUN)/windows.tsv: decap-force
+	$(call decap_windows,$(DECAP_ECO_PART_RUN),ecal_part,$(decap_cell_lib))
+
 $(decap_runs)/$(DECAP_CORE_RUN)/windows.tsv: decap-force
 	$(call decap_windows,$(DECAP_CORE_RUN),calo_core,$(decap_cell_lib) $(DECAP_PART_LIB) $(decap_sram_lib),flow/decap/groups.tcl)
 
-decap-need: $(decap_runs)/$(DECAP_PART_RUN)/windows.tsv $(decap_runs)/$(DECAP_CORE_RUN)/windows.tsv
-	$(call decap_need,build/signoff/$(DECAP_PART_RUN),build/signoff/$(DECAP_CORE_RUN),$(DECAP_TABLES)) > $(DECAP_OUT)/need.log \
-	    || { cat $(DECAP_OUT)/need.log; exit 1; }
-	@echo "decap: $(DECAP_TABLES)/need.csv and $(DECAP_TABLES)/levels.csv from build/signoff/$(DECAP_PART_RUN) and build/signoff/$(DECAP_CORE_RUN)"
+$(decap_runs)/$(DECAP_ECO_CORE_RUN)/windows.tsv: decap-force
+	$(call decap_windows,$(DECAP_ECO_CORE_RUN),calo_core,$(decap_cell_lib) $(DECAP_ECO_PART_LIB) $(decap_sram_lib),flow/decap/groups.tcl)
+
+decap_windows_all := $(foreach run,$(DECAP_PART_RUN) $(DECAP_CORE_RUN) $(DECAP_ECO_PART_RUN) $(DECAP_ECO_CORE_RUN),$(decap_runs)/$(run)/windows.tsv)
+
+# need of the plain and the ECO layouts; a failed derivation leaves no tables
+decap-need: $(decap_windows_all)
+	@rm -rf $(decap_need_out) && mkdir -p $(decap_need_out)
+	$(call decap_need,$(DECAP_PART_RUN),$(DECAP_CORE_RUN),$(decap_need_out)/plain) > $(decap_need_out)/plain.log \
+	    || { cat $(decap_need_out)/plain.log; rm -rf $(decap_need_out); exit 1; }
+	$(call decap_need,$(DECAP_ECO_PART_RUN),$(DECAP_ECO_CORE_RUN),$(decap_need_out)/eco) > $(decap_need_out)/eco.log \
+	    || { cat $(decap_need_out)/eco.log; rm -rf $(decap_need_out); exit 1; }
+	@echo "decap: need of the plain and the ECO layouts in $(decap_need_out)/plain and $(decap_need_out)/eco"
 
 # final layouts of a full build
 DECAP_PART_DEF ?= build/ecal_part/5_finish.def
@@ -84,16 +105,16 @@ DECAP_RESERVE ?= 0.10
 DECAP_CHANNEL_RESERVE ?= 0.50
 DECAP_RESERVE_MIN_SITES ?= 10
 
-# $(call decap_placed,PART_DEF,ECO_DEF,CORE_DEF,REPORT)
+# $(call decap_placed,PART_DEF,ECO_DEF,CORE_DEF,REPORT[,NEED,ECO_NEED])
 decap_placed = $(PYTHON) flow/decap/placed.py --part-def $(1) --eco-def $(2) --core-def $(3) \
     --lef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef --sram-lef $(decap_sram_lef) \
-    --cells $(DECAP_TABLES)/cell_caps.csv --need $(DECAP_TABLES)/need.csv --levels $(DECAP_TABLES)/levels.csv \
+    --cells $(DECAP_TABLES)/cell_caps.csv --need $(or $(5),$(decap_need_out)/plain) --eco-need $(or $(6),$(decap_need_out)/eco) \
     --reach $(DECAP_GROUP_REACH) --part-reach $(DECAP_PART_REACH) --rail-ohm-per-um $(DECAP_RAIL_OHM_PER_UM) \
     --reserve $(DECAP_RESERVE) --channel-reserve $(DECAP_CHANNEL_RESERVE) --reserve-min-sites $(DECAP_RESERVE_MIN_SITES) \
     --report $(4)
 
-decap-placed:
-	@mkdir -p $(DECAP_OUT)
+# the need is derived again from the sign-off runs of the layouts that are counted
+decap-placed: decap-need
 	$(call decap_placed,$(DECAP_PART_DEF),$(DECAP_ECO_DEF),$(DECAP_CORE_DEF),$(DECAP_OUT)/placed.txt)
 
 # bad inputs: the partition run with an unparsed power line, and with its activity missing
@@ -106,22 +127,24 @@ define decap_must_fail
 	@echo "$(2): fails as it must ($(3))"
 endef
 
-decap-cases: $(decap_runs)/$(DECAP_PART_RUN)/windows.tsv $(decap_runs)/$(DECAP_CORE_RUN)/windows.tsv decap-placed-cases
+decap-cases: decap-placed-cases
 	@rm -rf $(decap_cases) && mkdir -p $(decap_cases)/tables
 	cp -rs $(CURDIR)/build/signoff/$(DECAP_PART_RUN) $(decap_cases)/unparsed
 	rm $(decap_cases)/unparsed/power/instances.tsv && cp tests/cases/decap_unparsed_instances.tsv $(decap_cases)/unparsed/power/instances.tsv
-	$(call decap_must_fail,$(call decap_need,$(decap_cases)/unparsed,build/signoff/$(DECAP_CORE_RUN),$(decap_cases)/tables),unparsed_instances,instances.tsv:3: unparsed line)
+	$(call decap_must_fail,$(call decap_need,$(DECAP_PART_RUN),$(DECAP_CORE_RUN),$(decap_cases)/tables,$(decap_cases)/unparsed),unparsed_instances,instances.tsv:3: unparsed line)
 	cp -rs $(CURDIR)/build/signoff/$(DECAP_PART_RUN) $(decap_cases)/missing
 	rm $(decap_cases)/missing/activity/activity.tcl
-	$(call decap_must_fail,$(call decap_need,$(decap_cases)/missing,build/signoff/$(DECAP_CORE_RUN),$(decap_cases)/tables),missing_activity,missing input .*activity.tcl)
+	$(call decap_must_fail,$(call decap_need,$(DECAP_PART_RUN),$(DECAP_CORE_RUN),$(decap_cases)/tables,$(decap_cases)/missing),missing_activity,missing input .*activity.tcl)
 
-# bad layouts: the partition's and the core level's decap removed, a component
-# count that does not match and the ECO layout missing
+# bad layouts and needs: the partition's and the core level's decap removed, a
+# component count that does not match, the ECO layout missing, the need missing,
+# the ECO partition's need given for the plain partition, and the tables of run
+# 600, which name no layout
 decap_placed_cases := $(DECAP_OUT)/placed_cases
-decap-placed-cases:
+decap-placed-cases: decap-need
 	@rm -rf $(decap_placed_cases) && mkdir -p $(decap_placed_cases)
 	$(PYTHON) tests/cases/decap_remove.py $(DECAP_PART_DEF) $(decap_placed_cases)/part_bare.def DECAP_
-	$(call decap_must_fail,$(call decap_placed,$(decap_placed_cases)/part_bare.def,$(DECAP_ECO_DEF),$(DECAP_CORE_DEF),$(decap_placed_cases)/part_bare.txt),part_bare,u_part0 (partition) holds 0.0 pF in its own rows,$(decap_placed_cases))
+	$(call decap_must_fail,$(call decap_placed,$(decap_placed_cases)/part_bare.def,$(DECAP_ECO_DEF),$(DECAP_CORE_DEF),$(decap_placed_cases)/part_bare.txt),part_bare,u_part. (partition) holds 0.0 pF in its own rows,$(decap_placed_cases))
 	$(PYTHON) tests/cases/decap_remove.py $(DECAP_CORE_DEF) $(decap_placed_cases)/core_bare.def DECAP_
 	$(call decap_must_fail,$(call decap_placed,$(DECAP_PART_DEF),$(DECAP_ECO_DEF),$(decap_placed_cases)/core_bare.def,$(decap_placed_cases)/core_bare.txt),core_bare,the whole core level with the partitions holds,$(decap_placed_cases))
 	@grep -q 'the core cells and tables keep' $(decap_placed_cases)/core_bare.log \
@@ -129,3 +152,8 @@ decap-placed-cases:
 	$(PYTHON) tests/cases/decap_remove.py $(DECAP_PART_DEF) $(decap_placed_cases)/part_miscounted.def DECAP_ --keep-count
 	$(call decap_must_fail,$(call decap_placed,$(decap_placed_cases)/part_miscounted.def,$(DECAP_ECO_DEF),$(DECAP_CORE_DEF),$(decap_placed_cases)/part_miscounted.txt),part_miscounted,COMPONENTS holds .* statements. its header,$(decap_placed_cases))
 	$(call decap_must_fail,$(call decap_placed,$(DECAP_PART_DEF),$(decap_placed_cases)/6_eco.def,$(DECAP_CORE_DEF),$(decap_placed_cases)/eco_missing.txt),eco_missing,missing input .*6_eco.def,$(decap_placed_cases))
+	$(call decap_must_fail,$(call decap_placed,$(DECAP_PART_DEF),$(DECAP_ECO_DEF),$(DECAP_CORE_DEF),$(decap_placed_cases)/need_missing.txt,$(decap_placed_cases)/no_need),need_missing,missing input .*no_need/need.csv,$(decap_placed_cases))
+	$(call decap_must_fail,$(call decap_placed,$(DECAP_PART_DEF),$(DECAP_ECO_DEF),$(DECAP_CORE_DEF),$(decap_placed_cases)/need_stale.txt,$(decap_need_out)/eco),need_stale,need of ecal_part derived from layout .* but .* is layout,$(decap_placed_cases))
+	@mkdir -p $(decap_placed_cases)/run600 && cp runs/600_decap_need.csv $(decap_placed_cases)/run600/need.csv \
+	    && cp runs/600_decap_levels.csv $(decap_placed_cases)/run600/levels.csv
+	$(call decap_must_fail,$(call decap_placed,$(DECAP_PART_DEF),$(DECAP_ECO_DEF),$(DECAP_CORE_DEF),$(decap_placed_cases)/need_run600.txt,$(decap_placed_cases)/run600),need_run600,no figure .layout. of ecal_part,$(decap_placed_cases))

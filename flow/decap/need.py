@@ -4,6 +4,7 @@ power, activity, timing and layout of their sign-off runs."""
 
 import argparse
 import csv
+import hashlib
 import json
 import math
 import os
@@ -18,6 +19,8 @@ ROW_UM = 2.72
 WELL_BOTTOM_UM = 1.305
 WELL_TOP_UM = 2.910
 FILL = re.compile(r"sky130_fd_sc_hd__fill_(\d+)$")
+FREE = re.compile(r"sky130_fd_sc_hd__(?:fill|decap)_(\d+)$")
+PHYSICAL = re.compile(r"sky130_fd_sc_hd__(fill_\d+|decap_\d+|tapvpwrvgnd_1)$")
 SRAM = "sky130_sram_1kbyte_1rw1r_32x256_8"
 PARTITION = "ecal_part"
 CORE_GROUPS = ["clock_tree", "read_registers", "neighbor", "card_corridor", "other_logic"]
@@ -92,10 +95,17 @@ class Level:
         if sorted(self.drop) != ["VDD", "VSS"]:
             raise InputError("%s/report.json: static drop of VDD and VSS expected, found %s" % (run, sorted(self.drop)))
 
-        self.power = {}
+        # power of the sign-off run at the typical corner, and the timer's at the
+        # corner of the need, with the same activity
+        self.run_power = {}
         for name, cell, internal, switching, leakage in read_table(
                 os.path.join(run, "power/instances.tsv"),
                 ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"],
+                lambda f: (f[0], f[1], float(f[2]), float(f[3]), float(f[4]))):
+            self.run_power[name] = (cell, internal, switching, leakage)
+        self.power = {}
+        for name, cell, internal, switching, leakage in read_table(
+                os.path.join(timing, "power.tsv"), ["instance", "cell", "internal_w", "switching_w", "leakage_w"],
                 lambda f: (f[0], f[1], float(f[2]), float(f[3]), float(f[4]))):
             self.power[name] = (cell, internal, switching, leakage)
 
@@ -127,14 +137,22 @@ class Level:
             raise InputError("%s/activity/activity.tcl: no activity" % run)
 
         self.components, self.rows, self.die = read_def(os.path.join(run, "layout/final.def"))
+        self.layout = layout_digest(self.components)
 
-        # every instance with power must be timed, and every timed one must have power
-        for name, (cell, internal, switching, leakage) in self.power.items():
-            if name not in self.windows and internal + switching + leakage != 0.0:
+        # every timed instance has power at both corners. Decap, fill and tap cells
+        # are left out of the netlist, so they keep the run's leakage and nothing else.
+        if set(self.power) != set(self.windows):
+            raise InputError("%s: the timer's power and windows name different instances" % timing)
+        self.physical = {}
+        for name, (cell, internal, switching, leakage) in self.run_power.items():
+            if name in self.windows:
+                continue
+            if not PHYSICAL.match(cell) or internal != 0.0 or switching != 0.0:
                 raise InputError("%s: %s (%s) has power but is not in the timer's netlist" % (run, name, cell))
+            self.physical[name] = leakage
         for name in self.windows:
-            if name not in self.power:
-                raise InputError("%s: %s is in the timer's netlist but has no power" % (run, name))
+            if name not in self.run_power:
+                raise InputError("%s: %s is in the timer's netlist but has no power in the run" % (run, name))
 
     def toggles_per_cycle(self, driver):
         key = driver.replace("\\", "").replace("/", ".")
@@ -176,26 +194,39 @@ def read_def(path):
     return components, rows, (max(xs) - min(xs), max(ys) - min(ys))
 
 
+def layout_digest(components):
+    """Digest of the placed logic cells and blocks, which names the layout that a
+    need was derived from. Decap, fill and tap cells are left out, since they are
+    what is counted against the need."""
+    digest = hashlib.sha256()
+    for name in sorted(components):
+        cell, x, y, orient = components[name]
+        if PHYSICAL.match(cell):
+            continue
+        digest.update(("%s %s %.3f %.3f %s\n" % (name, cell, x, y, orient)).encode())
+    return digest.hexdigest()[:16]
+
+
 class Profile:
-    """Energy drawn in each bin of one clock period."""
+    """Charge drawn in each bin of one clock period."""
 
     def __init__(self, period, bins):
         self.period = period
         self.bins = bins
         self.width = period / bins
-        self.energy = [0.0] * bins
+        self.charge = [0.0] * bins
 
-    def spread(self, energy, start, end):
-        if energy == 0.0:
+    def spread(self, charge, start, end):
+        if charge == 0.0:
             return
         if end < start:
             raise InputError("a window from %.3f ns ends before it starts, at %.3f ns" % (start, end))
         if end - start >= self.period:
             for index in range(self.bins):
-                self.energy[index] += energy / self.bins
+                self.charge[index] += charge / self.bins
             return
         if end - start < 1e-9:
-            self.energy[int(math.floor(start / self.width)) % self.bins] += energy
+            self.charge[int(math.floor(start / self.width)) % self.bins] += charge
             return
         first = int(math.floor(start / self.width))
         last = int(math.floor(end / self.width))
@@ -203,19 +234,19 @@ class Profile:
             low = max(start, index * self.width)
             high = min(end, (index + 1) * self.width)
             if high > low:
-                self.energy[index % self.bins] += energy * (high - low) / (end - start)
+                self.charge[index % self.bins] += charge * (high - low) / (end - start)
 
     def add(self, other, shift=0.0):
-        for index, energy in enumerate(other.energy):
+        for index, charge in enumerate(other.charge):
             start = index * other.width + shift
-            self.spread(energy, start, start + other.width)
+            self.spread(charge, start, start + other.width)
 
     def total(self):
-        return sum(self.energy)
+        return sum(self.charge)
 
-    def figures(self, voltage):
+    def figures(self):
         """Charge per cycle and within the burst, the burst's bounds and the peak current."""
-        charge = [energy / voltage for energy in self.energy]
+        charge = self.charge
         average = sum(charge) / self.bins
         running, lowest, highest = 0.0, (0.0, 0), (0.0, 0)
         for index, amount in enumerate(charge):
@@ -234,31 +265,32 @@ class Profile:
         }
 
 
-def instance_profile(level, names, bins, untimed):
-    """Profile of the kit's cells among names, each placed at its switching window."""
+def instance_profile(level, names, bins, voltage, tally):
+    """Profile of the kit's cells among names, each placed at its switching window,
+    with its energy taken as charge at the given supply."""
     profile = Profile(level.period, bins)
     seconds = level.period * 1e-9
     for name in names:
         cell, internal, switching, leakage = level.power[name]
         _, _, kind, rise_early, rise_late, fall_early, fall_late, clock_rise, _ = level.windows[name]
         energy = (internal + switching) * seconds
-        profile.spread(leakage * seconds, 0.0, level.period)
+        profile.spread(leakage * seconds / voltage, 0.0, level.period)
         early = [t for t in (rise_early, fall_early) if t is not None]
         late = [t for t in (rise_late, fall_late) if t is not None]
         if kind == "clock" and rise_early is not None and fall_early is not None:
             # a clock cell switches at both edges; half its energy goes to each
-            profile.spread(energy / 2, rise_early, rise_late)
-            profile.spread(energy / 2, fall_early, fall_late)
+            profile.spread(energy / 2 / voltage, rise_early, rise_late)
+            profile.spread(energy / 2 / voltage, fall_early, fall_late)
         elif kind == "register" and clock_rise is not None and late:
             # all of a register's energy is taken at the rising edge, from the clock
             # at its pin to its latest output, which puts the clock's falling-edge
             # share into the burst and errs on the safe side
-            profile.spread(energy, min(clock_rise, min(early)), max(late))
+            profile.spread(energy / voltage, min(clock_rise, min(early)), max(late))
         elif early and late:
-            profile.spread(energy, min(early), max(late))
+            profile.spread(energy / voltage, min(early), max(late))
         else:
-            untimed[0] += energy
-            profile.spread(energy, 0.0, level.period)
+            tally["untimed"] += energy
+            profile.spread(energy / voltage, 0.0, level.period)
     return profile
 
 
@@ -305,9 +337,10 @@ def well_geometry(rows):
     return area, edge
 
 
-def fill_runs(components):
-    """Runs of abutting fill cells: (x, y, sites)."""
-    fills = sorted((y, x, int(FILL.match(cell).group(1))) for cell, x, y, _ in components.values() if FILL.match(cell))
+def fill_runs(components, pattern=FILL):
+    """Runs of abutting fill cells, or of the cells that pattern matches: (x, y, sites)."""
+    fills = sorted((y, x, int(pattern.match(cell).group(1))) for cell, x, y, _ in components.values()
+                   if pattern.match(cell))
     runs = []
     for y, x, sites in fills:
         if runs and runs[-1][1] == y and abs(runs[-1][0] + runs[-1][2] * SITE_UM - x) < 1e-3:
@@ -386,16 +419,15 @@ def main():
     parser.add_argument("--well", required=True)
     parser.add_argument("--limits", required=True, help="sign-off limits of the core level, with the macros' power")
     parser.add_argument("--sram-lef", required=True)
-    parser.add_argument("--nominal", type=float, default=1.80, help="supply of the power figures, V")
+    parser.add_argument("--nominal", type=float, default=1.80, help="nominal supply, and that of the tables' figures, V")
     parser.add_argument("--corner", type=float, default=1.60, help="supply of the slow sign-off corner, V")
+    parser.add_argument("--corner-name", required=True, help="corner of the timing and power")
     parser.add_argument("--tolerance", type=float, default=0.05, help="supply tolerance at the chip's pins")
     parser.add_argument("--rail-share", type=float, default=0.5)
     parser.add_argument("--cell-corner", default="ss")
     parser.add_argument("--bins", type=int, default=250)
     parser.add_argument("--reach", type=float, default=50.0, help="distance of decoupling counted as local, um")
-    parser.add_argument("--groups-out", required=True)
-    parser.add_argument("--levels-out", required=True)
-    parser.add_argument("--profile-out", required=True)
+    parser.add_argument("--out", required=True, help="folder of need.csv, levels.csv and profile.csv")
     args = parser.parse_args()
 
     try:
@@ -411,8 +443,11 @@ def run(args):
         raise InputError("runs of %s and %s given" % (part.name, core.name))
     if abs(part.period - core.period) > 1e-6:
         raise InputError("periods differ: %g and %g ns" % (part.period, core.period))
-    period, voltage = core.period, args.nominal
+    period = core.period
     seconds = period * 1e-9
+
+    # the power is taken at the typical corner, so its charge is drawn at the nominal supply
+    voltage = table_voltage = args.nominal
 
     # decoupling cells and n-well
     cells = [row for row in read_comment_csv(args.cells) if row["corner"] == args.cell_corner]
@@ -434,18 +469,22 @@ def run(args):
         raise InputError("%s: no size" % args.sram_lef)
     sram_size = (float(size.group(1)), float(size.group(2)))
 
+    def fresh_tally():
+        return {"untimed": 0.0}
+
     # partition on its own
-    untimed = {PARTITION: [0.0], "calo_core": [0.0]}
+    tally = {PARTITION: fresh_tally(), "calo_core": fresh_tally()}
     part_cells = [name for name, row in part.windows.items() if row[2] != "block"]
     if len(part_cells) != len(part.windows):
         raise InputError("%s: the partition holds blocks" % part.run)
-    part_profile = instance_profile(part, part_cells, args.bins, untimed[PARTITION])
-    part_power = part.figures["power_mw"]
-    if abs(part_profile.total() / seconds * 1e3 - part_power) > 0.01:
-        raise InputError("partition: instances give %.3f mW against the run's %.3f mW"
-                         % (part_profile.total() / seconds * 1e3, part_power))
+    part_profile = instance_profile(part, part_cells, args.bins, voltage, tally[PARTITION])
+    part_profile.spread(sum(part.physical.values()) * seconds / voltage, 0.0, period)
+    part_power = sum(sum(part.power[name][1:]) for name in part_cells) + sum(part.physical.values())
+    if abs(part_profile.total() * voltage - part_power * seconds) > 1e-6 * part_power * seconds:
+        raise InputError("partition: the profile holds %.4g C against %.4g C of the timer's power"
+                         % (part_profile.total(), part_power * seconds / voltage))
     part_clock_names = {name for name, row in part.windows.items() if row[2] == "clock"}
-    part_clock = instance_profile(part, part_clock_names, args.bins, [0.0])
+    part_clock = instance_profile(part, part_clock_names, args.bins, voltage, fresh_tally())
 
     # core level: its own cells by group
     members = {}
@@ -457,8 +496,9 @@ def run(args):
     core_group = {name: "clock_tree" if row[2] == "clock" else members.get(name, "other_logic")
                   for name, row in core.windows.items() if row[2] != "block"}
     group_names = {group: {n for n, g in core_group.items() if g == group} for group in CORE_GROUPS}
-    group_profiles = {group: instance_profile(core, names, args.bins, untimed["calo_core"])
+    group_profiles = {group: instance_profile(core, names, args.bins, voltage, tally["calo_core"])
                       for group, names in group_names.items()}
+    group_profiles["other_logic"].spread(sum(core.physical.values()) * seconds / voltage, 0.0, period)
 
     # partitions at their clock arrival, tables from their clock to their read data
     partitions, tables, sram_power = {}, {}, {}
@@ -478,7 +518,7 @@ def run(args):
             if not late:
                 raise InputError("%s: table %s has no read data arrival" % (core.run, name))
             sram_power[name] = (internal + switching + leakage) * 1e3 + macro_mw
-            profile.spread(sram_power[name] * 1e-3 * seconds, clock_rise, max(late))
+            profile.spread(sram_power[name] * 1e-3 * seconds / table_voltage, clock_rise, max(late))
             tables[name] = profile
         else:
             raise InputError("%s: block %s of cell %s" % (core.run, name, row[1]))
@@ -496,10 +536,12 @@ def run(args):
     all_partitions = summed(partitions.values())
     core_own = summed([core_cells, all_tables])
     core_whole = summed([core_own, all_partitions])
-    core_power = core.figures["power_mw"]
-    if abs(core_whole.total() / seconds * 1e3 - core_power) > 0.05:
-        raise InputError("core level: cells, partitions and tables give %.3f mW against the run's %.3f mW"
-                         % (core_whole.total() / seconds * 1e3, core_power))
+    core_cell_power = sum(sum(core.power[name][1:]) for name in core_group) + sum(core.physical.values())
+    expected = (core_cell_power * seconds / voltage + sum(sram_power.values()) * 1e-3 * seconds / table_voltage
+                + 4 * part_profile.total())
+    if abs(core_whole.total() - expected) > 1e-6 * expected:
+        raise InputError("core level: the profile holds %.4g C against %.4g C of the cells, tables and partitions"
+                         % (core_whole.total(), expected))
 
     # droop allowed within an edge
     margin_mv = (args.nominal - args.corner) * 1e3
@@ -520,15 +562,15 @@ def run(args):
 
     part_intrinsic, core_intrinsic = intrinsic(part), intrinsic(core)
 
-    # free rows today and what they would hold
+    # free rows, decap and fill alike, and what they would hold
     def capacity(runs):
         usable = [sites for _, _, sites in runs if sites >= smallest]
-        return {"fill_sites": sum(sites for _, _, sites in runs),
-                "fill_area_um2": sum(sites for _, _, sites in runs) * SITE_UM * ROW_UM,
+        return {"free_sites": sum(sites for _, _, sites in runs),
+                "free_area_um2": sum(sites for _, _, sites in runs) * SITE_UM * ROW_UM,
                 "usable_sites": sum(usable), "capacity_pf": sum(holds(sites) for sites in usable) * 1e-3}
 
-    core_runs = fill_runs(core.components)
-    part_free, core_free = capacity(fill_runs(part.components)), capacity(core_runs)
+    core_runs = fill_runs(core.components, FREE)
+    part_free, core_free = capacity(fill_runs(part.components, FREE)), capacity(core_runs)
 
     def box(name):
         return block_box(core.components, name, part.die, sram_size, core.run)
@@ -555,7 +597,7 @@ def run(args):
     allowance = allowance_mv * 1e-3
 
     def row(level, group, count, profile, intrinsic_pf, own_pf=None, near_pf=None):
-        figures = profile.figures(voltage)
+        figures = profile.figures()
         required = figures["q_edge_pc"] / allowance
         entry = {"level": level, "group": group, "instances": count}
         entry.update({key: "%.3f" % value for key, value in figures.items()})
@@ -586,15 +628,20 @@ def run(args):
                       core_whole, core_intrinsic["total_pf"] + 4 * part_intrinsic["total_pf"],
                       own_pf=core_free["capacity_pf"] + 4 * part_free["capacity_pf"]))
 
+    os.makedirs(args.out, exist_ok=True)
     generated = "# generated by flow/decap/need.py from sign-off runs %s and %s" % (part.run, core.run)
-    with open(args.groups_out, "w") as out:
+    with open(os.path.join(args.out, "need.csv"), "w") as out:
         out.write(generated + "\n")
         writer = csv.DictWriter(out, fieldnames=list(groups[0].keys()), lineterminator="\n")
         writer.writeheader()
         writer.writerows(groups)
 
     items = [
-        ("both", "period", period, "ns"), ("both", "supply of the power figures", voltage, "V"),
+        ("ecal_part", "sign-off run", part.run, ""), ("calo_core", "sign-off run", core.run, ""),
+        ("ecal_part", "layout", part.layout, ""), ("calo_core", "layout", core.layout, ""),
+        ("both", "corner of the timing and power", args.corner_name, ""),
+        ("both", "period", period, "ns"), ("both", "supply of the cells' charge", voltage, "V"),
+        ("both", "supply of the tables' charge", table_voltage, "V"),
         ("both", "slow corner supply", args.corner, "V"), ("both", "margin to the slow corner", margin_mv, "mV"),
         ("both", "tolerance at the chip's pins", tolerance_mv, "mV"),
         ("calo_core", "static drop VDD", core.drop["VDD"], "mV"), ("calo_core", "static drop VSS", core.drop["VSS"], "mV"),
@@ -603,14 +650,17 @@ def run(args):
         ("both", "corner of the decoupling cells", args.cell_corner, ""),
         ("both", "share of a still net's capacitance across the rails", args.rail_share, ""),
     ]
-    for label, level, figures, free, power in ((PARTITION, part, part_intrinsic, part_free, part_power),
-                                               ("calo_core", core, core_intrinsic, core_free, core_power)):
+    for label, level, figures, free, power, profile in (
+            (PARTITION, part, part_intrinsic, part_free, part_power, part_profile),
+            ("calo_core", core, core_intrinsic, core_free, core_cell_power, core_own)):
         items += [
-            (label, "power", power, "mW"), (label, "clock tree power", level.figures["clock_power_mw"], "mW"),
-            (label, "charge per cycle", power * 1e-3 * seconds / voltage * 1e12, "pC"),
-            (label, "clock tree charge per cycle", level.figures["clock_power_mw"] * 1e-3 * seconds / voltage * 1e12, "pC"),
-            (label, "power without a switching window", untimed[label][0] / seconds * 1e3, "mW"),
-            (label, "grid resistance of both rails from the static drop", sum(level.drop.values()) / power * voltage, "ohm"),
+            (label, "power of the sign-off run at tt", level.figures["power_mw"], "mW"),
+            (label, "power of the cells at the corner", power * 1e3, "mW"),
+            (label, "decap, fill and tap cells left out of the netlist", len(level.physical), ""),
+            (label, "charge per cycle", profile.total() * 1e12, "pC"),
+            (label, "power without a switching window", tally[label]["untimed"] / seconds * 1e3, "mW"),
+            (label, "grid resistance of both rails from the static drop",
+             sum(level.drop.values()) / level.figures["power_mw"] * args.nominal, "ohm"),
             (label, "net capacitance of wire and pins", figures["nets_pf"], "pF"),
             (label, "net capacitance weighted by the chance of holding still", figures["quiet_pf"], "pF"),
             (label, "nets across the rails", figures["rail_pf"], "pF"),
@@ -618,31 +668,33 @@ def run(args):
             (label, "n-well edge", figures["well_edge_um"], "um"),
             (label, "n-well junction", figures["well_pf"], "pF"),
             (label, "intrinsic share", figures["total_pf"], "pF"),
-            (label, "fill sites", free["fill_sites"], "sites"), (label, "fill area", free["fill_area_um2"], "um2"),
-            (label, "fill sites in runs of %d or more" % smallest, free["usable_sites"], "sites"),
-            (label, "decoupling the fill could hold", free["capacity_pf"], "pF"),
+            (label, "free sites, decap and fill", free["free_sites"], "sites"),
+            (label, "free area", free["free_area_um2"], "um2"),
+            (label, "free sites in runs of %d or more" % smallest, free["usable_sites"], "sites"),
+            (label, "decoupling the free sites could hold", free["capacity_pf"], "pF"),
         ]
     items += [("calo_core", "power of %s" % name, value, "mW") for name, value in sram_power.items()]
     for reach, held in beside.items():
         items += [("calo_core", "core rows within %g um of %s could hold" % (reach, name), value, "pF")
                   for name, value in held.items()]
-    with open(args.levels_out, "w") as out:
+    with open(os.path.join(args.out, "levels.csv"), "w") as out:
         out.write(generated + "\n")
         writer = csv.writer(out, lineterminator="\n")
         writer.writerow(["level", "item", "value", "unit"])
         for level, item, value, unit in items:
             writer.writerow([level, item, value if isinstance(value, str) else "%.6g" % value, unit])
 
-    with open(args.profile_out, "w") as out:
+    with open(os.path.join(args.out, "profile.csv"), "w") as out:
         out.write("time_ns,partition_ma,core_cells_ma,tables_ma,partitions_ma,core_level_ma\n")
-        to_ma = 1e3 / voltage / (period / args.bins * 1e-9)
+        to_ma = 1e3 / (period / args.bins * 1e-9)
         for index in range(args.bins):
             out.write("%.4f,%.3f,%.3f,%.3f,%.3f,%.3f\n" % (
-                index * period / args.bins, part_profile.energy[index] * to_ma, core_cells.energy[index] * to_ma,
-                all_tables.energy[index] * to_ma, all_partitions.energy[index] * to_ma, core_whole.energy[index] * to_ma))
+                index * period / args.bins, part_profile.charge[index] * to_ma, core_cells.charge[index] * to_ma,
+                all_tables.charge[index] * to_ma, all_partitions.charge[index] * to_ma, core_whole.charge[index] * to_ma))
 
-    for line in open(args.levels_out).read().splitlines()[1:] + [""] + open(args.groups_out).read().splitlines()[1:]:
-        print(line)
+    for name in ("levels.csv", "need.csv"):
+        for line in open(os.path.join(args.out, name)).read().splitlines()[1:] + [""]:
+            print(line)
 
 
 if __name__ == "__main__":

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Decoupling capacitance placed in the final layouts of both levels, against
-the need of flow/decap/need.csv, over the same regions as need.py."""
+the need that need.py derived from the sign-off runs of the same layouts, over
+the same regions."""
 
 import argparse
 import os
@@ -8,8 +9,8 @@ import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from need import (CORE_GROUPS, FILL, PARTITION, SRAM, InputError, block_box, distance, fill_runs, need_file,
-                  read_comment_csv, read_def, run_centre, tile_of, tiles_near)
+from need import (CORE_GROUPS, FILL, PARTITION, SRAM, InputError, block_box, distance, fill_runs, layout_digest,
+                  need_file, read_comment_csv, read_def, run_centre, tile_of, tiles_near)
 
 PHYSICAL = re.compile(r"sky130_fd_sc_hd__(fill_\d+|decap_\d+|tapvpwrvgnd_1)$")
 KIT = "sky130_fd_sc_hd__"
@@ -67,6 +68,7 @@ class Layout:
         if not found or found.group(1) != design:
             raise InputError("%s: design %s, expected %s" % (path, found.group(1) if found else "none", design))
         self.components, self.rows, self.die = read_def(path)
+        self.digest = layout_digest(self.components)
         count = len(section(text, "COMPONENTS", path))
         if count != len(self.components):
             raise InputError("%s: %d components, %d parsed" % (path, count, len(self.components)))
@@ -257,14 +259,37 @@ def need_rows(path):
     return rows
 
 
-def level_item(path, level, item):
+def level_item(path, level, item, text=False):
     for row in read_comment_csv(path):
         if row.get("level") == level and row.get("item") == item:
+            if text:
+                return row["value"]
             try:
                 return float(row["value"])
             except ValueError:
                 break
     raise InputError("%s: no figure '%s' of %s" % (path, item, level))
+
+
+class Need:
+    """Need tables of one pair of sign-off runs, held to the layouts that they were derived from."""
+
+    def __init__(self, folder, part, core):
+        self.folder = folder
+        self.rows = need_rows(os.path.join(folder, "need.csv"))
+        levels = os.path.join(folder, "levels.csv")
+        self.allowance_mv = level_item(levels, "both", "droop allowed within an edge")
+        for layout, level in ((part, PARTITION), (core, "calo_core")):
+            derived = level_item(levels, level, "layout", text=True)
+            if derived != layout.digest:
+                raise InputError("%s: need of %s derived from layout %s (%s), but %s is layout %s"
+                                 % (folder, level, derived, level_item(levels, level, "sign-off run", text=True),
+                                    layout.path, layout.digest))
+
+    def __call__(self, level, group):
+        if (level, group) not in self.rows:
+            raise InputError("%s/need.csv: no row %s of %s" % (self.folder, group, level))
+        return self.rows[(level, group)]
 
 
 def main():
@@ -275,8 +300,8 @@ def main():
     parser.add_argument("--lef", required=True, help="the kit's cell LEF")
     parser.add_argument("--sram-lef", required=True)
     parser.add_argument("--cells", required=True)
-    parser.add_argument("--need", required=True)
-    parser.add_argument("--levels", required=True)
+    parser.add_argument("--need", required=True, help="need of the partition's and the core level's runs")
+    parser.add_argument("--eco-need", required=True, help="need of the runs with the ECO partition")
     parser.add_argument("--cell-corner", default="ss")
     parser.add_argument("--reach", type=float, required=True, help="reach of a core group's region, um")
     parser.add_argument("--part-reach", type=float, required=True, help="reach of the core rows given to a partition, um")
@@ -302,13 +327,6 @@ def run(args):
             capacitance[row["cell"]] = (int(row["sites"]), float(row["c_ff"]) * 1e-3)
     if len(capacitance) != 5:
         raise InputError("%s: %d cells at %s" % (args.cells, len(capacitance), args.cell_corner))
-    need = need_rows(args.need)
-    allowance_mv = level_item(args.levels, "both", "droop allowed within an edge")
-
-    def needed(level, group):
-        if (level, group) not in need:
-            raise InputError("%s: no row %s of %s" % (args.need, group, level))
-        return need[(level, group)]
 
     macros, sizes = read_lef_pins([args.lef, args.sram_lef])
     if SRAM not in sizes:
@@ -320,10 +338,14 @@ def run(args):
     macros[PARTITION] = {pin: ["OUTPUT" if direction == "OUTPUT" else "INPUT", "SIGNAL"]
                          for pin, direction in part.ports.items()}
     core = Layout(args.core_def, "calo_core", macros)
+
+    # each need must come from the layouts counted here
+    needs = {"part": Need(args.need, part, core), "eco": Need(args.eco_need, eco, core)}
     levels = [("partition", Decap(part, capacitance, args.reserve_min_sites)),
               ("partition after the ECO", Decap(eco, capacitance, args.reserve_min_sites)),
               ("core level", Decap(core, capacitance, args.reserve_min_sites))]
     placed = dict(zip(("part", "eco", "core"), (item for _, item in levels)))
+    labels = {"part": "partition", "eco": "ECO partition"}
     lines, failures = [], []
 
     def table(header, rows):
@@ -366,57 +388,65 @@ def run(args):
     groups = core_groups(core, macros)
     near = "within %g um" % args.reach
 
-    def status(held, required):
-        return "met" if held >= required else "short"
+    def status(pairs):
+        return "met" if all(held >= required for held, required in pairs) else "short"
 
     rows = []
     clock = {key: Connectivity(placed[key].layout, macros).clock_cells() for key in ("part", "eco")}
-    whole = needed(PARTITION, "whole partition")["need_pf"]
-    rows.append(["partition", "whole partition", "%.1f" % whole, "own rows", "%.1f" % placed["part"].total_pf,
-                 "%.1f" % placed["eco"].total_pf, status(min(placed["part"].total_pf, placed["eco"].total_pf), whole)])
-    clock_need = needed(PARTITION, "clock tree")["need_pf"]
+    whole = {key: needs[key](PARTITION, "whole partition")["need_pf"] for key in needs}
+    rows.append(["partition", "whole partition", "%.1f" % whole["part"], "%.1f" % whole["eco"], "own rows",
+                 "%.1f" % placed["part"].total_pf, "%.1f" % placed["eco"].total_pf,
+                 status([(placed[key].total_pf, whole[key]) for key in needs])])
+    clock_need = {key: needs[key](PARTITION, "clock tree")["need_pf"] for key in needs}
     clock_held = {key: placed[key].within(tiles_near([origin(placed[key].layout, n) for n in clock[key]], args.reach))
                   for key in clock}
-    rows.append(["partition", "clock tree (%d cells)" % len(clock["part"]), "%.1f" % clock_need, near,
-                 "%.1f" % clock_held["part"], "%.1f" % clock_held["eco"], status(min(clock_held.values()), clock_need)])
+    rows.append(["partition", "clock tree (%d cells)" % len(clock["part"]), "%.1f" % clock_need["part"],
+                 "%.1f" % clock_need["eco"], near, "%.1f" % clock_held["part"], "%.1f" % clock_held["eco"],
+                 status([(clock_held[key], clock_need[key]) for key in needs])])
     for group in CORE_GROUPS:
         names = [name for name, g in groups.items() if g == group]
-        required = needed("calo_core", group.replace("_", " "))["need_pf"]
+        required = {key: needs[key]("calo_core", group.replace("_", " "))["need_pf"] for key in needs}
         held = placed["core"].within(tiles_near([box(n) for n in names], args.reach))
-        rows.append(["core level", "%s (%d cells)" % (group.replace("_", " "), len(names)), "%.1f" % required, near,
-                     "%.1f" % held, "", status(held, required)])
+        rows.append(["core level", "%s (%d cells)" % (group.replace("_", " "), len(names)), "%.1f" % required["part"],
+                     "%.1f" % required["eco"], near, "%.1f" % held, "", status([(held, r) for r in required.values()])])
     for name in tables:
-        required = needed("calo_core", name)["need_pf"]
+        required = {key: needs[key]("calo_core", name)["need_pf"] for key in needs}
         held = placed["core"].within(tiles_near([box(name)], args.reach))
-        rows.append(["core level", name, "%.1f" % required, near, "%.1f" % held, "", status(held, required)])
-    core_need = needed("calo_core", "core cells and tables")["need_pf"]
-    rows.append(["core level", "core cells and tables", "%.1f" % core_need, "own rows", "%.1f" % placed["core"].total_pf,
-                 "", status(placed["core"].total_pf, core_need)])
-    whole_need = needed("calo_core", "whole core level")["need_pf"]
-    whole_held = {key: placed["core"].total_pf + 4 * placed[key].total_pf for key in ("part", "eco")}
-    rows.append(["core level", "whole core level", "%.1f" % whole_need, "all rows", "%.1f" % whole_held["part"],
-                 "%.1f" % whole_held["eco"], status(min(whole_held.values()), whole_need)])
-    lines.append("Placed against the need of the committed tables, over the regions of the need.")
+        rows.append(["core level", name, "%.1f" % required["part"], "%.1f" % required["eco"], near, "%.1f" % held, "",
+                     status([(held, r) for r in required.values()])])
+    core_need = {key: needs[key]("calo_core", "core cells and tables")["need_pf"] for key in needs}
+    rows.append(["core level", "core cells and tables", "%.1f" % core_need["part"], "%.1f" % core_need["eco"],
+                 "own rows", "%.1f" % placed["core"].total_pf, "",
+                 status([(placed["core"].total_pf, r) for r in core_need.values()])])
+    whole_need = {key: needs[key]("calo_core", "whole core level")["need_pf"] for key in needs}
+    whole_held = {key: placed["core"].total_pf + 4 * placed[key].total_pf for key in needs}
+    rows.append(["core level", "whole core level", "%.1f" % whole_need["part"], "%.1f" % whole_need["eco"], "all rows",
+                 "%.1f" % whole_held["part"], "%.1f" % whole_held["eco"],
+                 status([(whole_held[key], whole_need[key]) for key in needs])])
+    lines.append("Placed against the need that the sign-off runs of these layouts give (%s, %s), over the"
+                 % (args.need, args.eco_need))
+    lines.append("regions of the need.")
     lines.append("")
-    table(["level", "group", "need pF", "region", "placed pF", "ECO pF", ""], rows)
-    for key, label in (("part", "partitions"), ("eco", "ECO partitions")):
-        if whole_held[key] < whole_need:
-            failures.append("the whole core level with the %s holds %.1f pF against its need of %.1f pF"
-                            % (label, whole_held[key], whole_need))
+    table(["level", "group", "need pF", "ECO need pF", "region", "placed pF", "ECO pF", ""], rows)
+    for key in needs:
+        if whole_held[key] < whole_need[key]:
+            failures.append("the whole core level with the %ss holds %.1f pF against its need of %.1f pF"
+                            % (labels[key], whole_held[key], whole_need[key]))
 
     # partitions and the core rows beside them, each decap given to the nearest partition
     placed["core"].assign({name: box(name) for name in partitions})
     volts_per_ma_um = 2 * args.rail_ohm_per_um
 
-    def burst_ma(row):
+    def burst_ma(key, row):
         length = row["burst_to_ns"] - row["burst_from_ns"]
         if length <= 0:
-            raise InputError("%s: burst of %.3f ns" % (args.need, length))
+            raise InputError("%s/need.csv: burst of %.3f ns" % (needs[key].folder, length))
         return row["q_edge_pc"] / length
 
-    def need_at(row, reach):
+    def need_at(key, row, reach):
         """Extra drop across the reach and the need that it leaves."""
-        cost_mv = burst_ma(row) * volts_per_ma_um * reach
+        allowance_mv = needs[key].allowance_mv
+        cost_mv = burst_ma(key, row) * volts_per_ma_um * reach
         if cost_mv >= allowance_mv:
             return cost_mv, float("inf")
         return cost_mv, max(0.0, row["q_edge_pc"] / (allowance_mv - cost_mv) * 1e3 - row["intrinsic_pf"])
@@ -426,31 +456,31 @@ def run(args):
     beside.update({reach: placed["core"].beside(reach) for reach in reaches})
     lines.append("Core decap beside each partition (pF), each cell given to the nearest partition, and the extra")
     lines.append("drop of the burst current (%.1f mA in u_part0) across %.2f mohm per um of both rails."
-                 % (burst_ma(needed("calo_core", partitions[0])), 1e3 * volts_per_ma_um))
+                 % (burst_ma("part", needs["part"]("calo_core", partitions[0])), 1e3 * volts_per_ma_um))
     lines.append("")
     table(["reach"] + partitions + ["extra drop mV"],
           [["%g um" % reach] + ["%.1f" % beside[reach][name] for name in partitions] +
-           ["%.1f" % need_at(needed("calo_core", partitions[0]), reach)[0]] for reach in reaches])
+           ["%.1f" % need_at("part", needs["part"]("calo_core", partitions[0]), reach)[0]] for reach in reaches])
 
-    own = {key: placed[key].total_pf for key in ("part", "eco")}
+    own = {key: placed[key].total_pf for key in needs}
     lines.append("Partitions with the core decap within %g um. The need at the reach is the edge charge over the"
                  % args.part_reach)
-    lines.append("allowance of %.1f mV less the extra drop, less the intrinsic share." % allowance_mv)
+    lines.append("allowance of %.1f mV less the extra drop, less the intrinsic share." % needs["part"].allowance_mv)
     lines.append("")
     rows = []
     for name in partitions:
-        row = needed("calo_core", name)
-        cost_mv, required = need_at(row, args.part_reach)
-        first = next((reach for reach in range(0, 1001, 10)
-                      if min(own.values()) + beside[reach][name] >= need_at(row, reach)[1]), None)
-        for key, label in (("part", "partition"), ("eco", "ECO partition")):
+        for key in needs:
+            row = needs[key]("calo_core", name)
+            cost_mv, required = need_at(key, row, args.part_reach)
+            first = next((reach for reach in range(0, 1001, 10)
+                          if own[key] + beside[reach][name] >= need_at(key, row, reach)[1]), None)
             held = own[key] + beside[args.part_reach][name]
-            rows.append([name, label, "%.1f" % row["need_pf"], "%.1f" % cost_mv, "%.1f" % required, "%.1f" % own[key],
-                         "%.1f" % beside[args.part_reach][name], "%.1f" % held, "%.1f" % (held - required),
-                         "none up to 1000 um" if first is None else "%d um" % first])
+            rows.append([name, labels[key], "%.1f" % row["need_pf"], "%.1f" % cost_mv, "%.1f" % required,
+                         "%.1f" % own[key], "%.1f" % beside[args.part_reach][name], "%.1f" % held,
+                         "%.1f" % (held - required), "none up to 1000 um" if first is None else "%d um" % first])
             if held < required:
                 failures.append("%s (%s) holds %.1f pF in its own rows and %.1f pF in the core rows within %g um, "
-                                "against %.1f pF" % (name, label, own[key], beside[args.part_reach][name],
+                                "against %.1f pF" % (name, labels[key], own[key], beside[args.part_reach][name],
                                                      args.part_reach, required))
     table(["partition", "layout", "need pF", "extra drop mV", "need at reach pF", "own pF", "beside pF", "held pF",
            "margin pF", "reach that meets it"], rows)
@@ -459,13 +489,13 @@ def run(args):
     # farthest decap, and what a longer reach costs against what it adds
     reach, further = args.part_reach, args.part_reach + args.reach
     beside[further] = placed["core"].beside(further)
-    drops = [need_at(needed("calo_core", name), reach)[0] for name in partitions]
+    drops = [need_at("part", needs["part"]("calo_core", name), reach)[0] for name in partitions]
     seconds = max(volts_per_ma_um * reach * beside[reach][name] * 1e-12 for name in partitions)
-    costs = [need_at(needed("calo_core", name), further)[1] - need_at(needed("calo_core", name), reach)[1]
-             for name in partitions]
+    costs = [need_at("part", needs["part"]("calo_core", name), further)[1]
+             - need_at("part", needs["part"]("calo_core", name), reach)[1] for name in partitions]
     gains = [beside[further][name] - beside[reach][name] for name in partitions]
     lines.append("At %g um the extra drop of %.1f to %.1f mV is at most %.1f%% of the allowance, and the farthest"
-                 % (reach, min(drops), max(drops), 100 * max(drops) / allowance_mv))
+                 % (reach, min(drops), max(drops), 100 * max(drops) / needs["part"].allowance_mv))
     lines.append("core decap answers within %.2f ns. A further %g um raises the need of %s by %s pF"
                  % (seconds * 1e9, args.reach, " to ".join([partitions[0], partitions[-1]]),
                     ", ".join("%.1f" % cost for cost in costs)))
@@ -473,17 +503,18 @@ def run(args):
     lines.append("")
 
     # the core level's own need, once the partitions have what they take from it
-    given = sum(min(beside[args.part_reach][name],
-                    max(0.0, need_at(needed("calo_core", name), args.part_reach)[1] - min(own.values())))
-                for name in partitions)
-    left = placed["core"].total_pf - given
-    lines.append("The core level places %.1f pF, gives %.1f pF of it to the partitions and keeps %.1f pF against"
-                 % (placed["core"].total_pf, given, left))
-    lines.append("the %.1f pF that its own cells and tables need." % core_need)
-    lines.append("")
-    if left < core_need:
-        failures.append("the core cells and tables keep %.1f pF once the partitions have their share, against %.1f pF"
-                        % (left, core_need))
+    for key in needs:
+        given = sum(min(beside[args.part_reach][name],
+                        max(0.0, need_at(key, needs[key]("calo_core", name), args.part_reach)[1] - own[key]))
+                    for name in partitions)
+        left = placed["core"].total_pf - given
+        lines.append("With the %ss the core level places %.1f pF, gives %.1f pF of it to the partitions and keeps"
+                     % (labels[key], placed["core"].total_pf, given))
+        lines.append("%.1f pF against the %.1f pF that its own cells and tables need." % (left, core_need[key]))
+        lines.append("")
+        if left < core_need[key]:
+            failures.append("the core cells and tables keep %.1f pF once the %ss have their share, against %.1f pF"
+                            % (left, labels[key], core_need[key]))
     lines += ["short: " + failure for failure in failures] or ["every need is met"]
 
     with open(args.report, "w") as out:

@@ -1,15 +1,45 @@
-# switching window of every instance and capacitance of every net of one level,
-# at the typical corner on the routed netlist and its extracted wires
+# switching window, clock pin and power of every instance and capacitance of
+# every net of one level, at the corner of the given libraries and extraction
 foreach lib $::env(DECAP_LIBS) { read_liberty $lib }
 read_verilog $::env(DECAP_NETLIST)
 link_design $::env(DECAP_TOP)
 read_spef $::env(DECAP_SPEF)
 
 # constraints of the functional mode, without the derates, so that each window
-# is the typical spread of its arrivals and nothing more
+# is the spread of its arrivals at the corner and nothing more
 read_sdc $::env(DECAP_SDC)
 set_propagated_clock [all_clocks]
 unset_timing_derate
+
+# workload activity of the sign-off run, by pin and input port; its names join
+# the hierarchy with dots and carry no escapes
+set activity [dict create]
+set file [open $::env(DECAP_ACTIVITY)]
+while {[gets $file line] >= 0} {
+    if {[regexp {^set "::so::activity\((.*)\)" \{(\S+) (\S+)\}\s*$} $line -> name density duty]} {
+        dict set activity [string map {\\ {}} $name] [list $density $duty]
+    }
+}
+close $file
+if {![dict size $activity]} { error "$::env(DECAP_ACTIVITY): no activity" }
+
+proc activity_key {object} { string map {\\ {} / .} [get_full_name $object] }
+
+set annotated 0
+foreach pin [get_pins -hierarchical *] {
+    set key [activity_key $pin]
+    if {![dict exists $activity $key]} continue
+    lassign [dict get $activity $key] density duty
+    set_power_activity -pins $pin -density [expr {$density * 1e-9}] -duty $duty
+    incr annotated
+}
+foreach port [get_ports *] {
+    set key [activity_key $port]
+    if {![dict exists $activity $key]} continue
+    lassign [dict get $activity $key] density duty
+    set_power_activity -input_ports $port -density [expr {$density * 1e-9}] -duty $duty
+    incr annotated
+}
 
 proc finite {value} { expr {$value ne "" && ![string match *INF* $value]} }
 
@@ -29,12 +59,17 @@ proc window {pins edge} {
     list [tcl::mathfunc::min {*}$early] [tcl::mathfunc::max {*}$late]
 }
 
+proc first_or_none {values} { expr {$values eq "" ? "-" : [tcl::mathfunc::min {*}$values]} }
+
 # instances
 set registers [dict create]
 foreach cell [all_registers -cells] { dict set registers [get_full_name $cell] 1 }
 
 set table [open $::env(DECAP_WINDOWS) w]
-puts $table "instance\tcell\tkind\trise_early\trise_late\tfall_early\tfall_late\tclock_rise\tclock_fall"
+puts $table [join {instance cell kind rise_early rise_late fall_early fall_late clock_rise clock_fall} \t]
+set power [open $::env(DECAP_POWER) w]
+puts $power [join {instance cell internal_w switching_w leakage_w} \t]
+set scene [sta::cmd_scene]
 foreach cell [get_cells *] {
     set name [get_full_name $cell]
     set outputs [get_pins -quiet -of_objects $cell -filter "direction == output"]
@@ -57,17 +92,17 @@ foreach cell [get_cells *] {
     } else {
         set kind none
     }
-    set clock_rise [edge_times $clock_pins arrival_max_rise]
-    set clock_fall [edge_times $clock_pins arrival_max_fall]
-    set clock_rise [expr {$clock_rise eq "" ? "-" : [tcl::mathfunc::min {*}$clock_rise]}]
-    set clock_fall [expr {$clock_fall eq "" ? "-" : [tcl::mathfunc::min {*}$clock_fall]}]
+
     puts $table [join [list $name [get_property $cell ref_name] $kind {*}[window $outputs rise] \
-        {*}[window $outputs fall] $clock_rise $clock_fall] \t]
+        {*}[window $outputs fall] [first_or_none [edge_times $clock_pins arrival_max_rise]] \
+        [first_or_none [edge_times $clock_pins arrival_max_fall]]] \t]
+    puts $power [join [list [string map {\\ {}} $name] [get_property $cell ref_name] \
+        {*}[lrange [sta::instance_power $cell $scene] 0 2]] \t]
 }
 close $table
+close $power
 
 # nets: wire and pin capacitance, and the pin or port that drives each
-set scene [sta::cmd_scene]
 set table [open $::env(DECAP_NETS) w]
 puts $table "net\tdriver\twire_f\tpins_f"
 foreach net [get_nets *] {
@@ -78,6 +113,6 @@ foreach net [get_nets *] {
         [$net pin_capacitance $scene max]] \t]
 }
 close $table
-puts "decap windows: [llength [get_cells *]] instances, [llength [get_nets *]] nets"
+puts "decap windows: [llength [get_cells *]] instances, [llength [get_nets *]] nets, $annotated pins and ports with activity"
 
 if {[info exists ::env(DECAP_GROUPS)]} { source $::env(DECAP_GROUPS) }
