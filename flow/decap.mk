@@ -60,9 +60,9 @@ define decap_windows
 	    echo "$(decap_runs)/$(1)/windows.log: constraints or parasitics that match nothing"; rm -rf $(decap_runs)/$(1); exit 1; fi
 endef
 
-# $(call decap_need,PART_RUN,CORE_RUN,OUT_FOLDER[,PART_RUN_FOLDER])
+# $(call decap_need,PART_RUN,CORE_RUN,OUT_FOLDER[,PART_RUN_FOLDER,CELL_LIB])
 decap_need = $(PYTHON) flow/decap/need.py --part-run $(or $(4),build/signoff/$(1)) --core-run build/signoff/$(2) \
-    --part-timing $(decap_runs)/$(1) --core-timing $(decap_runs)/$(2) \
+    --part-timing $(decap_runs)/$(1) --core-timing $(decap_runs)/$(2) --cell-lib $(or $(5),$(decap_cell_lib)) \
     --corner-name $(DECAP_CORNER) --cells $(DECAP_TABLES)/cell_caps.csv --well $(DECAP_TABLES)/well_caps.csv \
     --limits signoff/calo_core.limits.toml --sram-lef $(decap_sram_lef) --reach $(DECAP_GROUP_REACH) --out $(3)
 
@@ -117,7 +117,8 @@ decap_placed = $(PYTHON) flow/decap/placed.py --part-def $(1) --eco-def $(2) --c
 decap-placed: decap-need
 	$(call decap_placed,$(DECAP_PART_DEF),$(DECAP_ECO_DEF),$(DECAP_CORE_DEF),$(DECAP_OUT)/placed.txt)
 
-# bad inputs: the partition run with an unparsed power line, and with its activity missing
+# bad inputs: the partition run with an unparsed power line, and with its
+# activity missing, and a cell Liberty without the clock pins' falling energy
 decap_cases := $(DECAP_OUT)/cases
 
 # $(call decap_must_fail,COMMAND,CASE,MESSAGE[,LOG_FOLDER])
@@ -135,6 +136,8 @@ decap-cases: decap-placed-cases
 	cp -rs $(CURDIR)/build/signoff/$(DECAP_PART_RUN) $(decap_cases)/missing
 	rm $(decap_cases)/missing/activity/activity.tcl
 	$(call decap_must_fail,$(call decap_need,$(DECAP_PART_RUN),$(DECAP_CORE_RUN),$(decap_cases)/tables,$(decap_cases)/missing),missing_activity,missing input .*activity.tcl)
+	sed 's/fall_power *(/fall_power_unread (/' $(decap_cell_lib) > $(decap_cases)/no_fall_power.lib
+	$(call decap_must_fail,$(call decap_need,$(DECAP_PART_RUN),$(DECAP_CORE_RUN),$(decap_cases)/tables,,$(decap_cases)/no_fall_power.lib),no_fall_power,no fall_power of pin)
 
 # bad layouts and needs: the partition's and the core level's decap removed, a
 # component count that does not match, the ECO layout missing, the need missing,

@@ -3,6 +3,7 @@
 power, activity, timing and layout of their sign-off runs."""
 
 import argparse
+import bisect
 import csv
 import hashlib
 import json
@@ -112,8 +113,9 @@ class Level:
         self.windows = {}
         for row in read_table(os.path.join(timing, "windows.tsv"),
                               ["instance", "cell", "kind", "rise_early", "rise_late", "fall_early", "fall_late",
-                               "clock_rise", "clock_fall"],
-                              lambda f: [f[0], f[1], f[2]] + [time_or_none(t) for t in f[3:]]):
+                               "clock_rise", "clock_fall", "clock_pin", "clock_slew_rise", "clock_slew_fall"],
+                              lambda f: [f[0], f[1], f[2]] + [time_or_none(t) for t in f[3:9]]
+                              + [None if f[9] == "-" else f[9]] + [time_or_none(t) for t in f[10:]]):
             if row[2] not in ("block", "clock", "register", "logic", "none"):
                 raise InputError("%s/windows.tsv: kind %s of %s" % (timing, row[2], row[0]))
             self.windows[row[0]] = row
@@ -207,6 +209,75 @@ def layout_digest(components):
     return digest.hexdigest()[:16]
 
 
+def group_text(text, start, path):
+    """Text of the braced group that opens at or after start."""
+    opening = text.index("{", start)
+    depth = 0
+    for index in range(opening, len(text)):
+        if text[index] == "{":
+            depth += 1
+        elif text[index] == "}":
+            depth -= 1
+            if depth == 0:
+                return text[opening + 1:index]
+    raise InputError("%s: unbalanced group at %d" % (path, start))
+
+
+def numbers(text):
+    return [float(value) for value in re.sub(r'[\s"\\]+', " ", text.replace(",", " ")).split()]
+
+
+def clock_pin_energy(path, pins):
+    """Energy (J) per rising and per falling transition of each (cell, pin), as
+    functions of the pin's slew (ns), from the internal_power groups of the pin."""
+    text = open(need_file(path)).read()
+    unit = re.search(r'capacitive_load_unit\s*\(\s*([\d.]+)\s*,\s*"?(ff|pf)"?\s*\)', text, re.I)
+    if not unit or not re.search(r'voltage_unit\s*:\s*"1V"', text):
+        raise InputError("%s: no capacitance unit of ff or pf, or a voltage unit other than 1V" % path)
+    joules = float(unit.group(1)) * (1e-15 if unit.group(2).lower() == "ff" else 1e-12)
+    tables = {}
+    for cell, pin in sorted(pins):
+        found = re.search(r'\bcell\s*\(\s*"?%s"?\s*\)' % re.escape(cell), text)
+        if not found:
+            raise InputError("%s: no cell %s" % (path, cell))
+        body = group_text(text, found.end(), path)
+        found = re.search(r'\bpin\s*\(\s*"?%s"?\s*\)' % re.escape(pin), body)
+        if not found:
+            raise InputError("%s: no pin %s of %s" % (path, pin, cell))
+        body = group_text(body, found.end(), path)
+        groups = [group_text(body, m.end(), path) for m in re.finditer(r"\binternal_power\s*\(\s*\)", body)]
+        edges = {}
+        for edge in ("rise_power", "fall_power"):
+            curves = []
+            for group in groups:
+                if "related_pin" in group:
+                    continue
+                found = re.search(r"\b%s\s*\([^)]*\)" % edge, group)
+                if not found:
+                    continue
+                table = group_text(group, found.end(), path)
+                index = re.search(r"index_1\s*\(([^)]*)\)", table)
+                values = re.search(r"values\s*\(([^)]*)\)", table)
+                if not index or not values or len(numbers(index.group(1))) != len(numbers(values.group(1))):
+                    raise InputError("%s: %s of pin %s of %s is not a table of the slew" % (path, edge, pin, cell))
+                curves.append((numbers(index.group(1)), [v * joules for v in numbers(values.group(1))]))
+            if not curves:
+                raise InputError("%s: no %s of pin %s of %s" % (path, edge, pin, cell))
+            edges[edge] = curves
+        tables[(cell, pin)] = (edges["rise_power"], edges["fall_power"])
+    return tables
+
+
+def lookup(curves, slew):
+    """Mean over the curves of each one's value at slew, linear between and beyond its points."""
+    total = 0.0
+    for index, values in curves:
+        at = min(max(bisect.bisect_left(index, slew), 1), len(index) - 1)
+        low, high = index[at - 1], index[at]
+        total += values[at - 1] + (values[at] - values[at - 1]) * (slew - low) / (high - low)
+    return total / len(curves)
+
+
 class Profile:
     """Charge drawn in each bin of one clock period."""
 
@@ -265,14 +336,15 @@ class Profile:
         }
 
 
-def instance_profile(level, names, bins, voltage, tally):
+def instance_profile(level, names, bins, voltage, clock_energy, tally):
     """Profile of the kit's cells among names, each placed at its switching window,
     with its energy taken as charge at the given supply."""
     profile = Profile(level.period, bins)
     seconds = level.period * 1e-9
     for name in names:
         cell, internal, switching, leakage = level.power[name]
-        _, _, kind, rise_early, rise_late, fall_early, fall_late, clock_rise, _ = level.windows[name]
+        (_, _, kind, rise_early, rise_late, fall_early, fall_late, clock_rise, clock_fall, clock_pin,
+         slew_rise, slew_fall) = level.windows[name]
         energy = (internal + switching) * seconds
         profile.spread(leakage * seconds / voltage, 0.0, level.period)
         early = [t for t in (rise_early, fall_early) if t is not None]
@@ -282,10 +354,20 @@ def instance_profile(level, names, bins, voltage, tally):
             profile.spread(energy / 2 / voltage, rise_early, rise_late)
             profile.spread(energy / 2 / voltage, fall_early, fall_late)
         elif kind == "register" and clock_rise is not None and late:
-            # all of a register's energy is taken at the rising edge, from the clock
-            # at its pin to its latest output, which puts the clock's falling-edge
-            # share into the burst and errs on the safe side
-            profile.spread(energy / voltage, min(clock_rise, min(early)), max(late))
+            # the clock pin's energy at its falling transition goes to the falling
+            # clock, the rest from the rising clock to the latest output
+            falling = 0.0
+            if clock_pin is not None and clock_fall is not None and slew_fall is not None:
+                transitions = level.toggles_per_cycle(name + "/" + clock_pin)
+                falling = lookup(clock_energy[(cell, clock_pin)][1], slew_fall) * transitions / 2
+                if falling > 0.0 and falling > internal * seconds * 1.001:
+                    raise InputError("%s: %s (%s) takes %.3g J at its falling clock, more than its internal "
+                                     "energy of %.3g J" % (level.run, name, cell, falling, internal * seconds))
+                profile.spread(falling / voltage, clock_fall, clock_fall)
+                tally["falling"] += falling / voltage
+            else:
+                tally["unsplit"] += 1
+            profile.spread((energy - falling) / voltage, min(clock_rise, min(early)), max(late))
         elif early and late:
             profile.spread(energy / voltage, min(early), max(late))
         else:
@@ -415,6 +497,7 @@ def main():
     parser.add_argument("--core-run", required=True)
     parser.add_argument("--part-timing", required=True)
     parser.add_argument("--core-timing", required=True)
+    parser.add_argument("--cell-lib", required=True, help="the kit's cell Liberty of the corner of the timing")
     parser.add_argument("--cells", required=True)
     parser.add_argument("--well", required=True)
     parser.add_argument("--limits", required=True, help="sign-off limits of the core level, with the macros' power")
@@ -459,6 +542,11 @@ def run(args):
     holds = packing(sizes)
     well_area_ff, well_edge_ff = float(wells[0]["area_ff_per_um2"]), float(wells[0]["edge_ff_per_um"])
 
+    # energy of the registers' clock pins at each edge
+    clock_pins = {(row[1], row[9]) for level in (part, core) for row in level.windows.values()
+                  if row[2] == "register" and row[9] is not None}
+    clock_energy = clock_pin_energy(args.cell_lib, clock_pins)
+
     # tables
     limits = tomllib.load(open(need_file(args.limits), "rb"))
     macro_mw = limits.get("power", {}).get("macro_mw", {}).get(SRAM)
@@ -470,21 +558,21 @@ def run(args):
     sram_size = (float(size.group(1)), float(size.group(2)))
 
     def fresh_tally():
-        return {"untimed": 0.0}
+        return {"untimed": 0.0, "falling": 0.0, "unsplit": 0}
 
     # partition on its own
     tally = {PARTITION: fresh_tally(), "calo_core": fresh_tally()}
     part_cells = [name for name, row in part.windows.items() if row[2] != "block"]
     if len(part_cells) != len(part.windows):
         raise InputError("%s: the partition holds blocks" % part.run)
-    part_profile = instance_profile(part, part_cells, args.bins, voltage, tally[PARTITION])
+    part_profile = instance_profile(part, part_cells, args.bins, voltage, clock_energy, tally[PARTITION])
     part_profile.spread(sum(part.physical.values()) * seconds / voltage, 0.0, period)
     part_power = sum(sum(part.power[name][1:]) for name in part_cells) + sum(part.physical.values())
     if abs(part_profile.total() * voltage - part_power * seconds) > 1e-6 * part_power * seconds:
         raise InputError("partition: the profile holds %.4g C against %.4g C of the timer's power"
                          % (part_profile.total(), part_power * seconds / voltage))
     part_clock_names = {name for name, row in part.windows.items() if row[2] == "clock"}
-    part_clock = instance_profile(part, part_clock_names, args.bins, voltage, fresh_tally())
+    part_clock = instance_profile(part, part_clock_names, args.bins, voltage, clock_energy, fresh_tally())
 
     # core level: its own cells by group
     members = {}
@@ -496,7 +584,7 @@ def run(args):
     core_group = {name: "clock_tree" if row[2] == "clock" else members.get(name, "other_logic")
                   for name, row in core.windows.items() if row[2] != "block"}
     group_names = {group: {n for n, g in core_group.items() if g == group} for group in CORE_GROUPS}
-    group_profiles = {group: instance_profile(core, names, args.bins, voltage, tally["calo_core"])
+    group_profiles = {group: instance_profile(core, names, args.bins, voltage, clock_energy, tally["calo_core"])
                       for group, names in group_names.items()}
     group_profiles["other_logic"].spread(sum(core.physical.values()) * seconds / voltage, 0.0, period)
 
@@ -658,6 +746,8 @@ def run(args):
             (label, "power of the cells at the corner", power * 1e3, "mW"),
             (label, "decap, fill and tap cells left out of the netlist", len(level.physical), ""),
             (label, "charge per cycle", profile.total() * 1e12, "pC"),
+            (label, "register clock charge at the falling clock", tally[label]["falling"] * 1e12, "pC"),
+            (label, "registers without a falling clock arrival", tally[label]["unsplit"], ""),
             (label, "power without a switching window", tally[label]["untimed"] / seconds * 1e3, "mW"),
             (label, "grid resistance of both rails from the static drop",
              sum(level.drop.values()) / level.figures["power_mw"] * args.nominal, "ohm"),

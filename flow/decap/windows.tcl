@@ -66,7 +66,8 @@ set registers [dict create]
 foreach cell [all_registers -cells] { dict set registers [get_full_name $cell] 1 }
 
 set table [open $::env(DECAP_WINDOWS) w]
-puts $table [join {instance cell kind rise_early rise_late fall_early fall_late clock_rise clock_fall} \t]
+puts $table [join {instance cell kind rise_early rise_late fall_early fall_late clock_rise clock_fall
+    clock_pin clock_slew_rise clock_slew_fall} \t]
 set power [open $::env(DECAP_POWER) w]
 puts $power [join {instance cell internal_w switching_w leakage_w} \t]
 set scene [sta::cmd_scene]
@@ -93,9 +94,17 @@ foreach cell [get_cells *] {
         set kind none
     }
 
+    # a register's clock pin, whose energy at each edge the Liberty view gives
+    set clock_pin -
+    set slews {- -}
+    if {$kind eq "register" && [llength $clock_pins] == 1} {
+        set pin [lindex $clock_pins 0]
+        set clock_pin [get_property $pin lib_pin_name]
+        set slews [list [first_or_none [edge_times $pin slew_max_rise]] [first_or_none [edge_times $pin slew_max_fall]]]
+    }
     puts $table [join [list $name [get_property $cell ref_name] $kind {*}[window $outputs rise] \
         {*}[window $outputs fall] [first_or_none [edge_times $clock_pins arrival_max_rise]] \
-        [first_or_none [edge_times $clock_pins arrival_max_fall]]] \t]
+        [first_or_none [edge_times $clock_pins arrival_max_fall]] $clock_pin {*}$slews] \t]
     puts $power [join [list [string map {\\ {}} $name] [get_property $cell ref_name] \
         {*}[lrange [sta::instance_power $cell $scene] 0 2]] \t]
 }
