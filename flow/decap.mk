@@ -17,7 +17,8 @@ DECAP_ECO_CORE_RUN ?= calo_core_eco
 DECAP_OUT ?= build/decap
 DECAP_TABLES ?= flow/decap
 
-DECAP_CORNER ?= tt_025C_1v80
+# the need is taken at the slow corner, where the droop costs timing
+DECAP_CORNER ?= ss_100C_1v60
 decap_view := $(firstword $(subst _, ,$(DECAP_CORNER)))
 DECAP_PART_LIB ?= build/ecal_part/views/ecal_part_$(decap_view).lib
 DECAP_ECO_PART_LIB ?= build/eco/ecal_part/views/ecal_part_$(decap_view).lib

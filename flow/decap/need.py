@@ -529,8 +529,9 @@ def run(args):
     period = core.period
     seconds = period * 1e-9
 
-    # the power is taken at the typical corner, so its charge is drawn at the nominal supply
-    voltage = table_voltage = args.nominal
+    # the kit's cells draw their charge at the corner's supply; the tables have a
+    # typical view alone, so their current is that of their figures at the nominal supply
+    voltage, table_voltage = args.corner, args.nominal
 
     # decoupling cells and n-well
     cells = [row for row in read_comment_csv(args.cells) if row["corner"] == args.cell_corner]
