@@ -352,11 +352,12 @@ estimates.
        routing, near the clock tree's leaves, the read registers, the
        neighbor stage and the card corridor first, with a reserve of plain
        fill for repeaters and ECO cells. The plan's Decoupling section
-       derives the need from the charge per edge of run 600 and a droop of
-       99.9 mV. The core level holds its need 1.7 times over with the
-       partitions, but no partition holds its own need with the core decap
-       within 150 um (``u_part2`` 198.7 of 541.8 pF), and each table is short
-       within 50 um. Both stay open in ``signoff/pending``.
+       derives the need from the charge per edge of the sign-off runs of the
+       same build and a droop of 99.6 mV (run 800). The core level holds its
+       need 2.0 times over with the partitions, but partitions 2 and 3 do not
+       hold their own need with the core decap within 150 um (``u_part2``
+       198.7 of 275.2 pF), and each table is short within 50 um. Both stay
+       open in ``signoff/pending``.
      - ``make decap-placed``; the four sign-off runs and the ECO pass with the
        decap in place (release run, ``runs/``).
    * - D2. The partition had no data slew limit of its own, so Liberty's

@@ -329,12 +329,13 @@ its share of 2% (run 701).
 
 Both levels carry the kit's decap cells (``decap_3`` to ``decap_12``) in
 their empty rows, placed before detailed routing, and the plan's Decoupling
-section derives the need that they answer. The core level holds 4,766 pF of
-decap at ss against the 1,718 pF that its own cells and tables need, and
-5,160 pF with the partitions against 3,037 pF for the whole level. Each
-partition holds 98.4 pF, well short of its own 492.3 pF, and leaves the rest
-to the core decap beside it, which covers none of the four placements within
-150 um (``signoff/pending``). The chip's decoupling around the block, the
+section derives the need that they answer from the sign-off runs of the same
+build. The core level holds 4,766 pF of decap at ss against the 1,598 pF that
+its own cells and tables need, and 5,160 pF with the partitions against
+2,629 pF for the whole level (run 800). Each partition holds 98.4 pF, short
+of its own 271.7 pF, and leaves the rest to the core decap beside it, which
+covers partitions 0 and 1 within 150 um but not partitions 2 and 3
+(``signoff/pending``). The chip's decoupling around the block, the
 package and the board must therefore take part of each partition's edge
 charge. The need assumes that the chip's pins stay within 5% of 1.80 V and
 that the package delivers no more than the average current within an edge.

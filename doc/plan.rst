@@ -790,12 +790,19 @@ HCAL tables, y below 1117.92 um). Elsewhere every 50 um tile keeps 10% of its
 free sites as plain fill, 50% in the channels' soft blockages, in gaps of at
 least 10 sites, for repair buffers and ECO cells.
 
-The need comes from the sign-off runs of run 600 (commit dc7b164), which held
-no decap, and the placed decap from run 700. ``make
-decap-cells``, ``decap-need`` and ``decap-placed`` write the cell tables, the
-need tables (``flow/decap/need.csv`` and ``levels.csv``) and
-``build/decap/placed.txt``, and each fails on a missing or unparsed input
-(``make decap-cases``).
+The need is derived from the sign-off runs of the same build as the layouts
+that are counted, once with the partition's runs (``build/signoff/ecal_part``
+and ``calo_core``) and once with the ECO partition's (``ecal_part_eco`` and
+``calo_core_eco``). ``make decap-need`` writes the need tables into
+``build/decap/need/plain`` and ``build/decap/need/eco``, and ``make
+decap-placed`` derives them again before it counts the decap of the final
+layouts into ``build/decap/placed.txt``. Each need table names the layout that
+it was derived from by a digest of the placed logic cells and blocks, and
+``decap-placed`` fails on the need of any other layout as it does on a missing
+or unparsed input (``make decap-cases``). The tables of run 600, whose layout
+held no decap, are kept in ``runs/`` as a record that no target reads. ``make
+decap-cells`` writes the cell tables below. The figures of this section come
+from run 800, on the release 1.1 layout.
 
 Cells
 ~~~~~
@@ -866,32 +873,42 @@ placed decap are counted at ss, where the cells hold the least.
 Charge within an edge
 ~~~~~~~~~~~~~~~~~~~~~
 
-Each instance's energy per cycle, from its power at tt with the workload's
-activity, is placed at its switching window and summed in 250 bins of
-49.9 ps. The windows come from a timing run at tt on the routed netlist and
-its extracted wires, with the functional constraints, propagated clocks and
-no derates (``flow/decap/windows.tcl``).
+The need is taken at the slow corner (ss, 1.60 V, 100 C), where a droop costs
+timing. A timing run on the routed netlist and the slow extraction, with the
+functional constraints, propagated clocks and no derates, gives each
+instance's switching window and its power with the sign-off run's workload
+activity on every pin (``flow/decap/windows.tcl``). At tt the same run gives
+the partition 13.836 mW, as the sign-off run does. Each instance's energy per
+cycle is taken as charge at 1.60 V, placed at its switching window and summed
+in 250 bins of 49.9 ps.
 
 * A clock tree cell takes half of its energy between the earliest and the
   latest rising clock at its output, and half at the falling clock.
-* A register takes all of its energy from the clock at its pin to its latest
-  output, which also moves the falling clock's share into the rising edge.
+* A register's clock pin takes, at the falling clock on that pin, the energy
+  that the kit's Liberty view gives for a falling transition of the pin at its
+  slew (``fall_power`` of the pin's ``internal_power``), once for each falling
+  clock. The rest of the register's energy, its output's included, goes from
+  the rising clock at its pin to its latest output.
 * Other logic spreads its energy evenly between its earliest and latest
-  output arrival, and leakage is spread over the whole cycle.
+  output arrival, and leakage is spread over the whole cycle. Decap, fill and
+  tap cells are left out of the netlist, and their leakage at tt (14 nW in the
+  partition) is spread over the cycle.
 * A table spreads its 9.09 mW (3.09 mW from its Liberty view and the 6 mW of
-  the specification's Targets section) over the 6.6 ns from its clock pin to
-  its read data, since its models give no current shape. The tables weigh
-  most at the core level, so its edge charge rests on that shape.
+  the specification's Targets section) over the 6.5 to 6.6 ns from its clock
+  pin to its read data. The kit has a typical view of the macro alone, so the
+  table's current is that of 1.80 V.
 * A partition at the core level brings its own profile, shifted by the clock
-  arrival at its ``clk`` pin (1.10 to 1.14 ns at tt).
+  arrival at its ``clk`` pin (2.43 to 2.53 ns at ss).
 
-The package and board are taken to deliver the cycle's average current, as in
-the static IR analysis, and nothing faster. With S(t) the integral over the
-cycle of the current less its average, the edge charge is max S - min S, the
-charge that the decoupling gives up between its fullest and its emptiest
-moment, and the burst is the interval between the two.
+In the partition the registers' falling clock takes 17.8 pC of the 86.5 pC
+that a cycle draws. The package and board are taken to deliver the cycle's
+average current, as in the static IR analysis, and nothing faster. With S(t)
+the integral over the cycle of the current less its average, the edge charge
+is max S - min S, the charge that the decoupling gives up between its fullest
+and its emptiest moment, and the burst is the interval between the two. With
+the falling clock's share the burst reaches past the falling edge.
 
-.. list-table:: Current profiles (run 600, tt, workload activity)
+.. list-table:: Current profiles (run 800, ss, workload activity)
    :header-rows: 1
 
    * - profile
@@ -901,29 +918,29 @@ moment, and the burst is the interval between the two.
      - burst (ns)
      - peak in one bin (mA)
    * - partition
-     - 13.78
-     - 95.5
-     - 59.8
-     - 0.85 to 2.89
-     - 143.7
+     - 11.10
+     - 86.5
+     - 38.3
+     - 1.60 to 7.83
+     - 248.8
    * - clock tree of the partition
-     - 2.63
-     - 18.2
-     - 8.3
-     - 0.65 to 7.14
-     - 114.6
+     - 2.07
+     - 16.1
+     - 7.1
+     - 1.20 to 7.83
+     - 83.3
    * - core level's own cells and tables
-     - 75.1
-     - 520.5
-     - 228.5
-     - 1.85 to 8.48
-     - 226.1
+     - 72.0
+     - 513.9
+     - 217.1
+     - 3.89 to 10.43
+     - 283.1
    * - core level with the partitions
-     - 130.2
-     - 902.5
-     - 402.8
-     - 1.80 to 8.28
-     - 772.8
+     - 116.4
+     - 860.1
+     - 364.8
+     - 3.99 to 10.38
+     - 822.1
 
 Droop allowed within an edge
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -938,18 +955,20 @@ the 200 mV between the two is divided as follows.
      - mV
    * - supply tolerance at the chip's pins, 5% of 1.80 V (assumed)
      - 90.0
-   * - static drop of the core level, ``VDD`` and ``VSS`` (run 600)
-     - 9.81
-   * - static drop of the partition, ``VDD`` and ``VSS`` (run 600)
-     - 0.27
+   * - static drop of the core level, ``VDD`` and ``VSS`` (run 800)
+     - 9.89
+   * - static drop of the partition, ``VDD`` and ``VSS`` (run 800)
+     - 0.54
    * - droop allowed within an edge
-     - 99.9
+     - 99.6
 
 The tolerance is taken to cover the pads and core ring up to the ends of the
-block's met5 straps. The static drops are the measured ones, not the 3% per
-rail of the specification's Targets section, so a later layout that uses more
-of its static share takes it from the droop. The grid joins the levels within
-a small part of the burst (see below), so one allowance holds for both.
+block's met5 straps. The static drops are those that the sign-off runs of the
+same build measure, not the 3% per rail of the specification's Targets
+section, so a layout that uses more of its static share takes it from the
+droop (run 600 measured 9.81 and 0.27 mV, which left 99.9 mV). The grid joins
+the levels within a small part of the burst (see below), so one allowance
+holds for both.
 
 A droop beyond the allowance runs the burst's cells below 1.60 V, where the
 sign-off timing has no view (the kit's ``inv_2``, ``nand2_1``, ``clkbuf_8``
@@ -963,27 +982,27 @@ Intrinsic share
 Capacitance that holds still during an edge already stores charge between the
 rails.
 
-.. list-table:: Intrinsic share (run 600, tt)
+.. list-table:: Intrinsic share (run 800, ss)
    :header-rows: 1
 
    * - item
      - partition (pF)
      - core level (pF)
    * - wire and pin capacitance of every net
-     - 185.3
-     - 515.4
+     - 200.8
+     - 545.6
    * - the same, weighted by the chance of holding still
-     - 151.5
-     - 446.3
+     - 164.9
+     - 472.2
    * - half of that across the rails
-     - 75.8
-     - 223.1
+     - 82.5
+     - 236.1
    * - n-well junction
      - 30.8
      - 345.8
    * - intrinsic share
-     - 106.5
-     - 568.9
+     - 113.2
+     - 581.9
 
 A net's chance of holding still is one less the toggles per cycle of its
 driver, and a clock net never holds still. A net held high couples the rails
@@ -994,6 +1013,12 @@ of a ``VDD`` rail join their wells (91,842 um2 and 65,206 um of edge in the
 partition, 1.031 mm2 and 733,202 um at the core level). The kit's n-well diode
 gives 0.046 fF/um2 and 0.407 fF/um at 1.80 V and tt. The well's resistance is
 not counted, and the tables' own capacitance is taken as zero.
+
+Decap cells add nothing to the intrinsic share. They have no signal pins, so
+no net counts them, and the n-well under them is counted with the row,
+whatever cell stands on it. A decap cell's own capacitance is that of its two
+gates, since its transistors' junctions sit between nodes on one rail and the
+cell netlist holds no well diode.
 
 Need and placed decap
 ~~~~~~~~~~~~~~~~~~~~~
@@ -1011,7 +1036,7 @@ by their outline, and a decap cell counts where its centre lies.
 by the same rules, and on run 600's layout it gives exactly the timer's
 groups.
 
-.. list-table:: Decap in run 700 (capacitance at ss)
+.. list-table:: Decap in the release 1.1 layout (run 701, capacitance at ss)
    :header-rows: 1
 
    * - layout
@@ -1053,7 +1078,7 @@ groups.
 The reserve is the fill in runs of 10 sites or more, and the rest of the fill
 lies in gaps of one or two sites. The ECO adds 10 ``ECO_DECAP`` cells.
 
-.. list-table:: Need and placed decap (need from run 600, placed in run 700)
+.. list-table:: Need and placed decap (run 800, plain layout)
    :header-rows: 1
 
    * - group
@@ -1064,111 +1089,111 @@ lies in gaps of one or two sites. The ECO adds 10 ``ECO_DECAP`` cells.
      - placed (pF)
      - counted
    * - partition
-     - 59.8
-     - 598.8
-     - 106.5
-     - 492.3
+     - 38.3
+     - 384.9
+     - 113.2
+     - 271.7
      - 98.4
      - own rows
    * - clock tree of the partition
-     - 8.3
-     - 82.9
+     - 7.1
+     - 71.4
      - 0
-     - 82.9
+     - 71.4
      - 98.4
      - within 50 um
    * - core clock tree
-     - 14.6
-     - 146.2
-     - 2.0
-     - 144.2
+     - 11.4
+     - 114.3
+     - 2.3
+     - 112.1
      - 1,820
      - within 50 um
    * - read registers
-     - 0.6
-     - 6.1
+     - 0.5
      - 4.9
-     - 1.1
+     - 5.8
+     - 0
      - 727
      - within 50 um
    * - neighbor network
      - 0.4
-     - 3.7
-     - 1.2
-     - 2.5
+     - 4.5
+     - 2.3
+     - 2.2
      - 116
      - within 50 um
    * - card corridor
-     - 6.6
-     - 66.4
-     - 48.0
-     - 18.5
+     - 6.5
+     - 65.0
+     - 55.2
+     - 9.8
      - 1,535
      - within 50 um
    * - other core logic
-     - 70.8
-     - 708.2
-     - 153.9
-     - 554.3
+     - 37.6
+     - 377.7
+     - 159.3
+     - 218.4
      - 4,028
      - within 50 um
    * - each table
-     - 29.2 to 30.0
+     - 29.1 to 29.9
      - 293 to 300
      - 0
      - 293 to 300
      - 205 to 257
      - within 50 um
    * - core level's own cells and tables
-     - 228.5
-     - 2,287
-     - 568.9
-     - 1,718
+     - 217.1
+     - 2,180
+     - 581.9
+     - 1,598
      - 4,766
      - own rows
    * - core level with the partitions
-     - 402.8
-     - 4,032
-     - 995.0
-     - 3,037
+     - 364.8
+     - 3,664
+     - 1,034.9
+     - 2,629
      - 5,160
      - all rows
 
-The groups' needs do not add up to the level's, since their bursts fall at
-different times. The core level holds its whole need with the partitions 1.7
-times over, and every core group but the tables holds its own within its
-region. Each table is short by 41 to 88 pF within 50 um. The reserve keeps
-part of those rows as fill, most of it in the channel beside each ECAL table,
-and in run 600 the same rows could have held only 254 to 303 pF.
+The ECO layout's needs lie within 3.1 pF of these. The groups' needs do not
+add up to the level's, since their bursts fall at different times. The core
+level holds its whole need with the partitions 2.0 times over, and every core
+group but the tables holds its own within its region. Each table is short by
+44 to 91 pF within 50 um. The reserve keeps part of those rows as fill, most of
+it in the channel beside each ECAL table, and in run 600 the same rows could
+have held only 254 to 303 pF.
 
 Partitions
 ~~~~~~~~~~
 
 The partition cannot hold its own need. At the density of ``decap_12`` its
-492 pF would take 145,600 um2, 83% of its core, and its free rows in run 600
-could have held 145 pF. With 15,047 logic cells in run 700
-against 12,810 in run 600, it places 98.4 pF, so each placement leaves about
-394 pF to the core level.
+272 pF would take 80,300 um2, 46% of its core. With 15,047 logic cells it
+places 98.4 pF, and its free sites could hold 116.6 pF, so each placement
+leaves about 173 pF to the core level.
 
 Decap outside a partition serves it within the edge, because the grid between
 them is fast against the burst. The static analysis gives 0.136 ohm from the
-core level's feed points to ``u_part0`` (9.81 mV at 72.3 mA), which charges
-the 1,576 pF that the four partitions leave to the core level in 0.21 ns,
-against a burst of 2.05 ns. Distance adds resistance. About 19 met5 straps of
+core level's feed points to ``u_part0`` (9.89 mV at 72.9 mA), which charges
+the 693 pF that the four partitions leave to the core level in 0.09 ns,
+against a burst of 6.2 ns. Distance adds resistance. About 19 met5 straps of
 each rail cross a partition's height, 1.6 um wide at the kit's 0.0285 ohm per
 square, which gives 0.94 mohm per um on each rail. The burst's whole current
-above the average (edge charge over burst, 26.5 to 29.2 mA) is taken to cross
-the full distance, which costs 2.5 to 2.7 mV of the allowance per 50 um. The
-need at a reach is then the edge charge over the allowance less that cost,
-less the intrinsic share.
+above the average (edge charge over burst, 6.1 mA) is taken to cross the full
+distance, which costs 0.57 mV of the allowance per 50 um. The need at a reach
+is then the edge charge over the allowance less that cost, less the intrinsic
+share.
 
 The core decap within 150 um of a partition's outline serves its shortfall,
-each cell counted for the nearest partition alone. The reach is set there
-because the extra drop of 7.5 to 8.2 mV takes less than a tenth of the
-allowance and the farthest decap answers within 0.1 ns, a twentieth of the
-burst. The next 50 um would raise the need by 18 to 20 pF, while the rows
-beside partitions 2 and 3 add only 15 and 19 pF, so a longer reach cannot
-close their gap.
+each cell counted for the nearest partition alone. The reach was set there
+with run 600's need, whose extra drop of 7.5 to 8.2 mV took less than a tenth
+of the allowance, and where the farthest decap answers within 0.1 ns, a
+twentieth of that burst. With the need of run 800 the extra drop at 150 um is
+1.7 mV, and the next 50 um would raise the need by 2.3 pF while adding 15 and
+18 pF beside partitions 2 and 3. The reach is kept at 150 um.
 
 ``make decap-placed`` fails where a partition's own decap and the core decap
 within 150 um hold less than its need at that reach, in the plain or the ECO
@@ -1176,7 +1201,7 @@ layout, where the whole core level with its partitions holds less than its
 need, and where the core decap left after the partitions' share holds less
 than the core level's own need.
 
-.. list-table:: Partitions and the core decap beside them (need from run 600, placed in run 700)
+.. list-table:: Partitions and the core decap beside them (need from run 800, placed in run 701)
    :header-rows: 1
 
    * - partition
@@ -1188,54 +1213,56 @@ than the core level's own need.
      - margin (pF)
      - reach that meets it
    * - ``u_part0``
-     - 492.1
-     - 546.0
+     - 268.8
+     - 275.5
      - 98.4
      - 137.1, 249.4, 347.8
      - 446.1
-     - -99.9
-     - 220 um
+     - +170.6
+     - 70 um
    * - ``u_part1``
-     - 489.5
-     - 541.5
+     - 268.5
+     - 275.1
      - 98.4
      - 116.4, 218.6, 302.7
      - 401.0
-     - -140.4
-     - 260 um
+     - +125.9
+     - 80 um
    * - ``u_part2``
-     - 489.8
-     - 541.8
+     - 268.5
+     - 275.2
      - 98.4
      - 64.1, 88.4, 100.3
      - 198.7
-     - -343.1
-     - none up to 1 mm
+     - -76.6
+     - 580 um
    * - ``u_part3``
-     - 489.8
-     - 538.1
+     - 268.9
+     - 275.6
      - 98.4
      - 79.4, 112.6, 131.6
      - 229.9
-     - -308.1
-     - none up to 1 mm
+     - -45.7
+     - 290 um
 
-No partition meets its need in run 700, so ``make
-decap-placed`` fails there. Partitions 2 and 3 lie between the receiver's
-quarter, the channels and their ECAL tables, where the core rows have little
-room, and no longer reach helps them. The core level keeps 3,884 pF after the
-882 pF that it gives the partitions, against its own 1,718 pF.
+The ECO layout gives the same margins within 0.6 pF. Partitions 2 and 3 lie
+between the receiver's quarter, the channels and their ECAL tables, where the
+core rows have little room, so ``make decap-placed`` fails there. The core
+level keeps 4,180 pF after the 586 pF that it gives the partitions, against
+its own 1,598 pF.
 
-The derivation overstates the burst where it had to choose. Registers put
-their falling-clock share into the rising edge, the charge is taken at 1.80 V
-where the currents are higher than at the slow corner, the tables' current is
-given a shape that their models lack, and the whole burst current is taken
-across the reach. It leaves out glitches, since the activity comes from a
-simulation without delays, the n-well's resistance, and the package, which is
-taken to deliver the average current alone. The need has not been derived
-again for the larger partition of run 700. No dynamic IR
-analysis has been run, so the placed decap is still to be checked against the
-droop allowance.
+The derivation leaves two choices that the kit cannot settle. The tables'
+current is given a shape that their models lack, at 1.80 V; their Liberty
+view gives ``clk0`` the same energy at its rising and its falling edge, with
+no duration. The burst's mean current is taken across the whole reach. Since
+the burst now spans both clock edges, that mean (6.1 mA in the partition) lies
+below the rising edge's own, which draws 25.1 pC in 2.2 ns (11.2 mA, 3.2 mV at
+150 um, about 4 pF more need). The n-well is counted at tt, where it holds
+less than at ss. The derivation leaves out glitches, since the activity comes
+from a simulation without delays, the n-well's resistance, and the package,
+which is taken to deliver the average current alone. No dynamic IR analysis
+has been run, so the placed decap is still to be checked against the droop
+allowance.
 
 Port timing
 -----------

@@ -240,3 +240,14 @@ Overflow is global routing's, DRC the router checker's count.
      - n/a
      - n/a
      - n/a
+   * - 800
+     - both, with the ECO
+     - decoupling need derived again from run 701's sign-off runs: same
+       build, registers' falling clock, slow corner; ``decap-placed`` fails
+       on ``u_part2`` (-76.6 pF) and ``u_part3`` (-45.7 pF)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
