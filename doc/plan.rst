@@ -418,8 +418,8 @@ quarter holds no rows, straps, pins or cells of this block.
        partitions of 514.08, three channels of 38.08
      - 2235.84
    * - west half
-     - west band of 247.02, ECAL table of 479.78, channel of 80.04, partition
-       of 352.36, east margin of 30.80 to the corner
+     - west band of 121.90, ECAL table of 479.78, channel of 205.16,
+       partition of 352.36, east margin of 30.80 to the corner
      - 1190
    * - width
      - twice the corner
@@ -429,7 +429,7 @@ The height is rounded to an even number of rows (822), so that the corner at
 half the height lies on a row edge. The edge margins hold the board neighbor
 ports' buffers, which found no rows beside the partitions' halos at 20 um
 (run 200). The corner at x = 1190 um is fixed by the chip, so the west half
-has more room than the column and its tables need. The west band of 247 um
+has more room than the column and its tables need. The west band of 122 um
 is what remains, and it is open to core-level cells.
 The figures of this section follow from the partition outline, which was
 frozen with the first synthesis (see Sizes at RTL freeze).
@@ -485,25 +485,25 @@ Macros
    * - ``u_ecal_table0``
      - ECAL, partition 0
      - R0
-     - (247.02, 78.88)
+     - (121.90, 78.88)
      - gap 0/1
      - south band
    * - ``u_ecal_table1``
      - ECAL, partition 1
      - MX
-     - (247.02, 571.20)
+     - (121.90, 571.20)
      - gap 0/1
      - control strip
    * - ``u_ecal_table2``
      - ECAL, partition 2
      - R0
-     - (247.02, 1264.80)
+     - (121.90, 1264.80)
      - gap 2/3
      - control strip
    * - ``u_ecal_table3``
      - ECAL, partition 3
      - MX
-     - (247.02, 1757.12)
+     - (121.90, 1757.12)
      - gap 2/3
      - north band
    * - ``u_hcal_table0``
@@ -519,11 +519,18 @@ Macros
      - HCAL gap
      - band below the notch
 
-The ECAL tables stand 80.04 um west of their partitions, where port 1's
+The ECAL tables stand 205.16 um west of their partitions, where port 1's
 address at the east end of each table faces the partition's candidate
 outputs. The channel carries the partition's outputs and the lookups to the
-control strip, and at 40 um its global route overflowed by 832 tracks
-(run 200). The tables leave bands of 78.88 um at the south edge and 81.22 um at the
+control strip (at 40 um its global route overflowed by 832 tracks, run 200),
+and its rows hold the decap that serves the partition within 150 um and the
+table within 50 um, beside the table's halo (see Decoupling). In run 700 the
+channel was 80.04 um wide and mostly soft blockage, so partitions 2 and 3,
+which face the receiver's quarter on their east side, had 100 and 132 pF of
+core decap within 150 um. The wider channel moves only full-cycle paths, from
+the partitions' candidate outputs to the address pins and from the read
+registers to the strip, since the read registers stand along their table's
+data pins and move with it, and their half-cycle paths keep their length. The tables leave bands of 78.88 um at the south edge and 81.22 um at the
 north edge, read gaps of 94.82 um between tables 0 and 1 and between tables 2
 and 3, and a control strip of 296.10 um between tables 1 and 2 (y = 968.70 to
 1264.80 um) around the corner line. Port 0's registers stand in the bands for
@@ -538,10 +545,12 @@ corner and the tables that holds no macro. Above HCAL table 1 a band of
 The registers that take each read port are held in a region 30 um deep (about
 ten rows) along the macro edge that carries that port's data, which holds the
 port's 32 registers several times over. Every macro has a halo of 5 um. Soft
-blockages keep the channels between partitions, the channels between each
-ECAL table and its partition, and the east margin of partitions 2 and 3 for
-repair buffers and repeaters, which global placement would otherwise fill
-with logic of the strip.
+blockages keep the channels between partitions and the east margin of
+partitions 2 and 3 for repair buffers and repeaters, which global placement
+would otherwise fill with logic of the strip. The channels between each ECAL
+table and its partition are soft blockages in global placement alone. The
+flow removes them after it, so that repair buffers can use their rows and
+decap fills the rest at the rows' own reserve.
 
 Pins
 ~~~~

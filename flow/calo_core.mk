@@ -114,10 +114,14 @@ calo_core_kit_settings := PLATFORM_DIR TECH_LEF SC_LEF LIB_SLOW LIB_FAST DONT_US
 # and the 40 um channels take the neighbor wires and their repeaters. The 30 um
 # margins at the north and south edges leave rows with taps for the board
 # neighbors' port buffers below the partitions' halos; at 20 um no row was left
-# there. Each ECAL table stands 80 um west of its partition, where its port 1
-# address pins face the partition's candidate outputs; the channel carries the
-# partitions' outputs and the lookups to the control strip, and at 40 um it
-# overflowed at global route. The 80 um bands hold port 0 of tables 0 and 3, the
+# there. Each ECAL table stands 205 um west of its partition, where its port 1
+# address pins face the partition's candidate outputs. The channel carries the
+# partitions' outputs and the lookups to the control strip (at 40 um it
+# overflowed at global route), and its rows hold the decap that serves the
+# partition within 150 um and the table within 50 um, beside the table's halo.
+# The tables' read registers keep their half cycle, since they move with their
+# data pins, and only the full-cycle paths from the partitions' outputs to the
+# address pins and from the read registers to the strip change length. The 80 um bands hold port 0 of tables 0 and 3, the
 # 95 um read gaps the read registers of both tables that face them, and the strip
 # around the middle takes what is left. The HCAL tables leave 200 um at the east edge
 # for the HCAL clustering between them and the HCAL pins. The registers that take
@@ -130,7 +134,7 @@ $(calo_core)/%: export RECEIVER_X = 1190
 $(calo_core)/%: export PART_NOTCH_MARGIN = 30
 $(calo_core)/%: export PART_CHANNEL = 40
 $(calo_core)/%: export PART_EDGE_MARGIN = 30
-$(calo_core)/%: export SRAM_PART_CHANNEL = 80
+$(calo_core)/%: export SRAM_PART_CHANNEL = 205
 $(calo_core)/%: export SRAM_BAND = 80
 $(calo_core)/%: export SRAM_READ_GAP = 95
 $(calo_core)/%: export HCAL_STRIP = 200
@@ -174,6 +178,14 @@ $(calo_core)/%: export SCAN_LOCKUP_CELL = sky130_fd_sc_hd__dlxtn_1
 # the chain that the AXI registers head, as the constraints give its input's clock
 $(calo_core)/%: export SCAN_HEAD_CHAINS = 6
 $(calo_core)/%: export PORT_BUFFER_CELL = sky130_fd_sc_hd__buf_2
+# The card inputs of partitions 2 and 3 cross only the 30 um east margin, and the
+# south neighbor inputs only the 32 um edge margin, to the partition's pins; a
+# buffer there left their early budget of -0.1 ns 0.006 and 0.021 ns (run 802).
+# The card inputs keep 2 ns of their late budget and take a delay cell, about
+# 0.2 ns more at ss. The neighbor inputs keep 0.56 ns, which the delay cell took
+# down to 0.08, so they take the weakest buffer.
+$(calo_core)/%: export PORT_DELAY_CELLS = card_data_p2* sky130_fd_sc_hd__dlygate4sd1_1 \
+    card_data_p3* sky130_fd_sc_hd__dlygate4sd1_1 nbr_south_data* sky130_fd_sc_hd__buf_1
 $(calo_core)/%: export CASE_PORTS = scan_en scan_mode
 $(calo_core)/%: export TIE_CELL = sky130_fd_sc_hd__conb_1
 $(calo_core)/%: export TIE_LOW_PORT = sky130_fd_sc_hd__conb_1/LO
@@ -188,7 +200,7 @@ $(calo_core)/%: export PADDED_CELLS = sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__a
 $(calo_core)/%: export PART_LOAD_SDC = constraints/ecal_part.func.sdc
 $(calo_core)/%: export PART_LOAD_SHARE = 0.7
 calo_core_place_settings := PLACE_DENSITY SCAN_CHAINS SCAN_IN_PORT SCAN_OUT_PORT SCAN_LANE_HEIGHT SCAN_LOCKUP_CELL SCAN_HEAD_CHAINS \
-    PORT_BUFFER_CELL CASE_PORTS TIE_CELL TIE_LOW_PORT TIE_HIGH_PORT TIE_SEPARATION PADDED_CELLS PART_LOAD_SHARE
+    PORT_BUFFER_CELL PORT_DELAY_CELLS CASE_PORTS TIE_CELL TIE_LOW_PORT TIE_HIGH_PORT TIE_SEPARATION PADDED_CELLS PART_LOAD_SHARE
 
 # clock tree and repair
 # Both trees and the macros' clock pins are balanced to the mean latency of the
@@ -198,7 +210,9 @@ calo_core_place_settings := PLACE_DENSITY SCAN_CHAINS SCAN_IN_PORT SCAN_OUT_PORT
 # clock's tree across the 2.4 mm die to 18 levels and 5.9 ns. At 0.3 ns it took
 # 9 levels and 3.3 ns, until the placement of run 700 gave 13 levels, 4.4 ns and
 # boundary paths whose registers lay 0.40 ns apart; at 0.2 ns it takes 12 levels
-# and 3.8 ns, and those registers lie 0.26 ns apart at most. The hold margin covers the gap between the
+# and 3.8 ns, and those registers lie 0.26 ns apart at most. The depth swings with
+# small changes of the placement, from 11 to 18 levels and 3.7 to 5.3 ns at ss over
+# the layouts of run 802. The hold margin covers the gap between the
 # estimates of placement and extraction at the fast corner.
 $(calo_core)/%: export CTS_BUF_LIST = sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
 $(calo_core)/%: export CTS_ROOT_BUF = sky130_fd_sc_hd__clkbuf_16
@@ -208,6 +222,9 @@ $(calo_core)/%: export CLOCK_DELAY_CELLS = sky130_fd_sc_hd__clkbuf_2 sky130_fd_s
     sky130_fd_sc_hd__clkdlybuf4s25_2 sky130_fd_sc_hd__clkdlybuf4s50_2
 $(calo_core)/%: export CLOCK_ROUTE_DELAY_CELLS = sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 \
     sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkdlybuf4s15_2
+# The partitions' clock pins are set this far ahead of the registers' mean on
+# global routes, since extraction sets them 0.05 to 0.09 ns later (run 802).
+$(calo_core)/%: export CLOCK_ROUTE_LEAD = 0.05
 $(calo_core)/%: export SETUP_SLACK_MARGIN = 0.05
 $(calo_core)/%: export HOLD_SLACK_MARGIN = 0.10
 # routing
@@ -236,7 +253,7 @@ $(calo_core)/%: export DECAP_RESERVE_MIN_SITES = 10
 $(calo_core)/%: export HCAL_MACRO = u_hcal_table0.u_macro
 calo_core_route_settings := ROUTING_LAYER_ADJUSTMENTS MAX_GLOBAL_OVERFLOW DIODE_CELL ANTENNA_RATIO_MARGIN \
     DECAP_CELLS DECAP_RADIUS DECAP_TILE DECAP_RESERVE DECAP_CHANNEL_RESERVE DECAP_RESERVE_MIN_SITES HCAL_MACRO \
-    CLOCK_ROUTE_DELAY_CELLS \
+    CLOCK_ROUTE_DELAY_CELLS CLOCK_ROUTE_LEAD \
     RCX_RULES_SLOW RCX_RULES_FAST RCX_RULES_TYPICAL LAYOUT_SETTINGS
 
 # finish

@@ -26,6 +26,22 @@ set dbu [$block getDbUnitsPerMicron]
 # first global placement
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
 
+# The blockages between the ECAL tables and the partition column keep the
+# strip's logic out of those rows in global placement only. Repair buffers may
+# use them after it, and decap fills the rest at the rows' own reserve, where it
+# serves the partitions and the tables.
+set column_x [lindex [lsort -integer [lmap inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $::env(PART_MASTER)} continue
+    [$inst getBBox] xMin
+}]] 0]
+set freed 0
+foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft] || [[$blockage getBBox] xMax] > $column_x} continue
+    odb::dbBlockage_destroy $blockage
+    incr freed
+}
+puts "place: $freed blockages beside the tables released"
+
 # scan chains by location
 scan_stitch $block $::env(SCAN_CHAINS) "$::env(SCAN_IN_PORT)\[%d\]" "$::env(SCAN_OUT_PORT)\[%d\]" \
     $::env(SCAN_LANE_HEIGHT) $::env(SCAN_LOCKUP_CELL) $::env(SCAN_HEAD_CHAINS)
@@ -38,6 +54,8 @@ buffer_ports -inputs -outputs -buffer_cell $::env(PORT_BUFFER_CELL)
 # port buffers in line with their pins, on the nearest rows inside the L, so that
 # the dense edges keep straight wires. Timing repair would take them out or move
 # them along late paths, so they are kept as they are and locked once legal.
+# The inputs that reach a partition across a few microns take a slower cell in
+# place of the buffer, for the partition's early input budget.
 set core [$block getCoreArea]
 set notch_x [expr {round($::env(RECEIVER_X) * $dbu) - ([$core xMin] - [[$block getDieArea] xMin])}]
 set notch_y [expr {[[$block getDieArea] yMax] / 2 - ([$core yMin] - [[$block getDieArea] yMin])}]
@@ -47,6 +65,9 @@ foreach port [$block getBTerms] {
     if {$net eq "NULL" || [llength [$net getITerms]] != 1} continue
     set inst [[lindex [$net getITerms] 0] getInst]
     if {[[$inst getMaster] getName] ne $::env(PORT_BUFFER_CELL)} continue
+    foreach {pattern cell} $::env(PORT_DELAY_CELLS) {
+        if {[string match $pattern [$port getName]]} { $inst swapMaster [[ord::get_db] findMaster $cell] }
+    }
     set box [$port getBBox]
     set width [[$inst getMaster] getWidth]
     set height [[$inst getMaster] getHeight]

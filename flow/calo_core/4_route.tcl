@@ -44,7 +44,7 @@ report_stage_timing $reports/4_route_global_first
 # repair on global routes, with the test ports free as in the tree stage, and
 # the partitions' clock pins balanced again first
 global_route -start_incremental
-balance_partitions_on_routes $block $dbu [register_latency clk ss] $::env(CLOCK_BALANCE_TOLERANCE) \
+balance_partitions_on_routes $block $dbu [register_latency clk ss] $::env(CLOCK_ROUTE_LEAD) $::env(CLOCK_BALANCE_TOLERANCE) \
     $::env(CLOCK_ROUTE_DELAY_CELLS) $::env(PART_LIB)
 unset_case_analysis [get_ports $::env(CASE_PORTS)]
 limit_partition_loads

@@ -104,48 +104,130 @@ proc delay_to_target {name pins measure target tolerance cells location} {
 
 # The routed tree reaches the core registers later than the placement estimate
 # that the tree stage balances on, and the partitions' pins hardly so, which
-# left them up to 0.28 ns early on global routes. A pin that is early by more
-# than the tolerance on global routes gets the delay stage whose own delay, on
-# placement estimates, comes nearest to what it lacks without passing it by more
-# than the tolerance. A partition set late eats into the early budget of its
-# inputs, which keeps about 0.1 ns.
-proc balance_partitions_on_routes {block dbu target tolerance cells liberty} {
-    set short {}
-    foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == $::env(PART_MASTER)"] -filter "name == clk"] {
-        set lack [expr {$target - [clock_pin_latency $pin clk ss $liberty]}]
-        puts [format "clocks: %s %.3f ns early on global routes" [get_full_name $pin] $lack]
-        if {$lack > $tolerance} { dict set short [get_full_name $pin] $lack }
+# left them up to 0.28 ns early on global routes; in another placement they came
+# 0.03 ns late. The extracted wires then set the pins another 0.05 to 0.09 ns
+# later against the registers than global routes do. The flat timing's input
+# delays count from the mean clock of all registers, most of them inside the
+# partitions, so a partition later than the others eats into the early budget
+# of its inputs, which keeps about 0.1 ns, while an early one only spends late
+# budgets that keep 0.4 ns and more. So every pin is aimed the lead ahead of the
+# core registers' mean on global routes, as near as a change can set it without
+# passing it: a delay stage of one of the given cells in front of the pin, or a
+# feed of one of them from a net up to three levels up the pin's branch. Each
+# change is judged by what it changes in the latency on placement estimates,
+# against the latency on global routes before it.
+proc balance_partitions_on_routes {block dbu target lead tolerance cells liberty} {
+    set aim [expr {$target - $lead}]
+    set pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == $::env(PART_MASTER)"] -filter "name == clk"]
+    set lacks {}
+    foreach pin $pins {
+        dict set lacks [get_full_name $pin] [expr {$aim - [clock_pin_latency $pin clk ss $liberty]}]
     }
-    if {![dict size $short]} return
     estimate_parasitics -placement
-    dict for {pin_name lack} $short {
+    dict for {pin_name lack} $lacks {
         set pin [get_pins $pin_name]
         set name [string map {. _ / _} $pin_name]
-        set box [[$block findITerm $pin_name] getBBox]
-        set at [list [expr {double([$box xMin]) / $dbu - 10}] [expr {double([$box yMin]) / $dbu}]]
         set base [clock_pin_latency $pin clk ss $liberty]
-        set best ""
-        set best_gap $lack
+        set box [[$block findITerm $pin_name] getBBox]
+        set x [expr {[$box xMin] - round(10 * $dbu)}]
+        set y [$box yMin]
+
+        # every change that does not pass the aim, the nearest kept
+        set best [list 0 "" ""]
+        set best_left [expr {$lack >= 0 ? $lack : "inf"}]
         foreach cell $cells {
-            set placed [insert_buffer -buffer_cell $cell -load_pins [list $pin] -location $at \
-                -buffer_name ${name}_route_delay -net_name ${name}_route_delayed]
-            estimate_parasitics -placement
-            set added [expr {[clock_pin_latency $pin clk ss $liberty] - $base}]
-            remove_buffers [list $placed]
-            estimate_parasitics -placement
-            if {$added <= $lack + $tolerance && abs($lack - $added) < $best_gap} {
-                set best $cell
-                set best_gap [expr {abs($lack - $added)}]
-                set best_added $added
+            for {set level 0} {$level <= 3} {incr level} {
+                if {![apply_feed $block $pin_name $level $cell $x $y $name]} break
+                estimate_parasitics -placement
+                set change [expr {[clock_pin_latency $pin clk ss $liberty] - $base}]
+                undo_feed $block $pin_name
+                set left [expr {$lack - $change}]
+                if {$left >= 0 && $left < $best_left} {
+                    set best [list $level $cell $change]
+                    set best_left $left
+                }
             }
         }
-        if {$best eq ""} {
-            puts [format "clocks: %s keeps its place, no stage comes nearer than %.3f ns" $pin_name $lack]
+        estimate_parasitics -placement
+        lassign $best level cell change
+        if {$cell eq ""} {
+            puts [format "clocks: %s %.3f ns early beyond the lead of %.3f ns on global routes, kept" $pin_name $lack $lead]
             continue
         }
-        insert_buffer -buffer_cell $best -load_pins [list $pin] -location $at \
-            -buffer_name ${name}_route_delay -net_name ${name}_route_delayed
-        puts [format "clocks: %s gets %s, %.3f ns for %.3f ns" $pin_name $best $best_added $lack]
+        apply_feed $block $pin_name $level $cell $x $y $name
+        prune_unloaded [set ::feed_old_net]
+        estimate_parasitics -placement
+        puts [format "clocks: %s %.3f ns early beyond the lead of %.3f ns on global routes, %s %s, %+.3f ns" \
+            $pin_name $lack $lead [expr {$level ? "fed $level levels up by" : "delayed by"}] $cell $change]
     }
     estimate_parasitics -global_routing
+}
+
+# driver of a net, or "" where a port drives it
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return $iterm }
+    }
+    return ""
+}
+
+# first signal input of an instance, or ""
+proc signal_input {inst} {
+    foreach term [$inst getITerms] {
+        if {[$term isInputSignal] && [[$term getMTerm] getSigType] eq "SIGNAL" && [$term getNet] ne "NULL"} {
+            return [$term getNet]
+        }
+    }
+    return ""
+}
+
+# Puts one buffer of the cell beside a pin, fed from the pin's own net (level 0)
+# or from the net that many buffers up its branch; 0 where the branch is shorter.
+proc apply_feed {block pin_name level cell x y name} {
+    set iterm [$block findITerm $pin_name]
+    set source [$iterm getNet]
+    for {set step 0} {$step < $level} {incr step} {
+        set driver [net_driver $source]
+        if {$driver eq ""} { return 0 }
+        set source [signal_input [$driver getInst]]
+        if {$source eq ""} { return 0 }
+    }
+    set ::feed_old_net [$iterm getNet]
+    set feed [odb::dbInst_create $block [[ord::get_db] findMaster $cell] ${name}_balance]
+    $feed setLocation $x $y
+    $feed setPlacementStatus PLACED
+    set fed [odb::dbNet_create $block ${name}_balanced]
+    $fed setSigType CLOCK
+    $iterm disconnect
+    foreach term [$feed getITerms] {
+        if {[$term isInputSignal] && [[$term getMTerm] getSigType] eq "SIGNAL"} { $term connect $source }
+        if {[$term isOutputSignal]} { $term connect $fed }
+    }
+    $iterm connect $fed
+    return 1
+}
+
+# takes back the last apply_feed of a pin
+proc undo_feed {block pin_name} {
+    set iterm [$block findITerm $pin_name]
+    set fed [$iterm getNet]
+    set feed [[net_driver $fed] getInst]
+    $iterm disconnect
+    odb::dbInst_destroy $feed
+    odb::dbNet_destroy $fed
+    $iterm connect $::feed_old_net
+}
+
+# removes the buffers that drive nothing, up the branch
+proc prune_unloaded {net} {
+    while {[llength [$net getITerms]] == 1} {
+        set driver [net_driver $net]
+        if {$driver eq ""} return
+        set inst [$driver getInst]
+        set input [signal_input $inst]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        if {$input eq ""} return
+        set net $input
+    }
 }

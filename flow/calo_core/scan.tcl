@@ -193,9 +193,16 @@ proc scan_stitch {block chains in_pattern out_pattern lane_height_um lockup_mast
             }
         }
         if {$best < 0} { error "scan_stitch: more clocks than chains" }
+
+        # the constraints fix the chain that a smaller clock heads, since its
+        # scan input is timed from that clock
         set given [lindex $head_chains [dict size $heads]]
         if {$given ne "" && $given != $best} {
-            error "scan_stitch: $clock would head chain $best by location, not chain $given as the constraints have it"
+            if {[dict exists $heads $given] || $given >= $chains} { error "scan_stitch: $clock cannot head chain $given" }
+            set first [lindex $walk_cells [expr {min($given * $total / $chains, [llength $walk_cells] - 1)}]]
+            puts [format "scan_stitch: %s heads chain %d as the constraints have it, %.1f um from its part, against %.1f um for chain %d" \
+                $clock $given [expr {[scan_distance $last $first] / double($dbu)}] [expr {$best_distance / double($dbu)}] $best]
+            set best $given
         }
         dict set heads $best $units
     }
