@@ -101,18 +101,24 @@ DECAP_CORE_DEF ?= build/calo_core/5_finish.def
 DECAP_PART_REACH ?= 150
 DECAP_RAIL_OHM_PER_UM ?= 0.00094
 
+# core rows within 150 um of a table, and beyond the partitions' reach, serve the
+# table. About 14 straps of each rail cross a table's height, and its burst
+# current is about a sixth of a partition's, so the extra drop stays far under a
+# tenth of the allowance there too.
+DECAP_TABLE_REACH ?= 150
+
 # share of free sites that the placement keeps as plain fill
 DECAP_RESERVE ?= 0.10
 DECAP_CHANNEL_RESERVE ?= 0.50
 DECAP_RESERVE_MIN_SITES ?= 10
 
-# $(call decap_placed,PART_DEF,ECO_DEF,CORE_DEF,REPORT[,NEED,ECO_NEED])
+# $(call decap_placed,PART_DEF,ECO_DEF,CORE_DEF,REPORT[,NEED,ECO_NEED,OPTIONS])
 decap_placed = $(PYTHON) flow/decap/placed.py --part-def $(1) --eco-def $(2) --core-def $(3) \
     --lef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef --sram-lef $(decap_sram_lef) \
     --cells $(DECAP_TABLES)/cell_caps.csv --need $(or $(5),$(decap_need_out)/plain) --eco-need $(or $(6),$(decap_need_out)/eco) \
-    --reach $(DECAP_GROUP_REACH) --part-reach $(DECAP_PART_REACH) --rail-ohm-per-um $(DECAP_RAIL_OHM_PER_UM) \
+    --reach $(DECAP_GROUP_REACH) --part-reach $(DECAP_PART_REACH) --table-reach $(DECAP_TABLE_REACH) --rail-ohm-per-um $(DECAP_RAIL_OHM_PER_UM) \
     --reserve $(DECAP_RESERVE) --channel-reserve $(DECAP_CHANNEL_RESERVE) --reserve-min-sites $(DECAP_RESERVE_MIN_SITES) \
-    --report $(4)
+    --report $(4) $(7)
 
 # the need is derived again from the sign-off runs of the layouts that are counted
 decap-placed: decap-need
@@ -142,8 +148,9 @@ decap-cases: decap-placed-cases
 
 # bad layouts and needs: the partition's and the core level's decap removed, a
 # component count that does not match, the ECO layout missing, the need missing,
-# the ECO partition's need given for the plain partition, and the tables of run
-# 600, which name no layout
+# the ECO partition's need given for the plain partition, the tables of run
+# 600, which name no layout, tables and partitions with reaches that hold too
+# little or cost over a tenth of the allowance
 decap_placed_cases := $(DECAP_OUT)/placed_cases
 decap-placed-cases: decap-need
 	@rm -rf $(decap_placed_cases) && mkdir -p $(decap_placed_cases)
@@ -161,3 +168,6 @@ decap-placed-cases: decap-need
 	@mkdir -p $(decap_placed_cases)/run600 && cp runs/600_decap_need.csv $(decap_placed_cases)/run600/need.csv \
 	    && cp runs/600_decap_levels.csv $(decap_placed_cases)/run600/levels.csv
 	$(call decap_must_fail,$(call decap_placed,$(DECAP_PART_DEF),$(DECAP_ECO_DEF),$(DECAP_CORE_DEF),$(decap_placed_cases)/need_run600.txt,$(decap_placed_cases)/run600),need_run600,no figure .layout. of ecal_part,$(decap_placed_cases))
+	$(call decap_must_fail,$(call decap_placed,$(DECAP_PART_DEF),$(DECAP_ECO_DEF),$(DECAP_CORE_DEF),$(decap_placed_cases)/table_near.txt,,,--table-reach 10),table_near,u_ecal_table0.u_macro (with the partition) holds .* within 10 um,$(decap_placed_cases))
+	$(call decap_must_fail,$(call decap_placed,$(DECAP_PART_DEF),$(DECAP_ECO_DEF),$(DECAP_CORE_DEF),$(decap_placed_cases)/table_far.txt,,,--table-reach 5000),table_far,u_ecal_table0.u_macro (with the partition): the extra drop of .* over a tenth,$(decap_placed_cases))
+	$(call decap_must_fail,$(call decap_placed,$(DECAP_PART_DEF),$(DECAP_ECO_DEF),$(DECAP_CORE_DEF),$(decap_placed_cases)/part_far.txt,,,--part-reach 3000),part_far,u_part0 (partition): the extra drop of .* over a tenth,$(decap_placed_cases))

@@ -506,6 +506,8 @@ def main():
     parser.add_argument("--corner", type=float, default=1.60, help="supply of the slow sign-off corner, V")
     parser.add_argument("--corner-name", required=True, help="corner of the timing and power")
     parser.add_argument("--tolerance", type=float, default=0.05, help="supply tolerance at the chip's pins")
+    parser.add_argument("--max-allowance", type=float, default=99.9,
+                        help="droop allowance of the plan, mV, which smaller static drops never raise")
     parser.add_argument("--rail-share", type=float, default=0.5)
     parser.add_argument("--cell-corner", default="ss")
     parser.add_argument("--bins", type=int, default=250)
@@ -636,7 +638,7 @@ def run(args):
     margin_mv = (args.nominal - args.corner) * 1e3
     tolerance_mv = args.tolerance * args.nominal * 1e3
     static_mv = sum(core.drop.values()) + sum(part.drop.values())
-    allowance_mv = margin_mv - tolerance_mv - static_mv
+    allowance_mv = min(margin_mv - tolerance_mv - static_mv, args.max_allowance)
     if allowance_mv <= 0:
         raise InputError("no droop left: %.1f mV" % allowance_mv)
 
@@ -735,6 +737,8 @@ def run(args):
         ("both", "tolerance at the chip's pins", tolerance_mv, "mV"),
         ("calo_core", "static drop VDD", core.drop["VDD"], "mV"), ("calo_core", "static drop VSS", core.drop["VSS"], "mV"),
         ("ecal_part", "static drop VDD", part.drop["VDD"], "mV"), ("ecal_part", "static drop VSS", part.drop["VSS"], "mV"),
+        ("both", "droop left by the static drops", margin_mv - tolerance_mv - static_mv, "mV"),
+        ("both", "droop allowance of the plan", args.max_allowance, "mV"),
         ("both", "droop allowed within an edge", allowance_mv, "mV"),
         ("both", "corner of the decoupling cells", args.cell_corner, ""),
         ("both", "share of a still net's capacitance across the rails", args.rail_share, ""),

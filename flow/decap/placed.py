@@ -239,6 +239,21 @@ class Decap:
         self.assigned = sorted(min((distance(centre, box), name) for name, box in boxes.items()) + (farads,)
                                for centre, _, farads in self.cells)
 
+    def assign_apart(self, boxes, others, reach):
+        """As assign, over the cells that lie beyond reach of every one of others."""
+        self.apart = sorted(min((distance(centre, box), name) for name, box in boxes.items()) + (farads,)
+                            for centre, _, farads in self.cells
+                            if min(distance(centre, box) for box in others.values()) > reach)
+        self.apart_boxes = sorted(boxes)
+
+    def beside_apart(self, reach):
+        held = dict.fromkeys(self.apart_boxes, 0.0)
+        for gap, name, farads in self.apart:
+            if gap > reach:
+                break
+            held[name] += farads
+        return held
+
     def beside(self, reach):
         held = dict.fromkeys(self.boxes, 0.0)
         for gap, name, farads in self.assigned:
@@ -305,7 +320,9 @@ def main():
     parser.add_argument("--cell-corner", default="ss")
     parser.add_argument("--reach", type=float, required=True, help="reach of a core group's region, um")
     parser.add_argument("--part-reach", type=float, required=True, help="reach of the core rows given to a partition, um")
-    parser.add_argument("--rail-ohm-per-um", type=float, required=True, help="grid resistance of one rail per um of reach")
+    parser.add_argument("--table-reach", type=float, required=True, help="reach of the core rows given to a table, um")
+    parser.add_argument("--rail-ohm-per-um", type=float, required=True,
+                        help="grid resistance of one rail per um of reach, across a partition's height")
     parser.add_argument("--reserve", type=float, required=True, help="share of free sites kept as fill in rows")
     parser.add_argument("--channel-reserve", type=float, required=True, help="share kept in soft blockages")
     parser.add_argument("--reserve-min-sites", type=int, required=True)
@@ -409,11 +426,6 @@ def run(args):
         held = placed["core"].within(tiles_near([box(n) for n in names], args.reach))
         rows.append(["core level", "%s (%d cells)" % (group.replace("_", " "), len(names)), "%.1f" % required["part"],
                      "%.1f" % required["eco"], near, "%.1f" % held, "", status([(held, r) for r in required.values()])])
-    for name in tables:
-        required = {key: needs[key]("calo_core", name)["need_pf"] for key in needs}
-        held = placed["core"].within(tiles_near([box(name)], args.reach))
-        rows.append(["core level", name, "%.1f" % required["part"], "%.1f" % required["eco"], near, "%.1f" % held, "",
-                     status([(held, r) for r in required.values()])])
     core_need = {key: needs[key]("calo_core", "core cells and tables")["need_pf"] for key in needs}
     rows.append(["core level", "core cells and tables", "%.1f" % core_need["part"], "%.1f" % core_need["eco"],
                  "own rows", "%.1f" % placed["core"].total_pf, "",
@@ -478,6 +490,9 @@ def run(args):
             rows.append([name, labels[key], "%.1f" % row["need_pf"], "%.1f" % cost_mv, "%.1f" % required,
                          "%.1f" % own[key], "%.1f" % beside[args.part_reach][name], "%.1f" % held,
                          "%.1f" % (held - required), "none up to 1000 um" if first is None else "%d um" % first])
+            if cost_mv > needs[key].allowance_mv / 10:
+                failures.append("%s (%s): the extra drop of %.1f mV at %g um is over a tenth of the allowance"
+                                % (name, labels[key], cost_mv, args.part_reach))
             if held < required:
                 failures.append("%s (%s) holds %.1f pF in its own rows and %.1f pF in the core rows within %g um, "
                                 "against %.1f pF" % (name, labels[key], own[key], beside[args.part_reach][name],
@@ -501,6 +516,36 @@ def run(args):
                     ", ".join("%.1f" % cost for cost in costs)))
     lines.append("and adds %s pF of core decap beside them." % ", ".join("%.1f" % gain for gain in gains))
     lines.append("")
+
+    # tables and the core rows beside them that no partition's reach holds, each
+    # decap given to the nearest table; the grid across a table is scaled from
+    # the partition's by their heights, since the same straps cross both
+    table_ohm = volts_per_ma_um * part.die[1] / sizes[SRAM][1]
+    placed["core"].assign_apart({name: box(name) for name in tables}, {name: box(name) for name in partitions},
+                                args.part_reach)
+    table_beside = placed["core"].beside_apart(args.table_reach)
+    lines.append("Tables with the core decap within %g um that lies beyond %g um of every partition, each cell given"
+                 % (args.table_reach, args.part_reach))
+    lines.append("to the nearest table, and the extra drop of the burst current across %.2f mohm per um of both rails."
+                 % (1e3 * table_ohm))
+    lines.append("")
+    rows = []
+    for name in tables:
+        for key in needs:
+            row = needs[key]("calo_core", name)
+            cost_mv = burst_ma(key, row) * table_ohm * args.table_reach
+            required = row["q_edge_pc"] / (needs[key].allowance_mv - cost_mv) * 1e3 - row["intrinsic_pf"]
+            seconds = table_ohm * args.table_reach * table_beside[name] * 1e-12
+            rows.append([name, labels[key], "%.1f" % row["need_pf"], "%.1f" % cost_mv, "%.2f" % (seconds * 1e9),
+                         "%.1f" % required, "%.1f" % table_beside[name], "%.1f" % (table_beside[name] - required)])
+            if table_beside[name] < required:
+                failures.append("%s (with the %s) holds %.1f pF in the core rows within %g um, against %.1f pF"
+                                % (name, labels[key], table_beside[name], args.table_reach, required))
+            if cost_mv > needs[key].allowance_mv / 10:
+                failures.append("%s (with the %s): the extra drop of %.1f mV at %g um is over a tenth of the allowance"
+                                % (name, labels[key], cost_mv, args.table_reach))
+    table(["table", "layout", "need pF", "extra drop mV", "answers in ns", "need at reach pF", "beside pF",
+           "margin pF"], rows)
 
     # the core level's own need, once the partitions have what they take from it
     for key in needs:
