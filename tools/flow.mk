@@ -14,6 +14,11 @@ SLOW_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss
 # the tree builder's own bound on skew; without it the builder spends skew on timing
 export CTS_ARGS = $(if $(CTS_MAX_SKEW),-max_skew $(CTS_MAX_SKEW))
 
+# setup repair ahead of detailed routing changes only the cells of failing paths;
+# without this the layout tool sizes every cell and rebuilds logic cones on paths
+# that met, 2,380 cells and 579 cones in the partition of run 701
+export SETUP_REPAIR_ARGS = -few_cells
+
 # $(call synthesize,TOP,SDC,FOLDER,SOURCES,OPTIONS)
 define synthesize
 	@mkdir -p $(3)
