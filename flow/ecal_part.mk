@@ -72,6 +72,7 @@ ecal_part_floorplan_settings := DIE_AREA CORE_AREA PLACE_SITE MIN_ROUTING_LAYER 
 
 # placement
 $(ecal_part)/%: export PLACE_DENSITY = 0.62
+$(ecal_part)/%: export GPL_KEEP_OVERFLOW = 0
 $(ecal_part)/%: export SCAN_CHAINS = 8
 $(ecal_part)/%: export SCAN_IN_PORT = scan_in
 $(ecal_part)/%: export SCAN_OUT_PORT = scan_out
@@ -85,17 +86,20 @@ $(ecal_part)/%: export PADDED_CELLS = sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__a
 $(ecal_part)/%: export TIE_LOW_PORT = sky130_fd_sc_hd__conb_1/LO
 $(ecal_part)/%: export TIE_HIGH_PORT = sky130_fd_sc_hd__conb_1/HI
 $(ecal_part)/%: export TIE_SEPARATION = 3
-ecal_part_place_settings := PLACE_DENSITY SCAN_CHAINS SCAN_IN_PORT SCAN_OUT_PORT SCAN_LANE_HEIGHT \
+ecal_part_place_settings := PLACE_DENSITY GPL_KEEP_OVERFLOW SCAN_CHAINS SCAN_IN_PORT SCAN_OUT_PORT SCAN_LANE_HEIGHT \
     PORT_BUFFER_CELL CASE_PORTS PADDED_CELLS TIE_LOW_PORT TIE_HIGH_PORT TIE_SEPARATION
 
 # clock tree and repair
 # The skew bound keeps the registers on port paths near the mean arrival that the
 # port budgets count from. The hold margin covers the gap between the flow's
-# estimates and extraction at the fast corner.
+# estimates and extraction at the fast corner. Setup needs no margin: the flow's
+# extraction gives the routed partition 11% more wire capacitance than the
+# sign-off extraction, and the worst internal path of run 701 had +0.020 ns in
+# the flow and +0.385 ns at sign-off.
 $(ecal_part)/%: export CTS_BUF_LIST = sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
 $(ecal_part)/%: export CTS_ROOT_BUF = sky130_fd_sc_hd__clkbuf_16
 $(ecal_part)/%: export CTS_MAX_SKEW = 0.15
-$(ecal_part)/%: export SETUP_SLACK_MARGIN = 0.05
+$(ecal_part)/%: export SETUP_SLACK_MARGIN = 0
 $(ecal_part)/%: export HOLD_SLACK_MARGIN = 0.10
 ecal_part_cts_settings := CTS_BUF_LIST CTS_ROOT_BUF CTS_MAX_SKEW SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN
 

@@ -12,10 +12,10 @@ start = "build/ecal_part/5_finish.def"
 keep = ["pins", "outline", "placement"]
 except = [
     "_12272_", "_18361_", "_18362_", "_18363_", "_18364_", "_18365_", "_18366_", "_18367_",
-    "_18368_", "_18369_", "_18370_", "_18371_", "_18372_", "_18373_", "_18374_", "rebuffer1257",
-    "rebuffer1258", "rebuffer1388", "rebuffer1389", "rebuffer1418"
+    "_18368_", "_18369_", "_18370_", "_18371_", "_18372_", "_18373_", "_18374_", "load_slew11032",
+    "load_slew11728", "load_slew11729"
 ]
-reason = "the old label cone of u_eg.electron_q, with five of its repair buffers, is replaced by the new one (reports/6_eco_changes.txt of the ECO stage)"
+reason = "the old label cone of u_eg.electron_q, with three of its repair buffers, is replaced by the new one (reports/6_eco_changes.txt of the ECO stage)"
 
 # cells added, removed and resized within 3% of the partition's cells
 [[goal]]

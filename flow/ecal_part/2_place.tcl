@@ -15,8 +15,10 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set block [ord::get_db_block]
 
-# first global placement
-global_placement -timing_driven -density $::env(PLACE_DENSITY)
+# first global placement, weighted by timing; the placer's trial buffers and
+# sizes are not kept, since the repair below buffers the nets that break a limit
+global_placement -timing_driven -keep_resize_below_overflow $::env(GPL_KEEP_OVERFLOW) \
+    -density $::env(PLACE_DENSITY)
 
 # scan chains by location
 scan_stitch $block $::env(SCAN_CHAINS) "$::env(SCAN_IN_PORT)\[%d\]" "$::env(SCAN_OUT_PORT)\[%d\]" \

@@ -25,10 +25,19 @@ read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# repair at both corners; the scan enable is freed so that the shift paths get their hold cells
+# limits, with the scan enable freed so that its tree is buffered
 unset_case_analysis [get_ports $::env(CASE_PORTS)]
 repair_design
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+
+# setup in functional mode at both corners. The scan enable is a constant in
+# both modes of sign-off, so its paths to the scan flops get no setup repair.
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) {*}$::env(SETUP_REPAIR_ARGS)
+
+# hold, with the scan enable freed so that the shift paths get their hold cells
+unset_case_analysis [get_ports $::env(CASE_PORTS)]
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 
 # legal placement

@@ -25,10 +25,14 @@ foreach {layer share} $::env(ROUTING_LAYER_ADJUSTMENTS) {
 global_route -congestion_report_file $reports/4_route_congestion.rpt
 estimate_parasitics -global_routing
 
-# repair on global routes, with the scan enable free as in the tree stage
+# repair on global routes, setup in functional mode as in the tree stage
 unset_case_analysis [get_ports $::env(CASE_PORTS)]
 repair_design
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) {*}$::env(SETUP_REPAIR_ARGS)
+unset_case_analysis [get_ports $::env(CASE_PORTS)]
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 global_route -start_incremental
 detailed_placement
@@ -96,9 +100,9 @@ for {set round 1} {$round <= 3} {incr round} {
     if {[string trim $limits] ne ""} { dict set missed limits 1 }
     if {![dict size $missed]} break
     puts "route: routed repair round $round of [join [dict keys $missed] {, }]"
+    if {[dict exists $missed setup]} { repair_timing -setup }
     unset_case_analysis [get_ports $::env(CASE_PORTS)]
     if {[dict exists $missed limits]} { repair_design }
-    if {[dict exists $missed setup]} { repair_timing -setup }
     if {[dict exists $missed hold]} { repair_timing -hold }
     global_route -start_incremental
     detailed_placement
