@@ -240,3 +240,13 @@ Overflow is global routing's, DRC the router checker's count.
      - n/a
      - n/a
      - n/a
+   * - 801
+     - both, with the ECO
+     - partition repaired only for what sign-off checks, 13,037 placed cells;
+       four SIGNOFF PASS recorded, own checks passed but ``decap-placed``
+     - +0.180, +0.630 (flat +0.311)
+     - 0
+     - +0.058, +0.087 (ff)
+     - 0
+     - 0, deck 0
+     - 116,938 and 186,718 (cells)
