@@ -234,6 +234,9 @@ $(calo_core)/%: export ROUTING_LAYER_ADJUSTMENTS = met1 0.3 met2 0.2 met3 0 met4
 $(calo_core)/%: export MAX_GLOBAL_OVERFLOW = 0
 $(calo_core)/%: export DIODE_CELL = sky130_fd_sc_hd__diode_2
 $(calo_core)/%: export ANTENNA_RATIO_MARGIN = 30
+# A wire over a table to one of its pins finds no rows for a diode; a buffer
+# beside the pin ends it at a gate of 1.485 um2, nine times that of buf_2.
+$(calo_core)/%: export ANTENNA_BUFFER_CELL = sky130_fd_sc_hd__buf_16
 $(calo_core)/%: export ROUTE_THREADS = 8
 $(calo_core)/%: export STAGE_THREADS = $(THREADS)
 $(calo_core)/%: export RCX_RULES_SLOW = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
@@ -251,7 +254,7 @@ $(calo_core)/%: export DECAP_RESERVE = 0.10
 $(calo_core)/%: export DECAP_CHANNEL_RESERVE = 0.5
 $(calo_core)/%: export DECAP_RESERVE_MIN_SITES = 10
 $(calo_core)/%: export HCAL_MACRO = u_hcal_table0.u_macro
-calo_core_route_settings := ROUTING_LAYER_ADJUSTMENTS MAX_GLOBAL_OVERFLOW DIODE_CELL ANTENNA_RATIO_MARGIN \
+calo_core_route_settings := ROUTING_LAYER_ADJUSTMENTS MAX_GLOBAL_OVERFLOW DIODE_CELL ANTENNA_RATIO_MARGIN ANTENNA_BUFFER_CELL \
     DECAP_CELLS DECAP_RADIUS DECAP_TILE DECAP_RESERVE DECAP_CHANNEL_RESERVE DECAP_RESERVE_MIN_SITES HCAL_MACRO \
     CLOCK_ROUTE_DELAY_CELLS CLOCK_ROUTE_LEAD \
     RCX_RULES_SLOW RCX_RULES_FAST RCX_RULES_TYPICAL LAYOUT_SETTINGS

@@ -67,6 +67,13 @@ unset_case_analysis [get_ports $::env(CASE_PORTS)]
 limit_partition_loads
 repair_design
 detailed_placement
+
+# An incremental route that stores no congestion markers keeps the file and the
+# markers of the route before it, so these go aside first and the last route's
+# own markers, or none, are what the check below reads.
+set category [$block findMarkerCategory "Global route"]
+if {$category ne "NULL"} { odb::dbMarkerCategory_destroy $category }
+file rename -force $reports/4_route_congestion.rpt $reports/4_route_congestion_first.rpt
 global_route -end_incremental
 check_placement -verbose
 global_connect
@@ -90,16 +97,26 @@ puts [join $decap_report "\n"]
 global_connect
 check_placement -verbose
 
-# overflow that is left stops the stage before detailed routing; every later
-# global route rewrites the report, which also lists edges that are just full
+# overflow that is left stops the stage before detailed routing; the report
+# also lists edges that are just full
 set full 0
 set overflow 0
-if {[file exists $reports/4_route_congestion.rpt]} {
+set category [$block findMarkerCategory "Global route"]
+if {$category eq "NULL"} {
+    set file [open $reports/4_route_congestion.rpt w]
+    puts $file "the last global route stored no congestion markers"
+    close $file
+} else {
+    if {![file exists $reports/4_route_congestion.rpt]} { error "route: [$category getMarkerCount] congestion markers and no report" }
     set file [open $reports/4_route_congestion.rpt]
-    foreach {-> capacity usage} [regexp -all -inline {capacity:(\d+) usage:(\d+)} [read $file]] {
+    set markers [regexp -all -inline {capacity:(\d+) usage:(\d+)} [read $file]]
+    close $file
+    if {[llength $markers] / 3 != [$category getMarkerCount]} {
+        error "route: [$category getMarkerCount] congestion markers, [expr {[llength $markers] / 3}] in the report"
+    }
+    foreach {-> capacity usage} $markers {
         if {$usage > $capacity} { incr overflow } else { incr full }
     }
-    close $file
 }
 puts "route: $overflow gcell edges over their capacity after global routing, $full full"
 if {$overflow > $::env(MAX_GLOBAL_OVERFLOW)} { error "route: $overflow gcell edges overflow, over $::env(MAX_GLOBAL_OVERFLOW)" }
@@ -116,6 +133,94 @@ detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_laye
     -output_drc $reports/4_route_drc.rpt -verbose 1
 set_thread_count $::env(STAGE_THREADS)
 check_antennas -report_file $reports/4_route_antennas.txt
+
+# Detailed routes can still break an antenna rule on a long net into a table's
+# pin; such nets get diodes and are routed again, for up to three rounds. A net
+# that the diodes did not mend in a round, where its wire runs over the table
+# and finds no rows for a diode, gets a buffer beside the table's pin first, so
+# that the long wire ends at a large gate with rows around it.
+proc antenna_nets {report} {
+    set file [open $report]
+    set count [regexp -all -line {^Net: } [read $file]]
+    close $file
+    return $count
+}
+proc antenna_block_pins {report} {
+    set file [open $report]
+    set pins [regexp -all -inline -line {^\s*Pin:\s+(\S+)\s+\((\S+)\)} [read $file]]
+    close $file
+    set found {}
+    foreach {-> pin master} $pins {
+        if {[[[ord::get_db] findMaster $master] isBlock]} { lappend found $pin }
+    }
+    return [lsort -unique $found]
+}
+proc buffer_block_pin {block dbu pin_name cell halo} {
+    set iterm [$block findITerm $pin_name]
+    set net [$iterm getNet]
+    set pin [$iterm getBBox]
+    set outline [[$iterm getInst] getBBox]
+    set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    set gap [expr {round(($halo + 2) * $dbu)}]
+    set sides [list [expr {$y - [$outline yMin]}] bottom [expr {[$outline yMax] - $y}] top \
+        [expr {$x - [$outline xMin]}] left [expr {[$outline xMax] - $x}] right]
+    switch [lindex [lsort -real -stride 2 -index 0 $sides] 1] {
+        bottom { set y [expr {[$outline yMin] - $gap}] }
+        top { set y [expr {[$outline yMax] + $gap}] }
+        left { set x [expr {[$outline xMin] - $gap}] }
+        right { set x [expr {[$outline xMax] + $gap}] }
+    }
+    global_route -start_incremental
+    insert_buffer -buffer_cell $cell -load_pins [get_pins $pin_name] -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name antenna_buffer -net_name antenna_buffered
+    detailed_placement
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    global_route -end_incremental
+    global_connect
+    puts "route: $pin_name takes a buffer beside its block"
+}
+proc route_details {reports} {
+    set_thread_count $::env(ROUTE_THREADS)
+    detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+        -output_drc $reports/4_route_drc.rpt -verbose 1
+    set_thread_count $::env(STAGE_THREADS)
+    check_antennas -report_file $reports/4_route_antennas.txt
+}
+proc mend_antennas {block dbu reports} {
+    for {set round 1} {$round <= 3 && [antenna_nets $reports/4_route_antennas.txt] > 0} {incr round} {
+        puts "route: antenna round $round for [antenna_nets $reports/4_route_antennas.txt] nets"
+        if {$round > 1} {
+            foreach pin_name [antenna_block_pins $reports/4_route_antennas.txt] {
+                buffer_block_pin $block $dbu $pin_name $::env(ANTENNA_BUFFER_CELL) $::env(MACRO_HALO)
+            }
+        }
+        repair_antennas $::env(DIODE_CELL) -ratio_margin $::env(ANTENNA_RATIO_MARGIN)
+        global_connect
+        route_details $reports
+    }
+}
+mend_antennas $block $dbu $reports
+
+# checks
+check_supplies
+check_macros $block [expr {round($::env(RECEIVER_X) * $dbu)}] [expr {[[$block getDieArea] yMax] / 2}]
+check_constrained
+
+# the database first, since extraction drops the router's patches
+write_db $out/4_route.odb
+write_def $out/4_route.def
+
+# timing on extracted wires, maximum RC at the slow corner and minimum at the fast
+proc extract_corners {out} {
+    extract_parasitics -ext_model_file $::env(RCX_RULES_SLOW)
+    write_spef $out/4_route.ss.spef
+    extract_parasitics -ext_model_file $::env(RCX_RULES_FAST)
+    write_spef $out/4_route.ff.spef
+    read_spef -corner ss $out/4_route.ss.spef
+    read_spef -corner ff $out/4_route.ff.spef
+}
+extract_corners $out
 
 # The router takes the receiver's quarter for an obstruction and marks every pin on
 # the notch edges against it; the sign-off checker does not, so they are counted apart.
@@ -134,20 +239,4 @@ foreach marker [lrange $markers 1 end] {
 }
 puts "route: $other router violations, and $notch between notch pins and the receiver's quarter"
 
-# checks
-check_supplies
-check_macros $block [expr {round($::env(RECEIVER_X) * $dbu)}] [expr {[[$block getDieArea] yMax] / 2}]
-check_constrained
-
-# the database first, since extraction drops the router's patches
-write_db $out/4_route.odb
-write_def $out/4_route.def
-
-# timing on extracted wires, maximum RC at the slow corner and minimum at the fast
-extract_parasitics -ext_model_file $::env(RCX_RULES_SLOW)
-write_spef $out/4_route.ss.spef
-extract_parasitics -ext_model_file $::env(RCX_RULES_FAST)
-write_spef $out/4_route.ff.spef
-read_spef -corner ss $out/4_route.ss.spef
-read_spef -corner ff $out/4_route.ff.spef
 report_stage_timing $reports/4_route

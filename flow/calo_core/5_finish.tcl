@@ -50,3 +50,8 @@ foreach {corner rules} [list ss $::env(RCX_RULES_SLOW) ff $::env(RCX_RULES_FAST)
 read_spef -corner ss $out/5_finish.ss.spef
 read_spef -corner ff $out/5_finish.ff.spef
 report_stage_timing $reports/5_finish
+with_output_to_variable limits { report_check_types -max_slew -violators }
+if {[string trim $limits] ne ""} {
+    puts $limits
+    error "finish: slew over its limit"
+}
