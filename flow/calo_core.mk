@@ -170,6 +170,7 @@ calo_core_floorplan_settings := PLACE_SITE RECEIVER_X PART_NOTCH_MARGIN PART_CHA
 
 # placement
 $(calo_core)/%: export PLACE_DENSITY = 0.55
+$(calo_core)/%: export GPL_KEEP_OVERFLOW = 0
 $(calo_core)/%: export SCAN_CHAINS = 8
 $(calo_core)/%: export SCAN_IN_PORT = scan_in
 $(calo_core)/%: export SCAN_OUT_PORT = scan_out
@@ -199,7 +200,7 @@ $(calo_core)/%: export PADDED_CELLS = sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__a
 # each partition output to 70% of its load in the partition's constraints.
 $(calo_core)/%: export PART_LOAD_SDC = constraints/ecal_part.func.sdc
 $(calo_core)/%: export PART_LOAD_SHARE = 0.7
-calo_core_place_settings := PLACE_DENSITY SCAN_CHAINS SCAN_IN_PORT SCAN_OUT_PORT SCAN_LANE_HEIGHT SCAN_LOCKUP_CELL SCAN_HEAD_CHAINS \
+calo_core_place_settings := PLACE_DENSITY GPL_KEEP_OVERFLOW SCAN_CHAINS SCAN_IN_PORT SCAN_OUT_PORT SCAN_LANE_HEIGHT SCAN_LOCKUP_CELL SCAN_HEAD_CHAINS \
     PORT_BUFFER_CELL PORT_DELAY_CELLS CASE_PORTS TIE_CELL TIE_LOW_PORT TIE_HIGH_PORT TIE_SEPARATION PADDED_CELLS PART_LOAD_SHARE
 
 # clock tree and repair

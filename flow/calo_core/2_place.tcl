@@ -23,8 +23,10 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# first global placement
-global_placement -timing_driven -density $::env(PLACE_DENSITY)
+# first global placement, weighted by timing; the placer's trial buffers and
+# sizes are not kept, since the repair below buffers the nets that break a limit
+global_placement -timing_driven -keep_resize_below_overflow $::env(GPL_KEEP_OVERFLOW) \
+    -density $::env(PLACE_DENSITY)
 
 # The blockages between the ECAL tables and the partition column keep the
 # strip's logic out of those rows in global placement only. Repair buffers may
