@@ -353,13 +353,14 @@ estimates.
        neighbor stage and the card corridor first, with a reserve of plain
        fill for repeaters and ECO cells. The plan's Decoupling section
        derives the need from the charge per edge of the sign-off runs of the
-       same build and a droop of 99.6 mV (run 800). The core level holds its
-       need 2.0 times over with the partitions, but partitions 2 and 3 do not
-       hold their own need with the core decap within 150 um (``u_part2``
-       198.7 of 275.2 pF), and each table is short within 50 um. Both stay
-       open in ``signoff/pending``.
+       same build and a droop of 99.9 mV at most. The partition repairs only
+       what sign-off checks and holds 121.1 pF of its own, and the ECAL tables
+       stand 205 um west of the partitions, so that every partition holds its
+       need with the core decap within 150 um (``u_part2`` 340.4 of 277.6 pF)
+       and every table with the core decap within 150 um that no partition
+       takes (``u_ecal_table0`` 361.5 of 306.6 pF), run 803.
      - ``make decap-placed``; the four sign-off runs and the ECO pass with the
-       decap in place (release run, ``runs/``).
+       decap in place (run 803).
    * - D2. The partition had no data slew limit of its own, so Liberty's
        1.5 ns bound. The worst setup path of run 600 started at an
        ``sdfxtp_1`` that drove 68 fF with a 1.0 ns slew and 1.40 ns from
@@ -368,10 +369,12 @@ estimates.
      - The partition's constraints hold every net to the core level's
        0.75 ns, and the repair of every stage takes it. A routed repair round
        now also runs where extraction shows a slew over its limit. The worst
-       setup path now starts at an ``sdfxtp_1`` that drives 20 fF with a
-       0.30 ns slew and 0.88 ns from clock to output, at +0.290 ns. The
-       partition grew from 12,810 to 15,047 placed cells, most of them
-       buffers and logic rebuilt by timing repair.
+       setup path of release 1.1 started at an ``sdfxtp_1`` that drove 20 fF
+       with a 0.30 ns slew and 0.88 ns from clock to output, at +0.290 ns.
+       The partition grew from 12,810 to 15,047 placed cells, most of them
+       buffers and logic that timing repair rebuilt for margins that
+       sign-off did not need. Repaired for what sign-off checks alone, it
+       places 13,037 cells with the same limit, at +0.180 ns (run 803).
      - Partition sign-off (electrical and slack), flat timing, and the worst
        paths before and after in ``runs/``.
    * - D3. The hand-off constraints sourced the sign-off command's SDC

@@ -122,7 +122,7 @@ therefore comes out of the outside share of each port budget in the plan's
 Port timing section. The chip's own tree must be balanced against the mean
 arrivals below, which run from the clock pin to the block's registers.
 
-.. list-table:: Mean clock arrival at the registers, run 701 on the ECO partition (ns)
+.. list-table:: Mean clock arrival at the registers, run 803 on the ECO partition (ns)
    :header-rows: 1
 
    * - clock
@@ -130,13 +130,13 @@ arrivals below, which run from the clock pin to the block's registers.
      - tt, 25 C, 1.80 V
      - ff, -40 C, 1.95 V
    * - ``clk``
-     - 4.064
-     - 2.269
-     - 1.515
+     - 4.455
+     - 2.492
+     - 1.661
    * - ``axi_aclk``
-     - 3.789
-     - 2.072
-     - 1.375
+     - 4.343
+     - 2.380
+     - 1.580
 
 The figures are the sign-off command's mean clock arrival on the routed core
 level and its extracted wires. The ECO keeps the core level's layout, so they
@@ -211,8 +211,8 @@ route and pad on the driving chip, the board trace, and the pad and route on
 the receiving chip. The plan's Port timing section derives these figures.
 
 The window is at the registers, not at the chips' clock pins. The block's
-insertion delay from its clock pin runs from 1.51 ns at ff to 4.06 ns at ss
-(run 701). Two chips on one board share its supply and temperature, so their
+insertion delay from its clock pin runs from 1.66 ns at ff to 4.46 ns at ss
+(run 803). Two chips on one board share its supply and temperature, so their
 insertion delays differ by process alone, but a board that aligns the clock
 pins must still leave room for that difference, or the chips' clock
 distribution must align a point inside each tree, for example by a deskew
@@ -305,7 +305,7 @@ The straps below the corner run the whole width of the block. Those above it
 start at the west edge and end at x = 1188.4 um, 1.6 um inside the west notch
 edge, where the receiver's quarter begins. The chip must join them there,
 through the receiver block's grid or a connection of its own along that edge.
-The IR analysis of run 701 feeds every strap at both ends (162
+The IR analysis of run 803 feeds every strap at both ends (162
 points for ``VDD`` and 164 for ``VSS``), and no analysis was run with the
 notch edge left unfed.
 
@@ -315,30 +315,31 @@ notch edge left unfed.
    * - consumer
      - power
    * - each partition
-     - 13.8 mW
+     - 13.5 mW
    * - core level, with the four partitions and the six macros
-     - 131.2 mW
+     - 130.2 mW
 
-The partition's figure is that of its whole sign-off runs in run 701 (13.84
-mW, 13.83 mW with the ECO), and the core level's that of its whole run in
-run 701 (131.1 mW on the ECO partition). The
+The partition's figure is that of its whole sign-off runs in run 803 (13.54
+mW with and without the ECO), and the core level's that of its whole run in
+run 803 (130.1 mW on the ECO partition). The
 core-level figure counts each partition at the power of its own run and each
 macro at 6 mW at full read rate, since the macro models carry no power. Fed
-at the points above, the core level's static drop is 0.28% (5.01 mV) against
-its share of 2% (run 701).
+at the points above, the core level's static drop is 0.26% (4.63 mV) against
+its share of 2% (run 803).
 
 Both levels carry the kit's decap cells (``decap_3`` to ``decap_12``) in
 their empty rows, placed before detailed routing, and the plan's Decoupling
 section derives the need that they answer from the sign-off runs of the same
-build. The core level holds 4,766 pF of decap at ss against the 1,598 pF that
-its own cells and tables need, and 5,160 pF with the partitions against
-2,629 pF for the whole level (run 800). Each partition holds 98.4 pF, short
-of its own 271.7 pF, and leaves the rest to the core decap beside it, which
-covers partitions 0 and 1 within 150 um but not partitions 2 and 3
-(``signoff/pending``). The chip's decoupling around the block, the
-package and the board must therefore take part of each partition's edge
-charge. The need assumes that the chip's pins stay within 5% of 1.80 V and
-that the package delivers no more than the average current within an edge.
+build. The core level holds 4,923 pF of decap at ss against the 1,583 pF that
+its own cells and tables need, and 5,407 pF with the partitions against
+2,619 pF for the whole level (run 803). Each partition holds 121.1 pF, short
+of its own 273.4 pF, and leaves the rest to the core decap within 150 um of
+it, which covers every partition, the tightest (``u_part2``) by 62.8 pF.
+Each table is served by the core decap within 150 um of it that no
+partition's reach holds, the tightest (``u_ecal_table0``) by 54.9 pF. The
+need assumes that the chip's pins stay within 5% of 1.80 V and that the
+package delivers no more than the average current within an edge, so the
+chip's decoupling, the package and the board must hold the supply to that.
 
 Every 50 um tile of both levels keeps about 10% of its free sites as plain
 fill in gaps of ten sites or more, and the channels about half, for buffers
@@ -394,7 +395,7 @@ in run 500 from the flat timing of the core level rebuilt with the reset
 changes, so that each early budget set then keeps at least 0.1 ns over the
 worst share of ss and ff in the four placements, which the input budgets do
 not. The table gives each budget beside
-the worst share of the four placements at ss and ff in run 701 and the margin
+the worst share of the four placements at ss and ff in run 803 and the margin
 left. A late share must stay within its budget and an early share at or above
 it. Early budgets below zero let data arrive before the mean clock arrival at
 the partition's registers.
@@ -407,7 +408,7 @@ outputs are held 0.55 ns past the clock, since ``u_part3`` drives
 ``nbr_north_data``, which the board-edge window holds 0.5 ns past the chip's
 clock, and the core level adds little delay on that path. The pi0 sum
 leaves 2.1 ns inside for its register and driver, since the core level's
-sorter takes up to 8.9 ns of the cycle (run 701). On the card inputs the core level has the
+sorter takes up to 9.9 ns of the cycle (run 803). On the card inputs the core level has the
 3.0 ns between the chip's input delay of 5.0 ns and the partition's 8.0 ns, for
 the input buffer and a route of up to about 1.6 mm. In the ``shift`` mode the
 scan ports keep 50 - 25.0 - 0.375 = 24.6 ns inside.
@@ -428,41 +429,41 @@ load, which leaves room for the step from estimated to extracted wires.
    * - ports
      - load in the constraints
      - worst extracted load, run 202
-     - worst extracted load, run 701
+     - worst extracted load, run 803
    * - ``top_row_out``
      - 50
      - 41.4
-     - 19.4
+     - 20.4
    * - ``right_col_out``
      - 55
      - 43.9
-     - 27.0
+     - 23.7
    * - ``eg_card_b``
      - 65
      - 52.8
-     - 10.9
+     - 11.5
    * - ``eg_electron``
      - 70
      - 57.5
-     - 22.3
+     - 15.7
    * - ``eg_position``
      - 85
      - 70.5
-     - 35.8
+     - 26.0
    * - ``eg_sum``
      - 90
      - 73.5
-     - 41.2
+     - 40.6
    * - ``pi0_sum``
      - 75
      - 61.0
-     - 32.9
+     - 31.8
    * - ``scan_out``
      - 135
      - 110.5
-     - 60.2
+     - 88.0
 
-.. list-table:: Partition budgets, with the worst shares of run 701 (ns)
+.. list-table:: Partition budgets, with the worst shares of run 803 (ns)
    :header-rows: 1
 
    * - ports
@@ -478,110 +479,110 @@ load, which leaves room for the step from estimated to extracted wires.
      - in
      - ``func``, ``shift``
      - 8.0
-     - 7.510
-     - 0.490
+     - 7.819
+     - 0.181
      - -0.1
-     - -0.079
-     - 0.021
+     - 0.013
+     - 0.113
    * - ``row_below_in``, ``corner_in``
      - in
      - ``func``, ``shift``
      - 8.0
-     - 7.356
-     - 0.644
+     - 7.648
+     - 0.352
      - -0.1
-     - -0.036
-     - 0.064
+     - -0.001
+     - 0.099
    * - ``left_col_in``
      - in
      - ``func``, ``shift``
      - 8.0
-     - 3.554
-     - 4.446
+     - 3.588
+     - 4.412
      - -0.1
-     - 0.664
-     - 0.764
+     - 0.659
+     - 0.759
    * - ``rst_n``
      - in
      - ``func``, ``shift``
      - 8.0
-     - 3.987
-     - 4.013
+     - 4.337
+     - 3.663
      - -0.1
-     - 0.878
-     - 0.978
+     - 0.982
+     - 1.082
    * - ``top_row_out``
      - out
      - ``func``, ``shift``
      - 8.6
-     - 8.384
-     - 0.216
+     - 8.358
+     - 0.242
      - -0.55
-     - -0.364
-     - 0.186
+     - -0.331
+     - 0.219
    * - ``right_col_out``
      - out
      - ``func``, ``shift``
      - 8.6
-     - 8.384
-     - 0.216
+     - 8.350
+     - 0.250
      - -0.55
-     - -0.349
-     - 0.201
+     - -0.343
+     - 0.207
    * - ``eg_*``
      - out
      - ``func``, ``shift``
      - 8.0
-     - 1.311
-     - 6.689
+     - 1.051
+     - 6.949
      - -0.4
-     - -0.008
-     - 0.392
+     - -0.062
+     - 0.338
    * - ``pi0_sum``
      - out
      - ``func``, ``shift``
      - 10.0
-     - 8.876
-     - 1.124
+     - 9.850
+     - 0.150
      - -0.2
-     - 0.031
-     - 0.231
+     - 0.110
+     - 0.310
    * - ``scan_in``
      - in
      - ``func``
      - 8.0
-     - 6.701
-     - 1.299
+     - 7.065
+     - 0.935
      - 0.0
-     - 0.088
-     - 0.088
+     - 0.145
+     - 0.145
    * - ``scan_out``
      - out
      - ``func``
      - 8.0
-     - 7.909
-     - 0.091
+     - 7.435
+     - 0.565
      - 0.0
-     - 0.175
-     - 0.175
+     - 0.146
+     - 0.146
    * - ``scan_in``
      - in
      - ``shift``
      - 25.0
-     - 21.701
-     - 3.299
+     - 22.065
+     - 2.935
      - 0.0
-     - 0.088
-     - 0.088
+     - 0.145
+     - 0.145
    * - ``scan_out``
      - out
      - ``shift``
      - 25.0
-     - 22.309
-     - 2.691
+     - 21.835
+     - 3.165
      - 0.0
-     - 0.175
-     - 0.175
+     - 0.146
+     - 0.146
    * - ``scan_en``
      - in
      - ``func``, ``shift``
@@ -592,19 +593,21 @@ load, which leaves room for the step from estimated to extracted wires.
      -
      -
 
-The shares are those of the routed partition and core level of run 701,
+The shares are those of the routed partition and core level of run 803,
 with their extracted parasitics, the worst of ss and ff, of the four
 placements and of the passes with and without the ECO. ``scan_en`` is held by
 case analysis in both modes, so flat timing gives it no share. The worst late
 shares are those of ``u_part0`` (``card_data``, ``row_below_in``) and
 ``u_part3`` (``top_row_out`` and ``right_col_out``, which drive
-``nbr_north_data``). The output budgets keep at least 0.175 ns over their
-worst early share. The input budgets date from run 102 and keep less: 0.021 ns
-on the card inputs (``u_part2``, whose clock the core level sets 0.06 ns after
-its registers' mean), 0.064 ns on the row below and corner inputs and 0.088 ns
-on ``scan_in``. A core level rebuilt with its clock moved by more than that
-against the partitions would break them, as the shift of 0.27 ns between two
-builds in run 500 shows for the outputs.
+``nbr_north_data``). Every budget keeps at least 0.099 ns (the row below
+and corner inputs of ``u_part0``, early), the pi0 sum 0.150 ns (late) and the
+card inputs 0.113 ns (early). The core level sets every partition's clock
+pin ahead of its registers' mean on global routes (0.04 to 0.15 ns at ss
+after extraction, run 803), and gives the card inputs of partitions 2 and 3 a
+delay cell and the south neighbor inputs a ``buf_1`` as port cells, since a
+partition that comes later than the others eats into its early input
+budgets (plan, Clocks, resets and modes). In release 1.1 the card inputs kept
+0.021 ns.
 
 Hand-off views
 --------------
@@ -620,8 +623,8 @@ files that it rests on, the commit of the checkout and the placed cells of each
 level by kind. The target fails when a proof or check does not pass, when a
 listed file is missing or empty, when the folder holds a file that the list
 does not name, and when a placed cell has no LEF. ``make handoff-bad-cases``
-shows each of these checks failing on a bad input. With both levels of run 701
-built and their merged GDS up to date, the target took 40 s of wall time (run 702).
+shows each of these checks failing on a bad input. With both levels of run 803
+built and their merged GDS up to date, the target took 41 s of wall time (run 804).
 
 The flat netlist is the core level's final netlist with the ECO partition's
 final netlist as module ``ecal_part``, which all four placements instantiate.
@@ -652,8 +655,8 @@ DEF of each level, and fails unless every rule below holds:
   cell, except the taps and fill cells.
 
 Antenna diodes have a signal pin and are in both netlists. On the layouts of
-run 701 the proof covered 161,216 instances, 126,037 of them decap cells, and
-644,844 supply pins. The manifest counts the decap cells apart from the fill
+run 803 the proof covered 235,841 instances, 130,494 of them decap cells, and
+648,960 supply pins. The manifest counts the decap cells apart from the fill
 cells.
 
 The project's constraints count each port delay from a register clock pin
@@ -683,12 +686,12 @@ command's procedures, on the same layout, parasitics and corner, and compares
 the worst setup and hold slack of every port with those of the project's
 constraints. With the removal of common clock path pessimism turned off, each
 slack must agree within 1 ps. The numbers are written to 1 fs, and the largest
-difference on the layouts of run 701 was 4 fs (core level, tt, ``shift``).
+difference on the layouts of run 803 was 8 fs (partition, ss, ``shift``).
 With the removal turned on, the stand-alone file must never give a port more
 slack. It does give outputs less, because a timer credits the clock path that
 the launching register has in common with the reference pin, which a number
-cannot carry. On the layouts of run 701 that credit reached 0.276 ns at the
-core level at ss (``s_axi_bresp``) and 0.124 ns in the partition, so the stand-alone files are pessimistic on outputs by up to these
+cannot carry. On the layouts of run 803 that credit reached 0.434 ns at the
+core level at ss (``s_axi_rdata``) and 0.151 ns in the partition, so the stand-alone files are pessimistic on outputs by up to these
 amounts. The check also fails on a missing file, port or corner, on a line
 that is not plain SDC, and on a constraint that matches nothing.
 ``sdc/slack_check.txt`` gives its figures for each file.
@@ -811,21 +814,21 @@ The late electron rule of the specification is taken as an ECO on the
 partition's routed database, while the committed RTL stays at the freeze.
 ``make eco`` applies the change to a copy of the project under
 ``build/eco/src``, synthesizes the labeller's new cone and replaces the old
-cone in the routed layout. On the layout of run 701 it adds 11 cells,
-removes 20 of the 15,047 placed cells and joins one register anew (0.21%,
-against the limit of 3%), fills the rows of the removed cells with 10 decap
+cone in the routed layout. On the layout of run 803 it adds 11 cells,
+removes 18 of the 13,037 placed cells and joins one register anew (0.22%,
+against the limit of 3%), fills the rows of the removed cells with 11 decap
 cells before its routing, and leaves the outline, pins and every other cell,
 decap included, in place. The partition's whole sign-off run on the ECO
-passes with the figures of the frozen layout (setup +0.290 ns at ss, hold
-+0.067 ns at ff, 13.83 mW). The
+passes with the figures of the frozen layout (setup +0.181 ns at ss, hold
++0.058 ns at ff, 13.54 mW). The
 patch in ``eco/`` holds the source change alone, and make writes the expected
 results of the changed model into the copy. The core level takes the ECO
 partition without any change to its own layout, since the outline and pins
 are the same. Only its merged GDS and the partition's views change.
 
 The old highest-cell index logic stays in the ECO layout, although the new
-rule no longer reads it and it feeds no output. It is 2,285 cells, 15.2% of
-the partition (run 701): the row comparisons and larger-cell multiplexers of
+rule no longer reads it and it feeds no output. It is 2,089 cells, 16.0% of
+the partition (run 803): the row comparisons and larger-cell multiplexers of
 the cluster sums, the index through the five levels of the highest search,
 and its 18 registers, which also sit in the scan chains. Removing it would
 touch over five times the 3% that the specification allows an ECO, so it is

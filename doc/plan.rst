@@ -314,18 +314,26 @@ southeast arm, which it reaches through the channel between partitions 1 and
 balances the four partition pins against one another with the insertion delay
 of the partition's timing view, because neighbor cells pass flop to flop from
 one partition to the next. The tree is built to 0.2 ns of skew and balanced on
-placement estimates. The routed tree reaches the core registers about 0.2 ns
-later than those estimates and the partition pins hardly later, so each
-partition pin is measured again on global routes and, where it is early by more
-than 0.05 ns, gets one buffer or delay cell whose delay comes nearest to what
-it lacks (run 700: three of the four, each then within 0.06 ns of the core
-registers' mean). Each macro's clock pin and its read registers hang
+placement estimates, and its depth swings with small changes of placement
+(11 to 18 levels, 3.7 to 5.3 ns at ss, run 802). Extraction sets the partition
+pins 0.05 to 0.09 ns later against the core registers than global routes do.
+Flat timing counts the input delays from the mean clock of all registers,
+three quarters of them inside the partitions, so a partition that comes later
+than the others loses early input budget, while one that comes early only
+spends late budgets of 0.4 ns and more. Each partition pin is therefore
+measured again on global routes and aimed 0.05 ns ahead of the core
+registers' mean, by one buffer in front of it or a feed from one to three
+levels up its branch, of five cell sizes, whichever comes nearest without
+passing (run 803: the four pins 0.04 to 0.15 ns ahead after extraction at
+ss). The card inputs of partitions 2 and 3 and the south neighbor inputs
+reach their partition across 30 um margins, so their port cells are a delay
+cell (``dlygate4sd1_1``) and ``buf_1`` in place of ``buf_2``, which leaves
+their early budgets 0.1 ns and more (run 803). Each macro's clock pin and its read registers hang
 on one branch, so that skew between them does not come out of the half-cycle
 read. The ``axi_aclk`` tree is local to the strip and is balanced against
-``clk`` at the registers where the two domains meet. As routed (run 701),
+``clk`` at the registers where the two domains meet. As routed (run 803),
 the ``axi_aclk`` registers, behind delay stages at the root of their tree,
-see their clock on average 0.27 ns before the core registers at ss, since
-routing adds more to the deep ``clk`` tree than the tree stage foresaw. The
+see their clock on average 0.02 ns before the core registers at ss. The
 integration notes give the mean clock arrival of both at every corner.
 
 Both resets are asynchronous at the pins. Each passes a two-flop synchronizer
@@ -523,14 +531,17 @@ The ECAL tables stand 205.16 um west of their partitions, where port 1's
 address at the east end of each table faces the partition's candidate
 outputs. The channel carries the partition's outputs and the lookups to the
 control strip (at 40 um its global route overflowed by 832 tracks, run 200),
-and its rows hold the decap that serves the partition within 150 um and the
-table within 50 um, beside the table's halo (see Decoupling). In run 700 the
+and its rows hold the decap that serves the partition within 150 um and,
+beyond that, the table (see Decoupling). The width is the partitions' reach
+of 150 um and a 50 um ring of the table side by side, beside the table's
+5 um halo. In run 700 the
 channel was 80.04 um wide and mostly soft blockage, so partitions 2 and 3,
 which face the receiver's quarter on their east side, had 100 and 132 pF of
 core decap within 150 um. The wider channel moves only full-cycle paths, from
 the partitions' candidate outputs to the address pins and from the read
 registers to the strip, since the read registers stand along their table's
-data pins and move with it, and their half-cycle paths keep their length. The tables leave bands of 78.88 um at the south edge and 81.22 um at the
+data pins and move with it, and their half-cycle paths keep their length.
+The tables leave bands of 78.88 um at the south edge and 81.22 um at the
 north edge, read gaps of 94.82 um between tables 0 and 1 and between tables 2
 and 3, and a control strip of 296.10 um between tables 1 and 2 (y = 968.70 to
 1264.80 um) around the corner line. Port 0's registers stand in the bands for
@@ -811,7 +822,8 @@ it was derived from by a digest of the placed logic cells and blocks, and
 or unparsed input (``make decap-cases``). The tables of run 600, whose layout
 held no decap, are kept in ``runs/`` as a record that no target reads. ``make
 decap-cells`` writes the cell tables below. The figures of this section come
-from run 800, on the release 1.1 layout.
+from run 803, the build of release 1.2. Run 800 derived the need first on the
+release 1.1 layout, one correction at a time.
 
 Cells
 ~~~~~
@@ -887,7 +899,7 @@ timing. A timing run on the routed netlist and the slow extraction, with the
 functional constraints, propagated clocks and no derates, gives each
 instance's switching window and its power with the sign-off run's workload
 activity on every pin (``flow/decap/windows.tcl``). At tt the same run gives
-the partition 13.836 mW, as the sign-off run does. Each instance's energy per
+the partition 13.545 mW, as the sign-off run does. Each instance's energy per
 cycle is taken as charge at 1.60 V, placed at its switching window and summed
 in 250 bins of 49.9 ps.
 
@@ -900,16 +912,16 @@ in 250 bins of 49.9 ps.
   the rising clock at its pin to its latest output.
 * Other logic spreads its energy evenly between its earliest and latest
   output arrival, and leakage is spread over the whole cycle. Decap, fill and
-  tap cells are left out of the netlist, and their leakage at tt (14 nW in the
-  partition) is spread over the cycle.
+  tap cells are left out of the netlist, and their leakage at tt is spread
+  over the cycle.
 * A table spreads its 9.09 mW (3.09 mW from its Liberty view and the 6 mW of
   the specification's Targets section) over the 6.5 to 6.6 ns from its clock
   pin to its read data. The kit has a typical view of the macro alone, so the
   table's current is that of 1.80 V.
 * A partition at the core level brings its own profile, shifted by the clock
-  arrival at its ``clk`` pin (2.43 to 2.53 ns at ss).
+  arrival at its ``clk`` pin.
 
-In the partition the registers' falling clock takes 17.8 pC of the 86.5 pC
+In the partition the registers' falling clock takes 17.8 pC of the 84.6 pC
 that a cycle draws. The package and board are taken to deliver the cycle's
 average current, as in the static IR analysis, and nothing faster. With S(t)
 the integral over the cycle of the current less its average, the edge charge
@@ -917,7 +929,7 @@ is max S - min S, the charge that the decoupling gives up between its fullest
 and its emptiest moment, and the burst is the interval between the two. With
 the falling clock's share the burst reaches past the falling edge.
 
-.. list-table:: Current profiles (run 800, ss, workload activity)
+.. list-table:: Current profiles (run 803, ss, workload activity)
    :header-rows: 1
 
    * - profile
@@ -927,29 +939,29 @@ the falling clock's share the burst reaches past the falling edge.
      - burst (ns)
      - peak in one bin (mA)
    * - partition
-     - 11.10
-     - 86.5
-     - 38.3
-     - 1.60 to 7.83
-     - 248.8
+     - 10.84
+     - 84.6
+     - 38.2
+     - 1.50 to 7.64
+     - 487.7
    * - clock tree of the partition
-     - 2.07
-     - 16.1
-     - 7.1
-     - 1.20 to 7.83
-     - 83.3
+     - 2.12
+     - 16.5
+     - 7.6
+     - 1.05 to 7.64
+     - 137.3
    * - core level's own cells and tables
-     - 72.0
-     - 513.9
-     - 217.1
-     - 3.89 to 10.43
-     - 283.1
+     - 72.1
+     - 514.5
+     - 216.3
+     - 4.29 to 10.83
+     - 215.0
    * - core level with the partitions
-     - 116.4
-     - 860.1
-     - 364.8
-     - 3.99 to 10.38
-     - 822.1
+     - 115.4
+     - 852.7
+     - 363.2
+     - 4.34 to 10.68
+     - 864.1
 
 Droop allowed within an edge
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -964,18 +976,22 @@ the 200 mV between the two is divided as follows.
      - mV
    * - supply tolerance at the chip's pins, 5% of 1.80 V (assumed)
      - 90.0
-   * - static drop of the core level, ``VDD`` and ``VSS`` (run 800)
-     - 9.89
-   * - static drop of the partition, ``VDD`` and ``VSS`` (run 800)
-     - 0.54
-   * - droop allowed within an edge
-     - 99.6
+   * - static drop of the core level, ``VDD`` and ``VSS`` (run 803)
+     - 9.21
+   * - static drop of the partition, ``VDD`` and ``VSS`` (run 803)
+     - 0.27
+   * - left for the droop within an edge
+     - 100.5
+   * - droop allowed within an edge, at most the plan's 99.9 mV
+     - 99.9
 
 The tolerance is taken to cover the pads and core ring up to the ends of the
 block's met5 straps. The static drops are those that the sign-off runs of the
 same build measure, not the 3% per rail of the specification's Targets
 section, so a layout that uses more of its static share takes it from the
-droop (run 600 measured 9.81 and 0.27 mV, which left 99.9 mV). The grid joins
+droop (run 600 measured 9.81 and 0.27 mV, which left 99.9 mV, and run 800
+9.89 and 0.54 mV, which left 99.6 mV). Smaller drops never raise the
+allowance above 99.9 mV. The grid joins
 the levels within a small part of the burst (see below), so one allowance
 holds for both.
 
@@ -991,27 +1007,27 @@ Intrinsic share
 Capacitance that holds still during an edge already stores charge between the
 rails.
 
-.. list-table:: Intrinsic share (run 800, ss)
+.. list-table:: Intrinsic share (run 803, ss)
    :header-rows: 1
 
    * - item
      - partition (pF)
      - core level (pF)
    * - wire and pin capacitance of every net
-     - 200.8
-     - 545.6
+     - 190.3
+     - 546.7
    * - the same, weighted by the chance of holding still
-     - 164.9
-     - 472.2
+     - 155.9
+     - 472.5
    * - half of that across the rails
-     - 82.5
-     - 236.1
+     - 77.9
+     - 236.2
    * - n-well junction
      - 30.8
      - 345.8
    * - intrinsic share
-     - 113.2
-     - 581.9
+     - 108.7
+     - 582.0
 
 A net's chance of holding still is one less the toggles per cycle of its
 driver, and a clock net never holds still. A net held high couples the rails
@@ -1039,13 +1055,12 @@ card corridor are the cells reached forward from the tables' read data, from
 the partitions' neighbor outputs and ``nbr_south_data``, and from
 ``card_data_p0`` and ``card_data_p1``, up to the first register or block
 (``flow/decap/groups.tcl``). A group's region is made of 10 um tiles and
-reaches five tiles (50 um) past every tile that holds one of its cells, tables
-by their outline, and a decap cell counts where its centre lies.
-``flow/decap/placed.py`` forms the groups again from the final layout's nets
-by the same rules, and on run 600's layout it gives exactly the timer's
-groups.
+reaches five tiles (50 um) past every tile that holds one of its cells, and a
+decap cell counts where its centre lies. ``flow/decap/placed.py`` forms the
+groups again from the final layout's nets by the same rules, and on run 600's
+layout it gives exactly the timer's groups.
 
-.. list-table:: Decap in the release 1.1 layout (run 701, capacitance at ss)
+.. list-table:: Decap in the release 1.2 layout (run 803, capacitance at ss)
    :header-rows: 1
 
    * - layout
@@ -1056,38 +1071,38 @@ groups.
      - kept as reserve (sites)
      - reserve share of free sites
    * - partition
-     - 4,459
-     - 27,386
-     - 98.4
-     - 9,801
-     - 4,407
-     - 11.9%
+     - 5,303
+     - 33,411
+     - 121.1
+     - 11,764
+     - 5,431
+     - 12.0%
    * - partition after the ECO
-     - 4,469
-     - 27,429
-     - 98.5
-     - 9,786
-     - 4,359
-     - 11.7%
+     - 5,314
+     - 33,456
+     - 121.2
+     - 11,734
+     - 5,368
+     - 11.9%
    * - core level, rows
-     - 114,368
-     - 1,102,359
-     - 4,482.8
-     - 163,437
-     - 149,438
-     - 11.8%
+     - 123,154
+     - 1,192,107
+     - 4,852.0
+     - 175,380
+     - 162,131
+     - 11.9%
    * - core level, channels
-     - 7,200
-     - 69,643
-     - 283.4
-     - 70,505
-     - 68,804
-     - 49.1%
+     - 2,026
+     - 17,736
+     - 70.6
+     - 19,804
+     - 19,015
+     - 50.7%
 
 The reserve is the fill in runs of 10 sites or more, and the rest of the fill
-lies in gaps of one or two sites. The ECO adds 10 ``ECO_DECAP`` cells.
+lies in gaps of one or two sites. The ECO adds 11 ``ECO_DECAP`` cells.
 
-.. list-table:: Need and placed decap (run 800, plain layout)
+.. list-table:: Need and placed decap of the core groups and levels (run 803, plain layout)
    :header-rows: 1
 
    * - group
@@ -1098,96 +1113,86 @@ lies in gaps of one or two sites. The ECO adds 10 ``ECO_DECAP`` cells.
      - placed (pF)
      - counted
    * - partition
-     - 38.3
-     - 384.9
-     - 113.2
-     - 271.7
-     - 98.4
+     - 38.2
+     - 382.1
+     - 108.7
+     - 273.4
+     - 121.1
      - own rows
    * - clock tree of the partition
-     - 7.1
-     - 71.4
+     - 7.6
+     - 76.1
      - 0
-     - 71.4
-     - 98.4
+     - 76.1
+     - 120.8
      - within 50 um
    * - core clock tree
-     - 11.4
-     - 114.3
-     - 2.3
-     - 112.1
-     - 1,820
+     - 11.2
+     - 112.4
+     - 1.9
+     - 110.5
+     - 2,166
      - within 50 um
    * - read registers
-     - 0.5
-     - 4.9
-     - 5.8
+     - 0.7
+     - 6.7
+     - 7.3
      - 0
-     - 727
+     - 820
      - within 50 um
    * - neighbor network
-     - 0.4
-     - 4.5
-     - 2.3
-     - 2.2
-     - 116
+     - 0.3
+     - 3.2
+     - 1.7
+     - 1.5
+     - 125
      - within 50 um
    * - card corridor
-     - 6.5
-     - 65.0
-     - 55.2
-     - 9.8
-     - 1,535
+     - 6.8
+     - 67.7
+     - 56.5
+     - 11.1
+     - 1,510
      - within 50 um
    * - other core logic
-     - 37.6
-     - 377.7
-     - 159.3
-     - 218.4
-     - 4,028
-     - within 50 um
-   * - each table
-     - 29.1 to 29.9
-     - 293 to 300
-     - 0
-     - 293 to 300
-     - 205 to 257
+     - 38.0
+     - 379.9
+     - 158.1
+     - 221.9
+     - 4,272
      - within 50 um
    * - core level's own cells and tables
-     - 217.1
-     - 2,180
-     - 581.9
-     - 1,598
-     - 4,766
+     - 216.3
+     - 2,165
+     - 582.0
+     - 1,583
+     - 4,923
      - own rows
    * - core level with the partitions
-     - 364.8
-     - 3,664
-     - 1,034.9
-     - 2,629
-     - 5,160
+     - 363.2
+     - 3,636
+     - 1,017
+     - 2,619
+     - 5,407
      - all rows
 
-The ECO layout's needs lie within 3.1 pF of these. The groups' needs do not
+The ECO layout's needs lie within 2.5 pF of these. The groups' needs do not
 add up to the level's, since their bursts fall at different times. The core
-level holds its whole need with the partitions 2.0 times over, and every core
-group but the tables holds its own within its region. Each table is short by
-44 to 91 pF within 50 um. The reserve keeps part of those rows as fill, most of
-it in the channel beside each ECAL table, and in run 600 the same rows could
-have held only 254 to 303 pF.
+level holds its whole need with the partitions 2.1 times over, and every core
+group holds its own within its region.
 
-Partitions
-~~~~~~~~~~
+Partitions and tables
+~~~~~~~~~~~~~~~~~~~~~
 
 The partition cannot hold its own need. At the density of ``decap_12`` its
-272 pF would take 80,300 um2, 46% of its core. With 15,047 logic cells it
-places 98.4 pF, and its free sites could hold 116.6 pF, so each placement
-leaves about 173 pF to the core level.
+273 pF would take 80,900 um2, 46% of its core. With 13,037 logic cells it
+places 121.1 pF, of the 143.6 pF that its free sites could hold without a
+reserve, so each placement leaves about 157 pF to the core level.
 
 Decap outside a partition serves it within the edge, because the grid between
-them is fast against the burst. The static analysis gives 0.136 ohm from the
-core level's feed points to ``u_part0`` (9.89 mV at 72.9 mA), which charges
-the 693 pF that the four partitions leave to the core level in 0.09 ns,
+them is fast against the burst. The static analysis gives 0.127 ohm of grid
+from the core level's feed points (9.21 mV of static drop), which charges
+the 626 pF that the four partitions take from the core level in 0.08 ns,
 against a burst of 6.2 ns. Distance adds resistance. About 19 met5 straps of
 each rail cross a partition's height, 1.6 um wide at the kit's 0.0285 ohm per
 square, which gives 0.94 mohm per um on each rail. The burst's whole current
@@ -1200,17 +1205,33 @@ The core decap within 150 um of a partition's outline serves its shortfall,
 each cell counted for the nearest partition alone. The reach was set there
 with run 600's need, whose extra drop of 7.5 to 8.2 mV took less than a tenth
 of the allowance, and where the farthest decap answers within 0.1 ns, a
-twentieth of that burst. With the need of run 800 the extra drop at 150 um is
-1.7 mV, and the next 50 um would raise the need by 2.3 pF while adding 15 and
-18 pF beside partitions 2 and 3. The reach is kept at 150 um.
+twentieth of that burst. With the need of run 803 the extra drop at 150 um is
+1.7 mV, and the next 50 um would raise the need by 2.3 pF while adding 65 and
+76 pF beside partitions 2 and 3. The reach is kept at 150 um. The ECAL tables
+stand 205 um west of the partitions (see Macros), so that the rows within
+150 um of partitions 2 and 3, which face the receiver's quarter on their east
+side, lie beside them and not under a table.
+
+A table's burst draws 30 pC over the 6.5 ns from its clock to its read data.
+A ring of 50 um round a table holds 88,800 um2 of rows, 295 pF if it held
+nothing but ``decap_12`` and taps, against a need of 295 to 304 pF, so no
+arrangement serves a table at the groups' reach. A table therefore counts the
+core decap within 150 um of its outline that lies beyond 150 um of every
+partition, each cell given to the nearest table, so that no cell counts for a
+partition and a table at once. About 14 straps of each rail cross a table's
+height, and its burst current above the average is about 4.6 mA, so the extra
+drop at 150 um is 1.7 mV and the farthest decap answers within 0.22 ns, a
+thirtieth of its burst.
 
 ``make decap-placed`` fails where a partition's own decap and the core decap
-within 150 um hold less than its need at that reach, in the plain or the ECO
-layout, where the whole core level with its partitions holds less than its
-need, and where the core decap left after the partitions' share holds less
-than the core level's own need.
+within 150 um hold less than its need at that reach, where a table's core
+decap within 150 um holds less than its need at that reach, in the plain or
+the ECO layout, where either reach costs over a tenth of the allowance, where
+the whole core level with its partitions holds less than its need, and where
+the core decap left after the partitions' share holds less than the core
+level's own need.
 
-.. list-table:: Partitions and the core decap beside them (need from run 800, placed in run 701)
+.. list-table:: Partitions and the core decap beside them (run 803)
    :header-rows: 1
 
    * - partition
@@ -1222,56 +1243,87 @@ than the core level's own need.
      - margin (pF)
      - reach that meets it
    * - ``u_part0``
-     - 268.8
-     - 275.5
-     - 98.4
-     - 137.1, 249.4, 347.8
-     - 446.1
-     - +170.6
-     - 70 um
+     - 271.0
+     - 277.7
+     - 121.1
+     - 161.2, 316.8, 477.6
+     - 598.7
+     - +321.0
+     - 50 um
    * - ``u_part1``
-     - 268.5
-     - 275.1
-     - 98.4
-     - 116.4, 218.6, 302.7
-     - 401.0
-     - +125.9
-     - 80 um
+     - 270.9
+     - 277.6
+     - 121.1
+     - 135.6, 279.0, 425.3
+     - 546.4
+     - +268.8
+     - 60 um
    * - ``u_part2``
-     - 268.5
-     - 275.2
-     - 98.4
-     - 64.1, 88.4, 100.3
-     - 198.7
-     - -76.6
-     - 580 um
+     - 270.9
+     - 277.6
+     - 121.1
+     - 82.3, 147.7, 219.3
+     - 340.4
+     - +62.8
+     - 110 um
    * - ``u_part3``
-     - 268.9
-     - 275.6
-     - 98.4
-     - 79.4, 112.6, 131.6
-     - 229.9
-     - -45.7
-     - 290 um
+     - 271.0
+     - 277.7
+     - 121.1
+     - 102.3, 181.4, 264.8
+     - 385.9
+     - +108.3
+     - 90 um
 
-The ECO layout gives the same margins within 0.6 pF. Partitions 2 and 3 lie
-between the receiver's quarter, the channels and their ECAL tables, where the
-core rows have little room, so ``make decap-placed`` fails there. The core
-level keeps 4,180 pF after the 586 pF that it gives the partitions, against
-its own 1,598 pF.
+.. list-table:: Tables and the core decap beside them beyond the partitions' reach (run 803)
+   :header-rows: 1
+
+   * - table
+     - need at 150 um (pF)
+     - held (pF)
+     - margin (pF)
+   * - ``u_ecal_table0``
+     - 306.6
+     - 361.5
+     - +54.9
+   * - ``u_ecal_table1``
+     - 300.0
+     - 418.5
+     - +118.6
+   * - ``u_ecal_table2``
+     - 308.8
+     - 404.2
+     - +95.3
+   * - ``u_ecal_table3``
+     - 305.6
+     - 380.2
+     - +74.6
+   * - ``u_hcal_table0``
+     - 304.8
+     - 508.9
+     - +204.0
+   * - ``u_hcal_table1``
+     - 305.7
+     - 616.4
+     - +310.7
+
+The ECO layout gives the same margins within 0.2 pF. Every need is met, and
+the core level keeps 4,297 pF after the 626 pF that it gives the partitions,
+against its own 1,583 pF. In release 1.1 (need from run 800, decap of run
+701) partitions 2 and 3 were short by 76.6 and 45.7 pF and each table by 44
+to 91 pF within 50 um.
 
 The derivation leaves two choices that the kit cannot settle. The tables'
 current is given a shape that their models lack, at 1.80 V; their Liberty
 view gives ``clk0`` the same energy at its rising and its falling edge, with
 no duration. The burst's mean current is taken across the whole reach. Since
-the burst now spans both clock edges, that mean (6.1 mA in the partition) lies
-below the rising edge's own, which draws 25.1 pC in 2.2 ns (11.2 mA, 3.2 mV at
-150 um, about 4 pF more need). The n-well is counted at tt, where it holds
-less than at ss. The derivation leaves out glitches, since the activity comes
-from a simulation without delays, the n-well's resistance, and the package,
-which is taken to deliver the average current alone. No dynamic IR analysis
-has been run, so the placed decap is still to be checked against the droop
-allowance.
+the burst spans both clock edges, that mean (6.1 mA in the partition) lies
+below the rising edge's own (11.2 mA in run 800, 3.2 mV at 150 um, about
+4 pF more need). The n-well is counted at tt, where it holds less than at ss.
+The derivation leaves out glitches, since the activity comes from a
+simulation without delays, the n-well's resistance, and the package, which is
+taken to deliver the average current alone. No dynamic IR analysis has been
+run, so the placed decap is still to be checked against the droop allowance.
 
 Port timing
 -----------

@@ -1,6 +1,69 @@
 Releases
 ========
 
+Release 1.2
+-----------
+
+Release 1.2 of ``calo_core`` is the tree of commit 5e5dba4. It keeps the
+RTL, the function, every target, the partition's outline, pins and budgets,
+the die's outline, the channels and the ECO of release 1.1, and closes the
+decoupling that release 1.1 left open:
+
+* The decoupling need is derived again from the sign-off runs of the same
+  build whose layouts ``make decap-placed`` counts, plain and with the ECO
+  partition, and a need of another layout fails. A register's falling-clock
+  energy, by the kit's Liberty view, falls at the falling clock, and the
+  charge is taken at the slow corner, 1.60 V. The need of a partition at
+  150 um fell from 538 to 546 pF (run 600's tables) to 278 pF.
+* The partition repairs only what sign-off checks: placement keeps none of
+  the placer's trial buffers, setup is repaired in the functional mode on the
+  cells of failing paths alone, with no margin. It places 13,037 cells
+  against 15,047 and holds 121.1 pF of its own decap against 98.4 pF
+  (run 801). The ECO's frozen table follows its new change report.
+* The ECAL tables stand 205 um west of their partitions, so that the core
+  rows within 150 um of partitions 2 and 3 hold 219 and 265 pF against 100
+  and 132 pF, and a table counts the core decap within 150 um of it that no
+  partition's reach holds. Every partition and table holds its need.
+* The core level keeps none of the placer's trial buffers either, sets the
+  partitions' clock pins ahead of its registers' mean on global routes by a
+  delay stage or a feed from up their branch, gives the short partition
+  inputs slower port cells, reads the last global route's own congestion
+  markers, buffers a table pin whose wire the diodes cannot mend, and stops
+  on a slew over its limit at the finish stage.
+
+One ``make signoff`` from a clean checkout of commit 5e5dba4, with an
+empty build folder and four threads a tool, rebuilt both levels and the ECO
+from the RTL to GDS and ran the sign-off command and the project's own checks
+(run 803, 40 min 22 s of wall time). ``make handoff`` then built the hand-off
+set from the same build folder (run 804).
+
+.. list-table:: Verdicts of run 803
+   :header-rows: 1
+
+   * - level
+     - configuration
+     - verdict
+   * - ``ecal_part``
+     - ``signoff/ecal_part.toml``
+     - SIGNOFF PASS
+   * - ``ecal_part`` with the ECO
+     - ``signoff/ecal_part_eco.toml``
+     - SIGNOFF PASS
+   * - ``calo_core``
+     - ``signoff/calo_core.toml``
+     - SIGNOFF PASS
+   * - ``calo_core`` on the ECO partition
+     - generated from ``signoff/calo_core.toml`` by ``make calo_core-eco``
+     - SIGNOFF PASS
+
+Every own check passed, ``decap-placed`` included. Commits after 5e5dba4
+change only documents, run records, one comment of the core level's settings
+and ``signoff/pending``, whose one row (``decap-placed``) run 803 closed. The
+items open at this release are those of the README's Open items section.
+
+``signoff lock`` passes on all three releases. Releases 1.0 and 1.1 build
+from their own commits (dc7b164 and 18363cb) as before.
+
 Release 1.1
 -----------
 

@@ -118,7 +118,8 @@ calo_core_kit_settings := PLATFORM_DIR TECH_LEF SC_LEF LIB_SLOW LIB_FAST DONT_US
 # address pins face the partition's candidate outputs. The channel carries the
 # partitions' outputs and the lookups to the control strip (at 40 um it
 # overflowed at global route), and its rows hold the decap that serves the
-# partition within 150 um and the table within 50 um, beside the table's halo.
+# partition within 150 um and, beyond that, the table; the width is the reach
+# of 150 um and a 50 um ring of the table side by side, beside the halo.
 # The tables' read registers keep their half cycle, since they move with their
 # data pins, and only the full-cycle paths from the partitions' outputs to the
 # address pins and from the read registers to the strip change length. The 80 um bands hold port 0 of tables 0 and 3, the

@@ -1,13 +1,13 @@
 Core rows beside the partitions, and the partitions' clocks
-==========================================================
+===========================================================
 
 Run 802 rebuilt the core level from placement to GDS in a development build,
 on the partition of release 1.1 (run 701), while the floorplan and the
 clock balancing changed. Each layout was judged by the flow's reports, by a
 sign-off run limited to slack (``--only slack``, which extracts the layout
 the way the sign-off runs do) and by the project's flat timing, budget and
-skew checks on that extraction. Whole sign-off runs of the last layout are
-named at the end.
+skew checks on that extraction. Whole sign-off runs of the last layouts are
+named at the end of each part.
 
 Rows within reach of partitions 2 and 3
 ---------------------------------------
@@ -136,5 +136,49 @@ inputs, where the delay cell took the late margin of ``row_below_in`` from
 (+0.319 against 0.375 ns); at 0.05 ns it keeps 0.123 ns, with 0.060 ns on the
 worst budget (``row_below_in`` of ``u_part0``, early, at ss).
 
-Not checked in this run: the whole sign-off runs and the remaining own
-checks on the last layout, which follow in the runs of release 1.2.
+On the partition of run 701 the last layout gave SIGNOFF PASS for the core
+level and the core level on the ECO partition, and every own check passed,
+``decap-placed`` included (``u_part2`` held 324.8 of 273.9 pF).
+
+The core level on the partition of run 801
+------------------------------------------
+
+The smaller partition of run 801 changes the core level's synthesis through
+its timing view, and the same core flow then met four faults in turn.
+
+* The route stage stopped on 55 gcell edges over capacity. The first global
+  route had 66 edges over the adjusted capacity, all with free tracks, and
+  the later incremental routes stored no congestion markers, so the report
+  that the check read was the first route's. The check now reads the last
+  route's own markers, and there were none.
+* One net into ``u_hcal_table0``'s ``addr1[7]`` broke the antenna rule on
+  via4 and met5 (side area ratio 19,585 against 3,312), where its wire ran
+  over the table and the diodes found no rows. A ``buf_2`` beside the pin
+  left 7,391 against 3,312; a ``buf_16``, whose gate is nine times larger,
+  cleared it.
+* Extraction then showed 13 nets over the 0.75 ns slew limit, up to 1.13 ns,
+  each driven by one ``rebuffer`` inverter across 370 to 900 um, and
+  ``u_ecal_table3``'s ``dout1[4]`` at its 0.03 pF limit. The ``rebuffer``
+  cells were trial buffers that timing-driven global placement had kept;
+  repair joined them to the read-register regions, whose legalization moved
+  some of them up to 650 um.
+* A routed repair of what extraction missed, as the partition has, grew a
+  chain of 17 buffers on the read data of ``u_ecal_table3`` for its 0.03 pF
+  limit and left setup at -1.70 ns; with the tables' nets held, it left
+  -0.32 ns on ``u_part3``'s ``pi0_sum`` to the sorter. Cutting wires at
+  400 um with a fifth or 30% of each slew limit in hand on global routes left
+  two to four nets just over it (0.76 to 0.94 ns), and the routed repair on
+  top of that left -0.39 ns and two table address pins over the limit.
+
+Placement without the kept trial buffers, as the partition of run 801 has,
+cleared all of it, and the routed repair was taken out:
+
+::
+
+    route: 0 gcell edges over their capacity after global routing, 0 full
+    ss  worst setup slack 0.462, hold slack 0.328
+    limits: 0 violations
+
+Sign-off's slack check of that layout gave +0.626 ns setup and +0.063 ns hold,
+and every budget kept 0.099 ns; its whole runs are those of release 1.2
+(run 803).

@@ -261,3 +261,36 @@ Overflow is global routing's, DRC the router checker's count.
      - 0
      - 0, deck 0
      - 116,938 and 186,718 (cells)
+   * - 802
+     - ``calo_core``, partition of run 701
+     - ECAL tables 205 um west of the partitions, partition clock pins aimed
+       ahead of the registers on global routes, slower port cells on short
+       partition inputs; slack and own checks on each layout, then four
+       SIGNOFF PASS with every own check passed
+     - +0.293 (flow, ss)
+     - 0
+     - +0.095 (flow, ff)
+     - 0
+     - 0
+     - 3,601,117 (with macros)
+   * - 803
+     - both, with the ECO
+     - clean ``make signoff`` of 5e5dba4 (partition of run 801, core level of
+       run 802, placer's trial buffers dropped at the core level): four
+       SIGNOFF PASS, every own check passed
+     - +0.180, +0.626 (flat +0.311)
+     - 0
+     - +0.058, +0.063 (ff, flat +0.049)
+     - 0
+     - 0, deck 0
+     - 116,938 and 187,350 (cells)
+   * - 804
+     - both, with the ECO
+     - ``make handoff`` on run 803's build, flat netlist proved, supply-pin
+       netlist proved, stand-alone constraints checked
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
