@@ -282,3 +282,10 @@ the setup margin must be set again from their difference. The core level's
 antenna repair can leave a table address net unmended, depending on the
 partition's views, as the build with a 0.05 ns margin showed. Its flow was
 outside this run.
+
+This partition is that of release 1.2. There the need comes from the
+derivation of run 800, which keeps decap cells to their leakage, and the core
+level's placement keeps none of the placer's trial buffers either, which
+cleared the table address net's antenna fault and the slew faults that the
+core level met on this partition (run 802). Run 803 gave the four SIGNOFF
+PASS with every own check passed, ``decap-placed`` included.
