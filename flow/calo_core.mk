@@ -509,3 +509,35 @@ clock-report-cases:
 	$(call clock_report_must_fail,missing_spef,$(CLOCK_REPORT_SDC),$(clock_report_cases)/missing_spef/none.spef,missing input)
 	$(call clock_report_must_fail,reset_as_clock,tests/cases/clock_report_reset_as_clock.sdc,$(clock_report_spef_ss),no registers found)
 	$(call clock_report_must_fail,disabled_buffers,tests/cases/clock_report_disabled_buffers.sdc,$(clock_report_spef_ss),no rising arrival)
+
+# placed cells and area of the core level by kind, against a base layout when one
+# is given. The target builds nothing and fails on a missing input, an unparsed
+# component or a cell of no kind.
+CELL_KINDS_DEF ?= $(calo_core)/5_finish.def
+CELL_KINDS_BASE ?=
+CELL_KINDS_NETLIST ?= $(calo_core)/synth.v
+CELL_KINDS_BASE_NETLIST ?=
+CELL_KINDS_LABELS ?=
+CELL_KINDS_LEFS ?= $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(calo_core_sram_lef) $(calo_core_part_lef)
+cell_kinds = $(PYTHON) flow/calo_core/cell_kinds.py --def $(1) --netlist $(2) $(foreach lef,$(CELL_KINDS_LEFS),--lef $(lef)) \
+    --clock-plan flow/calo_core/clock_plan.csv
+
+.PHONY: cell-kinds cell-kinds-cases
+cell-kinds:
+	@mkdir -p $(calo_core)/reports
+	$(call cell_kinds,$(CELL_KINDS_DEF),$(CELL_KINDS_NETLIST)) $(if $(CELL_KINDS_BASE),--base $(CELL_KINDS_BASE)) \
+	    $(if $(CELL_KINDS_BASE_NETLIST),--base-netlist $(CELL_KINDS_BASE_NETLIST)) \
+	    $(if $(CELL_KINDS_LABELS),--labels $(CELL_KINDS_LABELS)) --out $(calo_core)/reports/cell_kinds.txt
+
+# bad layouts, each with its own small netlist and the kit's cells alone
+cell-kinds-cases:
+	@mkdir -p $(calo_core)
+	@for case in tests/cases/cell_kinds_unknown_master.def tests/cases/cell_kinds_unparsed.def; do \
+	    says=$$(sed -n 's/^# says: //p' $$case); \
+	    if $(PYTHON) flow/calo_core/cell_kinds.py --def $$case --netlist tests/cases/cell_kinds.v \
+	        --lef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef > /dev/null 2> $(calo_core)/cell_kinds_case.log; then \
+	        echo "$$case: passed, but must fail"; exit 1; fi; \
+	    grep -q "$$says" $(calo_core)/cell_kinds_case.log || { cat $(calo_core)/cell_kinds_case.log; \
+	        echo "$$case: failed without '$$says'"; exit 1; }; \
+	    echo "$$case: fails as it must ($$says)"; \
+	done
