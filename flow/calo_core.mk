@@ -541,3 +541,61 @@ cell-kinds-cases:
 	        echo "$$case: failed without '$$says'"; exit 1; }; \
 	    echo "$$case: fails as it must ($$says)"; \
 	done
+
+# the flow's extraction of the routed core level against the sign-off run's, per net
+# and in timing, one timer session per corner and extraction. The target builds
+# nothing and fails on a missing input.
+CORRELATION_OUT ?= $(calo_core)/reports
+CORRELATION_LAYOUT ?= $(calo_core)/5_finish.odb
+CORRELATION_FLOW_SPEF ?= $(calo_core)/5_finish
+CORRELATION_SIGNOFF_SPEF ?= build/signoff/calo_core/parasitics
+CORRELATION_SDC ?= constraints/calo_core.func.sdc
+correlation_tables := $(CORRELATION_OUT)/extraction_correlation
+
+# $(call correlation_timer,FOLDER,CORNER,SOURCE,SPEF)
+correlation_timer = CORNER=$(2) CORRELATION_TABLE=$(1)/$(3)_$(2).tsv LAYOUT=$(CORRELATION_LAYOUT) SPEF=$(4) \
+    SDC=$(CORRELATION_SDC) PART_LIB=build/ecal_part/views/ecal_part_$(2).lib PART_MASTER=ecal_part \
+    LIBRARIES="$(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$(clock_report_corner_$(2)).lib \
+    $(calo_core_sram_lib) build/ecal_part/views/ecal_part_$(2).lib" \
+    $(PNR) flow/calo_core/extraction_correlation.tcl > $(1)/$(3)_$(2).log 2>&1
+
+define correlation_session
+	$(call correlation_timer,$(1),$(2),$(3),$(4)) || { tail -5 $(1)/$(3)_$(2).log; exit 1; }
+	@if grep -E '$(OWN_TIMER_FAULTS)' $(1)/$(3)_$(2).log; then echo "$(1)/$(3)_$(2).log: constraints or parasitics that match nothing"; exit 1; fi
+
+endef
+
+correlation_corners = $(foreach corner,ss ff,--corner $(corner) $(CORRELATION_FLOW_SPEF).$(corner).spef \
+    $(CORRELATION_SIGNOFF_SPEF)/$(clock_report_corner_$(corner)).spef $(1)/flow_$(corner).tsv $(1)/signoff_$(corner).tsv)
+
+.PHONY: extraction-correlation extraction-correlation-cases
+extraction-correlation:
+	@rm -rf $(correlation_tables)
+	@mkdir -p $(correlation_tables)
+	$(foreach corner,ss ff,$(call correlation_session,$(correlation_tables),$(corner),flow,$(CORRELATION_FLOW_SPEF).$(corner).spef) \
+	    $(call correlation_session,$(correlation_tables),$(corner),signoff,$(CORRELATION_SIGNOFF_SPEF)/$(clock_report_corner_$(corner)).spef))
+	$(PYTHON) flow/calo_core/extraction_correlation.py $(call correlation_corners,$(correlation_tables)) \
+	    --out $(CORRELATION_OUT)/extraction_correlation.txt
+
+# bad inputs: a sign-off extraction that is missing, for the timer, and one whose
+# first net's total disagrees with its own capacitances, for the comparison
+correlation_cases := $(CORRELATION_OUT)/extraction_correlation_cases
+correlation_bad_spef := $(correlation_cases)/header_mismatch.spef
+
+extraction-correlation-cases:
+	@rm -rf $(correlation_cases)
+	@mkdir -p $(correlation_cases)
+	@if $(call correlation_timer,$(correlation_cases),ss,missing,$(correlation_cases)/none.spef); then \
+	    echo "missing sign-off extraction: passed, but must fail"; exit 1; fi
+	@grep -q 'missing input' $(correlation_cases)/missing_ss.log || { tail -5 $(correlation_cases)/missing_ss.log; \
+	    echo "missing sign-off extraction: failed without 'missing input'"; exit 1; }
+	@echo "missing sign-off extraction: fails as it must (missing input)"
+	@test -s $(correlation_tables)/flow_ss.tsv || { echo "$(correlation_tables): run make extraction-correlation first"; exit 1; }
+	@awk '!done && /^\*D_NET/ {$$3 = 2 * $$3; done = 1} {print}' $(CORRELATION_SIGNOFF_SPEF)/$(clock_report_corner_ss).spef > $(correlation_bad_spef)
+	@if $(PYTHON) flow/calo_core/extraction_correlation.py --corner ss $(CORRELATION_FLOW_SPEF).ss.spef $(correlation_bad_spef) \
+	    $(correlation_tables)/flow_ss.tsv $(correlation_tables)/signoff_ss.tsv --out $(correlation_cases)/report.txt \
+	    2> $(correlation_cases)/header_mismatch.log; then echo "header mismatch: passed, but must fail"; exit 1; fi
+	@grep -q 'against its header' $(correlation_cases)/header_mismatch.log || { cat $(correlation_cases)/header_mismatch.log; \
+	    echo "header mismatch: failed without 'against its header'"; exit 1; }
+	@echo "header mismatch: fails as it must (against its header)"
+	@rm -f $(correlation_bad_spef)
