@@ -211,10 +211,9 @@ calo_core_place_settings := PLACE_DENSITY GPL_KEEP_OVERFLOW SCAN_CHAINS SCAN_IN_
 # the leaf trees below the branch ends within its skew bound. Each branch end is
 # trimmed once on global routes by a cell of the list, a partition's by the cell
 # in front of its driver, and each partition's pin is aimed its lead ahead of the
-# core registers' mean, the lead that its port budgets need, and further by the
-# 0.03 to 0.09 ns by which extraction set the pins later against the registers than
-# global routes did (runs 802, 901 and 903). The trim keeps the slew within 0.70 ns
-# at ss.
+# core registers' mean, the lead that its port budgets need. The routed stage
+# trims the partitions' ends again on the extracted layout. The trim keeps the
+# slew within 0.70 ns at ss.
 $(calo_core)/%: export CTS_BUF_LIST = sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
 $(calo_core)/%: export CTS_ROOT_BUF = sky130_fd_sc_hd__clkbuf_16
 $(calo_core)/%: export CTS_MAX_SKEW = 0.2
@@ -234,7 +233,6 @@ $(calo_core)/%: export PARTITION_LEADS = u_part0 0.12 u_part1 0.12 u_part2 0.12 
 # lateness, stays within 0.25 ns when extraction moves the pins (runs 903 to 910).
 $(calo_core)/%: export CLOCK_AHEAD = clk_branch_ecal0_port1 0.04 clk_branch_ecal1_port1 0.04 clk_branch_ecal2_port1 0.04 \
     clk_branch_ecal3_port1 0.04 clk_branch_strip_east 0.04 clk_branch_sorter 0.04
-$(calo_core)/%: export CLOCK_ROUTE_LEAD = 0.07
 $(calo_core)/%: export SETUP_SLACK_MARGIN = 0.05
 $(calo_core)/%: export HOLD_SLACK_MARGIN = 0.10
 # routing
@@ -270,8 +268,29 @@ $(calo_core)/%: export DECAP_RESERVE_MIN_SITES = 10
 $(calo_core)/%: export HCAL_MACRO = u_hcal_table0.u_macro
 calo_core_route_settings := ROUTING_LAYER_ADJUSTMENTS MAX_GLOBAL_OVERFLOW ROUTE_SLEW_MARGIN DIODE_CELL ANTENNA_RATIO_MARGIN ANTENNA_BUFFER_CELL \
     DECAP_CELLS DECAP_RADIUS DECAP_TILE DECAP_RESERVE DECAP_CHANNEL_RESERVE DECAP_RESERVE_MIN_SITES HCAL_MACRO \
-    CLOCK_TRIM_CELLS CLOCK_TRIM_PAD_CELLS CLOCK_TRIM_SLEW PARTITION_LEADS CLOCK_AHEAD CLOCK_ROUTE_LEAD \
+    CLOCK_TRIM_CELLS CLOCK_TRIM_PAD_CELLS CLOCK_TRIM_SLEW PARTITION_LEADS CLOCK_AHEAD \
     RCX_RULES_SLOW RCX_RULES_FAST RCX_RULES_TYPICAL LAYOUT_SETTINGS
+
+# repair on the routed layout
+# The routed stage repairs on the flow's extraction to a slew limit below the
+# constraints' by the gap to the sign-off extraction, and trims the partitions'
+# branch ends until each lead lands within the tolerance of its aim. A round of
+# repair that leaves a partition budget under the floor is taken back.
+$(calo_core)/%: export ROUTED_REPAIR = tools/routed_repair.tcl
+$(calo_core)/%: export BUDGET_TABLE = $(calo_core)/partition_budgets.txt
+$(calo_core)/%: export ROUTED_MAX_SLEW = 0.64
+$(calo_core)/%: export ROUTED_HOLD_MARGIN = 0.05
+$(calo_core)/%: export ROUTED_REPAIR_ROUNDS = 4
+$(calo_core)/%: export ROUTED_TRIM_ROUNDS = 3
+$(calo_core)/%: export ROUTED_LEAD_TOLERANCE = 0.03
+$(calo_core)/%: export ROUTED_BUDGET_FLOOR = 0.10
+# Hold repair pads a path with delay cells by the pin that needs them; one that
+# drives a long net would set that net's slew by its weak output.
+$(calo_core)/%: export DELAY_CELL_PATTERN = dlygate|dlymetal|clkdlybuf4s
+$(calo_core)/%: export LONG_NET_LENGTH = 300
+$(calo_core)/%: export LONG_NET_DRIVER = sky130_fd_sc_hd__buf_4
+calo_core_repair_settings := ROUTED_REPAIR BUDGET_TABLE ROUTED_MAX_SLEW ROUTED_HOLD_MARGIN ROUTED_REPAIR_ROUNDS \
+    ROUTED_TRIM_ROUNDS ROUTED_LEAD_TOLERANCE ROUTED_BUDGET_FLOOR DELAY_CELL_PATTERN LONG_NET_LENGTH LONG_NET_DRIVER
 
 # finish
 $(calo_core)/%: export FILL_CELLS = sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 \
@@ -292,6 +311,7 @@ calo_core_cts_scripts := flow/calo_core/3_cts.tcl flow/calo_core/clocks.tcl flow
     flow/calo_core/clock_plan.csv flow/calo_core/checks.tcl \
     flow/calo_core/reports.tcl flow/calo_core/loads.tcl constraints/ecal_part.func.sdc tools/layout_settings.tcl
 calo_core_route_scripts := flow/calo_core/4_route.tcl flow/decap/place.tcl $(calo_core_cts_scripts)
+calo_core_repair_scripts := flow/calo_core/4_repair.tcl flow/calo_core/routed.tcl tools/routed_repair.tcl $(calo_core_cts_scripts)
 
 # synthesis
 $(calo_core)/synth.key: $(calo_core_sram_lib) $(calo_core_sram_lef) $(calo_core_part_lef) \
@@ -340,11 +360,26 @@ $(calo_core)/4_route.key: $(calo_core)/3_cts.odb calo_core-force
 $(calo_core)/4_route.odb: $(calo_core)/4_route.key
 	$(call pnr_stage,flow/calo_core/4_route.tcl,$(calo_core)/logs/4_route.log)
 
-# fill, final checks, netlist and parasitics
-$(calo_core)/5_finish.key: $(calo_core)/4_route.odb calo_core-force
-	$(call stage_key,$(calo_core)/4_route.odb $(calo_core_sdc) flow/calo_core/5_finish.tcl $(calo_core_cts_scripts) \
+# repair and partition trim on the routed layout's extraction
+$(calo_core)/partition_budgets.txt: constraints/ecal_part.func.sdc $(calo_core_part_lef) flow/calo_core/budget_table.py \
+    signoff/checks/port_budgets.py
+	$(PYTHON) flow/calo_core/budget_table.py --sdc constraints/ecal_part.func.sdc --lef $(calo_core_part_lef) --out $@
+
+$(calo_core)/4_repair.key: $(calo_core)/4_route.odb $(calo_core)/partition_budgets.txt calo_core-force
+	$(call stage_key,$(calo_core)/4_route.odb $(calo_core)/partition_budgets.txt $(calo_core_sdc) $(calo_core_repair_scripts) \
 	    $(calo_core_part_signoff_views) tools/flow.mk, \
-	    $(call settings_of,$(calo_core_kit_settings) $(calo_core_route_settings) $(calo_core_finish_settings)))
+	    $(call settings_of,$(calo_core_kit_settings) $(calo_core_place_settings) $(calo_core_cts_settings) \
+	    $(calo_core_route_settings) $(calo_core_repair_settings)))
+
+$(calo_core)/4_repair.odb: $(calo_core)/4_repair.key
+	$(call pnr_stage,flow/calo_core/4_repair.tcl,$(calo_core)/logs/4_repair.log)
+
+# fill, final checks, netlist and parasitics
+$(calo_core)/5_finish.key: $(calo_core)/4_repair.odb calo_core-force
+	$(call stage_key,$(calo_core)/4_repair.odb $(calo_core_sdc) flow/calo_core/5_finish.tcl $(calo_core_cts_scripts) \
+	    $(calo_core_part_signoff_views) tools/flow.mk, \
+	    $(call settings_of,$(calo_core_kit_settings) $(calo_core_route_settings) $(calo_core_repair_settings) \
+	    $(calo_core_finish_settings)))
 
 $(calo_core)/5_finish.odb: $(calo_core)/5_finish.key
 	$(call pnr_stage,flow/calo_core/5_finish.tcl,$(calo_core)/logs/5_finish.log)
@@ -374,9 +409,10 @@ calo_core-congestion:
 
 $(calo_core)/%.def: $(calo_core)/%.odb ;
 
-.PHONY: calo_core-synth calo_core-floorplan calo_core-place calo_core-cts calo_core-route calo_core-finish \
+.PHONY: calo_core-synth calo_core-floorplan calo_core-place calo_core-cts calo_core-route calo_core-repair calo_core-finish \
     calo_core-gds
 calo_core-route: $(calo_core)/4_route.odb
+calo_core-repair: $(calo_core)/4_repair.odb
 calo_core-finish: $(calo_core)/5_finish.odb
 calo_core-gds: $(calo_core)/5_finish.gds
 calo_core-synth: $(calo_core)/synth.v
@@ -599,3 +635,7 @@ extraction-correlation-cases:
 	    echo "header mismatch: failed without 'against its header'"; exit 1; }
 	@echo "header mismatch: fails as it must (against its header)"
 	@rm -f $(correlation_bad_spef)
+
+.PHONY: $(calo_core)/proto.run
+$(calo_core)/proto.run:
+	$(PNR) -log $(calo_core)/logs/proto.log $(PROTO) > /dev/null 2>&1 || { tail -30 $(calo_core)/logs/proto.log; exit 1; }

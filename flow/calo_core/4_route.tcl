@@ -46,7 +46,7 @@ report_stage_timing $reports/4_route_global_first
 # each branch end trimmed once first
 global_route -start_incremental
 set plan [read_clock_plan $::env(CLOCK_PLAN)]
-trim_branch_ends $plan $block [register_latency clk ss] $::env(PARTITION_LEADS) $::env(CLOCK_ROUTE_LEAD) $::env(CLOCK_AHEAD) \
+trim_branch_ends $plan $block [register_latency clk ss] $::env(PARTITION_LEADS) $::env(CLOCK_AHEAD) \
     $::env(CLOCK_TRIM_CELLS) $::env(CLOCK_TRIM_PAD_CELLS) $::env(CLOCK_TRIM_SLEW) $::env(PART_LIB) $::env(PART_LIB_FAST) \
     $reports/4_route_trim.txt
 unset_case_analysis [get_ports $::env(CASE_PORTS)]
@@ -93,6 +93,17 @@ set read_registers [concat [registers_matching $block u_*_table*.read_data*] \
     [registers_matching $block u_*_table*.lookup_data*]]
 set decap_report [place_decaps $block [list clock [clock_leaves $block] sram_read $read_registers \
     neighbor [port_cells $block nbr_*]] [list corridor $corridor] DECAP_]
+
+# Decap is held where it stands. Legalization on the routed layout would push
+# decap out of the read register regions, whose members it is not, and move
+# everything in its way along with it (run 1001).
+set held 0
+foreach inst [$block getInsts] {
+    if {![string match DECAP_* [$inst getName]]} continue
+    $inst setPlacementStatus FIRM
+    incr held
+}
+lappend decap_report "$held decap cells held in place"
 set file [open $reports/4_route_decap.txt w]
 puts $file [join $decap_report "\n"]
 close $file

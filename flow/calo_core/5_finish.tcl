@@ -15,7 +15,7 @@ read_liberty -corner ss $::env(SRAM_LIB)
 read_liberty -corner ff $::env(SRAM_LIB)
 read_liberty -corner ss $::env(PART_LIB)
 read_liberty -corner ff $::env(PART_LIB_FAST)
-read_db $out/4_route.odb
+read_db $out/4_repair.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]

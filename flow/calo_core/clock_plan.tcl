@@ -259,7 +259,7 @@ proc report_branches {rows block part_lib file} {
 # of the trimmed stage's net within the limit. The aim is the core registers'
 # mean, less the lead for a partition, and less a little for the branches whose
 # registers take partition outputs.
-proc trim_branch_ends {rows block target leads allowance ahead cells pad_cells max_slew part_lib part_lib_fast file} {
+proc trim_branch_ends {rows block target leads ahead cells pad_cells max_slew part_lib part_lib_fast file} {
     set out [open $file w]
     puts $out [format "%-26s %-32s %-32s %8s %8s %8s %8s %8s %7s" "branch end" "cells" "trimmed to" "aim" "before" "after" "end" "ff" "share"]
     puts $out "(ns on global routes: the aim, the branch registers' mean before and after, the branch end's output before, at ss, and the registers' mean after at ff)"
@@ -280,7 +280,7 @@ proc trim_branch_ends {rows block target leads allowance ahead cells pad_cells m
             }
             regexp {part([0-9]+)$} $stage -> index
             if {![dict exists $leads u_part$index]} { error "trim: no lead for u_part$index" }
-            set aim [expr {$target - [dict get $leads u_part$index] - $allowance}]
+            set aim [expr {$target - [dict get $leads u_part$index]}]
         }
         set before [end_arrival $block $row $clock $part_lib]
         if {$before eq ""} {
