@@ -18,6 +18,9 @@ OWN_CORE_SOURCES ?= $(OWN_SOURCES)
 OWN_OUT ?= build/own_checks
 OWN_CORE_SDC ?= constraints/calo_core.MODE.sdc
 OWN_BUDGET_SDC ?= constraints/ecal_part.MODE.sdc
+# Every port keeps this much of each budget, the margin that the plan's partition
+# lead windows are drawn for.
+OWN_BUDGET_MARGIN ?= 0.10
 
 # The registers at the two ends of a path across a partition's edge may differ in
 # clock arrival by at most the specification's setup uncertainty, the allowance for
@@ -120,7 +123,8 @@ own-flat-timing: $(own_flat)/sources.txt
 	$(PYTHON) signoff/checks/flat_report.py $(own_flat) --out $(OWN_OUT)/flat_timing.txt
 
 own-budgets: $(own_flat)/sources.txt
-	$(PYTHON) signoff/checks/port_budgets.py $(own_flat) --sdc $(OWN_BUDGET_SDC) --out $(OWN_OUT)/budgets.txt
+	$(PYTHON) signoff/checks/port_budgets.py $(own_flat) --sdc $(OWN_BUDGET_SDC) --margin $(OWN_BUDGET_MARGIN) \
+	    --out $(OWN_OUT)/budgets.txt
 
 own-clock-skew: $(own_flat)/sources.txt
 	$(PYTHON) signoff/checks/clock_skew.py $(own_flat) --limit $(OWN_SKEW_LIMIT) --out $(OWN_OUT)/clock_skew.txt
@@ -209,6 +213,8 @@ endef
 own_flat_case = $(PYTHON) signoff/checks/flat_report.py $(own_cases)/flat --out $(own_cases)/flat_timing.txt
 own_budget_case = $(PYTHON) signoff/checks/port_budgets.py $(own_flat) --sdc tests/cases/own_budgets_tight.MODE.sdc \
     --out $(own_cases)/budgets.txt
+own_budget_margin_case = $(PYTHON) signoff/checks/port_budgets.py $(own_flat) --sdc $(OWN_BUDGET_SDC) --margin 1.0 \
+    --out $(own_cases)/budgets_margin.txt
 own_skew_case = $(PYTHON) signoff/checks/clock_skew.py tests/cases/own_skew_late_partition --limit $(OWN_SKEW_LIMIT) \
     --out $(own_cases)/clock_skew.txt
 own_channel_case = $(call own_floorplan,$(OWN_PARTITION_DEF),$(own_cases)/wide_channel.def,$(own_cases)/channel.txt)
@@ -219,6 +225,7 @@ own-checks-cases: $(own_flat)/sources.txt $(own_loads_table)
 	$(call own_flat_run,$(own_cases)/flat,tests/cases/own_flat_uncertainty.MODE.sdc)
 	$(call own_must_fail,$(own_flat_case),flat_uncertainty,FAIL setup slack)
 	$(call own_must_fail,$(own_budget_case),budgets_tight,budget of 4.000)
+	$(call own_must_fail,$(own_budget_margin_case),budgets_margin,under the margin of 1.000)
 	$(call own_must_fail,$(own_skew_case),skew_late_partition,boundary paths over)
 	$(call own_must_fail,$(own_loads_case),loads_light,against its load of 10.0 fF)
 	$(PYTHON) tests/cases/own_bad_floorplan.py $(OWN_PARTITION_DEF) $(OWN_CORE_DEF) $(own_cases)

@@ -54,6 +54,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("folder", help="folder of the flat timing sessions")
     parser.add_argument("--sdc", required=True, help="the partition's SDC of each mode, with MODE in its name")
+    parser.add_argument("--margin", type=float, default=0.0,
+                        help="least share of each budget, in ns, that every port must keep")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -64,6 +66,7 @@ def main():
              "late shares must stay within the budget, early ones at or above it"]
     faults = []
     unbudgeted = set()
+    least = None
     for session in sources["sessions"]:
         mode, corner = flat_data.split_session(session)
         budgets = read_budgets(args.sdc.replace("MODE", mode))
@@ -102,9 +105,16 @@ def main():
                 elif used is not None and (key not in worst or (used > worst[key][0] if side == "max" else used < worst[key][0])):
                     worst[key] = (used, budget)
         for (name, direction, side, part), (used, budget) in sorted(worst.items()):
+            kept = budget - used if side == "max" else used - budget
+            if least is None or kept < least[0]:
+                least = (kept, "%s/%s %s in %s at %s" % (part, name, "late" if side == "max" else "early", mode, corner))
             if used > budget + TOLERANCE if side == "max" else used < budget - TOLERANCE:
                 faults.append("%s/%s uses %.3f ns against its %s budget of %.3f in %s at %s"
                               % (part, name, used, "late" if side == "max" else "early", budget, mode, corner))
+            elif kept < args.margin - TOLERANCE:
+                faults.append("%s/%s keeps %.3f ns of its %s budget of %.3f in %s at %s, under the margin of %.3f"
+                              % (part, name, kept, "late" if side == "max" else "early", budget, mode, corner,
+                                 args.margin))
 
         lines += ["", "%s at %s, registers' mean clock arrival %s ns" % (
             mode, corner, " ".join("%s %.3f" % (part, means[part]) for part in parts))]
@@ -117,6 +127,10 @@ def main():
                          + " ".join(cells))
 
     faults += ["%s has no budget in the partition's constraints" % name for name in sorted(unbudgeted)]
+    if least is None:
+        faults.append("no port timed against a budget")
+    else:
+        lines += ["", "least share kept: %.3f ns (%s); margin asked %.3f ns" % (least[0], least[1], args.margin)]
     lines.append("")
     lines += ["FAIL %s" % fault for fault in faults] or ["PASS every placement keeps every port budget"]
     text = "\n".join(lines) + "\n"
