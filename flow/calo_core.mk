@@ -272,10 +272,13 @@ calo_core_route_settings := ROUTING_LAYER_ADJUSTMENTS MAX_GLOBAL_OVERFLOW ROUTE_
     RCX_RULES_SLOW RCX_RULES_FAST RCX_RULES_TYPICAL LAYOUT_SETTINGS
 
 # repair on the routed layout
-# The routed stage repairs on the flow's extraction to a slew limit below the
-# constraints' by the gap to the sign-off extraction, and trims the partitions'
-# branch ends until each lead lands within the tolerance of its aim. A round of
-# repair that leaves a partition budget under the floor is taken back.
+# The routed stage repairs on the flow's extraction. On nets of 300 to 600 um the
+# sign-off extraction read slews up to 1/0.852 times the flow's in one net of a
+# hundred (run 1000), so the stage's slew limit is 0.75 ns times 0.852. The
+# partitions' branch ends are trimmed until each lead lands within 0.03 ns of its
+# aim; the two extractions put the partitions' clock pins within 0.01 ns of each
+# other. A round of repair that leaves a partition budget under 0.10 ns, or costs
+# setup, is taken back.
 $(calo_core)/%: export ROUTED_REPAIR = tools/routed_repair.tcl
 $(calo_core)/%: export BUDGET_TABLE = $(calo_core)/partition_budgets.txt
 $(calo_core)/%: export ROUTED_MAX_SLEW = 0.64
@@ -284,13 +287,14 @@ $(calo_core)/%: export ROUTED_REPAIR_ROUNDS = 4
 $(calo_core)/%: export ROUTED_TRIM_ROUNDS = 3
 $(calo_core)/%: export ROUTED_LEAD_TOLERANCE = 0.03
 $(calo_core)/%: export ROUTED_BUDGET_FLOOR = 0.10
-# Hold repair pads a path with delay cells by the pin that needs them; one that
-# drives a long net would set that net's slew by its weak output.
+# Hold cells stand by the pins that need them. A delay cell that drives a net
+# longer than a weak buffer's reach within the slew limit hands its delay to a
+# cell of its kind by the loads and becomes a buffer.
 $(calo_core)/%: export DELAY_CELL_PATTERN = dlygate|dlymetal|clkdlybuf4s
-$(calo_core)/%: export LONG_NET_LENGTH = 300
-$(calo_core)/%: export LONG_NET_DRIVER = sky130_fd_sc_hd__buf_4
+$(calo_core)/%: export DELAY_NET_LENGTH = 300
+$(calo_core)/%: export DELAY_NET_DRIVER = sky130_fd_sc_hd__buf_4
 calo_core_repair_settings := ROUTED_REPAIR BUDGET_TABLE ROUTED_MAX_SLEW ROUTED_HOLD_MARGIN ROUTED_REPAIR_ROUNDS \
-    ROUTED_TRIM_ROUNDS ROUTED_LEAD_TOLERANCE ROUTED_BUDGET_FLOOR DELAY_CELL_PATTERN LONG_NET_LENGTH LONG_NET_DRIVER
+    ROUTED_TRIM_ROUNDS ROUTED_LEAD_TOLERANCE ROUTED_BUDGET_FLOOR DELAY_CELL_PATTERN DELAY_NET_LENGTH DELAY_NET_DRIVER
 
 # finish
 $(calo_core)/%: export FILL_CELLS = sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 \

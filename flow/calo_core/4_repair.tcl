@@ -92,13 +92,13 @@ close $file
 
 # hold cells stand by the pins that need them: a delay cell on a long net hands
 # its delay to a cell by the net's loads
-set long [delay_cells_on_long_nets $block $::env(DELAY_CELL_PATTERN) $::env(LONG_NET_LENGTH)]
+set long [delay_cells_on_long_nets $block $::env(DELAY_CELL_PATTERN) $::env(DELAY_NET_LENGTH)]
 set file [open $reports/4_repair_delay_cells.txt w]
-puts $file "delay cells driving a net over $::env(LONG_NET_LENGTH) um: [llength $long]"
+puts $file "delay cells driving a net over $::env(DELAY_NET_LENGTH) um: [llength $long]"
 foreach entry $long { puts $file [format "%-50s %-40s %8.1f" {*}$entry] }
 if {[llength $long]} {
     global_route -start_incremental
-    set changed [move_delays_to_loads $block $long $::env(LONG_NET_DRIVER)]
+    set changed [move_delays_to_loads $block $long $::env(DELAY_NET_DRIVER)]
     lassign [route_changed_cells $block $changed $::env(DECAP_CELLS) $route_args] removed moved
     puts $file "moved to their loads: [join $changed { }], $removed decap cells removed, [llength $moved] cells legalized"
     if {[set faults [layout_wiring_faults]] > 0} { error "repair: $faults wiring faults after moving delay cells" }
@@ -155,12 +155,12 @@ close $file
 report_branches $plan $block $::env(PART_LIB) $reports/4_repair_branches.txt
 
 # no delay cell drives a long net after the last change
-set long [delay_cells_on_long_nets $block $::env(DELAY_CELL_PATTERN) $::env(LONG_NET_LENGTH)]
+set long [delay_cells_on_long_nets $block $::env(DELAY_CELL_PATTERN) $::env(DELAY_NET_LENGTH)]
 set file [open $reports/4_repair_delay_cells.txt a]
 puts $file "after the repair: [llength $long]"
 foreach entry $long { puts $file [format "%-50s %-40s %8.1f" {*}$entry] }
 close $file
-if {[llength $long]} { error "repair: [llength $long] delay cells drive a net over $::env(LONG_NET_LENGTH) um" }
+if {[llength $long]} { error "repair: [llength $long] delay cells drive a net over $::env(DELAY_NET_LENGTH) um" }
 report_stage_timing $reports/4_repair
 
 write_db $out/4_repair.odb
