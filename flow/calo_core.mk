@@ -203,8 +203,28 @@ $(calo_core)/%: export PADDED_CELLS = sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__a
 # each partition output to 70% of its load in the partition's constraints.
 $(calo_core)/%: export PART_LOAD_SDC = constraints/ecal_part.func.sdc
 $(calo_core)/%: export PART_LOAD_SHARE = 0.7
+# Nets longer than the spacing, and every partition output, are repeated by a
+# fixed cell before repair, and kept as placed. buf_12 reaches 1182 um within
+# the slew limit less the route's margin (make long-nets); buf_16 reaches
+# only 4% further at a third more area per mm, and buf_8 is a quarter slower per
+# mm. The spacing leaves 15% of the reach for detours around the blocks and for
+# legalization. Nets of more loads are left to repair at the same wire length.
+# A partition output whose loads all lie within 100 um, across a channel or to
+# a port buffer at the edge, keeps its direct wire: that is about 0.02 pF, within
+# its share of the smallest output load of the partition's constraints, and a
+# repeater for each of these crowded the channels past their tracks.
+LONG_NET_CELL := sky130_fd_sc_hd__buf_12
+LONG_NET_SPACING := 1000
+LONG_NET_SLEW_MARGIN := 25
+LONG_NET_MAX_LOADS := 16
+LONG_NET_DIRECT_SPAN := 100
+$(calo_core)/%: export LONG_NET_CELL := $(LONG_NET_CELL)
+$(calo_core)/%: export LONG_NET_SPACING := $(LONG_NET_SPACING)
+$(calo_core)/%: export LONG_NET_MAX_LOADS := $(LONG_NET_MAX_LOADS)
+$(calo_core)/%: export LONG_NET_DIRECT_SPAN := $(LONG_NET_DIRECT_SPAN)
 calo_core_place_settings := PLACE_DENSITY GPL_KEEP_OVERFLOW SCAN_CHAINS SCAN_IN_PORT SCAN_OUT_PORT SCAN_LANE_HEIGHT SCAN_LOCKUP_CELL SCAN_HEAD_CHAINS \
-    PORT_BUFFER_CELL PORT_DELAY_CELLS CASE_PORTS TIE_CELL TIE_LOW_PORT TIE_HIGH_PORT TIE_SEPARATION PADDED_CELLS PART_LOAD_SHARE
+    PORT_BUFFER_CELL PORT_DELAY_CELLS CASE_PORTS TIE_CELL TIE_LOW_PORT TIE_HIGH_PORT TIE_SEPARATION PADDED_CELLS PART_LOAD_SHARE \
+    LONG_NET_CELL LONG_NET_SPACING LONG_NET_MAX_LOADS LONG_NET_DIRECT_SPAN
 
 # clock tree and repair
 # The trunks and branches stand in the plan's stage table; the tree builder builds
@@ -310,11 +330,11 @@ calo_core_cts_settings := PART_LOAD_SHARE CASE_PORTS CTS_BUF_LIST CTS_ROOT_BUF C
 calo_core_fp_scripts := flow/calo_core/1_floorplan.tcl flow/calo_core/pins.tcl flow/calo_core/scan.tcl \
     flow/calo_core/checks.tcl
 calo_core_place_scripts := flow/calo_core/2_place.tcl flow/calo_core/scan.tcl flow/calo_core/checks.tcl \
-    flow/calo_core/reports.tcl flow/calo_core/loads.tcl constraints/ecal_part.func.sdc
+    flow/calo_core/reports.tcl flow/calo_core/loads.tcl flow/calo_core/long_nets.tcl constraints/ecal_part.func.sdc
 calo_core_cts_scripts := flow/calo_core/3_cts.tcl flow/calo_core/clocks.tcl flow/calo_core/clock_plan.tcl \
     flow/calo_core/clock_plan.csv flow/calo_core/checks.tcl \
     flow/calo_core/reports.tcl flow/calo_core/loads.tcl constraints/ecal_part.func.sdc tools/layout_settings.tcl
-calo_core_route_scripts := flow/calo_core/4_route.tcl flow/decap/place.tcl $(calo_core_cts_scripts)
+calo_core_route_scripts := flow/calo_core/4_route.tcl flow/calo_core/long_nets.tcl flow/decap/place.tcl $(calo_core_cts_scripts)
 calo_core_repair_scripts := flow/calo_core/4_repair.tcl flow/calo_core/routed.tcl tools/routed_repair.tcl $(calo_core_cts_scripts)
 
 # synthesis
@@ -643,3 +663,33 @@ extraction-correlation-cases:
 .PHONY: $(calo_core)/proto.run
 $(calo_core)/proto.run:
 	$(PNR) -log $(calo_core)/logs/proto.log $(PROTO) > /dev/null 2>&1 || { tail -30 $(calo_core)/logs/proto.log; exit 1; }
+
+# the long nets' rule: the reach of each candidate repeater at ss, with the
+# largest resistance and capacitance per um of the signal layers that long
+# nets take, and the rule's cell and spacing against its reach
+LONG_NET_CANDIDATES := buf_4 buf_6 buf_8 buf_12 buf_16 clkbuf_8 clkbuf_16
+calo_core_long_nets = $(PYTHON) flow/calo_core/long_nets.py --lib $(1) --cells $(LONG_NET_CANDIDATES) \
+    --cell $(2) --spacing $(3) --rc $(FLOW_HOME)/platforms/sky130hd/setRC.tcl --layers met1 met2 met3 met4 \
+    --limit 0.75 --margin $(LONG_NET_SLEW_MARGIN)
+
+.PHONY: long-nets long-nets-cases
+long-nets:
+	$(call calo_core_long_nets,$(SLOW_LIB),$(LONG_NET_CELL),$(LONG_NET_SPACING)) > doc/long_nets.inc.new
+	mv doc/long_nets.inc.new doc/long_nets.inc
+
+# a delay cell as the repeater, a spacing beyond the cell's reach, and the Liberty missing
+# $(call long_nets_must_fail,CASE,LIBERTY,CELL,SPACING,MESSAGE)
+define long_nets_must_fail
+	@mkdir -p $(calo_core)/cases
+	@if $(call calo_core_long_nets,$(2),$(3),$(4)) > /dev/null 2> $(calo_core)/cases/long_nets_$(1).log; then \
+	    echo "long nets, $(1): passed, but must fail"; exit 1; fi
+	@grep -q '$(5)' $(calo_core)/cases/long_nets_$(1).log || { cat $(calo_core)/cases/long_nets_$(1).log; \
+	    echo "long nets, $(1): failed without '$(5)'"; exit 1; }
+	@echo "long nets, $(1): fails as it must ($(5))"
+
+endef
+
+long-nets-cases:
+	$(call long_nets_must_fail,delay_cell,$(SLOW_LIB),sky130_fd_sc_hd__dlygate4sd3_1,$(LONG_NET_SPACING),beyond the reach)
+	$(call long_nets_must_fail,spacing,$(SLOW_LIB),$(LONG_NET_CELL),1500,beyond the reach)
+	$(call long_nets_must_fail,missing_liberty,$(calo_core)/cases/none.lib,$(LONG_NET_CELL),$(LONG_NET_SPACING),missing Liberty)

@@ -2,6 +2,7 @@ set scripts [file dirname [info script]]
 source $scripts/checks.tcl
 source $scripts/loads.tcl
 source $scripts/scan.tcl
+source $scripts/long_nets.tcl
 set out $::env(RESULTS_DIR)
 set reports $::env(REPORTS_DIR)
 file mkdir $reports
@@ -87,10 +88,14 @@ foreach port [$block getBTerms] {
 }
 puts "place: [llength $port_buffers] port buffers in line with their pins"
 
+# long nets and partition outputs
+repeat_long_nets $::env(LONG_NET_CELL) $::env(LONG_NET_SPACING) $::env(LONG_NET_MAX_LOADS) $::env(LONG_NET_DIRECT_SPAN) \
+    $::env(MACRO_HALO) $reports/2_place_long_nets.tsv
+
 # placement repair
 estimate_parasitics -placement
 limit_partition_loads
-repair_design
+repair_design -max_wire_length $::env(LONG_NET_SPACING)
 repair_tie_fanout -separation $::env(TIE_SEPARATION) $::env(TIE_LOW_PORT)
 repair_tie_fanout -separation $::env(TIE_SEPARATION) $::env(TIE_HIGH_PORT)
 

@@ -4,6 +4,7 @@ source $scripts/loads.tcl
 source $scripts/reports.tcl
 source $scripts/clocks.tcl
 source $scripts/clock_plan.tcl
+source $scripts/long_nets.tcl
 source /opt/signoff/sdc.tcl
 set out $::env(RESULTS_DIR)
 set reports $::env(REPORTS_DIR)
@@ -63,7 +64,10 @@ check_placement -verbose
 global_connect
 
 # antennas, with the tables' inputs given a gate area in the run's copy of their
-# abstract; the diodes load their nets, so the limits are repaired once more
+# abstract; the diodes load their nets, so the limits are repaired once more.
+# The repair gives kept nets no diodes, so the long nets' chains keep only
+# their cells from here on.
+release_long_nets
 repair_antennas $::env(DIODE_CELL) -ratio_margin $::env(ANTENNA_RATIO_MARGIN)
 global_route -start_incremental
 unset_case_analysis [get_ports $::env(CASE_PORTS)]
