@@ -172,6 +172,8 @@ calo_core_floorplan_settings := PLACE_SITE RECEIVER_X PART_NOTCH_MARGIN PART_CHA
 # placement
 $(calo_core)/%: export PLACE_DENSITY = 0.55
 $(calo_core)/%: export GPL_KEEP_OVERFLOW = 0
+$(calo_core)/%: export TAGS_INSTANCE = u_tags
+$(calo_core)/%: export TAGS_REGION_SIZE = 60
 $(calo_core)/%: export SCAN_CHAINS = 8
 $(calo_core)/%: export SCAN_IN_PORT = scan_in
 $(calo_core)/%: export SCAN_OUT_PORT = scan_out
@@ -222,7 +224,7 @@ $(calo_core)/%: export LONG_NET_CELL := $(LONG_NET_CELL)
 $(calo_core)/%: export LONG_NET_SPACING := $(LONG_NET_SPACING)
 $(calo_core)/%: export LONG_NET_MAX_LOADS := $(LONG_NET_MAX_LOADS)
 $(calo_core)/%: export LONG_NET_DIRECT_SPAN := $(LONG_NET_DIRECT_SPAN)
-calo_core_place_settings := PLACE_DENSITY GPL_KEEP_OVERFLOW SCAN_CHAINS SCAN_IN_PORT SCAN_OUT_PORT SCAN_LANE_HEIGHT SCAN_LOCKUP_CELL SCAN_HEAD_CHAINS \
+calo_core_place_settings := PLACE_DENSITY GPL_KEEP_OVERFLOW TAGS_INSTANCE TAGS_REGION_SIZE SCAN_CHAINS SCAN_IN_PORT SCAN_OUT_PORT SCAN_LANE_HEIGHT SCAN_LOCKUP_CELL SCAN_HEAD_CHAINS \
     PORT_BUFFER_CELL PORT_DELAY_CELLS CASE_PORTS TIE_CELL TIE_LOW_PORT TIE_HIGH_PORT TIE_SEPARATION PADDED_CELLS PART_LOAD_SHARE \
     LONG_NET_CELL LONG_NET_SPACING LONG_NET_MAX_LOADS LONG_NET_DIRECT_SPAN
 
@@ -258,7 +260,11 @@ $(calo_core)/%: export HOLD_SLACK_MARGIN = 0.10
 # routing
 # Global routing cuts a share of the lower layers' tracks for pin access and
 # leaves the upper ones whole; the stage stops on any overflow that is left.
-$(calo_core)/%: export ROUTING_LAYER_ADJUSTMENTS = met1 0.3 met2 0.2 met3 0 met4 0 met5 0
+# At placement densities of 0.50 to 0.60 every gcell edge that overflowed or was
+# full in the control strip lay on met1 or met2, one track short, while met3 to
+# met5 stayed under a quarter used. With cuts of 0.2 and 0.1 the detailed router
+# still finishes without violations at all four densities.
+$(calo_core)/%: export ROUTING_LAYER_ADJUSTMENTS = met1 0.2 met2 0.1 met3 0 met4 0 met5 0
 $(calo_core)/%: export MAX_GLOBAL_OVERFLOW = 0
 # Extraction read up to 0.79 ns where global routes gave a net under the 0.75 ns
 # limit (run 902), 0.751 ns after a margin of a tenth (run 906) and 0.82 ns after

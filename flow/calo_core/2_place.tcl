@@ -24,10 +24,33 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# crossing tags in the control strip
+# The tags serve the lookups, sorter and formatter of the strip, but card_first
+# enters at the receiver's corner. At densities of 0.58 and 0.60 the timing
+# weights on their lookup selects drew them with their logic, about 250 cells,
+# into the east margin at that corner, where global routing overflowed on met1
+# and met2. A region holds their registers at the tables' east edge below the
+# read registers of table 2, in global placement only: as a fence in
+# legalization it piled the strip's logic up along its edge.
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $::env(SRAM_MASTER) && [string match "*ecal_table2*" [$inst getName]]} {
+        set table [$inst getBBox]
+    }
+}
+set tags_size [expr {round($::env(TAGS_REGION_SIZE) * $dbu)}]
+set tags_y [expr {[$table yMin] - round(($::env(MACRO_HALO) + $::env(READ_REGISTER_DEPTH)) * $dbu) - $tags_size}]
+set tags_region [odb::dbRegion_create $block $::env(TAGS_INSTANCE)]
+$tags_region setRegionType INCLUSIVE
+odb::dbBox_create $tags_region [expr {[$table xMax] - $tags_size}] $tags_y [$table xMax] [expr {$tags_y + $tags_size}]
+foreach inst [$block getInsts] {
+    if {[string match "$::env(TAGS_INSTANCE).*" [$inst getName]]} { $tags_region addInst $inst }
+}
+
 # first global placement, weighted by timing; the placer's trial buffers and
 # sizes are not kept, since the repair below buffers the nets that break a limit
 global_placement -timing_driven -keep_resize_below_overflow $::env(GPL_KEEP_OVERFLOW) \
     -density $::env(PLACE_DENSITY)
+odb::dbRegion_destroy $tags_region
 
 # The blockages between the ECAL tables and the partition column keep the
 # strip's logic out of those rows in global placement only. Repair buffers may
