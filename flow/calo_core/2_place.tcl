@@ -46,20 +46,35 @@ foreach inst [$block getInsts] {
     if {[string match "$::env(TAGS_INSTANCE).*" [$inst getName]]} { $tags_region addInst $inst }
 }
 
+# strip's mouth on the channel beside the tables
+# Between tables 1 and 2 the channel beside the tables opens to the strip, and
+# at 0.60 the strip's logic filled that mouth, where the strip's wires turn east
+# to the partition column, and met1 and met2 overflowed there. Global placement
+# fills it to a lower density.
+set column_x [tcl::mathfunc::min {*}[lmap inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $::env(PART_MASTER)} continue
+    [$inst getBBox] xMin
+}]]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $::env(SRAM_MASTER) && [string match "*ecal_table1*" [$inst getName]]} {
+        set south [$inst getBBox]
+    }
+}
+set mouth_blockage [create_blockage -region [list [expr {([$table xMax] / double($dbu)) + $::env(MACRO_HALO)}] \
+    [expr {[$south yMax] / double($dbu) + $::env(CHANNEL_MOUTH)}] [expr {$column_x / double($dbu) - $::env(MACRO_HALO)}] \
+    [expr {[$table yMin] / double($dbu) - $::env(CHANNEL_MOUTH)}]] -max_density $::env(STRIP_MOUTH_DENSITY)]
+
 # first global placement, weighted by timing; the placer's trial buffers and
 # sizes are not kept, since the repair below buffers the nets that break a limit
 global_placement -timing_driven -keep_resize_below_overflow $::env(GPL_KEEP_OVERFLOW) \
     -density $::env(PLACE_DENSITY)
 odb::dbRegion_destroy $tags_region
+odb::dbBlockage_destroy $mouth_blockage
 
 # The blockages between the ECAL tables and the partition column keep the
 # strip's logic out of those rows in global placement only. Repair buffers may
 # use them after it, and decap fills the rest at the rows' own reserve, where it
 # serves the partitions and the tables.
-set column_x [lindex [lsort -integer [lmap inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne $::env(PART_MASTER)} continue
-    [$inst getBBox] xMin
-}]] 0]
 set freed 0
 foreach blockage [$block getBlockages] {
     if {![$blockage isSoft] || [[$blockage getBBox] xMax] > $column_x} continue
@@ -79,7 +94,9 @@ buffer_ports -inputs -outputs -buffer_cell $::env(PORT_BUFFER_CELL)
 
 # port buffers in line with their pins, on the nearest rows inside the L, so that
 # the dense edges keep straight wires. Timing repair would take them out or move
-# them along late paths, so they are kept as they are and locked once legal.
+# them along late paths, and the placement's own improvement drew the buffers of
+# outputs fed by a repeater chain up to 400 um toward it, so they are kept as
+# they are and locked once legal.
 # The inputs that reach a partition across a few microns take a slower cell in
 # place of the buffer, for the partition's early input budget.
 set core [$block getCoreArea]
@@ -128,9 +145,9 @@ read_sdc $::env(SDC_FILE)
 # legal placement
 set_placement_padding -masters $::env(PADDED_CELLS) -left 1 -right 1
 detailed_placement
+foreach inst $port_buffers { $inst setPlacementStatus LOCKED }
 improve_placement
 check_placement -verbose
-foreach inst $port_buffers { $inst setPlacementStatus LOCKED }
 global_connect
 
 # timing at the slow corner on placement parasitics
