@@ -530,6 +530,14 @@ recorded in ``4_route_trim.txt`` with the arrival at ff. A trim over a tenth
 of the branch end's arrival means the plan needs mending. There are no other
 delay stages and no search among feeds.
 
+The routed stage trims the partitions' ends once more, on the flow's
+extraction of the routed layout, with the same pairs of cells. Each changed
+cell keeps its place: decap under a wider cell is taken out, every other cell
+is held, and only the nets on the changed cells' pins are routed again. Since
+a partition's delay cell hangs on the trunk's net, every branch end is timed
+again after each round, and the rounds go on until every lead lies within
+0.03 ns of its aim (``4_repair_trim.txt``, ``4_repair_branches.txt``).
+
 Partition lead
 ^^^^^^^^^^^^^^
 
@@ -581,11 +589,10 @@ launched in the partition below, so all four partitions take one lead, and
 the neighbor exchange then sees only the partitions' own spread. The
 registers that take a partition's outputs stand behind the boundary by the
 lead, so the skew across the partitions' edges is the lead and the core
-branches' lateness against the mean. Extraction set the partitions' pins
-0.02 to 0.11 ns later against the core registers than global routes did (runs
-802, 901, 903 and 910), so the trim aims 0.07 ns further ahead
-(``CLOCK_ROUTE_LEAD``), and each lead lands within about 0.05 ns of its aim.
-The lead is 0.12 ns at ss after extraction, so 0.07 to 0.17 ns, and the
+branches' lateness against the mean. The partitions are trimmed to their
+lead on the extracted layout, where the sign-off extraction puts their pins
+within 0.01 ns of the flow's (run 1000), so no allowance for extraction is
+aimed. The lead is 0.12 ns at ss, so 0.09 to 0.15 ns, and the
 branches that take partition outputs aim 0.04 ns ahead of the mean, so that
 the skew across the edges keeps under 0.25 ns. That is below ``u_part0``'s
 window of run 803, whose floor was its ``row_below_in`` early margin at ff. Its
@@ -1736,6 +1743,83 @@ chips and the board trace. For hold, the driving chip keeps
 -0.5 ns), so even with the receiving chip's clock 0.5 ns late and a trace of
 no delay, the data changes no earlier than the receiving chip's own edge.
 That is the receiving chip's input minimum of 0.0 ns on ``nbr_south_data``.
+
+Closing the core level
+----------------------
+
+The core level is repaired ahead of routing on placement estimates and global
+routes, and once more on its routed and extracted layout. Long nets are
+buffered by a rule before any repair, so that their timing does not depend on
+what repair picks.
+
+Long nets
+^^^^^^^^^
+
+A repeater chain is the long net's rule: one cell and one spacing. Each
+candidate's reach is the longest wire at whose far end the slew stays within
+the 0.75 ns limit less the 25% that repair keeps in hand on global routes,
+driven at the full limit, with the largest resistance (met1 and met2, 0.893
+ohm/um) and capacitance (met3, 0.215 fF/um) of the lower four layers
+(``make long-nets``).
+
+.. include:: long_nets.inc
+
+``buf_12`` is the cell: it is a quarter faster per mm than ``buf_8`` for 6%
+more area, and ``buf_16`` reaches only 4% further for a third more area. The
+spacing is 1000 um, which leaves 15% of the reach for detours round the
+blocks and for legalization. After the scan chains and port buffers, every
+signal net whose farthest load lies over 1000 um from its driver gets a
+``buf_12`` by the driver and more at most 1000 um apart along the way to its
+loads. Loads within 1000 um of the driver stay on its net, and farther ones
+are grouped 250 um across, each group with a chain of its own. A long input's
+port buffer becomes ``buf_12`` and is the chain's first repeater (the scan
+inputs keep ``buf_2``, for the partitions' ``scan_in`` early budget). Every
+partition output whose loads lie more than 100 um away, across more than a
+channel, gets a ``buf_12`` beside its pin, so that outputs such as
+``scan_out`` no longer depend on what repair puts on their wires. The five
+nets of more than 16 loads are left to repair at the same wire length. The
+chains are kept through every repair ahead of routing and are let go for
+antenna repair. At 0.55 the rule repeats 743 nets with 1,210 cells, 151 of
+them partition outputs.
+
+Routed stage
+^^^^^^^^^^^^
+
+The routed stage (``4_repair``) reads the routed layout, extracts it at ss
+(maximum RC) and ff (minimum RC), and works in three steps, each of which
+changes cells in place and routes again only the nets on their pins.
+
+#. The partitions' branch ends are trimmed on the extraction (see Trim) until
+   every lead lies within 0.03 ns of its aim.
+#. A delay cell that drives a net of over 300 um, which a hold repair on
+   global routes can leave, hands its delay to a cell of its kind placed by
+   the net's loads and becomes a ``buf_4``. Hold cells then stand by the pins
+   that need them, and no weak output drives a long net.
+#. Repair rounds, at most four, each on what fails at that point: setup at ss,
+   hold at ff, and slew, load and fanout limits. A round reroutes only what it
+   changed and extracts again. It is kept only if no partition budget falls
+   under 0.10 ns (or under its value before the round), setup does not get
+   worse where it repaired a limit, and it mends something. Otherwise it is
+   taken back with its wiring and parasitics.
+
+The stage's slew limit is 0.64 ns. The flow's extraction reads more
+capacitance than the sign-off command's on short nets and less coupling on
+long ones (run 1000). On nets of 300 to 600 um the sign-off extraction's slew
+exceeded the flow's by up to 1/0.852 on one net in a hundred, so 0.75 ns times
+0.852 covers that, and the long nets' rule keeps the rest of the tail (down
+to 0.760) under the limit. Every partition budget is measured at this level
+after each round, as the flat budget check counts it, with the partition's
+tree from its views. Decap is held in place once the route stage has placed
+it, and only a cell that the trim widens takes the decap under it away. New
+cells go into the tenth of each tile's free sites that the decap fill keeps
+(half in the channels). The finish stage still stops on any slew over
+0.75 ns on the flow's extraction.
+
+Repair on global routes keeps a quarter of the slew limit in hand
+(``ROUTE_SLEW_MARGIN``), as the long nets' rule assumes. With the routed
+stage a tenth served at 0.50 (sign-off's slack and electrical steps passed),
+but the three layouts below were built with a quarter, and the margin is
+left there until all three pass with less.
 
 RTL freeze
 ----------
