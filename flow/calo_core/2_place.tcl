@@ -50,7 +50,9 @@ foreach inst [$block getInsts] {
 # Between tables 1 and 2 the channel beside the tables opens to the strip, and
 # at 0.60 the strip's logic filled that mouth, where the strip's wires turn east
 # to the partition column, and met1 and met2 overflowed there. Global placement
-# fills it to a lower density.
+# keeps the east part of the mouth free, as it does the channel beside the
+# tables; a partial blockage over the whole mouth pushed the card inputs' port
+# cells out of the margin east of the column in legalization.
 set column_x [tcl::mathfunc::min {*}[lmap inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $::env(PART_MASTER)} continue
     [$inst getBBox] xMin
@@ -60,9 +62,12 @@ foreach inst [$block getInsts] {
         set south [$inst getBBox]
     }
 }
-set mouth_blockage [create_blockage -region [list [expr {([$table xMax] / double($dbu)) + $::env(MACRO_HALO)}] \
-    [expr {[$south yMax] / double($dbu) + $::env(CHANNEL_MOUTH)}] [expr {$column_x / double($dbu) - $::env(MACRO_HALO)}] \
-    [expr {[$table yMin] / double($dbu) - $::env(CHANNEL_MOUTH)}]] -max_density $::env(STRIP_MOUTH_DENSITY)]
+set halo [expr {round($::env(MACRO_HALO) * $dbu)}]
+set mouth [expr {round($::env(CHANNEL_MOUTH) * $dbu)}]
+set mouth_x1 [expr {$column_x - $halo - round(($column_x - 2 * $halo - [$table xMax]) * $::env(STRIP_MOUTH_SHARE))}]
+set mouth_blockage [odb::dbBlockage_create $block $mouth_x1 [expr {[$south yMax] + $mouth}] [expr {$column_x - $halo}] \
+    [expr {[$table yMin] - $mouth}]]
+$mouth_blockage setSoft
 
 # first global placement, weighted by timing; the placer's trial buffers and
 # sizes are not kept, since the repair below buffers the nets that break a limit

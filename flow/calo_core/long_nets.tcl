@@ -12,9 +12,7 @@ proc long_net_pin_point {iterm} {
 # A point that falls on a block, the notch or outside the core is moved to the
 # nearest place beside it, so that legalization does not carry the repeater far.
 # Off a block it moves only east or west: the channels between the partitions
-# are left to the wires that run along them. Off a partition it moves west,
-# since the 30 um margin east of the column holds the card inputs' port cells,
-# which repeaters there pushed onto the rows above the column.
+# are left to the wires that run along them.
 proc long_net_free_point {point keepouts core} {
     lassign $point x y
     for {set round 0} {$round < 4} {incr round} {
@@ -22,8 +20,7 @@ proc long_net_free_point {point keepouts core} {
         foreach box $keepouts {
             lassign $box x1 y1 x2 y2 block
             if {$x <= $x1 || $x >= $x2 || $y <= $y1 || $y >= $y2} continue
-            set sides [list [expr {$x - $x1}] left]
-            if {$block != 2} { lappend sides [expr {$x2 - $x}] right }
+            set sides [list [expr {$x - $x1}] left [expr {$x2 - $x}] right]
             if {!$block} { lappend sides [expr {$y - $y1}] bottom [expr {$y2 - $y}] top }
             switch [lindex [lsort -integer -stride 2 -index 0 $sides] 1] {
                 left { set x $x1 }
@@ -94,9 +91,8 @@ proc repeat_long_nets {cell spacing max_loads direct_span halo report} {
     foreach inst [$block getInsts] {
         if {![[$inst getMaster] isBlock]} continue
         set box [$inst getBBox]
-        set kind [expr {[[$inst getMaster] getName] eq $::env(PART_MASTER) ? 2 : 1}]
         lappend keepouts [list [expr {[$box xMin] - $gap}] [expr {[$box yMin] - $gap}] [expr {[$box xMax] + $gap}] \
-            [expr {[$box yMax] + $gap}] $kind]
+            [expr {[$box yMax] + $gap}] 1]
     }
     set die [$block getDieArea]
     lappend keepouts [list [expr {round($::env(RECEIVER_X) * $dbu) - $gap}] [expr {[$die yMax] / 2 - $gap}] \
