@@ -87,6 +87,11 @@ buffer_ports -inputs -outputs -buffer_cell $::env(PORT_BUFFER_CELL)
 set core [$block getCoreArea]
 set notch_x [expr {round($::env(RECEIVER_X) * $dbu) - ([$core xMin] - [[$block getDieArea] xMin])}]
 set notch_y [expr {[[$block getDieArea] yMax] / 2 - ([$core yMin] - [[$block getDieArea] yMin])}]
+set row_spans [dict create]
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    dict lappend row_spans [$box yMin] [list [$box xMin] [$box xMax] [[$row getSite] getWidth]]
+}
 set port_buffers {}
 foreach port [$block getBTerms] {
     set net [$port getNet]
@@ -106,6 +111,20 @@ foreach port [$block getBTerms] {
     if {$over_x > 0 && $over_y > 0} {
         if {$over_x < $over_y} { incr x [expr {-$over_x}] } else { incr y [expr {-$over_y}] }
     }
+
+    # On the sites of the nearest row: a buffer that stood past a row's end, as
+    # those at the notch did by 0.44 um, left legalization free to carry the
+    # whole edge's buffers away from their pins.
+    set y [expr {[$core yMin] + round(double($y - [$core yMin]) / $height) * $height}]
+    if {![dict exists $row_spans $y]} { error "place: no row at [expr {double($y) / $dbu}] for [$inst getName]" }
+    set spans [lsort -integer -index 0 [dict get $row_spans $y]]
+    set span [lindex $spans 0]
+    foreach candidate $spans {
+        if {[lindex $candidate 0] <= $x} { set span $candidate }
+    }
+    lassign $span start end site
+    set x [expr {min(max($x, $start), $end - $width)}]
+    set x [expr {$start + ($x - $start) / $site * $site}]
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
     $inst setDoNotTouch 1
