@@ -46,20 +46,39 @@ foreach inst [$block getInsts] {
     if {[string match "$::env(TAGS_INSTANCE).*" [$inst getName]]} { $tags_region addInst $inst }
 }
 
+# strip's mouth on the channel beside the tables
+# Between tables 1 and 2 the channel beside the tables opens to the strip, and
+# at 0.60 the strip's logic filled that mouth, where the strip's wires turn east
+# to the partition column, and met1 and met2 overflowed there. Global placement
+# keeps the east half of the mouth free, as it does the channel beside the
+# tables.
+set column_x [tcl::mathfunc::min {*}[lmap inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $::env(PART_MASTER)} continue
+    [$inst getBBox] xMin
+}]]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $::env(SRAM_MASTER) && [string match "*ecal_table1*" [$inst getName]]} {
+        set south [$inst getBBox]
+    }
+}
+set halo [expr {round($::env(MACRO_HALO) * $dbu)}]
+set mouth [expr {round($::env(CHANNEL_MOUTH) * $dbu)}]
+set mouth_x1 [expr {$column_x - $halo - round(($column_x - 2 * $halo - [$table xMax]) * $::env(STRIP_MOUTH_SHARE))}]
+set mouth_blockage [odb::dbBlockage_create $block $mouth_x1 [expr {[$south yMax] + $mouth}] [expr {$column_x - $halo}] \
+    [expr {[$table yMin] - $mouth}]]
+$mouth_blockage setSoft
+
 # first global placement, weighted by timing; the placer's trial buffers and
 # sizes are not kept, since the repair below buffers the nets that break a limit
 global_placement -timing_driven -keep_resize_below_overflow $::env(GPL_KEEP_OVERFLOW) \
     -density $::env(PLACE_DENSITY)
 odb::dbRegion_destroy $tags_region
+odb::dbBlockage_destroy $mouth_blockage
 
 # The blockages between the ECAL tables and the partition column keep the
 # strip's logic out of those rows in global placement only. Repair buffers may
 # use them after it, and decap fills the rest at the rows' own reserve, where it
 # serves the partitions and the tables.
-set column_x [lindex [lsort -integer [lmap inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne $::env(PART_MASTER)} continue
-    [$inst getBBox] xMin
-}]] 0]
 set freed 0
 foreach blockage [$block getBlockages] {
     if {![$blockage isSoft] || [[$blockage getBBox] xMax] > $column_x} continue
