@@ -111,6 +111,12 @@ foreach row [$block getRows] {
     set box [$row getBBox]
     dict lappend row_spans [$box yMin] [list [$box xMin] [$box xMax] [[$row getSite] getWidth]]
 }
+set taken [dict create]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "CORE_WELLTAP"} continue
+    set box [$inst getBBox]
+    dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
+}
 set port_buffers {}
 foreach port [$block getBTerms] {
     set net [$port getNet]
@@ -131,21 +137,38 @@ foreach port [$block getBTerms] {
         if {$over_x < $over_y} { incr x [expr {-$over_x}] } else { incr y [expr {-$over_y}] }
     }
 
-    # On the sites of the nearest row: a buffer that stood past a row's end, as
-    # those at the notch did by 0.44 um, left legalization free to carry the
-    # whole edge's buffers away from their pins.
-    set y [expr {[$core yMin] + round(double($y - [$core yMin]) / $height) * $height}]
-    if {![dict exists $row_spans $y]} { error "place: no row at [expr {double($y) / $dbu}] for [$inst getName]" }
-    set spans [lsort -integer -index 0 [dict get $row_spans $y]]
-    set span [lindex $spans 0]
-    foreach candidate $spans {
-        if {[lindex $candidate 0] <= $x} { set span $candidate }
+    # Each buffer takes the free sites nearest that point, rows and taps
+    # counted, and is locked there. Left to legalization, the buffers at the
+    # notch stood 0.44 um past their rows' end, and in some placements the whole
+    # edge's buffers were carried off the margin east of the column.
+    set row_y [expr {[$core yMin] + round(double($y - [$core yMin]) / $height) * $height}]
+    set found 0
+    foreach row_step {0 -1 1 -2 2 -3 3} {
+        set y [expr {$row_y + $row_step * $height}]
+        if {![dict exists $row_spans $y]} continue
+        set spans [lsort -integer -index 0 [dict get $row_spans $y]]
+        set span [lindex $spans 0]
+        foreach candidate $spans {
+            if {[lindex $candidate 0] <= $x} { set span $candidate }
+        }
+        lassign $span start end site
+        set base [expr {min(max($x, $start), $end - $width)}]
+        set base [expr {$start + ($base - $start) / $site * $site}]
+        for {set step 0} {$step < 400 && !$found} {incr step} {
+            set try [expr {$base + ($step % 2 ? -1 : 1) * (($step + 1) / 2) * $site}]
+            if {$try < $start || $try + $width > $end} continue
+            set free 1
+            foreach span [expr {[dict exists $taken $y] ? [dict get $taken $y] : {}}] {
+                if {$try < [lindex $span 1] && $try + $width > [lindex $span 0]} { set free 0; break }
+            }
+            if {$free} { set found 1; set x $try }
+        }
+        if {$found} break
     }
-    lassign $span start end site
-    set x [expr {min(max($x, $start), $end - $width)}]
-    set x [expr {$start + ($x - $start) / $site * $site}]
+    if {!$found} { error "place: no free sites near [$port getName] for its buffer" }
+    dict lappend taken $y [list $x [expr {$x + $width}]]
     $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
+    $inst setPlacementStatus LOCKED
     $inst setDoNotTouch 1
     lappend port_buffers $inst
 }

@@ -175,6 +175,7 @@ proc repeat_long_nets {cell spacing max_loads direct_span halo report} {
             $driver_inst setDoNotTouch 0
             $driver_inst swapMaster $master
             $driver_inst setDoNotTouch 1
+            $driver_inst setPlacementStatus PLACED
             incr swapped
         }
 
