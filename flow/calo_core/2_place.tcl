@@ -109,7 +109,7 @@ set notch_y [expr {[[$block getDieArea] yMax] / 2 - ([$core yMin] - [[$block get
 set row_spans [dict create]
 foreach row [$block getRows] {
     set box [$row getBBox]
-    dict lappend row_spans [$box yMin] [list [$box xMin] [$box xMax] [[$row getSite] getWidth]]
+    dict lappend row_spans [$box yMin] [list [$box xMin] [$box xMax] [[$row getSite] getWidth] [$row getOrient]]
 }
 set taken [dict create]
 foreach inst [$block getInsts] {
@@ -151,7 +151,7 @@ foreach port [$block getBTerms] {
         foreach candidate $spans {
             if {[lindex $candidate 0] <= $x} { set span $candidate }
         }
-        lassign $span start end site
+        lassign $span start end site orient
         set base [expr {min(max($x, $start), $end - $width)}]
         set base [expr {$start + ($base - $start) / $site * $site}]
         for {set step 0} {$step < 400 && !$found} {incr step} {
@@ -167,6 +167,7 @@ foreach port [$block getBTerms] {
     }
     if {!$found} { error "place: no free sites near [$port getName] for its buffer" }
     dict lappend taken $y [list $x [expr {$x + $width}]]
+    $inst setOrient $orient
     $inst setLocation $x $y
     $inst setPlacementStatus LOCKED
     $inst setDoNotTouch 1
