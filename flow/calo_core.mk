@@ -464,7 +464,7 @@ calo_core_lefs := --lef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef
 
 # checks of CI, each a target of its own
 .PHONY: ci-calo_core ci-calo_core-flow ci-calo_core-early ci-calo_core-floorplan
-ci-calo_core: ci-calo_core-flow ci-calo_core-early ci-calo_core-floorplan
+ci-calo_core: ci-calo_core-flow ci-calo_core-early ci-calo_core-floorplan long-nets-cases cell-kinds-cases
 
 ci-calo_core-flow: $(calo_core)/2_place.odb
 
