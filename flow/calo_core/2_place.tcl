@@ -137,10 +137,13 @@ foreach port [$block getBTerms] {
         if {$over_x < $over_y} { incr x [expr {-$over_x}] } else { incr y [expr {-$over_y}] }
     }
 
-    # Each buffer takes the free sites nearest that point, rows and taps
-    # counted, and is locked there. Left to legalization, the buffers at the
-    # notch stood 0.44 um past their rows' end, and in some placements the whole
-    # edge's buffers were carried off the margin east of the column.
+    # A buffer of a pin on the notch's west edge takes the free sites nearest
+    # that point, rows and taps counted, and is locked there: left to
+    # legalization from 0.44 um past their rows' end, those buffers were carried
+    # off the margin east of the column in some placements. The others stand on
+    # the nearest row and are legalized with the rest, which spreads the dense
+    # edges over a few rows.
+    set on_notch [expr {abs(([$box xMin] + [$box xMax]) / 2 - round($::env(RECEIVER_X) * $dbu)) < $dbu}]
     set row_y [expr {[$core yMin] + round(double($y - [$core yMin]) / $height) * $height}]
     set found 0
     foreach row_step {0 -1 1 -2 2 -3 3} {
@@ -154,6 +157,11 @@ foreach port [$block getBTerms] {
         lassign $span start end site orient
         set base [expr {min(max($x, $start), $end - $width)}]
         set base [expr {$start + ($base - $start) / $site * $site}]
+        if {!$on_notch} {
+            set x $base
+            set found 1
+            break
+        }
         for {set step 0} {$step < 400 && !$found} {incr step} {
             set try [expr {$base + ($step % 2 ? -1 : 1) * (($step + 1) / 2) * $site}]
             if {$try < $start || $try + $width > $end} continue
@@ -169,7 +177,7 @@ foreach port [$block getBTerms] {
     dict lappend taken $y [list $x [expr {$x + $width}]]
     $inst setOrient $orient
     $inst setLocation $x $y
-    $inst setPlacementStatus LOCKED
+    $inst setPlacementStatus [expr {$on_notch ? "LOCKED" : "PLACED"}]
     $inst setDoNotTouch 1
     lappend port_buffers $inst
 }
