@@ -61,21 +61,23 @@ extract_corners $out
 routed_limits
 report_stage_timing $reports/4_repair_before
 
-# partition ends trimmed on this extraction until every lead lands within the
-# tolerance of its aim, each round routing only the nets of the changed cells
+# partition ends, and the core ends that take partition outputs, trimmed on this
+# extraction until each lands within the tolerance of its aim, each round
+# routing only the nets of the changed cells
 set file [open $reports/4_repair_trim.txt w]
-puts $file "(ns on the flow's extraction at ss: the core registers' mean, the partition registers' aim, before and after)"
+puts $file "(ns on the flow's extraction at ss: the core registers' mean, the aim, the end's registers before and after)"
+set driver_cells [lsearch -all -inline -regexp $::env(CLOCK_TRIM_CELLS) {buf_(12|16)$|clkbuf_16$}]
 for {set round 1} {$round <= $::env(ROUTED_TRIM_ROUNDS)} {incr round} {
     set leads [partition_leads $plan $block $::env(PART_LIB)]
-    set off [tcl::mathfunc::max {*}[dict values [dict map {part lead} $leads {
-        expr {abs($lead - [dict get $::env(PARTITION_LEADS) $part])}
-    }]]]
-    puts $file [format "round %d: leads %s, furthest %.3f from its aim" $round \
-        [join [dict values [dict map {part lead} $leads { format %.3f $lead }]] " "] $off]
+    set offsets [end_offsets $plan $block $::env(PARTITION_LEADS) $::env(CLOCK_AHEAD) $::env(PART_LIB)]
+    set off [tcl::mathfunc::max {*}[lmap value [dict values $offsets] { expr {abs($value)} }]]
+    puts $file [format "round %d: leads %s, ends off their aim %s, furthest %.3f" $round \
+        [join [dict values [dict map {part lead} $leads { format %.3f $lead }]] " "] \
+        [join [dict values [dict map {stage value} $offsets { format %+.3f $value }]] " "] $off]
     if {$off <= $::env(ROUTED_LEAD_TOLERANCE)} break
     global_route -start_incremental
-    set changed [trim_partitions $plan $block $::env(PARTITION_LEADS) $::env(CLOCK_TRIM_PAD_CELLS) \
-        [lsearch -all -inline -regexp $::env(CLOCK_TRIM_CELLS) {buf_(12|16)$|clkbuf_16$}] $::env(CLOCK_TRIM_SLEW) \
+    set changed [trim_ends_on_extraction $plan $block $::env(PARTITION_LEADS) $::env(CLOCK_AHEAD) \
+        $::env(CLOCK_TRIM_PAD_CELLS) $driver_cells $::env(CLOCK_TRIM_CELLS) $::env(CLOCK_TRIM_SLEW) \
         $::env(PART_LIB) $file]
     if {![llength $changed]} {
         global_route -end_incremental

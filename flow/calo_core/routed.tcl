@@ -159,21 +159,36 @@ proc route_changed_cells {block names decap_cells route_args} {
     return [list $removed $overlapping]
 }
 
-# The partitions' branch ends trimmed on the extracted layout: the delay cell in
-# front of each partition's driver, and the driver, become the pair of the lists
-# that brings the partition's registers nearest its aim on the parasitics at hand,
-# within the slew limit at the pins they drive. Returns the cells that changed.
-proc trim_partitions {rows block leads pad_cells driver_cells max_slew part_lib file} {
+# Branch ends trimmed on the extracted layout: the partitions' ends against
+# their leads, and the core ends whose registers take partition outputs against
+# their aim ahead of the core registers' mean. Where a delay cell feeds an end
+# alone, that cell and the end's driver become the pair of the lists that brings
+# the end's registers nearest the aim on the parasitics at hand, within the slew
+# limit at the pins they drive; an end fed from the trunk takes a cell of the
+# end list. Returns the cells that changed.
+proc trim_ends_on_extraction {rows block leads ahead pad_cells driver_cells end_cells max_slew part_lib file} {
     set target [register_latency clk ss]
     set changed {}
+    set sources [lmap other $rows {dict get $other from}]
     foreach row [plan_ends $rows] {
-        if {[dict get $row levels] ne "block"} continue
         set stage [dict get $row stage]
+        if {[dict get $row levels] eq "block"} {
+            regexp {part([0-9]+)$} $stage -> index
+            if {![dict exists $leads u_part$index]} { error "trim: no lead for u_part$index" }
+            set aim [expr {$target - [dict get $leads u_part$index]}]
+        } elseif {[dict exists $ahead $stage]} {
+            set aim [expr {$target - [dict get $ahead $stage]}]
+        } else {
+            continue
+        }
         set pad [dict get $row from]
-        regexp {part([0-9]+)$} $stage -> index
-        if {![dict exists $leads u_part$index]} { error "trim: no lead for u_part$index" }
-        set aim [expr {$target - [dict get $leads u_part$index]}]
-        set stages [list $pad $stage]
+        if {![string match "pin:*" $pad] && [llength [lsearch -all -exact $sources $pad]] == 1} {
+            set stages [list $pad $stage]
+            set choices [concat {*}[lmap first $pad_cells { lmap second $driver_cells { list $first $second } }]]
+        } else {
+            set stages [list $stage]
+            set choices [lmap cell $end_cells { list $cell }]
+        }
         set old [lmap name $stages {[[$block findInst $name] getMaster] getName}]
         set loads [concat {*}[lmap name $stages {
             lmap term [[$block findNet [plan_net $name]] getITerms] {
@@ -185,28 +200,45 @@ proc trim_partitions {rows block leads pad_cells driver_cells max_slew part_lib 
         foreach name $stages { unset_dont_touch [get_cells $name] }
         set best $old
         set best_error [expr {abs($before - $aim)}]
-        foreach first $pad_cells {
-            foreach second $driver_cells {
-                set choice [list $first $second]
-                if {$choice eq $old} continue
-                foreach name $stages cell $choice { replace_cell [get_cells $name] $cell }
-                set slew [tcl::mathfunc::max {*}[lmap load $loads {pin_slew $load ss}]]
-                if {$slew > $max_slew} continue
-                set error [expr {abs([end_arrival $block $row clk $part_lib] - $aim)}]
-                if {$error < $best_error - 0.001} {
-                    set best $choice
-                    set best_error $error
-                }
+        foreach choice $choices {
+            if {$choice eq $old} continue
+            foreach name $stages cell $choice { replace_cell [get_cells $name] $cell }
+            set slew [tcl::mathfunc::max {*}[lmap load $loads {pin_slew $load ss}]]
+            if {$slew > $max_slew} continue
+            set error [expr {abs([end_arrival $block $row clk $part_lib] - $aim)}]
+            if {$error < $best_error - 0.001} {
+                set best $choice
+                set best_error $error
             }
         }
         foreach name $stages cell $best { replace_cell [get_cells $name] $cell }
         foreach name $stages { set_dont_touch [get_cells $name] }
         set after [end_arrival $block $row clk $part_lib]
         foreach name $stages cell $old new $best { if {$cell ne $new} { lappend changed $name } }
-        puts $file [format "%-20s %-32s %-32s %8.3f %8.3f %8.3f %8.3f" $stage [string map {sky130_fd_sc_hd__ ""} [join $old +]] \
+        puts $file [format "%-24s %-32s %-32s %8.3f %8.3f %8.3f %8.3f" $stage [string map {sky130_fd_sc_hd__ ""} [join $old +]] \
             [string map {sky130_fd_sc_hd__ ""} [join $best +]] $target $aim $before $after]
     }
     return $changed
+}
+
+# how far each trimmed end's registers stand from their aim at ss: the
+# partitions' leads and the ends aimed ahead of the core registers' mean
+proc end_offsets {rows block leads ahead part_lib} {
+    set target [register_latency clk ss]
+    set offsets [dict create]
+    foreach row [plan_ends $rows] {
+        set stage [dict get $row stage]
+        if {[dict get $row levels] eq "block"} {
+            regexp {part([0-9]+)$} $stage -> index
+            set aim [expr {$target - [dict get $leads u_part$index]}]
+        } elseif {[dict exists $ahead $stage]} {
+            set aim [expr {$target - [dict get $ahead $stage]}]
+        } else {
+            continue
+        }
+        dict set offsets $stage [expr {[end_arrival $block $row clk $part_lib] - $aim}]
+    }
+    return $offsets
 }
 
 # lead of each partition's registers ahead of the core registers' mean at ss
