@@ -314,7 +314,7 @@ $(calo_core)/%: export BUDGET_TABLE = $(calo_core)/partition_budgets.txt
 $(calo_core)/%: export ROUTED_MAX_SLEW = 0.64
 $(calo_core)/%: export ROUTED_HOLD_MARGIN = 0.05
 $(calo_core)/%: export ROUTED_REPAIR_ROUNDS = 4
-$(calo_core)/%: export ROUTED_TRIM_ROUNDS = 3
+$(calo_core)/%: export ROUTED_TRIM_ROUNDS = 4
 $(calo_core)/%: export ROUTED_LEAD_TOLERANCE = 0.03
 $(calo_core)/%: export ROUTED_BUDGET_FLOOR = 0.10
 # Hold cells stand by the pins that need them. A delay cell that drives a net

@@ -70,11 +70,13 @@ set driver_cells [lsearch -all -inline -regexp $::env(CLOCK_TRIM_CELLS) {buf_(12
 for {set round 1} {$round <= $::env(ROUTED_TRIM_ROUNDS)} {incr round} {
     set leads [partition_leads $plan $block $::env(PART_LIB)]
     set offsets [end_offsets $plan $block $::env(PARTITION_LEADS) $::env(CLOCK_AHEAD) $::env(PART_LIB)]
-    set off [tcl::mathfunc::max {*}[lmap value [dict values $offsets] { expr {abs($value)} }]]
-    puts $file [format "round %d: leads %s, ends off their aim %s, furthest %.3f" $round \
-        [join [dict values [dict map {part lead} $leads { format %.3f $lead }]] " "] \
-        [join [dict values [dict map {stage value} $offsets { format %+.3f $value }]] " "] $off]
-    if {$off <= $::env(ROUTED_LEAD_TOLERANCE)} break
+    set off [tcl::mathfunc::max {*}[dict values [dict map {part lead} $leads {
+        expr {abs($lead - [dict get $::env(PARTITION_LEADS) $part])}
+    }]]]
+    puts $file [format "round %d: leads %s, furthest %.3f from its aim; core ends off their aim %s" $round \
+        [join [dict values [dict map {part lead} $leads { format %.3f $lead }]] " "] $off \
+        [join [lmap {stage value} $offsets { expr {[string match *part* $stage] ? [continue] : [format "%s %+.3f" $stage $value]} }] ", "]]
+    if {$off <= $::env(ROUTED_LEAD_TOLERANCE) && $round > 1} break
     global_route -start_incremental
     set changed [trim_ends_on_extraction $plan $block $::env(PARTITION_LEADS) $::env(CLOCK_AHEAD) \
         $::env(CLOCK_TRIM_PAD_CELLS) $driver_cells $::env(CLOCK_TRIM_CELLS) $::env(CLOCK_TRIM_SLEW) \

@@ -170,9 +170,17 @@ proc trim_ends_on_extraction {rows block leads ahead pad_cells driver_cells end_
     set target [register_latency clk ss]
     set changed {}
     set sources [lmap other $rows {dict get $other from}]
-    foreach row [plan_ends $rows] {
+    # core ends first, then the partitions against the mean that those leave
+    set ends [concat [lmap row [plan_ends $rows] { expr {[dict get $row levels] eq "block" ? [continue] : $row} }] \
+        [lmap row [plan_ends $rows] { expr {[dict get $row levels] eq "block" ? $row : [continue]} }]]
+    set partitions_aimed 0
+    foreach row $ends {
         set stage [dict get $row stage]
         if {[dict get $row levels] eq "block"} {
+            if {!$partitions_aimed} {
+                set target [register_latency clk ss]
+                set partitions_aimed 1
+            }
             regexp {part([0-9]+)$} $stage -> index
             if {![dict exists $leads u_part$index]} { error "trim: no lead for u_part$index" }
             set aim [expr {$target - [dict get $leads u_part$index]}]
