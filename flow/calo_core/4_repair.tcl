@@ -92,6 +92,8 @@ for {set round 1} {$round <= $::env(ROUTED_TRIM_ROUNDS)} {incr round} {
     extract_corners $out
     routed_limits
 }
+puts $file [format "after the trim: leads %s" [join [dict values [dict map {part lead} \
+    [partition_leads $plan $block $::env(PART_LIB)] { format %.3f $lead }]] " "]]
 close $file
 
 # hold cells stand by the pins that need them: a delay cell on a long net hands
