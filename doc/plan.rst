@@ -1753,7 +1753,7 @@ buffered by a rule before any repair, so that their timing does not depend on
 what repair picks.
 
 Long nets
-^^^^^^^^^
+~~~~~~~~~
 
 A repeater chain is the long net's rule: one cell and one spacing. Each
 candidate's reach is the longest wire at whose far end the slew stays within
@@ -1783,7 +1783,7 @@ antenna repair. At 0.55 the rule repeats 743 nets with 1,210 cells, 151 of
 them partition outputs.
 
 Routed stage
-^^^^^^^^^^^^
+~~~~~~~~~~~~
 
 The routed stage (``4_repair``) reads the routed layout, extracts it at ss
 (maximum RC) and ff (minimum RC), and works in three steps, each of which
