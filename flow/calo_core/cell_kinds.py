@@ -18,8 +18,11 @@ KINDS = (
     ("setup", "setup repair buffers"),
     ("slew", "repair buffers, slew"),
     ("cap", "repair buffers, capacitance"),
+    ("length", "repair buffers, wire length"),
+    ("long", "long nets' repeaters"),
     ("hold_delay", "hold delay cells"),
     ("hold_buffer", "hold buffers"),
+    ("hold_moved", "hold delay cells moved to their loads"),
     ("planned", "clock planned stages"),
     ("tree", "clock tree builder buffers"),
     ("trim", "clock trim and balance cells"),
@@ -55,6 +58,9 @@ INSERTED = (
     (re.compile(r"^(input|output)\d+$"), "port"),
     (re.compile(r"^load_slew\d+$"), "slew"),
     (re.compile(r"^max_cap\d+$"), "cap"),
+    (re.compile(r"^max_length\d+$"), "length"),
+    (re.compile(r"^long_repeater_\d+$"), "long"),
+    (re.compile(r"_at_loads\d*$"), "hold_moved"),
     (re.compile(r"^rebuffer\d+$"), "setup"),
     (re.compile(r"^remap\d+$"), "rebuilt"),
     (re.compile(r"^hold\d+$"), "hold"),
@@ -196,6 +202,8 @@ def classify(name, master, netlist, blocks):
             return kind if function_kind(master) == "comb" else None
         if not buffer:
             return None
+        if kind == "hold_moved":
+            return kind if DELAY.match(kit_family) else None
         if kind in ("port", "hold"):
             return kind + ("_delay" if DELAY.match(kit_family) else "_buffer" if kind == "hold" else "")
         return kind
