@@ -14,7 +14,9 @@ as a block that goes to masks. Rows K1 to K11 come from a reading of the core
 level's planned clock distribution (plan, Clock distribution) by readers who
 had only the specification and the plan, before its first layout, with every
 stage delay recomputed from the kit's Liberty, and rows K12 to K18 from the
-layouts of that plan (runs 900 to 914). Each gives the failing case, its severity, the fix now in the plan or
+layouts of that plan (runs 900 to 914). Rows L1 to L9 come from the work on
+closing the core level on its routed layout across placements (runs 1000 to
+1005). Each gives the failing case, its severity, the fix now in the plan or
 the reason for none, and the bench run, CI check or layout run that covers
 it. No target of the specification was eased by a fix. Layout figures are at
 ss from the routed layouts and their whole sign-off runs unless the row says
@@ -511,32 +513,33 @@ estimates.
        anywhere in a window of about 0.1 ns, and with a lead of 0.15 ns the
        skew across the edges reached +0.30 ns (run 910).
      - medium
-     - The trim aims 0.07 ns further ahead, the core ends are trimmed before
-       the partitions, the branches whose registers take partition outputs
-       aim 0.04 ns ahead of the mean, and the lead is 0.12 ns. ``u_part0``'s
-       south neighbor inputs take ``clkdlybuf4s15_1`` as port cell, which
-       lowers the floor of its window. Run 911: leads 0.142 to 0.169 ns,
-       skew +0.191 ns, every budget 0.145 ns or more.
-     - Runs 901, 903, 910 and 911, ``make own-clock-skew`` and
-       ``make own-budgets``.
+     - Closed in release 1.4. The routed stage trims the partitions' ends on
+       the flow's extraction, whose partition pins stand within 0.01 ns of
+       the sign-off extraction's (run 1000), so no allowance is aimed. Leads
+       on that extraction 0.117 to 0.140 ns in the release layout, within
+       0.03 ns of the aim at 0.55 and 0.60 and 0.045 ns off at 0.50 (run
+       1004, listed open).
+     - Runs 1000, 1004 and 1005, ``4_repair_trim.txt``.
    * - K14. Nets that global routes held under the 0.75 ns slew limit came
        out at 0.76 to 0.79 ns after extraction (runs 902 and 904) and at
        0.7508 ns in sign-off after a margin of a tenth (run 906).
      - medium
-     - Repair on global routes keeps a quarter of the limit in hand (15%
-       still left 0.82 ns in run 910), and the finish stage still stops on
-       any slew over the limit. A repair on the routed layout was tried and
-       broke nets it had not changed (1.53 ns), so it is not used.
-     - Sign-off electrical of run 911 and the release run.
+     - Closed in release 1.4. The routed stage repairs slew, load, setup and
+       hold on the flow's extraction to 0.64 ns, below 0.75 ns by the first
+       percentile of the extractions' slew ratio on nets of 300 to 600 um
+       (run 1000), and the long nets' rule keeps long nets under that.
+       Repair on global routes keeps its quarter of the limit.
+     - Sign-off electrical of runs 1004 and 1005.
    * - K15. In two layouts (runs 902 and 906) ``u_part1``'s ``scan_out``
        kept 0.015 and 0.038 ns of its functional late budget, behind a string
        of ``buf_1`` that repair put on the 800 um wire to the core's scan
        pins. The other layouts kept 0.4 ns and more there.
      - low
-     - None in the tree: the string comes and goes with repair, and the
-       budget keeps 0.10 ns and more in the layouts of runs 911 and 912 and
-       of the release. Listed as open.
-     - ``make own-budgets`` on every layout.
+     - Closed in release 1.4: every partition output with loads beyond 100 um
+       is driven by ``buf_12`` beside its pin and repeated every 1000 um, and
+       the chains are kept through repair. ``scan_out`` keeps 1.19 ns or more
+       of its late budget at 0.50 and 0.55.
+     - ``make own-budgets`` with the 0.10 ns margin on the layouts of runs 1004 and 1005.
    * - K16. The port-0 request registers of HCAL table 0 stand along 1.5 mm
        of the south band, so the tree behind its port gate takes 1.4 to
        1.5 ns and the branch comes 0.33 ns after the core registers' mean
@@ -552,16 +555,86 @@ estimates.
        but its finish stage stopped on two data pins at 0.80 ns of slew, on
        a 1.5 mm net from the strip to the corridor.
      - low
-     - None: the net carries no clock, the release's layout is at 0.55, and
-       the miss is listed with run 912. At 0.58 and 0.60 global routing
-       overflowed (55 and 7 edges).
-     - Run 912, sign-off electrical.
+     - Closed in release 1.4: layouts at 0.50, 0.55 and 0.60 reach the
+       finish stage and pass sign-off's slack and electrical steps (run
+       1004).
+     - Run 1004.
    * - K18. In the release layout the trim moved ``ecal1_port1`` by
        0.217 ns, 13.1% of its branch end's arrival, over the tenth at which
        the plan needs mending: its leaf tree took 3.03 levels where the plan
        takes 3.53 from run 900.
      - low
-     - None in release 1.3: the end met its aim after the trim, and its
-       registers keep the skew and budget targets. The plan's level for that
-       end is to be mended with the next layout. Listed as open.
-     - The trim report of run 914.
+     - The plan's stage table was mended three times on the 0.55 layout
+       (runs 1003 and 1005). The ECAL port-1 ends lie between
+       ``clkdlybuf4s25`` and ``clkdlybuf4s50``, 0.27 ns or about 13% of
+       their branch apart, so a trim there moves them by more than a tenth
+       whichever cell the plan names. Kept open with the release layout's
+       figures.
+     - The trim reports of run 1005.
+   * - L1. The routed repair of run 908 broke nets it had not changed. The
+       route stage places decap after its last legalization, some of it in
+       the read register regions, and legalization on the routed layout
+       pushed it out of the regions and moved 26,519 cells by up to 524 um.
+     - high
+     - Decap is held in place once placed, and the routed stage changes
+       cells in place with every other cell held, routing only the nets of
+       changed cells.
+     - Run 1001.
+   * - L2. The flow's extraction reads 1.16 times sign-off's capacitance per
+       net (1.29 on nets under 20 um) and less coupling to other layers on
+       long nets, where sign-off's slew came out up to 1/0.760 of the
+       flow's.
+     - medium
+     - The routed stage's slew limit of 0.64 ns covers the first percentile,
+       and the long nets' rule the rest. No setting of the flow's extraction
+       closed the gap.
+     - Run 1000, ``make extraction-correlation``.
+   * - L3. Without a rule for long nets, ``u_part0``'s card inputs kept only
+       0.052 ns of their late budget at a placement density of 0.50.
+     - medium
+     - The long nets' rule (plan, Long nets), and the own budgets check now
+       fails under a margin of 0.10 ns.
+     - ``make own-budgets``, run 1004.
+   * - L4. At densities of 0.58 and 0.60 timing-driven placement drew the
+       crossing tags with about 250 cells of their logic into the receiver's
+       corner, where met1 and met2 overflowed.
+     - medium
+     - The tags' registers stand in a region at the tables' east edge
+       during global placement.
+     - Run 1003.
+   * - L5. With the long nets' rule, the strip's mouth on the channel beside
+       the tables and the west mouth of the channel between partitions 1 and
+       2 ran one track short on met1 or met2 at 0.55 and 0.60.
+     - low
+     - The mouth's east half is kept free in global placement, and global
+       routing cuts a tenth of met1 and none of met2.
+     - Runs 1003 and 1004.
+   * - L6. The placement's own improvement drew the port buffers of outputs
+       fed by a repeater chain up to 400 um from their pins, and
+       ``scan_out[3]`` left 0.77 ns of slew.
+     - medium
+     - Port buffers are locked before the improvement.
+     - Run 1003.
+   * - L7. In some placements legalization carried about 490 card port cells
+       of partitions 2 and 3 off the nearly empty margin east of the column,
+       from places 0.44 um past their rows' end (over 6,000 gcell edges
+       overflowed).
+     - high
+     - The buffers of the notch's west edge are locked on free sites of
+       their rows before legalization. Why legalization moved them so far
+       in some placements only was not traced.
+     - Runs 1003 and 1004.
+   * - L8. Hold repair on global routes left delay cells driving nets of 570
+       and 630 um at 0.50.
+     - low
+     - The routed stage hands such a cell's delay to a cell by the loads and
+       makes it a buffer, and stops if any delay cell drives a net over
+       300 um after it.
+     - Run 1003, ``4_repair_delay_cells.txt``.
+   * - L9. At 0.60 the ECAL port-1 ends, trimmed on global routes only, came
+       0.15 ns after the mean on the extraction, and the skew across the
+       partitions' edges reached +0.283 ns.
+     - medium
+     - The routed trim takes those ends, the strip's east end and the sorter
+       as well, core ends first: +0.122 ns.
+     - Runs 1003 and 1004, ``make own-clock-skew``.

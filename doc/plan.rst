@@ -528,10 +528,19 @@ strip's east end and the sorter), and the mean less the lead for a
 partition, whose registers count with the pin's arrival and its own tree. The trim is
 recorded in ``4_route_trim.txt`` with the arrival at ff. A trim over a tenth
 of the branch end's arrival means the plan needs mending. There are no other
-delay stages and no search among feeds.
+delay stages and no search among feeds. The stage table was mended three
+times on the 0.55 layout of release 1.4's scripts (runs 1003 and 1005), where
+the ECAL port-1 ends' leaf trees took 2.2 to 2.8 levels for the 3.5 to 4.1 of
+the first layouts and ``hcal1_port0``'s 5.2 for 5.3: their cells are those
+that the trims chose, and ``hcal0_port1`` and ``hcal1_port1`` take
+``clkbuf_4``, the weakest cell that keeps the plan's slew limit on their
+planned wire. The port-1 ends' aims lie between ``clkdlybuf4s25`` and
+``clkdlybuf4s50``, 0.27 ns apart, so a trim there can still pass a tenth of
+the branch.
 
 The routed stage trims the partitions' ends once more, on the flow's
-extraction of the routed layout, with the same pairs of cells. Each changed
+extraction of the routed layout, with the same pairs of cells, and with them
+the core ends whose registers take partition outputs, those first. Each changed
 cell keeps its place: decap under a wider cell is taken out, every other cell
 is held, and only the nets on the changed cells' pins are routed again. Since
 a partition's delay cell hangs on the trunk's net, every branch end is timed
@@ -1789,8 +1798,9 @@ The routed stage (``4_repair``) reads the routed layout, extracts it at ss
 (maximum RC) and ff (minimum RC), and works in three steps, each of which
 changes cells in place and routes again only the nets on their pins.
 
-#. The partitions' branch ends are trimmed on the extraction (see Trim) until
-   every lead lies within 0.03 ns of its aim.
+#. The core ends whose registers take partition outputs, then the
+   partitions' ends, are trimmed on the extraction (see Trim) until every
+   partition's lead lies within 0.03 ns of its aim.
 #. A delay cell that drives a net of over 300 um, which a hold repair on
    global routes can leave, hands its delay to a cell of its kind placed by
    the net's loads and becomes a ``buf_4``. Hold cells then stand by the pins
@@ -1814,6 +1824,26 @@ it, and only a cell that the trim widens takes the decap under it away. New
 cells go into the tenth of each tile's free sites that the decap fill keeps
 (half in the channels). The finish stage still stops on any slew over
 0.75 ns on the flow's extraction.
+
+Placement range
+~~~~~~~~~~~~~~~
+
+The same scripts build the core level at placement densities of 0.50 to
+0.60 (run 1004). Four measures keep the wiring within the tracks across that
+range. The crossing tags' registers stand in a 60 um region at the tables'
+east edge below table 2's read registers during global placement, since
+timing weights otherwise draw them with their logic into the receiver's
+corner. The east half of the strip's mouth on the channel beside the tables,
+between tables 1 and 2, is kept free of logic in global placement, as the
+channel beside the tables is. The port buffers of the notch's west edge are
+locked on free sites of their rows before legalization, and every port
+buffer before the placement's own improvement. Global routing keeps a tenth
+of met1 for pin access and the whole of the other layers, since what
+overflowed last lay one track short on met1 or met2 with free tracks beneath
+the cut.
+
+Margins
+~~~~~~~
 
 Repair on global routes keeps a quarter of the slew limit in hand
 (``ROUTE_SLEW_MARGIN``), as the long nets' rule assumes. With the routed
