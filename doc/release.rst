@@ -1,6 +1,45 @@
 Releases
 ========
 
+Release 1.4
+-----------
+
+Release 1.4 of ``calo_core`` is the tree of commit a06d674. It keeps the RTL,
+the function, every target, the partition with its outline, pins, budgets and
+ECO, the die's outline, the block's pins, the places of the planned trunk and
+branch drivers, the 40 um channels and the decoupling rules of release 1.3,
+and closes the core level on its routed and extracted layout:
+
+* A routed stage between route and finish works on the flow's extraction at
+  ss and ff. It trims the core ends whose registers take partition outputs
+  and then the partitions' ends in place, until every lead lies within
+  0.03 ns of its aim, moves the delay of a hold cell on a long net to the
+  net's loads, and repairs slew, load, setup and hold to a slew limit of
+  0.64 ns in rounds that are taken back when they cost a partition budget or
+  setup. Only the nets of changed cells are routed again (plan, Routed
+  stage). The global-route trim no longer aims 0.07 ns further ahead for
+  extraction.
+* The cause of run 908's broken nets was traced: decap placed after the last
+  legalization stood in the read register regions, and legalization on the
+  routed layout pushed it out with everything in its way (run 1001). Decap is
+  now held in place once placed.
+* The flow's extraction was measured against the sign-off command's on the
+  release 1.3 layout (run 1000, ``make extraction-correlation``); its slew
+  tails set the routed stage's limit.
+* Long nets and the partitions' outputs are repeated by ``buf_12`` every
+  1000 um by a rule derived from the kit's Liberty (plan, Long nets; ``make
+  long-nets``), and the own budgets check asks every port for 0.10 ns of its
+  budget.
+* The core level builds at placement densities of 0.50, 0.55 and 0.60 with
+  no global route overflow (run 1004): the crossing tags are held in a
+  region in global placement, the strip's mouth beside the tables is kept
+  half free, the notch's port buffers are locked on free sites, and global
+  routing keeps a tenth of met1 for pin access.
+* The plan's stage table was mended on the 0.55 layout where trims passed a
+  tenth of their branch.
+* ``make cell-kinds`` counts the core level's cells by kind against another
+  release (runs 1002 and 1005).
+
 Release 1.3
 -----------
 

@@ -68,11 +68,57 @@ set mouth_blockage [odb::dbBlockage_create $block $mouth_x1 [expr {[$south yMax]
     [expr {[$table yMin] - $mouth}]]
 $mouth_blockage setSoft
 
+# request registers of the tables named
+# HCAL table 0 takes its port-0 requests from the AXI registers a cycle ahead,
+# and global placement spread the 45 registers behind its port gate over 1.4 mm
+# along the south band, so that the gate's leaf tree took eight levels and those
+# registers saw their clock 0.79 ns after the core registers' mean, over the
+# 0.5 ns that port registers may stand from it. They stand beside the table's
+# port-0 pins in global placement only.
+set request_regions {}
+foreach table $::env(REQUEST_REGION_TABLES) {
+    set macro [$block findInst $table.u_macro]
+    set gate ""
+    foreach inst [$block getInsts] {
+        if {[string match "$table.u_port_gate*" [$inst getName]] && [string match *lclkp* [[$inst getMaster] getName]]} { set gate $inst }
+    }
+    if {$macro eq "NULL" || $gate eq ""} { error "place: no table or port gate for $table" }
+    set xs {}
+    set ys {}
+    foreach term [$macro getITerms] {
+        if {![regexp {^(addr0|din0|csb0|web0|wmask0)} [[$term getMTerm] getName]]} continue
+        set box [$term getBBox]
+        lappend xs [$box xMin]
+        lappend ys [$box yMin] [$box yMax]
+    }
+    set halo [expr {round($::env(MACRO_HALO) * $dbu)}]
+    set x2 [expr {[tcl::mathfunc::min {*}$xs] - $halo}]
+    set region [odb::dbRegion_create $block ${table}_requests]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region [expr {$x2 - round($::env(REQUEST_REGION_DEPTH) * $dbu)}] [tcl::mathfunc::min {*}$ys] \
+        $x2 [tcl::mathfunc::max {*}$ys]
+    set count 0
+    set gated NULL
+    foreach term [$gate getITerms] {
+        if {[$term isOutputSignal]} { set gated [$term getNet] }
+    }
+    if {$gated eq "NULL"} { error "place: the port gate of $table drives nothing" }
+    foreach term [$gated getITerms] {
+        set inst [$term getInst]
+        if {[$term isOutputSignal] || ![[$inst getMaster] isSequential]} continue
+        $region addInst $inst
+        incr count
+    }
+    lappend request_regions $region
+    puts "place: $count request registers of $table beside its port-0 pins"
+}
+
 # first global placement, weighted by timing; the placer's trial buffers and
 # sizes are not kept, since the repair below buffers the nets that break a limit
 global_placement -timing_driven -keep_resize_below_overflow $::env(GPL_KEEP_OVERFLOW) \
     -density $::env(PLACE_DENSITY)
 odb::dbRegion_destroy $tags_region
+foreach region $request_regions { odb::dbRegion_destroy $region }
 odb::dbBlockage_destroy $mouth_blockage
 
 # The blockages between the ECAL tables and the partition column keep the
