@@ -264,13 +264,13 @@ $(calo_core)/%: export HOLD_SLACK_MARGIN = 0.10
 # Global routing cuts a share of the lower layers' tracks for pin access and
 # leaves the upper ones whole; the stage stops on any overflow that is left.
 # At placement densities of 0.50 to 0.60 every gcell edge that overflowed or was
-# full after the repairs lay on met1 or met2, one track short with free tracks
-# beneath the cut, most of them at the west mouth of the channel between
-# partitions 1 and 2, which the long nets from the strip to the corridor cross,
-# while met3 to met5 stayed under a quarter used. Global routing keeps a tenth
-# of met1 for pin access and all of the other layers; the detailed router
-# finishes without violations.
-$(calo_core)/%: export ROUTING_LAYER_ADJUSTMENTS = met1 0.1 met2 0 met3 0 met4 0 met5 0
+# full after the repairs lay one track short on met1 or met2, with free tracks
+# beneath the cut, at the mouths of the strip and of the channel between
+# partitions 1 and 2, which the long nets from the strip cross, while met3 to
+# met5 stayed under a quarter used. With a cut of a tenth on met1 the 0.60
+# layout still left two edges over, so global routing takes every layer
+# whole; the detailed router finishes without violations.
+$(calo_core)/%: export ROUTING_LAYER_ADJUSTMENTS = met1 0 met2 0 met3 0 met4 0 met5 0
 $(calo_core)/%: export MAX_GLOBAL_OVERFLOW = 0
 # Extraction read up to 0.79 ns where global routes gave a net under the 0.75 ns
 # limit (run 902), 0.751 ns after a margin of a tenth (run 906) and 0.82 ns after
