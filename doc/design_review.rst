@@ -14,7 +14,7 @@ as a block that goes to masks. Rows K1 to K11 come from a reading of the core
 level's planned clock distribution (plan, Clock distribution) by readers who
 had only the specification and the plan, before its first layout, with every
 stage delay recomputed from the kit's Liberty, and rows K12 to K18 from the
-layouts of that plan (runs 900 to 914). Rows L1 to L9 come from the work on
+layouts of that plan (runs 900 to 914). Rows L1 to L10 come from the work on
 closing the core level on its routed layout across placements (runs 1000 to
 1005). Each gives the failing case, its severity, the fix now in the plan or
 the reason for none, and the bench run, CI check or layout run that covers
@@ -607,7 +607,7 @@ estimates.
        2 ran one track short on met1 or met2 at 0.55 and 0.60.
      - low
      - The mouth's east half is kept free in global placement, and global
-       routing cuts a tenth of met1 and none of met2.
+       routing takes every layer whole.
      - Runs 1003 and 1004.
    * - L6. The placement's own improvement drew the port buffers of outputs
        fed by a repeater chain up to 400 um from their pins, and
@@ -638,3 +638,12 @@ estimates.
      - The routed trim takes those ends, the strip's east end and the sorter
        as well, core ends first: +0.122 ns.
      - Runs 1003 and 1004, ``make own-clock-skew``.
+   * - L10. In the first release run of these scripts, the 45 request
+       registers behind HCAL table 0's port gate, spread over 1.4 mm of the
+       south band, took an eight-level leaf tree and saw their clock 0.79 ns
+       after the core registers' mean, and the sign-off clocks step failed
+       its 0.5 ns for port registers.
+     - high
+     - They stand beside the table's port-0 pins in global placement
+       (plan, Placement range).
+     - Sign-off clocks of run 1005.

@@ -1830,17 +1830,21 @@ Placement range
 
 The same scripts build the core level at placement densities of 0.50 to
 0.60 (run 1004). Four measures keep the wiring within the tracks across that
-range. The crossing tags' registers stand in a 60 um region at the tables'
+range, and a fifth keeps one leaf tree short. The crossing tags' registers stand in a 60 um region at the tables'
 east edge below table 2's read registers during global placement, since
 timing weights otherwise draw them with their logic into the receiver's
 corner. The east half of the strip's mouth on the channel beside the tables,
 between tables 1 and 2, is kept free of logic in global placement, as the
 channel beside the tables is. The port buffers of the notch's west edge are
 locked on free sites of their rows before legalization, and every port
-buffer before the placement's own improvement. Global routing keeps a tenth
-of met1 for pin access and the whole of the other layers, since what
-overflowed last lay one track short on met1 or met2 with free tracks beneath
-the cut.
+buffer before the placement's own improvement. Global routing takes every
+layer whole, since what overflowed last lay one track short on met1 or met2
+with free tracks beneath the cut, and the detailed router still finishes
+without violations. The 45 request registers behind HCAL table 0's port gate
+stand in a 60 um band beside the table's port-0 pins during global
+placement: spread over 1.4 mm of the south band they took an eight-level
+leaf tree and stood 0.79 ns after the core registers' mean, over the 0.5 ns
+that the sign-off command allows port registers.
 
 Margins
 ~~~~~~~

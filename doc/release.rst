@@ -34,7 +34,8 @@ and closes the core level on its routed and extracted layout:
   no global route overflow (run 1004): the crossing tags are held in a
   region in global placement, the strip's mouth beside the tables is kept
   half free, the notch's port buffers are locked on free sites, and global
-  routing keeps a tenth of met1 for pin access.
+  routing takes every layer whole. HCAL table 0's request registers stand
+  beside its port-0 pins in global placement.
 * The plan's stage table was mended on the 0.55 layout where trims passed a
   tenth of their branch.
 * ``make cell-kinds`` counts the core level's cells by kind against another

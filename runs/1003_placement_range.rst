@@ -68,6 +68,18 @@ before it.
      - pass, leads 0.143 to 0.165
      - pass
      - pass, skew +0.122 ns
+   * - z
+     - HCAL table 0's request registers beside its port-0 pins in global
+       placement (the first release run had failed sign-off's 0.5 ns for
+       port registers with 0.79 ns)
+     - pass
+     - pass
+     - 2 edges over, in the strip above table 1's read registers
+   * - b, a
+     - global routing takes every layer whole
+     - pass
+     - pass
+     - pass
 
 The thousands of edges of series g, j and n came from the card inputs' port
 cells of partitions 2 and 3: their in-line places stood 0.44 um past the

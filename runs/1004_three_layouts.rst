@@ -20,58 +20,59 @@ release run (run 1005) rebuilt it from a clean checkout.
      - 0.55
      - 0.60
    * - placed cells (repeaters of the long nets' rule)
-     - 18,449 (1,159)
-     - 19,281 (1,222)
-     - 18,435 (1,189)
+     - 17,588 (1,213)
+     - 18,889 (1,198)
+     - 17,720 (1,167)
    * - global route overflow, full edges
      - 0, 0
      - 0, 0
      - 0, 0
    * - setup slack at ss (sign-off)
-     - +0.780
-     - +0.849
-     - +0.839
+     - +0.478
+     - +0.863
+     - +0.511
    * - hold slack at ff (sign-off)
-     - +0.095
-     - +0.059
-     - +0.095
+     - +0.090
+     - +0.101
+     - +0.088
    * - worst data slew (sign-off, limit 0.75)
-     - 0.557
-     - 0.539
-     - 0.533
-   * - worst clock pin slew (limit 0.75)
-     - 0.536
-     - 0.416
-     - 0.602
+     - 0.537
+     - 0.558
+     - 0.577
+   * - worst clock pin slew at the core level (limit 0.75)
+     - 0.622
+     - 0.709
+     - 0.668
    * - mean ``clk`` arrival at the core registers (limit 3.2)
-     - 3.160
-     - 3.087
-     - 2.990
+     - 3.036
+     - 3.109
+     - 2.988
    * - leads on the flow's extraction (aim 0.12 +- 0.03)
-     - 0.147, 0.165, 0.158, 0.143
-     - 0.129, 0.117, 0.140, 0.128
-     - 0.115, 0.103, 0.131, 0.121
+     - 0.127, 0.117, 0.102, 0.128
+     - 0.136, 0.156, 0.144, 0.138
+     - 0.119, 0.124, 0.125, 0.128
    * - leads in flat timing on the sign-off extraction
-     - 0.159, 0.186, 0.182, 0.162
-     - 0.129, 0.125, 0.153, 0.148
-     - 0.112, 0.108, 0.133, 0.103
+     - 0.137, 0.129, 0.114, 0.143
+     - 0.143, 0.164, 0.161, 0.146
+     - 0.113, 0.134, 0.142, 0.138
    * - skew across the partitions' edges (target 0.25)
-     - +0.207
-     - +0.161
-     - +0.122
+     - +0.176
+     - +0.146
+     - +0.196
    * - least share kept of any partition budget
-     - 0.134 (``u_part1`` ``scan_out`` early, ff)
-     - 0.141 (``u_part0`` ``scan_out`` early, ff)
-     - 0.144 (``u_part1`` ``card_data`` early, ff)
+     - 0.137 (``u_part0`` ``scan_out`` early, ff)
+     - 0.136 (``u_part0`` ``scan_out`` early, ff)
+     - 0.130 (``u_part3`` ``right_col_out`` early, ff)
    * - routed stage: pins over 0.64 ns found, rounds kept, cells added
-     - 6, 1, 192
-     - 16, 2, 57
-     - 29, 2, 69
+     - 22, 1, 61
+     - 19, 2, 78
+     - 37, 2, 90
 
-At 0.50 the leads of ``u_part1`` and ``u_part2`` land 0.045 and 0.038 ns
-ahead of their aim, over the 0.03 ns window. Their delay cell is the slowest
-``clkdlybuf4s25`` already, with ``buf_16``, the driver that makes the pair
-slowest, and the next cell, ``clkdlybuf4s50_1``, puts the registers 0.26 ns
-later (run 1003's trial of every pair, with ``buf_6`` to ``buf_16`` and
-``clkbuf_8`` and ``clkbuf_16`` as drivers). The budgets and the edge skew
-keep their targets there.
+At 0.55 ``u_part1``'s lead lands 0.036 ns ahead of its aim, over the
+0.03 ns window. Its delay cell is the slowest ``clkdlybuf4s25`` already, with
+``buf_16``, the driver that makes the pair slowest, and the next cell,
+``clkdlybuf4s50_1``, puts the registers about 0.26 ns later (run 1003's trial
+of every pair on the 0.50 layout, where ``u_part1`` and ``u_part2`` stood the
+same way). The budgets and the edge skew keep their targets there. The
+figures are those of the last builds of each density (the 0.55 one is
+equal to the release run's, run 1005).

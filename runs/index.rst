@@ -356,3 +356,51 @@ Overflow is global routing's, DRC the router checker's count.
      - n/a
      - n/a
      - n/a
+   * - 1000
+     - ``calo_core``
+     - extraction correlation of run 914's layout, the flow's against the
+       sign-off command's
+     - +0.775 against +0.826
+     - 0
+     - +0.060 against +0.095 (ff)
+     - n/a
+     - n/a
+     - n/a
+   * - 1001
+     - ``calo_core``
+     - reproduction of run 908's routed repair at 0.50 and 0.55: legalization
+       pushed decap out of the read register regions
+     - not timed by sign-off
+     - n/a
+     - -0.152 (ff, flow, 0.55)
+     - 0
+     - n/a
+     - n/a
+   * - 1002
+     - ``calo_core``
+     - cells by kind of releases 1.2 and 1.3
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 187,350 and 193,469 (cells)
+   * - 1003
+     - ``calo_core``
+     - development layouts at 0.50, 0.55 and 0.60 (series f to b)
+     - see the record
+     - 0
+     - see the record
+     - 0 to 7,165 edges
+     - 0
+     - n/a
+   * - 1004
+     - ``calo_core``
+     - three layouts of release 1.4's scripts at 0.50, 0.55 and 0.60, sign-off
+       slack and electrical and own checks
+     - +0.478, +0.863, +0.511
+     - 0
+     - +0.090, +0.101, +0.088 (ff)
+     - 0
+     - 0
+     - 17,588, 18,889 and 17,720 cells
