@@ -646,8 +646,9 @@ On the southeast arm, the farthest branch, the edge leaves the root at
 ends' inputs at 1.48 ns, leaves them at 2.02 ns, and reaches the registers
 after the leaf tree at 3.14 ns. The other core branches are held back to
 2.91 to 3.21 ns, except ``hcal0_port0`` at 3.34 ns, and the
-estimate for the level's registers is 3.06, 1.76 and 1.21 ns at ss, tt and
-ff, against 4.455, 2.492 and 1.661 ns with the tree builder's stock tree (run
+estimate for the level's registers is 3.10, 1.78 and 1.23 ns at ss, tt and
+ff with the stage table as mended for release 1.4 (3.06, 1.76 and 1.21 ns
+before), against 4.455, 2.492 and 1.661 ns with the tree builder's stock tree (run
 803). Since the trunk and branch drivers stand where the plan puts them, a
 change of placement moves only the leaf trees, whose depth depends on the
 registers of each branch's area.
