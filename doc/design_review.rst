@@ -513,12 +513,13 @@ estimates.
        anywhere in a window of about 0.1 ns, and with a lead of 0.15 ns the
        skew across the edges reached +0.30 ns (run 910).
      - medium
-     - Closed in release 1.4. The routed stage trims the partitions' ends on
-       the flow's extraction, whose partition pins stand within 0.01 ns of
-       the sign-off extraction's (run 1000), so no allowance is aimed. Leads
-       on that extraction 0.117 to 0.140 ns in the release layout, within
-       0.03 ns of the aim at 0.55 and 0.60 and 0.045 ns off at 0.50 (run
-       1004, listed open).
+     - The routed stage trims the partitions' ends on the flow's
+       extraction, whose partition registers stand within 0.01 to 0.023 ns
+       of the sign-off extraction's (runs 1000 and 1005), so no allowance is
+       aimed. Leads on that extraction 0.136 to 0.156 ns in the release
+       layout, ``u_part1`` 0.036 ns past the 0.03 ns window, which no pair of
+       cells below ``clkdlybuf4s50`` closes; within it at 0.50 and 0.60 (run
+       1004). Kept open for ``u_part1``.
      - Runs 1000, 1004 and 1005, ``4_repair_trim.txt``.
    * - K14. Nets that global routes held under the 0.75 ns slew limit came
        out at 0.76 to 0.79 ns after extraction (runs 902 and 904) and at
@@ -545,11 +546,14 @@ estimates.
        1.5 ns and the branch comes 0.33 ns after the core registers' mean
        (run 907; 0.09 ns in run 911), although it starts at the root.
      - low
-     - None: those registers take their data from the AXI registers a whole
-       cycle earlier and drive the table's port 0, whose clock pin is on the
-       same branch, so the lateness costs only hold cells on the AXI paths.
-       Listed as open.
-     - Sign-off hold at ff, run 907 and the release run.
+     - In release 1.4 the 45 registers behind the table's port gate stand
+       beside its port-0 pins in global placement (row L10), and the branch
+       comes 0.31 ns before the mean in the release layout; the trim of its
+       driver (``buf_16`` to ``buf_12``) cannot slow it further, and its
+       1.9 mm wire carries the core level's worst clock slew, 0.709 ns at ss.
+       Port registers stand within the sign-off command's 0.5 ns. Listed as
+       open.
+     - Sign-off clocks and hold of run 1005.
    * - K17. The second layout of the plan, at a placement density of 0.52
        in place of 0.55 (run 912), met every clock, budget and skew target,
        but its finish stage stopped on two data pins at 0.80 ns of slew, on

@@ -122,7 +122,7 @@ therefore comes out of the outside share of each port budget in the plan's
 Port timing section. The chip's own tree must be balanced against the mean
 arrivals below, which run from the clock pin to the block's registers.
 
-.. list-table:: Mean clock arrival at the registers, run 914 on the ECO partition (ns)
+.. list-table:: Mean clock arrival at the registers, run 1005 (ns)
    :header-rows: 1
 
    * - clock
@@ -130,21 +130,23 @@ arrivals below, which run from the clock pin to the block's registers.
      - tt, 25 C, 1.80 V
      - ff, -40 C, 1.95 V
    * - ``clk``
-     - 2.919
-     - 1.625
-     - 1.080
+     - 3.109
+     - 1.733
+     - 1.151
    * - ``axi_aclk``
-     - 2.937
-     - 1.597
-     - 1.058
+     - 3.066
+     - 1.672
+     - 1.107
 
 The figures are the sign-off command's mean clock arrival on the routed core
 level and its extracted wires, as the hand-off constraints of each corner
 give them. The ECO keeps the core level's layout, so they hold for both
 passes. The core level's clock distribution is planned from the floorplan,
 with placed trunk and branch drivers above the tree builder's leaf trees
-(plan, Clock distribution). Release 1.2 used the tree builder's stock tree,
-and ``clk`` reached its registers at 4.455, 2.492 and 1.661 ns.
+(plan, Clock distribution). Release 1.3 reached them at 2.919, 1.625 and
+1.080 ns; release 1.4's mean at ss lies 0.013 ns from the plan's estimate for
+the stage table as mended (3.096 ns). Release 1.2 used the tree builder's stock tree, and
+``clk`` reached its registers at 4.455, 2.492 and 1.661 ns.
 
 Resets
 ------
@@ -215,8 +217,8 @@ route and pad on the driving chip, the board trace, and the pad and route on
 the receiving chip. The plan's Port timing section derives these figures.
 
 The window is at the registers, not at the chips' clock pins. The block's
-insertion delay from its clock pin runs from 1.08 ns at ff to 2.92 ns at ss
-(run 914, Clocks section). Two chips on one board share its supply and
+insertion delay from its clock pin runs from 1.15 ns at ff to 3.11 ns at ss
+(run 1005, Clocks section). Two chips on one board share its supply and
 temperature, so their insertion delays differ by process alone. The kit has
 cell views of two processes at one supply and temperature only at -40 C and
 1.76 V, ss and ff. ``make chip-spread`` times the routed core level at both,
@@ -224,7 +226,7 @@ the slow view on the parasitics of the maximum RC rules and the fast view on
 those of the minimum, each with the partition's view of the same process. It
 gives the mean clock arrival of the Clocks section at each process.
 
-.. list-table:: Mean clock arrival at the registers at -40 C and 1.76 V, run 914 (ns)
+.. list-table:: Mean clock arrival at the registers at -40 C and 1.76 V, run 1005 (ns)
    :header-rows: 1
 
    * - clock
@@ -232,13 +234,13 @@ gives the mean clock arrival of the Clocks section at each process.
      - ff
      - difference
    * - ``clk``
-     - 2.558
-     - 1.273
-     - 1.285
+     - 2.717
+     - 1.360
+     - 1.358
    * - ``axi_aclk``
-     - 2.335
-     - 1.266
-     - 1.069
+     - 2.481
+     - 1.327
+     - 1.154
 
 Two chips whose clock pins are aligned can therefore see ``clk`` at their
 registers 1.3 ns apart, more than twice the 0.5 ns window. Release 1.2 gave
@@ -336,7 +338,7 @@ The straps below the corner run the whole width of the block. Those above it
 start at the west edge and end at x = 1188.4 um, 1.6 um inside the west notch
 edge, where the receiver's quarter begins. The chip must join them there,
 through the receiver block's grid or a connection of its own along that edge.
-The IR analysis of run 914 feeds every strap at both ends (162
+The IR analysis of run 1005 feeds every strap at both ends (162
 points for ``VDD`` and 164 for ``VSS``), and no analysis was run with the
 notch edge left unfed.
 
@@ -348,27 +350,29 @@ notch edge left unfed.
    * - each partition
      - 13.5 mW
    * - core level, with the four partitions and the six macros
-     - 130.7 mW
+     - 131.9 mW
 
-The partition's figure is that of its whole sign-off runs in run 914 (13.54
+The partition's figure is that of its whole sign-off runs in run 1005 (13.54
 mW with and without the ECO), and the core level's that of its whole run in
-run 914 (130.6 mW on the ECO partition). The
+run 1005 (131.8 mW on the ECO partition). The
 core-level figure counts each partition at the power of its own run and each
 macro at 6 mW at full read rate, since the macro models carry no power. Fed
-at the points above, the core level's static drop is 0.26% (4.63 mV) against
-its share of 2% (run 914).
+at the points above, the core level's static drop is 0.26% (4.61 mV) against
+its share of 2% (run 1005).
 
 Both levels carry the kit's decap cells (``decap_3`` to ``decap_12``) in
 their empty rows, placed before detailed routing, and the plan's Decoupling
 section derives the need that they answer from the sign-off runs of the same
-build. The core level holds 4,907 pF of decap at ss against the 1,642 pF that
-its own cells and tables need, and 5,391 pF with the partitions against
-2,778 pF for the whole level (run 914). Each partition holds 121.1 pF, short
-of its own 306.6 pF, and leaves the rest to the core decap within 150 um of
-it, which covers every partition, the tightest (``u_part2``, 339.2 pF against
-311.8 pF) by 27.5 pF. Each table is served by the core decap within 150 um of
+build. The core level holds 4,870 pF of decap at ss against the 1,640 pF that
+its own cells and tables need, and 5,354 pF with the partitions against
+2,781 pF for the whole level (run 1005). Each partition holds 121.1 pF, short
+of its own 306.5 pF, and leaves the rest to the core decap within 150 um of
+it, which covers every partition, the tightest (``u_part2``, 355.6 pF against
+311.7 pF) by 44.0 pF. Each table is served by the core decap within 150 um of
 it that no partition's reach holds, the tightest (``u_ecal_table0``) by
-62.4 pF. The
+64.1 pF. The routed stage takes decap away only under a cell that the trim
+widens, and its new cells go into the plain fill that the decap fill keeps
+(11.8% of the core level's free sites, 52.3% in the channels).
 need assumes that the chip's pins stay within 5% of 1.80 V and that the
 package delivers no more than the average current within an edge, so the
 chip's decoupling, the package and the board must hold the supply to that.
@@ -427,7 +431,7 @@ in run 500 from the flat timing of the core level rebuilt with the reset
 changes, so that each early budget set then keeps at least 0.1 ns over the
 worst share of ss and ff in the four placements, which the input budgets do
 not. The table gives each budget beside
-the worst share of the four placements at ss and ff in run 914 and the margin
+the worst share of the four placements at ss and ff in run 1005 and the margin
 left. A late share must stay within its budget and an early share at or above
 it. Early budgets below zero let data arrive before the mean clock arrival at
 the partition's registers.
@@ -440,8 +444,8 @@ outputs are held 0.55 ns past the clock, since ``u_part3`` drives
 ``nbr_north_data``, which the board-edge window holds 0.5 ns past the chip's
 clock, and the core level adds little delay on that path. The pi0 sum
 leaves 2.1 ns inside for its register and driver, since the core level's
-sorter took up to 9.9 ns of the cycle in release 1.2 (run 803). In run 914 it
-takes up to 8.7 ns. On the card inputs the core level has the
+sorter took up to 9.9 ns of the cycle in release 1.2 (run 803). In run 1005 it
+takes up to 8.6 ns. On the card inputs the core level has the
 3.0 ns between the chip's input delay of 5.0 ns and the partition's 8.0 ns, for
 the input buffer and a route of up to about 1.6 mm. In the ``shift`` mode the
 scan ports keep 50 - 25.0 - 0.375 = 24.6 ns inside.
@@ -462,41 +466,41 @@ load, which leaves room for the step from estimated to extracted wires.
    * - ports
      - load in the constraints
      - worst extracted load, run 202
-     - worst extracted load, run 914
+     - worst extracted load, run 1005
    * - ``top_row_out``
      - 50
      - 41.4
-     - 18.6
+     - 26.4
    * - ``right_col_out``
      - 55
      - 43.9
-     - 23.6
+     - 29.3
    * - ``eg_card_b``
      - 65
      - 52.8
-     - 11.5
+     - 29.4
    * - ``eg_electron``
      - 70
      - 57.5
-     - 28.1
+     - 27.0
    * - ``eg_position``
      - 85
      - 70.5
-     - 29.0
+     - 50.0
    * - ``eg_sum``
      - 90
      - 73.5
-     - 37.2
+     - 51.1
    * - ``pi0_sum``
      - 75
      - 61.0
-     - 25.8
+     - 52.9
    * - ``scan_out``
      - 135
      - 110.5
-     - 77.6
+     - 54.0
 
-.. list-table:: Partition budgets, with the worst shares of run 914 (ns)
+.. list-table:: Partition budgets, with the worst shares of run 1005 (ns)
    :header-rows: 1
 
    * - ports
@@ -512,44 +516,44 @@ load, which leaves room for the step from estimated to extracted wires.
      - in
      - ``func``, ``shift``
      - 8.0
-     - 7.455
-     - 0.545
+     - 7.247
+     - 0.753
      - -0.1
-     - 0.045
-     - 0.145
+     - 0.051
+     - 0.151
    * - ``row_below_in``, ``corner_in``
      - in
      - ``func``, ``shift``
      - 8.0
-     - 7.723
-     - 0.277
+     - 7.720
+     - 0.280
      - -0.1
-     - 0.075
-     - 0.175
+     - 0.072
+     - 0.172
    * - ``left_col_in``
      - in
      - ``func``, ``shift``
      - 8.0
-     - 3.510
-     - 4.490
+     - 3.421
+     - 4.579
      - -0.1
-     - 0.690
-     - 0.790
+     - 0.687
+     - 0.787
    * - ``rst_n``
      - in
      - ``func``, ``shift``
      - 8.0
-     - 3.911
-     - 4.089
+     - 4.297
+     - 3.703
      - -0.1
-     - 0.962
-     - 1.062
+     - 1.113
+     - 1.213
    * - ``top_row_out``
      - out
      - ``func``, ``shift``
      - 8.6
-     - 8.331
-     - 0.269
+     - 8.345
+     - 0.255
      - -0.55
      - -0.381
      - 0.169
@@ -557,65 +561,65 @@ load, which leaves room for the step from estimated to extracted wires.
      - out
      - ``func``, ``shift``
      - 8.6
-     - 8.321
-     - 0.279
+     - 8.330
+     - 0.270
      - -0.55
-     - -0.368
-     - 0.182
+     - -0.362
+     - 0.188
    * - ``eg_*``
      - out
      - ``func``, ``shift``
      - 8.0
-     - 1.141
-     - 6.859
+     - 1.331
+     - 6.669
      - -0.4
-     - -0.051
-     - 0.349
+     - 0.003
+     - 0.403
    * - ``pi0_sum``
      - out
      - ``func``, ``shift``
      - 10.0
-     - 8.664
-     - 1.336
+     - 8.595
+     - 1.405
      - -0.2
-     - 0.112
-     - 0.312
+     - 0.016
+     - 0.216
    * - ``scan_in``
      - in
      - ``func``
      - 8.0
-     - 6.758
-     - 1.242
+     - 6.743
+     - 1.257
      - 0.0
-     - 0.162
-     - 0.162
+     - 0.181
+     - 0.181
    * - ``scan_out``
      - out
      - ``func``
      - 8.0
-     - 7.115
-     - 0.885
+     - 6.688
+     - 1.312
      - 0.0
-     - 0.163
-     - 0.163
+     - 0.136
+     - 0.136
    * - ``scan_in``
      - in
      - ``shift``
      - 25.0
-     - 21.758
-     - 3.242
+     - 21.743
+     - 3.257
      - 0.0
-     - 0.162
-     - 0.162
+     - 0.181
+     - 0.181
    * - ``scan_out``
      - out
      - ``shift``
      - 25.0
-     - 21.515
-     - 3.485
+     - 21.088
+     - 3.912
      - 0.0
-     - 0.163
-     - 0.163
+     - 0.136
+     - 0.136
    * - ``scan_en``
      - in
      - ``func``, ``shift``
@@ -626,21 +630,22 @@ load, which leaves room for the step from estimated to extracted wires.
      -
      -
 
-The shares are those of the routed partition and core level of run 914,
+The shares are those of the routed partition and core level of run 1005,
 with their extracted parasitics, the worst of ss and ff, of the four
 placements and of the passes with and without the ECO. ``scan_en`` is held by
 case analysis in both modes, so flat timing gives it no share. The worst late
 shares are those of ``u_part0`` (``card_data``, ``corner_in`` and
 ``row_below_in``) and ``u_part3`` (``top_row_out`` and ``right_col_out``,
-which drive ``nbr_north_data``). Every budget keeps at least 0.145 ns, the
-early margin of the card inputs of ``u_part1`` at ff. The south neighbor
-inputs of ``u_part0`` keep 0.175 ns (early).
+which drive ``nbr_north_data``). Every budget keeps at least 0.136 ns, the
+early margin of ``scan_out`` at ff, over the 0.10 ns that ``make own-budgets``
+asks.
 
 The core level sets every partition's clock pin ahead of the core registers'
 mean by the lead of the planned clock, at which the trim of each partition's
-branch aims on global routes (plan, Clock distribution). After extraction the
-partitions' registers stand 0.142 to 0.169 ns ahead of the core registers'
-mean at ss (run 914). The card inputs of partitions 2 and 3 reach their
+branch aims on global routes and once more on the extracted layout (plan,
+Clock distribution and Routed stage). The partitions' registers stand 0.143
+to 0.164 ns ahead of the core registers' mean at ss in flat timing on the
+sign-off extraction (run 1005). The card inputs of partitions 2 and 3 reach their
 partition across a 30 um margin and take a delay cell (``dlygate4sd1_1``) as
 port cell. The south neighbor inputs take the shortest clock delay cell
 (``clkdlybuf4s15_1``), because the lead lies below the floor that their early
@@ -741,10 +746,10 @@ it. ``make handoff-credit`` takes the output of each file and clock that
 loses most, finds its launching register, its reference pin and the last
 clock pin that both share, and fails unless the slack that the output loses,
 the timer's credit and 0.10 times that pin's latency without derates agree
-within 5 ps. On the layouts of run 914 they agreed within 0.33 ps in every
+within 5 ps. On the layouts of run 1005 they agreed within that in every
 file and clock.
 
-.. list-table:: Largest credit at ss, run 914 (ns)
+.. list-table:: Largest credit at ss, run 1005 (ns)
    :header-rows: 1
 
    * - level and clock
@@ -758,29 +763,21 @@ file and clock.
      - 1.506
      - 0.151
    * - ``calo_core``, ``clk``
-     - ``res_data[61]`` (``func``), ``nbr_north_data[105]`` (``shift``)
-     - root buffer (``clk_trunk_root``)
-     - 0.475
-     - 0.047
+     - ``scan_out[2]`` (``func`` and ``shift``)
+     - trunk buffer ``clk_trunk_east``
+     - 0.980
+     - 0.098
    * - ``calo_core``, ``axi_aclk``
-     - ``s_axi_rvalid`` (``func``)
-     - clock pin of its own register, which is the reference
-     - 2.939
-     - 0.294
-   * - ``calo_core``, ``axi_aclk``
-     - ``s_axi_arready`` (``shift``)
-     - leaf buffer of its register and the reference
-     - 2.939
-     - 0.294
+     - ``s_axi_rdata[23]`` (``func``), ``s_axi_awready`` (``shift``)
+     - root buffer of the AXI branch's leaf tree
+     - 2.313
+     - 0.231
 
 The stand-alone files are pessimistic on outputs by up to these amounts. At
-ss the reference pin of ``axi_aclk`` is the clock pin of the register that
-drives ``s_axi_rvalid``, so that output shares the whole ``axi_aclk`` tree
-with it. Every ``clk`` branch of the core level starts on the trunk's net
-(plan, Clock distribution), and at ss no output register of ``clk`` shares
-more than the root buffer with the reference register. At tt and ff the
-largest credits of the core level are 0.162 ns (``res_data[3]``, whose
-register is the reference of ``clk``) and 0.088 ns (``s_axi_arready``). In
+ss the ``axi_aclk`` outputs share the AXI branch's leaf tree down to its root
+buffer with the reference register, and the ``clk`` outputs whose registers
+hang on the southeast arm share the trunk down to ``clk_trunk_east`` (plan,
+Clock distribution). Release 1.3's largest credit was 0.294 ns; in
 release 1.2 the largest credit was 0.434 ns
 at ss (``s_axi_rdata``), behind 4.341 ns of shared ``axi_aclk`` tree, and in
 release 1.1 0.276 ns.

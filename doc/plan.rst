@@ -600,7 +600,8 @@ registers that take a partition's outputs stand behind the boundary by the
 lead, so the skew across the partitions' edges is the lead and the core
 branches' lateness against the mean. The partitions are trimmed to their
 lead on the extracted layout, where the sign-off extraction puts their pins
-within 0.01 ns of the flow's (run 1000), so no allowance for extraction is
+within 0.01 ns of the flow's on release 1.3's layout (run 1000) and within
+0.023 ns on release 1.4's (run 1005), so no allowance for extraction is
 aimed. The lead is 0.12 ns at ss, so 0.09 to 0.15 ns, and the
 branches that take partition outputs aim 0.04 ns ahead of the mean, so that
 the skew across the edges keeps under 0.25 ns. That is below ``u_part0``'s

@@ -4,7 +4,7 @@ Releases
 Release 1.4
 -----------
 
-Release 1.4 of ``calo_core`` is the tree of commit a06d674. It keeps the RTL,
+Release 1.4 of ``calo_core`` is the tree of commit 7ac708a. It keeps the RTL,
 the function, every target, the partition with its outline, pins, budgets and
 ECO, the die's outline, the block's pins, the places of the planned trunk and
 branch drivers, the 40 um channels and the decoupling rules of release 1.3,
@@ -40,6 +40,25 @@ and closes the core level on its routed and extracted layout:
   tenth of their branch.
 * ``make cell-kinds`` counts the core level's cells by kind against another
   release (runs 1002 and 1005).
+
+One ``make signoff`` from a clean checkout of 7ac708a with an empty build
+folder (run 1005) gave SIGNOFF PASS for ``ecal_part``, ``ecal_part_eco``,
+``calo_core`` and ``calo_core_eco``, and every own check passed, the
+decoupling against its need included; ``make handoff`` proved the flat netlist
+equal to the ECO's RTL. The core level closes at +0.863 ns setup and +0.101 ns
+hold, with 18,889 placed cells (1,081 fewer than release 1.3) and 131.9 mW
+(1.2 mW more). A first clean run of a06d674 failed sign-off's 0.5 ns for port
+registers on HCAL table 0's request registers (0.79 ns), which now stand
+beside the table in global placement.
+
+Open in release 1.4: seven trims of the release layout pass a tenth of their
+branch; ``u_part1``'s lead lands 0.036 ns past its 0.03 ns window (the
+step between ``clkdlybuf4s25`` and ``clkdlybuf4s50`` allows no closer
+pair); HCAL table 0's port-0 branch comes 0.31 ns before the mean and
+carries the worst clock slew (0.709 ns); the cause of the far moves of the
+notch's port cells in legalization was not traced; the extraction gap stays
+covered by margins; the earlier releases' items (decoupling assumptions, ECO
+dead logic, two mutants, the AXI reset residue, SRAM typical-only views) stand.
 
 Release 1.3
 -----------

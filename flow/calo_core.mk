@@ -309,7 +309,7 @@ calo_core_route_settings := ROUTING_LAYER_ADJUSTMENTS MAX_GLOBAL_OVERFLOW ROUTE_
 # hundred (run 1000), so the stage's slew limit is 0.75 ns times 0.852. The core
 # ends whose registers take partition outputs, then the partitions' ends, are
 # trimmed until each lead lands within 0.03 ns of its aim; the two extractions
-# put the partitions' clock pins within 0.01 ns of each other. A round of repair that leaves a partition budget under 0.10 ns, or costs
+# put the partitions' registers within 0.01 to 0.023 ns of each other. A round of repair that leaves a partition budget under 0.10 ns, or costs
 # setup, is taken back.
 $(calo_core)/%: export ROUTED_REPAIR = tools/routed_repair.tcl
 $(calo_core)/%: export BUDGET_TABLE = $(calo_core)/partition_budgets.txt

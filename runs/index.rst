@@ -404,3 +404,13 @@ Overflow is global routing's, DRC the router checker's count.
      - 0
      - 0
      - 17,588, 18,889 and 17,720 cells
+   * - 1005
+     - both, with the ECO
+     - clean ``make signoff`` of 7ac708a (routed stage, long nets' rule):
+       four SIGNOFF PASS, every own check passed; ``make handoff``
+     - +0.180, +0.863 (flat +0.311)
+     - 0
+     - +0.058, +0.101 (ff, flat +0.101)
+     - 0
+     - 0, deck 0
+     - 116,938 and 207,645 (cells)
