@@ -690,3 +690,88 @@ The late electron rule replaces the label: a cluster is an electron when at
 least one of its four cells has its SPD bit set and at least two of them have
 their PS bit set. It is applied as an ECO to the signed-off partition and
 changes nothing else at the ports.
+
+ECO: saturation flag
+--------------------
+
+A second late change adds a sticky flag to STATUS. It is applied as an ECO to
+the core level's routed layout, on top of the electron rule, and changes
+nothing else at the ports: the ports, the other registers, the results and
+the AXI responses stay as the sections above give them. It amends the STATUS
+row of the Register map section as follows. Bit 0, ``switching``, is
+unchanged, and bits [31:2] read 0.
+
+.. list-table:: STATUS with the saturation flag
+   :header-rows: 1
+
+   * - bit
+     - name
+     - access
+     - function
+   * - 1
+     - ``saturated``
+     - read, write one to clear
+     - 1 once a result beat has left the ports holding a candidate word whose
+       E_T was saturated. Reset value 0
+   * - 0
+     - ``switching``
+     - read
+     - as in the Register map section
+
+A candidate word is saturated when its full-width E_T (12 bits for electrons
+and photons, 13 for pi0 and hadrons, see Candidates) is above 1023, so that
+its field [9:0] holds 1023 by saturation (see Results). A word whose full
+E_T is exactly 1023 is not saturated, and an absent word (all zeros) never
+is. Every word of both beats counts: the electrons and photons of beat 0 and
+the pi0 and hadrons of beat 1.
+
+The flag lives in the ``clk`` domain. The edges below are rising edges of
+``clk``. A beat registered at edge E is the one that the ports show in the
+cycle that E begins, as in the Resets section.
+
+.. list-table:: Edges of the saturation flag
+   :header-rows: 1
+
+   * - event
+     - edge
+     - effect
+   * - set
+     - the edge E that registers a beat with ``res_valid`` high and at
+       least one saturated word
+     - the flag is 1 from E on, and reads 1 in the cycle that the beat is
+       at the ports
+   * - clear
+     - the edge C between the ``axi_aclk`` edge that completes the
+       handshake of a write to STATUS (``0x0004``) and the next
+       ``axi_aclk`` edge, at which ``s_axi_bvalid`` rises
+     - when ``s_axi_wstrb[0]`` and ``s_axi_wdata[1]`` of the write are both
+       set, the flag is 0 from C on, unless a beat registered at C sets it.
+       A write with either of them clear leaves the flag as it is. The
+       write is answered OKAY and its other bits are ignored
+   * - set and clear at one edge
+     - a beat registered at C that sets the flag, and a clearing write whose
+       edge is C
+     - the flag stays 1, because the set wins
+   * - read
+     - the edge R between the ``axi_aclk`` edge that completes the
+       handshake of a read of STATUS and the next ``axi_aclk`` edge, at
+       which ``s_axi_rvalid`` rises
+     - ``s_axi_rdata[1]`` is the flag as it stands in the cycle that ends at
+       R, so it counts the beats registered before R and not one registered
+       at R
+   * - core reset
+     - from F+2 (see Resets), while the synchronizer holds the reset and
+       after its release until a beat sets the flag
+     - the flag is 0, whatever the beats registered at F+1 and F+2 hold
+   * - AXI reset
+     - any
+     - none, since ``axi_aresetn`` leaves the flag as it is
+
+A beat with ``res_valid`` low never sets the flag, so the beats of a
+crossing taken with ``CTRL.run`` clear never set it, since ``res_valid``
+and ``res_data`` are 0 for them. The flag is sticky: once set, only a
+clearing write or a core reset takes it back to 0. Edge C of a write and R
+of a read are one period of ``clk`` after the handshake completes, because
+every ``axi_aclk`` edge is also a ``clk`` edge and the slave handles one
+transfer at a time. A read answered with SLVERR, as during a core reset,
+returns 0 (see Responses).
