@@ -414,3 +414,14 @@ Overflow is global routing's, DRC the router checker's count.
      - 0
      - 0, deck 0
      - 116,938 and 207,645 (cells)
+   * - 1006
+     - ``calo_core``
+     - cells by kind and stage of run 1004's three layouts; the 0.55 tree
+       stage with its setup repair held to failing paths, to the finish,
+       sign-off slack and electrical
+     - +0.526 (trial, against +0.863)
+     - 0
+     - +0.100 (ff, trial)
+     - 0
+     - 0
+     - 18,269 cells (trial, against 18,889)
