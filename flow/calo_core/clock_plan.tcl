@@ -253,10 +253,20 @@ proc report_branches {rows block part_lib file} {
     close $out
 }
 
+# A repeater of a long branch net keeps its cell, since the net is planned
+# within that cell's reach. Only a stage in front that stands beside the end
+# is trimmed with it.
+proc beside_end {rows stage} {
+    foreach row $rows {
+        if {[dict get $row stage] eq $stage} { return [expr {[dict get $row wire] <= 50}] }
+    }
+    return 0
+}
+
 # One trim of each branch end: its cell, or that of the stage in front of it
-# where that stage feeds it alone, becomes the cell of the list that brings its
-# registers' mean nearest the aim, among those that keep the slew at every pin
-# of the trimmed stage's net within the limit. The aim is the core registers'
+# where that stage stands beside it and feeds it alone, becomes the cell of the
+# list that brings its registers' mean nearest the aim, among those that keep
+# the slew at every pin of the trimmed stage's net within the limit. The aim is the core registers'
 # mean, less the lead for a partition, and less a little for the branches whose
 # registers take partition outputs.
 proc trim_branch_ends {rows block target leads ahead cells pad_cells max_slew part_lib part_lib_fast file} {
@@ -291,7 +301,8 @@ proc trim_branch_ends {rows block target leads ahead cells pad_cells max_slew pa
         set trimmed $stage
         set list $cells
         set from [dict get $row from]
-        if {![string match "pin:*" $from] && [llength [lsearch -all -exact [lmap other $rows {dict get $other from}] $from]] == 1} {
+        if {![string match "pin:*" $from] && [llength [lsearch -all -exact [lmap other $rows {dict get $other from}] $from]] == 1
+                && [beside_end $rows $from]} {
             set trimmed $from
             set list $pad_cells
         }
