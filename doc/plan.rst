@@ -427,7 +427,12 @@ the stages of another.
    * - ``hcal0_port0``, ``hcal1_port0``
      - each HCAL table's port-0 clock pin with that port's read registers
        and the table's port-0 request registers
-     - a driver at the distribution point, straight from the root
+     - ``clk_trunk_hcal0`` and ``clk_trunk_hcal1`` at the distribution
+       point, east through the channel between partitions 1 and 2; table
+       0's net is repeated at the corridor's north end
+       (``clk_trunk_hcal0_corridor``) and runs down the corridor to the end
+       beside the table's port-0 pins, and table 1's reaches a delay cell
+       and the end in the middle of its registers below the notch
    * - ``strip_west``, ``strip_east``, ``sorter``
      - registers of the control strip west and east of x = 400 um; the 231
        result registers behind the sorter's gate
@@ -447,11 +452,15 @@ the stages of another.
 Each table's clock pin shares its branch with that port's read registers,
 behind the port's read gate (port 0) or lookup gate (port 1), so that skew
 between them does not come out of the half-cycle read. Port 0's branch also
-takes the port-0 request registers behind the table's port gate. Those of the
-HCAL tables stand along the south band and the band below the notch, between
-the strip's AXI registers and the table's port-0 pins 1.5 mm away, so the
-tree behind each port gate takes 1.4 to 1.5 ns and the branch starts at the
-root. The sorter's
+takes the port-0 request registers behind the table's port gate. Each HCAL
+port-0 end stands where its registers are, and its feed starts at the root
+at the distribution point, since the corridor's trunk reaches the tables too
+late for a repeated net. HCAL table 0's 45 request registers stand beside its
+port-0 pins (see Placement range) and its read registers below the table, so
+its end stands at (1680, 100) um, 1.9 mm of wire from the point, and the net
+is repeated once. Table 1's registers stand along the band below the notch,
+from x = 1169 to 1766 um, and its end stands in their middle at (1600, 965)
+um, 1.0 mm from the point, behind a delay cell. The sorter's
 gate feeds 231 registers, whose own tree is two levels deep, so it has a
 branch end of its own, where in a strip branch it would hold back the strip's
 other registers by about 0.6 ns. The west band holds four registers outside
@@ -487,13 +496,25 @@ The first plan counted two or three levels below an end and a gate at its
 Liberty delay, and the first layout (run 900) built deeper trees, with a mean
 arrival of 3.07 ns at ss against the 2.70 ns estimated. The levels in the
 table are those that the tree builder took on the global routes of run 900
-(run 906 for ``ecal3_port1``, ``sorter``, ``strip_east``, ``hcal1_port0`` and
-the AXI branch, whose drivers had changed), and the branches were set to them
+(run 906 for ``ecal3_port1``, ``sorter``, ``strip_east`` and the AXI
+branch, whose drivers had changed, and run 1006 for the HCAL port-0 ends),
+and the branches were set to them
 again. A partition's own tree is its views' clock tree path at the slew that
 its pin gets (0.14 to 0.37 ns at ss, which gives 1.45 to 1.49 ns). Delay cells (``clkdlybuf4s18_2`` to
 ``clkdlybuf4s50_2``) hold back the branches near the root. From ss to ff they
 speed up 2.5 to 2.9 times and the buffers 2.1 to 2.9 times, with their loads,
 so two branches that meet at ss can stand up to about 0.08 ns apart at ff.
+
+No planned net is longer than the reach of the cell that drives it. The reach
+is the longest wire at whose far end the slew stays within the 0.75 ns limit
+less the quarter that the long nets' rule keeps in hand (0.5625 ns at ss),
+with the cell driven at that slew, the same wire figures and a cell of its
+own kind at the far end. ``make clock-plan`` stops on a net beyond its reach,
+and such a net is repeated. On long nets the sign-off extraction read up to
+1/0.852 of the flow's slew (run 1000), so a net within its reach stays under
+0.66 ns there. In release 1.4 table 0's port-0 branch was one net of 1.9 mm,
+planned as 600 um, and carried the level's worst clock pin slew, 0.709 ns at
+ss on the sign-off extraction, where ``buf_16`` reaches 1,597 um.
 
 .. include:: clock_plan.inc
 
@@ -536,7 +557,12 @@ that the trims chose, and ``hcal0_port1`` and ``hcal1_port1`` take
 ``clkbuf_4``, the weakest cell that keeps the plan's slew limit on their
 planned wire. The port-1 ends' aims lie between ``clkdlybuf4s25`` and
 ``clkdlybuf4s50``, 0.27 ns apart, so a trim there can still pass a tenth of
-the branch.
+the branch. The HCAL port-0 ends were planned again from their registers'
+places in run 1006, and took the cells that the trim chose on its first 0.55
+layout, where table 1's end was trimmed by 15.4%. A repeater of a branch net
+keeps its cell in every trim, because its net is planned within that cell's
+reach, so a stage in front of an end is chosen with it only where it stands
+within 50 um of the end.
 
 The routed stage trims the partitions' ends once more, on the flow's
 extraction of the routed layout, with the same pairs of cells, and with them
@@ -643,13 +669,13 @@ Mean arrival
 ^^^^^^^^^^^^
 
 On the southeast arm, the farthest branch, the edge leaves the root at
-0.46 ns at ss, reaches the corridor driver's input at 0.93 ns and the branch
-ends' inputs at 1.48 ns, leaves them at 2.02 ns, and reaches the registers
-after the leaf tree at 3.14 ns. The other core branches are held back to
-2.91 to 3.21 ns, except ``hcal0_port0`` at 3.34 ns, and the
-estimate for the level's registers is 3.10, 1.78 and 1.23 ns at ss, tt and
-ff with the stage table as mended for release 1.4 (3.06, 1.76 and 1.21 ns
-before), against 4.455, 2.492 and 1.661 ns with the tree builder's stock tree (run
+0.45 ns at ss, reaches the corridor driver's input at 0.93 ns and the branch
+ends' inputs at 1.47 ns, leaves them at 2.00 ns, and reaches the registers
+after the leaf tree at 3.12 ns. The other core branches are held back to
+2.95 to 3.26 ns, except ``ecal0_port0`` at 3.33 ns, and the
+estimate for the level's registers is 3.09, 1.78 and 1.22 ns at ss, tt and
+ff with the HCAL port-0 branches of run 1006 (3.10, 1.78 and 1.23 ns with
+those of release 1.4), against 4.455, 2.492 and 1.661 ns with the tree builder's stock tree (run
 803). Since the trunk and branch drivers stand where the plan puts them, a
 change of placement moves only the leaf trees, whose depth depends on the
 registers of each branch's area.

@@ -504,23 +504,34 @@ calo_core-bad-cases: $(calo_core)/2_place.odb
 # layers' largest wire capacitance (met3); below a branch end a leaf level of the tree
 # builder counts as it measured on the layout of run 803 (0.36, 0.20 and 0.135 ns at
 # ss, tt and ff), and below a partition's pin its own tree as its views give it.
+# Every planned net stays within its cell's reach at the slew limit less the
+# share that the long nets' rule keeps in hand.
 CLOCK_PLAN_LEVEL := 0.36 0.20 0.135
 CLOCK_PLAN_WIRE := --wire-c 2.14962e-4 --wire-r 0.1567
 calo_core_clock_plan = $(PYTHON) flow/calo_core/clock_plan.py --plan $(1) \
     --lib $(foreach corner,ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95,$(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$(corner).lib) \
-    --block-lib $(foreach corner,ss tt ff,build/ecal_part/views/ecal_part_$(corner).lib) $(CLOCK_PLAN_WIRE) --level $(CLOCK_PLAN_LEVEL)
+    --block-lib $(foreach corner,ss tt ff,build/ecal_part/views/ecal_part_$(corner).lib) $(CLOCK_PLAN_WIRE) --level $(CLOCK_PLAN_LEVEL) \
+    --reach-margin $(LONG_NET_SLEW_MARGIN)
 
 .PHONY: clock-plan clock-plan-cases
 clock-plan: $(calo_core_part_lib) $(calo_core_part_corners)
 	$(call calo_core_clock_plan,flow/calo_core/clock_plan.csv) > doc/clock_plan.inc.new
 	mv doc/clock_plan.inc.new doc/clock_plan.inc
 
-# a stage that drives more than its cell can within the clock slew limit
+# a stage that drives more than its cell can within the clock slew limit, and a
+# branch net longer than its cell's reach
+# $(call clock_plan_must_fail,CASE,MESSAGE)
+define clock_plan_must_fail
+	@if $(call calo_core_clock_plan,tests/cases/$(1).csv) > /dev/null 2> $(calo_core)/$(1).log; then \
+	    echo "tests/cases/$(1).csv: passed, but must fail"; exit 1; fi
+	@grep -q "$(2)" $(calo_core)/$(1).log || { cat $(calo_core)/$(1).log; exit 1; }
+	@echo "tests/cases/$(1).csv: fails as it must ($$(cat $(calo_core)/$(1).log))"
+
+endef
+
 clock-plan-cases: $(calo_core_part_lib) $(calo_core_part_corners)
-	@if $(call calo_core_clock_plan,tests/cases/clock_plan_overloaded.csv) > /dev/null 2> $(calo_core)/clock_plan_case.log; then \
-	    echo "tests/cases/clock_plan_overloaded.csv: passed, but must fail"; exit 1; fi
-	@grep -q "over the limit" $(calo_core)/clock_plan_case.log || { cat $(calo_core)/clock_plan_case.log; exit 1; }
-	@echo "tests/cases/clock_plan_overloaded.csv: fails as it must ($$(cat $(calo_core)/clock_plan_case.log))"
+	$(call clock_plan_must_fail,clock_plan_overloaded,over the limit)
+	$(call clock_plan_must_fail,clock_plan_long_branch,beyond the reach)
 
 # clock trees of the routed core level: cells, levels and wire from the layout,
 # latency at ss and ff and the clock power at tt, one timer session per corner with
