@@ -14,9 +14,9 @@ as a block that goes to masks. Rows K1 to K11 come from a reading of the core
 level's planned clock distribution (plan, Clock distribution) by readers who
 had only the specification and the plan, before its first layout, with every
 stage delay recomputed from the kit's Liberty, and rows K12 to K18 from the
-layouts of that plan (runs 900 to 914). Rows L1 to L10 come from the work on
+layouts of that plan (runs 900 to 914). Rows L1 to L11 come from the work on
 closing the core level on its routed layout across placements (runs 1000 to
-1005). Each gives the failing case, its severity, the fix now in the plan or
+1008). Each gives the failing case, its severity, the fix now in the plan or
 the reason for none, and the bench run, CI check or layout run that covers
 it. No target of the specification was eased by a fix. Layout figures are at
 ss from the routed layouts and their whole sign-off runs unless the row says
@@ -548,12 +548,16 @@ estimates.
      - low
      - In release 1.4 the 45 registers behind the table's port gate stand
        beside its port-0 pins in global placement (row L10), and the branch
-       comes 0.31 ns before the mean in the release layout; the trim of its
-       driver (``buf_16`` to ``buf_12``) cannot slow it further, and its
-       1.9 mm wire carries the core level's worst clock slew, 0.709 ns at ss.
-       Port registers stand within the sign-off command's 0.5 ns. Listed as
-       open.
-     - Sign-off clocks and hold of run 1005.
+       came 0.31 ns before the mean in the release layout, on one 1.9 mm net
+       that carried the core level's worst clock slew, 0.709 ns at ss.
+       Closed in run 1008: the branch starts at the distribution point, is
+       repeated once at the corridor's north end, and ends beside the
+       table's port-0 pins, every net within its cell's reach (plan, Clock
+       distribution). At 0.55 its registers come 0.017 ns after the mean
+       with a trim of 0.2% of the branch, and its longest net (1,412 um)
+       reaches 0.439 ns at ss.
+     - Run 1008 (sign-off slack and electrical, clock slew), ``make
+       clock-plan-cases``.
    * - K17. The second layout of the plan, at a placement density of 0.52
        in place of 0.55 (run 912), met every clock, budget and skew target,
        but its finish stage stopped on two data pins at 0.80 ns of slew, on
@@ -651,3 +655,18 @@ estimates.
      - They stand beside the table's port-0 pins in global placement
        (plan, Placement range).
      - Sign-off clocks of run 1005.
+   * - L11. At placement densities of 0.50 and 0.60 the 45 request
+       registers behind HCAL table 1's port gate spread along the band below
+       the notch (from x = 702 to 1650 um at 0.50), so table 1's port-0
+       branch came 0.41 and 0.37 ns after the core registers' mean with trims
+       of 13.9 and 13.6% of its branch (run 1008). At 0.50 its latest
+       register stood 0.46 ns after the mean, against the sign-off command's
+       0.5 ns for port registers.
+     - medium
+     - Open. Held beside the table's port-0 pins in global placement, as
+       table 0's are, 28 of them still stood west of x = 1600 um after
+       placement at 0.50, and the branch came 0.21 ns after the mean with a
+       trim of 13.4%. At 0.60 that placement stopped in the routed stage on
+       a delay cell with no pin access, so the region was not kept. The
+       0.55 layout keeps a trim of 0.3%.
+     - Run 1008.

@@ -459,7 +459,8 @@ late for a repeated net. HCAL table 0's 45 request registers stand beside its
 port-0 pins (see Placement range) and its read registers below the table, so
 its end stands at (1680, 100) um, 1.9 mm of wire from the point, and the net
 is repeated once. Table 1's registers stand along the band below the notch,
-from x = 1169 to 1766 um, and its end stands in their middle at (1600, 965)
+from x = 1169 to 1766 um in the 0.55 layout and further west at 0.50 and
+0.60 (Design review, L11), and its end stands in their middle at (1600, 965)
 um, 1.0 mm from the point, behind a delay cell. The sorter's
 gate feeds 231 registers, whose own tree is two levels deep, so it has a
 branch end of its own, where in a strip branch it would hold back the strip's
@@ -497,7 +498,7 @@ Liberty delay, and the first layout (run 900) built deeper trees, with a mean
 arrival of 3.07 ns at ss against the 2.70 ns estimated. The levels in the
 table are those that the tree builder took on the global routes of run 900
 (run 906 for ``ecal3_port1``, ``sorter``, ``strip_east`` and the AXI
-branch, whose drivers had changed, and run 1006 for the HCAL port-0 ends),
+branch, whose drivers had changed, and run 1008 for the HCAL port-0 ends),
 and the branches were set to them
 again. A partition's own tree is its views' clock tree path at the slew that
 its pin gets (0.14 to 0.37 ns at ss, which gives 1.45 to 1.49 ns). Delay cells (``clkdlybuf4s18_2`` to
@@ -558,7 +559,7 @@ that the trims chose, and ``hcal0_port1`` and ``hcal1_port1`` take
 planned wire. The port-1 ends' aims lie between ``clkdlybuf4s25`` and
 ``clkdlybuf4s50``, 0.27 ns apart, so a trim there can still pass a tenth of
 the branch. The HCAL port-0 ends were planned again from their registers'
-places in run 1006, and took the cells that the trim chose on its first 0.55
+places in run 1008, and took the cells that the trim chose on its first 0.55
 layout, where table 1's end was trimmed by 15.4%. A repeater of a branch net
 keeps its cell in every trim, because its net is planned within that cell's
 reach, so a stage in front of an end is chosen with it only where it stands
@@ -674,7 +675,7 @@ ends' inputs at 1.47 ns, leaves them at 2.00 ns, and reaches the registers
 after the leaf tree at 3.12 ns. The other core branches are held back to
 2.95 to 3.26 ns, except ``ecal0_port0`` at 3.33 ns, and the
 estimate for the level's registers is 3.09, 1.78 and 1.22 ns at ss, tt and
-ff with the HCAL port-0 branches of run 1006 (3.10, 1.78 and 1.23 ns with
+ff with the HCAL port-0 branches of run 1008 (3.10, 1.78 and 1.23 ns with
 those of release 1.4), against 4.455, 2.492 and 1.661 ns with the tree builder's stock tree (run
 803). Since the trunk and branch drivers stand where the plan puts them, a
 change of placement moves only the leaf trees, whose depth depends on the

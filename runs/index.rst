@@ -425,3 +425,13 @@ Overflow is global routing's, DRC the router checker's count.
      - 0
      - 0
      - 18,269 cells (trial, against 18,889)
+   * - 1008
+     - ``calo_core``
+     - HCAL port-0 branches planned again, three layouts at 0.50, 0.55 and
+       0.60, sign-off slack and electrical and own checks
+     - +0.626, +1.568, +0.846
+     - 0
+     - +0.088, +0.095, +0.079 (ff)
+     - 0
+     - not run
+     - 3,609,368, 3,607,658 and 3,608,676 (design, decap included)
