@@ -64,7 +64,8 @@ stopped in the routed stage::
     [ERROR DRT-0073] No access point for load_slew36538_at_loads42115/X (sky130_fd_sc_hd__clkdlybuf4s25_2).
 
 so it was not kept. The figures below are those of the second attempt
-(commit c7e973e).
+(commit c7e973e), and a second build of that commit at 0.55 gave the same
+figures.
 
 .. list-table:: Core level before (runs 1004 and 1005) and after (ns at ss on the sign-off extraction unless named)
    :header-rows: 1
