@@ -161,11 +161,11 @@ proc route_changed_cells {block names decap_cells route_args} {
 
 # Branch ends trimmed on the extracted layout: the partitions' ends against
 # their leads, and the core ends whose registers take partition outputs against
-# their aim ahead of the core registers' mean. Where a delay cell feeds an end
-# alone, that cell and the end's driver become the pair of the lists that brings
-# the end's registers nearest the aim on the parasitics at hand, within the slew
-# limit at the pins they drive; an end fed from the trunk takes a cell of the
-# end list. Returns the cells that changed.
+# their aim ahead of the core registers' mean. Where a delay cell beside an end
+# feeds it alone, that cell and the end's driver become the pair of the lists
+# that brings the end's registers nearest the aim on the parasitics at hand,
+# within the slew limit at the pins they drive; an end fed from the trunk takes
+# a cell of the end list. Returns the cells that changed.
 proc trim_ends_on_extraction {rows block leads ahead pad_cells driver_cells end_cells max_slew part_lib file} {
     set target [register_latency clk ss]
     set changed {}
@@ -190,7 +190,7 @@ proc trim_ends_on_extraction {rows block leads ahead pad_cells driver_cells end_
             continue
         }
         set pad [dict get $row from]
-        if {![string match "pin:*" $pad] && [llength [lsearch -all -exact $sources $pad]] == 1} {
+        if {![string match "pin:*" $pad] && [llength [lsearch -all -exact $sources $pad]] == 1 && [beside_end $rows $pad]} {
             set stages [list $pad $stage]
             set choices [concat {*}[lmap first $pad_cells { lmap second $driver_cells { list $first $second } }]]
         } else {
