@@ -144,8 +144,13 @@ registers) and ``ecal3_port1``. The partitions 1 and 2 already had the slowest p
 their leads stood 0.045 and 0.031 ns past the window there. Their budgets
 and the edge skew kept their targets.
 
-Not run: the sign-off command's other steps (clocks, with its 0.5 ns for
-port registers, among them), the ECO partition's pass and the hand-off. The
+The sign-off clocks step passed on the 0.55 layout (``--only clocks``)::
+
+    pass port_skew/func/ss_100C_1v60/clk: 0.24302 ns (at most 0.5), u_ecal_table3.read_data[21]$_DFF_P_/CLK at 3.402, mean 3.159; 0 of 441 port registers over
+
+Not run: that step at 0.50 and 0.60, where table 1's latest port register
+stood 0.46 ns after the mean at 0.50, the sign-off command's other steps,
+the ECO partition's pass and the hand-off. The
 leads of ``u_part1`` and ``u_part2`` at 0.55, the trims of table 1's branch
 at 0.50 and 0.60 (Design review, L11), and the other trims over a tenth at
 0.55 (``se_south``, ``strip_west``, ``strip_east``, ``ecal0_port0``,
