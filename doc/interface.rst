@@ -765,7 +765,9 @@ cycle that E begins, as in the Resets section.
      - the flag is 0, whatever the beats registered at F+1 and F+2 hold
    * - AXI reset
      - any
-     - none, since ``axi_aresetn`` leaves the flag as it is
+     - none, since ``axi_aresetn`` leaves the flag as it is. A clearing
+       write that the AXI reset drops has either cleared the flag at its
+       edge C or left it, as a dropped CTRL write does (see Resets)
 
 A beat with ``res_valid`` low never sets the flag, so the beats of a
 crossing taken with ``CTRL.run`` clear never set it, since ``res_valid``
