@@ -11,6 +11,7 @@ include flow/ecal_part.mk
 include flow/calo_core.mk
 include flow/eco.mk
 include flow/calo_core_eco.mk
+include flow/flag_eco.mk
 include flow/own_checks.mk
 include formal/formal.mk
 include formal/lookup_mutants.mk
@@ -25,6 +26,7 @@ help:
 	@echo "make place          both levels from RTL through placement"
 	@echo "make views          the partition's abstract (LEF and Liberty)"
 	@echo "make eco            the electron-rule ECO on the partition's routed database, with its views"
+	@echo "make flag-eco-bench  testbench runs of the copy with the saturation flag (Verilator)"
 	@echo "make signoff        every level to GDS, the ECO included, sign-off and the own checks"
 	@echo "make handoff        the hand-off views of both levels with the ECO, in build/handoff"
 	@echo "make ci             what continuous integration runs"
