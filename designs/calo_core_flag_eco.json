@@ -24,7 +24,8 @@
       "+test=pages",
       "+test=axi",
       "+test=resets",
-      "+test=workload"
+      "+test=workload",
+      "+test=saturation"
     ]
   },
   "spec": "doc/interface.rst",
