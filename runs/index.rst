@@ -425,6 +425,16 @@ Overflow is global routing's, DRC the router checker's count.
      - 0
      - 0
      - 18,269 cells (trial, against 18,889)
+   * - 1007
+     - ``calo_core``, saturation flag
+     - RTL: patch over the electron rule's, bench of the copy (nine runs and
+       the sign-off command's bench check), bad case on the unpatched RTL
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - one register more (synthesis)
    * - 1008
      - ``calo_core``
      - HCAL port-0 branches planned again, three layouts at 0.50, 0.55 and
