@@ -445,6 +445,18 @@ calo_core-congestion:
 
 $(calo_core)/%.def: $(calo_core)/%.odb ;
 
+# free tracks by layer where the strip and the channel between partitions 1 and 2
+# open, on the routed layout, with the nets that cross there
+MOUTHS_DEF ?= $(calo_core)/4_route.def
+MOUTHS_REPORT ?= $(calo_core)/reports/4_route_mouths.txt
+.PHONY: calo_core-mouths
+calo_core-mouths:
+	@mkdir -p $(dir $(MOUTHS_REPORT))
+	@rm -f $(MOUTHS_REPORT)
+	klayout -zz -r flow/calo_core/mouths.py -rd def=$(MOUTHS_DEF) -rd report=$(MOUTHS_REPORT) \
+	    -rd lefs="$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(calo_core_sram_lef) $(calo_core_part_lef)"
+	@test -s $(MOUTHS_REPORT) || { echo "$(MOUTHS_REPORT): no report"; exit 1; }
+
 .PHONY: calo_core-synth calo_core-floorplan calo_core-place calo_core-cts calo_core-route calo_core-repair calo_core-finish \
     calo_core-gds
 calo_core-route: $(calo_core)/4_route.odb
