@@ -615,8 +615,10 @@ estimates.
        2 ran one track short on met1 or met2 at 0.55 and 0.60.
      - low
      - The mouth's east half is kept free in global placement, and global
-       routing takes every layer whole.
-     - Runs 1003 and 1004.
+       routing takes every layer whole. A cut of 0.2 and 0.1 with the
+       repeated nets held to met3 to met5 cleared both mouths, but pushed a
+       clock branch onto met1 past the slew limit.
+     - Runs 1003, 1004 and 1009, ``make calo_core-mouths``.
    * - L6. The placement's own improvement drew the port buffers of outputs
        fed by a repeater chain up to 400 um from their pins, and
        ``scan_out[3]`` left 0.77 ns of slew.

@@ -269,7 +269,10 @@ $(calo_core)/%: export HOLD_SLACK_MARGIN = 0.10
 # partitions 1 and 2, which the long nets from the strip cross, while met3 to
 # met5 stayed under a quarter used. With a cut of a tenth on met1 the 0.60
 # layout still left two edges over, so global routing takes every layer
-# whole; the detailed router finishes without violations.
+# whole; the detailed router finishes without violations. A cut of 0.2 and
+# 0.1 routed all three only with the repeated nets across those mouths held
+# to met3 to met5, which took the detailed router many times its effort and
+# pushed a clock branch beside the channel's mouth onto met1 (run 1009).
 $(calo_core)/%: export ROUTING_LAYER_ADJUSTMENTS = met1 0 met2 0 met3 0 met4 0 met5 0
 $(calo_core)/%: export MAX_GLOBAL_OVERFLOW = 0
 # Extraction read up to 0.79 ns where global routes gave a net under the 0.75 ns

@@ -445,3 +445,14 @@ Overflow is global routing's, DRC the router checker's count.
      - 0
      - not run
      - 3,609,368, 3,607,658 and 3,608,676 (design, decap included)
+   * - 1009
+     - ``calo_core``
+     - room at the mouths of the strip and of channel 1-2 on the three
+       layouts of release 1.4, and cuts of the lower layers in global
+       routing with the repeated nets on met3 to met5 (not kept)
+     - not timed by sign-off
+     - n/a
+     - n/a
+     - 0 to 2,340 edges
+     - 0, after 6 to 38 iterations
+     - n/a
