@@ -25,7 +25,8 @@
       "+test=axi",
       "+test=resets",
       "+test=workload",
-      "+test=saturation"
+      "+test=saturation +seed=1",
+      "+test=saturation +seed=2"
     ]
   },
   "spec": "doc/interface.rst",

@@ -405,15 +405,17 @@ applies over the electron rule's patch.
      if (n >= 1) begin
        just_taken = crossing_of_cycle[(n - 1) % RING];
        if (just_taken >= 0)
-@@ -661,7 +730,7 @@
+@@ -661,8 +730,8 @@
      period_ps = longint'(period_ns * 1000.0);
      high_ps = period_ps / 2;
      first_edge_ps = high_ps;
 -    case_name = test_name == "random" ? $sformatf("random_s%0d", seed) : test_name;
+-    parity = test_name == "random" && seed % 2 == 0 ? 1 : 0;
 +    case_name = test_name == "random" ? $sformatf("random_s%0d", seed) : test_name == "saturation" ? "directed" : test_name;
-     parity = test_name == "random" && seed % 2 == 0 ? 1 : 0;
++    parity = (test_name == "random" || test_name == "saturation") && seed % 2 == 0 ? 1 : 0;
      case (test_name)
        "directed": limit_ns = 400000;
+       "highest": limit_ns = 400000;
 @@ -671,6 +740,7 @@
        "axi": limit_ns = 600000;
        "resets": limit_ns = 1500000;
@@ -512,7 +514,7 @@ applies over the electron rule's patch.
          if (out_status_free)
 --- a/tb/calo_tb_tests.svh
 +++ b/tb/calo_tb_tests.svh
-@@ -715,6 +715,514 @@
+@@ -715,6 +715,521 @@
    $display("CHECK AXI reset alone: CTRL kept and results ran on in %0d trials", trial_counts[1][0] + trial_counts[1][1] + trial_counts[1][2]);
  endtask
  
@@ -856,6 +858,13 @@ applies over the electron rule's patch.
 +  int errors_before;
 +  int switching_reads = 0;
 +  string clearing;
++
++  // Every edge C and R lies between two axi_aclk edges. With card A in an even cycle a beat 1 is
++  // registered there and a beat 0 at an axi_aclk edge, and the odd phase swaps them.
++  int between_beat = parity == 0 ? 1 : 0;
++  int on_edge_beat = 1 - between_beat;
++  int between_kind = between_beat == 1 ? CROSSING_PI0 : CROSSING_ELECTRON;
++  int on_edge_kind = between_beat == 1 ? CROSSING_ELECTRON : CROSSING_PI0;
 +  logic [31:0] data;
 +  int resp;
 +  startup();
@@ -950,41 +959,41 @@ applies over the electron rule's patch.
 +
 +  // the read's edge R against a setting beat
 +  errors_before = errors;
-+  inject(CROSSING_PI0, card_a);
-+  read_at(card_a + BEAT_DELAY + 1, 1'b0, "read whose edge R registers a saturating beat 1");
++  inject(between_kind, card_a);
++  read_at(card_a + BEAT_DELAY + between_beat, 1'b0, $sformatf("read whose edge R registers a saturating beat %0d", between_beat));
 +  expect_flag(1'b1, "read after that beat");
 +  clear_flag("read edge, cleared");
-+  inject(CROSSING_ELECTRON, card_a);
-+  read_at(card_a + BEAT_DELAY - 1, 1'b0, "read whose edge R is one before a saturating beat 0");
++  inject(on_edge_kind, card_a);
++  read_at(card_a + BEAT_DELAY + on_edge_beat - 1, 1'b0, $sformatf("read whose edge R is one before a saturating beat %0d", on_edge_beat));
 +  expect_flag(1'b1, "read after that beat");
 +  clear_flag("read edge, cleared");
-+  inject(CROSSING_ELECTRON, card_a);
-+  read_at(card_a + BEAT_DELAY + 1, 1'b1, "read whose edge R is one after a saturating beat 0");
++  inject(on_edge_kind, card_a);
++  read_at(card_a + BEAT_DELAY + on_edge_beat + 1, 1'b1, $sformatf("read whose edge R is one after a saturating beat %0d", on_edge_beat));
 +  clear_flag("read edge, cleared");
-+  report($sformatf("saturation flag: a read whose edge R registers a setting beat reads 0, one edge later 1, one edge before 0 (reads taken %0d and writes %0d axi_aclk edges after their valids)",
-+                   status_read_lag, status_write_lag), errors_before);
++  report($sformatf("saturation flag: a read reads 0 with its edge R on a setting beat %0d, 1 one edge after a setting beat %0d and 0 one edge before it (reads taken %0d and writes %0d axi_aclk edges after their valids)",
++                   between_beat, on_edge_beat, status_read_lag, status_write_lag), errors_before);
 +
 +  // the clear's edge C against a setting beat
 +  errors_before = errors;
 +  inject(CROSSING_ELECTRON, card_a);
 +  wait_beats(card_a);
 +  expect_flag(1'b1, "set before the clear");
-+  inject(CROSSING_PI0, card_a);
-+  clear_at(card_a + BEAT_DELAY + 1, "clearing write whose edge C registers a saturating beat 1");
++  inject(between_kind, card_a);
++  clear_at(card_a + BEAT_DELAY + between_beat, $sformatf("clearing write whose edge C registers a saturating beat %0d", between_beat));
 +  expect_flag(1'b1, "set and clear at one edge");
 +  clear_flag("set and clear at one edge, cleared");
-+  inject(CROSSING_ELECTRON, card_a);
-+  clear_at(card_a + BEAT_DELAY + 1, "clearing write whose edge C is one after a saturating beat 0");
++  inject(on_edge_kind, card_a);
++  clear_at(card_a + BEAT_DELAY + on_edge_beat + 1, $sformatf("clearing write whose edge C is one after a saturating beat %0d", on_edge_beat));
 +  expect_flag(1'b0, "clear one edge after the set");
 +  inject(CROSSING_ELECTRON, card_a);
 +  wait_beats(card_a);
 +  expect_flag(1'b1, "set before the clear");
-+  inject(CROSSING_ELECTRON, card_a);
-+  clear_at(card_a + BEAT_DELAY - 1, "clearing write whose edge C is one before a saturating beat 0");
++  inject(on_edge_kind, card_a);
++  clear_at(card_a + BEAT_DELAY + on_edge_beat - 1, $sformatf("clearing write whose edge C is one before a saturating beat %0d", on_edge_beat));
 +  expect_flag(1'b1, "set one edge after the clear");
 +  clear_flag("clear edge, cleared");
-+  report("saturation flag: set and clear at one edge C leave 1, a clear one edge after the set leaves 0, one edge before it 1",
-+         errors_before);
++  report($sformatf("saturation flag: a clear with its edge C on a setting beat %0d leaves 1, one edge after a setting beat %0d leaves 0 and one edge before it 1",
++                   between_beat, on_edge_beat), errors_before);
 +
 +  // Core reset: rst_n falls between edges card_a + 10 and card_a + 11, so F + 1 registers the
 +  // saturated beat 0 and F + 2 the saturated beat 1.
@@ -1027,7 +1036,7 @@ applies over the electron rule's patch.
  initial begin : run_test
    wait (ready);
    case (test_name)
-@@ -724,6 +1232,7 @@
+@@ -724,6 +1239,7 @@
      "axi": test_axi();
      "resets": test_resets();
      "workload": test_workload();
@@ -1042,25 +1051,26 @@ applies over the electron rule's patch.
  SRAM_MODEL := $(BENCH_DIR)/sky130_sram_1kbyte_1rw1r_32x256_8.v
  
 -BENCH_RUNS := directed highest random.1 random.2 pages axi resets workload
-+BENCH_RUNS := directed highest random.1 random.2 pages axi resets workload saturation
++BENCH_RUNS := directed highest random.1 random.2 pages axi resets workload saturation.1 saturation.2
  PERIOD_NS := 12.475
  
  run_args = +test=$(firstword $(subst ., ,$(1))) $(if $(word 2,$(subst ., ,$(1))),+seed=$(word 2,$(subst ., ,$(1)))) +period_ns=$(PERIOD_NS)
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -52,10 +52,84 @@
+@@ -52,10 +52,86 @@
     * - ``+test=workload``
       - 400 crossings of sustained data, measuring cards per crossing and the
         latency to the second beat
-+   * - ``+test=saturation``
++   * - ``+test=saturation +seed=1``, ``+seed=2``
 +     - ``STATUS.saturated``: set by each word of both beats, not set by words
 +       of exactly 1023, absent words or a crossing taken with run clear,
 +       writes that clear it and writes that leave it, a set and a clear at
 +       one edge, reads on and around a setting edge, an AXI reset, page
-+       switches and a core reset whose last beats are saturated (see below)
++       switches and a core reset whose last beats are saturated, with card A
++       in even (seed 1) or odd (seed 2) cycles (see below)
  
 -All eight runs take about 1.2 s in Verilator (``make bench``) and 15 s in the
-+All nine runs take about 1.2 s in Verilator (``make bench``) and 15 s in the
++All ten runs take about 1.2 s in Verilator (``make bench``) and 15 s in the
  simulator of ``tools/`` with three random start states (``make sim``).
  
 +The saturation flag
@@ -1075,8 +1085,8 @@ applies over the electron rule's patch.
 +a word of 1023 allows the flag without requiring it.
 +
 +The saturation run streams empty crossings and writes each directed crossing
-+into the stream ten or eleven cycles ahead of the ports, so it knows the edge
-+that registers each of its beats. The showers fill the four cells of one
++into the stream ten or eleven cycles before its card A is driven, so it knows
++the edge that registers each of its beats. The showers fill the four cells of one
 +cluster away from the card's top row and right column, and the table words
 +that the run loads make one hadron cluster face card 4, so that a hadron can
 +be saturated by the ECAL E_T added to it. A second word of a kind can be
@@ -1084,18 +1094,19 @@ applies over the electron rule's patch.
 +
 +The run measures how many ``axi_aclk`` edges an idle slave takes to raise
 +its ready, then presents each aligned transfer so that its edge C or R falls
-+on a chosen ``clk`` edge, and fails when the handshake misses it. A beat 0 is
-+registered at an edge of ``axi_aclk`` in this stream, and a beat 1 between
-+two, where every C and R lies. The clear at the same edge as a setting beat
-+and the read at that edge therefore use a beat 1, and a beat 0 gives the
-+edges one before and one after. In the core reset case ``rst_n`` falls
-+between the edges that end cycles 10 and 11 of a crossing, so F + 1 and F + 2
-+register its saturated beats.
++on a chosen ``clk`` edge, and fails when the handshake misses it. Every C and
++R lies between two edges of ``axi_aclk``. With card A in an even cycle
++(seed 1) a beat 1 is registered there and a beat 0 at an ``axi_aclk`` edge,
++and seed 2 starts the stream one cycle later, which swaps them. The clear at
++the same edge as a setting beat and the read at that edge use the beat
++between, and the other beat gives the edges one before and one after. In the
++core reset case ``rst_n`` falls between the edges that end cycles 10 and 11
++of a crossing, so F + 1 and F + 2 register its saturated beats.
 +
 +Each check failed once on a bad input before it was kept. The first row is
-+the core level without the flag, run in both simulators. The others are
-+deliberately wrong expectations in a copy of the bench, run in the simulator
-+of ``tools/`` on the core level with the flag:
++the core level without the flag, run with both seeds in both simulators. The
++others are deliberately wrong expectations in a copy of the bench, run in the
++simulator of ``tools/`` on the core level with the flag:
 +
 +.. list-table::
 +   :header-rows: 1
@@ -1105,9 +1116,9 @@ applies over the electron rule's patch.
 +     - errors in the saturation run
 +   * - every read where the flag is due
 +     - core level without the flag
-+     - 54, each a read of 0 where 1 was due
++     - 54 with each seed, each a read of 0 where 1 was due
 +   * - set and clear at one edge
-+     - 0 expected there
++     - 0 expected there, with each seed
 +     - 1
 +   * - read at the setting edge
 +     - 1 expected at the read whose edge R registers the beat
