@@ -174,3 +174,28 @@ layout failed at finish; the sign-off figures of the three layouts remain
 those of runs 1004 and 1005. A layer range for the clock branches next to
 the channel's mouth, and repeaters placed so that the chains through the
 channel run over the partitions on met5, were not tried.
+
+With the HCAL port-0 branches of run 1008
+-----------------------------------------
+
+The 0.55 failure above came from the 1.9 mm port-0 branch of HCAL table 0,
+which run 1008 repeats. The same cut of 0.2 and 0.1 with the layer range was
+therefore built once more from the scripts of run 1008 at the three
+densities, as whole layouts (``make calo_core-gds THREADS=4
+PLACE_DENSITY=...``, trial commit 9a7eb3f in an integration clone, not on
+main). The 0.50 layout reached the finish stage and passed sign-off's slack
+and electrical steps (setup +0.685 ns at ss, hold +0.083 ns at ff) and the
+own checks. At 0.55 and 0.60 the route stage stopped after global routing
+with one edge and two edges over, each one track short, and now inside the
+strip's own logic, where the long nets' repeaters and the ECAL lookups share
+the met1 rows (0.55 at x = 393 and 545 um, y = 1,000 to 1,028 um, 0.60 at x
+= 524 to 538 um, y = 966 to 1,000 um)::
+
+    route: 1 gcell edges over their capacity after global routing, 1 full
+    comment: capacity:18 usage:19 congestion:1
+    bbox = (545.1000, 1021.2000) - (552.0000, 1028.1000) on Layer -
+
+The mouths were clear in both. The cut therefore moves the one-track
+shortfall from the mouths into the strip, whose pins are nearly as dense as
+the partition's, and it is not kept. The base keeps every layer whole, as in
+release 1.4. This fourth trial is not counted among the three attempts above.
