@@ -1873,9 +1873,9 @@ without violations. About 100 repeated nets cross the channel between
 partitions 1 and 2 at the strip's height, and at its west mouth they hold
 most of met1 (run 1009). A cut of 0.2 on met1 and 0.1 on met2 with those nets
 held to met3 to met5 routed all three layouts globally, but the detailed
-router started from 12 to 18 times the violations, and at 0.55 a clock
-branch beside the mouth was pushed onto met1 and missed the slew limit, so
-no cut is kept. The 45 request registers behind HCAL table 0's port gate
+router started from 12 to 18 times the violations, and at 0.55 and 0.60 a
+clock branch beside the mouth was pushed onto met1 and missed the slew
+limit, so no cut is kept. The 45 request registers behind HCAL table 0's port gate
 stand in a 60 um band beside the table's port-0 pins during global
 placement: spread over 1.4 mm of the south band they took an eight-level
 leaf tree and stood 0.79 ns after the core registers' mean, over the 0.5 ns

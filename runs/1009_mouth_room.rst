@@ -97,15 +97,16 @@ so the strip itself bounds the cut near 0.2 and 0.1.
    * - 0.50
      - 0, 0; 1,590 to 0 in 7 iterations, 9 s
      - 0, 1; 1,569 to 0 in 7, 13 s
-     - 0, 1; 29,240 to 0 in 18, 141 s
+     - 0, 1; 29,240 to 0 in 18, 141 s; finished
    * - 0.55
      - 0, 0; 1,619 to 0 in 6, 8 s
      - 0, 2; 1,570 to 0 in 7, 11 s
-     - 0, 0; 20,925 to 2 in 38, 407 s, 0 after the antenna rounds
+     - 0, 0; 20,925 to 2 in 38, 407 s, 0 after the antenna rounds;
+       finish stopped on 0.76 ns
    * - 0.60
      - 0, 0; 1,484 to 0 in 6, 8 s
      - 2, 3; stopped before detailed routing
-     - 0, 3; 17,717 to 0 in 27, 221 s
+     - 0, 3; 17,717 to 0 in 27, 221 s; finish stopped on 0.80 ns
 
 At 0.60 the cut alone left two edges one track over at the strip's east end
 above table 1's read registers (x = 503 to 538 um, y = 973 to 1,035 um),
@@ -144,16 +145,20 @@ nets of the repeaters left on met1 there:
      - 369, 253 nets (42)
 
 The detailed router paid for it. A per-net layer range starts it from 12 to
-18 times the violations and takes 16 to 51 times the time, and at 0.55 it
-moved the clock branch of HCAL table 0's port 0 off met3, which the repeated
-nets now filled at the channel's mouth, where that branch's driver stands:
-434 um of its 1,915 um went on met1 (910 um of met3 became 475). The routed
-stage could not mend the slew at its first tree buffer (against the stage's
-0.64 ns), and the finish stage stopped on the 0.75 ns limit::
+18 times the violations and takes 16 to 51 times the time, and it moved the
+clock branch of HCAL table 0's port 0 off met3, which the repeated nets now
+filled at the channel's mouth, where that branch's driver stands. At 0.55
+434 um of the branch's 1,915 um went on met1 (910 um of met3 became 475), and
+at 0.60 409 um of 1,963 (905 um of met3 became 497). The routed stage could
+not mend the slew at its first tree buffer (against the stage's 0.64 ns), and
+the finish stage stopped on the 0.75 ns limit at both densities. At 0.50 the
+branch kept 874 um on met3 and 21 um on met1, and the layout finished::
 
-    4_repair_limits.txt  clkbuf_0_clk_branch_hcal0_port0_net/A    0.64    0.76   -0.12 (VIOLATED)
-    5_finish             clkbuf_0_clk_branch_hcal0_port0_net/A    0.75    0.76   -0.01 (VIOLATED)
-                         finish: slew over its limit
+    0.55  4_repair_limits.txt  clkbuf_0_clk_branch_hcal0_port0_net/A    0.64    0.76   -0.12 (VIOLATED)
+    0.55  5_finish             clkbuf_0_clk_branch_hcal0_port0_net/A    0.75    0.76   -0.01 (VIOLATED)
+    0.60  4_repair_limits.txt  clkbuf_0_clk_branch_hcal0_port0_net/A    0.64    0.80   -0.16 (VIOLATED)
+    0.60  5_finish             clkbuf_0_clk_branch_hcal0_port0_net/A    0.75    0.80   -0.05 (VIOLATED)
+                               finish: slew over its limit
 
 The same cut of 0.15 and 0.05 routed the 0.55 layout without the range with
 no edge over or full (1,803 to 0 in 6 iterations), and with it from 23,667.
@@ -162,18 +167,43 @@ Outcome
 -------
 
 Three cuts were tried (0.6 and 0.45, 0.3 and 0.2, 0.2 and 0.1), and none
-reached a finished layout at all three densities. Global routing keeps every
-layer whole, as in release 1.4. The best figure of the cut is 0.2 on met1 and
+reached a finished layout at all three densities, so none is kept. Global
+routing keeps every layer whole, as in release 1.4. The best figure of the cut is 0.2 on met1 and
 0.1 on met2 with the layer range: no edge over at 0.50 to 0.60 after global
-routing, but 0.76 ns at a clock pin at 0.55. Without the range the same cut
-routes 0.50 and 0.55 and leaves two edges over at 0.60.
+routing, but 0.76 and 0.80 ns at a clock pin at 0.55 and 0.60. Without the
+range the same cut routes 0.50 and 0.55 and leaves two edges over at 0.60.
 
-Not run: the routed stage, finish and sign-off's slack and electrical steps
-and the own checks on the 0.50 and 0.60 layouts with the cut, since the 0.55
-layout failed at finish; the sign-off figures of the three layouts remain
-those of runs 1004 and 1005. A layer range for the clock branches next to
-the channel's mouth, and repeaters placed so that the chains through the
-channel run over the partitions on met5, were not tried.
+The 0.50 layout with the cut and the range passed sign-off's slack and
+electrical steps (``--only slack,electrical``) and the own checks of flat
+timing, budgets, clock skew and clock slew on that run's extraction:
+
+.. list-table:: 0.50 layout, whole layers (run 1004) and the cut with the layer range
+   :header-rows: 1
+
+   * - figure
+     - whole layers
+     - cut and range
+   * - setup slack at ss (sign-off)
+     - +0.478
+     - +0.829
+   * - hold slack at ff (sign-off)
+     - +0.090
+     - +0.084
+   * - worst clock pin slew at the core level (limit 0.75)
+     - 0.622
+     - 0.665
+   * - least share kept of any partition budget
+     - 0.137
+     - 0.143
+   * - skew across the partitions' edges (target 0.25)
+     - +0.176
+     - +0.188
+
+Not run: sign-off and the own checks on the 0.55 and 0.60 layouts with the
+cut, which stopped at finish; their sign-off figures remain those of runs
+1004 and 1005. A layer range for the clock branches next to the channel's
+mouth, and repeaters placed so that the chains through the channel run over
+the partitions on met5, were not tried.
 
 With the HCAL port-0 branches of run 1008
 -----------------------------------------

@@ -450,9 +450,10 @@ Overflow is global routing's, DRC the router checker's count.
      - room at the mouths of the strip and of channel 1-2 on the three
        layouts of release 1.4, and cuts of the lower layers in global
        routing with the repeated nets on met3 to met5 (not kept)
-     - not timed by sign-off
-     - n/a
-     - n/a
+     - +0.829 at 0.50 with the cut (sign-off slack step); 0.55 and 0.60
+       with the cut stopped at finish
+     - 0
+     - +0.084 (ff, 0.50 with the cut)
      - 0 to 2,340 edges
      - 0, after 6 to 38 iterations
      - n/a
