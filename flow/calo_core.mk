@@ -270,7 +270,7 @@ $(calo_core)/%: export HOLD_SLACK_MARGIN = 0.10
 # met5 stayed under a quarter used. With a cut of a tenth on met1 the 0.60
 # layout still left two edges over, so global routing takes every layer
 # whole; the detailed router finishes without violations. A cut of 0.2 and
-# 0.1 routed all three only with the repeated nets across those mouths held
+# 0.1 routed all three globally only with the repeated nets across the mouths held
 # to met3 to met5, which took the detailed router many times its effort and
 # pushed a clock branch beside the channel's mouth onto met1 (run 1009).
 $(calo_core)/%: export ROUTING_LAYER_ADJUSTMENTS = met1 0 met2 0 met3 0 met4 0 met5 0
