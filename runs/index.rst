@@ -457,3 +457,14 @@ Overflow is global routing's, DRC the router checker's count.
      - 0 to 2,340 edges
      - 0, after 6 to 38 iterations
      - n/a
+   * - 1010
+     - ``calo_core``
+     - three layouts of b1be68e (HCAL port-0 branches of run 1008) at 0.50,
+       0.55 and 0.60, sign-off slack and electrical and own checks, cells by
+       kind and free tracks at the mouths
+     - +0.626, +1.568, +0.846
+     - 0
+     - +0.088, +0.095, +0.079 (ff)
+     - 0
+     - 0
+     - 18,211, 19,217 and 17,687 cells
