@@ -12,6 +12,7 @@ include flow/calo_core.mk
 include flow/eco.mk
 include flow/calo_core_eco.mk
 include flow/flag_eco.mk
+include flow/flag_eco_stage.mk
 include flow/own_checks.mk
 include formal/formal.mk
 include formal/lookup_mutants.mk
