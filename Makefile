@@ -114,7 +114,8 @@ plan-pictures-cases:
 # sign-off command, then the project's own checks; every step runs, and the
 # target fails at the end if any of them failed
 SIGNOFF_STEPS := ecal_part-signoff calo_core-signoff eco-signoff calo_core-eco-signoff own-checks-eco own-clock-slew-eco \
-    own-checks scan-flush scan-flush-eco four-state bench-figures netlist-resets decap-placed
+    own-checks scan-flush scan-flush-eco four-state bench-figures netlist-resets decap-placed \
+    flag-eco-signoff own-checks-flag-eco own-clock-slew-flag-eco scan-flush-flag-eco decap-placed-flag-eco
 
 .PHONY: signoff calo_core-signoff
 calo_core-signoff: calo_core-gds ecal_part-all

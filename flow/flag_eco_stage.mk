@@ -31,11 +31,10 @@ flag_eco_core := $(FLAG_ECO_CORE)
 FLAG_ECO_REGISTERS := u_control_regs.saturated u_control_regs.response_data[1]
 
 # The stage takes the routed stage's settings as the core level's flow exports
-# them, written down by a target of that folder.
+# them, written down by a target of that folder; the thread counts are its own.
 flag_eco_settings := $(calo_core)/flag_eco_settings.sh
 flag_eco_setting_names := $(sort $(calo_core_kit_settings) $(calo_core_floorplan_settings) $(calo_core_place_settings) \
-    $(calo_core_cts_settings) $(calo_core_route_settings) $(calo_core_repair_settings) $(calo_core_finish_settings) \
-    ROUTE_THREADS STAGE_THREADS)
+    $(calo_core_cts_settings) $(calo_core_route_settings) $(calo_core_repair_settings) $(calo_core_finish_settings))
 
 $(flag_eco_settings): flag-eco-force
 	@mkdir -p $(@D)
@@ -128,3 +127,63 @@ FLAG_ECO_TAG ?= $(notdir $(flag_eco_core))
 flag-eco-layout-check: $(flag_eco_core)/6_eco.def
 	sed -e 's#$(flag_eco)/calo_core/#$(flag_eco_core)/#g' $(flag_eco_config) > $(flag_eco_core)/calo_core_flag_eco.toml
 	$(SIGNOFF) run $(flag_eco_core)/calo_core_flag_eco.toml --only slack,electrical --out build/signoff/flag_eco_$(FLAG_ECO_TAG)
+
+# picture of the changed area: the stage's layout with the added cells and the
+# nets that it routed again highlighted, over the bounding box of those cells
+FLAG_ECO_PICTURE ?= doc/images/calo_core_flag_eco.png
+flag-eco-picture: $(flag_eco_core)/6_eco.def
+	@mkdir -p $(flag_eco_core)/picture
+	TECH_LEF=$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
+	    SC_LEF=$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
+	    MACRO_LEFS="$(calo_core_sram_lef) $(eco_views)/ecal_part.lef" PICTURE_DEF=$< \
+	    CHANGE_REPORT=$(flag_eco_core)/reports/6_eco_changes.txt PICTURE_MARGIN=20 PICTURE_WIDTH=1000 \
+	    PICTURE_PNG=$(flag_eco_core)/picture/changed.png QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=/tmp/runtime-$$USER \
+	    openroad -gui -no_splash -exit flow/flag_eco/picture.tcl > $(flag_eco_core)/picture/picture.log 2>&1 \
+	    || { tail -20 $(flag_eco_core)/picture/picture.log; exit 1; }
+	@test -s $(flag_eco_core)/picture/changed.png || { echo "$@: no picture written"; exit 1; }
+	cp $(flag_eco_core)/picture/changed.png $(FLAG_ECO_PICTURE)
+
+# the own checks again with both late changes: flat timing, budgets, skew across
+# the partitions' edges and loads, clock slew, the scan flush and the decoupling
+.PHONY: own-checks-flag-eco own-clock-slew-flag-eco scan-flush-flag-eco decap-placed-flag-eco flag-eco-picture
+own-checks-flag-eco:
+	$(MAKE) --no-print-directory own-flat-timing own-budgets own-clock-skew own-loads OWN_PART_RUN=ecal_part_eco \
+	    OWN_CORE_RUN=calo_core_flag_eco OWN_PART_LIB=$(eco_views)/ecal_part_ss.lib OWN_OUT=build/own_checks_flag_eco
+
+own-clock-slew-flag-eco:
+	$(MAKE) --no-print-directory own-clock-slew OWN_PART_RUN=ecal_part_eco OWN_CORE_RUN=calo_core_flag_eco \
+	    OWN_PART_LIB=$(eco_views)/ecal_part_ss.lib OWN_OUT=build/own_checks_flag_eco
+
+scan-flush-flag-eco:
+	$(MAKE) --no-print-directory scan-flush SCAN_PART_RUN=build/signoff/ecal_part_eco \
+	    SCAN_CORE_RUN=build/signoff/calo_core_flag_eco SCAN_PART_VIEWS=$(eco_views) SCAN_DIR=build/scan_flush_flag_eco
+
+# the decoupling that the core level's layout holds after the stage, against
+# the need of the plain runs and of the runs with both changes
+decap-placed-flag-eco:
+	$(MAKE) --no-print-directory decap-placed DECAP_ECO_CORE_RUN=calo_core_flag_eco \
+	    DECAP_CORE_DEF=$(flag_eco_core)/6_eco.def DECAP_OUT=build/decap_flag_eco
+
+# bad inputs: a register that the new netlist lacks, a list of removed cells
+# without reasons, and a committed configuration that its generator no longer gives
+flag_eco_cases := $(flag_eco)/cases
+
+# $(call flag_eco_must_fail,COMMAND,CASE,MESSAGE)
+define flag_eco_must_fail
+	@if $(1) > $(flag_eco_cases)/$(2).log 2>&1; then echo "$(2): passed, but must fail"; exit 1; fi
+	@grep -q '$(3)' $(flag_eco_cases)/$(2).log || { tail -5 $(flag_eco_cases)/$(2).log; echo "$(2): failed without '$(3)'"; exit 1; }
+	@echo "$(2): fails as it must ($(3))"
+
+endef
+
+.PHONY: flag-eco-cases
+flag-eco-cases: $(flag_eco_synth)/synth.v $(flag_eco_settings)
+	@rm -rf $(flag_eco_cases) && mkdir -p $(flag_eco_cases)
+	$(call flag_eco_must_fail,set -a && . $(flag_eco_settings) && set +a && FLAG_ECO_NETLIST=$(flag_eco_synth)/synth.v \
+	    FLAG_ECO_RECORD=$(flag_eco_synth)/synth_registers.tsv FLAG_ECO_REGISTERS=u_control_regs.no_such_flag \
+	    FLAG_ECO_CONE=$(flag_eco_cases)/cone.tcl $(PNR) flow/flag_eco/extract.tcl,missing_register,no register u_control_regs.no_such_flag)
+	printf '_12345_\n' > $(flag_eco_cases)/removed.txt
+	$(call flag_eco_must_fail,$(PYTHON) flow/flag_eco/frozen.py --start start.def --removed $(flag_eco_cases)/removed.txt \
+	    --report report.txt --out $(flag_eco_cases)/frozen.toml,removed_without_reason,expected a cell and its reason)
+	sed 's#6_eco.def#5_finish.def#' $(flag_eco_config) > $(flag_eco_cases)/stale.toml
+	$(call flag_eco_must_fail,$(PYTHON) flow/flag_eco/config.py --base signoff/calo_core.toml --check $(flag_eco_cases)/stale.toml,stale_configuration,differs from what)

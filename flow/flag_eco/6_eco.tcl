@@ -76,6 +76,11 @@ set dead_before [dead_cells $block "$::env(SCAN_OUT_PORT)*"]
 set frozen {}
 foreach inst [$block getInsts] { dict set frozen [$inst getName] 1 }
 
+# Every cell of the base layout is locked for the whole stage, so that no
+# legalization of repair, antenna diodes or new cells moves one of them; the
+# statuses come back before the database is written.
+set statuses [lock_cells $block]
+
 # the new cones, and the old ones of the registers that the layout has, as far
 # as they feed nothing else
 # Registers go by their source names: synthesis names a register's instance
@@ -207,7 +212,7 @@ foreach entry $new_registers {
     set place [loads_center [[$inst findITerm Q] getNet] $inst]
     if {$place ne ""} { $inst setLocation {*}$place }
 }
-legalize_new_cells $block $frozen
+detailed_placement
 
 # clocks of the new registers: the leaf net nearest to each among those of the
 # branch end whose area holds it, or below its clock gate
@@ -260,7 +265,7 @@ set held [hold_base $block $frozen $touched]
 estimate_parasitics -placement
 repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN)
 release_base $held
-legalize_new_cells $block $frozen
+detailed_placement
 touch_new_cell_nets $block $frozen touched
 check_placement -verbose
 
@@ -341,6 +346,7 @@ if {[llength $long]} {
 }
 
 # fill
+unlock_cells $block $statuses
 filler_placement $::env(FILL_CELLS)
 global_connect
 

@@ -98,16 +98,21 @@ proc loads_center {net driver} {
     list [expr {$x / $count}] [expr {$y / $count}]
 }
 
-# legal places for the new cells alone, in the free sites, with every other cell locked
-proc legalize_new_cells {block frozen} {
+# placement statuses of every cell, held and given back
+proc lock_cells {block} {
     set statuses {}
     foreach inst [$block getInsts] {
-        if {![dict exists $frozen [$inst getName]]} continue
         dict set statuses [$inst getName] [$inst getPlacementStatus]
         $inst setPlacementStatus LOCKED
     }
-    detailed_placement
-    dict for {name status} $statuses { [$block findInst $name] setPlacementStatus $status }
+    return $statuses
+}
+
+proc unlock_cells {block statuses} {
+    dict for {name status} $statuses {
+        set inst [$block findInst $name]
+        if {$inst ne "NULL"} { $inst setPlacementStatus $status }
+    }
 }
 
 # the leaf net below a clock net, through buffers and inverters but no gate,
