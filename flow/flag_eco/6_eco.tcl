@@ -12,6 +12,7 @@ source $::env(ROUTED_REPAIR)
 set out $::env(FLAG_ECO_OUT)
 set reports $out/reports
 file mkdir $reports
+file delete -force $reports/6_eco_routed_limits.txt
 
 # routed core level at the slow and fast corners, with the ECO partition's views
 define_corners ss ff
@@ -72,7 +73,6 @@ puts [format "6_eco: base layout setup %.3f, hold %.3f, %d limits broken, worst 
     $base_setup $base_hold $base_limits $base_budget]
 set physical [concat $::env(TAP_CELL_NAME) $::env(FILL_CELLS) $::env(DECAP_CELLS)]
 set start_cells [layout_cells $block $physical]
-set dead_before [dead_cells $block "$::env(SCAN_OUT_PORT)*"]
 set frozen {}
 foreach inst [$block getInsts] { dict set frozen [$inst getName] 1 }
 
@@ -80,6 +80,11 @@ foreach inst [$block getInsts] { dict set frozen [$inst getName] 1 }
 # legalization of repair, antenna diodes or new cells moves one of them; the
 # statuses come back before the database is written.
 set statuses [lock_cells $block]
+
+# Gates that drive nothing in the base layout (the antenna repair's loads with
+# an open output among them) stay where they are.
+set unloaded_before {}
+foreach name [unloaded_gates $block $frozen] { dict set unloaded_before $name 1 }
 
 # the new cones, and the old ones of the registers that the layout has, as far
 # as they feed nothing else
@@ -183,19 +188,19 @@ foreach entry $cone_outputs {
 }
 global_connect
 
-# gates that no output reads any more are swept, registers aside, since
+# gates that the change left driving nothing are swept, registers aside, since
 # synthesis keeps every register
 set swept {}
-foreach name [new_dead_cells $block $dead_before "$::env(SCAN_OUT_PORT)*"] {
+foreach name [unloaded_gates $block $frozen] {
+    if {[dict exists $unloaded_before $name]} continue
     set inst [$block findInst $name]
-    if {[[$inst getMaster] isSequential] || ![dict exists $frozen $name]} continue
     foreach iterm [$inst getITerms] {
         if {[$iterm getSigType] ni {POWER GROUND} && [$iterm getNet] ne "NULL"} {
             dict set touched [[$iterm getNet] getName] 1
         }
     }
     lappend removed_boxes [box_of $inst]
-    dict set reasons $name "read by no output once the new cones were in"
+    dict set reasons $name "drove nothing once the new cones were in"
     lappend swept $name
     $inst setDoNotTouch 0
     odb::dbInst_destroy $inst
@@ -293,6 +298,10 @@ touch_new_cell_nets $block $frozen touched
 
 # Repair rounds on the extraction, with the base layout held: a round that
 # costs a partition budget, or setup where it mended a limit, is taken back.
+# The router can take a base net that met the routed limit round the new wires
+# and tip it over, so each round may also change the nets that break a limit
+# and size their drivers in place; a round that leaves cells overlapping is
+# taken back too.
 extract_corners $out
 routed_limits
 set file [open $reports/6_eco_rounds.txt w]
@@ -304,8 +313,14 @@ puts $file [format "%-6s %-38s %8.3f %8.3f %6d %8.3f" base - $base_setup $base_h
 puts $file [format "%-6s %-38s %8.3f %8.3f %6d %8.3f" routed - $setup $hold $limits $budget]
 for {set round 1} {$round <= $::env(ROUTED_REPAIR_ROUNDS)} {incr round} {
     if {$setup >= 0 && $hold >= 0 && $limits == 0} break
+    set released {}
+    foreach name [limit_nets] {
+        dict set touched $name 1
+        set driver [net_driver [$block findNet $name]]
+        if {$driver ne "NULL"} { dict set released [[$driver getInst] getName] 1 }
+    }
     set before [cell_snapshot $block]
-    set held [hold_base $block $frozen $touched]
+    set held [hold_base $block $frozen $touched $released]
     layout_trial_begin
     routed_repair_round $::env(SETUP_SLACK_MARGIN) $::env(ROUTED_HOLD_MARGIN) $::env(RCX_RULES_SLOW) $route_args
     release_base $held
@@ -314,7 +329,7 @@ for {set round 1} {$round <= $::env(ROUTED_REPAIR_ROUNDS)} {incr round} {
     set new_rows [partition_budget_rows $budgets $::env(PART_MASTER) $::env(PART_LIB) $::env(PART_LIB_FAST)]
     lassign [figures] new_setup new_hold new_limits
     set new_budget [worst_budget $new_rows]
-    set keep 1
+    set keep [expr {![catch { check_placement }]}]
     if {$new_budget < min($budget, $::env(ROUTED_BUDGET_FLOOR)) - 0.002} { set keep 0 }
     if {$new_setup < min($setup, 0)} { set keep 0 }
     if {$new_limits >= $limits && $new_setup <= $setup && $new_hold <= $hold} { set keep 0 }
@@ -326,7 +341,21 @@ for {set round 1} {$round <= $::env(ROUTED_REPAIR_ROUNDS)} {incr round} {
     if {!$keep} {
         extract_corners $out
         routed_limits
-        break
+
+        # nets that the repair could not mend are routed once more instead,
+        # now that every new wire stands
+        set nets [limit_nets]
+        if {![llength $nets]} break
+        reroute_nets $block $nets $route_args
+        foreach name $nets { dict set touched $name 1 }
+        extract_corners $out
+        routed_limits
+        set rows [partition_budget_rows $budgets $::env(PART_MASTER) $::env(PART_LIB) $::env(PART_LIB_FAST)]
+        lassign [figures] setup hold limits
+        set budget [worst_budget $rows]
+        puts $file [format "%-6d %-38s %8.3f %8.3f %6d %8.3f  %s" $round "[llength $nets] nets routed again" \
+            $setup $hold $limits $budget kept]
+        continue
     }
     touch_new_cell_nets $block $frozen touched
     lassign [list $new_rows $new_setup $new_hold $new_limits $new_budget] rows setup hold limits budget
@@ -393,6 +422,12 @@ puts $file "(ns at this level with the partition's views: worst margin of each p
 dict for {key value} [budget_summary $rows] { puts $file [format "%-20s %8.3f  %s" $key {*}$value] }
 close $file
 puts [format "6_eco: setup %.3f, hold %.3f, %d limits broken, worst partition budget margin %.3f ns" $setup $hold $limits $budget]
-if {$limits > 0} { error "6_eco: slew, capacitance or fanout over the routed stage's limits" }
+if {$limits > 0} {
+    with_output_to_variable text { report_check_types -max_slew -max_capacitance -max_fanout -violators }
+    set file [open $reports/6_eco_routed_limits.txt w]
+    puts $file $text
+    close $file
+    error "6_eco: slew, capacitance or fanout over the routed stage's limits ($reports/6_eco_routed_limits.txt)"
+}
 if {$setup < 0 || $hold < 0} { error "6_eco: timing missed" }
 if {$budget < min($base_budget, $::env(ROUTED_BUDGET_FLOOR)) - 0.002} { error "6_eco: a partition budget lost its margin" }

@@ -40,11 +40,46 @@ proc free_net_name {block name} {
     return ${name}_eco$index
 }
 
-# cells that no functional output reads now and did before
-proc new_dead_cells {block dead_before scan_out_pattern} {
-    set before {}
-    foreach name $dead_before { dict set before $name 1 }
-    lmap name [dead_cells $block $scan_out_pattern] { expr {[dict exists $before $name] ? [continue] : $name} }
+# gates of the base layout whose outputs drive nothing, found again after each
+# removal, registers aside
+proc unloaded_gates {block frozen} {
+    set found {}
+    set pending [$block getInsts]
+    while {[llength $pending]} {
+        set next {}
+        foreach inst $pending {
+            set name [$inst getName]
+            if {![dict exists $frozen $name] || [dict exists $found $name]} continue
+            set master [$inst getMaster]
+            if {[$master isSequential] || [$master isBlock]} continue
+            set outputs 0
+            set loaded 0
+            set inputs {}
+            foreach iterm [$inst getITerms] {
+                if {[$iterm getSigType] in {POWER GROUND}} continue
+                set net [$iterm getNet]
+                if {[$iterm isOutputSignal]} {
+                    incr outputs
+                    if {$net eq "NULL"} continue
+                    if {[llength [$net getBTerms]] > 0} { set loaded 1 }
+                    foreach load [$net getITerms] {
+                        set load_name [[$load getInst] getName]
+                        if {$load_name ne $name && ![dict exists $found $load_name]} { set loaded 1 }
+                    }
+                } elseif {$net ne "NULL"} {
+                    lappend inputs $net
+                }
+            }
+            if {$outputs == 0 || $loaded} continue
+            dict set found $name $inst
+            foreach net $inputs {
+                set driver [net_driver $net]
+                if {$driver ne "NULL"} { lappend next [$driver getInst] }
+            }
+        }
+        set pending $next
+    }
+    return [dict keys $found]
 }
 
 # new cells at the mean place of the cells they join, in rounds
@@ -199,11 +234,13 @@ proc scan_chain_port {inst} {
     error "scan_chain_port: no scan input port found before [$inst getName]"
 }
 
-# every base cell and untouched net held, and every net on a table's pin
-proc hold_base {block frozen touched} {
+# every base cell but the released ones and every untouched net held, and
+# every net on a table's pin
+proc hold_base {block frozen touched {released {}}} {
     set held {}
     foreach inst [$block getInsts] {
-        if {[dict exists $frozen [$inst getName]] && ![$inst isDoNotTouch]} { lappend held $inst }
+        set name [$inst getName]
+        if {[dict exists $frozen $name] && ![dict exists $released $name] && ![$inst isDoNotTouch]} { lappend held $inst }
     }
     foreach net [$block getNets] {
         if {[$net isDoNotTouch] || [$net getSigType] ne "SIGNAL"} continue
@@ -219,6 +256,31 @@ proc hold_base {block frozen touched} {
 
 proc release_base {held} {
     foreach object $held { $object setDoNotTouch 0 }
+}
+
+# nets at the pins that break a slew, capacitance or fanout limit
+proc limit_nets {} {
+    with_output_to_variable report { report_check_types -max_slew -max_capacitance -max_fanout -violators }
+    set nets {}
+    foreach {-> pin} [regexp -all -inline -line {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $report] {
+        set net [get_nets -quiet -of_objects [get_pins -quiet $pin]]
+        if {$net eq ""} { set net [get_nets -quiet -of_objects [get_ports -quiet $pin]] }
+        if {$net ne ""} { lappend nets [[sta::sta_to_db_net $net] getName] }
+    }
+    return [lsort -unique $nets]
+}
+
+# nets taken off and routed again, on their own
+proc reroute_nets {block names route_args} {
+    global_route -start_incremental
+    foreach name $names {
+        set wire [[$block findNet $name] getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    global_route -end_incremental
+    set_thread_count $::env(ROUTE_THREADS)
+    detailed_route {*}$route_args
+    set_thread_count $::env(STAGE_THREADS)
 }
 
 # nets of the cells that the stage added are touched
