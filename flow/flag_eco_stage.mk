@@ -159,9 +159,9 @@ scan-flush-flag-eco:
 	    SCAN_CORE_RUN=build/signoff/calo_core_flag_eco SCAN_PART_VIEWS=$(eco_views) SCAN_DIR=build/scan_flush_flag_eco
 
 # the decoupling that the core level's layout holds after the stage, against
-# the need of the plain runs and of the runs with both changes
+# its need beside either partition, both needs derived from its own sign-off run
 decap-placed-flag-eco:
-	$(MAKE) --no-print-directory decap-placed DECAP_ECO_CORE_RUN=calo_core_flag_eco \
+	$(MAKE) --no-print-directory decap-placed DECAP_CORE_RUN=calo_core_flag_eco DECAP_ECO_CORE_RUN=calo_core_flag_eco \
 	    DECAP_CORE_DEF=$(flag_eco_core)/6_eco.def DECAP_OUT=build/decap_flag_eco
 
 # bad inputs: a register that the new netlist lacks, a list of removed cells

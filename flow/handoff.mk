@@ -1,4 +1,5 @@
-# hand-off views of both levels, with the electron-rule ECO in the partition
+# hand-off views of both levels, with the electron-rule ECO in the partition, and
+# of the core level with both late changes
 
 ifndef equiv_level
 include tools/equiv.mk
@@ -10,6 +11,9 @@ handoff_work := build/handoff_work
 
 .PHONY: handoff handoff-force handoff-bad-cases
 handoff-force:
+
+# sources of the copy with both late changes
+handoff_flag_rtl := $(addprefix $(flag_src)/,rtl/lib/*.sv rtl/ecal_part/*.sv rtl/calo_core/*.sv)
 
 # sources of the ECO's copy of the RTL, as the design description lists them
 handoff_rtl := $(addprefix $(eco_src)/,$(shell $(PYTHON) -c \
@@ -24,19 +28,24 @@ handoff_corner_ff := ff_n40C_1v95
 handoff_cell_lib = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$(handoff_corner_$(1)).lib
 handoff_modes_ecal_part := func shift view
 handoff_modes_calo_core := func shift
+handoff_modes_calo_core_flag_eco := func shift
 handoff_db_ecal_part := $(eco_part)/6_eco.odb
 handoff_db_calo_core := $(calo_core)/5_finish.odb
+handoff_db_calo_core_flag_eco := $(flag_eco_core)/6_eco.odb
 # the parasitics that the sign-off runs extracted and timed
 handoff_spef_ecal_part = build/signoff/ecal_part_eco/parasitics/$(handoff_corner_$(1)).spef
 handoff_spef_calo_core = build/signoff/calo_core_eco/parasitics/$(handoff_corner_$(1)).spef
+handoff_spef_calo_core_flag_eco = build/signoff/calo_core_flag_eco/parasitics/$(handoff_corner_$(1)).spef
 handoff_libs_ecal_part = $(call handoff_cell_lib,$(1))
 handoff_libs_calo_core = $(call handoff_cell_lib,$(1)) $(calo_core_sram_lib) $(eco_views)/ecal_part_$(1).lib
+handoff_libs_calo_core_flag_eco = $(call handoff_libs_calo_core,$(1))
 handoff_project_sdc_ecal_part = $(if $(filter view,$(1)),$(eco_views)/ecal_part.sdc,constraints/ecal_part.$(1).sdc)
 handoff_project_sdc_calo_core = constraints/calo_core.$(1).sdc
+handoff_project_sdc_calo_core_flag_eco = constraints/calo_core.$(1).sdc
 handoff_what_func := functional mode
 handoff_what_shift := scan shift mode
 handoff_what_view := functional mode without the input drivers, as the timing views take it
-handoff_sdc_sessions := $(foreach level,ecal_part calo_core,$(foreach corner,ss tt ff, \
+handoff_sdc_sessions := $(foreach level,ecal_part calo_core calo_core_flag_eco,$(foreach corner,ss tt ff, \
     $(foreach mode,$(handoff_modes_$(level)),$(level)_$(corner).$(mode))))
 
 # level, corner and mode of a session name such as ecal_part_ss.func
@@ -89,6 +98,12 @@ eco/6_eco.tcl | flow/eco/6_eco.tcl | the ECO stage on the frozen routed database
 eco/cone.tcl | flow/eco/cone.tcl | procedures of the ECO stage that trace logic cones
 eco/extract.tcl | flow/eco/extract.tcl | extraction of the new cone from the netlist of the patched RTL
 eco/6_eco.cone.tcl | $(eco_part)/cone.tcl $(eco_part)/synth.v | the new cone as extracted, which the ECO stage placed
+gds/calo_core_flag_eco.gds | $(flag_eco_core)/6_eco.gds $(flag_eco_core)/6_eco.def $(eco_part)/6_eco.gds | core level with both late changes, the ECO partition and the SRAM macros merged
+netlist/calo_core_flag_eco.v | $(flag_eco_core)/6_eco.v $(eco_part)/6_eco.v | flat netlist of the core level with both late changes, without supply pins
+netlist/calo_core_flag_eco.equivalence.log | $(flag_eco_core)/6_eco.odb $(eco_part)/6_eco.v $(handoff_flag_rtl) $(calo_core_sram_lib) | the flat netlist with both changes proved equal to the RTL with both patches, scan_en held at 0, scan outputs off, SRAM macros compared at their pins
+spef/calo_core_flag_eco_ss.spef | $(call handoff_spef_calo_core_flag_eco,ss) $(flag_eco_core)/6_eco.odb | core level with both late changes, maximum RC rules, as the sign-off run extracted it
+spef/calo_core_flag_eco_tt.spef | $(call handoff_spef_calo_core_flag_eco,tt) $(flag_eco_core)/6_eco.odb | core level with both late changes, nominal RC rules, as the sign-off run extracted it
+spef/calo_core_flag_eco_ff.spef | $(call handoff_spef_calo_core_flag_eco,ff) $(flag_eco_core)/6_eco.odb | core level with both late changes, minimum RC rules, as the sign-off run extracted it
 endef
 
 define newline
@@ -119,6 +134,10 @@ $(handoff)/eco/6_eco.tcl: flow/eco/6_eco.tcl
 $(handoff)/eco/cone.tcl: flow/eco/cone.tcl
 $(handoff)/eco/extract.tcl: flow/eco/extract.tcl
 $(handoff)/eco/6_eco.cone.tcl: $(eco_part)/cone.tcl
+$(handoff)/gds/calo_core_flag_eco.gds: $(flag_eco_core)/6_eco.gds
+$(handoff)/spef/calo_core_flag_eco_ss.spef: $(call handoff_spef_calo_core_flag_eco,ss)
+$(handoff)/spef/calo_core_flag_eco_tt.spef: $(call handoff_spef_calo_core_flag_eco,tt)
+$(handoff)/spef/calo_core_flag_eco_ff.spef: $(call handoff_spef_calo_core_flag_eco,ff)
 handoff_copies := $(filter-out $(handoff)/netlist/% $(handoff)/sdc/ecal_part.budgets.txt $(handoff)/sdc/slack_check.txt, \
     $(addprefix $(handoff)/,$(handoff_names)))
 $(handoff_copies):
@@ -188,6 +207,34 @@ $(handoff_work)/equiv.pass: $(handoff_work)/equiv.key
 
 $(handoff)/netlist/calo_core.equivalence.log: $(handoff_work)/equiv.pass
 	cp $(handoff_work)/equiv/run.log $@
+
+# the core level with both late changes: its flat netlist and the copy without
+# scan outputs against the RTL with both patches
+$(handoff_work)/calo_core_flag_eco/%: export NETLIST_DB = $(flag_eco_core)/6_eco.odb
+$(handoff_work)/calo_core_flag_eco/%: export NETLIST_FUNCTIONAL = 1
+
+$(handoff_work)/calo_core_flag_eco/final.pg.v $(handoff_work)/calo_core_flag_eco/final.functional.v &: \
+    $(flag_eco_core)/6_eco.odb flow/handoff/netlist.tcl
+	$(call handoff_netlist,$(flag_eco_core)/6_eco.v)
+
+$(handoff)/netlist/calo_core_flag_eco.v: $(flag_eco_core)/6_eco.v $(eco_part)/6_eco.v
+	$(call handoff_flat,$(flag_eco_core)/6_eco.v,$(eco_part)/6_eco.v)
+
+$(handoff_work)/calo_core_flag_eco.functional.v: $(handoff_work)/calo_core_flag_eco/final.functional.v $(eco_part)/6_eco.v
+	$(call handoff_flat,$(handoff_work)/calo_core_flag_eco/final.functional.v,$(eco_part)/6_eco.v)
+
+$(handoff_work)/flag_equiv.key: $(handoff_work)/calo_core_flag_eco.functional.v $(flag_src)/.patched $(calo_core_sram_lib) \
+    handoff-force
+	$(call stage_key,$(handoff_work)/calo_core_flag_eco.functional.v $(handoff_flag_rtl) $(calo_core_sram_lib) \
+	    tools/equiv.mk tools/flow.mk,)
+
+$(handoff_work)/flag_equiv.pass: $(handoff_work)/flag_equiv.key
+	$(call equiv_level,calo_core,$(handoff_work)/flag_equiv,$(handoff_flag_rtl),$(handoff_work)/calo_core_flag_eco.functional.v, \
+	    scan_out,scan_en,clk axi_aclk,$(calo_core_sram_lib))
+	@touch $@
+
+$(handoff)/netlist/calo_core_flag_eco.equivalence.log: $(handoff_work)/flag_equiv.pass
+	cp $(handoff_work)/flag_equiv/run.log $@
 
 # partition budgets from the delay lines of both modes
 $(handoff)/sdc/ecal_part.budgets.txt: constraints/ecal_part.func.sdc constraints/ecal_part.shift.sdc \
