@@ -29,6 +29,22 @@ calo_core_eco,setup_slack_ns,0.862557
 calo_core_eco,synth_cells,9773
 calo_core_eco,timed_endpoints,15790
 calo_core_eco,wire_length_um,2.40742e+06
+calo_core_flag_eco,bench_cards_per_crossing,8
+calo_core_flag_eco,bench_latency_cycles,12
+calo_core_flag_eco,cell_area_um2,208158
+calo_core_flag_eco,core_area_um2,5.26991e+06
+calo_core_flag_eco,die_area_um2,5.3213e+06
+calo_core_flag_eco,eco_changed_cells_pct,0.590499
+calo_core_flag_eco,excepted_endpoints,516
+calo_core_flag_eco,exceptions,9
+calo_core_flag_eco,hold_slack_ns,0.101137
+calo_core_flag_eco,max_delays_ns,87.425
+calo_core_flag_eco,period_ns,12.475
+calo_core_flag_eco,power_mw,131.871
+calo_core_flag_eco,setup_slack_ns,0.85247
+calo_core_flag_eco,synth_cells,9714
+calo_core_flag_eco,timed_endpoints,15794
+calo_core_flag_eco,wire_length_um,2.424e+06
 ecal_part,bench_cards_per_crossing,8
 ecal_part,bench_latency_cycles,12
 ecal_part,cell_area_um2,116938
