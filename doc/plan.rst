@@ -1890,6 +1890,37 @@ stage a tenth served at 0.50 (sign-off's slack and electrical steps passed),
 but the three layouts below were built with a quarter, and the margin is
 left there until all three pass with less.
 
+ECO stage
+~~~~~~~~~
+
+The saturation flag of the interface specification's section ECO: saturation
+flag enters the core level as a stage on the routed stage's database
+(``make flag-eco``, ``6_eco``), on the ECO partition's views. The registers
+whose next state the change alters, or that it adds, are named by their RTL
+names (``u_control_regs.saturated`` and ``u_control_regs.response_data[1]``).
+Their fan-in cones come from the synthesized netlist of the RTL with both
+patches, back to registers, ports, the tables, the partitions and the cells
+that the RTL instantiates by name. The part of each old cone that feeds
+nothing else is removed, and gates that the change leaves driving nothing are
+swept. Registers are paired by the source names of the two syntheses'
+register records, since an instance is named after the flop that synthesis
+inferred.
+
+A new register is the scan twin of synthesis' cell. It stands at the mean
+place of its loads, takes the leaf net nearest to it among those of the
+branch end whose area holds it, and enters the scan chain of its clock
+between the two registers of that clock that lie nearest. Every cell of the
+base layout stays locked, and new cells go into the free sites beside their
+loads. Repair buffers only the touched nets and new cells, with the routed
+stage's limits, rules and budget floor, and the tables' port nets are held.
+A base net that the router takes round the new wires over the slew limit is
+repaired or routed once more. The stage ends with fill and the finish
+stage's checks, and its change report lists every cell added, removed or
+resized and every removed cell's reason, from which the sign-off
+configuration's frozen table is written. At 0.50 to 0.60 the stage changes
+0.59 to 0.66% of the cells (run 1010), within the 3% of the specification's
+Late change section.
+
 RTL freeze
 ----------
 
