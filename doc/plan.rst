@@ -1918,7 +1918,7 @@ repaired or routed once more. The stage ends with fill and the finish
 stage's checks, and its change report lists every cell added, removed or
 resized and every removed cell's reason, from which the sign-off
 configuration's frozen table is written. At 0.50 to 0.60 the stage changes
-0.59 to 0.66% of the cells (run 1010), within the 3% of the specification's
+0.59 to 0.66% of the cells (run 1011), within the 3% of the specification's
 Late change section.
 
 RTL freeze
