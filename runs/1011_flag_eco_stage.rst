@@ -94,7 +94,7 @@ that merge the tables' read data, at (609, 1435), (609, 815) and (1168, 766) um.
 that the stage routed again highlighted.
 
 Sign-off of the 0.55 layout (``signoff run signoff/calo_core_flag_eco.toml``,
-figures recorded in ``runs/signoff.csv``) ended::
+figures recorded in ``runs/signoff.csv``) first ended::
 
     SIGNOFF FAIL calo_core_flag_eco (not signed off): 27 passed; failed: bench, coverage, mutants, gatesim
 
@@ -103,13 +103,19 @@ stage's report), placement, routing, antenna, grid, IR drop 0.26%, DRC 0,
 LVS, setup +0.852 ns, hold +0.101 ns, electrical, clocks and
 ``eco_changed_cells_pct`` 0.59 against the goal of 3. Equivalence of the final
 netlist with the new synthesis and the RTL check passed. The four failures
-are the bench's runs random seeds 1 and 2, pages and axi, on RTL and on both
-netlists, which stop at the testbench's check that STATUS bits 31:1 read 0::
+were the bench's runs random seeds 1 and 2, pages and axi, on RTL and on both
+netlists, which stopped at the testbench's check that STATUS bits 31:1 read 0::
 
     ERROR at 43930.712 ns, clk cycle 3520: STATUS reads 00000002; only bit 0 may be set
 
-Bit 1 is the flag, so the bench must learn the new STATUS before this
-configuration can pass. They stand in ``signoff/pending``.
+The patch now also carries the testbench's change for STATUS bit 1 and its
+saturation run (run 1007). The same layout, netlist and figures were then
+signed off again with the pending list empty, and ended::
+
+    SIGNOFF PASS calo_core_flag_eco: 31 passed; not applicable: rebuilt, faults, record
+
+The bench passed its 13 runs, gate-level simulation its 18, coverage and
+mutants as well, and every figure stayed as above.
 
 With both changes the own checks passed on the sign-off extraction: flat
 timing at ss and ff (setup +0.311 ns, hold +0.101 ns, as in run 1005), the

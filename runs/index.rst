@@ -471,8 +471,8 @@ Overflow is global routing's, DRC the router checker's count.
    * - 1011
      - ``calo_core`` with both changes
      - saturation flag ECO stage on the routed layouts of release 1.4 at 0.50,
-       0.55 and 0.60 to finish; sign-off of 0.55 fails only the bench's STATUS
-       check, slack and electrical of 0.50 and 0.60 pass
+       0.55 and 0.60 to finish; SIGNOFF PASS of 0.55 with the patched bench,
+       slack and electrical of 0.50 and 0.60 pass
      - +0.468, +0.852, +0.499 (flat +0.311)
      - 0
      - +0.093, +0.101, +0.087 (ff)
