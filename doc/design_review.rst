@@ -14,9 +14,9 @@ as a block that goes to masks. Rows K1 to K11 come from a reading of the core
 level's planned clock distribution (plan, Clock distribution) by readers who
 had only the specification and the plan, before its first layout, with every
 stage delay recomputed from the kit's Liberty, and rows K12 to K18 from the
-layouts of that plan (runs 900 to 914). Rows L1 to L11 come from the work on
-closing the core level on its routed layout across placements (runs 1000 to
-1008). Each gives the failing case, its severity, the fix now in the plan or
+layouts of that plan (runs 900 to 914). Rows L1 to L19 come from the work on
+closing the core level on its routed layout across placements and on the
+saturation flag's change (runs 1000 to 1011). Each gives the failing case, its severity, the fix now in the plan or
 the reason for none, and the bench run, CI check or layout run that covers
 it. No target of the specification was eased by a fix. Layout figures are at
 ss from the routed layouts and their whole sign-off runs unless the row says
@@ -672,3 +672,70 @@ estimates.
        a delay cell with no pin access, so the region was not kept. The
        0.55 layout keeps a trim of 0.3%.
      - Run 1008.
+   * - L12. A cut of the lower layers for pin access in global routing
+       (0.2 of met1 and 0.1 of met2), with the long nets that cross the
+       mouths held on met3 to met5, cleared both mouths but left one and two
+       edges one track short inside the strip at 0.55 and 0.60, and the
+       layer range started the detailed router with 12 to 18 times the
+       violations.
+     - low
+     - Not kept: global routing takes every layer whole, as in release 1.4,
+       and the room at the mouths is measured on every layout (``make
+       calo_core-mouths``: 19 to 26 of met1's 112 tracks free at the west
+       mouth of the channel between partitions 1 and 2).
+     - Runs 1009 and 1010.
+   * - L13. The 0.55 layout held about 1,300 cells more than the 0.50 and
+       0.60 layouts. The tree stage's setup repair kept its buffering step
+       and rebuilt 318 cones after sizing left two HCAL pair sums short
+       behind a leaf 0.50 ns late.
+     - low
+     - None. Held to failing paths, the repair left 620 cells fewer in the
+       end but 616 slew buffers more and 0.34 ns less setup slack.
+     - Runs 1006 and 1010.
+   * - L14. With the HCAL port-0 branches repeated, the core registers'
+       mean moved 0.05 ns later at 0.55, and ``u_part1`` and ``u_part2`` lead
+       by 0.195 and 0.181 ns on the flow's extraction, 0.045 and 0.031 ns
+       past the plan's window.
+     - medium
+     - Open. The budgets keep 0.124 ns or more and the skew across the
+       partitions' edges is +0.231 ns, within their targets.
+     - Run 1010.
+   * - L15. The locked testbench checks that STATUS bits 31:1 read 0, which
+       the saturation flag breaks in four runs of the changed copy.
+     - high
+     - The saturation flag's patch replaces that check in the copy by a
+       model of the flag, stepped on every ``clk`` edge, and a check of bits
+       31:2. The base testbench is unchanged.
+     - Run 1007, ``make flag-eco-bench``.
+   * - L16. A clearing write to STATUS that an AXI reset drops at G+1 still
+       clears the flag at its edge C, which the flag's section did not
+       state.
+     - low
+     - The interface specification's ECO: saturation flag section now
+       allows either outcome, as the Resets section does for a dropped CTRL
+       write. The testbench accepts either, and no run exercises the case.
+     - Run 1007.
+   * - L17. Words 1 and 3 of a beat can saturate only with words 0 and 2 of
+       the same kind, which rank at least as high, so a flag that ignored
+       them could not be told at the ports.
+     - low
+     - None needed at the ports. The changed netlists are proved equal to
+       the RTL with both patches.
+     - Run 1007, sign-off equivalence of run 1011.
+   * - L18. The core level's ECO stage routes only the nets it touched (156
+       at 0.55), but the detailed router moved the wires of about 800 other
+       nets around the new ones (976 nets rerouted in sign-off's frozen
+       count).
+     - low
+     - None. Holding the wires of untouched nets left the new cells' pins
+       without access. The frozen check keeps the outline, the pins and the
+       placement of every cell of the base layout.
+     - Run 1011.
+   * - L19. The routed stage's budget measure at the core level reads
+       -0.226 ns on the release layout with the ECO partition's views
+       (-0.55 and -0.53 ns at 0.50 and 0.60), where the own budgets check of
+       flat timing keeps 0.136 ns of every budget.
+     - medium
+     - Open, not traced. The ECO stage only requires that the measure get no
+       worse.
+     - Run 1011.
