@@ -170,7 +170,10 @@ calo_core_floorplan_settings := PLACE_SITE RECEIVER_X PART_NOTCH_MARGIN PART_CHA
     PDN_MET4_OFFSET PDN_MET5_PITCH PDN_MET5_OFFSET SCAN_ENABLE_PORT
 
 # placement
-$(calo_core)/%: export PLACE_DENSITY = 0.55
+# The placement range is built with CORE_PLACE_DENSITY, since a PLACE_DENSITY
+# on the command line would reach the partition's stages as well.
+CORE_PLACE_DENSITY ?= 0.55
+$(calo_core)/%: export PLACE_DENSITY = $(CORE_PLACE_DENSITY)
 $(calo_core)/%: export GPL_KEEP_OVERFLOW = 0
 $(calo_core)/%: export TAGS_INSTANCE = u_tags
 $(calo_core)/%: export TAGS_REGION_SIZE = 60
