@@ -139,3 +139,42 @@ What failed or went unchecked
 * One read-data gate of the new cone stands 179 um from its mean place,
   since no free site lay nearer.
 * Only slack and electrical were run on the 0.50 and 0.60 layouts.
+
+On the mended base
+------------------
+
+The stage was run again on the three layouts of run 1010, each in a
+checkout and build folder of its own at four threads (``make flag-eco
+flag-eco-layout-check THREADS=4 CORE_PLACE_DENSITY=...``); the 0.55 one was
+then signed off whole as part of the recording runs of 5dd5e33, and again in
+the clean release run (run 1012). The changes come from each stage's
+``6_eco_changes.txt``, the timing from sign-off's slack step.
+
+.. list-table:: The stage on the three layouts of run 1010
+   :header-rows: 1
+
+   * - figure
+     - 0.50
+     - 0.55
+     - 0.60
+   * - cells added, removed, resized (stage report)
+     - 98, 14, 0
+     - 92, 16, 0
+     - 106, 10, 0
+   * - changed cells (of the base's placed cells)
+     - 0.62% (18,211)
+     - 0.56% (19,217); sign-off 0.55% (91, 16, 0 of 19,293)
+     - 0.66% (17,687)
+   * - setup at ss, hold at ff (sign-off)
+     - +0.626, +0.088
+     - +1.571, +0.094
+     - +0.830, +0.079
+   * - sign-off
+     - slack and electrical pass
+     - SIGNOFF PASS, 31 passed
+     - slack and electrical pass
+
+The stage's own measure of the partition budgets on the ECO partition's views
+reads -0.038, -0.358 and -0.569 ns on the base layouts, all of it at the
+partitions' ``scan_en`` inputs early at ff, and the stage leaves it unchanged
+(design review L19). It was not traced.
