@@ -1858,7 +1858,7 @@ Placement range
 ~~~~~~~~~~~~~~~
 
 The same scripts build the core level at placement densities of 0.50 to
-0.60 (run 1004). Four measures keep the wiring within the tracks across that
+0.60 (runs 1004 and 1010, ``CORE_PLACE_DENSITY``). Four measures keep the wiring within the tracks across that
 range, and a fifth keeps one leaf tree short. The crossing tags' registers stand in a 60 um region at the tables'
 east edge below table 2's read registers during global placement, since
 timing weights otherwise draw them with their logic into the receiver's
@@ -1875,7 +1875,9 @@ most of met1 (run 1009). A cut of 0.2 on met1 and 0.1 on met2 with those nets
 held to met3 to met5 routed all three layouts globally, but the detailed
 router started from 12 to 18 times the violations, and at 0.55 and 0.60 a
 clock branch beside the mouth was pushed onto met1 and missed the slew
-limit, so no cut is kept. The 45 request registers behind HCAL table 0's port gate
+limit. With that branch repeated (Clock distribution) the same cut left one
+and two edges one track short inside the strip at 0.55 and 0.60, whose pins
+are nearly as dense as the partition's, so no cut is kept. The 45 request registers behind HCAL table 0's port gate
 stand in a 60 um band beside the table's port-0 pins during global
 placement: spread over 1.4 mm of the south band they took an eight-level
 leaf tree and stood 0.79 ns after the core registers' mean, over the 0.5 ns
