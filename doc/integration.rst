@@ -122,7 +122,7 @@ therefore comes out of the outside share of each port budget in the plan's
 Port timing section. The chip's own tree must be balanced against the mean
 arrivals below, which run from the clock pin to the block's registers.
 
-.. list-table:: Mean clock arrival at the registers, run 1005 (ns)
+.. list-table:: Mean clock arrival at the registers, run 1012 (ns)
    :header-rows: 1
 
    * - clock
@@ -130,23 +130,34 @@ arrivals below, which run from the clock pin to the block's registers.
      - tt, 25 C, 1.80 V
      - ff, -40 C, 1.95 V
    * - ``clk``
-     - 3.109
-     - 1.733
-     - 1.151
+     - 3.159
+     - 1.758
+     - 1.168
    * - ``axi_aclk``
-     - 3.066
-     - 1.672
-     - 1.107
+     - 3.072
+     - 1.678
+     - 1.111
+   * - ``clk``, both late changes
+     - 3.162
+     - 1.760
+     - 1.169
+   * - ``axi_aclk``, both late changes
+     - 3.082
+     - 1.683
+     - 1.113
 
 The figures are the sign-off command's mean clock arrival on the routed core
 level and its extracted wires, as the hand-off constraints of each corner
-give them. The ECO keeps the core level's layout, so they hold for both
-passes. The core level's clock distribution is planned from the floorplan,
-with placed trunk and branch drivers above the tree builder's leaf trees
-(plan, Clock distribution). Release 1.3 reached them at 2.919, 1.625 and
-1.080 ns; release 1.4's mean at ss lies 0.013 ns from the plan's estimate for
-the stage table as mended (3.096 ns). Release 1.2 used the tree builder's stock tree, and
-``clk`` reached its registers at 4.455, 2.492 and 1.661 ns.
+give them. The electron-rule ECO keeps the core level's layout, so the first
+two rows hold with and without it. The saturation flag's ECO adds cells to
+the core level, and the last two rows are those of the block with both late
+changes, as it ships. The core level's
+clock distribution is planned from the floorplan, with placed trunk and
+branch drivers above the tree builder's leaf trees (plan, Clock
+distribution). The mean of ``clk`` at ss lies 0.07 ns after the plan's
+estimate of 3.09 ns. Release 1.4's ``clk`` reached its registers at 3.109,
+1.733 and 1.151 ns, and that of release 1.2, which used the tree builder's
+stock tree, at 4.455, 2.492 and 1.661 ns.
 
 Resets
 ------
@@ -217,8 +228,8 @@ route and pad on the driving chip, the board trace, and the pad and route on
 the receiving chip. The plan's Port timing section derives these figures.
 
 The window is at the registers, not at the chips' clock pins. The block's
-insertion delay from its clock pin runs from 1.15 ns at ff to 3.11 ns at ss
-(run 1005, Clocks section). Two chips on one board share its supply and
+insertion delay from its clock pin runs from 1.17 ns at ff to 3.16 ns at ss
+(run 1012, Clocks section). Two chips on one board share its supply and
 temperature, so their insertion delays differ by process alone. The kit has
 cell views of two processes at one supply and temperature only at -40 C and
 1.76 V, ss and ff. ``make chip-spread`` times the routed core level at both,
@@ -226,7 +237,7 @@ the slow view on the parasitics of the maximum RC rules and the fast view on
 those of the minimum, each with the partition's view of the same process. It
 gives the mean clock arrival of the Clocks section at each process.
 
-.. list-table:: Mean clock arrival at the registers at -40 C and 1.76 V, run 1005 (ns)
+.. list-table:: Mean clock arrival at the registers at -40 C and 1.76 V, run 1012 (ns)
    :header-rows: 1
 
    * - clock
@@ -234,21 +245,23 @@ gives the mean clock arrival of the Clocks section at each process.
      - ff
      - difference
    * - ``clk``
-     - 2.717
-     - 1.360
-     - 1.358
+     - 2.762
+     - 1.380
+     - 1.382
    * - ``axi_aclk``
-     - 2.481
-     - 1.327
-     - 1.154
+     - 2.488
+     - 1.332
+     - 1.156
 
 Two chips whose clock pins are aligned can therefore see ``clk`` at their
-registers 1.3 ns apart, more than twice the 0.5 ns window. Release 1.2 gave
-1.987 ns. A board that aligns the clock pins must leave room for that
-difference, or the chips' clock distribution must align a point inside each
-tree, for example by a deskew loop fed back from it. The kit has no pair of
-views at the sign-off supply of 1.60 V, so the difference there is not
-measured. The partitions' clock pins hang on branches of their own, so the
+registers 1.4 ns apart, more than twice the 0.5 ns window. Release 1.4 gave
+1.358 ns and release 1.2 1.987 ns. The figures are those of the core level
+without the saturation flag's ECO, since the core level with both late changes
+was not timed at these views. A board that aligns the clock pins must leave
+room for that difference, or the chips' clock distribution must align a point
+inside each tree, for example by a deskew loop fed back from it. The kit has
+no pair of views at the sign-off supply of 1.60 V, so the difference there is
+not measured. The partitions' clock pins hang on branches of their own, so the
 figures do not depend on the partition's view.
 
 Neighboring chips must also run in step: each must take card A of a crossing
@@ -338,7 +351,7 @@ The straps below the corner run the whole width of the block. Those above it
 start at the west edge and end at x = 1188.4 um, 1.6 um inside the west notch
 edge, where the receiver's quarter begins. The chip must join them there,
 through the receiver block's grid or a connection of its own along that edge.
-The IR analysis of run 1005 feeds every strap at both ends (162
+The IR analysis of run 1012 feeds every strap at both ends (162
 points for ``VDD`` and 164 for ``VSS``), and no analysis was run with the
 notch edge left unfed.
 
@@ -350,29 +363,32 @@ notch edge left unfed.
    * - each partition
      - 13.5 mW
    * - core level, with the four partitions and the six macros
-     - 131.9 mW
+     - 132.0 mW
 
-The partition's figure is that of its whole sign-off runs in run 1005 (13.54
+The partition's figure is that of its whole sign-off runs in run 1012 (13.54
 mW with and without the ECO), and the core level's that of its whole run in
-run 1005 (131.8 mW on the ECO partition). The
-core-level figure counts each partition at the power of its own run and each
-macro at 6 mW at full read rate, since the macro models carry no power. Fed
-at the points above, the core level's static drop is 0.26% (4.61 mV) against
-its share of 2% (run 1005).
+run 1012 (131.9 mW on the ECO partition, 132.0 mW with both late changes).
+The core-level figure counts each partition at the power of its own run and
+each macro at 6 mW at full read rate, since the macro models carry no power.
+Fed at the points above, the core level's static drop is 0.26% (4.61 mV)
+against its share of 2% in each of its three sign-off runs (run 1012).
 
 Both levels carry the kit's decap cells (``decap_3`` to ``decap_12``) in
 their empty rows, placed before detailed routing, and the plan's Decoupling
 section derives the need that they answer from the sign-off runs of the same
-build. The core level holds 4,870 pF of decap at ss against the 1,640 pF that
-its own cells and tables need, and 5,354 pF with the partitions against
-2,781 pF for the whole level (run 1005). Each partition holds 121.1 pF, short
+build. The core level holds 4,866 pF of decap at ss against the 1,650 pF that
+its own cells and tables need, and 5,351 pF with the partitions against
+2,787 pF for the whole level (run 1012). Each partition holds 121.1 pF, short
 of its own 306.5 pF, and leaves the rest to the core decap within 150 um of
-it, which covers every partition, the tightest (``u_part2``, 355.6 pF against
-311.7 pF) by 44.0 pF. Each table is served by the core decap within 150 um of
+it, which covers every partition, the tightest (``u_part2``, 355.7 pF against
+311.8 pF) by 43.9 pF. Each table is served by the core decap within 150 um of
 it that no partition's reach holds, the tightest (``u_ecal_table0``) by
-64.1 pF. The routed stage takes decap away only under a cell that the trim
+67.8 pF. The routed stage takes decap away only under a cell that the trim
 widens, and its new cells go into the plain fill that the decap fill keeps
-(11.8% of the core level's free sites, 52.3% in the channels).
+(11.8% of the core level's free sites, 52.3% in the channels). The saturation
+flag's ECO keeps every decap cell. With both late changes the core level's
+own cells and tables need 1,647 pF and the whole level 2,784 pF, and the
+tightest partition and table keep the margins above. The
 need assumes that the chip's pins stay within 5% of 1.80 V and that the
 package delivers no more than the average current within an edge, so the
 chip's decoupling, the package and the board must hold the supply to that.
@@ -381,7 +397,7 @@ Every 50 um tile of both levels keeps about 10% of its free sites as plain
 fill in gaps of ten sites or more, and the channels about half, for buffers
 and repeaters of a later ECO. The design keeps no spare cells, so a later
 change of the logic needs new cells placed in that reserve, and so new base
-layers as well as metal, as the electron-rule ECO did.
+layers as well as metal, as both late changes did.
 
 Partition
 ---------
@@ -431,7 +447,7 @@ in run 500 from the flat timing of the core level rebuilt with the reset
 changes, so that each early budget set then keeps at least 0.1 ns over the
 worst share of ss and ff in the four placements, which the input budgets do
 not. The table gives each budget beside
-the worst share of the four placements at ss and ff in run 1005 and the margin
+the worst share of the four placements at ss and ff in run 1012 and the margin
 left. A late share must stay within its budget and an early share at or above
 it. Early budgets below zero let data arrive before the mean clock arrival at
 the partition's registers.
@@ -444,8 +460,8 @@ outputs are held 0.55 ns past the clock, since ``u_part3`` drives
 ``nbr_north_data``, which the board-edge window holds 0.5 ns past the chip's
 clock, and the core level adds little delay on that path. The pi0 sum
 leaves 2.1 ns inside for its register and driver, since the core level's
-sorter took up to 9.9 ns of the cycle in release 1.2 (run 803). In run 1005 it
-takes up to 8.6 ns. On the card inputs the core level has the
+sorter took up to 9.9 ns of the cycle in release 1.2 (run 803). In run 1012 it
+takes up to 8.5 ns. On the card inputs the core level has the
 3.0 ns between the chip's input delay of 5.0 ns and the partition's 8.0 ns, for
 the input buffer and a route of up to about 1.6 mm. In the ``shift`` mode the
 scan ports keep 50 - 25.0 - 0.375 = 24.6 ns inside.
@@ -458,7 +474,9 @@ through the repair of each layout stage, so that the registers and drivers of
 these outputs are sized for their loads. ``make own-loads`` measures the loads again on every
 core-level layout and fails where a net exceeds its constraint. The core
 level's repair holds each partition output pin to 70% of its constrained
-load, which leaves room for the step from estimated to extracted wires.
+load, which leaves room for the step from estimated to extracted wires. The
+loads of run 1012 below are the worst of the four placements in all three
+passes: without an ECO, with the electron rule and with both late changes.
 
 .. list-table:: Partition output loads (fF)
    :header-rows: 1
@@ -466,23 +484,23 @@ load, which leaves room for the step from estimated to extracted wires.
    * - ports
      - load in the constraints
      - worst extracted load, run 202
-     - worst extracted load, run 1005
+     - worst extracted load, run 1012
    * - ``top_row_out``
      - 50
      - 41.4
-     - 26.4
+     - 19.0
    * - ``right_col_out``
      - 55
      - 43.9
-     - 29.3
+     - 24.4
    * - ``eg_card_b``
      - 65
      - 52.8
-     - 29.4
+     - 30.5
    * - ``eg_electron``
      - 70
      - 57.5
-     - 27.0
+     - 26.8
    * - ``eg_position``
      - 85
      - 70.5
@@ -490,17 +508,17 @@ load, which leaves room for the step from estimated to extracted wires.
    * - ``eg_sum``
      - 90
      - 73.5
-     - 51.1
+     - 51.0
    * - ``pi0_sum``
      - 75
      - 61.0
-     - 52.9
+     - 54.1
    * - ``scan_out``
      - 135
      - 110.5
-     - 54.0
+     - 54.1
 
-.. list-table:: Partition budgets, with the worst shares of run 1005 (ns)
+.. list-table:: Partition budgets, with the worst shares of run 1012 (ns)
    :header-rows: 1
 
    * - ports
@@ -516,110 +534,110 @@ load, which leaves room for the step from estimated to extracted wires.
      - in
      - ``func``, ``shift``
      - 8.0
-     - 7.247
-     - 0.753
+     - 7.324
+     - 0.676
      - -0.1
-     - 0.051
-     - 0.151
+     - 0.062
+     - 0.162
    * - ``row_below_in``, ``corner_in``
      - in
      - ``func``, ``shift``
      - 8.0
-     - 7.720
-     - 0.280
+     - 7.711
+     - 0.289
      - -0.1
-     - 0.072
-     - 0.172
+     - 0.061
+     - 0.161
    * - ``left_col_in``
      - in
      - ``func``, ``shift``
      - 8.0
-     - 3.421
-     - 4.579
+     - 3.517
+     - 4.483
      - -0.1
-     - 0.687
-     - 0.787
+     - 0.685
+     - 0.785
    * - ``rst_n``
      - in
      - ``func``, ``shift``
      - 8.0
-     - 4.297
-     - 3.703
+     - 4.679
+     - 3.321
      - -0.1
-     - 1.113
-     - 1.213
+     - 1.215
+     - 1.315
    * - ``top_row_out``
      - out
      - ``func``, ``shift``
      - 8.6
-     - 8.345
-     - 0.255
+     - 8.020
+     - 0.580
      - -0.55
-     - -0.381
-     - 0.169
+     - -0.368
+     - 0.182
    * - ``right_col_out``
      - out
      - ``func``, ``shift``
      - 8.6
-     - 8.330
-     - 0.270
+     - 7.967
+     - 0.633
      - -0.55
-     - -0.362
-     - 0.188
+     - -0.350
+     - 0.200
    * - ``eg_*``
      - out
      - ``func``, ``shift``
      - 8.0
-     - 1.331
-     - 6.669
+     - 1.390
+     - 6.610
      - -0.4
-     - 0.003
-     - 0.403
+     - -0.021
+     - 0.379
    * - ``pi0_sum``
      - out
      - ``func``, ``shift``
      - 10.0
-     - 8.595
-     - 1.405
+     - 8.458
+     - 1.542
      - -0.2
-     - 0.016
-     - 0.216
+     - 0.040
+     - 0.240
    * - ``scan_in``
      - in
      - ``func``
      - 8.0
-     - 6.743
-     - 1.257
+     - 6.735
+     - 1.265
      - 0.0
-     - 0.181
-     - 0.181
+     - 0.191
+     - 0.191
    * - ``scan_out``
      - out
      - ``func``
      - 8.0
-     - 6.688
-     - 1.312
+     - 6.679
+     - 1.321
      - 0.0
-     - 0.136
-     - 0.136
+     - 0.124
+     - 0.124
    * - ``scan_in``
      - in
      - ``shift``
      - 25.0
-     - 21.743
-     - 3.257
+     - 21.735
+     - 3.265
      - 0.0
-     - 0.181
-     - 0.181
+     - 0.191
+     - 0.191
    * - ``scan_out``
      - out
      - ``shift``
      - 25.0
-     - 21.088
-     - 3.912
+     - 21.079
+     - 3.921
      - 0.0
-     - 0.136
-     - 0.136
+     - 0.124
+     - 0.124
    * - ``scan_en``
      - in
      - ``func``, ``shift``
@@ -630,22 +648,27 @@ load, which leaves room for the step from estimated to extracted wires.
      -
      -
 
-The shares are those of the routed partition and core level of run 1005,
+The shares are those of the routed partition and core level of run 1012,
 with their extracted parasitics, the worst of ss and ff, of the four
-placements and of the passes with and without the ECO. ``scan_en`` is held by
-case analysis in both modes, so flat timing gives it no share. The worst late
-shares are those of ``u_part0`` (``card_data``, ``corner_in`` and
-``row_below_in``) and ``u_part3`` (``top_row_out`` and ``right_col_out``,
-which drive ``nbr_north_data``). Every budget keeps at least 0.136 ns, the
-early margin of ``scan_out`` at ff, over the 0.10 ns that ``make own-budgets``
+placements and of the three passes. ``scan_en`` is held by case analysis in
+both modes, so flat timing gives it no share. The worst late shares are those
+of ``u_part0`` (``card_data``, ``corner_in`` and ``row_below_in``) and
+``u_part3`` (``top_row_out`` and ``right_col_out``, which drive
+``nbr_north_data``). Every budget keeps at least 0.124 ns, the early margin of
+``scan_out`` of ``u_part1`` at ff, over the 0.10 ns that ``make own-budgets``
 asks.
 
 The core level sets every partition's clock pin ahead of the core registers'
 mean by the lead of the planned clock, at which the trim of each partition's
 branch aims on global routes and once more on the extracted layout (plan,
-Clock distribution and Routed stage). The partitions' registers stand 0.143
-to 0.164 ns ahead of the core registers' mean at ss in flat timing on the
-sign-off extraction (run 1005). The card inputs of partitions 2 and 3 reach their
+Clock distribution and Routed stage). The partitions' registers stand 0.112
+to 0.199 ns ahead of the core registers' mean at ss in flat timing on the
+sign-off extraction (run 1012), and 0.114 to 0.200 ns with both late changes.
+``u_part1`` and ``u_part2`` lead by more than the trim's aim of 0.12 +- 0.03
+ns, since the core registers' mean moved about 0.05 ns later with the repeated
+HCAL port-0 branches and no pair of delay cell and driver below
+``clkdlybuf4s50`` puts their registers later (run 1010). Every budget above
+still keeps its margin. The card inputs of partitions 2 and 3 reach their
 partition across a 30 um margin and take a delay cell (``dlygate4sd1_1``) as
 port cell. The south neighbor inputs take the shortest clock delay cell
 (``clkdlybuf4s15_1``), because the lead lies below the floor that their early
@@ -657,19 +680,20 @@ Hand-off views
 --------------
 
 ``make handoff`` collects the views that chip integration takes into
-``build/handoff/``, for the partition with the electron-rule ECO and for the
-core level built on it. It builds whatever is missing through the flow's own
-targets, proves the flat netlist equal to the changed RTL and the netlist with
-supply pins equal to it in structure, writes the constraints of each level,
-mode and corner with the clock arrivals as numbers and checks them, and writes
-``MANIFEST``. The manifest gives the sha256 and size of every file, the build
-files that it rests on, the commit of the checkout and the placed cells of each
-level by kind. The target fails when a proof or check does not pass, when a
-listed file is missing or empty, when the folder holds a file that the list
-does not name, and when a placed cell has no LEF. ``make handoff-bad-cases``
-shows each of these checks failing on a bad input. With both levels of run 914
-built and their merged GDS up to date, the target took 44 s of
-wall time (run 915).
+``build/handoff/``, for the partition with the electron-rule ECO, for the core
+level built on it and for the core level with both late changes. It builds
+whatever is missing through the flow's own targets, proves each flat netlist
+equal to its changed RTL and the netlist with supply pins equal in structure
+to the flat netlist with the electron rule alone, writes the constraints of
+each level, mode and corner with the clock arrivals as numbers and checks
+them, and writes ``MANIFEST``. The manifest gives the sha256 and size of every
+file, the build files that it rests on, the commit of the checkout and the
+placed cells of each level by kind. The target fails when a proof or check
+does not pass, when a listed file is missing or empty, when the folder holds a
+file that the list does not name, and when a placed cell has no LEF. ``make
+handoff-bad-cases`` shows each of these checks failing on a bad input. With
+every level of run 1012 built and their merged GDS up to date, the target
+wrote 53 files and took 88 s of wall time (run 1012).
 
 The flat netlist is the core level's final netlist with the ECO partition's
 final netlist as module ``ecal_part``, which all four placements instantiate.
@@ -678,6 +702,15 @@ It is proved equal to the RTL of the ECO's copy (``build/eco/src``) with
 chains are covered by the scan flush simulation and not by the proof. The
 SRAM macros are compared at their pins. Both clocks are named in the check,
 which then does not look for pulses on clocks and resets.
+
+The core level with both late changes has a flat netlist of its own, the
+final netlist of the saturation flag's ECO stage with the same ``ecal_part``
+module. It is proved in the same way against the RTL with both patches
+(``build/flag_eco/src``). Its layout, its parasitics from its own sign-off
+run and its stand-alone constraints are handed over beside those of the core
+level without the flag. It has no netlist with supply pins, so the proof below
+covers only the core level without the flag. The views with both late changes
+are those of the block as it ships.
 
 The netlist with supply pins is written from the routed databases of both
 levels, without their taps and fill cells, which hold no devices. It keeps the
@@ -700,9 +733,9 @@ DEF of each level, and fails unless every rule below holds:
   cell, except the taps and fill cells.
 
 Antenna diodes have a signal pin and are in both netlists. On the layouts of
-run 914 the proof covered 236,600 instances, 129,997 of them decap cells, and
-652,008 supply pins. The manifest counts the decap cells apart from the fill
-cells.
+run 1012 the proof covered 233,943 placed instances, 129,237 of them decap
+cells, and 645,956 supply pins. The manifest counts the decap cells apart
+from the fill cells.
 
 The project's constraints count each port delay from a register clock pin
 that the sign-off command's SDC procedures choose on the built tree. It is
@@ -731,7 +764,7 @@ command's procedures, on the same layout, parasitics and corner, and compares
 the worst setup and hold slack of every port with those of the project's
 constraints. With the removal of common clock path pessimism turned off, each
 slack must agree within 1 ps. The numbers are written to 1 fs, and the largest
-difference on the layouts of run 914 was 8 fs (partition, ss, ``shift``).
+difference on the layouts of run 1012 was 8 fs (partition, ss, ``shift``).
 The check also fails on a missing file, port or corner, on a line that is not
 plain SDC, and on a constraint that matches nothing. ``sdc/slack_check.txt``
 gives its figures for each file.
@@ -746,10 +779,10 @@ it. ``make handoff-credit`` takes the output of each file and clock that
 loses most, finds its launching register, its reference pin and the last
 clock pin that both share, and fails unless the slack that the output loses,
 the timer's credit and 0.10 times that pin's latency without derates agree
-within 5 ps. On the layouts of run 1005 they agreed within that in every
+within 5 ps. On the layouts of run 1012 they agreed within that in every
 file and clock.
 
-.. list-table:: Largest credit at ss, run 1005 (ns)
+.. list-table:: Largest credit at ss, run 1012 (ns)
    :header-rows: 1
 
    * - level and clock
@@ -763,24 +796,36 @@ file and clock.
      - 1.506
      - 0.151
    * - ``calo_core``, ``clk``
-     - ``scan_out[2]`` (``func`` and ``shift``)
-     - trunk buffer ``clk_trunk_east``
-     - 0.980
-     - 0.098
+     - ``res_data[45]`` (``func``), ``scan_out[5]`` (``shift``)
+     - root buffer of the ``strip_east`` branch's leaf tree
+     - 2.475
+     - 0.248
    * - ``calo_core``, ``axi_aclk``
-     - ``s_axi_rdata[23]`` (``func``), ``s_axi_awready`` (``shift``)
+     - ``s_axi_rdata[13]`` (``func``), ``s_axi_rdata[10]`` (``shift``)
      - root buffer of the AXI branch's leaf tree
-     - 2.313
-     - 0.231
+     - 2.319
+     - 0.232
+   * - ``calo_core`` with both late changes, ``clk``
+     - ``res_data[94]`` (``func``), ``res_data[74]`` (``shift``)
+     - root buffer of the ``strip_east`` branch's leaf tree
+     - 2.479
+     - 0.248
+   * - ``calo_core`` with both late changes, ``axi_aclk``
+     - ``s_axi_rdata[0]`` (``func`` and ``shift``)
+     - root buffer of the AXI branch's leaf tree
+     - 2.327
+     - 0.233
 
 The stand-alone files are pessimistic on outputs by up to these amounts. At
 ss the ``axi_aclk`` outputs share the AXI branch's leaf tree down to its root
-buffer with the reference register, and the ``clk`` outputs whose registers
-hang on the southeast arm share the trunk down to ``clk_trunk_east`` (plan,
-Clock distribution). Release 1.3's largest credit was 0.294 ns; in
-release 1.2 the largest credit was 0.434 ns
-at ss (``s_axi_rdata``), behind 4.341 ns of shared ``axi_aclk`` tree, and in
-release 1.1 0.276 ns.
+buffer with the reference register. The ``clk`` reference register of the
+core level now hangs on the ``strip_east`` branch, and the outputs whose
+registers hang on the same branch share it down to the root buffer of its
+leaf tree (plan, Clock distribution). Release 1.4's largest credit was
+0.231 ns (``s_axi_awready``), with the ``clk`` reference register on the
+southeast arm, and release 1.3's 0.294 ns. In release 1.2 the largest credit
+was 0.434 ns at ss (``s_axi_rdata``), behind 4.341 ns of shared ``axi_aclk``
+tree, and in release 1.1 0.276 ns.
 
 The hand-off's parasitics are those that the sign-off runs extracted and
 timed, so the stand-alone files give the mean clock arrivals of the Clocks
@@ -859,6 +904,32 @@ its own, since the chip places it as a GDS and times it flat.
      - ``constraints/``, the core level's routed database and its parasitics
        at the same corner, with the SRAM timing from typical-only Liberty
        (estimates)
+   * - ``gds/calo_core_flag_eco.gds``
+     - layout of the core level with both late changes, with the four ECO
+       partitions and the six SRAM macros merged
+     - ``build/flag_eco/calo_core/6_eco.gds``, from the DEF of the saturation
+       flag's ECO stage, and ``gds/ecal_part.gds``
+   * - ``netlist/calo_core_flag_eco.v``
+     - flat netlist of the core level with both late changes, without supply
+       pins
+     - ``build/flag_eco/calo_core/6_eco.v`` and ``build/eco/ecal_part/6_eco.v``
+   * - ``netlist/calo_core_flag_eco.equivalence.log``
+     - the proof of that flat netlist against the RTL with both patches
+     - ``build/flag_eco/src``, the kit's slow Liberty and the SRAM macros'
+       Liberty
+   * - ``spef/calo_core_flag_eco_ss.spef``,
+       ``spef/calo_core_flag_eco_tt.spef``,
+       ``spef/calo_core_flag_eco_ff.spef``
+     - parasitics of the core level with both late changes from the same
+       rules, with the partitions and macros as abstracts
+     - the ECO stage's database, as its own sign-off run extracted it
+   * - ``sdc/calo_core_flag_eco_C.func.sdc``,
+       ``sdc/calo_core_flag_eco_C.shift.sdc``
+     - constraints of the core level with both late changes in the ``func``
+       and ``shift`` modes at one corner, with the clock arrivals as numbers
+     - ``constraints/``, the ECO stage's database and its parasitics at the
+       same corner, with the SRAM timing from typical-only Liberty
+       (estimates)
    * - ``sdc/slack_check.txt``
      - the check of the files above: for each, the largest slack difference,
        the largest credit for a common clock path and the reference pins
@@ -900,7 +971,7 @@ The late electron rule of the specification is taken as an ECO on the
 partition's routed database, while the committed RTL stays at the freeze.
 ``make eco`` applies the change to a copy of the project under
 ``build/eco/src``, synthesizes the labeller's new cone and replaces the old
-cone in the routed layout. On the layout of run 914 it adds 11 cells,
+cone in the routed layout. In run 1012 it adds 11 cells,
 removes 18 of the 13,037 placed cells and joins one register anew (0.22%,
 against the limit of 3%), fills the rows of the removed cells with 11 decap
 cells before its routing, and leaves the outline, pins and every other cell,
@@ -914,13 +985,34 @@ are the same. Only its merged GDS and the partition's views change.
 
 The old highest-cell index logic stays in the ECO layout, although the new
 rule no longer reads it and it feeds no output. It is 2,089 cells, 16.0% of
-the partition (run 914): the row comparisons and larger-cell multiplexers of
+the partition (run 1012): the row comparisons and larger-cell multiplexers of
 the cluster sums, the index through the five levels of the highest search,
 and its 18 registers, which also sit in the scan chains. Removing it would
 touch over five times the 3% that the specification allows an ECO, so it is
 kept and costs only area and power. The next full build of the partition from
 the changed RTL leaves it out, since synthesis of that RTL gives 8,044 cells
 against 10,544 (run 400).
+
+The saturation flag of the interface specification (ECO: saturation flag) is a
+second late change, taken as an ECO on the core level with the ECO partition
+in place. At the ports it changes STATUS bit 1 alone, which reads the flag and
+clears it on a write of one. The pins, the port timing, the other registers,
+the results, the AXI responses and the constraints stay as they were, and the
+partition is not touched. ``make flag-eco`` applies both patches to a copy of
+the project under ``build/flag_eco/src``, synthesizes the core level's new
+RTL, and replaces the cones of the changed register
+(``u_control_regs.response_data[1]``) and of the new one
+(``u_control_regs.saturated``) in the routed stage's database, with every cell
+of the base layout held in place. The new register stands by its loads in the
+AXI strip, on a leaf of the ``strip_west`` branch of ``clk``, and is stitched
+into scan chain 5. The new cells take free sites of the plain fill. The whole
+sign-off run of the core level with both changes counts 91 cells added, 16
+removed and none resized, 0.55% of its 19,293 placed cells, against the 3%
+that its configuration allows. Its frozen check finds the pins, the outline
+and the placement of every other cell unchanged, and it passes at +1.571 ns of
+setup at ss and +0.094 ns of hold at ff, with 132.0 mW (run 1012). The
+detailed router moves wires of untouched nets around the new ones, so the
+frozen check does not hold the wires of the base layout.
 
 Make targets
 ------------
@@ -931,7 +1023,7 @@ Make targets
    * - target
      - result
    * - ``make signoff``
-     - every level from a clean checkout to GDS, the ECO included, each with
+     - every level from a clean checkout to GDS, both ECOs included, each with
        its whole sign-off run, then the project's own checks; every step
        runs, and the target fails if any step failed
    * - ``make ecal_part-all``
@@ -946,12 +1038,16 @@ Make targets
    * - ``make calo_core-eco``
      - the core level's GDS with the ECO partition, and its sign-off
        configuration (``make calo_core-eco-signoff`` runs it)
+   * - ``make flag-eco``
+     - the core level's GDS with both late changes and the frozen table of
+       its sign-off configuration (``make flag-eco-signoff`` runs it)
    * - ``make own-checks``
      - flat timing of both levels, partition budgets in each placement,
        clock skew, partition output loads, clock slew at every clock pin,
        outline and channels (``make own-checks-eco`` repeats the first four
        with the ECO partition, and ``make own-clock-slew-eco`` the clock
-       slew)
+       slew, and the targets ending in ``-flag-eco`` repeat them with both
+       late changes)
    * - ``make decap-placed``
      - the decoupling placed at both levels against the need, by group and
        partition (``make decap-need`` derives the need from a build's
@@ -960,9 +1056,10 @@ Make targets
      - the scan flush of both levels' routed netlists with their delays at ss
        and ff (``make scan-flush-eco`` with the ECO partition)
    * - ``make handoff``
-     - every hand-off view in ``build/handoff/``, with the flat netlist
-       proved equal to the ECO's RTL, the one with supply pins proved against
-       it and the stand-alone constraints checked against the project's
+     - every hand-off view in ``build/handoff/``, with the flat netlists
+       proved equal to the RTL of each change, the one with supply pins proved
+       against the flat netlist with the electron rule alone and the
+       stand-alone constraints checked against the project's
        (``make handoff-bad-cases`` shows each check failing)
    * - ``make handoff-credit``
      - the output of each stand-alone constraint file and clock that loses
