@@ -731,11 +731,13 @@ estimates.
        without access. The frozen check keeps the outline, the pins and the
        placement of every cell of the base layout.
      - Run 1011.
-   * - L19. The routed stage's budget measure at the core level reads
-       -0.226 ns on the release layout with the ECO partition's views
-       (-0.55 and -0.53 ns at 0.50 and 0.60), where the own budgets check of
-       flat timing keeps 0.136 ns of every budget.
+   * - L19. The ECO stage's budget measure at the core level, on the ECO
+       partition's views, reads -0.358 ns on the release layout, all of it
+       at the ``scan_en`` input of the partitions early at ff, where the
+       routed stage reads 0.099 ns on the plain partition's views, whose
+       ``scan_en`` hold arcs are the same to 0.01 ps, and the own budgets
+       check of flat timing keeps at least 0.124 ns of every budget.
      - medium
      - Open, not traced. The ECO stage only requires that the measure get no
-       worse.
-     - Run 1011.
+       worse, and sign-off's hold on the same views passes (+0.094 ns).
+     - Runs 1011 and 1012, ``6_eco_budgets.txt``.

@@ -1,6 +1,75 @@
 Releases
 ========
 
+Release 1.5
+-----------
+
+Release 1.5 of ``calo_core`` is the tree of commit 5dd5e33. It keeps the RTL
+of the base design and its function, every target, the partition with its
+outline, pins, budgets and ECO, the die's outline, the block's pins, the
+places of the planned trunk and branch drivers other than the HCAL port-0
+branches, the 40 um channels, the decoupling rules and the locked testbench
+of release 1.4. What changed:
+
+* The port-0 branches of the HCAL tables are planned again from where their
+  registers stand (plan, Clock distribution). Table 0's branch leaves the
+  distribution point on a ``clkbuf_16``, is repeated by a ``buf_16`` at the
+  corridor's north end and ends beside the table's port-0 pins; table 1's
+  ends in the middle of its registers behind a delay cell. Every planned
+  clock net lies within a reach that the plan derives from the kit's
+  Liberty at the clock slew less the long nets' margin, and ``make
+  clock-plan`` fails on a net beyond it. At 0.55 both branches land with
+  trims of 0.2 and 0.3% (release 1.4: 6.5 and 42.2%), and the worst clock
+  pin slew of the core level fell from 0.709 to 0.439 ns (runs 1008 and
+  1010).
+* Global routing keeps every layer whole. The cause of the one-track
+  overflows at the two mouths was measured (``make calo_core-mouths``,
+  run 1009): about 100 repeated nets cross the channel between partitions 1
+  and 2, the only way below met5 at the strip's height. Three cuts for pin
+  access were tried, with and without those nets held on met3 to met5, and
+  none finished at all three densities. The best, 0.2 of met1 and 0.1 of
+  met2 with the layer range, cleared the mouths and moved the shortfall into
+  the strip.
+* The 0.55 layout's extra 1,300 cells come from the tree stage's setup
+  repair, which keeps its buffering step where sizing leaves an end short
+  (run 1006). The flow stays as it is.
+* The interface specification gains the section ECO: saturation flag
+  (STATUS bit 1, set by a beat with a saturated word, write one to clear).
+  The change is one patch, ``eco/saturation_flag.patch``, over the RTL, the
+  model, the test cases and the testbench of the copy with the electron
+  rule, and make applies both patches to one copy with its own design
+  description (run 1007). Its directed run fails on that copy with the core
+  level's RTL unpatched (``make flag-eco-bench-bad``, also in CI).
+* A scripted ECO stage at the core level (``make flag-eco``, plan, ECO
+  stage) brings the changed registers' cones from the synthesized new RTL
+  into the routed stage's database, adds the new register by its loads on
+  the leaf net of its branch and in scan chain 5, keeps every base cell in
+  place, repairs the touched nets with the routed stage's limits and ends at
+  finish. It reaches finish on the three layouts of the placement range
+  (run 1011). ``make handoff`` adds its GDS, netlist, SPEF and stand-alone
+  constraints.
+* The placement range is built with ``CORE_PLACE_DENSITY``, since a
+  ``PLACE_DENSITY`` on the command line also reached the partition.
+
+One ``make signoff`` from a clean checkout of 5dd5e33 with an empty build
+folder (run 1012) gave SIGNOFF PASS for ``ecal_part``, ``ecal_part_eco``,
+``calo_core``, ``calo_core_eco`` and ``calo_core_flag_eco``, and every own
+check passed, in each of the three passes; ``make handoff`` proved the flat
+netlists equal to the RTL of each change. The core level closes at +1.568 ns
+setup and +0.095 ns hold with 19,217 placed cells, and with the saturation
+flag at +1.571 ns and +0.094 ns with 0.55% of its cells changed.
+
+Open in release 1.5: seven trims of the release layout other than the HCAL
+port-0 branches pass a tenth of their branch; ``u_part1`` and ``u_part2``
+lead 0.045 and 0.031 ns past their window; table 1's port-0 branch at 0.50
+and 0.60 (design review L11); global routing without a pin-access cut; the
+router's moves of about 800 untouched nets around the ECO's wires; the ECO
+stage's budget measure on the ECO partition's ``scan_en`` (design review
+L19); and the items of release 1.4 that stand (the cause of the notch port
+cells' far moves, the extraction gap, decoupling assumptions, ECO dead logic
+in the partition, two mutants, the AXI reset residue, SRAM typical-only
+views).
+
 Release 1.4
 -----------
 

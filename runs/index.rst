@@ -479,3 +479,14 @@ Overflow is global routing's, DRC the router checker's count.
      - n/a
      - 0, deck 0
      - 112 cells changed at 0.55 (0.59%)
+   * - 1012
+     - both, with both ECOs
+     - clean ``make signoff`` of 5dd5e33 (HCAL port-0 branches repeated,
+       saturation flag's ECO): five SIGNOFF PASS, every own check passed;
+       ``make handoff``
+     - +0.180, +1.568, +1.571 with both changes (flat +0.311)
+     - 0
+     - +0.058, +0.095, +0.094 (ff, flat +0.095)
+     - 0
+     - 0, deck 0
+     - 116,938, 208,277 and 208,803 (cells)
