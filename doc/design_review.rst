@@ -576,9 +576,10 @@ estimates.
        (runs 1003 and 1005). The ECAL port-1 ends lie between
        ``clkdlybuf4s25`` and ``clkdlybuf4s50``, 0.27 ns or about 13% of
        their branch apart, so a trim there moves them by more than a tenth
-       whichever cell the plan names. Kept open with the release layout's
-       figures.
-     - The trim reports of run 1005.
+       whichever cell the plan names. Kept open: in release 1.5 seven ends
+       other than the HCAL port-0 branches pass a tenth, ``ecal1_port1`` by
+       14.3% and ``strip_east`` by 16.7%.
+     - The trim reports of runs 1005 and 1012.
    * - L1. The routed repair of run 908 broke nets it had not changed. The
        route stage places decap after its last legalization, some of it in
        the read register regions, and legalization on the routed layout
