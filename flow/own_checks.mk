@@ -212,6 +212,11 @@ define own_must_fail
 endef
 
 own_flat_case = $(PYTHON) signoff/checks/flat_report.py $(own_cases)/flat --out $(own_cases)/flat_timing.txt
+own_no_clock_sdc := $(own_cases)/no_clock.func.sdc
+own_no_clock_case = FLAT_OUT=$(own_cases)/no_clock CELL_LIB=$(own_kit)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$(own_corner_ss).lib \
+    SRAM_LIB=$(own_sram_lib) CORE_NETLIST=$(call own_netlist,calo_core) PART_NETLIST=$(call own_netlist,ecal_part) \
+    CORE_SPEF=$(call own_spef,calo_core,ss) PART_SPEF=$(call own_spef,ecal_part,ss) PROPAGATED=$(own_propagated) \
+    SDC=$(own_no_clock_sdc) $(OWN_TIMER) signoff/checks/flat_timing.tcl
 own_budget_case = $(PYTHON) signoff/checks/port_budgets.py $(own_flat) --sdc tests/cases/own_budgets_tight.MODE.sdc \
     --out $(own_cases)/budgets.txt
 own_budget_margin_case = $(PYTHON) signoff/checks/port_budgets.py $(own_flat) --sdc $(OWN_BUDGET_SDC) --margin 1.0 \
@@ -225,8 +230,15 @@ own-checks-cases: $(own_flat)/sources.txt $(own_loads_table)
 	@rm -rf $(own_cases) && mkdir -p $(own_cases)
 	$(call own_flat_run,$(own_cases)/flat,tests/cases/own_flat_uncertainty.MODE.sdc)
 	$(call own_must_fail,$(own_flat_case),flat_uncertainty,FAIL setup slack)
+	sed -f tests/cases/own_flat_no_clock.sed constraints/calo_core.func.sdc > $(own_no_clock_sdc)
+	@! cmp -s constraints/calo_core.func.sdc $(own_no_clock_sdc) || { echo "no_clock: the scan enable's case line was not found"; exit 1; }
+	$(call own_must_fail,$(own_no_clock_case),flat_no_clock,has a time of no clock)
 	$(call own_must_fail,$(own_budget_case),budgets_tight,budget of 4.000)
 	$(call own_must_fail,$(own_budget_margin_case),budgets_margin,under the margin of 1.000)
+	cp -r $(own_flat) $(own_cases)/other_clock
+	awk -F'\t' -v OFS='\t' 'NR == 2 { $$8 = "axi_aclk" } { print }' $(own_flat)/func_ss/ports.tsv > $(own_cases)/other_clock/func_ss/ports.tsv
+	$(call own_must_fail,$(PYTHON) signoff/checks/port_budgets.py $(own_cases)/other_clock --sdc $(OWN_BUDGET_SDC) \
+	    --out $(own_cases)/budgets_other_clock.txt,budgets_other_clock,has a time of axi_aclk)
 	$(call own_must_fail,$(own_skew_case),skew_late_partition,boundary paths over)
 	$(call own_must_fail,$(own_loads_case),loads_light,against its load of 10.0 fF)
 	$(PYTHON) tests/cases/own_bad_floorplan.py $(OWN_PARTITION_DEF) $(OWN_CORE_DEF) $(own_cases)

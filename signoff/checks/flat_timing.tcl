@@ -76,22 +76,36 @@ dict for {cell pin} $registers {
 }
 close $file
 
-# early and late times of every clock edge at a pin, from report_arrival or report_required
+# early and late times of every clock edge at a pin, from report_arrival or
+# report_required, with the clocks they belong to; a time of no clock stops the run
 proc pin_times {command pin} {
     with_output_to_variable text { $command -digits 6 $pin }
     set early {}
     set late {}
-    foreach {-> min max} [regexp -all -inline {(-?\d[\d.]*):(-?\d[\d.]*)} $text] {
-        lappend early $min
-        lappend late $max
+    set clocks {}
+    foreach line [split [string trim $text] "\n"] {
+        set line [string trim $line]
+        if {$line eq ""} continue
+        if {[regexp {^[rf] } $line]} {
+            if {[regexp {[0-9]} $line]} { error "flat_timing: [get_full_name $pin] has a time of no clock ($line)" }
+            continue
+        }
+        if {![regexp {^\((\S+) [\^v]\)((?: [rf] (?:-?[0-9.]+|---):(?:-?[0-9.]+|---))+)$} $line -> clock figures]} {
+            error "flat_timing: [get_full_name $pin] has an unparsed line ($line)"
+        }
+        if {$clock ni $clocks} { lappend clocks $clock }
+        foreach {-> min max} [regexp -all -inline {[rf] (-?[0-9.]+):(-?[0-9.]+)} $figures] {
+            lappend early $min
+            lappend late $max
+        }
     }
-    list $early $late
+    list $early $late $clocks
 }
 
 # the partitions' pins: arrival at the loads inside for inputs, required time at
 # the driver inside for outputs, so that all wire outside counts as outside
 set file [open $out/ports.tsv w]
-puts $file "instance\tport\tdirection\tarrival_max\tarrival_min\trequired_max\trequired_min"
+puts $file "instance\tport\tdirection\tarrival_max\tarrival_min\trequired_max\trequired_min\tclocks"
 foreach part $parts {
     foreach pin [get_pins $part/*] {
         set port [string range [get_full_name $pin] [string length $part/] end]
@@ -103,20 +117,24 @@ foreach part $parts {
         set late {}
         set required_early {}
         set required_late {}
+        set clocks {}
         foreach leaf $leaves {
-            lassign [pin_times report_arrival $leaf] times_early times_late
+            lassign [pin_times report_arrival $leaf] times_early times_late names
             lappend early {*}$times_early
             lappend late {*}$times_late
+            lappend clocks {*}$names
             if {$side eq "output"} {
-                lassign [pin_times report_required $leaf] times_early times_late
+                lassign [pin_times report_required $leaf] times_early times_late names
                 lappend required_early {*}$times_early
                 lappend required_late {*}$times_late
+                lappend clocks {*}$names
             }
         }
         set row [list $part $port $direction]
         foreach {times pick} [list $late max $early min $required_late min $required_early max] {
             lappend row [expr {[llength $times] ? [tcl::mathfunc::$pick {*}$times] : ""}]
         }
+        lappend row [join [lsort -unique $clocks] ,]
         puts $file [join $row \t]
     }
 }

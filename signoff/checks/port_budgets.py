@@ -86,6 +86,13 @@ def main():
             port, part, direction = row["port"], row["instance"], row["direction"]
             if port == budgets["clock"]:
                 continue
+            if "clocks" not in row or row["clocks"] is None:
+                raise SystemExit("%s/%s/ports.tsv has no clocks column" % (args.folder, session))
+            others = [clock for clock in row["clocks"].split(",") if clock and clock != budgets["clock"]]
+            if others:
+                faults.append("%s/%s has a time of %s, not of %s, in %s at %s"
+                              % (part, port, " ".join(others), budgets["clock"], mode, corner))
+                continue
             mean = means[part]
             if direction == "input":
                 late = flat_data.number(row["arrival_max"])
