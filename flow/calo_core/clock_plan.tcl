@@ -238,17 +238,44 @@ proc end_arrival_at {block row clock corner part_lib} {
 
 proc end_arrival {block row clock part_lib} { end_arrival_at $block $row $clock ss $part_lib }
 
-# arrival at each branch end's output and at its registers
+# cells between a net and each register or macro clock pin below it
+proc tree_depths {net {depth 0}} {
+    set found {}
+    foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} continue
+        set inst [$term getInst]
+        set master [$inst getMaster]
+        if {[$master getType] eq "BLOCK" || ([$master isSequential] && ![is_clock_gate $inst])} {
+            lappend found $depth
+            continue
+        }
+        set out [output_net $inst]
+        if {$out ne "NULL"} { lappend found {*}[tree_depths $out [expr {$depth + 1}]] }
+    }
+    return $found
+}
+
+# arrival at each branch end's output and at its registers, and the levels of
+# its leaf tree (fewest and most cells down to a clock pin, gates counted)
 proc report_branches {rows block part_lib file} {
     set out [open $file w]
-    puts $out [format "%-26s %-28s %9s %9s %6s" "branch end" "cell" "end (ns)" "regs (ns)" "regs"]
+    puts $out [format "%-26s %-28s %9s %9s %6s %7s" "branch end" "cell" "end (ns)" "regs (ns)" "regs" "levels"]
     foreach row [plan_ends $rows] {
         set stage [dict get $row stage]
         set clock [plan_clock $rows $stage]
         set arrival [end_arrival $block $row $clock $part_lib]
-        set count [expr {[dict get $row levels] eq "block" ? 1 : [llength [registers_below [$block findNet [plan_net $stage]]]]}]
-        puts $out [format "%-26s %-28s %9.3f %9s %6d" $stage [[[$block findInst $stage] getMaster] getName] \
-            [pin_latency [get_pins $stage/X] $clock ss] [expr {$arrival eq "" ? "-" : [format %.3f $arrival]}] $count]
+        set levels block
+        set count 1
+        set registers -
+        if {$arrival ne ""} { set registers [format %.3f $arrival] }
+        if {[dict get $row levels] ne "block"} {
+            set net [$block findNet [plan_net $stage]]
+            set count [llength [registers_below $net]]
+            set depths [tree_depths $net]
+            set levels [tcl::mathfunc::min {*}$depths]-[tcl::mathfunc::max {*}$depths]
+        }
+        puts $out [format "%-26s %-28s %9.3f %9s %6d %7s" $stage [[[$block findInst $stage] getMaster] getName] \
+            [pin_latency [get_pins $stage/X] $clock ss] $registers $count $levels]
     }
     close $out
 }
