@@ -244,6 +244,7 @@ calo_core_place_settings := PLACE_DENSITY GPL_KEEP_OVERFLOW TAGS_INSTANCE TAGS_R
 # slew within 0.70 ns at ss.
 $(calo_core)/%: export CTS_BUF_LIST = sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
 $(calo_core)/%: export CTS_ROOT_BUF = sky130_fd_sc_hd__clkbuf_16
+$(calo_core)/%: export CTS_END_CELL = sky130_fd_sc_hd__buf_16
 $(calo_core)/%: export CTS_MAX_SKEW = 0.2
 $(calo_core)/%: export CLOCK_PLAN = flow/calo_core/clock_plan.csv
 $(calo_core)/%: export CLOCK_TRIM_CELLS = sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 \
@@ -342,7 +343,7 @@ calo_core_cell_gds := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd
 calo_core_sram_gds := $(calo_core_sram_kit)/gds/$(calo_core_sram).gds
 calo_core_part_gds := build/ecal_part/5_finish.gds
 
-calo_core_cts_settings := PART_LOAD_SHARE CASE_PORTS CTS_BUF_LIST CTS_ROOT_BUF CTS_MAX_SKEW CLOCK_PLAN \
+calo_core_cts_settings := PART_LOAD_SHARE CASE_PORTS CTS_BUF_LIST CTS_ROOT_BUF CTS_END_CELL CTS_MAX_SKEW CLOCK_PLAN \
     SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN LAYOUT_SETTINGS
 
 calo_core_fp_scripts := flow/calo_core/1_floorplan.tcl flow/calo_core/pins.tcl flow/calo_core/scan.tcl \

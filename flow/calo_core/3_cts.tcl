@@ -35,11 +35,29 @@ set plan [read_clock_plan $::env(CLOCK_PLAN)]
 build_clock_plan $block $dbu $plan $::env(PART_MASTER) $::env(SRAM_MASTER)
 create_ndr -name CLOCK_TRUNK -spacing {met3:met5 *2}
 foreach row $plan { assign_ndr -ndr CLOCK_TRUNK -net [plan_net [dict get $row stage]] }
+
+# The tree builder fits each leaf tree to the cell that drives its net, and in
+# one call the trees of all branch ends to each other, so a change of one end's
+# cell moved its own tree and others by a level (run 1020). Every branch end
+# therefore drives its net as one cell while the trees are built, and takes
+# its cell from the table back after, as the trims swap it later.
+set end_cells {}
+foreach row [plan_ends $plan] {
+    if {[dict get $row levels] eq "block"} continue
+    set stage [dict get $row stage]
+    dict set end_cells $stage [dict get $row cell]
+    unset_dont_touch [get_cells $stage]
+    replace_cell [get_cells $stage] $::env(CTS_END_CELL)
+}
 detailed_placement
 clock_tree_synthesis -buf_list $::env(CTS_BUF_LIST) -root_buf $::env(CTS_ROOT_BUF) {*}$::env(CTS_ARGS) \
     -clk_nets [gated_clock_nets $plan $block]
 clock_tree_synthesis -buf_list $::env(CTS_BUF_LIST) -root_buf $::env(CTS_ROOT_BUF) {*}$::env(CTS_ARGS) \
     -clk_nets [end_clock_nets $plan]
+dict for {stage cell} $end_cells {
+    replace_cell [get_cells $stage] $cell
+    set_dont_touch [get_cells $stage]
+}
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 estimate_parasitics -placement
