@@ -802,10 +802,17 @@ estimates.
        than under ``buf_16``. A level is about 0.25 ns at ss, 11 to 15% of
        those ends' arrival.
      - low
-     - Open. The stage table is mended to the 0.55 layout's trims. A
-       planned repeater on those branch nets or a bound on the tree per net
-       was not tried.
-     - Runs 1015 and 1016.
+     - Closed for a change of cells. The tree builder fitted each leaf tree
+       to the cell that drives its net, and the trees of all branch ends in
+       one call to each other. Every end now drives its net as ``buf_16``
+       while the trees are built and takes the table's cell back after. With
+       table 1's port-1 end on ``buf_12`` or ``buf_16``, or table 0's port-1
+       feed changed, every end keeps its levels at 0.55 and at 0.50, and the
+       0.55 layout's trims all lie within a tenth (at most 6.4%) after
+       table 0's port-0 feed was mended once. The trees still follow the
+       placement: at 0.50 table 0's and table 3's port-0 trees differ from
+       0.55's by one or two levels, and five ends pass a tenth there.
+     - Runs 1015, 1016 and 1020, the tree stage's branch report (levels).
    * - M5. ``scan_en`` has no input delay at the core level and is held in
        both of the specification's modes, so its feed to the partitions is
        timed by no check there and its partition budget has no figure.

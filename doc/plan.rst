@@ -500,7 +500,7 @@ The first plan counted two or three levels below an end and a gate at its
 Liberty delay, and the first layout (run 900) built deeper trees, with a mean
 arrival of 3.07 ns at ss against the 2.70 ns estimated. The levels in the
 table are those that the tree builder took on the global routes of the 0.55
-layout of run 1015. A partition's own tree is its views' clock tree path at the slew that
+layout of run 1015, and for table 0's port-0 end of run 1020. A partition's own tree is its views' clock tree path at the slew that
 its pin gets (0.14 to 0.37 ns at ss, which gives 1.45 to 1.49 ns). Delay cells (``clkdlybuf4s15_1`` to
 ``clkdlybuf4s50_2``) hold back the branches near the root. From ss to ff they
 speed up 2.5 to 2.9 times and the buffers 2.1 to 2.9 times, with their loads,
@@ -529,6 +529,16 @@ registers, so that its own tree stays short. The second pass builds each
 branch end's tree, and because the tree builder counts the time behind a gate,
 it balances the gated registers against the rest of the branch. A branch end
 then sees the leaf tree of the table above, within one level.
+
+The tree builder fits the top of a leaf tree to the cell that drives its net,
+and it builds the trees of all branch ends in one call and fits them to each
+other. A change of one end's cell could therefore move its own tree and the
+trees of other ends by a level (run 1020). Every branch end drives its net
+as ``buf_16`` while both passes build their trees, and then takes its cell
+from the stage table back, as the trims change it later. A change of an end's
+cells or of another end's feed then moves its registers by that feed's own
+delay and leaves every leaf tree as it was. The trees still follow the
+placement of their registers.
 
 Trim
 ^^^^
@@ -563,21 +573,23 @@ port-1 ends, the strip's east end and the sorter), and the mean less the lead
 for a partition, whose registers count with the pin's arrival and its own
 tree. The trim is recorded in ``4_route_trim.txt`` with the arrival at ff. A
 trim over a tenth of the branch end's arrival means the plan needs mending.
-The stage table holds the cells that the trims chose on the 0.55 layout,
-where every trim stays within a tenth (at most 8.1%, table 2's port-0 end,
-run 1015). The tree builder does not always build the same leaf tree below an
-ECAL table's end: with the same placement, cells and driver place, table 0's
-port-0 tree took five or six levels in different runs, and table 1's port-1
-tree takes a level more under ``buf_12`` than under ``buf_16``. A level is
-about 0.25 ns at ss, over a tenth of those ends' arrival, so a change
-elsewhere in the plan can still push one of them over a tenth, and the table
-is then mended again. At 0.50 and 0.60 five and four ends pass a tenth (run
-1016). Three ends keep away from their aim
-within the lists: ``se_north``'s 388 registers (0.12 ns late with
-``buf_16``, the strongest cell, their tree being four levels deep), table
-3's port-0 end (0.24 ns late, its 43 request registers standing 1 mm from its
-read registers) and the HCAL port-1 ends (about 0.15 ns early with
-``clkbuf_2``, the weakest cell within the slew limit).
+The stage table holds the cells that the trims chose on the 0.55 layout
+(run 1015, and run 1020 for table 0's port-0 feed), where every trim stays
+within a tenth (at most 6.4%, ``hcal0_port1``, run 1020). Since the leaf
+trees no longer change with the ends' cells (see Leaf trees), a table mended
+to a trim's cells gives the same trees again. The trees do change with the
+placement, and a level is about 0.25 ns at ss, over a tenth of an ECAL end's
+arrival. At 0.50 five ends pass a tenth (up to 18.3%, run 1020): table 0's
+and table 3's port-0 ends, whose trees there differ from those at 0.55 by one
+or two levels with the same cells, and ``strip_west``, the AXI end and
+``hcal1_port0``, which passed it at 0.50 in run 1016 as well. Four ends
+passed it at 0.60 in run 1016, and 0.60 was not built again. Two ends keep away from
+their aim within the lists: ``se_north``'s 388 registers (0.18 ns late with
+``buf_16``, the strongest cell, their tree being four levels deep) and table
+3's port-0 end (0.30 ns late, its 43 request registers standing 1 mm from
+its read registers), both at 0.55 in run 1020. The HCAL port-1 ends, 0.15 ns
+early under ``clkbuf_2`` in run 1015, now have trees a level deeper and meet
+their aim within 0.015 ns.
 
 The routed stage trims the partitions' ends once more, on the flow's
 extraction of the routed layout, with the same lists and search, and with
@@ -712,8 +724,8 @@ On the southeast arm, the farthest branch, the ends put out the edge at 1.93
 to 2.17 ns at ss, and the leaf trees bring it to the registers at 3.05 to
 3.33 ns. The other core branches' registers are estimated at 3.02 to
 3.36 ns, except ``ecal3_port0`` at 3.67 ns (see Trim), and the estimate for
-the level's registers is 3.178, 1.820 and 1.248 ns at ss, tt and ff with the
-stage table of run 1015, against 4.455, 2.492 and 1.661 ns with the tree
+the level's registers is 3.179, 1.820 and 1.249 ns at ss, tt and ff with the
+stage table of run 1020, against 4.455, 2.492 and 1.661 ns with the tree
 builder's stock tree (run 803). Since the trunk and branch drivers stand where the plan puts them, a
 change of placement moves only the leaf trees, whose depth depends on the
 registers of each branch's area.
