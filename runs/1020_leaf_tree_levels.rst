@@ -185,9 +185,19 @@ The routed stage's trim took two rounds in both builds and left every
 trimmed end within 0.017 ns of its aim (``routed_trim.txt``). The final
 layout has no router violation, no global routing overflow and no limit
 violation at the finish stage, and the worst partition budget on the routed
-stage is 0.113 ns. Its worst setup path runs from
+stage is 0.113 ns. The flow's worst setup path runs from
 ``u_sorter.hadron_found[45]`` to ``u_result_formatter.res_data[95]``, the
 sorter's branch into the strip's, and was not traced further.
+
+Sign-off's slack, electrical and clocks steps passed on the final 0.55
+layout (``signoff run signoff/calo_core.toml --only slack,electrical,clocks``
+with an ``--out`` folder of its own), with setup +0.686 ns and hold +0.105 ns
+against release 1.6's +0.601 and +0.111 ns. The own skew and budget checks on
+that run's extraction (``make own-clock-skew own-budgets`` with
+``OWN_CORE_RUN`` naming it) passed: the edge skew is +0.101 ns at ss and
++0.064 ns at ff (release 1.6: +0.092 and +0.028 ns), the partitions lead the
+core registers' mean by 0.133, 0.144, 0.142 and 0.130 ns, and the least
+budget share is 0.129 ns.
 
 Route stage at 0.50
 -------------------
@@ -257,9 +267,9 @@ commit's stage table with table 1's port-1 end on ``buf_12``.
 Not checked
 -----------
 
-Sign-off was not run on these layouts, so the setup and hold above are the
-flow's own, on its extraction, and the edge skew, flat timing and the own
-checks were not run either. 0.60 was not built. The trial runs that built
+Of sign-off, only the slack, electrical and clocks steps were run, on the
+0.55 layout alone, and of the own checks only the skew and budget checks.
+The 0.50 figures are the flow's own. 0.60 was not built. The trial runs that built
 each end's net in a call of its own were made outside the flow and are not
 kept. The mend was shown at two densities with three stage tables at 0.55
 and two at 0.50. A leaf tree still changes with the placement of its

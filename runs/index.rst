@@ -565,9 +565,9 @@ Overflow is global routing's, DRC the router checker's count.
        ``buf_12`` and ``buf_16`` and with table 0's port-1 feed changed,
        before and after every end drives its net as one cell while the trees
        are built; finish at 0.55 (table 0's port-0 feed mended) and at 0.50
-     - +0.444, +0.742 (flow's, 0.55 and 0.50)
+     - +0.686 (sign-off, 0.55), +0.742 (flow's, 0.50)
      - 0
-     - +0.103, +0.102 (ff, flow's)
+     - +0.105 (sign-off, 0.55), +0.102 (flow's, 0.50), at ff
      - 0
      - 0
      - route-stage trims over a tenth: 0 at 0.55 (at most 6.4%), 5 at 0.50
