@@ -810,8 +810,9 @@ estimates.
        feed changed, every end keeps its levels at 0.55 and at 0.50, and the
        0.55 layout's trims all lie within a tenth (at most 6.4%) after
        table 0's port-0 feed was mended once. The trees still follow the
-       placement: at 0.50 table 0's and table 3's port-0 trees differ from
-       0.55's by one or two levels, and five ends pass a tenth there.
+       placement: at 0.50 and 0.60 table 0's port-0 tree is one or two
+       levels deeper than at 0.55, and five and six ends pass a tenth
+       there.
      - Runs 1015, 1016 and 1020, the tree stage's branch report (levels).
    * - M5. ``scan_en`` has no input delay at the core level and is held in
        both of the specification's modes, so its feed to the partitions is

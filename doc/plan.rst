@@ -582,8 +582,8 @@ placement, and a level is about 0.25 ns at ss, over a tenth of an ECAL end's
 arrival. At 0.50 five ends pass a tenth (up to 18.3%, run 1020): table 0's
 and table 3's port-0 ends, whose trees there differ from those at 0.55 by one
 or two levels with the same cells, and ``strip_west``, the AXI end and
-``hcal1_port0``, which passed it at 0.50 in run 1016 as well. Four ends
-passed it at 0.60 in run 1016, and 0.60 was not built again. Two ends keep away from
+``hcal1_port0``, which passed it at 0.50 in run 1016 as well. At 0.60 six
+ends pass it (up to 18.3%, four in run 1016). Two ends keep away from
 their aim within the lists: ``se_north``'s 388 registers (0.18 ns late with
 ``buf_16``, the strongest cell, their tree being four levels deep) and table
 3's port-0 end (0.30 ns late, its 43 request registers standing 1 mm from

@@ -249,6 +249,51 @@ trims is 9.7% (``strip_east``). The routed stage left the leads at 0.122,
 overflow and no limit violation, with the flow's setup +0.742 ns and hold
 +0.102 ns (ff).
 
+Route stage at 0.60
+-------------------
+
+0.60 was built the same way after 0.50. Six route-stage trims passed a tenth
+(run 1016: four, up to 19.5%), the others at most 9.3%.
+
+.. list-table:: Route-stage trims over a tenth at 0.60
+   :header-rows: 1
+
+   * - end
+     - levels
+     - before / after (ns)
+     - share
+   * - ``ecal0_port0``
+     - 6-7
+     - 3.733 / 3.378
+     - 18.3%
+   * - ``ecal3_port1``
+     - 3-3
+     - 2.774 / 3.134
+     - 18.1%
+   * - ``axi_branch``
+     - 5-5
+     - 3.562 / 3.172
+     - 17.5%
+   * - ``hcal1_port0``
+     - 6-6
+     - 3.661 / 3.392
+     - 13.5%
+   * - ``strip_west``
+     - 3-3
+     - 2.923 / 3.174
+     - 13.3%
+   * - ``strip_east``
+     - 4-5
+     - 3.376 / 3.132
+     - 11.6%
+
+Across the three densities the same cells give table 0's port-0 end 4-5, 6-6
+and 6-7 levels, and table 3's port-1 end 4-4, 4-4 and 3-3. The routed stage
+left the leads at 0.105, 0.115, 0.115 and 0.117 ns with no delay cell under
+the budget floor (worst budget 0.112 ns), and the layout reached the finish
+stage with no router violation, no overflow and no limit violation, with the
+flow's setup +0.705 ns and hold +0.084 ns (ff).
+
 Files
 -----
 
@@ -260,8 +305,8 @@ alone) and at commit 69c71b8 (the mend). ``route_trim_table_kept.txt`` (at
 69c71b8) and ``route_trim.txt`` (at 2b27afd, table 0's port-0 feed mended) are
 the route stage's ``4_route_trim.txt``, and ``routed_trim.txt`` the routed
 stage's ``4_repair_trim.txt``, of ``make calo_core-gds THREADS=4``. The files
-with ``050`` in their names come from the same commands at 2b27afd with
-``CORE_PLACE_DENSITY=0.50``, and ``plan_050_ecal1_port1_buf_12.csv`` is that
+with ``050`` and ``060`` in their names come from the same commands at
+2b27afd with ``CORE_PLACE_DENSITY=0.50`` and ``0.60``, and ``plan_050_ecal1_port1_buf_12.csv`` is that
 commit's stage table with table 1's port-1 end on ``buf_12``.
 
 Not checked
@@ -269,10 +314,10 @@ Not checked
 
 Of sign-off, only the slack, electrical and clocks steps were run, on the
 0.55 layout alone, and of the own checks only the skew and budget checks.
-The 0.50 figures are the flow's own. 0.60 was not built. The trial runs that built
+The 0.50 and 0.60 figures are the flow's own. The trial runs that built
 each end's net in a call of its own were made outside the flow and are not
-kept. The mend was shown at two densities with three stage tables at 0.55
-and two at 0.50. A leaf tree still changes with the placement of its
+kept. The mend was shown with three stage tables at 0.55 and two at 0.50,
+and 0.60 was built with the stage table alone. A leaf tree still changes with the placement of its
 registers, which the mend does not hold. The levels column of the stage
 table keeps run 1015's figures except at table 0's port-0 end. The README,
 the integration notes and the release notes still give release 1.6's

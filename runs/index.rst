@@ -564,11 +564,13 @@ Overflow is global routing's, DRC the router checker's count.
      - leaf tree levels: the tree stage at 0.55 with table 1's port-1 end on
        ``buf_12`` and ``buf_16`` and with table 0's port-1 feed changed,
        before and after every end drives its net as one cell while the trees
-       are built; finish at 0.55 (table 0's port-0 feed mended) and at 0.50
-     - +0.686 (sign-off, 0.55), +0.742 (flow's, 0.50)
+       are built; finish at 0.55 (table 0's port-0 feed mended), 0.50 and
+       0.60
+     - +0.686 (sign-off, 0.55), +0.742 and +0.705 (flow's, 0.50 and 0.60)
      - 0
-     - +0.105 (sign-off, 0.55), +0.102 (flow's, 0.50), at ff
+     - +0.105 (sign-off, 0.55), +0.102 and +0.084 (flow's, 0.50 and 0.60),
+       at ff
      - 0
      - 0
      - route-stage trims over a tenth: 0 at 0.55 (at most 6.4%), 5 at 0.50
-       (up to 18.3%)
+       and 6 at 0.60 (up to 18.3%)
