@@ -263,6 +263,12 @@ $(calo_core)/%: export PARTITION_LEADS = u_part0 0.12 u_part1 0.12 u_part2 0.12 
 $(calo_core)/%: export CLOCK_AHEAD = clk_branch_ecal0_port1 0.04 clk_branch_ecal1_port1 0.04 clk_branch_ecal2_port1 0.04 \
     clk_branch_ecal3_port1 0.04 clk_branch_strip_east 0.04 clk_branch_sorter 0.04
 $(calo_core)/%: export SETUP_SLACK_MARGIN = 0.05
+# The tree stage's setup repair keeps a tenth of the period in hand. At the
+# later stages' 0.05 ns it met its aim by sizing alone when the first miss was
+# small, left the ripple adders of the HCAL pair sums and the sorter's hadron
+# counts as synthesis mapped them, and the route stage's sizing then took the
+# adders down to the slack of the worst path, 0.60 ns at sign-off (run 1021).
+$(calo_core)/%: export TREE_SETUP_MARGIN = 1.25
 $(calo_core)/%: export HOLD_SLACK_MARGIN = 0.10
 # routing
 # Global routing cuts a share of the lower layers' tracks for pin access and
@@ -344,7 +350,7 @@ calo_core_sram_gds := $(calo_core_sram_kit)/gds/$(calo_core_sram).gds
 calo_core_part_gds := build/ecal_part/5_finish.gds
 
 calo_core_cts_settings := PART_LOAD_SHARE CASE_PORTS CTS_BUF_LIST CTS_ROOT_BUF CTS_END_CELL CTS_MAX_SKEW CLOCK_PLAN \
-    SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN LAYOUT_SETTINGS
+    SETUP_SLACK_MARGIN TREE_SETUP_MARGIN HOLD_SLACK_MARGIN LAYOUT_SETTINGS
 
 calo_core_fp_scripts := flow/calo_core/1_floorplan.tcl flow/calo_core/pins.tcl flow/calo_core/scan.tcl \
     flow/calo_core/checks.tcl

@@ -77,7 +77,7 @@ limit_partition_loads
 repair_design
 read_sdc $::env(SDC_FILE)
 unset_case_analysis [get_ports $::env(SCAN_ENABLE_PORT)]
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+repair_timing -setup -setup_margin $::env(TREE_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 
 # legal placement
