@@ -327,6 +327,10 @@ calo_core_route_settings := ROUTING_LAYER_ADJUSTMENTS MAX_GLOBAL_OVERFLOW ROUTE_
 $(calo_core)/%: export ROUTED_REPAIR = tools/routed_repair.tcl
 $(calo_core)/%: export BUDGET_TABLE = $(calo_core)/partition_budgets.txt
 $(calo_core)/%: export ROUTED_MAX_SLEW = 0.64
+# The repair rounds mend slew a tenth under that limit (percent). Aimed at the
+# limit itself, the buffers of a round came out of their routes 0.02 ns over it,
+# and at 0.50 four data pins stayed at 0.65 to 0.68 ns (run 1021).
+$(calo_core)/%: export ROUTED_SLEW_MARGIN = 10
 $(calo_core)/%: export ROUTED_HOLD_MARGIN = 0.05
 $(calo_core)/%: export ROUTED_REPAIR_ROUNDS = 4
 $(calo_core)/%: export ROUTED_TRIM_ROUNDS = 4
@@ -338,7 +342,7 @@ $(calo_core)/%: export ROUTED_BUDGET_FLOOR = 0.10
 $(calo_core)/%: export DELAY_CELL_PATTERN = dlygate|dlymetal|clkdlybuf4s
 $(calo_core)/%: export DELAY_NET_LENGTH = 300
 $(calo_core)/%: export DELAY_NET_DRIVER = sky130_fd_sc_hd__buf_4
-calo_core_repair_settings := ROUTED_REPAIR BUDGET_TABLE ROUTED_MAX_SLEW ROUTED_HOLD_MARGIN ROUTED_REPAIR_ROUNDS \
+calo_core_repair_settings := ROUTED_REPAIR BUDGET_TABLE ROUTED_MAX_SLEW ROUTED_SLEW_MARGIN ROUTED_HOLD_MARGIN ROUTED_REPAIR_ROUNDS \
     ROUTED_TRIM_ROUNDS ROUTED_LEAD_TOLERANCE ROUTED_BUDGET_FLOOR DELAY_CELL_PATTERN DELAY_NET_LENGTH DELAY_NET_DRIVER
 
 # finish

@@ -138,7 +138,8 @@ for {set round 1} {$round <= $::env(ROUTED_REPAIR_ROUNDS)} {incr round} {
     if {$setup >= 0 && $hold >= 0 && $limits == 0} break
     set before [cell_snapshot $block]
     layout_trial_begin
-    routed_repair_round $::env(SETUP_SLACK_MARGIN) $::env(ROUTED_HOLD_MARGIN) $::env(RCX_RULES_SLOW) $route_args
+    routed_repair_round $::env(SETUP_SLACK_MARGIN) $::env(ROUTED_HOLD_MARGIN) $::env(RCX_RULES_SLOW) $route_args \
+        $::env(ROUTED_SLEW_MARGIN)
     extract_corners $out
     routed_limits
     set new_rows [partition_budget_rows $budgets $::env(PART_MASTER) $::env(PART_LIB) $::env(PART_LIB_FAST)]

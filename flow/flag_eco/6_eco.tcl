@@ -329,7 +329,8 @@ for {set round 1} {$round <= $::env(ROUTED_REPAIR_ROUNDS)} {incr round} {
     set before [cell_snapshot $block]
     set held [hold_base $block $frozen $touched $released]
     layout_trial_begin
-    routed_repair_round $::env(SETUP_SLACK_MARGIN) $::env(ROUTED_HOLD_MARGIN) $::env(RCX_RULES_SLOW) $route_args
+    routed_repair_round $::env(SETUP_SLACK_MARGIN) $::env(ROUTED_HOLD_MARGIN) $::env(RCX_RULES_SLOW) $route_args \
+        $::env(ROUTED_SLEW_MARGIN)
     release_base $held
     extract_corners $out
     routed_limits
