@@ -1981,7 +1981,11 @@ changes cells in place and routes again only the nets on their pins.
    stays at or over 0.10 ns, or over its value before the round where that
    is lower, setup does not get worse where it repaired a limit, and it
    mends something. Otherwise it is taken back with its wiring and
-   parasitics.
+   parasitics. A round mends slew a tenth under the stage's limit
+   (``ROUTED_SLEW_MARGIN``). Aimed at the limit itself, the buffers that a
+   round added came out of their routes about 0.02 ns over it, the round did
+   not lower the count of pins over the limit and was taken back, and at 0.50
+   four data pins ended the stage at 0.65 to 0.68 ns (run 1021).
 
 The stage stops if any partition budget ends under 0.10 ns. The budget
 measure takes only times of the budget table's clock and stops on any other.
@@ -2039,6 +2043,18 @@ Repair on global routes keeps a quarter of the slew limit in hand
 stage a tenth served at 0.50 (sign-off's slack and electrical steps passed),
 but the three layouts below were built with a quarter, and the margin is
 left there until all three pass with less.
+
+The tree stage's setup repair keeps a tenth of the period, 1.25 ns, in hand
+(``TREE_SETUP_MARGIN``), and the later stages keep 0.05 ns. At 0.05 ns the
+tree stage met its aim by sizing alone whenever its first miss was small,
+and it left the ripple adders of the HCAL pair sums and of the sorter's
+hadron counts as synthesis mapped them. The route stage's repair, which
+sizes every cell for slack and area, then took the pair sums' adders down to
+the slack of the sorter's path, and release 1.6 signed off at +0.601 ns
+where release 1.5, whose tree stage had rebuilt those cones, had +1.568 ns.
+With a tenth in hand the cones are rebuilt at both densities built, for about
+1,150 to 1,200 placed cells and 1.4 to 1.8% of cell area more, and the 0.55 and 0.50 layouts sign
+off at +1.296 and +1.069 ns (run 1021).
 
 ECO stage
 ~~~~~~~~~
