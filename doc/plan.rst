@@ -2052,9 +2052,9 @@ hadron counts as synthesis mapped them. The route stage's repair, which
 sizes every cell for slack and area, then took the pair sums' adders down to
 the slack of the sorter's path, and release 1.6 signed off at +0.601 ns
 where release 1.5, whose tree stage had rebuilt those cones, had +1.568 ns.
-With a tenth in hand the cones are rebuilt at both densities built, for about
-1,150 to 1,200 placed cells and 1.4 to 1.8% of cell area more, and the 0.55 and 0.50 layouts sign
-off at +1.296 and +1.069 ns (run 1021).
+With a tenth in hand the cones are rebuilt at every density, for 1,150 to
+1,600 placed cells more, and sign-off's slack step reads +1.069, +1.296 and
++1.230 ns on the 0.50, 0.55 and 0.60 layouts (run 1021).
 
 ECO stage
 ~~~~~~~~~

@@ -312,6 +312,29 @@ no pin is left over. Sign-off's slack, electrical and clocks steps passed at
 (least budget share 0.141 ns, edge skew +0.131 ns at ss and +0.079 ns at
 ff).
 
+The 0.60 layout was built with both changes as well. Its routed stage
+started its rounds with 11 pins over 0.64 ns and ended with none after one
+kept round, and sign-off's slack, electrical and clocks steps and the own
+checks passed.
+
+.. list-table:: 0.60 layout with both changes
+   :header-rows: 1
+
+   * - figure
+     - run 1021
+   * - tree stage, worst setup (wire estimates)
+     - +1.482
+   * - routed stage, setup / hold / budget
+     - +0.939 / +0.105 / 0.123
+   * - sign-off setup / hold
+     - +1.230 / +0.095, against +0.591 / +0.086 in run 1016
+   * - leads after the routed trim
+     - 0.118 / 0.128 / 0.117 / 0.120
+   * - edge skew at ss / ff, least budget share
+     - +0.197 / +0.092, 0.138
+   * - placed cells, rebuilt logic cells
+     - 19,452, 1,792
+
 Not checked
 -----------
 
@@ -320,6 +343,5 @@ Why release 1.5's scripts cleared the four pins at 0.50 was not traced: no
 1.6's, so the nets are not the same. The flag's ECO stage ran on the new 0.55
 routed stage to its GDS (one round kept with no pin over the limit, +0.998
 ns on the flow's extraction, 101 cells added and 17 removed), but was not
-judged by sign-off. The 0.60 layout and the whole sign-off runs were not
-built again with these changes, nor were electromigration and the static
-drop.
+judged by sign-off. Electromigration was not checked again on any of the
+three layouts.

@@ -579,11 +579,11 @@ Overflow is global routing's, DRC the router checker's count.
      - setup loss of release 1.6 traced to the tree stage's repair (cones
        not rebuilt) and the route stage's sizing; the 0.50 layout's routed
        slew to the rounds' limit repair at the limit; tree margin of a tenth
-       of the period and routed slew margin of a tenth, 0.55 and 0.50 to
-       finish, sign-off slack, electrical and clocks, own checks
-     - +1.296, +1.069 (0.55, 0.50)
+       of the period and routed slew margin of a tenth, 0.50, 0.55 and 0.60
+       to finish, sign-off slack, electrical and clocks, own checks
+     - +1.069, +1.296, +1.230
      - 0
-     - +0.101, +0.090 (ff)
+     - +0.090, +0.101, +0.095 (ff)
      - 0
      - not run
-     - 19,458 and 19,443 cells
+     - 19,443, 19,458 and 19,452 cells
