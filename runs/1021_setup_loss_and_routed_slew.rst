@@ -335,6 +335,12 @@ checks passed.
    * - placed cells, rebuilt logic cells
      - 19,452, 1,792
 
+A whole sign-off run of the core level on the 0.55 layout passed every
+check but ``record``, which compares the run with release 1.6's figures in
+``runs/signoff.csv``: setup slack +1.296 ns against +0.601 ns, and 518
+endpoints under an exception against 516. That file is left at the release
+run's figures.
+
 Not checked
 -----------
 
