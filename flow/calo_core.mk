@@ -542,10 +542,14 @@ calo_core_clock_plan = $(PYTHON) flow/calo_core/clock_plan.py --plan $(1) \
     --block-lib $(foreach corner,ss tt ff,build/ecal_part/views/ecal_part_$(corner).lib) $(CLOCK_PLAN_WIRE) --level $(CLOCK_PLAN_LEVEL) \
     --reach-margin $(LONG_NET_SLEW_MARGIN)
 
-.PHONY: clock-plan clock-plan-cases
+.PHONY: clock-plan clock-plan-cases clock-plan-trims
 clock-plan: $(calo_core_part_lib) $(calo_core_part_corners)
 	$(call calo_core_clock_plan,flow/calo_core/clock_plan.csv) > doc/clock_plan.inc.new
 	mv doc/clock_plan.inc.new doc/clock_plan.inc
+
+# the stage table mended to the route stage's trims of the last build
+clock-plan-trims:
+	$(PYTHON) flow/calo_core/take_trims.py --plan flow/calo_core/clock_plan.csv --trims $(calo_core)/reports/4_route_trim.txt
 
 # a stage that drives more than its cell can within the clock slew limit, and a
 # branch net longer than its cell's reach
