@@ -236,6 +236,114 @@ define_pdn_grid -name macros -voltage_domains CORE -macro -default -halo $::env(
 add_pdn_connect -grid macros -layers {met4 met5}
 pdngen
 
+# table supply vias
+# A table draws its current through the few via4 where the met5 straps cross its
+# two met4 pins of each net, and the one over the middle of an ECAL table's west
+# pin takes about a third of it, more than a single cut may carry at the sign-off
+# corner's 100 C. Over every table the straps are widened on their own centre
+# line, and each via4 on a table pin gets cuts stacked along the pin, where the
+# wider strap holds them with the met5 enclosure.
+set tech [[ord::get_db] getTech]
+set met4 [$tech findLayer met4]
+set met5 [$tech findLayer met5]
+set via4 [$tech findLayer via4]
+set via_rule [$tech findViaGenerateRule M4M5_PR]
+set table_strap [to_dbu $::env(PDN_TABLE_STRAP_WIDTH)]
+set table_cuts $::env(PDN_TABLE_VIA_CUTS)
+set cut [$via4 getWidth]
+set cut_spacing [$via4 getSpacing]
+set met4_enclosure [to_dbu 0.19]
+set met5_enclosure [to_dbu 0.31]
+set cut_stack [expr {$table_cuts * $cut + ($table_cuts - 1) * $cut_spacing}]
+if {$cut_stack + 2 * $met5_enclosure > $table_strap} {
+    error "floorplan: $table_cuts cuts of via4 need a met5 strap of [um [expr {$cut_stack + 2 * $met5_enclosure}]] um"
+}
+
+# supply pin shapes of one table on one layer, in the die's frame
+proc supply_pins {inst net layer} {
+    set shapes {}
+    set transform [$inst getTransform]
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne $net || [[$iterm getMTerm] getSigType] ni {POWER GROUND}} continue
+        foreach mpin [[$iterm getMTerm] getMPins] {
+            foreach box [$mpin getGeometry] {
+                if {[$box getTechLayer] ne $layer} continue
+                set rect [$box getBox]
+                $transform apply $rect
+                lappend shapes $rect
+            }
+        }
+    }
+    return $shapes
+}
+
+foreach inst [concat $ecal_tables $hcal_tables] {
+    set box [$inst getBBox]
+    foreach net_name {VDD VSS} {
+        set net [$block findNet $net_name]
+        set pins [supply_pins $inst $net $met4]
+        set pin_width [[lindex $pins 0] dx]
+        set via [$block findVia "table_via4_${pin_width}_$table_cuts"]
+        if {$via eq "NULL"} {
+            set params [odb::dbViaParams]
+            $params setBottomLayer $met4
+            $params setCutLayer $via4
+            $params setTopLayer $met5
+            $params setXCutSize $cut
+            $params setYCutSize $cut
+            $params setXCutSpacing $cut_spacing
+            $params setYCutSpacing $cut_spacing
+            $params setNumCutRows $table_cuts
+            $params setNumCutCols 1
+            $params setXBottomEnclosure [expr {($pin_width - $cut) / 2}]
+            $params setYBottomEnclosure $met4_enclosure
+            $params setXTopEnclosure $met5_enclosure
+            $params setYTopEnclosure [expr {($table_strap - $cut_stack) / 2}]
+            set via [odb::dbVia_create $block "table_via4_${pin_width}_$table_cuts"]
+            $via setViaGenerateRule $via_rule
+            $via setViaParams $params
+        }
+        set reach [expr {($cut_stack + 2 * $met4_enclosure) / 2}]
+        set straps 0
+        set crossings 0
+        set single 0
+        foreach swire [$net getSWires] {
+            set pin_vias {}
+            foreach sbox [$swire getWires] {
+                if {![$sbox isVia]} continue
+                set block_via [$sbox getBlockVia]
+                if {$block_via eq "NULL" || [$block_via getBottomLayer] ne $met4 || [$block_via getTopLayer] ne $met5} continue
+                lassign [$sbox getViaXY] x y
+                foreach pin $pins {
+                    if {$x == ([$pin xMin] + [$pin xMax]) / 2 && $y >= [$pin yMin] && $y <= [$pin yMax]} {
+                        lappend pin_vias [list $sbox $x $y $pin]
+                    }
+                }
+            }
+            set widened {}
+            foreach entry $pin_vias {
+                lassign $entry sbox x y pin
+                if {$y ni $widened} {
+                    odb::dbSBox_create $swire $met5 [$box xMin] [expr {$y - $table_strap / 2}] [$box xMax] \
+                        [expr {$y + $table_strap / 2}] STRIPE
+                    lappend widened $y
+                }
+                if {$y - $reach < [$pin yMin] || $y + $reach > [$pin yMax]} {
+                    incr single
+                    continue
+                }
+                odb::dbSBox_destroy $sbox
+                odb::dbSBox_create $swire $via $x $y STRIPE
+                incr crossings
+            }
+            incr straps [llength $widened]
+        }
+        puts "floorplan: [$inst getName] $net_name $straps straps widened, $crossings crossings of $table_cuts cuts,\
+            $single left single"
+        if {$crossings == 0} { error "floorplan: [$inst getName] has no via4 on its $net_name pins" }
+    }
+}
+
 # checks
 check_supplies
 check_macros $block $receiver_x $receiver_y
