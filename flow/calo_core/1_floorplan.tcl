@@ -309,8 +309,12 @@ foreach inst [concat $ecal_tables $hcal_tables] {
         set single 0
         foreach swire [$net getSWires] {
             set pin_vias {}
+            set met5_straps {}
             foreach sbox [$swire getWires] {
-                if {![$sbox isVia]} continue
+                if {![$sbox isVia]} {
+                    if {[$sbox getTechLayer] eq $met5 && [$sbox getDX] > [$sbox getDY]} { lappend met5_straps $sbox }
+                    continue
+                }
                 set block_via [$sbox getBlockVia]
                 if {$block_via eq "NULL" || [$block_via getBottomLayer] ne $met4 || [$block_via getTopLayer] ne $met5} continue
                 lassign [$sbox getViaXY] x y
@@ -320,13 +324,22 @@ foreach inst [concat $ecal_tables $hcal_tables] {
                     }
                 }
             }
+            # A via at a pin's end is clipped to the pin and stands off its strap's centre
+            # line, so the wide strap takes the centre line of the strap that holds the via.
             set widened {}
             foreach entry $pin_vias {
                 lassign $entry sbox x y pin
-                if {$y ni $widened} {
-                    odb::dbSBox_create $swire $met5 [$box xMin] [expr {$y - $table_strap / 2}] [$box xMax] \
-                        [expr {$y + $table_strap / 2}] STRIPE
-                    lappend widened $y
+                set centre ""
+                foreach strap $met5_straps {
+                    if {[$strap xMin] <= $x && $x <= [$strap xMax] && [$strap yMin] <= $y && $y <= [$strap yMax]} {
+                        set centre [expr {([$strap yMin] + [$strap yMax]) / 2}]
+                    }
+                }
+                if {$centre eq ""} { error "floorplan: via4 at ([um $x], [um $y]) on a table pin has no met5 strap" }
+                if {$centre ni $widened} {
+                    odb::dbSBox_create $swire $met5 [$box xMin] [expr {$centre - $table_strap / 2}] [$box xMax] \
+                        [expr {$centre + $table_strap / 2}] STRIPE
+                    lappend widened $centre
                 }
                 if {$y - $reach < [$pin yMin] || $y + $reach > [$pin yMax]} {
                     incr single
