@@ -183,7 +183,7 @@ $(calo_core)/%: export GPL_KEEP_OVERFLOW = 0
 $(calo_core)/%: export TAGS_INSTANCE = u_tags
 $(calo_core)/%: export TAGS_REGION_SIZE = 60
 $(calo_core)/%: export STRIP_MOUTH_SHARE = 0.5
-$(calo_core)/%: export REQUEST_REGION_TABLES = u_hcal_table0 u_ecal_table3
+$(calo_core)/%: export REQUEST_REGION_TABLES = u_hcal_table0 u_ecal_table0 u_ecal_table3
 $(calo_core)/%: export REQUEST_REGION_DEPTH = 60
 $(calo_core)/%: export SCAN_CHAINS = 8
 $(calo_core)/%: export SCAN_IN_PORT = scan_in
@@ -324,14 +324,15 @@ calo_core_route_settings := ROUTING_LAYER_ADJUSTMENTS MAX_GLOBAL_OVERFLOW ROUTE_
 # repair on the routed layout
 # The routed stage repairs on the flow's extraction. On nets of 300 to 600 um the
 # sign-off extraction read slews up to 1/0.852 times the flow's in one net of a
-# hundred (run 1000), so the stage's slew limit is 0.75 ns times 0.852. The core
+# hundred (run 1000), and up to 1.19 times on a scan enable net of the strip
+# (run 1019), so the stage's slew limit is 0.62 ns, 0.75 ns over 1.21. The core
 # ends whose registers take partition outputs, then the partitions' ends, are
 # trimmed until each lands within 0.03 ns of its aim; the two extractions
 # put the partitions' registers within 0.01 to 0.023 ns of each other. A round of repair that leaves a partition budget under 0.10 ns, or costs
 # setup, is taken back.
 $(calo_core)/%: export ROUTED_REPAIR = tools/routed_repair.tcl
 $(calo_core)/%: export BUDGET_TABLE = $(calo_core)/partition_budgets.txt
-$(calo_core)/%: export ROUTED_MAX_SLEW = 0.64
+$(calo_core)/%: export ROUTED_MAX_SLEW = 0.62
 # The repair rounds mend slew a tenth under that limit (percent). Aimed at the
 # limit itself, the buffers of a round came out of their routes 0.02 ns over it,
 # and at 0.50 four data pins stayed at 0.65 to 0.68 ns (run 1021).

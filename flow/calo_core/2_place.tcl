@@ -73,9 +73,12 @@ $mouth_blockage setSoft
 # and global placement spread the 45 registers behind its port gate over 1.4 mm
 # along the south band, so that the gate's leaf tree took eight levels and those
 # registers saw their clock 0.79 ns after the core registers' mean, over the
-# 0.5 ns that port registers may stand from it. ECAL table 3's request registers
-# stood 1 mm from its read registers the same way, 0.24 ns late. Both tables'
-# stand beside their port-0 pins in global placement only.
+# 0.5 ns that port registers may stand from it. The request registers of ECAL
+# tables 0 and 3, whose port 0 faces a band at the die edge, stood about 1 mm
+# from their read registers, and with the wider grid over the tables their
+# port-0 trees took seven levels in one build or the other, 0.60 ns after the
+# mean at table 3. They stand beside the table's port-0 pins in global
+# placement only.
 set request_regions {}
 foreach table $::env(REQUEST_REGION_TABLES) {
     set macro [$block findInst $table.u_macro]
