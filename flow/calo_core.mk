@@ -553,9 +553,14 @@ clock-plan: $(calo_core_part_lib) $(calo_core_part_corners)
 	$(call calo_core_clock_plan,flow/calo_core/clock_plan.csv) > doc/clock_plan.inc.new
 	mv doc/clock_plan.inc.new doc/clock_plan.inc
 
-# the stage table mended to the route stage's trims of the last build
+# The stage table mended to the route stage's trims of the last build. The HCAL
+# port-1 ends keep clkbuf_4: the trims take them to buf_2 on their real nets, but
+# buf_2 on the planned 490 um passes the clock slew limit in the plan's estimate.
+CLOCK_PLAN_HELD ?= clk_branch_hcal0_port1 clk_branch_hcal1_port1
 clock-plan-trims:
-	$(PYTHON) flow/calo_core/take_trims.py --plan flow/calo_core/clock_plan.csv --trims $(calo_core)/reports/4_route_trim.txt
+	$(PYTHON) flow/calo_core/take_trims.py --plan flow/calo_core/clock_plan.csv --trims $(calo_core)/reports/4_route_trim.txt \
+	    --hold $(CLOCK_PLAN_HELD)
+	$(MAKE) --no-print-directory clock-plan
 
 # a stage that drives more than its cell can within the clock slew limit, and a
 # branch net longer than its cell's reach

@@ -11,6 +11,7 @@ parser = argparse.ArgumentParser(description=__doc__)
 parser.add_argument("--plan", required=True, help="the stage table, rewritten in place")
 parser.add_argument("--trims", required=True, help="the route stage's trim report")
 parser.add_argument("--prefix", default="sky130_fd_sc_hd__")
+parser.add_argument("--hold", nargs="*", default=[], help="stages that keep their cell in the table")
 args = parser.parse_args()
 
 lines = open(args.plan).read().splitlines(keepends=True)
@@ -51,12 +52,15 @@ for line in open(args.trims):
     for stage, old, new in zip(stages, before_cells, after_cells):
         if by_stage[stage]["cell"] != args.prefix + old:
             sys.exit("%s: %s is %s in the table, %s in the report" % (args.trims, stage, by_stage[stage]["cell"], old))
-        if old != new:
+        if old != new and stage not in args.hold:
             by_stage[stage]["cell"] = args.prefix + new
             changed.append("%s %s -> %s" % (stage, old, new))
     taken += 1
 if taken == 0:
     sys.exit("%s: no trimmed end" % args.trims)
+unknown = [stage for stage in args.hold if stage not in by_stage]
+if unknown:
+    sys.exit("held stages not in the table: %s" % " ".join(unknown))
 
 out = io.StringIO()
 writer = csv.DictWriter(out, fieldnames=fields, lineterminator="\n")
