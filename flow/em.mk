@@ -10,9 +10,12 @@ PYTHON ?= python3
 EM_OUT ?= build/em
 EM_LAYOUTS ?= ecal_part ecal_part_eco calo_core calo_core_eco calo_core_flag_eco
 
-# The LEF's limits hold at 90 C and are taken as they stand. A derating to
-# another junction temperature multiplies every limit.
-EM_DERATE ?= 1.0
+# The LEF's limits hold at a junction temperature of 90 C, and the sign-off
+# corner runs at 100 C. The kit gives no rule for another temperature, so every
+# limit is derated by Black's equation with n = 2 and Ea = 0.9 eV, the least
+# favourable of the published values: exp(Ea / (n k) (1 / 373.15 K - 1 / 363.15 K)).
+EM_TEMPERATURE ?= 100
+EM_DERATE ?= 0.680
 
 # The drop analysis runs at the typical 1.80 V. Supply current is judged at the
 # fast corner's 1.95 V, where the dynamic current is highest.
@@ -45,12 +48,12 @@ em_libraries = $(em_cell_lib) $(if $(filter calo_core,$(call em_level,$(1))),$(e
 
 # $(call em_grid,NAME,IR_FOLDER,REPORT[,DEF])
 em_grid = $(PYTHON) flow/em/grid.py --name $(1) --config $(em_config_$(1)) --lef $(em_tech_lef) --ir $(2) \
-    --derate $(EM_DERATE) --scale $(EM_SUPPLY_SCALE) --out $(3) $(if $(4),--def $(4))
+    --temperature $(EM_TEMPERATURE) --derate $(EM_DERATE) --scale $(EM_SUPPLY_SCALE) --out $(3) $(if $(4),--def $(4))
 
 # $(call em_nets,NAME,DRIVERS,SPEF,REPORT[,DEF])
 em_nets = $(PYTHON) flow/em/nets.py --name $(1) --config $(em_config_$(1)) --lef $(em_tech_lef) --lef $(em_cell_lef) \
     --run build/signoff/$(1) --drivers $(2) --spef $(3) --liberty $(em_cell_lib) --volts $(EM_VOLTS) \
-    --clock-drivers '$(EM_CLOCK_DRIVERS)' --derate $(EM_DERATE) --out $(4) $(if $(5),--def $(5))
+    --clock-drivers '$(EM_CLOCK_DRIVERS)' --temperature $(EM_TEMPERATURE) --derate $(EM_DERATE) --out $(4) $(if $(5),--def $(5))
 
 em_spef = build/signoff/$(1)/parasitics/$(EM_CORNER).spef
 em_def = $(shell $(PYTHON) -c "import tomllib; print(tomllib.load(open('$(em_config_$(1))', 'rb'))['files']['def'])")
@@ -94,11 +97,12 @@ $(addprefix em-nets-,$(EM_LAYOUTS)): em-nets-%: $(EM_OUT)/%/drivers.tsv
 	    || { grep -E '^FAIL' $(EM_OUT)/$*/nets.log | head -20; exit 1; }
 	@tail -1 $(EM_OUT)/$*/nets.txt
 
-# Planted faults: a table fed through one single-cut via, a planned clock net's
+# Planted faults: a table's busiest supply via put back to a single cut, a slanted
+# grid row whose end lies off the strap's width, a planned clock net's
 # first piece narrower than its layer allows, a missing and a garbled current
 # file, a grid row off every shape, a cut layer without its limit, a wire on
-# li1, and a net whose parasitics were dropped. Each check must fail with the
-# message given.
+# li1, a net whose parasitics were dropped, and limits derated to no temperature.
+# Each check must fail with the message given.
 em_cases := $(EM_OUT)/cases
 EM_CASE_TABLE ?= u_ecal_table0.u_macro
 EM_CASE_CLOCK_NET ?= clk_trunk_hcal0_corridor_net
@@ -114,7 +118,7 @@ em-cases: $(EM_OUT)/calo_core/drivers.tsv $(EM_OUT)/ecal_part/drivers.tsv
 	@rm -rf $(em_cases) && mkdir -p $(em_cases)
 	$(PYTHON) tests/cases/em_single_via.py --config $(em_config_calo_core) --lef $(em_tech_lef) \
 	    --ir build/signoff/calo_core/ir --net VDD --instance $(EM_CASE_TABLE) --out $(em_cases)/single_via
-	$(call em_must_fail,$(call em_grid,calo_core,$(em_cases)/single_via/ir,$(em_cases)/single_via.txt,$(em_cases)/single_via/layout.def),single_via,VDD over its limit: .* against 2.4900 mA .* via4 )
+	$(call em_must_fail,$(call em_grid,calo_core,build/signoff/calo_core/ir,$(em_cases)/single_via.txt,$(em_cases)/single_via/layout.def),single_via,VDD over its limit: .* at via4 em_case_single_via4. 1 cut)
 	mkdir -p $(em_cases)/missing && cp build/signoff/ecal_part/ir/VDD.current.csv build/signoff/ecal_part/ir/*.log $(em_cases)/missing/
 	$(call em_must_fail,$(call em_grid,ecal_part,$(em_cases)/missing,$(em_cases)/missing.txt),missing_current,missing input .*VSS.current.csv)
 	mkdir -p $(em_cases)/unparsed && cp build/signoff/ecal_part/ir/*.current.csv build/signoff/ecal_part/ir/*.log $(em_cases)/unparsed/
@@ -124,6 +128,10 @@ em-cases: $(EM_OUT)/calo_core/drivers.tsv $(EM_OUT)/ecal_part/drivers.tsv
 	awk -F, -v OFS=, 'NR == 2 { $$3 = sprintf("%.4f", $$3 + 0.01); $$6 = sprintf("%.4f", $$6 + 0.01) } { print }' \
 	    build/signoff/ecal_part/ir/VDD.current.csv > $(em_cases)/off_shape/VDD.current.csv
 	$(call em_must_fail,$(call em_grid,ecal_part,$(em_cases)/off_shape,$(em_cases)/off_shape.txt),off_shape,VDD has 1 rows that match no shape)
+	mkdir -p $(em_cases)/slanted && cp build/signoff/calo_core/ir/VSS.current.csv build/signoff/calo_core/ir/*.log $(em_cases)/slanted/
+	awk -F, -v OFS=, '!done && $$1 == "met5" && $$4 == "met5" && $$3 == $$6 { $$6 = sprintf("%.4f", $$6 + 2.0); done = 1 } { print }' \
+	    build/signoff/calo_core/ir/VDD.current.csv > $(em_cases)/slanted/VDD.current.csv
+	$(call em_must_fail,$(call em_grid,calo_core,$(em_cases)/slanted,$(em_cases)/slanted.txt),slanted_off_shape,VDD has 1 rows that match no shape)
 	$(PYTHON) tests/cases/em_narrow_clock.py $(call em_def,calo_core) $(EM_CASE_CLOCK_NET) $(em_cases)/narrow_clock.def
 	$(call em_must_fail,$(call em_nets,calo_core,$(EM_OUT)/calo_core/drivers.tsv,$(call em_spef,calo_core),$(em_cases)/narrow_clock.txt,$(em_cases)/narrow_clock.def),narrow_clock,net $(EM_CASE_CLOCK_NET) over its rms limit)
 	sed '/^LAYER via4$$/,/^END via4$$/{/DCCURRENTDENSITY/d}' $(em_tech_lef) > $(em_cases)/via4_no_limit.tlef
@@ -134,3 +142,4 @@ em-cases: $(EM_OUT)/calo_core/drivers.tsv $(EM_OUT)/ecal_part/drivers.tsv
 	$(call em_must_fail,$(call em_nets,ecal_part,$(EM_OUT)/ecal_part/drivers.tsv,$(call em_spef,ecal_part),$(em_cases)/li1_wire.txt,$(em_cases)/li1_wire.def),li1_wire,has 1 wire pieces on li1)
 	$(PYTHON) tests/cases/em_drop_parasitics.py $(call em_spef,ecal_part) clknet_leaf_18_clk $(em_cases)/no_parasitics.spef
 	$(call em_must_fail,$(call em_nets,ecal_part,$(EM_OUT)/ecal_part/drivers.tsv,$(em_cases)/no_parasitics.spef,$(em_cases)/no_parasitics.txt),no_parasitics,net clknet_leaf_18_clk has no parasitics)
+	$(call em_must_fail,$(call em_grid,ecal_part,build/signoff/ecal_part/ir,$(em_cases)/no_temperature.txt) --temperature 90 --derate 0.5,no_temperature,does not fit a junction temperature of 90 C)

@@ -101,6 +101,24 @@ class Shapes:
                 best = piece
         return best
 
+    def find_slanted(self, layer, start, end):
+        """Narrowest piece that holds both nodes of a slanted row within its width. The solver
+        joins a via clipped at a pin's end, which stands off its strap's centre line, to the
+        nearest node of a wider piece on that line in one slanted row."""
+        direction = "H" if abs(end[0] - start[0]) >= abs(end[1] - start[1]) else "V"
+        along, across = (0, 1) if direction == "H" else (1, 0)
+        low, high = min(start[along], end[along]), max(start[along], end[along])
+        best = None
+        for (piece_layer, piece_direction, centre), pieces in self.lines.items():
+            if piece_layer != layer or piece_direction != direction:
+                continue
+            for piece in pieces:
+                if any(abs(node[across] - centre) > piece[2] / 2 + 1e-6 for node in (start, end)):
+                    continue
+                if piece[0] - 1e-6 <= low and high <= piece[1] + 1e-6 and (best is None or piece[2] < best[2]):
+                    best = piece
+        return best
+
 
 class Vias:
     def __init__(self):
@@ -219,6 +237,7 @@ def check_net(args, tech, limits, layout, net_name, report, faults):
     unmatched = []
     no_limit = collections.Counter()
     near_vias = 0
+    slanted = 0
     via_uses = collections.Counter()
     macro_feed = collections.defaultdict(lambda: [0, 0.0, None])
     source_feed = collections.defaultdict(float)
@@ -236,6 +255,9 @@ def check_net(args, tech, limits, layout, net_name, report, faults):
             source_feed[in0 if in1 is None else in1] += current
         if layer0 == layer1:
             piece = shapes.find(layer0, start, end)
+            if piece is None and x0 != x1 and y0 != y1:
+                piece = shapes.find_slanted(layer0, start, end)
+                slanted += piece is not None
             if piece is None:
                 unmatched.append("%s.current.csv:%d: %s piece (%.3f %.3f)-(%.3f %.3f) matches no supply shape"
                                  % (net_name, number, layer0, x0, y0, x1, y1))
@@ -290,7 +312,8 @@ def check_net(args, tech, limits, layout, net_name, report, faults):
     reused = sum(1 for uses in via_uses.values() if uses > 1)
     lines = ["", "net %s: %d rows of %s" % (net_name, len(rows), os.path.join(args.ir, net_name + ".current.csv")),
              "vias matched by location: %d exactly at their centre, %d within %.1f um; vias matched by two rows: %d"
-             % (sum(via_uses.values()) - near_vias, near_vias, VIA_REACH, reused)]
+             % (sum(via_uses.values()) - near_vias, near_vias, VIA_REACH, reused),
+             "slanted pieces matched to the narrowest shape that holds both nodes within its width: %d" % slanted]
     lines.append("%-6s %8s %10s %10s %8s %10s  %s" % ("layer", "rows", "current", "limit", "ratio", "margin", "worst piece or via"))
     for layer in tech.order:
         item = worst_piece.get(layer) or worst_via.get(layer)
@@ -346,7 +369,8 @@ def main():
     parser.add_argument("--ir", required=True, help="the sign-off run's ir folder")
     parser.add_argument("--config", required=True, help="the sign-off configuration of the layout")
     parser.add_argument("--nets", default="VDD,VSS")
-    parser.add_argument("--derate", type=float, default=1.0)
+    parser.add_argument("--derate", type=float, default=1.0, help="factor on every limit of the LEF")
+    parser.add_argument("--temperature", type=float, default=90.0, help="junction temperature of the derated limits, C")
     parser.add_argument("--scale", type=float, default=1.0,
                         help="factor from the analysed supply currents to those judged")
     parser.add_argument("--feed-tolerance", type=float, default=0.05)
@@ -358,9 +382,10 @@ def main():
         def_file, macro_lefs = read_config(args.config)
         args.def_file = args.def_file or def_file
         tech = read_lef(args.lef + macro_lefs)
-        limits = Limits(tech, args.derate)
+        limits = Limits(tech, args.derate, args.temperature)
         layout = read_def(args.def_file, tech, routing=False)
-        report = ["supply grid electromigration of %s, written by flow/em/grid.py" % args.name,
+        report = ["supply grid electromigration of %s at %g C (limits times %.3f), written by flow/em/grid.py"
+                  % (args.name, limits.temperature, limits.derate),
                   "layout %s" % args.def_file,
                   "supply currents judged at %.4g times those of the analysis" % args.scale] + limit_lines(limits)
         for net_name in args.nets.split(","):

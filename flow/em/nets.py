@@ -296,7 +296,8 @@ def main():
     parser.add_argument("--liberty", required=True, help="the cells' Liberty of the corner, for the slew thresholds")
     parser.add_argument("--volts", type=float, required=True)
     parser.add_argument("--clock-drivers", required=True, help="regular expression of the planned clock drivers")
-    parser.add_argument("--derate", type=float, default=1.0)
+    parser.add_argument("--derate", type=float, default=1.0, help="factor on every limit of the LEF")
+    parser.add_argument("--temperature", type=float, default=90.0, help="junction temperature of the derated limits, C")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -311,7 +312,7 @@ def run(args):
     def_file, macro_lefs = read_config(args.config)
     def_file = args.def_file or def_file
     tech = read_lef(args.lef + macro_lefs)
-    limits = Limits(tech, args.derate)
+    limits = Limits(tech, args.derate, args.temperature)
     layout = read_def(def_file, tech)
     timer, bare = read_drivers(args.drivers)
     totals, pin_cap_mode = read_spef(args.spef)
@@ -470,7 +471,8 @@ def run(args):
 
 def write_report(args, tech, limits, layout, def_file, worst_layer, worst_kind, net_rows, excluded, bounded,
                  loops_total, li1_wires, pieces, faults, notes):
-    lines = ["routed net electromigration of %s, written by flow/em/nets.py" % args.name,
+    lines = ["routed net electromigration of %s at %g C (limits times %.3f), written by flow/em/nets.py"
+             % (args.name, limits.temperature, limits.derate),
              "layout %s, parasitics %s at %.3g V, activity of %s" % (def_file, args.spef, args.volts, args.run)]
     lines += limit_lines(limits)
     lines.append("")
@@ -516,7 +518,8 @@ def write_report(args, tech, limits, layout, def_file, worst_layer, worst_kind, 
     with open(args.out, "w") as text:
         text.write("\n".join(lines) + "\n")
     with open(os.path.splitext(args.out)[0] + ".tsv", "w") as text:
-        text.write("# written by flow/em/nets.py, worst piece or via of every net\n")
+        text.write("# written by flow/em/nets.py, worst piece or via of every net at %g C (limits times %.3f)\n"
+                   % (limits.temperature, limits.derate))
         text.write("net\tkind\tdriver_cell\tloads\tcap_pf\tramp_ns\trate_per_s\tlimit\tcurrent_ma\tlimit_ma\tratio\t"
                    "whole_charge\tpiece\n")
         for worst, name, kind, cell, loads, cap, ramp, rate, whole in sorted(net_rows, key=lambda row: -row[0][0]):
