@@ -1100,10 +1100,36 @@ Power grid
      - 1.6
      - 27.2
      - horizontal straps over the whole L, to the die edges
+   * - core level
+     - met5
+     - 3.2
+     - 27.2
+     - the same straps over the tables, from the table's west edge to its
+       east edge
 
 The met5 straps join the partitions' met4 straps and the macros' ``vccd1`` and
 ``vssd1`` pins on met4 by via4. The supplies are fed at the die edges, where
-the chip's core ring meets the met5 straps. The static drop of 3% per rail in
+the chip's core ring meets the met5 straps.
+
+A table's supply pins are two met4 straps of each net, 1.74 um wide, along its
+west and east edges, so a table draws all its current through the 28 to 30
+via4 where the met5 straps cross them. About a third of an ECAL table's VDD
+current takes the via over the middle of its west pin, and a single cut there
+carries more than its limit at 100 C (Electromigration below). After the grid
+is built, the floorplan stage therefore widens every met5 strap that crosses a
+table's pins to 3.2 um over the table, on its own centre line, and replaces
+each via4 on a table pin by two cuts stacked along the pin. Two 0.8 um cuts
+with their 0.8 um spacing and the technology LEF's met5 enclosure of 0.31 um
+need 3.02 um of met5, and with the met4 enclosure of 0.19 um they need 2.78 um
+of the pin's length. Six crossings lie within 1.39 um of a pin's end and keep
+their single cut (ECAL tables 1 and 3, HCAL table 1), since a second cut would
+reach past the pin. The stage's log gives the count of each table and net
+(for example ``u_ecal_table0.u_macro VDD 15 straps widened, 30 crossings of 2
+cuts, 0 left single``). The settings are ``PDN_TABLE_STRAP_WIDTH`` and
+``PDN_TABLE_VIA_CUTS``. The wide strap is drawn over the 1.6 um one, and the
+electromigration check judges the met5 over the tables at 1.6 um.
+
+The static drop of 3% per rail in
 the specification's Targets section is shared between the levels, since their
 drops add. The drop is analysed at the typical corner, whose supply is 1.80 V.
 
@@ -1134,46 +1160,65 @@ Electromigration
 ^^^^^^^^^^^^^^^^
 
 Every supply piece and via and every routed signal and clock wire of both
-levels is held to the current limits of the kit's technology LEF, which are
-given at a junction temperature of 90 C.
+levels is held to the current limits of the kit's technology LEF, derated to
+100 C, the junction temperature of the slow corner in the specification's
+Targets section.
 
-.. list-table:: Current limits of the technology LEF at 90 C
+.. list-table:: Current limits of the technology LEF at 90 C and at 100 C
    :header-rows: 1
 
    * - layer
-     - average
-     - RMS
+     - average at 90 C
+     - RMS at 90 C
+     - average at 100 C
+     - RMS at 100 C
    * - met1, met2
      - 2.8 mA/um
      - 6.1 mA/um
+     - 1.904 mA/um
+     - 4.148 mA/um
    * - met3, met4
      - 6.8 mA/um
      - 14.9 mA/um
+     - 4.624 mA/um
+     - 10.13 mA/um
    * - met5
      - 10.17 mA/um
      - 22.34 mA/um
+     - 6.916 mA/um
+     - 15.19 mA/um
    * - mcon
      - 0.36 mA a cut
+     - none
+     - 0.245 mA a cut
      - none
    * - via
      - 0.29 mA a cut
      - none
+     - 0.197 mA a cut
+     - none
    * - via2, via3
      - 0.48 mA a cut
+     - none
+     - 0.326 mA a cut
      - none
    * - via4
      - 2.49 mA a cut
      - none
+     - 1.693 mA a cut
+     - none
 
-The limits are applied at 90 C as the LEF gives them. The sign-off corner runs
-at 100 C, and the kit gives no rule for other temperatures. Black's equation,
-with the lifetime going as J^-n exp(Ea/kT), would allow
-exp(Ea/(n k) (1/373.15 K - 1/363.15 K)) of the 90 C density at 100 C, that is
-0.741 to 0.680 for the published values n = 2 and Ea = 0.7 to 0.9 eV, which
-are not the kit's. At 0.680 the core level's worst supply via would exceed its
-limit (design review M1), so the temperature stays an open item. Two-cut
-via4 under 3.2 um met5 over the tables' pins cleared it in a trial (run
-1018), which is not in the release.
+The LEF gives its limits at a junction temperature of 90 C, and neither the
+LEF nor the kit's other files give a rule for another temperature. The limits
+are therefore derated by Black's equation, in which the lifetime goes as
+J^-n exp(Ea/kT), so that the same lifetime at 100 C allows
+exp(Ea/(n k) (1/373.15 K - 1/363.15 K)) of the density at 90 C. For the
+published values n = 2 and Ea = 0.7 to 0.9 eV, which are not the kit's, this
+is 0.741 to 0.680, and the checks take the least favourable, 0.680
+(``EM_TEMPERATURE`` and ``EM_DERATE``). Every table of the checks states its
+temperature and factor in its heading, and the checks stop where the two
+disagree (a factor other than 1 at 90 C, or a hotter junction without a factor
+below 1).
 
 Supply currents are the sign-off run's own, from its static drop analysis at
 the typical corner (1.80 V) with the activity of the sustained workload
@@ -1183,7 +1228,11 @@ model (3.09 mW), so the tables' currents are estimates. The dynamic current
 rises with the supply, so every supply current is judged at 1.95/1.80 = 1.083
 times the analysed one, its value at the fast corner, which has the highest
 power. Each same-layer row of the files is a wire piece, whose width is that
-of the stripe, rail or macro pin that holds it in the layout. Each row between
+of the stripe, rail or macro pin that holds it in the layout. The analysis
+joins the end of a widened strap over a table to a via clipped at a pin's
+end, which stands 0.06 um off the strap's centre line, in a slanted row, and
+such a row is taken as a piece of the narrowest shape that holds both its
+nodes within its width. Each row between
 layers is a via, found in the layout at the node of its vertical layer in x
 and of its horizontal layer in y, and judged with its cut count. The feeds at
 the die edges (the partition's met4 pins at its own level) must carry the
@@ -1206,15 +1255,20 @@ vias. ``make em-checks`` writes the tables of every layout that ``make
 signoff`` signs into ``build/em``, and fails on a piece or via over its
 limit, on a layer without a limit, and on a missing or unparsed input.
 
-On release 1.5's layouts (run 1013) the worst supply via is a single-cut via4
-over the west pin of ECAL table 0, 1.96 mA (2.12 mA at 1.95 V) against
-2.49 mA. Each crossing of a 1.6 um met5 strap with a table's 1.74 um pin holds
-one cut, and about a third of the table's current takes the via in the middle
-of its west pin. The worst wire is the first met2 piece of the corridor trunk
-(``clk_trunk_hcal0_corridor_net``, 0.23 pF at the fast corner), at 0.68 of
-its RMS limit. The router narrows the planned nets to the layer's default
-width at the pins, so the first piece of a planned driver is 0.14 um wide
-whatever the non-default rule, and it carries the whole charge of the net.
+On release 1.5's layouts (run 1013) the worst supply via was a single-cut
+via4 over the west pin of ECAL table 0, 2.12 mA at 1.95 V, which kept within
+the LEF's 2.49 mA at 90 C but not within 1.69 mA at 100 C. About a third of
+the table's current takes the via in the middle of its west pin. With two
+cuts on every table pin (Power grid) the same via carries 2.14 mA against
+3.39 mA, 0.63 of its limit at 100 C (run 1019).
+
+The worst routed wire of the core level is the first met2 piece of the
+corridor trunk (``clk_trunk_hcal0_corridor_net``), at 0.95 of its RMS limit
+at 100 C, and that of the partition the first met2 piece of a leaf clock net
+(``clknet_2_1__f_clk``), at 0.87 (run 1019). The router narrows the planned
+nets to the layer's default width at the pins, so the first piece of a
+planned driver is 0.14 um wide whatever the non-default rule, and it carries
+the whole charge of the net.
 
 Decoupling
 ----------
@@ -2033,7 +2087,12 @@ are nearly as dense as the partition's, so no cut is kept. The 45 request regist
 stand in a 60 um band beside the table's port-0 pins during global
 placement: spread over 1.4 mm of the south band they took an eight-level
 leaf tree and stood 0.79 ns after the core registers' mean, over the 0.5 ns
-that the sign-off command allows port registers.
+that the sign-off command allows port registers. The 45 request registers of
+ECAL tables 0 and 3, whose port 0 faces a band at the die edge, stand in the
+same kind of band west of their tables. They stood about 1 mm from their read
+registers before, and with the wider grid over the tables (Power grid) the
+tree builder gave one port-0 tree or the other seven levels, which put table
+3's read registers 0.60 ns after the mean (run 1019).
 
 Margins
 ~~~~~~~
