@@ -559,6 +559,20 @@ Overflow is global routing's, DRC the router checker's count.
      - 0
      - 0, deck 0
      - every table via 0.63 of its limit at 100 C
+   * - 1019
+     - ``calo_core``, with both ECOs
+     - limits derated to 100 C (0.680); two-cut via4 and 3.2 um met5 over
+       the tables' supply pins in the floorplan stage, request registers of
+       ECAL tables 0 and 3 beside their port-0 pins, routed slew limit
+       0.62 ns; core level rebuilt from the floorplan with both ECO layouts,
+       whole sign-off runs, ``make em-checks`` and ``make em-cases``
+     - +0.659, +0.643 with both changes
+     - 0
+     - +0.099 (ff)
+     - 0
+     - 0, deck 0
+     - worst supply via 0.694, table via 0.631, worst wire 0.955 of its
+       limit at 100 C
    * - 1020
      - ``calo_core``
      - leaf tree levels: the tree stage at 0.55 with table 1's port-1 end on
