@@ -118,7 +118,7 @@ set rows [partition_budget_rows $budgets $::env(PART_MASTER) $::env(PART_LIB) $:
 set budget_cells [delay_short_budgets $block $rows $::env(ROUTED_BUDGET_FLOOR) sky130_fd_sc_hd__dlygate4sd1_1]
 if {[llength $budget_cells]} {
     global_route -start_incremental
-    route_changed_cells $block $budget_cells $::env(DECAP_CELLS) $route_args
+    route_changed_cells $block $budget_cells $::env(DECAP_CELLS) $route_args $budget_cells
     if {[set faults [layout_wiring_faults]] > 0} { error "repair: $faults wiring faults after the budget delay cells" }
     extract_corners $out
     routed_limits

@@ -200,10 +200,11 @@ proc cell_changes {before after} {
 # another is legalized, with every other cell held. Two changed cells that now
 # overlap, such as a feed's delay cell and the step beside it, are both
 # legalized. The router then takes up the nets on their pins from what is left
-# of their wires.
-proc route_changed_cells {block names decap_cells route_args} {
+# of their wires. A cell inserted off the rows' sites, such as a budget delay
+# cell at its pin, is always legalized.
+proc route_changed_cells {block names decap_cells route_args {inserted {}}} {
     set removed 0
-    set overlapping {}
+    set overlapping $inserted
     foreach name $names {
         set box [[$block findInst $name] getBBox]
         set blocked 0
@@ -220,7 +221,7 @@ proc route_changed_cells {block names decap_cells route_args} {
                 set blocked 1
             }
         }
-        if {$blocked} { lappend overlapping $name }
+        if {$blocked && $name ni $overlapping} { lappend overlapping $name }
     }
     if {[llength $overlapping]} {
         set held {}
