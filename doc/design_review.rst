@@ -18,7 +18,9 @@ layouts of that plan (runs 900 to 914). Rows L1 to L19 come from the work on
 closing the core level on its routed layout across placements and on the
 saturation flag's change (runs 1000 to 1011), and rows M1 to M9 from
 release 1.6's work on electromigration, the partition leads, the trims and
-the ECO stage's budget measure (runs 1013 to 1017). Each gives the failing case, its severity, the fix now in the plan or
+the ECO stage's budget measure (runs 1013 to 1017), and rows N1 to N5 from
+release 1.7's work on electromigration at 100 C, the leaf trees and the
+setup loss (runs 1019 to 1024). Each gives the failing case, its severity, the fix now in the plan or
 the reason for none, and the bench run, CI check or layout run that covers
 it. No target of the specification was eased by a fix. Layout figures are at
 ss from the routed layouts and their whole sign-off runs unless the row says
@@ -768,15 +770,16 @@ estimates.
        1.69 mA. On release 1.5's layouts the corridor trunk's first met2
        piece kept 0.1% of its RMS limit there, on release 1.6's 11%.
      - medium
-     - Open. The limits are applied at 90 C as the kit gives them (plan,
-       Electromigration), where every piece keeps at least 14% of its
-       limit. A trial with two-cut via4 and 3.2 um met5 over the tables'
-       pins brought every table via to 0.63 of its limit at 100 C and passed
-       sign-off's slack, electrical, drop, routing and DRC steps (run 1018),
-       but it rebuilt the layout from its floorplan, and its ECO layouts,
-       LVS and a planted fault for two-cut vias were not done, so it is not
-       in release 1.6.
-     - Runs 1013, 1017 and 1018, ``make em-checks EM_DERATE=0.680``.
+     - Closed. The limits are applied at 100 C, derated by 0.680, since the
+       kit gives no rule for another temperature (plan, Electromigration).
+       The core level's floorplan stage widens the met5 straps over every
+       table to 3.2 um and gives each via4 on a table's supply pins two
+       cuts, so table 0's busiest via carries 2.14 mA against 3.39 mA
+       (0.63). Six vias at the pins' ends, which the grid clips to the pin,
+       keep one cut and carry less. ``make em-cases`` puts the busiest via
+       back to one cut and fails.
+     - Runs 1013, 1018, 1019 and 1024, ``make em-checks``,
+       ``make em-cases``.
    * - M2. The own skew check held the paths across the partitions' edges
        to the specification's 0.375 ns setup uncertainty, while the plan
        stated 0.25 ns, so release 1.5 passed at +0.231 ns with two leads out
@@ -808,31 +811,41 @@ estimates.
        while the trees are built and takes the table's cell back after. With
        table 1's port-1 end on ``buf_12`` or ``buf_16``, or table 0's port-1
        feed changed, every end keeps its levels at 0.55 and at 0.50, and the
-       0.55 layout's trims all lie within a tenth (at most 6.4%) after
-       table 0's port-0 feed was mended once. The trees still follow the
-       placement: at 0.50 and 0.60 table 0's port-0 tree is one or two
-       levels deeper than at 0.55, and five and six ends pass a tenth
-       there.
-     - Runs 1015, 1016 and 1020, the tree stage's branch report (levels).
+       0.55 layout's trims all lie within a tenth (at most 6.3% after
+       three passes of ``make clock-plan-trims`` on the release layout,
+       run 1022). Open for the placement: with the same table, five ends
+       pass a tenth at 0.50 (up to 26.3%) and six at 0.60 (up to 16.5%),
+       most of them with trees a level or two off those at 0.55, and the
+       corridor's end with the same levels (run 1023).
+     - Runs 1015, 1016, 1020, 1022 and 1023, the tree stage's branch
+       report (levels).
    * - M5. ``scan_en`` has no input delay at the core level and is held in
        both of the specification's modes, so its feed to the partitions is
        timed by no check there and its partition budget has no figure.
      - low
-     - None. The two modes hold it still. A core-level input delay for it
-       would be a constraint of a capture mode, which the specification
-       does not have. The own flat budget check reads every time it is
-       given, as the stages' measure did, and holds ``scan_en`` by case
-       analysis, so it counts no time of no clock, but it would not stop on
-       one.
-     - Run 1014.
+     - Closed for the check. The two modes hold it still, and a core-level
+       input delay for it would be a constraint of a capture mode, which the
+       specification does not have. The own flat budget check now reads
+       each printed time with its clock, stops on a time of no clock and
+       fails a port that has a time of another clock than the budget's, as
+       the stages' measure does. Planted cases give ``scan_en`` an input
+       delay of no clock and a port a time of ``axi_aclk``.
+     - Run 1014, ``make own-checks-cases`` (``flat_no_clock``,
+       ``budgets_other_clock``).
    * - M6. With the second cells and the mended stage table, the core
        level's setup slack at sign-off fell from +1.568 to +0.601 ns. The
        worst path, ``u_hcal_cluster.row_below[0][0]`` to
        ``pair_sum[0][10]``, runs within ``se_south``'s own leaf tree.
      - low
-     - Open, not traced beyond the path. The slack stays positive at every
-       density.
-     - Runs 1015 and 1016.
+     - Closed. The clock side moved the path by 0.001 ns; the loss is
+       1.23 ns of adder delay (ten ``fa_2`` in release 1.5, four ``fa_2``
+       and six ``fa_1`` in 1.6). With release 1.6's ends the tree stage's
+       first timing missed by only 0.251 ns, so its repair met its 0.05 ns
+       margin by sizing and took its rebuild of the adder cones back, and
+       the route stage then sized four of those adders down. The tree
+       stage's setup repair now keeps a tenth of the period (1.25 ns) in
+       hand, and the path is back at +1.717 ns (run 1021).
+     - Runs 1015, 1016 and 1021.
    * - M7. ``axi_aclk``'s registers see their clock 0.104 ns after the
        ``clk`` registers' mean on the flow's extraction (0.073 ns on
        sign-off's), over the plan's 0.1 ns, since the routed stage does not
@@ -844,14 +857,66 @@ estimates.
        against its 0.64 ns limit, and its repair round found no change;
        release 1.5's scripts cleared them on the same placement.
      - low
-     - Open. Sign-off's electrical step passes at the 0.75 ns limit, which
-       the finish stage holds.
-     - Runs 1015 and 1016.
+     - Closed. The round did mend them, but it aimed at the limit itself,
+       its new buffers came out of their routes about 0.02 ns over it, and
+       the round was taken back for that. The rounds now mend slew a tenth
+       under the limit (run 1021). Sign-off read a scan enable net of the
+       strip at 1.19 times the flow's slew (0.762 ns, run 1019), so the
+       routed stage's limit is now 0.62 ns.
+     - Runs 1015, 1016, 1019 and 1021.
    * - M9. Table 3's 43 port-0 request registers stand about 1 mm from its
        read registers, so its port-0 branch takes a six- or seven-level leaf
        tree and comes 0.24 ns after the core registers' mean with the
        strongest cell.
      - low
-     - Open. Holding them beside the table's port-0 pins, as table 0's HCAL
-       request registers are (L10), needs a new placement.
-     - Runs 1015 and 1016.
+     - Closed. The request registers of ECAL tables 0 and 3 stand beside
+       their port-0 pins in global placement, as HCAL table 0's do. Table
+       3's port-0 registers then see their clock 0.011 ns from the core
+       registers' mean on the routed stage's extraction at 0.55. The port-0
+       ends of ECAL tables 1 and 3 take a planned delay cell in front, since
+       their trees became shallower and the weak end cells that their trims
+       chose lie beyond the planned reach (N2).
+     - Runs 1019 and 1022.
+   * - N1. The routed stage puts a budget delay cell at its port and
+       legalized it only where it overlapped another cell. At 0.60 four
+       such cells on ``u_part3``'s ``right_col_out`` stood off the rows'
+       sites with nothing beneath them, and the finish stage's placement
+       check stopped.
+     - high
+     - Every inserted budget delay cell is legalized with every other cell
+       held.
+     - Run 1023.
+   * - N2. The trims keep the slew of a built branch net within 0.70 ns, and
+       the plan holds every planned net within its cell's reach on its
+       planned length. Mended to the trims, the stage table put
+       ``clkbuf_1`` on table 1's port-0 end and ``buf_4`` on table 3's, which
+       the plan's estimate reads at 1.705 and 0.955 ns.
+     - low
+     - Both ends have a planned delay cell in front and keep a strong cell.
+       The HCAL port-1 ends, which the trims take to ``buf_2`` (0.857 ns in
+       the estimate), are held at ``clkbuf_4`` in the table
+       (``CLOCK_PLAN_HELD``), and their trims stay at 6.2 and 6.3%.
+     - Run 1022, ``make clock-plan``.
+   * - N3. At 100 C the corridor trunk's first met2 piece, 0.14 um wide and
+       0.17 um long at its ``clkbuf_16`` driver, carries 0.545 mA RMS
+       against 0.581 mA (0.938) on the 0.55 layout. All the trunk's charge
+       passes through it.
+     - medium
+     - None. It passes on every signed layout. A wider rule for the
+       trunks' met2 was not tried.
+     - Runs 1019 and 1024, ``make em-checks``.
+   * - N4. Six via4 on the tables' supply pins stand at a pin's end, where
+       the grid clipped them to the pin, and keep one cut.
+     - low
+     - None. They carry less than the pins' middle vias and pass at 100 C.
+     - Run 1019.
+   * - N5. At 0.60 five data pins end the routed stage at 0.66 to 0.69 ns
+       against its 0.62 ns limit, among them a long net's repeater input
+       and a ``load_slew`` buffer's output. The repair round inserted 15
+       buffers and resized 5 cells, left five pins over the limit, and was
+       taken back.
+     - low
+     - Open, not traced. Sign-off's electrical step passes at the 0.75 ns
+       limit on that layout, and 0.50 and 0.55 end the routed stage with no
+       pin over the limit.
+     - Run 1023.

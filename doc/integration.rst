@@ -154,9 +154,10 @@ the core level, and the last two rows are those of the block with both late
 changes, as it ships. The core level's
 clock distribution is planned from the floorplan, with placed trunk and
 branch drivers above the tree builder's leaf trees (plan, Clock
-distribution). The mean of ``clk`` at ss lies 0.05 ns before the plan's
-estimate of 3.178 ns (plan, Mean arrival). Release 1.5's ``clk`` reached its
-registers at 3.159, 1.758 and 1.168 ns, release 1.4's at 3.109, 1.733 and
+distribution). The mean of ``clk`` at ss lies 0.06 ns before the plan's
+estimate of 3.233 ns (plan, Mean arrival). Release 1.6's ``clk`` reached its
+registers at 3.131, 1.739 and 1.157 ns, release 1.5's at 3.159, 1.758 and
+1.168 ns, release 1.4's at 3.109, 1.733 and
 1.151 ns, and that of release 1.2, which used the tree builder's stock tree,
 at 4.455, 2.492 and 1.661 ns.
 
@@ -404,50 +405,54 @@ Electromigration
 ~~~~~~~~~~~~~~~~
 
 The supply currents below are those of the core level's drop analysis on the
-ECO partition (typical corner, 1.80 V, the sustained workload) in run 1017.
+ECO partition (typical corner, 1.80 V, the sustained workload) in run 1024.
 The tables' currents rest on the specification's 6 mW a macro and are
 estimates. The electromigration checks judge every current at 1.95/1.80 times
-these, against the technology LEF's limits at 90 C (plan,
-Electromigration).
+these, against the technology LEF's limits derated from 90 C to the slow
+corner's 100 C by 0.680 (plan, Electromigration).
 
-.. list-table:: Supply current at the partitions' and tables' pins, VDD (VSS within 0.1 mA)
+.. list-table:: Supply current at the partitions' and tables' pins, VDD (VSS within 0.1 mA), run 1024
    :header-rows: 1
 
    * - instance
      - current
      - via4 to its pins
-     - worst via at 1.95 V, of its limit
+     - worst via at 1.95 V, of its limit at 100 C
    * - ``u_part0`` to ``u_part3``
-     - 7.52 to 7.78 mA each
-     - 216 to 247 single cuts
-     - 0.115 to 0.407
+     - 7.52 to 7.72 mA each
+     - 216 to 228 single cuts
+     - 0.167 to 0.567
    * - ``u_ecal_table0`` to ``u_ecal_table3``
-     - 5.05 to 5.35 mA each
-     - 28 to 30 single cuts
-     - 0.448 to 0.853
+     - 5.05 to 5.12 mA each
+     - 28 to 30 of two cuts
+     - 0.338 to 0.631
    * - ``u_hcal_table0``, ``u_hcal_table1``
      - 5.05 mA each
-     - 28 to 30 single cuts
-     - 0.624 to 0.640
+     - 30 of two cuts
+     - 0.464 to 0.468
 
-A partition draws 7.5 mA through its 12 VDD and 13 VSS met4 pins, 0.94 mA at
-most through one. The block's feeds carry 73.3 mA on each net, 1.67 mA at
-most at one strap end (the notch edge's, at y = 1120.64 um), against
-16.3 mA for the 1.6 um met5 strap at 90 C. The chip's connection to each
-strap end must carry that current within its own rules. The worst supply
-via of the block, the one over ECAL table 0's west pin, keeps 14% of its
-limit at 90 C. Derated to the sign-off corner's 100 C by Black's equation
-(0.680), it and table 1's would exceed their limit (design review M1), so a
-chip that runs the block hotter than 90 C takes that as an open item.
+A partition draws 7.5 to 7.7 mA through its 12 VDD and 13 VSS met4 pins,
+0.96 mA at most through one. Over every table the met5 straps are 3.2 um wide
+and each via4 on a table pin has two cuts, except six at the pins' ends,
+which keep one. ECAL table 0 draws 2.14 mA through its busiest via, a third
+of its current, against 3.39 mA for two cuts at 100 C. The block's feeds
+carry 73.3 mA on each net, 1.49 mA at most at one strap end (the notch
+edge's, near y = 1120 um), against 11.1 mA for the 1.6 um met5 strap at
+100 C. The chip's connection to each strap end must carry that current
+within its own rules. The block's worst supply via, a single cut of the core
+grid at the notch, keeps 31% of its limit at 100 C.
 
-Every routed net of both levels keeps at least 38% of its limits at 90 C.
-The binding pieces are the first met1 or met2 piece, 0.14 um wide, of the
-planned clock drivers and the tree's large leaf buffers, under their RMS
-limit, since each carries its whole net's charge in the edge's 0.09 to
-0.14 ns at ff. A net added or rerouted by a later change of the chip must be
-checked again (``make em-checks``), and a clock net that the chip connects
-to the block's ``clk`` or ``axi_aclk`` pin carries the block's whole clock
-input charge in its last piece.
+The binding pieces of the routed nets are the first met1 or met2 piece,
+0.14 um wide, of the planned clock drivers and the tree's large leaf
+buffers, under their RMS limit, since each carries its whole net's charge in
+the edge's 0.09 to 0.14 ns at ff. At 100 C the corridor trunk's first met2
+piece keeps 6% of its limit (0.938), the core trunk's root 15% and the
+partition's worst leaf net 13% (design review N3). A chip that runs the
+block hotter than 100 C, or reroutes those drivers' pins, must check them
+again. A net added or rerouted by a later change of the chip must be checked
+again (``make em-checks``), and a clock net that the chip connects to the
+block's ``clk`` or ``axi_aclk`` pin carries the block's whole clock input
+charge in its last piece.
 
 Partition
 ---------

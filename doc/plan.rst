@@ -573,23 +573,32 @@ port-1 ends, the strip's east end and the sorter), and the mean less the lead
 for a partition, whose registers count with the pin's arrival and its own
 tree. The trim is recorded in ``4_route_trim.txt`` with the arrival at ff. A
 trim over a tenth of the branch end's arrival means the plan needs mending.
-The stage table holds the cells that the trims chose on the 0.55 layout
-(run 1015, and run 1020 for table 0's port-0 feed), where every trim stays
-within a tenth (at most 6.4%, ``hcal0_port1``, run 1020). Since the leaf
-trees no longer change with the ends' cells (see Leaf trees), a table mended
-to a trim's cells gives the same trees again. The trees do change with the
-placement, and a level is about 0.25 ns at ss, over a tenth of an ECAL end's
-arrival. At 0.50 five ends pass a tenth (up to 18.3%, run 1020): table 0's
-and table 3's port-0 ends, whose trees there differ from those at 0.55 by one
-or two levels with the same cells, and ``strip_west``, the AXI end and
-``hcal1_port0``, which passed it at 0.50 in run 1016 as well. At 0.60 six
-ends pass it (up to 18.3%, four in run 1016). Two ends keep away from
-their aim within the lists: ``se_north``'s 388 registers (0.18 ns late with
-``buf_16``, the strongest cell, their tree being four levels deep) and table
-3's port-0 end (0.30 ns late, its 43 request registers standing 1 mm from
-its read registers), both at 0.55 in run 1020. The HCAL port-1 ends, 0.15 ns
-early under ``clkbuf_2`` in run 1015, now have trees a level deeper and meet
-their aim within 0.015 ns.
+The stage table holds the cells that the trims chose on the 0.55 layout.
+``make clock-plan-trims`` writes them back from the route stage's report and
+then runs ``make clock-plan``, so that no planned net lies beyond its cell's
+reach. Since the leaf trees no longer change with the ends' cells (see Leaf
+trees), a table mended to a trim's cells gives the same trees again. After
+the tables' grid and the request registers' regions changed the 0.55
+placement, twelve ends passed a tenth, and three passes of the table
+brought every trim within 6.3% (run 1022). Two kinds of end keep a cell that
+the trims would change. The trims took table 1's and table 3's port-0 ends
+to ``clkbuf_1`` and ``buf_4``, beyond their planned reach, since those trees
+are shallower with the request registers beside the pins, so each of these
+ends has a planned delay cell in front and keeps a strong cell. The HCAL
+port-1 ends are trimmed to ``buf_2`` on their routed nets, which the plan's
+estimate on the planned 490 um puts over the slew limit, so the table holds
+``clkbuf_4`` (``CLOCK_PLAN_HELD``) and their trims stay at about 6%.
+
+The trees do change with the placement, and a level is about 0.25 ns at ss,
+over a tenth of an ECAL end's arrival. With the table of the 0.55 layout,
+five ends pass a tenth at 0.50 (up to 26.3%) and six at 0.60 (up to
+16.5%, run 1023). Most of them have trees a level or two off those at 0.55:
+``ecal1_port1``, ``ecal1_port0`` and ``ecal3_port1`` at 0.50, and
+``ecal1_port1``, ``ecal0_port0``, ``hcal1_port0``, ``ecal2_port1`` and
+``strip_west`` at 0.60. The corridor's end at both densities and
+``strip_west`` at 0.50 keep their levels and still pass a tenth, which was
+not traced further. A table mended at one density would put the other two
+further off, so the table stays that of the release density.
 
 The routed stage trims the partitions' ends once more, on the flow's
 extraction of the routed layout, with the same lists and search, and with
@@ -722,10 +731,13 @@ Mean arrival
 
 On the southeast arm, the farthest branch, the ends put out the edge at 1.93
 to 2.17 ns at ss, and the leaf trees bring it to the registers at 3.05 to
-3.33 ns. The other core branches' registers are estimated at 3.02 to
-3.36 ns, except ``ecal3_port0`` at 3.67 ns (see Trim), and the estimate for
-the level's registers is 3.179, 1.820 and 1.249 ns at ss, tt and ff with the
-stage table of run 1020, against 4.455, 2.492 and 1.661 ns with the tree
+3.33 ns. The estimate takes each branch's leaf levels from the stage table's
+levels column, which holds the trees of run 1015. For ``ecal3_port0`` that
+is 6.19 levels, from before its request registers stood beside the table's
+pins, so with its new delay cell it is estimated at 4.06 ns, where the
+release layout's trees bring it to 3.16 ns (run 1022). The estimate for the
+level's registers is 3.233, 1.856 and 1.273 ns at ss, tt and ff with the
+stage table of run 1022, against 4.455, 2.492 and 1.661 ns with the tree
 builder's stock tree (run 803). Since the trunk and branch drivers stand where the plan puts them, a
 change of placement moves only the leaf trees, whose depth depends on the
 registers of each branch's area.

@@ -1,6 +1,66 @@
 Releases
 ========
 
+Release 1.7
+-----------
+
+Release 1.7 of ``calo_core`` is the tree of commit 71b5a8f. It keeps the RTL
+of the base design and its function, both late changes and their patches,
+every target, the partition with its outline, pins, budgets, layout and ECO,
+the die's outline, the block's pins, the planned trunk, the 40 um channels,
+the decoupling rules, the locked testbench and the ECO stages' goals of
+release 1.6. What changed:
+
+* Electromigration is judged at the slow corner's 100 C. The technology
+  LEF's limits, given at 90 C, are derated by 0.680 (Black's equation with
+  n = 2 and Ea = 0.9 eV, the least favourable of the published values,
+  since the kit gives no rule), and every table states its temperature and
+  factor (plan, Electromigration).
+* The core level's floorplan stage widens the met5 straps over the six
+  tables to 3.2 um and gives each via4 on a table's supply pins two cuts
+  (plan, Power grid, run 1019). ECAL table 0's busiest via carries 2.14 mA
+  against 3.39 mA (0.63 of its limit at 100 C; a single cut was 1.26 over
+  it). ``make em-cases`` puts that via back to one cut and fails, and two
+  new cases plant a slanted grid row and a factor that does not fit its
+  temperature.
+* Every branch end drives its net as ``buf_16`` while the leaf trees are
+  built and takes its cell back after, so a change of an end's cell no
+  longer moves a leaf tree (plan, Leaf trees, run 1020, design review M4).
+  ``make clock-plan-trims`` writes the route stage's trims back into the
+  stage table, and after three passes every trim of the 0.55 layout lies
+  within 6.3% of its branch (run 1022). The port-0 ends of ECAL tables 1
+  and 3 gain a planned delay cell (design review N2).
+* The request registers of ECAL tables 0 and 3 stand beside their port-0
+  pins in global placement, so table 3's port-0 registers see their clock
+  within 0.011 ns of the core registers' mean (0.24 ns late before, M9).
+* The tree stage's setup repair keeps a tenth of the period in hand, which
+  restores the rebuilt adder cones that release 1.6 lost (M6, run 1021):
+  the core level's setup slack is +1.544 ns (+0.601 ns). The routed stage's
+  repair rounds mend slew a tenth under its limit, and the limit is
+  0.62 ns, since sign-off read a scan enable net at 1.19 times the flow's
+  slew (M8, runs 1019 and 1021). Budget delay cells are always legalized
+  (N1).
+* The own flat budget check stops on a time of no clock and fails a port
+  with a time of another clock than the budget's, with two planted cases
+  (M5).
+
+One ``make signoff`` from a clean checkout of 71b5a8f with an empty build
+folder (run 1024) gave SIGNOFF PASS for ``ecal_part``, ``ecal_part_eco``,
+``calo_core``, ``calo_core_eco`` and ``calo_core_flag_eco``, and every own
+check passed, electromigration at 100 C included; ``make handoff`` proved
+the flat netlists equal to the RTL of each change. The core level closes at
++1.544 ns setup and +0.100 ns hold with 19,369 placed cells. The placement
+range was built again at 0.50, 0.55 and 0.60 (run 1023).
+
+Open in release 1.7: trims over a tenth at 0.50 and 0.60, where the leaf
+trees follow the placement (M4); five data pins at 0.60 over the routed
+stage's limit (N5); the corridor trunk's first met2 piece at 0.94 of its
+limit at 100 C (N3); ``axi_aclk`` after the mean (M7); and the items of
+release 1.6 that stand (no pin-access cut, the router's moves around the
+ECO's wires, the notch port cells' far moves, the extraction gap,
+decoupling assumptions, ECO dead logic in the partition, two mutants, the
+AXI reset residue, SRAM typical-only views).
+
 Release 1.6
 -----------
 

@@ -601,3 +601,27 @@ Overflow is global routing's, DRC the router checker's count.
      - 0
      - not run
      - 19,443, 19,458 and 19,452 cells
+   * - 1022
+     - ``calo_core``
+     - the 0.55 layout with every change of release 1.7, the stage table
+       mended to its trims in three passes (``make clock-plan-trims``), two
+       planned delay cells; whole recording sign-off runs of the core level,
+       the ECO core and both changes, electromigration at 100 C
+     - +1.544, +1.546 with both changes
+     - 0
+     - +0.100 (ff)
+     - 0
+     - 0, deck 0
+     - 207,668 (19,369 cells)
+   * - 1023
+     - ``calo_core``
+     - placement range with release 1.7's scripts: 0.50, 0.55 and 0.60 from
+       the floorplan to finish, the flag's ECO on each, sign-off slack,
+       electrical and ir, own checks, electromigration at 100 C; budget
+       delay cells legalized after the first 0.60 build stopped
+     - +1.106, +1.544, +1.453
+     - 0
+     - +0.105, +0.100, +0.097 (ff)
+     - 0
+     - not run at 0.50 and 0.60
+     - 20,059, 19,369 and 19,110 cells
