@@ -1164,8 +1164,8 @@ drops add. The drop is analysed at the typical corner, whose supply is 1.80 V.
 The macro models carry no power, and each macro counts as 6 mW at full read
 rate. Each partition counts in the core-level analysis with the power of its
 own workload run at its supply pins, and that analysis does not pass while
-any macro has no power. The core level's whole sign-off run (run 201) gives a
-drop of 0.27% (4.83 mV) with the supplies fed at the die edges, against its
+any macro has no power. The core level's whole sign-off run (run 1024) gives
+a drop of 0.23% (4.06 mV) with the supplies fed at the die edges, against its
 share of 2%.
 
 Electromigration
@@ -1275,9 +1275,12 @@ cuts on every table pin (Power grid) the same via carries 2.14 mA against
 3.39 mA, 0.63 of its limit at 100 C (run 1019).
 
 The worst routed wire of the core level is the first met2 piece of the
-corridor trunk (``clk_trunk_hcal0_corridor_net``), at 0.95 of its RMS limit
-at 100 C, and that of the partition the first met2 piece of a leaf clock net
-(``clknet_2_1__f_clk``), at 0.87 (run 1019). The router narrows the planned
+corridor trunk (``clk_trunk_hcal0_corridor_net``), at 0.938 of its RMS limit
+at 100 C in the release layout (run 1024) and 0.947 and 0.942 at 0.50 and
+0.60 (run 1023), and that of the partition the first met2 piece of a leaf
+clock net (``clknet_2_1__f_clk``), at 0.873. The core grid's worst via is a
+single cut at the notch feed, at 0.694, and the busiest table via keeps
+0.631. The router narrows the planned
 nets to the layer's default width at the pins, so the first piece of a
 planned driver is 0.14 um wide whatever the non-default rule, and it carries
 the whole charge of the net.
