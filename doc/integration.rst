@@ -122,7 +122,7 @@ therefore comes out of the outside share of each port budget in the plan's
 Port timing section. The chip's own tree must be balanced against the mean
 arrivals below, which run from the clock pin to the block's registers.
 
-.. list-table:: Mean clock arrival at the registers, run 1017 (ns)
+.. list-table:: Mean clock arrival at the registers, run 1024 (ns)
    :header-rows: 1
 
    * - clock
@@ -130,21 +130,21 @@ arrivals below, which run from the clock pin to the block's registers.
      - tt, 25 C, 1.80 V
      - ff, -40 C, 1.95 V
    * - ``clk``
-     - 3.131
-     - 1.739
-     - 1.157
+     - 3.172
+     - 1.764
+     - 1.172
    * - ``axi_aclk``
-     - 3.204
-     - 1.787
-     - 1.192
+     - 3.251
+     - 1.813
+     - 1.209
    * - ``clk``, both late changes
-     - 3.139
-     - 1.744
-     - 1.160
+     - 3.180
+     - 1.769
+     - 1.174
    * - ``axi_aclk``, both late changes
-     - 3.206
-     - 1.788
-     - 1.192
+     - 3.252
+     - 1.813
+     - 1.209
 
 The figures are the sign-off command's mean clock arrival on the routed core
 level and its extracted wires, as the hand-off constraints of each corner
@@ -230,8 +230,8 @@ route and pad on the driving chip, the board trace, and the pad and route on
 the receiving chip. The plan's Port timing section derives these figures.
 
 The window is at the registers, not at the chips' clock pins. The block's
-insertion delay from its clock pin runs from 1.16 ns at ff to 3.13 ns at ss
-(run 1017, Clocks section). Two chips on one board share its supply and
+insertion delay from its clock pin runs from 1.17 ns at ff to 3.17 ns at ss
+(run 1024, Clocks section). Two chips on one board share its supply and
 temperature, so their insertion delays differ by process alone. The kit has
 cell views of two processes at one supply and temperature only at -40 C and
 1.76 V, ss and ff. ``make chip-spread`` times the routed core level at both,
@@ -239,7 +239,7 @@ the slow view on the parasitics of the maximum RC rules and the fast view on
 those of the minimum, each with the partition's view of the same process. It
 gives the mean clock arrival of the Clocks section at each process.
 
-.. list-table:: Mean clock arrival at the registers at -40 C and 1.76 V, run 1017 (ns)
+.. list-table:: Mean clock arrival at the registers at -40 C and 1.76 V, run 1024 (ns)
    :header-rows: 1
 
    * - clock
@@ -247,17 +247,17 @@ gives the mean clock arrival of the Clocks section at each process.
      - ff
      - difference
    * - ``clk``
-     - 2.733
-     - 1.362
-     - 1.371
+     - 2.770
+     - 1.383
+     - 1.387
    * - ``axi_aclk``
-     - 2.541
-     - 1.443
-     - 1.098
+     - 2.589
+     - 1.462
+     - 1.127
 
 Two chips whose clock pins are aligned can therefore see ``clk`` at their
-registers 1.4 ns apart, more than twice the 0.5 ns window. Release 1.5 gave
-1.382 ns, release 1.4 1.358 ns and release 1.2 1.987 ns. The figures are those
+registers 1.4 ns apart, more than twice the 0.5 ns window. Release 1.6 gave
+1.371 ns, release 1.5 1.382 ns, release 1.4 1.358 ns and release 1.2 1.987 ns. The figures are those
 of the core level without the saturation flag's ECO, since the core level with
 both late changes was not timed at these views. A board that aligns the clock
 pins must leave room for that difference, or the chips' clock distribution
@@ -830,10 +830,10 @@ it. ``make handoff-credit`` takes the output of each file and clock that
 loses most, finds its launching register, its reference pin and the last
 clock pin that both share, and fails unless the slack that the output loses,
 the timer's credit and 0.10 times that pin's latency without derates agree
-within 5 ps. On the layouts of run 1017 they agreed within that in every
+within 5 ps. On the layouts of run 1024 they agreed within that in every
 file and clock.
 
-.. list-table:: Largest credit at ss, run 1017 (ns)
+.. list-table:: Largest credit at ss, run 1024 (ns)
    :header-rows: 1
 
    * - level and clock
@@ -847,40 +847,40 @@ file and clock.
      - 1.506
      - 0.151
    * - ``calo_core``, ``clk``
-     - ``scan_out[6]`` (``func`` and ``shift``)
-     - root buffer of the ``ecal2_port0`` branch's leaf tree
-     - 1.929
-     - 0.193
+     - ``nbr_north_data[12]`` (``func``), ``res_data[58]`` (``shift``)
+     - the trunk's root driver ``clk_trunk_root``
+     - 0.483
+     - 0.048
    * - ``calo_core``, ``axi_aclk``
-     - ``s_axi_bvalid`` (``func``), ``s_axi_rresp[0]`` (``shift``)
-     - leaf buffer of the launching and the reference register
-     - 3.204
-     - 0.320
+     - ``s_axi_rdata[15]`` (``func``), ``s_axi_rdata[0]`` (``shift``)
+     - root buffer of the AXI branch's leaf tree
+     - 2.505
+     - 0.250
    * - ``calo_core`` with both late changes, ``clk``
-     - ``scan_out[0]`` (``func`` and ``shift``)
-     - the trunk driver ``clk_trunk_east``
-     - 0.977
-     - 0.098
+     - ``scan_out[6]`` (``func`` and ``shift``)
+     - a leaf buffer behind a clock gate
+     - 3.178
+     - 0.318
    * - ``calo_core`` with both late changes, ``axi_aclk``
-     - ``s_axi_arready`` (``func`` and ``shift``)
-     - leaf buffer of the launching and the reference register
-     - 3.206
-     - 0.321
+     - ``s_axi_rdata[13]`` (``func``), ``s_axi_rdata[0]`` (``shift``)
+     - root buffer of the AXI branch's leaf tree
+     - 2.505
+     - 0.251
 
 The stand-alone files are pessimistic on outputs by up to these amounts. At ss
-the ``axi_aclk`` reference register (``u_axi_port.request``) hangs on the same
-leaf buffer as the registers of the AXI outputs, so they share the whole tree.
-The ``clk`` reference register of the core level hangs on the ``ecal2_port0``
-branch, and the register of the worst output, one of table 2's port registers,
-shares its leaf tree down to the root buffer. With both late changes the
-reference register hangs on the ``corridor`` branch and that of the worst
-output on ``se_south``, so they share only the trunk down to
-``clk_trunk_east`` (plan, Clock distribution). Release 1.5's largest credit
-was 0.248 ns (``res_data``), with the ``clk`` reference register on the
-``strip_east`` branch, release 1.4's 0.231 ns (``s_axi_awready``), with the
-``clk`` reference register on the southeast arm, and release 1.3's 0.294 ns.
-In release 1.2 the largest credit was 0.434 ns at ss (``s_axi_rdata``), behind
-4.341 ns of shared ``axi_aclk`` tree, and in release 1.1 0.276 ns.
+the ``axi_aclk`` reference register (``u_axi_port.request``) and the
+registers of the AXI read data share the AXI branch's leaf tree down to its
+root buffer. The ``clk`` reference register of the core level and the
+register of its worst output share only the trunk's root driver. With both
+late changes the worst output, ``scan_out[6]``, is launched by a register on
+the same gated leaf buffer as the reference register, so they share the
+whole tree. Release 1.6's largest credit was 0.321 ns (``s_axi_arready``),
+release 1.5's 0.248 ns (``res_data``), with the ``clk`` reference register on
+the ``strip_east`` branch, release 1.4's 0.231 ns (``s_axi_awready``), with
+the ``clk`` reference register on the southeast arm, and release 1.3's
+0.294 ns. In release 1.2 the largest credit was 0.434 ns at ss
+(``s_axi_rdata``), behind 4.341 ns of shared ``axi_aclk`` tree, and in
+release 1.1 0.276 ns.
 
 The hand-off's parasitics are those that the sign-off runs extracted and
 timed, so the stand-alone files give the mean clock arrivals of the Clocks
