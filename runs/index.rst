@@ -625,3 +625,15 @@ Overflow is global routing's, DRC the router checker's count.
      - 0
      - not run at 0.50 and 0.60
      - 20,059, 19,369 and 19,110 cells
+   * - 1024
+     - both, with both ECOs
+     - clean ``make signoff`` of 71b5a8f (release 1.7: two-cut table vias,
+       electromigration at 100 C, leaf trees under one end cell, tree and
+       routed margins, request regions): five SIGNOFF PASS, every own check
+       passed; ``make handoff``
+     - +0.180, +1.544, +1.546 with both changes (flat +0.311)
+     - 0
+     - +0.058, +0.100, +0.099 (ff, flat +0.099)
+     - 0
+     - 0, deck 0
+     - 116,938, 207,668 and 208,217 (cells)
