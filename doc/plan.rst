@@ -699,9 +699,10 @@ and the partitions' spread of 0.03 ns. At ff every term is about 2.7 times
 smaller. The own skew check holds every path across an edge to 0.25 ns at
 both corners, and the rest of the specification's 375 ps setup uncertainty
 is left to the clock's jitter and the level's other paths.
-The 0.55 layout measures +0.092 ns at ss and +0.028 ns at ff on the sign-off
-extraction (run 1016), against +0.231 and +0.085 ns in release 1.5, whose
-``u_part1`` and ``u_part2`` led by 0.195 and 0.181 ns.
+The 0.55 layout measures +0.118 ns at ss and +0.046 ns at ff on the sign-off
+extraction (run 1024), +0.092 and +0.028 ns in release 1.6, and +0.231 and
++0.085 ns in release 1.5, whose ``u_part1`` and ``u_part2`` led by 0.195 and
+0.181 ns.
 
 ``axi_aclk``, gates and scan
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -2079,7 +2080,7 @@ Placement range
 ~~~~~~~~~~~~~~~
 
 The same scripts build the core level at placement densities of 0.50 to
-0.60 (runs 1004, 1010 and 1016, ``CORE_PLACE_DENSITY``). Four measures keep the wiring within the tracks across that
+0.60 (runs 1004, 1010, 1016 and 1023, ``CORE_PLACE_DENSITY``). Four measures keep the wiring within the tracks across that
 range, and a fifth keeps one leaf tree short. The crossing tags' registers stand in a 60 um region at the tables'
 east edge below table 2's read registers during global placement, since
 timing weights otherwise draw them with their logic into the receiver's
@@ -2164,7 +2165,7 @@ repaired or routed once more. The stage ends with fill and the finish
 stage's checks, and its change report lists every cell added, removed or
 resized and every removed cell's reason, from which the sign-off
 configuration's frozen table is written. At 0.50 to 0.60 the stage changes
-0.56 to 0.65% of the cells (run 1016), within the 3% of the specification's
+0.64 to 0.73% of the cells (run 1023), within the 3% of the specification's
 Late change section.
 
 RTL freeze
