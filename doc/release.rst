@@ -4,7 +4,9 @@ Releases
 Release 1.7
 -----------
 
-Release 1.7 of ``calo_core`` is the tree of commit 71b5a8f. It keeps the RTL
+Release 1.7 of ``calo_core`` is the tree of commit 71b5a8f. Later commits
+change only documents, run records, pictures and a planted case of ``make
+clock-plan-cases``; none changes a layout. It keeps the RTL
 of the base design and its function, both late changes and their patches,
 every target, the partition with its outline, pins, budgets, layout and ECO,
 the die's outline, the block's pins, the planned trunk, the 40 um channels,
