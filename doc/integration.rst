@@ -353,7 +353,7 @@ The straps below the corner run the whole width of the block. Those above it
 start at the west edge and end at x = 1188.4 um, 1.6 um inside the west notch
 edge, where the receiver's quarter begins. The chip must join them there,
 through the receiver block's grid or a connection of its own along that edge.
-The IR analysis of run 1017 feeds every strap at both ends (162
+The IR analysis of run 1024 feeds every strap at both ends (162
 points for ``VDD`` and 164 for ``VSS``), and no analysis was run with the
 notch edge left unfed.
 
@@ -365,32 +365,32 @@ notch edge left unfed.
    * - each partition
      - 13.5 mW
    * - core level, with the four partitions and the six macros
-     - 131.9 mW
+     - 132.1 mW
 
 The partition's figure is that of its whole sign-off runs in run 1012 (13.54
 mW with and without the ECO), and the core level's that of its whole run in
-run 1017 (131.9 mW on the ECO partition and with both late changes).
+run 1024 (132.0 mW on the ECO partition, 132.1 mW with both late changes).
 The core-level figure counts each partition at the power of its own run and
 each macro at 6 mW at full read rate, since the macro models carry no power.
-Fed at the points above, the core level's static drop is 0.26% (4.61 mV)
-against its share of 2% in each of its three sign-off runs (run 1017).
+Fed at the points above, the core level's static drop is 0.23% (4.06 mV)
+against its share of 2% in each of its three sign-off runs (run 1024).
 
 Both levels carry the kit's decap cells (``decap_3`` to ``decap_12``) in
 their empty rows, placed before detailed routing, and the plan's Decoupling
 section derives the need that they answer from the sign-off runs of the same
-build. The core level holds 4,876 pF of decap at ss against the 1,635 pF that
-its own cells and tables need, and 5,360 pF with the partitions against
-2,782 pF for the whole level (run 1017). Each partition holds 121.1 pF, short
+build. The core level holds 4,869 pF of decap at ss against the 1,671 pF that
+its own cells and tables need, and 5,353 pF with the partitions against
+2,820 pF for the whole level (run 1024). Each partition holds 121.1 pF, short
 of its own 306.5 pF, and leaves the rest to the core decap within 150 um of
-it, which covers every partition, the tightest (``u_part2``, 355.5 pF against
-311.8 pF) by 43.8 pF. Each table is served by the core decap within 150 um of
+it, which covers every partition, the tightest (``u_part2``, 356.0 pF against
+312.0 pF) by 44.0 pF. Each table is served by the core decap within 150 um of
 it that no partition's reach holds, the tightest (``u_ecal_table0``) by
-68.0 pF. The routed stage takes decap away only under a cell that the trim
+63.2 pF. The routed stage takes decap away only under a cell that the trim
 widens, and its new cells go into the plain fill that the decap fill keeps
-(11.8% of the core level's free sites, 52.4% in the channels). The saturation
+(11.8% of the core level's free sites, 50.5% in the channels). The saturation
 flag's ECO keeps every decap cell. With both late changes the core level's
-own cells and tables need 1,630 pF and the whole level 2,778 pF, and the
-tightest partition and table keep the margins above. The
+own cells and tables need 1,669 pF and the whole level 2,824 pF, and the
+tightest partition and table keep margins of 44.4 and 62.6 pF. The
 need assumes that the chip's pins stay within 5% of 1.80 V and that the
 package delivers no more than the average current within an edge, so the
 chip's decoupling, the package and the board must hold the supply to that.
@@ -502,7 +502,7 @@ in run 500 from the flat timing of the core level rebuilt with the reset
 changes, so that each early budget set then keeps at least 0.1 ns over the
 worst share of ss and ff in the four placements, which the input budgets do
 not. The table gives each budget beside
-the worst share of the four placements at ss and ff in run 1017 and the margin
+the worst share of the four placements at ss and ff in run 1024 and the margin
 left. A late share must stay within its budget and an early share at or above
 it. Early budgets below zero let data arrive before the mean clock arrival at
 the partition's registers.
@@ -515,8 +515,8 @@ outputs are held 0.55 ns past the clock, since ``u_part3`` drives
 ``nbr_north_data``, which the board-edge window holds 0.5 ns past the chip's
 clock, and the core level adds little delay on that path. The pi0 sum
 leaves 2.1 ns inside for its register and driver, since the core level's
-sorter took up to 9.9 ns of the cycle in release 1.2 (run 803). In run 1017 it
-takes up to 8.7 ns. On the card inputs the core level has the
+sorter took up to 9.9 ns of the cycle in release 1.2 (run 803). In run 1024 it
+takes up to 8.9 ns. On the card inputs the core level has the
 3.0 ns between the chip's input delay of 5.0 ns and the partition's 8.0 ns, for
 the input buffer and a route of up to about 1.6 mm. In the ``shift`` mode the
 scan ports keep 50 - 25.0 - 0.375 = 24.6 ns inside.
@@ -530,7 +530,7 @@ these outputs are sized for their loads. ``make own-loads`` measures the loads a
 core-level layout and fails where a net exceeds its constraint. The core
 level's repair holds each partition output pin to 70% of its constrained
 load, which leaves room for the step from estimated to extracted wires. The
-loads of run 1017 below are the worst of the four placements in all three
+loads of run 1024 below are the worst of the four placements in all three
 passes: without an ECO, with the electron rule and with both late changes.
 
 .. list-table:: Partition output loads (fF)
@@ -539,41 +539,41 @@ passes: without an ECO, with the electron rule and with both late changes.
    * - ports
      - load in the constraints
      - worst extracted load, run 202
-     - worst extracted load, run 1017
+     - worst extracted load, run 1024
    * - ``top_row_out``
      - 50
      - 41.4
-     - 19.2
+     - 21.5
    * - ``right_col_out``
      - 55
      - 43.9
-     - 24.0
+     - 25.0
    * - ``eg_card_b``
      - 65
      - 52.8
-     - 30.8
+     - 30.4
    * - ``eg_electron``
      - 70
      - 57.5
-     - 26.8
+     - 32.4
    * - ``eg_position``
      - 85
      - 70.5
-     - 49.1
+     - 42.8
    * - ``eg_sum``
      - 90
      - 73.5
-     - 50.7
+     - 48.1
    * - ``pi0_sum``
      - 75
      - 61.0
-     - 53.2
+     - 56.1
    * - ``scan_out``
      - 135
      - 110.5
-     - 54.5
+     - 49.8
 
-.. list-table:: Partition budgets, with the worst shares of run 1017 (ns)
+.. list-table:: Partition budgets, with the worst shares of run 1024 (ns)
    :header-rows: 1
 
    * - ports
@@ -589,83 +589,83 @@ passes: without an ECO, with the electron rule and with both late changes.
      - in
      - ``func``, ``shift``
      - 8.0
-     - 7.257
-     - 0.743
+     - 6.907
+     - 1.093
      - -0.1
-     - 0.045
-     - 0.145
+     - 0.056
+     - 0.156
    * - ``row_below_in``, ``corner_in``
      - in
      - ``func``, ``shift``
      - 8.0
-     - 7.743
-     - 0.257
+     - 7.727
+     - 0.273
      - -0.1
-     - 0.079
-     - 0.179
+     - 0.063
+     - 0.163
    * - ``left_col_in``
      - in
      - ``func``, ``shift``
      - 8.0
-     - 3.518
-     - 4.482
+     - 3.523
+     - 4.477
      - -0.1
-     - 0.685
-     - 0.785
+     - 0.684
+     - 0.784
    * - ``rst_n``
      - in
      - ``func``, ``shift``
      - 8.0
-     - 6.285
-     - 1.715
+     - 5.570
+     - 2.430
      - -0.1
-     - 1.673
-     - 1.773
+     - 1.231
+     - 1.331
    * - ``top_row_out``
      - out
      - ``func``, ``shift``
      - 8.6
-     - 8.345
-     - 0.255
+     - 8.180
+     - 0.420
      - -0.55
-     - -0.355
-     - 0.195
+     - -0.373
+     - 0.177
    * - ``right_col_out``
      - out
      - ``func``, ``shift``
      - 8.6
-     - 8.323
-     - 0.277
+     - 8.106
+     - 0.494
      - -0.55
-     - -0.354
-     - 0.196
+     - -0.372
+     - 0.178
    * - ``eg_*``
      - out
      - ``func``, ``shift``
      - 8.0
-     - 1.477
-     - 6.523
+     - 1.211
+     - 6.789
      - -0.4
-     - 0.056
-     - 0.456
+     - 0.015
+     - 0.415
    * - ``pi0_sum``
      - out
      - ``func``, ``shift``
      - 10.0
-     - 8.685
-     - 1.315
+     - 8.880
+     - 1.120
      - -0.2
-     - 0.071
-     - 0.271
+     - 0.063
+     - 0.263
    * - ``scan_in``
      - in
      - ``func``
      - 8.0
-     - 6.723
-     - 1.277
+     - 6.736
+     - 1.264
      - 0.0
-     - 0.237
-     - 0.237
+     - 0.150
+     - 0.150
    * - ``scan_out``
      - out
      - ``func``
@@ -673,17 +673,17 @@ passes: without an ECO, with the electron rule and with both late changes.
      - 6.692
      - 1.308
      - 0.0
-     - 0.127
-     - 0.127
+     - 0.128
+     - 0.128
    * - ``scan_in``
      - in
      - ``shift``
      - 25.0
-     - 21.723
-     - 3.277
+     - 21.736
+     - 3.264
      - 0.0
-     - 0.237
-     - 0.237
+     - 0.150
+     - 0.150
    * - ``scan_out``
      - out
      - ``shift``
@@ -691,8 +691,8 @@ passes: without an ECO, with the electron rule and with both late changes.
      - 21.092
      - 3.908
      - 0.0
-     - 0.127
-     - 0.127
+     - 0.128
+     - 0.128
    * - ``scan_en``
      - in
      - ``func``, ``shift``
@@ -703,22 +703,22 @@ passes: without an ECO, with the electron rule and with both late changes.
      -
      -
 
-The shares are those of the routed partition and core level of run 1017,
+The shares are those of the routed partition and core level of run 1024,
 with their extracted parasitics, the worst of ss and ff, of the four
 placements and of the three passes. ``scan_en`` is held by case analysis in
 both modes, so flat timing gives it no share. The worst late shares are those
-of ``u_part0`` (``card_data``, ``corner_in`` and ``row_below_in``) and
-``u_part3`` (``top_row_out`` and ``right_col_out``, which drive
-``nbr_north_data``). Every budget keeps at least 0.127 ns, the early margin of
-``scan_out`` of ``u_part0`` at ff, over the 0.10 ns that ``make own-budgets``
-asks.
+of ``u_part0`` (``corner_in`` and ``row_below_in``), ``u_part1``
+(``card_data``) and ``u_part3`` (``top_row_out`` and ``right_col_out``, which
+drive ``nbr_north_data``). Every budget keeps at least 0.128 ns, the early
+margin of ``scan_out`` of ``u_part1`` at ff, over the 0.10 ns that ``make
+own-budgets`` asks.
 
 The core level sets every partition's clock pin ahead of the core registers'
 mean by the lead of the planned clock, at which the trim of each partition's
 branch aims on global routes and once more on the extracted layout (plan,
-Clock distribution and Routed stage). The partitions' registers stand 0.117 to
-0.127 ns ahead of the core registers' mean at ss in flat timing on the
-sign-off extraction (run 1017), and 0.120 to 0.131 ns with both late changes,
+Clock distribution and Routed stage). The partitions' registers stand 0.106 to
+0.128 ns ahead of the core registers' mean at ss in flat timing on the
+sign-off extraction (run 1024), and 0.107 to 0.131 ns with both late changes,
 all within the trim's aim of 0.12 +- 0.03 ns. The card inputs of partitions 2
 and 3 reach their partition across a 30 um margin and take a delay cell
 (``dlygate4sd1_1``) as port cell. The south neighbor inputs take the shortest
@@ -743,8 +743,8 @@ placed cells of each level by kind. The target fails when a proof or check
 does not pass, when a listed file is missing or empty, when the folder holds a
 file that the list does not name, and when a placed cell has no LEF. ``make
 handoff-bad-cases`` shows each of these checks failing on a bad input. With
-every level of run 1017 built and their merged GDS up to date, the target
-wrote 59 files and took 79 s of wall time (run 1017).
+every level of run 1024 built and their merged GDS up to date, the target
+wrote 59 files and took 59 s of wall time (run 1024).
 
 The flat netlist is the core level's final netlist with the ECO partition's
 final netlist as module ``ecal_part``, which all four placements instantiate.
@@ -784,8 +784,8 @@ DEF of each level, and fails unless every rule below holds:
   cell, except the taps and fill cells.
 
 Antenna diodes have a signal pin and are in both netlists. On the layouts of
-run 1017 the proof covered 232,947 placed instances, 129,375 of them decap
-cells, and 642,876 supply pins. The manifest counts the decap cells apart
+run 1024 the proof covered 234,503 placed instances, 129,393 of them decap
+cells, and 647,188 supply pins. The manifest counts the decap cells apart
 from the fill cells.
 
 The project's constraints count each port delay from a register clock pin
@@ -815,7 +815,7 @@ command's procedures, on the same layout, parasitics and corner, and compares
 the worst setup and hold slack of every port with those of the project's
 constraints. With the removal of common clock path pessimism turned off, each
 slack must agree within 1 ps. The numbers are written to 1 fs, and the largest
-difference on the layouts of run 1017 was 8 fs (partition, ss, ``shift``).
+difference on the layouts of run 1024 was 8 fs (partition, ss, ``shift``).
 The check also fails on a missing file, port or corner, on a line that is not
 plain SDC, and on a constraint that matches nothing. ``sdc/slack_check.txt``
 gives its figures for each file.
@@ -1061,11 +1061,11 @@ RTL, and replaces the cones of the changed register
 of the base layout held in place. The new register stands by its loads in the
 AXI strip, on a leaf of the ``strip_west`` branch of ``clk``, and is stitched
 into scan chain 5. The new cells take free sites of the plain fill. The whole
-sign-off run of the core level with both changes counts 84 cells added, 17
-removed and none resized, 0.55% of its 18,377 placed cells, against the 3%
+sign-off run of the core level with both changes counts 99 cells added, 18
+removed and none resized, 0.60% of its 19,456 placed cells, against the 3%
 that its configuration allows. Its frozen check finds the pins, the outline
-and the placement of every other cell unchanged, and it passes at +0.601 ns of
-setup at ss and +0.111 ns of hold at ff, with 131.9 mW (run 1017). The
+and the placement of every other cell unchanged, and it passes at +1.546 ns of
+setup at ss and +0.099 ns of hold at ff, with 132.1 mW (run 1024). The
 detailed router moves wires of untouched nets around the new ones, so the
 frozen check does not hold the wires of the base layout.
 
