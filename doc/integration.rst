@@ -744,7 +744,7 @@ does not pass, when a listed file is missing or empty, when the folder holds a
 file that the list does not name, and when a placed cell has no LEF. ``make
 handoff-bad-cases`` shows each of these checks failing on a bad input. With
 every level of run 1024 built and their merged GDS up to date, the target
-wrote 59 files and took 59 s of wall time (run 1024).
+wrote 59 files and took 60 s of wall time (run 1024).
 
 The flat netlist is the core level's final netlist with the ECO partition's
 final netlist as module ``ecal_part``, which all four placements instantiate.
