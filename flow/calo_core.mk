@@ -579,7 +579,7 @@ clock-plan-cases: $(calo_core_part_lib) $(calo_core_part_corners)
 	@mkdir -p $(calo_core)
 	@cp flow/calo_core/clock_plan.csv $(calo_core)/clock_plan_stale.csv
 	@if $(PYTHON) flow/calo_core/take_trims.py --plan $(calo_core)/clock_plan_stale.csv \
-	    --trims tests/cases/clock_plan_trims_stale.txt > $(calo_core)/clock_plan_stale.log 2>&1; then \
+	    --trims tests/cases/clock_plan_trims_stale.rpt > $(calo_core)/clock_plan_stale.log 2>&1; then \
 	    echo "clock_plan_stale: the trims of an older table were taken, but must fail"; exit 1; fi
 	@grep -q "in the table" $(calo_core)/clock_plan_stale.log || { cat $(calo_core)/clock_plan_stale.log; exit 1; }
 	@echo "clock_plan_stale: fails as it must ($$(cat $(calo_core)/clock_plan_stale.log))"
