@@ -17,7 +17,9 @@ Release 1.6's is a ripple of full adders in the HCAL pair sums, from
 same path had +1.826 ns in release 1.5. Both were timed with the layout tool
 on each release's final database and sign-off parasitics, with the
 constraints of the release. This timer reads release 1.6's path at +0.600 ns
-against the report's +0.601 ns.
+against the report's +0.601 ns. The timing sessions were made outside the
+flow and their commands are not kept; for output-port paths their figures
+differ from sign-off's, and those are taken from sign-off's reports.
 
 .. list-table:: ``row_below[0][0]`` to ``pair_sum[0][10]`` at ss, sign-off parasitics (ns, um)
    :header-rows: 1
