@@ -183,9 +183,10 @@ The testbench applies both resets at these lengths. The tables keep their
 contents through both resets. ``scan_mode`` takes both resets straight from
 their pins, and the chip must hold them still while the chains shift.
 
-Within two cycles of the core reset taking hold inside the block,
-``nbr_north_data`` goes to zero, so the chip on the board above sees empty
-cells below its region until the reset is released. Whatever arrives on
+During a core reset ``nbr_north_data`` is zero at the edges that the
+interface specification's Resets section gives (Core reset table), so the
+chip on the board above sees empty cells below its region until the reset is
+released. Whatever arrives on
 ``nbr_south_data`` during the core reset reaches no result, because the reset
 drops every crossing in flight and clears ``CTRL.run``.
 
@@ -283,7 +284,6 @@ address and the data are presented together, and raises ``awready`` and
 without waiting for ``awready``, as AXI requires of every master. A master
 must also observe these rules:
 
-* A write to CTRL must set ``s_axi_wstrb[0]``.
 * A transfer presented just after a reset is held off by ``awready`` or
   ``arready`` for up to 8 cycles of ``axi_aclk``, and must stay valid until
   it is taken.
@@ -291,6 +291,9 @@ must also observe these rules:
   any transfer cut by a core reset. A table write cut by a reset has been
   done whole or not at all, and software writes the word again after the
   reset. DECERR marks an address that maps to nothing.
+
+The interface specification's Register map gives what a write to CTRL does
+with ``s_axi_wstrb[0]`` clear.
 
 Loading the tables
 ------------------
@@ -307,7 +310,8 @@ To start the core:
 #. Write page ``P`` of every table.
 #. Write CTRL with ``page`` = ``P`` and ``run`` set.
 
-``res_valid`` rises with the first crossing taken after that write.
+``res_valid`` rises with the first crossing taken after that write takes
+effect, at the edge that the interface specification's Tables section gives.
 
 To switch pages while the core runs:
 

@@ -47,8 +47,12 @@ high and every ``card_data_pN`` carries card A of partition N; in the second,
 same first cycle, with HCAL card 0 on ``hcal_data``; HCAL card 1 follows in
 the second cycle. Crossings follow each other without gaps, so ``card_first``
 and ``hcal_first`` toggle every cycle. The core relies on this pattern; a
-stream that breaks it gives unspecified results until the pattern has been
-restored for two crossings, and never hangs the core.
+stream that breaks it gives unspecified result beats from the first cycle
+that breaks it until the second beat of the second crossing after it has
+been restored; a beat among them may set ``STATUS.saturated``, and
+``STATUS.switching`` is unspecified while they leave. ``nbr_north_data``,
+the AXI slave and the page check keep their rules throughout, and the core
+never hangs.
 
 ``card_valid`` qualifies the ECAL cards of its cycle and ``hcal_valid`` the
 HCAL card of its cycle. A card whose valid is low is taken as all zeros (E_T,
@@ -150,7 +154,9 @@ table has four pages of 64 entries.
 
 The page is chosen once a crossing: ``CTRL.page`` and ``CTRL.run`` are taken
 at the end of the crossing's first cycle, and every lookup of that crossing,
-ECAL and HCAL, uses that page. The tables hold their contents through both
+ECAL and HCAL, uses that page. A write to CTRL takes effect at the ``clk``
+edge after the ``axi_aclk`` edge that completes its handshake; a crossing
+whose first cycle ends at that edge still takes the old value. The tables hold their contents through both
 resets.
 
 Each table has a read port (port 1) for the lookups and a read and write port
@@ -379,9 +385,13 @@ comes from a register.
 * A read is taken when ``s_axi_arvalid`` is high and the slave is idle:
   ``s_axi_arready`` is high for one cycle.
 * When a write and a read are both waiting in the same idle cycle, the write
-  is taken first.
-* The response (``bvalid`` or ``rvalid``) follows a few cycles later and is
-  held until its ready. The slave is idle again in the cycle after the
+  is taken first. A write is waiting once both its valids are high; a read
+  presented while only ``s_axi_awvalid`` is high is taken.
+* The response (``bvalid`` or ``rvalid``) is registered at the first
+  ``axi_aclk`` edge after the handshake for CTRL, STATUS, an unmapped address
+  and a refused table write, and at the third for a table read or a table
+  write that is done; the Resets section gives the response of a transfer cut
+  by a core reset. The response is held until its ready. The slave is idle again in the cycle after the
   response is taken.
 * A transfer is taken at the edge of ``axi_aclk`` that raises its ready, and
   its handshake completes at the next edge. No ready rises once the reset of
@@ -429,9 +439,11 @@ Addresses are byte addresses; bits [1:0] are ignored.
      - STATUS
      - read
      - [0] ``switching``: 1 while a crossing that was taken with ``run``
-       set, and whose second result beat has not yet left the ports,
-       carries a page other than ``CTRL.page``. Other bits read 0. A write
-       is ignored and answered OKAY.
+       set, and whose second result beat is at the ports or still to come,
+       carries a page other than ``CTRL.page``. A read returns the bit as it
+       stands in the ``clk`` cycle that begins at the ``axi_aclk`` edge
+       completing the read's handshake. Other bits read 0. A write is
+       ignored and answered OKAY.
    * - ``0x8000 + 0x400*t + 4*w``
      - TABLE t, word w
      - read, write
@@ -443,7 +455,8 @@ Addresses are byte addresses; bits [1:0] are ignored.
      - DECERR
 
 ``s_axi_wstrb[0]`` must be set for a write to CTRL to take effect; the other
-strobes are not used there.
+strobes are not used there. A write to CTRL with ``s_axi_wstrb[0]`` clear
+changes nothing and is answered OKAY.
 
 A page is in use while it is ``CTRL.page`` and ``CTRL.run`` is set, and
 while any crossing that was taken with ``run`` set and carries it has not yet
@@ -514,6 +527,9 @@ which the ports show in the cycle that the edge begins.
      - the last edge that can register a beat 0 (its beat 1 follows at F+2)
    * - ``clk`` edge F+3 and later, until results of a new crossing
      - ``res_valid``, ``res_data`` and ``res_beat`` are 0
+   * - ``clk`` edges F+2 to F'+1
+     - ``nbr_north_data[95:0]`` is 0, and ``[107:96]`` from F+3 to F'+2,
+       because the cards of cycles F+2 to F'+1 are passed on as zeros
    * - first ``axi_aclk`` edge later than F+1, and every later edge until
        the release
      - no ready rises, which with ideal clocks is from the second rising
