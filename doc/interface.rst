@@ -394,7 +394,11 @@ comes from a register.
   by a core reset. The response is held until its ready. The slave is idle again in the cycle after the
   response is taken.
 * A transfer is taken at the edge of ``axi_aclk`` that raises its ready, and
-  its handshake completes at the next edge. No ready rises once the reset of
+  its handshake completes at the next edge, where its ready and its valids
+  are all high. A ready cycle that ends with a valid low, as when a master in
+  reset drops its valids, completes nothing: the slave takes nothing from
+  the address, data or strobe lines, requests nothing, gives no response and
+  is idle again. No ready rises once the reset of
   either domain has been asserted inside the core, until it is released. The
   Resets section gives the exact edges.
 

@@ -43,6 +43,8 @@ module axi_port (
   logic        write_waiting;
   logic        take_write;
   logic        take_read;
+  logic        write_handshake;
+  logic        read_handshake;
   logic        handshake;
   logic        answer;
   logic        cut;
@@ -63,10 +65,15 @@ module axi_port (
   assign take_write    = idle & core_rst_n & ~done & write_waiting;
   assign take_read     = idle & core_rst_n & ~done & s_axi_arvalid & ~write_waiting;
 
-  // a valid, once raised, stays until its ready, so the handshake ends the ready cycle
-  assign handshake = write_ready | read_ready;
-  assign cut       = ~core_rst_seen_n;
-  assign answer    = (request & (done | cut)) | (handshake & cut);
+  // A transfer completes only at an edge where its ready and all its valids are high. A
+  // master in reset drops its valids at any time and drives anything on its other lines,
+  // so a ready cycle that ends with a valid low completes nothing, loads nothing from the
+  // bus and requests nothing; the ready falls and the port is idle again.
+  assign write_handshake = write_ready & s_axi_awvalid & s_axi_wvalid;
+  assign read_handshake  = read_ready & s_axi_arvalid;
+  assign handshake       = write_handshake | read_handshake;
+  assign cut             = ~core_rst_seen_n;
+  assign answer          = (request & (done | cut)) | (handshake & cut);
 
   always_ff @(posedge axi_aclk) begin
     if (!rst_n) begin
@@ -101,12 +108,12 @@ module axi_port (
   );
 
   always_ff @(posedge address_clk) begin
-    request_address <= write_ready ? s_axi_awaddr[15:2] : s_axi_araddr[15:2];
+    request_address <= write_handshake ? s_axi_awaddr[15:2] : s_axi_araddr[15:2];
   end
 
   clock_gate u_data_gate (
     .clk       (axi_aclk),
-    .enable    (write_ready),
+    .enable    (write_handshake),
     .scan_mode (scan_mode),
     .gated_clk (data_clk)
   );
