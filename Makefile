@@ -65,7 +65,7 @@ ci-function:
 	$(SIGNOFF) run signoff/ecal_part.toml --only lock,design --out build/signoff/ci_ecal_part_function
 
 
-ci: lock check-docs check-cases ci-function ci-ecal_part ci-calo_core flag-eco-bench-bad flag-eco-cases
+ci: lock check-docs check-cases ci-function ci-ecal_part ci-calo_core flag-eco-bench flag-eco-bench-bad flag-eco-cases
 
 # layout picture of the core level with the ECO partition, the partitions and
 # tables drawn from their abstracts

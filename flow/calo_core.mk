@@ -508,8 +508,9 @@ ci-calo_core: ci-calo_core-flow ci-calo_core-early ci-calo_core-floorplan long-n
 
 ci-calo_core-flow: $(calo_core)/2_place.odb
 
-# sign-off reads the partition's view at every corner
-ci-calo_core-early: $(calo_core)/synth.v $(call calo_core_missing,$(calo_core_part_signoff_views))
+# on the placed layout that CI builds, whose scan chains are stitched; sign-off
+# reads the partition's view at every corner
+ci-calo_core-early: $(calo_core)/2_place.def $(call calo_core_missing,$(calo_core_part_signoff_views))
 	$(SIGNOFF) run signoff/calo_core.toml --early $< --out build/signoff_top_early
 
 ci-calo_core-floorplan: $(calo_core)/2_place.def
