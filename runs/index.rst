@@ -637,3 +637,24 @@ Overflow is global routing's, DRC the router checker's count.
      - 0
      - 0, deck 0
      - 116,938, 207,668 and 208,217 (cells)
+   * - 1025
+     - ``calo_core``
+     - RTL: the AXI slave's handshake needs its valids at the completing
+       edge; resets run failing before and passing after, every run of the
+       base and shipped testbenches, property proofs
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - 1026
+     - ``calo_core``
+     - placement: early sign-off check on the placed DEF against the
+       synthesized netlist, every group passed
+     - n/a (ideal clocks)
+     - n/a
+     - n/a
+     - not run
+     - not run
+     - 15,593 placed cells
