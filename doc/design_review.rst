@@ -811,13 +811,15 @@ estimates.
        while the trees are built and takes the table's cell back after. With
        table 1's port-1 end on ``buf_12`` or ``buf_16``, or table 0's port-1
        feed changed, every end keeps its levels at 0.55 and at 0.50, and the
-       0.55 layout's trims all lie within a tenth (at most 6.3% after
-       three passes of ``make clock-plan-trims`` on the release layout,
-       run 1022). Open for the placement: with the same table, five ends
-       pass a tenth at 0.50 (up to 26.3%) and six at 0.60 (up to 16.5%),
-       most of them with trees a level or two off those at 0.55, and the
-       corridor's end with the same levels (run 1023).
-     - Runs 1015, 1016, 1020, 1022 and 1023, the tree stage's branch
+       0.55 layout's trims all lie within a tenth (at most 6.4% after
+       one pass of ``make clock-plan-trims`` on the release layout,
+       run 1027). Open for the placement: with release 1.7's table, five
+       ends passed a tenth at 0.50 (up to 26.3%) and six at 0.60 (up to
+       16.5%), most of them with trees a level or two off those at 0.55,
+       and the corridor's end with the same levels (run 1023); the core
+       level placed again from changed RTL took eight ends over a tenth
+       (up to 33.5%) until the table was mended to it (run 1027).
+     - Runs 1015, 1016, 1020, 1022, 1023 and 1027, the tree stage's branch
        report (levels).
    * - M5. ``scan_en`` has no input delay at the core level and is held in
        both of the specification's modes, so its feed to the partitions is
@@ -898,13 +900,13 @@ estimates.
        (``CLOCK_PLAN_HELD``), and their trims stay at 6.2 and 6.3%.
      - Run 1022, ``make clock-plan``.
    * - N3. At 100 C the corridor trunk's first met2 piece, 0.14 um wide and
-       0.17 um long at its ``clkbuf_16`` driver, carries 0.545 mA RMS
-       against 0.581 mA (0.938) on the 0.55 layout. All the trunk's charge
-       passes through it.
+       0.17 um long at its ``buf_16`` driver, carries 0.539 mA RMS against
+       0.581 mA (0.928) on the 0.55 layout. All the trunk's charge passes
+       through it.
      - medium
      - None. It passes on every signed layout. A wider rule for the
        trunks' met2 was not tried.
-     - Runs 1019 and 1024, ``make em-checks``.
+     - Runs 1019, 1024 and 1028, ``make em-checks``.
    * - N4. Six via4 on the tables' supply pins stand at a pin's end, where
        the grid clipped them to the pin, and keep one cut.
      - low

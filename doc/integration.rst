@@ -122,7 +122,7 @@ therefore comes out of the outside share of each port budget in the plan's
 Port timing section. The chip's own tree must be balanced against the mean
 arrivals below, which run from the clock pin to the block's registers.
 
-.. list-table:: Mean clock arrival at the registers, run 1024 (ns)
+.. list-table:: Mean clock arrival at the registers, run 1028 (ns)
    :header-rows: 1
 
    * - clock
@@ -130,21 +130,21 @@ arrivals below, which run from the clock pin to the block's registers.
      - tt, 25 C, 1.80 V
      - ff, -40 C, 1.95 V
    * - ``clk``
-     - 3.172
-     - 1.764
-     - 1.172
+     - 3.142
+     - 1.741
+     - 1.155
    * - ``axi_aclk``
-     - 3.251
-     - 1.813
-     - 1.209
+     - 3.232
+     - 1.797
+     - 1.188
    * - ``clk``, both late changes
-     - 3.180
-     - 1.769
-     - 1.174
+     - 3.147
+     - 1.743
+     - 1.156
    * - ``axi_aclk``, both late changes
-     - 3.252
-     - 1.813
-     - 1.209
+     - 3.233
+     - 1.797
+     - 1.189
 
 The figures are the sign-off command's mean clock arrival on the routed core
 level and its extracted wires, as the hand-off constraints of each corner
@@ -154,9 +154,10 @@ the core level, and the last two rows are those of the block with both late
 changes, as it ships. The core level's
 clock distribution is planned from the floorplan, with placed trunk and
 branch drivers above the tree builder's leaf trees (plan, Clock
-distribution). The mean of ``clk`` at ss lies 0.06 ns before the plan's
-estimate of 3.233 ns (plan, Mean arrival). Release 1.6's ``clk`` reached its
-registers at 3.131, 1.739 and 1.157 ns, release 1.5's at 3.159, 1.758 and
+distribution). The mean of ``clk`` at ss lies 0.08 ns before the plan's
+estimate of 3.222 ns (plan, Mean arrival). Release 1.7's ``clk`` reached its
+registers at 3.172, 1.764 and 1.172 ns, release 1.6's at 3.131, 1.739 and
+1.157 ns, release 1.5's at 3.159, 1.758 and
 1.168 ns, release 1.4's at 3.109, 1.733 and
 1.151 ns, and that of release 1.2, which used the tree builder's stock tree,
 at 4.455, 2.492 and 1.661 ns.
@@ -231,8 +232,8 @@ route and pad on the driving chip, the board trace, and the pad and route on
 the receiving chip. The plan's Port timing section derives these figures.
 
 The window is at the registers, not at the chips' clock pins. The block's
-insertion delay from its clock pin runs from 1.17 ns at ff to 3.17 ns at ss
-(run 1024, Clocks section). Two chips on one board share its supply and
+insertion delay from its clock pin runs from 1.15 ns at ff to 3.14 ns at ss
+(run 1028, Clocks section). Two chips on one board share its supply and
 temperature, so their insertion delays differ by process alone. The kit has
 cell views of two processes at one supply and temperature only at -40 C and
 1.76 V, ss and ff. ``make chip-spread`` times the routed core level at both,
@@ -240,7 +241,7 @@ the slow view on the parasitics of the maximum RC rules and the fast view on
 those of the minimum, each with the partition's view of the same process. It
 gives the mean clock arrival of the Clocks section at each process.
 
-.. list-table:: Mean clock arrival at the registers at -40 C and 1.76 V, run 1024 (ns)
+.. list-table:: Mean clock arrival at the registers at -40 C and 1.76 V, run 1028 (ns)
    :header-rows: 1
 
    * - clock
@@ -248,17 +249,17 @@ gives the mean clock arrival of the Clocks section at each process.
      - ff
      - difference
    * - ``clk``
-     - 2.770
-     - 1.383
-     - 1.387
+     - 2.741
+     - 1.361
+     - 1.379
    * - ``axi_aclk``
-     - 2.589
-     - 1.462
-     - 1.127
+     - 2.606
+     - 1.421
+     - 1.186
 
 Two chips whose clock pins are aligned can therefore see ``clk`` at their
-registers 1.4 ns apart, more than twice the 0.5 ns window. Release 1.6 gave
-1.371 ns, release 1.5 1.382 ns, release 1.4 1.358 ns and release 1.2 1.987 ns. The figures are those
+registers 1.4 ns apart, more than twice the 0.5 ns window. Release 1.7 gave
+1.387 ns, release 1.6 1.371 ns, release 1.5 1.382 ns, release 1.4 1.358 ns and release 1.2 1.987 ns. The figures are those
 of the core level without the saturation flag's ECO, since the core level with
 both late changes was not timed at these views. A board that aligns the clock
 pins must leave room for that difference, or the chips' clock distribution
@@ -357,7 +358,7 @@ The straps below the corner run the whole width of the block. Those above it
 start at the west edge and end at x = 1188.4 um, 1.6 um inside the west notch
 edge, where the receiver's quarter begins. The chip must join them there,
 through the receiver block's grid or a connection of its own along that edge.
-The IR analysis of run 1024 feeds every strap at both ends (162
+The IR analysis of run 1028 feeds every strap at both ends (162
 points for ``VDD`` and 164 for ``VSS``), and no analysis was run with the
 notch edge left unfed.
 
@@ -369,32 +370,32 @@ notch edge left unfed.
    * - each partition
      - 13.5 mW
    * - core level, with the four partitions and the six macros
-     - 132.1 mW
+     - 131.9 mW
 
 The partition's figure is that of its whole sign-off runs in run 1012 (13.54
 mW with and without the ECO), and the core level's that of its whole run in
-run 1024 (132.0 mW on the ECO partition, 132.1 mW with both late changes).
+run 1028 (131.8 mW on the ECO partition, 131.9 mW with both late changes).
 The core-level figure counts each partition at the power of its own run and
 each macro at 6 mW at full read rate, since the macro models carry no power.
 Fed at the points above, the core level's static drop is 0.23% (4.06 mV)
-against its share of 2% in each of its three sign-off runs (run 1024).
+against its share of 2% in each of its three sign-off runs (run 1028).
 
 Both levels carry the kit's decap cells (``decap_3`` to ``decap_12``) in
 their empty rows, placed before detailed routing, and the plan's Decoupling
 section derives the need that they answer from the sign-off runs of the same
-build. The core level holds 4,869 pF of decap at ss against the 1,671 pF that
-its own cells and tables need, and 5,353 pF with the partitions against
-2,820 pF for the whole level (run 1024). Each partition holds 121.1 pF, short
+build. The core level holds 4,869 pF of decap at ss against the 1,629 pF that
+its own cells and tables need, and 5,354 pF with the partitions against
+2,774 pF for the whole level (run 1028). Each partition holds 121.1 pF, short
 of its own 306.5 pF, and leaves the rest to the core decap within 150 um of
-it, which covers every partition, the tightest (``u_part2``, 356.0 pF against
-312.0 pF) by 44.0 pF. Each table is served by the core decap within 150 um of
+it, which covers every partition, the tightest (``u_part2``, 358.5 pF against
+311.7 pF) by 46.8 pF. Each table is served by the core decap within 150 um of
 it that no partition's reach holds, the tightest (``u_ecal_table0``) by
-63.2 pF. The routed stage takes decap away only under a cell that the trim
+60.2 pF. The routed stage takes decap away only under a cell that the trim
 widens, and its new cells go into the plain fill that the decap fill keeps
-(11.8% of the core level's free sites, 50.5% in the channels). The saturation
+(11.8% of the core level's free sites, 50.8% in the channels). The saturation
 flag's ECO keeps every decap cell. With both late changes the core level's
-own cells and tables need 1,669 pF and the whole level 2,824 pF, and the
-tightest partition and table keep margins of 44.4 and 62.6 pF. The
+own cells and tables need 1,626 pF and the whole level 2,770 pF, and the
+tightest partition and table keep margins of 47.0 and 60.1 pF. The
 need assumes that the chip's pins stay within 5% of 1.80 V and that the
 package delivers no more than the average current within an edge, so the
 chip's decoupling, the package and the board must hold the supply to that.
@@ -409,13 +410,13 @@ Electromigration
 ~~~~~~~~~~~~~~~~
 
 The supply currents below are those of the core level's drop analysis on the
-ECO partition (typical corner, 1.80 V, the sustained workload) in run 1024.
+ECO partition (typical corner, 1.80 V, the sustained workload) in run 1028.
 The tables' currents rest on the specification's 6 mW a macro and are
 estimates. The electromigration checks judge every current at 1.95/1.80 times
 these, against the technology LEF's limits derated from 90 C to the slow
 corner's 100 C by 0.680 (plan, Electromigration).
 
-.. list-table:: Supply current at the partitions' and tables' pins, VDD (VSS within 0.1 mA), run 1024
+.. list-table:: Supply current at the partitions' and tables' pins, VDD (VSS within 0.1 mA), run 1028
    :header-rows: 1
 
    * - instance
@@ -425,7 +426,7 @@ corner's 100 C by 0.680 (plan, Electromigration).
    * - ``u_part0`` to ``u_part3``
      - 7.52 to 7.72 mA each
      - 216 to 228 single cuts
-     - 0.167 to 0.567
+     - 0.167 to 0.565
    * - ``u_ecal_table0`` to ``u_ecal_table3``
      - 5.05 to 5.12 mA each
      - 28 to 30 of two cuts
@@ -433,24 +434,24 @@ corner's 100 C by 0.680 (plan, Electromigration).
    * - ``u_hcal_table0``, ``u_hcal_table1``
      - 5.05 mA each
      - 30 of two cuts
-     - 0.464 to 0.468
+     - 0.468 to 0.471
 
 A partition draws 7.5 to 7.7 mA through its 12 VDD and 13 VSS met4 pins,
 0.96 mA at most through one. Over every table the met5 straps are 3.2 um wide
 and each via4 on a table pin has two cuts, except six at the pins' ends,
-which keep one. ECAL table 0 draws 2.14 mA through its busiest via, a third
-of its current, against 3.39 mA for two cuts at 100 C. The block's feeds
-carry 73.3 mA on each net, 1.49 mA at most at one strap end (the notch
-edge's, near y = 1120 um), against 11.1 mA for the 1.6 um met5 strap at
+which keep one. ECAL table 0 draws 2.14 mA through its busiest via, about two
+fifths of its current, against 3.39 mA for two cuts at 100 C. The block's feeds
+carry 73.2 mA on each net, 1.51 mA at most at one strap end (the notch
+edge's, near y = 1134 um), against 11.1 mA for the 1.6 um met5 strap at
 100 C. The chip's connection to each strap end must carry that current
 within its own rules. The block's worst supply via, a single cut of the core
-grid at the notch, keeps 31% of its limit at 100 C.
+grid at the notch, keeps 29% of its limit at 100 C.
 
 The binding pieces of the routed nets are the first met1 or met2 piece,
 0.14 um wide, of the planned clock drivers and the tree's large leaf
 buffers, under their RMS limit, since each carries its whole net's charge in
 the edge's 0.09 to 0.14 ns at ff. At 100 C the corridor trunk's first met2
-piece keeps 6% of its limit (0.938), the core trunk's root 15% and the
+piece keeps 7% of its limit (0.928), the core trunk's root 15% and the
 partition's worst leaf net 13% (design review N3). A chip that runs the
 block hotter than 100 C, or reroutes those drivers' pins, must check them
 again. A net added or rerouted by a later change of the chip must be checked
@@ -506,7 +507,7 @@ in run 500 from the flat timing of the core level rebuilt with the reset
 changes, so that each early budget set then keeps at least 0.1 ns over the
 worst share of ss and ff in the four placements, which the input budgets do
 not. The table gives each budget beside
-the worst share of the four placements at ss and ff in run 1024 and the margin
+the worst share of the four placements at ss and ff in run 1028 and the margin
 left. A late share must stay within its budget and an early share at or above
 it. Early budgets below zero let data arrive before the mean clock arrival at
 the partition's registers.
@@ -519,8 +520,8 @@ outputs are held 0.55 ns past the clock, since ``u_part3`` drives
 ``nbr_north_data``, which the board-edge window holds 0.5 ns past the chip's
 clock, and the core level adds little delay on that path. The pi0 sum
 leaves 2.1 ns inside for its register and driver, since the core level's
-sorter took up to 9.9 ns of the cycle in release 1.2 (run 803). In run 1024 it
-takes up to 8.9 ns. On the card inputs the core level has the
+sorter took up to 9.9 ns of the cycle in release 1.2 (run 803). In run 1028 it
+takes up to 8.7 ns. On the card inputs the core level has the
 3.0 ns between the chip's input delay of 5.0 ns and the partition's 8.0 ns, for
 the input buffer and a route of up to about 1.6 mm. In the ``shift`` mode the
 scan ports keep 50 - 25.0 - 0.375 = 24.6 ns inside.
@@ -534,7 +535,7 @@ these outputs are sized for their loads. ``make own-loads`` measures the loads a
 core-level layout and fails where a net exceeds its constraint. The core
 level's repair holds each partition output pin to 70% of its constrained
 load, which leaves room for the step from estimated to extracted wires. The
-loads of run 1024 below are the worst of the four placements in all three
+loads of run 1028 below are the worst of the four placements in all three
 passes: without an ECO, with the electron rule and with both late changes.
 
 .. list-table:: Partition output loads (fF)
@@ -543,41 +544,41 @@ passes: without an ECO, with the electron rule and with both late changes.
    * - ports
      - load in the constraints
      - worst extracted load, run 202
-     - worst extracted load, run 1024
+     - worst extracted load, run 1028
    * - ``top_row_out``
      - 50
      - 41.4
-     - 21.5
+     - 19.2
    * - ``right_col_out``
      - 55
      - 43.9
-     - 25.0
+     - 23.9
    * - ``eg_card_b``
      - 65
      - 52.8
-     - 30.4
+     - 31.8
    * - ``eg_electron``
      - 70
      - 57.5
-     - 32.4
+     - 29.5
    * - ``eg_position``
      - 85
      - 70.5
-     - 42.8
+     - 52.6
    * - ``eg_sum``
      - 90
      - 73.5
-     - 48.1
+     - 60.3
    * - ``pi0_sum``
      - 75
      - 61.0
-     - 56.1
+     - 51.0
    * - ``scan_out``
      - 135
      - 110.5
-     - 49.8
+     - 64.7
 
-.. list-table:: Partition budgets, with the worst shares of run 1024 (ns)
+.. list-table:: Partition budgets, with the worst shares of run 1028 (ns)
    :header-rows: 1
 
    * - ports
@@ -593,110 +594,110 @@ passes: without an ECO, with the electron rule and with both late changes.
      - in
      - ``func``, ``shift``
      - 8.0
-     - 6.907
-     - 1.093
+     - 7.362
+     - 0.638
      - -0.1
-     - 0.056
-     - 0.156
+     - 0.040
+     - 0.140
    * - ``row_below_in``, ``corner_in``
      - in
      - ``func``, ``shift``
      - 8.0
-     - 7.727
-     - 0.273
+     - 7.723
+     - 0.277
      - -0.1
-     - 0.063
-     - 0.163
+     - 0.067
+     - 0.167
    * - ``left_col_in``
      - in
      - ``func``, ``shift``
      - 8.0
-     - 3.523
-     - 4.477
+     - 3.518
+     - 4.482
      - -0.1
-     - 0.684
-     - 0.784
+     - 0.686
+     - 0.786
    * - ``rst_n``
      - in
      - ``func``, ``shift``
      - 8.0
-     - 5.570
-     - 2.430
+     - 4.636
+     - 3.364
      - -0.1
-     - 1.231
-     - 1.331
+     - 0.971
+     - 1.071
    * - ``top_row_out``
      - out
      - ``func``, ``shift``
      - 8.6
-     - 8.180
-     - 0.420
+     - 8.352
+     - 0.248
      - -0.55
-     - -0.373
-     - 0.177
+     - -0.360
+     - 0.190
    * - ``right_col_out``
      - out
      - ``func``, ``shift``
      - 8.6
-     - 8.106
-     - 0.494
+     - 8.334
+     - 0.266
      - -0.55
-     - -0.372
-     - 0.178
+     - -0.361
+     - 0.189
    * - ``eg_*``
      - out
      - ``func``, ``shift``
      - 8.0
-     - 1.211
-     - 6.789
+     - 1.260
+     - 6.740
      - -0.4
-     - 0.015
-     - 0.415
+     - -0.009
+     - 0.391
    * - ``pi0_sum``
      - out
      - ``func``, ``shift``
      - 10.0
-     - 8.880
-     - 1.120
+     - 8.689
+     - 1.311
      - -0.2
-     - 0.063
-     - 0.263
+     - 0.070
+     - 0.270
    * - ``scan_in``
      - in
      - ``func``
      - 8.0
-     - 6.736
-     - 1.264
+     - 6.592
+     - 1.408
      - 0.0
-     - 0.150
-     - 0.150
+     - 0.218
+     - 0.218
    * - ``scan_out``
      - out
      - ``func``
      - 8.0
-     - 6.692
-     - 1.308
+     - 6.717
+     - 1.283
      - 0.0
-     - 0.128
-     - 0.128
+     - 0.141
+     - 0.141
    * - ``scan_in``
      - in
      - ``shift``
      - 25.0
-     - 21.736
-     - 3.264
+     - 21.592
+     - 3.408
      - 0.0
-     - 0.150
-     - 0.150
+     - 0.218
+     - 0.218
    * - ``scan_out``
      - out
      - ``shift``
      - 25.0
-     - 21.092
-     - 3.908
+     - 21.117
+     - 3.883
      - 0.0
-     - 0.128
-     - 0.128
+     - 0.141
+     - 0.141
    * - ``scan_en``
      - in
      - ``func``, ``shift``
@@ -707,29 +708,30 @@ passes: without an ECO, with the electron rule and with both late changes.
      -
      -
 
-The shares are those of the routed partition and core level of run 1024,
+The shares are those of the routed partition and core level of run 1028,
 with their extracted parasitics, the worst of ss and ff, of the four
 placements and of the three passes. ``scan_en`` is held by case analysis in
 both modes, so flat timing gives it no share. The worst late shares are those
-of ``u_part0`` (``corner_in`` and ``row_below_in``), ``u_part1``
-(``card_data``) and ``u_part3`` (``top_row_out`` and ``right_col_out``, which
-drive ``nbr_north_data``). Every budget keeps at least 0.128 ns, the early
-margin of ``scan_out`` of ``u_part1`` at ff, over the 0.10 ns that ``make
+of ``u_part0`` (``card_data``, ``corner_in`` and ``row_below_in``) and
+``u_part3`` (``top_row_out`` and ``right_col_out``, which drive
+``nbr_north_data``). Every budget keeps at least 0.140 ns, the early margin of
+``card_data`` of ``u_part1`` at ff, over the 0.10 ns that ``make
 own-budgets`` asks.
 
 The core level sets every partition's clock pin ahead of the core registers'
 mean by the lead of the planned clock, at which the trim of each partition's
 branch aims on global routes and once more on the extracted layout (plan,
-Clock distribution and Routed stage). The partitions' registers stand 0.106 to
-0.128 ns ahead of the core registers' mean at ss in flat timing on the
-sign-off extraction (run 1024), and 0.107 to 0.131 ns with both late changes,
+Clock distribution and Routed stage). The partitions' registers stand 0.122 to
+0.130 ns ahead of the core registers' mean at ss in flat timing on the
+sign-off extraction (run 1028), and 0.119 to 0.133 ns with both late changes,
 all within the trim's aim of 0.12 +- 0.03 ns. The card inputs of partitions 2
 and 3 reach their partition across a 30 um margin and take a delay cell
 (``dlygate4sd1_1``) as port cell. The south neighbor inputs take the shortest
 clock delay cell (``clkdlybuf4s15_1``), because the lead lies below the floor
-that their early margin at ff sets for ``u_part0``. In release 1.2 the
-tightest budget kept 0.099 ns (the south neighbor inputs of ``u_part0``,
-early), and in release 1.1 the card inputs kept 0.021 ns.
+that their early margin at ff sets for ``u_part0``. In release 1.7 the
+tightest budget kept 0.128 ns (``scan_out`` of ``u_part1``, early), in
+release 1.2 0.099 ns (the south neighbor inputs of ``u_part0``, early), and
+in release 1.1 the card inputs kept 0.021 ns.
 
 Hand-off views
 --------------
@@ -747,8 +749,8 @@ placed cells of each level by kind. The target fails when a proof or check
 does not pass, when a listed file is missing or empty, when the folder holds a
 file that the list does not name, and when a placed cell has no LEF. ``make
 handoff-bad-cases`` shows each of these checks failing on a bad input. With
-every level of run 1024 built and their merged GDS up to date, the target
-wrote 59 files and took 60 s of wall time (run 1024).
+every level of run 1028 built and their merged GDS up to date, the target
+wrote 59 files and took 58 s of wall time (run 1028).
 
 The flat netlist is the core level's final netlist with the ECO partition's
 final netlist as module ``ecal_part``, which all four placements instantiate.
@@ -788,8 +790,8 @@ DEF of each level, and fails unless every rule below holds:
   cell, except the taps and fill cells.
 
 Antenna diodes have a signal pin and are in both netlists. On the layouts of
-run 1024 the proof covered 234,503 placed instances, 129,393 of them decap
-cells, and 647,188 supply pins. The manifest counts the decap cells apart
+run 1028 the proof covered 234,417 placed instances, 129,360 of them decap
+cells, and 647,596 supply pins. The manifest counts the decap cells apart
 from the fill cells.
 
 The project's constraints count each port delay from a register clock pin
@@ -819,7 +821,7 @@ command's procedures, on the same layout, parasitics and corner, and compares
 the worst setup and hold slack of every port with those of the project's
 constraints. With the removal of common clock path pessimism turned off, each
 slack must agree within 1 ps. The numbers are written to 1 fs, and the largest
-difference on the layouts of run 1024 was 8 fs (partition, ss, ``shift``).
+difference on the layouts of run 1028 was 8 fs (partition, ss, ``shift``).
 The check also fails on a missing file, port or corner, on a line that is not
 plain SDC, and on a constraint that matches nothing. ``sdc/slack_check.txt``
 gives its figures for each file.
@@ -834,10 +836,10 @@ it. ``make handoff-credit`` takes the output of each file and clock that
 loses most, finds its launching register, its reference pin and the last
 clock pin that both share, and fails unless the slack that the output loses,
 the timer's credit and 0.10 times that pin's latency without derates agree
-within 5 ps. On the layouts of run 1024 they agreed within that in every
+within 5 ps. On the layouts of run 1028 they agreed within that in every
 file and clock.
 
-.. list-table:: Largest credit at ss, run 1024 (ns)
+.. list-table:: Largest credit at ss, run 1028 (ns)
    :header-rows: 1
 
    * - level and clock
@@ -851,38 +853,39 @@ file and clock.
      - 1.506
      - 0.151
    * - ``calo_core``, ``clk``
-     - ``nbr_north_data[12]`` (``func``), ``res_data[58]`` (``shift``)
+     - ``res_data[11]`` (``func``), ``nbr_north_data[101]`` (``shift``)
      - the trunk's root driver ``clk_trunk_root``
-     - 0.483
+     - 0.480
      - 0.048
    * - ``calo_core``, ``axi_aclk``
-     - ``s_axi_rdata[15]`` (``func``), ``s_axi_rdata[0]`` (``shift``)
+     - ``s_axi_arready`` (``func``), ``s_axi_rdata[0]`` (``shift``)
      - root buffer of the AXI branch's leaf tree
-     - 2.505
-     - 0.250
+     - 2.216
+     - 0.222
    * - ``calo_core`` with both late changes, ``clk``
-     - ``scan_out[6]`` (``func`` and ``shift``)
-     - a leaf buffer behind a clock gate
-     - 3.178
-     - 0.318
+     - ``res_data[50]`` (``func`` and ``shift``)
+     - a leaf buffer of the ``strip_west`` branch
+     - 3.141
+     - 0.314
    * - ``calo_core`` with both late changes, ``axi_aclk``
-     - ``s_axi_rdata[13]`` (``func``), ``s_axi_rdata[0]`` (``shift``)
+     - ``s_axi_rdata[11]`` (``func``), ``s_axi_awready`` (``shift``)
      - root buffer of the AXI branch's leaf tree
-     - 2.505
-     - 0.251
+     - 2.216
+     - 0.222
 
 The stand-alone files are pessimistic on outputs by up to these amounts. At ss
-the ``axi_aclk`` reference register (``u_axi_port.request``) and the
-registers of the AXI read data share the AXI branch's leaf tree down to its
-root buffer. The ``clk`` reference register of the core level and the
-register of its worst output share only the trunk's root driver. With both
-late changes the worst output, ``scan_out[6]``, is launched by a register on
-the same gated leaf buffer as the reference register, so they share the
-whole tree. Release 1.6's largest credit was 0.321 ns (``s_axi_arready``),
-release 1.5's 0.248 ns (``res_data``), with the ``clk`` reference register on
-the ``strip_east`` branch, release 1.4's 0.231 ns (``s_axi_awready``), with
-the ``clk`` reference register on the southeast arm, and release 1.3's
-0.294 ns. In release 1.2 the largest credit was 0.434 ns at ss
+the ``axi_aclk`` reference register (a bit of ``u_axi_port.request_data``)
+and the registers of the AXI read data and ready outputs share the AXI
+branch's leaf tree down to its root buffer. The ``clk`` reference register of
+the core level and the register of its worst output share only the trunk's
+root driver. With both late changes the worst output, ``res_data[50]``, is
+launched by a register on the same leaf buffer as the reference register
+(``u_control_regs.saturated``), so they share the whole tree. Release 1.7's
+largest credit was 0.318 ns (``scan_out[6]``), release 1.6's 0.321 ns
+(``s_axi_arready``), release 1.5's 0.248 ns (``res_data``), with the ``clk``
+reference register on the ``strip_east`` branch, release 1.4's 0.231 ns
+(``s_axi_awready``), with the ``clk`` reference register on the southeast
+arm, and release 1.3's 0.294 ns. In release 1.2 the largest credit was 0.434 ns at ss
 (``s_axi_rdata``), behind 4.341 ns of shared ``axi_aclk`` tree, and in
 release 1.1 0.276 ns.
 
@@ -1065,11 +1068,10 @@ RTL, and replaces the cones of the changed register
 of the base layout held in place. The new register stands by its loads in the
 AXI strip, on a leaf of the ``strip_west`` branch of ``clk``, and is stitched
 into scan chain 5. The new cells take free sites of the plain fill. The whole
-sign-off run of the core level with both changes counts 99 cells added, 18
-removed and none resized, 0.60% of its 19,456 placed cells, against the 3%
-that its configuration allows. Its frozen check finds the pins, the outline
-and the placement of every other cell unchanged, and it passes at +1.546 ns of
-setup at ss and +0.099 ns of hold at ff, with 132.1 mW (run 1024). The
+sign-off run of the core level with both changes counts 0.60% of its cells
+changed, against the 3% that its configuration allows. Its frozen check finds the pins, the outline
+and the placement of every other cell unchanged, and it passes at +1.356 ns of
+setup at ss and +0.081 ns of hold at ff, with 131.9 mW (run 1028). The
 detailed router moves wires of untouched nets around the new ones, so the
 frozen check does not hold the wires of the base layout.
 

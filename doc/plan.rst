@@ -477,7 +477,7 @@ branch's area, they go to the branch whose area lies nearest.
 
    The planned drivers of ``clk`` and ``axi_aclk`` (black) and their routed
    wires by layer over the outline, partitions and tables, on the layout of
-   the release run (``make plan-pictures``).
+   the release run (run 1028, ``make plan-pictures``).
 
 Trunk and branch nets run on met3 to met5, as every clock net of the level,
 at the router's default widths (0.30 um on met3 and met4). At 1 mm a met3 or
@@ -577,10 +577,10 @@ The stage table holds the cells that the trims chose on the 0.55 layout.
 ``make clock-plan-trims`` writes them back from the route stage's report and
 then runs ``make clock-plan``, so that no planned net lies beyond its cell's
 reach. Since the leaf trees no longer change with the ends' cells (see Leaf
-trees), a table mended to a trim's cells gives the same trees again. After
-the tables' grid and the request registers' regions changed the 0.55
-placement, twelve ends passed a tenth, and three passes of the table
-brought every trim within 6.3% (run 1022). Two kinds of end keep a cell that
+trees), a table mended to a trim's cells gives the same trees again. The
+0.55 placement of the present RTL took eight ends over a tenth (up to
+33.5%) with the previous layout's table, and one pass of the table brought
+every trim within 6.4% (run 1027). Two kinds of end keep a cell that
 the trims would change. The trims took table 1's and table 3's port-0 ends
 to ``clkbuf_1`` and ``buf_4``, beyond their planned reach, since those trees
 are shallower with the request registers beside the pins, so each of these
@@ -590,9 +590,9 @@ estimate on the planned 490 um puts over the slew limit, so the table holds
 ``clkbuf_4`` (``CLOCK_PLAN_HELD``) and their trims stay at about 6%.
 
 The trees do change with the placement, and a level is about 0.25 ns at ss,
-over a tenth of an ECAL end's arrival. With the table of the 0.55 layout,
-five ends pass a tenth at 0.50 (up to 26.3%) and six at 0.60 (up to
-16.5%, run 1023). Most of them have trees a level or two off those at 0.55:
+over a tenth of an ECAL end's arrival. With the table of release 1.7's 0.55
+layout, five ends passed a tenth at 0.50 (up to 26.3%) and six at 0.60 (up
+to 16.5%, run 1023); the range was not built again with the present table. Most of them have trees a level or two off those at 0.55:
 ``ecal1_port1``, ``ecal1_port0`` and ``ecal3_port1`` at 0.50, and
 ``ecal1_port1``, ``ecal0_port0``, ``hcal1_port0``, ``ecal2_port1`` and
 ``strip_west`` at 0.60. The corridor's end at both densities and
@@ -699,8 +699,9 @@ and the partitions' spread of 0.03 ns. At ff every term is about 2.7 times
 smaller. The own skew check holds every path across an edge to 0.25 ns at
 both corners, and the rest of the specification's 375 ps setup uncertainty
 is left to the clock's jitter and the level's other paths.
-The 0.55 layout measures +0.118 ns at ss and +0.046 ns at ff on the sign-off
-extraction (run 1024), +0.092 and +0.028 ns in release 1.6, and +0.231 and
+The 0.55 layout measures +0.199 ns at ss and +0.048 ns at ff on the sign-off
+extraction (run 1028), +0.118 and +0.046 ns in release 1.7, +0.092 and
++0.028 ns in release 1.6, and +0.231 and
 +0.085 ns in release 1.5, whose ``u_part1`` and ``u_part2`` led by 0.195 and
 0.181 ns.
 
@@ -735,10 +736,10 @@ to 2.17 ns at ss, and the leaf trees bring it to the registers at 3.05 to
 3.33 ns. The estimate takes each branch's leaf levels from the stage table's
 levels column, which holds the trees of run 1015. For ``ecal3_port0`` that
 is 6.19 levels, from before its request registers stood beside the table's
-pins, so with its new delay cell it is estimated at 4.06 ns, where the
-release layout's trees bring it to 3.16 ns (run 1022). The estimate for the
-level's registers is 3.233, 1.856 and 1.273 ns at ss, tt and ff with the
-stage table of run 1022, against 4.455, 2.492 and 1.661 ns with the tree
+pins, so with its delay cell it is estimated at 4.01 ns, where the release
+layout's trees bring it to 3.25 ns on global routes (run 1027). The estimate
+for the level's registers is 3.222, 1.843 and 1.264 ns at ss, tt and ff with
+the stage table of run 1027, against 4.455, 2.492 and 1.661 ns with the tree
 builder's stock tree (run 803). Since the trunk and branch drivers stand where the plan puts them, a
 change of placement moves only the leaf trees, whose depth depends on the
 registers of each branch's area.
@@ -750,7 +751,7 @@ Floorplan
    :width: 100%
    :alt: floorplan: partitions, SRAM tables, decap rows and other cells
 
-   The routed core level of the release run (``make plan-pictures``): the
+   The routed core level of the release run (run 1028, ``make plan-pictures``): the
    partitions in blue, the tables in orange, decap cells in green and other
    cells in grey.
 
@@ -1126,7 +1127,7 @@ the chip's core ring meets the met5 straps.
 
 A table's supply pins are two met4 straps of each net, 1.74 um wide, along its
 west and east edges, so a table draws all its current through the 28 to 30
-via4 where the met5 straps cross them. About a third of an ECAL table's VDD
+via4 where the met5 straps cross them. About two fifths of an ECAL table's VDD
 current takes the via over the middle of its west pin, and a single cut there
 carries more than its limit at 100 C (Electromigration below). After the grid
 is built, the floorplan stage therefore widens every met5 strap that crosses a
@@ -1165,7 +1166,7 @@ drops add. The drop is analysed at the typical corner, whose supply is 1.80 V.
 The macro models carry no power, and each macro counts as 6 mW at full read
 rate. Each partition counts in the core-level analysis with the power of its
 own workload run at its supply pins, and that analysis does not pass while
-any macro has no power. The core level's whole sign-off run (run 1024) gives
+any macro has no power. The core level's whole sign-off run (run 1028) gives
 a drop of 0.23% (4.06 mV) with the supplies fed at the die edges, against its
 share of 2%.
 
@@ -1270,18 +1271,18 @@ limit, on a layer without a limit, and on a missing or unparsed input.
 
 On release 1.5's layouts (run 1013) the worst supply via was a single-cut
 via4 over the west pin of ECAL table 0, 2.12 mA at 1.95 V, which kept within
-the LEF's 2.49 mA at 90 C but not within 1.69 mA at 100 C. About a third of
+the LEF's 2.49 mA at 90 C but not within 1.69 mA at 100 C. About two fifths of
 the table's current takes the via in the middle of its west pin. With two
 cuts on every table pin (Power grid) the same via carries 2.14 mA against
 3.39 mA, 0.63 of its limit at 100 C (run 1019).
 
 The worst routed wire of the core level is the first met2 piece of the
-corridor trunk (``clk_trunk_hcal0_corridor_net``), at 0.938 of its RMS limit
-at 100 C in the release layout (run 1024) and 0.947 and 0.942 at 0.50 and
-0.60 (run 1023), and that of the partition the first met2 piece of a leaf
-clock net (``clknet_2_1__f_clk``), at 0.873. The core grid's worst via is a
-single cut at the notch feed, at 0.694, and the busiest table via keeps
-0.631. The router narrows the planned
+corridor trunk (``clk_trunk_hcal0_corridor_net``), at 0.928 of its RMS limit
+at 100 C in the release layout (run 1028), 0.938 in release 1.7 and 0.947
+and 0.942 at 0.50 and 0.60 (run 1023), and that of the partition the first
+met2 piece of a leaf clock net (``clknet_2_1__f_clk``), at 0.873. The core
+grid's worst via is a single cut at the notch feed, at 0.706, and the
+busiest table via keeps 0.631. The router narrows the planned
 nets to the layer's default width at the pins, so the first piece of a
 planned driver is 0.14 um wide whatever the non-default rule, and it carries
 the whole charge of the net.

@@ -1,6 +1,55 @@
 Releases
 ========
 
+Release 1.8
+-----------
+
+Release 1.8 of ``calo_core`` is the tree of commit c6ac77f. Later commits
+change only documents, run records and pictures; none changes a layout. It
+keeps the partition with its outline, pins, budgets, layout and ECO, both
+late changes and their patches, every target, the die's outline, the
+block's pins, the planned trunk and branch drivers, the 40 um channels, the
+decoupling rules, the layout scripts and their settings, and the ECO
+stages' goals of release 1.7. What changed:
+
+* The AXI slave completes a transfer only at an edge where its ready and all
+  its valids are high, and takes nothing from the bus otherwise (interface
+  specification, AXI4-Lite). A master that drops its valids in reset, as
+  AXI requires, no longer gets the address and data on its lines written
+  after an AXI reset that falls between a ready and its handshake (run
+  1025). Neither late change's patch touches the slave.
+* The locked testbench's master drops its valids when ``axi_aresetn`` falls
+  and drives another table word on its lines; its resets run failed on
+  release 1.7's RTL and passes now. The open-items list is
+  ``tb/pending``, and it holds no row.
+* The interface specification states the response edges, which write counts
+  as waiting, when a CTRL write takes effect, when a read samples
+  ``STATUS.switching``, a CTRL write without ``s_axi_wstrb[0]``, the edges
+  at which ``nbr_north_data`` is 0 in a core reset, and the window of a
+  broken crossing pattern; the integration notes refer to it.
+* CI runs the core level's early sign-off on the layout that it places, with
+  the scan chains stitched (run 1026), and the testbench on the block as it
+  ships, with both late changes applied (``make flag-eco-bench``).
+* The core level is built again from the mended RTL at 0.55. One pass of
+  ``make clock-plan-trims`` mended the stage table to the new placement,
+  which had taken eight ends over a tenth of their branch (run 1027).
+
+One ``make signoff`` from a clean checkout of c6ac77f with an empty build
+folder (run 1028) gave SIGNOFF PASS for ``ecal_part``, ``ecal_part_eco``,
+``calo_core``, ``calo_core_eco`` and ``calo_core_flag_eco``, and every own
+check passed, electromigration at 100 C included; ``make handoff`` proved
+the flat netlists equal to the RTL of each change. The core level closes at
++1.354 ns setup and +0.082 ns hold with 19,504 placed cells, and the
+saturation flag's ECO changes 0.62% of them.
+
+Open in release 1.8: the placement range was not built again with the
+mended RTL and its stage table (release 1.7's scripts built it, run 1023);
+trims over a tenth at 0.50 and 0.60 with release 1.7's table (M4); five data
+pins at 0.60 over the routed stage's limit (N5); the corridor trunk's first
+met2 piece at 0.93 of its limit at 100 C (N3); ``axi_aclk`` after the mean
+(M7); the skew across the partitions' edges at +0.199 ns at ss (+0.208 ns
+with both late changes), within the 0.25 ns limit and not traced; and the items of release 1.7 that stand.
+
 Release 1.7
 -----------
 

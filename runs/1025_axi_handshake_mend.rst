@@ -61,6 +61,9 @@ strobes 1111, on its lines.
    * - ``signoff run signoff/calo_core.toml --only lock,design,bench``
      - mended
      - lock 3 of 3, design 14 of 14, bench 12 of 12 passed
+   * - ``make sim`` (the simulator of ``tools/``, random start states)
+     - mended
+     - BENCH PASS in every run
    * - ``make flag-eco-bench`` (both late changes applied)
      - mended
      - BENCH PASS in all ten runs (the eight above and saturation with two

@@ -658,3 +658,25 @@ Overflow is global routing's, DRC the router checker's count.
      - not run
      - not run
      - 15,593 placed cells
+   * - 1027
+     - ``calo_core``
+     - finish and whole sign-off runs (development build): the core level
+       built again from the mended AXI slave, stage table mended in one pass
+       (eight trims over a tenth before, at most 6.4% after), record renewed
+     - +1.354, +1.356 with both changes
+     - 0
+     - +0.082 (ff)
+     - 0
+     - 0, deck 0
+     - 207,264 (19,504 cells)
+   * - 1028
+     - both, with both ECOs
+     - clean ``make signoff`` of c6ac77f (release 1.8: AXI slave's handshake
+       mend, core level built again): five SIGNOFF PASS, every own check
+       passed; ``make handoff``
+     - +0.180, +1.354, +1.356 with both changes (flat +0.311)
+     - 0
+     - +0.058, +0.082, +0.081 (ff, flat +0.081)
+     - 0
+     - 0, deck 0
+     - 116,938, 207,264 and 207,816 (cells)
