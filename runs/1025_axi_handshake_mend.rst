@@ -72,9 +72,13 @@ strobes 1111, on its lines.
      - mended
      - ``prove``, ``margin``, ``held_valids`` and
        ``held_valids_two_samples`` proved, ``held_valids_short_reset`` ends
-       with its expected counterexample (``1025/proof.txt``); the trace was
-       not replayed against the narrative of the formal README's Bad input
-       section
+       with its expected counterexample (``1025/proof.txt``). Its trace
+       now moves ``CTRL.page`` off page 3 and writes word 192 of table 0,
+       which reaches the check six ``clk`` cycles after the cycle in which
+       the control registers take the CTRL write (page 2 and word 128
+       before), so the formal README's Bad
+       input section gives these; the crossing's stage in the trace was
+       not read
 
 The testbench's pending row for ``test=resets`` was dropped after these
 runs. The layout of the core level was built again from the mended RTL
